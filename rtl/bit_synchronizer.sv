@@ -1,0 +1,21 @@
+// ============================================================================
+// bit_synchronizer.sv  Flop chain for one asynchronous level
+// ============================================================================
+
+module bit_synchronizer #(
+    parameter int STAGES = 2
+) (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+    logic [STAGES-1:0] stage;
+
+    always_ff @(posedge clk) begin
+        stage <= {stage[STAGES-2:0], d};
+    end
+
+    assign q = stage[STAGES-1];
+
+endmodule
