@@ -8,7 +8,7 @@ module config_bridge (
     input  logic        cfg_req,
     input  logic        cfg_write,
     input  logic [3:0]  cfg_addr,
-    input  logic [31:0] cfg_wdata,
+    input  logic [21:0] cfg_wdata,
     output logic        cfg_ack,
     output logic [31:0] cfg_rdata,
 
@@ -20,7 +20,7 @@ module config_bridge (
     output logic        access_valid,
     output logic        access_write,
     output logic [3:0]  access_address,
-    output logic [31:0] access_write_data,
+    output logic [21:0] access_write_data,
     input  logic [31:0] read_data
 );
 
@@ -38,7 +38,7 @@ module config_bridge (
     logic        command_clk;
     logic        command_write;
     logic [3:0]  command_address;
-    logic [31:0] command_write_data;
+    logic [21:0] command_write_data;
     logic        response_load;
     logic        response_clk;
     logic [31:0] read_data_held;
