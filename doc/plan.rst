@@ -1,0 +1,501 @@
+.. ============================================================================
+.. plan.rst  Beamformer specification, floorplan and clocking
+.. ============================================================================
+
+======================================
+Linlithgow-BF Beamformer Specification
+======================================
+
+--------
+1 Design
+--------
+
+Linlithgow-BF is the cross-pixel coherent beamformer of an FMCW lidar receiver. It takes the calibrated range
+spectra of eight neighbouring receive pixels and turns them into angle-resolved detections. The range FFT delivers
+one pixel at a time, eight complex bins per clock. A corner-turn buffer of sixteen 512x32 single-port SRAMs
+transposes the spectra, so that every clock one range bin of all eight pixels leaves the buffer. An 8-point spatial
+FFT forms eight beams, a magnitude approximation feeds a cell-averaging CFAR along range, and peaks that are also
+local maxima across beams are refined by parabolic interpolation. Each detection leaves as a 48-bit record on a
+valid/ready stream.
+
+The block is one flat level, ``linlithgow_bf``, in IHP SG13G2. It runs at 120 MHz from the pixel ADC clock and
+takes one range bin of eight pixels per clock, which matches eight pixels sampled at 120 MS/s. It holds about
+32,000 logic cells and sixteen ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros.
+
+The parameter ``INTERPOLATORS`` sets the number of angle interpolators and may take the values 1 to 4. It is fixed
+at the first synthesis as the value that brings the logic cell count nearest 32,000 (section 12). The plan assumes
+2.
+
+Two revisions are delivered. The base revision ships to the industrial customer. The automotive stepping is a
+timing-only ECO on the routed base database with a higher hold margin and a tighter transition limit (section 13).
+
+-------
+2 Ports
+-------
+
+The ports fall into five groups. Their names are fixed, because the sign-off limits match them by prefix. Every
+port is a scalar or a packed vector. Each port, the record format, the register map and all rules seen at the ports
+are given in the Linlithgow-BF Port and Register Interface.
+
+=================  ===================================================================================  =====  ============
+Group              Ports                                                                                Edge   Clock
+=================  ===================================================================================  =====  ============
+Spectra            ``spec_valid``, ``spec_chirp_start``, ``spec_pixel``, ``spec_bin``, ``spec_data``    west   ``clk_core``
+Detections         ``det_valid``, ``det_ready``, ``det_data``                                           east   ``clk_core``
+Register port      ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``  south  ``clk_cfg``
+Clocks and resets  ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``                             south  none
+Test               ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                                south  none
+=================  ===================================================================================  =====  ============
+
+--------------------------
+3 Clocks, resets and modes
+--------------------------
+
+3.1 Modes
+~~~~~~~~~
+
+The block has two timing modes, listed below.
+
+=========  ============  ===================  ==================================  ====================
+Mode       ``clk_core``  ``clk_cfg``          Case analysis                       Purpose
+=========  ============  ===================  ==================================  ====================
+``func``   8.333 ns      40 ns, asynchronous  ``scan_en`` = 0, ``test_mode`` = 0  operation
+``shift``  40 ns         40 ns                ``scan_en`` = 1, ``test_mode`` = 1  scan shift at 25 MHz
+=========  ============  ===================  ==================================  ====================
+
+3.2 Resets
+~~~~~~~~~~
+
+Each clock domain has its own active-low reset. A reset is asserted asynchronously and released through a
+two-stage ``reset_synchronizer`` in its domain. In ``test_mode`` the synchronizer is bypassed, so the tester drives
+the reset directly. Only control state is reset. Datapath registers are qualified by valid flags and have no reset.
+What each reset clears, and how the register port behaves across resets, is specified in the Linlithgow-BF Port and
+Register Interface, section 6.
+
+3.3 Crossings
+~~~~~~~~~~~~~
+
+The only crossing between the domains is the register port bridge (section 7). Each handshake level passes a
+two-stage ``bit_synchronizer``. The command and the read data cross as buses qualified by those levels, and they are
+held stable while they are sampled. The resets enter their own domain through ``reset_synchronizer``, and the
+bridge's ``clk_core`` half receives ``rst_cfg_n`` through a ``bit_synchronizer``.
+
+3.4 Clock structure
+~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the south edge near the east column. Its trunk runs north through the 60 um gap between the
+second and third bank columns and branches east and west along both bank channels, and a second branch serves the
+strip south of the banks. No clock gate sits at the root or in the trunk. Gates sit beside the register groups they
+drive (section 8.2). The bank clock pins are ungated and are balanced with the register sinks, so they count in the
+skew limit like any flop. ``clk_cfg`` drives only the bridge's ``clk_cfg`` half and gets a small tree of its own
+beside the south pins. The budget of the tree is derived in section 11.6.
+
+--------------------
+4 Pipeline and units
+--------------------
+
+Every unit is a module in a file of its own. SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_512x32``, ``clock_gate``, ``bit_synchronizer`` and ``reset_synchronizer``.
+
+4.1 Write side
+~~~~~~~~~~~~~~
+
+A beat is sampled by the writer's input register at ``clk_core`` edge W, with no logic between the pins and that
+register. The write rotator is combinational, the bank input registers load at edge W+1, and the SRAM writes at edge
+W+2.
+
+4.2 Read side and cycle table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let T be the edge that samples a frame's 512th beat. The frame reader starts at edge T+1. For range bin b (0 to
+511) the bank input registers load at edge T+2+b, and the SRAM read edge is E0 = T+3+b. The table lists the units in
+data order with the cycles each adds after E0 and the edge of its output register.
+
+==============  ====================================  ======  ======  ========================================================
+Unit            Module                                Cycles  Output  Function
+==============  ====================================  ======  ======  ========================================================
+Frame writer    ``spectra_writer``                    input   W       input register, frame tracking, chirp tag, write address
+Write rotator   ``write_rotator``                     input   W       lane j of pixel p onto bank (j + p) mod 8
+Frame reader    ``frame_reader``                      0       E0      read sequencing, set select, bin, tag and settings
+Bank pair (8)   ``bank_pair``                         1       E1      two ``sram_512x32``, input and capture registers
+Read rotator    ``read_rotator``                      1       E2      set select and rotation into pixel order
+Spatial FFT     ``spatial_fft``                       4       E6      8-point radix-2, 20-bit signed outputs
+Magnitude       ``magnitude``                         1       E7      max + 3/8 min, 19 bits
+CFAR (8 beams)  ``cfar_beam``, ``cfar_control``       5 + 2   E14     11-cell window, sum at E13, compare at E14
+Peak select     ``peak_select``                       1       E15     local maxima across beams, interpolator slots
+Interpolator    ``angle_interpolator``                5       E20     parabolic vertex with a 6-bit fraction
+Detection FIFO  ``detection_fifo``                    2       E22     storage at E21, output register at E22
+Register port   ``config_bridge``, ``register_file``  none    none    handshake, crossing, registers and counters
+==============  ====================================  ======  ======  ========================================================
+
+The CFAR's five extra cycles are the wait for the lagging reference cells, because bin b+5 reaches the window five
+cycles after bin b. The total and its margin are given in section 11.5.
+
+--------------------
+5 Corner-turn buffer
+--------------------
+
+5.1 Mapping
+~~~~~~~~~~~
+
+Bin b of pixel p is stored in bank (p + b) mod 8 at address 64p + floor(b/8). A write beat of pixel p carries bins
+8g to 8g+7, and its lane j goes to bank (j + p) mod 8, with all eight banks at address 64p + g. A read of bin b
+takes pixel p from bank m = (p + b) mod 8, so bank m reads address 64((m - b) mod 8) + floor(b/8) and the read
+rotator returns the word to lane p. Each bank is touched once per beat and once per read, so the buffer sustains
+one beat and one bin per clock with single-port macros. The mapping is proved at full size by a bounded formal check
+of the writer, both rotators and the eight bank pairs against a plain 8 x 512 memory model, in the manner of the
+cache check in section B3 of "Performance optimization and a simple cache".
+
+5.2 Sets and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``bank_pair`` holds one bank of set A (``u_sram_a``, set 0) and one of set B (``u_sram_b``, set 1). A frame
+is written into one set while the previous one is read from the other. The write set changes only when a frame
+completes, so the frame after a dropped one is written into the dropped frame's set and not into the set being
+read. A completed frame needs at least 512 clocks and a readout takes exactly 512, so the reader always finishes a
+set before the writer needs it again.
+
+The hand-off has no spare cycle. With frames back to back, the last read of a set (bin 511) happens at edge T+514
+and the first write of the frame after next into the same set at edge T+515. This holds only because write and read
+requests reach the banks through the same number of register stages. Frames back to back at one beat per clock are
+therefore the throughput case. An assertion in ``bank_pair`` checks that no SRAM is written and read in the same
+cycle and that the set being read is not written.
+
+----------------------
+6 Detection processing
+----------------------
+
+6.1 Spatial FFT
+~~~~~~~~~~~~~~~
+
+After the read rotator, pixel n holds I in bits [15:0] and Q in bits [31:16] of its 32-bit lane, both signed. The
+FFT computes X[k] = sum over n of x[n] exp(-j 2 pi n k / 8) by radix-2 decimation in frequency in three stages with
+full growth, giving 20-bit signed outputs. Products with 1/sqrt(2) use R(v) = (23170 v + 16384) >>> 15, an
+arithmetic shift with 23170 = round(2^15/sqrt(2)). With d = (dr, di) as real and imaginary parts, the stages are
+as follows.
+
+.. code-block:: text
+
+   stage 1   a[n] = x[n] + x[n+4]          d[n] = x[n] - x[n+4]          n = 0..3
+             b[0] = d[0]
+             b[1] = ( R(dr1 + di1), R(di1 - dr1) )
+             b[2] = ( di2, -dr2 )
+             b[3] = ( R(di3 - dr3), R(-dr3 - di3) )
+   stage 2   e0 = a0 + a2    e1 = a1 + a3    f0 = a0 - a2    f1 = ( (a1 - a3).im, -(a1 - a3).re )
+   stage 3   X0 = e0 + e1    X4 = e0 - e1    X2 = f0 + f1    X6 = f0 - f1
+   odd       stages 2 and 3 applied to b[0..3] give X1, X5, X3 and X7 in the same places
+
+Beam k leaves in bits 40k+39 to 40k, with I in the low 20 bits and Q in the high 20 bits.
+
+6.2 Magnitude and CFAR
+~~~~~~~~~~~~~~~~~~~~~~
+
+The magnitude is m = max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), a 19-bit unsigned value. Bins 5 to 506 are
+tested, and the other bins never give a detection. For beam k and bin b the reference sum S is the 22-bit sum of the
+magnitudes of bins b-5 to b-2 and b+2 to b+5. The cell is a detection when both of the following hold:
+
+- 128 m > CFAR_SCALE x max(S, NOISE_FLOOR), with the 8-bit scale in 4.4 format,
+- m >= MAGNITUDE_THRESHOLD.
+
+The settings of a frame are the register values sampled at its readout start, and they travel with the frame. The
+CFAR takes them when the frame's bin 0 reaches the cell-under-test position, so the tail of the previous frame is
+still judged with its own settings.
+
+6.3 Peaks and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A detected beam k is a peak when m[k] > m[k-1] and m[k] >= m[k+1], with beams taken modulo 8 and the neighbours'
+magnitudes used whether they are detected or not. At most four peaks can occur in one bin. Peaks go to the
+interpolator slots in ascending beam order. With L = m[k-1], C = m[k] and R = m[k+1], the interpolator forms
+N = R - L and D = 2C - L - R, which is at least 1 for a peak. The fraction is q = sign(N) floor(32 \|N\| / D), from
+-31 to +32, and the beam position is (64k + q) mod 512 in unsigned 3.6 format.
+
+---------------
+7 Register port
+---------------
+
+The register port is synchronous to ``clk_cfg``, and the registers live in the ``clk_core`` domain.
+``config_bridge`` holds the command in ``clk_cfg`` registers without reset and carries a four-phase level handshake
+across the domains. The ``clk_core`` half samples the command once the request level has passed its synchronizer,
+performs the access in ``register_file``, loads the read data register and then raises the acknowledge level. A new
+request is raised only after the returned acknowledge has been seen low.
+
+The bridge's ``clk_core`` half (request synchronizer, acknowledge level and read data register) is cleared by
+``rst_cfg_n`` and not by ``rst_core_n``. The clear is synchronous, taken from a ``bit_synchronizer`` copy of
+``rst_cfg_n`` in ``clk_core``. An asynchronous clear could end an access strobe inside the setup window of the
+configuration registers' clock gate and leave a register with a partial value. The bridge serves a request only
+when a synchronized copy of the core reset shows ``register_file`` out of reset. The register map and the handshake
+seen at the port are specified in the Linlithgow-BF Port and Register Interface, sections 4 and 5.
+
+----------------
+8 Test and power
+----------------
+
+8.1 Scan
+~~~~~~~~
+
+Full scan uses ``sg13g2_sdfrbpq`` flops in nine chains. Chains 0 to 7 hold the ``clk_core`` domain at about 920
+flops each, and chain 8 holds the ``clk_cfg`` domain, so no chain needs a lockup latch. The flops are swapped in
+after the floorplan, and the chains are stitched by location after the first global placement. No chain ends on the
+first stage of a synchronizer. ``scan_en`` gets its own buffer tree. The RTL ties ``scan_out`` to 0 and leaves
+``scan_in`` unread. The SRAM BIST pins are tied inactive, so the banks are tested through the functional path.
+
+8.2 Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on ``scan_en``) serve each pipeline stage group
+of a unit, each bank's capture register, each interpolator, the FIFO write groups and the configuration registers.
+Valid flags, state machines, counters and synchronizers stay ungated. At least 90% of the flops sit behind gates.
+No spectra arrive during scan flyback and eye-safety off time, and the idle standard-cell power is then that of the
+ungated trunk, the gates, the ungated flops and leakage. It is estimated at about 7% of full load, and is to be
+measured from the load and idle windows of the workload run.
+
+---------
+9 Budgets
+---------
+
+The cell estimate per unit is given below, in logic cells after synthesis without buffers and ties. Scan flops
+count at 64 um^2 (``sg13g2_sdfrbpq_1`` is 63.5 um^2) and other cells at 13 um^2, since much of the logic is
+multiplexers.
+
+========================  =====  ======
+Unit                      Flops  Cells
+========================  =====  ======
+Writer and write rotator  550    1,800
+Bank pairs (8)            880    1,600
+Reader and read rotator   310    1,800
+Spatial FFT               1,150  7,500
+Magnitude                 160    1,800
+CFAR (8 beams)            1,900  8,200
+Peak select               160    1,200
+Interpolators (2)         600    3,400
+Detection FIFO            1,610  4,000
+Register port             250    700
+Total                     7,570  32,000
+========================  =====  ======
+
+The bank read path sets the clock (section 11.3). Every other path has at least 2 ns of slack at placement by
+design. The hold delay cells at the bank inputs take under 3% of the cell area (section 11.4).
+
+------------
+10 Floorplan
+------------
+
+10.1 Banks
+~~~~~~~~~~
+
+The sixteen banks form two tiers in the north of the core, with tier 1 against the north edge. Each tier is two
+rows of four banks facing each other across a horizontal channel of about 120 um. The macro's pins lie on its south
+edge in R0, so the upper row of a tier is placed in R0 and the lower row in MX, and all pins face the channel. The
+banks' Metal4 supply straps then run north to south under the Metal5 stripes. The rows are arranged as follows.
+
+===================  ===========  ===========  =========
+Row, north to south  Orientation  Banks        Pins face
+===================  ===========  ===========  =========
+1                    R0           A0 A1 A2 A3  channel 1
+2                    MX           B0 B1 B2 B3  channel 1
+3                    R0           A4 A5 A6 A7  channel 2
+4                    MX           B4 B5 B6 B7  channel 2
+===================  ===========  ===========  =========
+
+Bank A_m (``gen_bank[m].u_bank_pair.u_sram_a``) sits directly above B_m (``u_sram_b``), so their shared write data
+runs straight across the channel and each capture register sits at its own bank's pins. Banks in a row stand 20 um
+apart, with a 60 um gap between the second and third columns for the clock trunk and control. Rows 2 and 3 stand
+back to back, 10 um apart. Every macro has a keep-out halo, and rows too narrow for tap cells beside a macro are
+blocked.
+
+10.2 Logic regions
+~~~~~~~~~~~~~~~~~~
+
+No signal crosses a bank from north to south, because the banks block Metal1 to Metal4 and Metal5 runs east to
+west. A west column of about 200 um therefore holds the input registers and the write rotator, and feeds lanes to
+channel 1 and channel 2. The spectra pins are ordered by bit, with bit i of the eight lanes side by side, so each bit
+of the rotator is a local 8-to-8 selection and only half of its outputs cross between the tiers. Read data leaves
+both channels at their east ends into the east column, where the read rotator sits between the two channel mouths.
+The FFT, magnitude and CFAR run south through the east column into the strip below the tiers, and the
+interpolators, the FIFO and the output register end at the east edge in the south-east. The register port, its
+crossing and the clock entry sit on the south edge near the east column.
+
+10.3 Pins, layers and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spectra pins lie on the west edge beside the tiers, detection pins on the east edge beside the output register,
+and clocks, resets, register port and test pins on the south edge. The pin order is given in the Linlithgow-BF
+Integration Notes, section 2. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes that cross
+the banks' Metal4 supply straps, and TopMetal1 stripes that are the block's supply pins. TopMetal2 stays free for
+the chip.
+
+--------------------
+11 Sizes and margins
+--------------------
+
+11.1 Outline
+~~~~~~~~~~~~
+
+Utilization counts standard cells and macros against the core area. The outline follows from the cell area, the
+macro area, 53% utilization and an aspect of 1.4:1 (width to height). The table gives the planned figures and the
+figures that the floorplan takes from the first synthesis.
+
+===================  ===========================================  =====================================
+Item                 Plan                                         First synthesis
+===================  ===========================================  =====================================
+Scan flops           7,570 x 64 um^2 = 0.484 mm^2                 to be measured at the first synthesis
+Other logic cells    24,430 x 13 um^2 = 0.318 mm^2                to be measured at the first synthesis
+Standard-cell area   0.802 mm^2                                   to be measured at the first synthesis
+Banks                16 x 416.64 x 191.34 um = 1.276 mm^2         1.276 mm^2
+Core area at 53%     (0.802 + 1.276) / 0.53 = 3.92 mm^2           to be measured at the first synthesis
+Core width x height  2,343 x 1,673 um, taken as 2,345 x 1,675 um  to be measured at the first synthesis
+===================  ===========================================  =====================================
+
+The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wide, and with the west column it
+leaves about 378 um for the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, which leaves
+a strip of about 660 um to the south. The area open to standard cells is then about 2.6 mm^2 for 0.80 mm^2 of
+cells. Hold cells, clock buffers and repair buffers are added after placement, so the 53% holds at the floorplan.
+
+11.2 Channels
+~~~~~~~~~~~~~
+
+Each channel faces eight banks. Every bank has 44 driven inputs (9 address, 32 data, ``A_MEN``, ``A_WEN`` and
+``A_REN``), 32 outputs and a clock, so 616 signal pins open onto a channel on Metal2. Along the channel the wires
+run on Metal3 and Metal5 at a pitch of 0.42 um, which gives 2 x 120 / 0.42 = 570 horizontal tracks less the share
+of the Metal5 supply stripes. The busiest cut is at the east mouth, where the 4 x 64 capture outputs of the
+channel's four bank pairs leave for the read rotator, with about 30 control and scan nets beside them. Between bank
+columns c and c+1 the cut carries 32 (3 - c) write data nets and 64 (c + 1) read data nets, at most 224. The demand
+of about 290 tracks is half the supply.
+
+The west column carries the write rotator's outputs to both channels on Metal2 and Metal4 at a pitch of 0.48 um, and
+200 um gives 2 x 200 / 0.48 = 833 vertical tracks. With the pins ordered by bit, 128 rotator outputs and about 30
+sideband and address nets cross between the tiers, under a fifth of the tracks.
+
+11.3 Bank read path
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner is 6.45 ns at a clock slew of 0.2 ns. The capture register's setup at
+the slow corner is 0.35 ns. The margin left for the wire from DOUT to the capture register follows.
+
+============================================  =====
+Item                                          ns
+============================================  =====
+Clock period                                  8.333
+SRAM clock-to-output with the 5% late derate  -6.77
+Setup uncertainty                             -0.25
+Capture register setup                        -0.35
+Left for the wire and the unshared clock      0.96
+============================================  =====
+
+The capture registers therefore sit within 50 um of the DOUT pins with no logic between. The 0.96 ns also has to
+cover the derate on the clock branches that the bank and its capture registers do not share, so both should hang
+from the same leaf of the tree.
+
+11.4 Hold into the banks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's input hold times are long. At a clock slew of 0.2 ns the address needs 1.00 ns and the data 0.94 ns at
+the slow corner, and 0.42 ns and 0.37 ns at the fast corner. ``A_MEN``, ``A_WEN`` and ``A_REN`` need about 0.53 ns
+and 0.26 ns. The input registers share the bank's clock leaf, and their clock-to-output into a few femtofarads is
+about 0.40 ns slow and 0.19 ns fast. The table gives the shortfall with the 40 ps hold uncertainty and the 5% early
+derate, and what one ``sg13g2_dlygate4sd3_1`` adds at light load.
+
+=================================  ============  ============
+Item                               Slow, ns      Fast, ns
+=================================  ============  ============
+Address hold with uncertainty      1.04          0.46
+Register clock-to-output, derated  0.38          0.18
+Shortfall at the address           0.66          0.28
+Shortfall at the enables           0.19          0.12
+One delay cell, derated            0.52 to 0.57  0.23 to 0.26
+=================================  ============  ============
+
+The address and data inputs therefore take two delay cells each and the enables one, placed in the channel. That is
+16 x (41 x 2 + 3) = 1,360 cells of 16.3 um^2, or about 2.8% of the cell area. Two cells leave about 0.4 ns for a bank
+clock pin that arrives later than its input registers, and for the automotive hold uncertainty. They add about
+1.2 ns to a setup path that has more than 5 ns of slack.
+
+11.5 Latency
+~~~~~~~~~~~~
+
+From a bank read at E0 the pipeline of section 4.2 takes 1 (capture) + 1 (read rotator) + 4 (FFT) + 1 (magnitude)
++ 7 (CFAR) + 1 (peak select) + 5 (interpolator) + 2 (FIFO) = 22 cycles to the output register. Against the limit of
+24 cycles this leaves 2 cycles of margin. The latency is fixed, so the records of one frame leave in range bin order
+and, within a bin, in ascending beam order. The output register at the east pins costs one of the 22 cycles. It
+keeps the FIFO's 32-to-1 read multiplexer out of the output budget.
+
+11.6 Clock budget
+~~~~~~~~~~~~~~~~~
+
+The insertion limit of ``clk_core`` at the slow corner covers every sink, the bank clock pins included, and is
+shared as follows.
+
+================  ===  ===============================================================
+Part              ns   Basis
+================  ===  ===============================================================
+Trunk             1.8  about 3.5 mm from the south pin to the north-west sinks
+Gates and leaves  0.9  ``sg13g2_slgcp_1`` at 0.33 to 0.47 ns and one leaf buffer level
+Reserve           0.3  5% late derate on 3.0 ns (0.15) and routed detours
+Total             3.0  insertion limit
+================  ===  ===============================================================
+
+The trunk budget allows about 0.5 ns per mm of buffered wire. The gate delay varies by about 0.14 ns with its load,
+and the ungated sinks (bank clock pins, valid flags, counters and synchronizers) get buffers in place of a gate, so
+that the tree can be balanced within the 0.6 ns skew limit. Registers on port paths stay within 300 ps of the mean
+arrival.
+
+--------------------------
+12 Cell count at synthesis
+--------------------------
+
+The counts per unit and per ``INTERPOLATORS`` value are to be measured at the first synthesis and entered below,
+in logic cells without buffers and ties.
+
+========================  =  =  =  =
+Unit                      1  2  3  4
+========================  =  =  =  =
+Writer and write rotator
+Bank pairs (8)
+Reader and read rotator
+Spatial FFT
+Magnitude
+CFAR (8 beams)
+Peak select
+Interpolators
+Detection FIFO
+Register port
+Total cells
+Flops
+Area, mm^2
+========================  =  =  =  =
+
+-------------------
+13 Sign-off figures
+-------------------
+
+The design is signed off when the sign-off command passes at the figures below for both revisions. Clock periods
+are those of section 3.1. The slow corner is 1.08 V at 125 C, and hold is also checked at the fast corner.
+
+================================  ========================  ======================
+Figure                            Base                      Automotive ECO
+================================  ========================  ======================
+Uncertainty, setup                250 ps                    250 ps
+Uncertainty, hold                 40 ps                     60 ps
+Spectra input delay               3.3 ns                    3.3 ns
+Detection input and output delay  3.75 ns                   3.75 ns
+Register port delay               20 ns of ``clk_cfg``      20 ns of ``clk_cfg``
+Max transition on core nets       1.2 ns                    0.9 ns
+``clk_core`` insertion            3.0 ns                    tree unchanged
+``clk_core`` skew                 0.6 ns                    tree unchanged
+Hold buffers                      under 10% of cell area    under 10% of cell area
+Idle standard-cell power          at most 15% of full load  unchanged
+Floorplan                         1.4:1 at 53%              unchanged
+Static IR drop                    3% on VDD and on VSS      3% on VDD and on VSS
+Latency                           24 cycles                 24 cycles
+``frame_cycles``                  512                       512
+Instances touched                 not applicable            at most 3%
+================================  ========================  ======================
+
+The workload run drives at least eight frames back to back. For each frame, S is the least value of the cycle at
+which a record leaves minus its range bin, taken over the frame's records. ``frame_cycles`` is the largest
+difference of S between consecutive frames, and the run fails if a frame is lost. The latency figure is the largest
+over the records of the edge at which ``det_valid`` first shows the record, less T+3+b.
+
+The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
+instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
