@@ -1,0 +1,62 @@
+// ============================================================================
+// read_rotator.sv  Set select and rotation into pixel order
+// ============================================================================
+
+module read_rotator (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         capture_valid,
+    input  logic         capture_set,
+    input  logic [8:0]   capture_bin,
+    input  logic         capture_first,
+    input  logic [255:0] capture_a,
+    input  logic [255:0] capture_b,
+
+    output logic         beat_valid,
+    output logic [8:0]   beat_bin,
+    output logic         beat_first,
+    output logic [255:0] beat_pixels
+);
+
+    // Set select
+    logic [255:0] selected;
+
+    assign selected = capture_set ? capture_b : capture_a;
+
+    // Pixel p of bin b comes from bank (p + b) mod 8
+    logic [255:0] rotated;
+
+    for (genvar p = 0; p < 8; p++) begin : gen_pixel
+        logic [2:0] bank;
+
+        assign bank = 3'(p) + capture_bin[2:0];
+        assign rotated[32*p +: 32] = selected[32*bank +: 32];
+    end
+
+    // Output register
+    logic output_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else begin
+            beat_valid <= capture_valid;
+        end
+    end
+
+    clock_gate u_output_gate (
+        .clk        (clk),
+        .enable     (capture_valid),
+        .test_enable(scan_en),
+        .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        beat_bin <= capture_bin;
+        beat_first <= capture_first;
+        beat_pixels <= rotated;
+    end
+
+endmodule
