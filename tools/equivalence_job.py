@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# ============================================================================
+# equivalence_job.py  Inputs and job file of the equivalence check
+# ============================================================================
+
+import argparse
+import re
+import shutil
+from pathlib import Path
+
+REMOVED_PORTS = ["scan_out"]
+CLOCKS = ["clk_core", "clk_cfg"]
+
+
+def strip_ports(text, ports):
+    header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    kept = ", ".join(name for name in names if name not in ports)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+
+    # The port's nets stay as wires, so the chain ends keep their drivers
+    for port in ports:
+        text, count = re.subn(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{port}\s*;",
+                              rf"\1wire\2 {port};", text, flags=re.M)
+        if count != 1:
+            raise SystemExit(f"port {port} is declared {count} times in the netlist")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    # Inputs one folder below the working folder, none of them through a link
+    work = Path(arguments.work).resolve()
+    inputs = work / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+
+    netlist = Path(arguments.netlist).read_text()
+    (inputs / "net.v").write_text(strip_ports(netlist, REMOVED_PORTS))
+
+    stages = inputs / "stages"
+    if stages.exists():
+        shutil.rmtree(stages)
+    shutil.copytree(Path(arguments.stages).resolve(), stages)
+
+    libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in arguments.lib)
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: 'linlithgow_bf'",
+        "verilog_design2_top: 'linlithgow_bf'",
+        f"liberty_files: [{libraries}]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: [{', '.join(CLOCKS)}]",
+        # The control rule is off with two asynchronous clocks, so glitches
+        # and crossings are left to the crossing check of sign-off
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        "hints: ['in/stages']",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'equivalence.log'",
+    ]
+    (work / "job.yaml").write_text("\n".join(job) + "\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,61 @@
+# ============================================================================
+# synth.tcl  Synthesis of the beamformer at the slow corner
+# ============================================================================
+
+lassign $argv out_dir interpolators sdc_file
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef       $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef       $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+# The SRAM comes last, since the first Liberty sets the units
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Clock gates are instantiated only through their wrapper, and the plain
+# gate has no test pin for scan
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top linlithgow_bf -parameter INTERPOLATORS=$interpolators $rtl_files
+
+# Every register of the source keeps its own cell, so that the sign-off RTL
+# check and the equivalence check can pair them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay apart in the cell names only, for the count per unit
+set_keep_hierarchy -all -across
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+write_netlist -flat -paths $out_dir/linlithgow_bf.v
+write_register_record -flat $out_dir/registers.tsv
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_results                > $out_dir/synth_results.txt
+report_cell_usage -flat       > $out_dir/synth_cells.txt
+report_checks -path_count 20  > $out_dir/synth_paths.txt

@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk  Commands of the synthesis, layout and proof tools
+# ============================================================================
+
+THREADS ?= 4
+
+KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_SRAM_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,INTERPOLATORS,SDC,RTL)
+synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(4) \
+	> $(1)/synth.log 2>&1
+
+# $(call count_cells,NETLIST,OUT_FILE)
+count_cells = gatesyn counts --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --top linlithgow_bf \
+	-o $(2) $(1)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG)
+layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links, so it works in the real folder
+# behind build/, with its inputs one folder below.
+# $(call equivalence,NETLIST,STAGES,WORK_DIR,INTERPOLATORS,RTL)
+define equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	gatesyn ref --top linlithgow_bf -G INTERPOLATORS=$(4) \
+		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+		--remove-port scan_out --findings $(3)/in/ref.findings \
+		-o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1
+	python3 tools/equivalence_job.py --netlist $(1) --stages $(2) --work $(3) \
+		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --threads $(THREADS)
+	cd $(3) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; exit $$status
+endef
