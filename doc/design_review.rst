@@ -1,0 +1,128 @@
+.. ============================================================================
+.. design_review.rst  Findings of the design review and their cover
+.. ============================================================================
+
+===========================
+Linlithgow-BF Design Review
+===========================
+
+----------
+1 Findings
+----------
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
+through it and recomputing its budgets. Only faults that could be shown with a failing case were kept. R1 to R9
+come from that review. R10 and R11 come from a second review of the register port reset and the chirp tag, and
+the rules they led to are part of the Linlithgow-BF Port and Register Interface, sections 2.3 and 6.2. The table
+gives each failing case, its severity, the fix now in the specification and the test or run that covers it. The
+results of those tests and runs are kept in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frame N completes in set A and is being read. Frame N+1 in set B is dropped by an early chirp start about
+       100 cycles in. With strict alternation of the sets, frame N+2 is written into set A during its readout, the
+       banks see a write and a read in one cycle, and frame N loses its bins from about 120 on.
+     - serious
+     - The write set changes only when a frame completes, so a dropped frame's set is reused. An assertion in
+       ``bank_pair`` checks that the set being read is not written.
+     - ``test=frame_errors``, with early chirp starts and sideband errors during a readout and the later frames
+       checked bit-exact. The assertion in ``bank_pair`` in every run.
+   * - R2
+     - Bank clock pins 0.3 to 0.5 ns ahead of the registers take most of the 0.6 ns skew limit and leave 0.1 to
+       0.3 ns for about 7,400 flops behind clock gates of 0.41 ns at the slow corner.
+     - serious
+     - The bank clock pins are balanced with the registers. The SRAM input hold is met by delay cells at the bank
+       inputs in the channels, and the read path keeps 0.96 ns without a clock offset.
+     - Clock insertion and skew over every sink, banks included, and slack at both corners in the first full pass
+       (runs table).
+   * - R3
+     - ``det_data`` taken from the FIFO's 32-to-1 read multiplexer, whose select drives 384 multiplexer inputs,
+       needs about 2 ns after the launch edge against the 4.33 ns left by the output budget. The path passes on
+       paper, but only with the select tree in series.
+     - serious as raised, moderate after checking
+     - ``det_valid`` and ``det_data`` come from an output register beside the east pins. The latency rises from
+       21 to 22 cycles.
+     - Setup at the ``det_*`` outputs in the placement run (runs table) and at sign-off. ``FIGURE
+       latency_cycles`` of ``test=workload``.
+   * - R4
+     - For pixel 4 the banks on channel 1 take lanes 4 to 7. With the spectra pins in lane order, 256 nets cross
+       from north to south, and a west column of 100 um gives only 416 vertical tracks.
+     - moderate
+     - The west column is about 200 um wide, and the spectra pins are ordered by bit, so each bit of the write
+       rotator is a local 8-to-8 selection and only 128 nets cross between the tiers.
+     - Global route overflow and the congestion map of the west column in the placement run (runs table).
+   * - R5
+     - A CFAR_SCALE write lands 100 cycles into a readout. Settings sampled at the next readout start reach bins
+       500 to 506 of the frame still in the CFAR window, so one frame is judged with two settings.
+     - moderate
+     - The settings travel with the frame and are taken when its bin 0 reaches the cell-under-test position.
+     - ``test=settings``, with settings written during back-to-back frames and each frame checked against the
+       model.
+   * - R6
+     - The core raises the acknowledge of a FRAME_DROPS read. A core reset of 40 ns drops the acknowledge and
+       clears the counter, the pending request is served again, and the read data register changes near the
+       ``clk_cfg`` capture edge. A write can be served twice.
+     - moderate
+     - The bridge's ``clk_core`` half is reset by ``rst_cfg_n``, not by ``rst_core_n``. It serves nothing while
+       ``clk_core`` is in reset and never drops a raised acknowledge.
+     - ``test=core_reset``, with a core reset in each handshake phase and an access in the first cycle after the
+       reset.
+   * - R7
+     - Frame N+1 has more peaks in bins 190 to 199 than frame N, so a record of one bin waits in the FIFO and
+       leaves 522 cycles after the same bin of frame N. A correct design then reports ``frame_cycles`` above 512.
+     - minor
+     - For each frame S is the least value of leave cycle less range bin over its records, and ``frame_cycles``
+       is the largest difference of S between consecutive frames.
+     - ``FIGURE frame_cycles`` of ``test=workload`` against 512.
+   * - R8
+     - One section of the plan resumed frames at the next chirp start after a core reset, and another reset
+       CONTROL to 0. A testbench written from one disagrees with RTL written from the other.
+     - minor
+     - CONTROL resets to 0, and frames resume once ENABLE is set and a chirp start follows.
+     - ``test=core_reset``, which checks that no record appears before ENABLE is written.
+   * - R9
+     - The CFAR windows alone need 1,672 flops, and the FIFO and rotator multiplexers about twice the area
+       allowed. The cell area grows from 0.74 to about 0.82 mm^2 and the core to about 3.96 mm^2.
+     - minor
+     - The estimate and the outline are revised (13 um^2 per logic cell, core about 3.93 mm^2) and are
+       recomputed from the first synthesis.
+     - The cell count table at the first synthesis and the floorplan check of the placement run.
+   * - R10
+     - ``rst_cfg_n`` falls while the bridge presents a write to ``register_file``. With the bridge's
+       ``clk_core`` half cleared asynchronously, the access strobe can end inside the setup window of the
+       configuration registers' clock gate, and a live configuration register takes a partial or metastable
+       value.
+     - serious
+     - The ``clk_core`` half is cleared synchronously from a ``bit_synchronizer`` copy of ``rst_cfg_n``, so a
+       write is performed whole or not at all. ``rst_cfg_n`` must stay low for at least 3 ``clk_core`` cycles
+       plus 2 ``clk_cfg`` cycles.
+     - ``test=cfg_reset``, with ``rst_cfg_n`` low in each handshake phase of a write and of a read, checking that
+       the register holds its old or its new value.
+   * - R11
+     - 100 chirp starts arrive with ENABLE at 0, then ENABLE is set and a frame follows. The plan called the tag
+       a count of chirp starts without saying whether disabled or dropped ones count, so the frame's records
+       carry tag 0 by one reading and tag 100 by the other.
+     - minor
+     - The tag counts every valid chirp start after the ``clk_core`` reset, disabled and dropped ones included,
+       and the first is tagged 0.
+     - ``test=chirp_tag``, whose frame must carry tag 100.
+
+-------------------------
+2 Checked without a fault
+-------------------------
+
+The first review also worked through these parts of the plan and found no fault: the bank mapping (each bank once
+per beat and once per read), the word widths (FFT outputs within 20 bits signed, magnitudes within 19 bits,
+reference sums within 22 bits), the peak rule (D at least 1, fraction from -31 to +32, at most four peaks), the
+latency count, the SRAM timing figures against the kit's Liberty, the channel demand (about 280 of 570 tracks), the
+reach of the clock insertion, the spectra and register port budgets, and the idle power (about 7% of full load).
+Static IR drop and the ECO's limit of 3% of instances could not be judged from the plan and are left to the
+sign-off runs.
