@@ -1,0 +1,99 @@
+# ============================================================================
+# Makefile  Synthesis, layout and checks of the beamformer block
+# ============================================================================
+
+include tools/tools.mk
+
+TOP           := linlithgow_bf
+INTERPOLATORS ?= 2
+RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC      := constraints/func.sdc
+
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB   := $(FLOW_DIR)/floorplan.odb
+PLACE_DB       := $(FLOW_DIR)/place.odb
+PLACED_NETLIST := $(FLOW_DIR)/place.v
+PLACED_DEF     := $(FLOW_DIR)/place.def
+
+# The layout scripts take their inputs and results folder from these
+LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
+	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
+
+.PHONY: all synth floorplan place formal formal-synth early counts ci clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(INTERPOLATORS),$(FUNC_SDC),$(RTL))
+	python3 scripts/unit_cells.py $@ --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+		> $(SYNTH_DIR)/unit_cells.txt
+	cat $(SYNTH_DIR)/unit_cells.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(wildcard flow/*.tcl)
+	mkdir -p $(FLOW_DIR)
+	$(LAYOUT_ENV) $(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+
+place: $(PLACE_DB)
+
+$(PLACE_DB) $(PLACED_NETLIST) $(PLACED_DEF) &: $(FLOORPLAN_DB)
+	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+FORMAL_DIR := $(shell readlink -f $(BUILD))/formal
+
+# The last netlist of the flow against the RTL
+formal: $(PLACED_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(FORMAL_DIR),$(INTERPOLATORS),$(RTL))
+
+formal-synth: $(SYNTH_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(FORMAL_DIR),$(INTERPOLATORS),$(RTL))
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
+
+ci: place formal early
+
+# ----------------------------------------------------------------------------
+# Cell counts across interpolator counts
+# ----------------------------------------------------------------------------
+
+COUNT_VALUES := 1 2 3 4
+COUNT_TABLES := $(foreach value,$(COUNT_VALUES),$(BUILD)/counts/i$(value)/units.tsv)
+
+counts: runs/synthesis_counts.rst
+
+$(BUILD)/counts/i%/units.tsv: $(RTL) $(FUNC_SDC) tools/synth.tcl scripts/unit_cells.py
+	mkdir -p $(@D)
+	$(call synthesize,$(@D),$*,$(FUNC_SDC),$(RTL))
+	python3 scripts/unit_cells.py $(@D)/$(TOP).v --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+		--format tsv > $@
+
+runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
+	python3 scripts/count_table.py $(COUNT_TABLES) --commit $$(git rev-parse --short HEAD) > $@
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(FORMAL_DIR) $(BUILD)/signoff/$(TOP).early
