@@ -6,7 +6,7 @@ lassign $argv out_dir interpolators sdc_file
 set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
 
-set_thread_count 4
+set_thread_count $::env(THREADS)
 
 # ----------------------------------------------------------------------------
 # Libraries
