@@ -128,6 +128,14 @@ def latency_with_ready(beats, settings):
     return worst
 
 
+def records_of(result, frame, first=0, last=model.BINS):
+    return sorted((e.bin, e.record) for e in result.records if e.frame == frame and first <= e.bin <= last)
+
+
+def tags_of(result):
+    return [tag for _, _, tag in result.frames]
+
+
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
@@ -139,6 +147,10 @@ class CaseBuilder:
         self.stimulus = Stimulus()
         self.ready = lambda cycle: 1
         self.completions = []
+        self.checks = []
+
+    def check(self, message, condition):
+        self.checks.append((message, condition))
 
     @property
     def cycle(self):
@@ -201,11 +213,11 @@ class CaseBuilder:
             blocked.update(range(e - model.ACCESS_MARGIN, e + model.ACCESS_MARGIN + 1))
         return [c for c in range(max(first, 0), min(last, self.cycle - model.ACCESS_MARGIN)) if c not in blocked]
 
-    def run(self):
-        return Model(INTERPOLATORS).run(self.stimulus)
+    def run(self, trace=False):
+        return Model(INTERPOLATORS, trace).run(self.stimulus)
 
     def finish(self):
-        result = self.run()
+        result = self.run(trace=True)
         reads = []
         for cycle, addr, _ in self.stimulus.reads:
             reads.append((cycle, addr, result.value_at(addr, cycle)))
@@ -216,6 +228,7 @@ class CaseBuilder:
         completed = [edge for _, edge, _ in result.frames]
         if completed != self.completions:
             problems.append("frames completed at %s, planned %s" % (completed, self.completions))
+        problems += [message for message, condition in self.checks if not condition(result)]
         if problems:
             raise RuntimeError("%s: %s" % (self.name, "; ".join(problems)))
         return result
@@ -277,6 +290,10 @@ def case_workload():
                 break
         builder.frame(beats)
     builder.idle(model.READOUT_END + 2100)
+    builder.check("every frame gives records", lambda r: all(records_of(r, f) for f in range(10)))
+    builder.check("latency within the limit", lambda r: max(model.latencies(r)) <= model.LATENCY_LIMIT)
+    builder.check("frames follow at 512 cycles", lambda r: model.frame_cycles(r) == model.FRAME_BEATS)
+    builder.check("nothing dropped", lambda r: r.counters == (0, 0, 0))
     return builder
 
 
@@ -288,7 +305,7 @@ def case_random(seed):
     builder.ready = lambda cycle, pattern=ready_runs(rng, 12000): pattern[cycle] if cycle < len(pattern) else 1
     for _ in range(6):
         builder.idle(rng.choice([0, 0, rng.randint(1, 40), rng.randint(100, 700)]))
-        targets = random_targets(rng, rng.randint(1, 10), spacing=rng.choice([3, 8, 20]))
+        targets = random_targets(rng, rng.randint(2, 16), spacing=rng.choice([2, 8, 20]))
         gap = rng.choice([0.0, 0.02, 0.15])
         builder.frame(make_frame(rng, targets, noise=rng.choice([60, 150, 400])), gap=gap)
     builder.drain()
@@ -316,9 +333,9 @@ def case_settings():
         (410, 3000), (470, 1000), (499, 2500), (503, 900), (506, 4000))]
     scene = make_frame(rng, targets, noise=100)
     plan = [[(MAGNITUDE_THRESHOLD, 9000)],
-            [(MAGNITUDE_THRESHOLD, 0), (NOISE_FLOOR, 150000)],
+            [(MAGNITUDE_THRESHOLD, 0), (NOISE_FLOOR, 12000)],
             [(NOISE_FLOOR, 0), (CFAR_SCALE, 0x80)],
-            [(CFAR_SCALE, 0x14)],
+            [(CFAR_SCALE, 0x24)],
             [(CFAR_SCALE, 0x30), (MAGNITUDE_THRESHOLD, 3000), (NOISE_FLOOR, 60000)],
             []]
     for writes in plan:
@@ -328,6 +345,12 @@ def case_settings():
     builder.drain()
     for i, addr in enumerate((CFAR_SCALE, MAGNITUDE_THRESHOLD, NOISE_FLOOR)):
         builder.read(addr, builder.cycle - 600 + 120 * i)
+
+    def tails_differ(result):
+        tails = [[(b, r & ((1 << 37) - 1)) for b, r in records_of(result, f, 495)] for f in range(len(plan))]
+        return all(a != b for a, b in zip(tails, tails[1:]))
+    builder.check("each frame's tail shows its own settings", tails_differ)
+    builder.check("no record dropped", lambda r: r.counters[1] == 0)
     return builder
 
 
@@ -368,6 +391,8 @@ def case_frame_errors():
     builder.drain()
 
     place_accesses(builder, [(FRAME_DROPS, None)] * 3, 1500, builder.cycle - 200)
+    builder.check("eight frame drops", lambda r: r.counters[2] == 8)
+    builder.check("frame read during a drop keeps its late bins", lambda r: records_of(r, 0, 120))
     return builder
 
 
@@ -404,6 +429,7 @@ def case_fifo_full():
         result = builder.run()
         coverage = result.coverage
         if coverage["fifo_drop_while_leaving"] and coverage["fifo_partial_room"] and coverage["fifo_full"]:
+            builder.check("FIFO read full", lambda r: r.value_at(STATUS, done + 600) == model.FIFO_DEPTH + 1)
             return builder
         del builder.stimulus.beats[start:]
         del builder.stimulus.ready[start:]
@@ -430,6 +456,16 @@ def case_peaks():
     builder.frame(make_frame(rng, wrap, noise=60, fixed=fixed))
     builder.drain()
     place_accesses(builder, [(PEAK_DROPS, None), (PEAK_DROPS, 0), (PEAK_DROPS, None)], 600, 1700)
+
+    def slots(result, frame, b):
+        return [(r >> 9) & 0x1FF for bin_index, r in records_of(result, frame) if bin_index == b]
+
+    for frame in (0, 2):
+        for b in (50, 51, 120, 300, 301):
+            builder.check("bin %d of frame %d fills every slot" % (b, frame),
+                          lambda r, f=frame, b=b: len(slots(r, f, b)) == INTERPOLATORS)
+        builder.check("equal neighbours give one peak", lambda r, f=frame: [p >> 6 for p in slots(r, f, 180)] == [2]
+                      and [p >> 6 for p in slots(r, f, 240)] == [6])
     return builder
 
 
@@ -451,6 +487,11 @@ def case_saturation():
     builder.idle(100)
     builder.frame(make_frame(builder.rng, random_targets(builder.rng, 3), noise=100))
     builder.drain()
+    reads = builder.stimulus.reads
+    builder.check("FRAME_DROPS held at 65535", lambda r: r.value_at(FRAME_DROPS, reads[0][0]) == model.COUNTER_MAX)
+    builder.check("FRAME_DROPS cleared", lambda r: r.value_at(FRAME_DROPS, reads[1][0]) == 0)
+    builder.check("chirp tag wrapped", lambda r: tags_of(r) == [(model.COUNTER_MAX + 7) & model.TAG_MASK])
+    builder.check("three drops after the clear", lambda r: r.counters == (0, 0, 3))
     return builder
 
 
@@ -511,6 +552,17 @@ def case_core_reset():
     builder.idle(150)
     builder.frame(scene())
     builder.drain()
+
+    first_reset = builder.stimulus.resets[0][0]
+    last_reset = builder.stimulus.resets[-1][0]
+
+    def silent_until_enabled(result):
+        resumed = min(edge for _, edge, _ in result.frames if edge > first_reset)
+        return not [c for c, _ in result.transfers if first_reset <= c <= resumed]
+    builder.check("records waiting at the first reset", lambda r: r.trace[first_reset - 1][4] > 1)
+    builder.check("records leaving at the last reset", lambda r: r.trace[last_reset - 1][8] == 1 and
+                  [c for c, _ in r.transfers if last_reset - 150 < c < last_reset])
+    builder.check("no record before ENABLE is written again", silent_until_enabled)
     return builder
 
 
@@ -533,6 +585,8 @@ def case_chirp_tag():
     builder.frame(make_frame(rng, random_targets(rng, 5), noise=100))
     builder.frame(make_frame(rng, random_targets(rng, 5), noise=100))
     builder.drain()
+    builder.check("frames tagged 100 and 101", lambda r: tags_of(r) == [100, 101])
+    builder.check("no frame drop while ENABLE is 0", lambda r: r.counters[2] == 0)
     return builder
 
 

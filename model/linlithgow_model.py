@@ -243,11 +243,10 @@ def read_stimulus(path):
                 elif kind == "I":
                     stimulus.add_idle(int(fields[1]), int(fields[2]))
                 elif kind == "S":
-                    stimulus.setup.append((int(fields[1]), int(fields[2])))
-                elif kind == "W":
-                    stimulus.writes.append(tuple(int(f) for f in fields[1:4]))
-                elif kind == "R":
-                    stimulus.reads.append(tuple(int(f) for f in fields[1:4]))
+                    stimulus.setup.append((int(fields[1]), int(fields[2], 16)))
+                elif kind in "WR":
+                    access = (int(fields[1]), int(fields[2]), int(fields[3], 16))
+                    (stimulus.writes if kind == "W" else stimulus.reads).append(access)
                 elif kind == "X" and fields[1] == "core":
                     stimulus.resets.append((int(fields[2]), int(fields[3])))
                 else:
@@ -260,14 +259,14 @@ def read_stimulus(path):
 def write_stimulus(path, stimulus, header):
     items = collections.defaultdict(list)
     for cycle, addr, data in stimulus.writes:
-        items[cycle].append("W %d %d %d" % (cycle, addr, data))
+        items[cycle].append("W %d %d %x" % (cycle, addr, data))
     for cycle, addr, expected in stimulus.reads:
-        items[cycle].append("R %d %d %d" % (cycle, addr, expected))
+        items[cycle].append("R %d %d %x" % (cycle, addr, expected))
     for cycle, length in stimulus.resets:
         items[cycle].append("X core %d %d" % (cycle, length))
 
     lines = ["# " + text for text in header]
-    lines += ["S %d %d" % pair for pair in stimulus.setup]
+    lines += ["S %d %x" % pair for pair in stimulus.setup]
     idle_count = 0
     idle_ready = None
     for cycle in range(stimulus.cycles + 1):
