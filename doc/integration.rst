@@ -1,0 +1,153 @@
+.. ============================================================================
+.. integration.rst  Notes for placing the block in the chip
+.. ============================================================================
+
+===============================
+Linlithgow-BF Integration Notes
+===============================
+
+-------
+1 Block
+-------
+
+``linlithgow_bf`` is a hard block with sixteen SRAM macros inside it. It sits between the range FFT, which abuts its
+west edge, and the point-cloud packer, which lies across the core from its east edge. It has one supply pair, VDD
+and VSS, and two clocks. The planned core is about 2,345 x 1,675 um, with a margin of about 10 um around it. The
+outline is to be measured at the first synthesis, and the LEF view gives the final size. The base revision and the
+automotive stepping share the outline, the pins and the clock tree, and the stepping differs only by a timing ECO.
+
+------
+2 Pins
+------
+
+2.1 West edge
+~~~~~~~~~~~~~
+
+The spectra pins lie on Metal3 along the west edge beside the two bank tiers. They are ordered by bit, with bit i
+of the eight lanes side by side, so each bit of the write rotator is a local selection. The range FFT should present
+its outputs in the same order so that the bus runs straight. From south to north the order is as follows.
+
+===================  =========================================================================================
+Position from south  Pins
+===================  =========================================================================================
+0 to 7               ``spec_data[0]``, ``spec_data[32]``, ``spec_data[64]``, and so on to ``spec_data[224]``
+8i to 8i+7           ``spec_data[i]``, ``spec_data[32+i]``, and so on to ``spec_data[224+i]``, for i = 0 to 31
+248 to 255           ``spec_data[31]``, ``spec_data[63]``, and so on to ``spec_data[255]``
+256 to 257           ``spec_valid``, ``spec_chirp_start``
+258 to 260           ``spec_pixel[0]`` to ``spec_pixel[2]``
+261 to 266           ``spec_bin[0]`` to ``spec_bin[5]``
+===================  =========================================================================================
+
+The sideband pins follow the last data bit at the north end, next to the input registers of tier 1. Their nets to
+the lower tier are longer but have ample slack.
+
+2.2 East and south edges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detection pins (``det_valid``, ``det_ready`` and ``det_data``) lie on Metal3 along the east edge, south of the
+banks and beside the output register. The clocks, resets, register port and test pins lie on Metal2 along the
+south edge under the east column. The pin placer orders the pins within these two groups, and the LEF view gives
+their positions.
+
+------------------------
+3 Clocks and port timing
+------------------------
+
+The block's clocks are listed below.
+
+============  ===============  ====================================  ======================
+Clock         Source           Operation                             Scan shift
+============  ===============  ====================================  ======================
+``clk_core``  pixel ADC clock  120 MHz                               25 MHz from the tester
+``clk_cfg``   register master  25 MHz, asynchronous to ``clk_core``  25 MHz from the tester
+============  ===============  ====================================  ======================
+
+The clock tree of ``clk_core`` is built inside the block from a pin on the south edge. Its insertion delay is in the
+Liberty view and stays within the specification's limit. The port budgets are those of the Linlithgow-BF
+Beamformer Specification, section 13. They count from the mean clock arrival at the block's port registers, so the
+chip must balance its own launch and capture registers against that arrival. The block was timed with its clock
+inputs driven by ``sg13g2_buf_8``, other inputs by ``sg13g2_buf_2`` and every output loaded with 20 fF.
+
+---------------------
+4 Resets and start-up
+---------------------
+
+Both resets are active low and may be asserted at any time without regard to the clocks. They are released through
+synchronizers inside the block. ``rst_cfg_n`` also clears a part of the bridge in the ``clk_core`` domain
+synchronously, so ``clk_core`` must run while ``rst_cfg_n`` is low, and the pulse must meet the minimum width of the
+Linlithgow-BF Port and Register Interface, section 6.2. A start-up runs as follows:
+
+1. Start both clocks and hold ``rst_core_n`` and ``rst_cfg_n`` low. In operation ``scan_en`` and ``test_mode``
+   are tied low.
+2. Release both resets, in either order.
+3. Write CFAR_SCALE, MAGNITUDE_THRESHOLD and NOISE_FLOOR.
+4. Write 1 to CONTROL. Frames begin at the next chirp start.
+
+A ``clk_core`` reset alone clears the configuration as well, so steps 3 and 4 must be repeated after it. A
+``clk_cfg`` reset alone leaves the configuration and the datapath running. During scan flyback and eye-safety off
+time no spectra arrive, and the block's clock gates hold the datapath still without any register write.
+
+---------------
+5 Register port
+---------------
+
+The register port is a request and acknowledge handshake in the ``clk_cfg`` domain. The master sets the command,
+raises ``cfg_req`` and holds both until ``cfg_ack``, then lowers ``cfg_req``. Read data is valid only in the
+``cfg_ack`` cycle. The cycle counts, the register map and the outcome of every collision are in the Linlithgow-BF
+Port and Register Interface, sections 4, 5 and 7. The master must not give up on an access that has not been
+acknowledged. If it has to, it must reset the port with ``rst_cfg_n``, after which a write may or may not have been
+done.
+
+Software reads a drop counter and then clears it with a write. Events that fall between the read and the clearing
+write are lost, and a counter that is left alone saturates.
+
+------
+6 Scan
+------
+
+Full scan uses nine chains, and each chain stays in one clock domain, so none needs a lockup latch. The chains are
+stitched by location in the layout, and the hand-off netlist gives their order and lengths, which are to be
+measured at stitching. The chains are listed below.
+
+======  ================================  ==================================  ============  ====================================
+Chain   Input                             Output                              Clock         Flops
+======  ================================  ==================================  ============  ====================================
+0 to 7  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``  ``clk_core``  about 920 each
+8       ``scan_in[8]``                    ``scan_out[8]``                     ``clk_cfg``   the register port's ``clk_cfg`` half
+======  ================================  ==================================  ============  ====================================
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. In capture, ``scan_en`` is 0 and
+``test_mode`` stays 1, which bypasses the reset synchronizers so that the tester controls both resets directly.
+The clock gates are transparent while ``scan_en`` is 1. The SRAMs are not in the chains, and their BIST pins are
+tied inactive inside the block, so the banks can be tested only through the functional path.
+
+----------
+7 Supplies
+----------
+
+The block has one supply pair, VDD and VSS. Vertical TopMetal1 stripes are its supply pins. Inside, Metal5 stripes
+run east to west over the Metal1 rails and cross the SRAMs' Metal4 supply straps, and the SRAMs' array supply is
+tied to VDD. The block uses Metal1 to Metal5 for signals and Metal1 to TopMetal1 for its grid. TopMetal2 is free
+for the chip, which connects its grid to the TopMetal1 stripes and may route over the block on TopMetal2 only.
+
+The block is signed off at a static IR drop of 3% per rail, measured from its TopMetal1 pins. The drop of the chip
+grid down to those pins adds to it, so the chip budget must allow for both levels.
+
+----------------
+8 Hand-off views
+----------------
+
+The Makefile builds the views below from a clean checkout for both revisions. Their figures are to be measured at
+sign-off, and the README states whether the design is signed off.
+
+==========  ===================================================================================================================
+View        Content
+==========  ===================================================================================================================
+GDS         full layout with the SRAM macros merged
+LEF         abstract with signal pins on Metal2 and Metal3, supply pins on TopMetal1 and blockages up to TopMetal1
+Liberty     timing model of the block at the slow and fast corners
+Netlist     Verilog after routing, with scan flops and stitched chains
+SPEF        parasitics of the routed block at the slow and fast corners
+SDC         constraints of the ``func`` and ``shift`` modes
+ECO script  the timing-only script that turns the base database into the automotive stepping, with its timing and power reports
+==========  ===================================================================================================================
