@@ -34,14 +34,14 @@ results of those tests and runs are kept in the runs table.
      - The write set changes only when a frame completes, so a dropped frame's set is reused. An assertion in
        ``bank_pair`` checks that the set being read is not written.
      - ``test=frame_errors``, with early chirp starts and sideband errors during a readout and the later frames
-       checked bit-exact. The assertion in ``bank_pair`` in every run.
+       checked bit-exact. The assertion in ``bank_pair`` in all runs.
    * - R2
      - Bank clock pins 0.3 to 0.5 ns ahead of the registers take most of the 0.6 ns skew limit and leave 0.1 to
        0.3 ns for about 7,400 flops behind clock gates of 0.41 ns at the slow corner.
      - serious
      - The bank clock pins are balanced with the registers. The SRAM input hold is met by delay cells at the bank
        inputs in the channels, and the read path keeps 0.96 ns without a clock offset.
-     - Clock insertion and skew over every sink, banks included, and slack at both corners in the first full pass
+     - Clock insertion and skew over all sinks, banks included, and slack at both corners in the first full pass
        (runs table).
    * - R3
      - ``det_data`` taken from the FIFO's 32-to-1 read multiplexer, whose select drives 384 multiplexer inputs,

@@ -65,8 +65,8 @@ Clock         Source           Operation                             Scan shift
 The clock tree of ``clk_core`` is built inside the block from a pin on the south edge. Its insertion delay is in the
 Liberty view and stays within the specification's limit. The port budgets are those of the Linlithgow-BF
 Beamformer Specification, section 13. They count from the mean clock arrival at the block's port registers, so the
-chip must balance its own launch and capture registers against that arrival. The block was timed with its clock
-inputs driven by ``sg13g2_buf_8``, other inputs by ``sg13g2_buf_2`` and every output loaded with 20 fF.
+chip must balance its launch and capture registers against that arrival. The block was timed with its clock
+inputs driven by ``sg13g2_buf_8``, other inputs by ``sg13g2_buf_2`` and each output loaded with 20 fF.
 
 ---------------------
 4 Resets and start-up
@@ -93,7 +93,7 @@ time no spectra arrive, and the block's clock gates hold the datapath still with
 
 The register port is a request and acknowledge handshake in the ``clk_cfg`` domain. The master sets the command,
 raises ``cfg_req`` and holds both until ``cfg_ack``, then lowers ``cfg_req``. Read data is valid only in the
-``cfg_ack`` cycle. The cycle counts, the register map and the outcome of every collision are in the Linlithgow-BF
+``cfg_ack`` cycle. The cycle counts, the register map and the outcome of each collision are in the Linlithgow-BF
 Port and Register Interface, sections 4, 5 and 7. The master must not give up on an access that has not been
 acknowledged. If it has to, it must reset the port with ``rst_cfg_n``, after which a write may or may not have been
 done.

@@ -51,7 +51,7 @@ In operation ``scan_en`` and ``test_mode`` are held at 0. The scan chains exist 
 2.1 Beats
 ~~~~~~~~~
 
-A beat is a ``clk_core`` cycle with ``spec_valid`` high. The block has no ready signal and never stalls the range
+A beat is a ``clk_core`` cycle with ``spec_valid`` high. The block has no ready signal and does not stall the range
 FFT. In a cycle with ``spec_valid`` low the other ``spec_*`` inputs are ignored. A beat of pixel p and bin group g
 carries bin 8g+j in lane j (``spec_data[32j+31:32j]``), with I in the low 16 bits and Q in the high 16 bits of the
 lane, both two's complement. The position of a beat is 64p + g.
@@ -134,7 +134,7 @@ below are taken in order, each from the state before the edge:
    before the edge. A record leaving Q at the same edge gives no room. The other arriving records are dropped, and
    FIFO_DROPS is raised by their number.
 
-An arriving record never goes straight into O, so it reaches O one edge after it enters Q at the earliest. The FIFO
+An arriving record does not go straight into O, so it reaches O one edge after it enters Q at the earliest. The FIFO
 level is the size of Q plus 1 when O is valid, from 0 to 33.
 
 -----------
@@ -192,7 +192,7 @@ start, and the whole frame is judged with those values. A later write applies fr
 
 The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds all four unchanged until
 it samples ``cfg_ack`` high. ``cfg_ack`` is high for one ``clk_cfg`` cycle per access. ``cfg_rdata`` holds the read
-data in that cycle for a read and is 0 in every other cycle. The block takes the request at the first ``clk_cfg``
+data in that cycle for a read and is 0 in all other cycles. The block takes the request at the first ``clk_cfg``
 edge, C0, at which ``cfg_req`` is high and the bridge is idle. An access then runs as follows, with both clocks at
 their nominal periods and the ``clk_core`` domain out of reset.
 

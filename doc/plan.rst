@@ -33,8 +33,8 @@ timing-only ECO on the routed base database with a higher hold margin and a tigh
 2 Ports
 -------
 
-The ports fall into five groups. Their names are fixed, because the sign-off limits match them by prefix. Every
-port is a scalar or a packed vector. Each port, the record format, the register map and all rules seen at the ports
+The ports fall into five groups. Their names are fixed, because the sign-off limits match them by prefix. All
+ports are scalars or packed vectors. Each port, the record format, the register map and all rules seen at the ports
 are given in the Linlithgow-BF Port and Register Interface.
 
 =================  ===================================================================================  =====  ============
@@ -66,7 +66,7 @@ Mode       ``clk_core``  ``clk_cfg``          Case analysis                     
 3.2 Resets
 ~~~~~~~~~~
 
-Each clock domain has its own active-low reset. A reset is asserted asynchronously and released through a
+Each clock domain has an active-low reset. A reset is asserted asynchronously and released through a
 two-stage ``reset_synchronizer`` in its domain. In ``test_mode`` the synchronizer is bypassed, so the tester drives
 the reset directly. Only control state is reset. Datapath registers are qualified by valid flags and have no reset.
 What each reset clears, and how the register port behaves across resets, is specified in the Linlithgow-BF Port and
@@ -77,7 +77,7 @@ Register Interface, section 6.
 
 The only crossing between the domains is the register port bridge (section 7). Each handshake level passes a
 two-stage ``bit_synchronizer``. The command and the read data cross as buses qualified by those levels, and they are
-held stable while they are sampled. The resets enter their own domain through ``reset_synchronizer``, and the
+held stable while they are sampled. Each reset enters its domain through ``reset_synchronizer``, and the
 bridge's ``clk_core`` half receives ``rst_cfg_n`` through a ``bit_synchronizer``.
 
 3.4 Clock structure
@@ -87,14 +87,14 @@ bridge's ``clk_core`` half receives ``rst_cfg_n`` through a ``bit_synchronizer``
 second and third bank columns and branches east and west along both bank channels, and a second branch serves the
 strip south of the banks. No clock gate sits at the root or in the trunk. Gates sit beside the register groups they
 drive (section 8.2). The bank clock pins are ungated and are balanced with the register sinks, so they count in the
-skew limit like any flop. ``clk_cfg`` drives only the bridge's ``clk_cfg`` half and gets a small tree of its own
+skew limit like any flop. ``clk_cfg`` drives only the bridge's ``clk_cfg`` half and gets a small separate tree
 beside the south pins. The budget of the tree is derived in section 11.6.
 
 --------------------
 4 Pipeline and units
 --------------------
 
-Every unit is a module in a file of its own. SRAMs, clock gates and synchronizers are instantiated only through the
+Each unit is a module in a separate file. SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``sram_512x32``, ``clock_gate``, ``bit_synchronizer`` and ``reset_synchronizer``.
 
 4.1 Write side
@@ -191,7 +191,7 @@ Beam k leaves in bits 40k+39 to 40k, with I in the low 20 bits and Q in the high
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The magnitude is m = max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), a 19-bit unsigned value. Bins 5 to 506 are
-tested, and the other bins never give a detection. For beam k and bin b the reference sum S is the 22-bit sum of the
+tested, and the other bins give no detection. For beam k and bin b the reference sum S is the 22-bit sum of the
 magnitudes of bins b-5 to b-2 and b+2 to b+5. The cell is a detection when both of the following hold:
 
 - 128 m > CFAR_SCALE x max(S, NOISE_FLOOR), with the 8-bit scale in 4.4 format,
@@ -237,7 +237,7 @@ seen at the port are specified in the Linlithgow-BF Port and Register Interface,
 Full scan uses ``sg13g2_sdfrbpq`` flops in nine chains. Chains 0 to 7 hold the ``clk_core`` domain at about 920
 flops each, and chain 8 holds the ``clk_cfg`` domain, so no chain needs a lockup latch. The flops are swapped in
 after the floorplan, and the chains are stitched by location after the first global placement. No chain ends on the
-first stage of a synchronizer. ``scan_en`` gets its own buffer tree. The RTL ties ``scan_out`` to 0 and leaves
+first stage of a synchronizer. ``scan_en`` is driven by a separate buffer tree. The RTL ties ``scan_out`` to 0 and leaves
 ``scan_in`` unread. The SRAM BIST pins are tied inactive, so the banks are tested through the functional path.
 
 8.2 Clock gating and idle power
@@ -274,7 +274,7 @@ Register port             250    700
 Total                     7,570  32,000
 ========================  =====  ======
 
-The bank read path sets the clock (section 11.3). Every other path has at least 2 ns of slack at placement by
+The bank read path sets the clock (section 11.3). All other paths have at least 2 ns of slack at placement by
 design. The hold delay cells at the bank inputs take under 3% of the cell area (section 11.4).
 
 ------------
@@ -299,9 +299,9 @@ Row, north to south  Orientation  Banks        Pins face
 ===================  ===========  ===========  =========
 
 Bank A_m (``gen_bank[m].u_bank_pair.u_sram_a``) sits directly above B_m (``u_sram_b``), so their shared write data
-runs straight across the channel and each capture register sits at its own bank's pins. Banks in a row stand 20 um
+runs straight across the channel and each capture register sits at the pins of its bank. Banks in a row stand 20 um
 apart, with a 60 um gap between the second and third columns for the clock trunk and control. Rows 2 and 3 stand
-back to back, 10 um apart. Every macro has a keep-out halo, and rows too narrow for tap cells beside a macro are
+back to back, 10 um apart. Each macro has a keep-out halo, and rows too narrow for tap cells beside a macro are
 blocked.
 
 10.2 Logic regions
@@ -355,7 +355,7 @@ cells. Hold cells, clock buffers and repair buffers are added after placement, s
 11.2 Channels
 ~~~~~~~~~~~~~
 
-Each channel faces eight banks. Every bank has 44 driven inputs (9 address, 32 data, ``A_MEN``, ``A_WEN`` and
+Each channel faces eight banks. Each bank has 44 driven inputs (9 address, 32 data, ``A_MEN``, ``A_WEN`` and
 ``A_REN``), 32 outputs and a clock, so 616 signal pins open onto a channel on Metal2. Along the channel the wires
 run on Metal3 and Metal5 at a pitch of 0.42 um, which gives 2 x 120 / 0.42 = 570 horizontal tracks less the share
 of the Metal5 supply stripes. The busiest cut is at the east mouth, where the 4 x 64 capture outputs of the
@@ -423,7 +423,7 @@ keeps the FIFO's 32-to-1 read multiplexer out of the output budget.
 11.6 Clock budget
 ~~~~~~~~~~~~~~~~~
 
-The insertion limit of ``clk_core`` at the slow corner covers every sink, the bank clock pins included, and is
+The insertion limit of ``clk_core`` at the slow corner covers all sinks, the bank clock pins included, and is
 shared as follows.
 
 ================  ===  ===============================================================
