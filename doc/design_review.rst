@@ -31,10 +31,10 @@ results of those tests and runs are kept in the runs table.
        100 cycles in. With strict alternation of the sets, frame N+2 is written into set A during its readout, the
        banks see a write and a read in one cycle, and frame N loses its bins from about 120 on.
      - serious
-     - The write set changes only when a frame completes, so a dropped frame's set is reused. An assertion in
-       ``bank_pair`` checks that the set being read is not written.
+     - The write set changes only when a frame completes, so a dropped frame's set is reused. The assertion
+       ``set_collision`` in ``bank_pair`` checks that the set being read is not written.
      - ``test=frame_errors``, with early chirp starts and sideband errors during a readout and the later frames
-       checked bit-exact. The assertion in ``bank_pair`` in all runs.
+       checked bit-exact. The assertion ``set_collision`` in all runs.
    * - R2
      - Bank clock pins 0.3 to 0.5 ns ahead of the registers take most of the 0.6 ns skew limit and leave 0.1 to
        0.3 ns for about 7,400 flops behind clock gates of 0.41 ns at the slow corner.

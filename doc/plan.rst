@@ -356,7 +356,7 @@ cells. Hold cells, clock buffers and repair buffers are added after placement, s
 ~~~~~~~~~~~~~
 
 Each channel faces eight banks. Each bank has 44 driven inputs (9 address, 32 data, ``A_MEN``, ``A_WEN`` and
-``A_REN``), 32 outputs and a clock, so 616 signal pins open onto a channel on Metal2. Along the channel the wires
+``A_REN``), 32 outputs and a clock, so 616 pins open onto a channel on Metal2. Along the channel the wires
 run on Metal3 and Metal5 at a pitch of 0.42 um, which gives 2 x 120 / 0.42 = 570 horizontal tracks less the share
 of the Metal5 supply stripes. The busiest cut is at the east mouth, where the 4 x 64 capture outputs of the
 channel's four bank pairs leave for the read rotator, with about 30 control and scan nets beside them. Between bank
