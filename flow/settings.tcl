@@ -1,0 +1,114 @@
+# ============================================================================
+# settings.tcl  Layout flow settings by stage
+# ============================================================================
+
+# Read an environment override or take the default
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Design and results
+# ----------------------------------------------------------------------------
+set design_name   linlithgow_bf
+set project_root  [file normalize [file join [file dirname [info script]] ..]]
+set netlist       [flow_setting SYNTH_NETLIST $project_root/build/synth/$design_name.v]
+set sdc_file      [flow_setting SDC_FILE      $project_root/constraints/func.sdc]
+set results_dir   [flow_setting RESULTS_DIR   $project_root/build/flow]
+set thread_count  [flow_setting FLOW_THREADS  4]
+file mkdir $results_dir
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set bank_master   RM_IHPSG13_1P_512x32_c2_bm_bist
+
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/$bank_master.lef]
+set slow_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib]
+set rc_file       $platform_dir/setRC.tcl
+
+set site_name     CoreSite
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization  0.53
+set core_aspect       1.4
+# Margins keep the core on the site, row and track grids
+set core_margin_x     10.08
+set core_margin_y     11.34
+
+# Bank array: north to south, with set letter, first bank and orientation
+set bank_rows {
+    {a 0 R0}
+    {b 0 MX}
+    {a 4 R0}
+    {b 4 MX}
+}
+set west_column       200.0
+set bank_spacing      20.0
+set trunk_spacing     60.0
+set channel_height    120.0
+set tier_spacing      10.0
+set macro_halo        5.0
+set min_row_width     14.0
+
+# Routing tracks on the cells' grid
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+set signal_layers     Metal2-Metal5
+set top_signal_layer  Metal5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal2
+set pin_corner_keepout    20.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width            0.44
+set strap_layer           TopMetal1
+set strap_width           2.2
+set strap_pitch           75.6
+set strap_offset          13.6
+set bank_stripe_layer     Metal5
+set bank_stripe_width     2.0
+set bank_stripe_pitch     20.0
+set bank_stripe_offset    5.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_flop_swaps       {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_enable_port      scan_en
+set scan_core_clock       clk_core
+set scan_core_chains      8
+set scan_cfg_clock        clk_cfg
+set scan_cfg_chain        8
+set scan_band_height      18.9
+set scan_port_buffer      sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density         0.60
+set place_seed            1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set report_path_count     10
