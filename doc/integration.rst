@@ -24,8 +24,8 @@ automotive stepping share the outline, the pins and the clock tree, and the step
 ~~~~~~~~~~~~~
 
 The spectra pins lie on Metal3 along the west edge beside the two bank tiers. They are ordered by bit, with bit i
-of the eight lanes side by side, so each bit of the write rotator is a local selection. The range FFT should present
-its outputs in the same order so that the bus runs straight. From south to north the order is as follows.
+of the eight lanes side by side, for the reason given in the Linlithgow-BF Beamformer Specification, section 10.2.
+The range FFT should present its outputs in the same order so that the bus runs straight. From south to north the order is as follows.
 
 ===================  =========================================================================================
 Position from south  Pins
@@ -38,8 +38,8 @@ Position from south  Pins
 261 to 266           ``spec_bin[0]`` to ``spec_bin[5]``
 ===================  =========================================================================================
 
-The sideband pins follow the last data bit at the north end, next to the input registers of tier 1. Their nets to
-the lower tier are longer but have ample slack.
+The sideband pins follow the last data bit at the north end, beside tier 1. Their nets to the lower tier are
+longer but have ample slack.
 
 2.2 East and south edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
