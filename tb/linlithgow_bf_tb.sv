@@ -1,0 +1,1263 @@
+`timescale 1ns/1ps
+// ============================================================================
+// linlithgow_bf_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+module linlithgow_bf_tb;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk_core         = 1'b0;
+  logic         clk_cfg          = 1'b0;
+  logic         rst_core_n       = 1'b0;
+  logic         rst_cfg_n        = 1'b0;
+  logic         spec_valid       = 1'b0;
+  logic         spec_chirp_start = 1'b0;
+  logic [2:0]   spec_pixel       = '0;
+  logic [5:0]   spec_bin         = '0;
+  logic [255:0] spec_data        = '0;
+  logic         det_valid;
+  logic         det_ready        = 1'b1;
+  logic [47:0]  det_data;
+  logic         cfg_req          = 1'b0;
+  logic         cfg_write        = 1'b0;
+  logic [3:0]   cfg_addr         = '0;
+  logic [31:0]  cfg_wdata        = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en          = 1'b0;
+  logic         test_mode        = 1'b0;
+  logic [8:0]   scan_in          = '0;
+  logic [8:0]   scan_out;
+
+  linlithgow_bf dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .spec_valid      (spec_valid),
+    .spec_chirp_start(spec_chirp_start),
+    .spec_pixel      (spec_pixel),
+    .spec_bin        (spec_bin),
+    .spec_data       (spec_data),
+    .det_valid       (det_valid),
+    .det_ready       (det_ready),
+    .det_data        (det_data),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [3:0] CONTROL             = 4'd0;
+  localparam logic [3:0] CFAR_SCALE          = 4'd1;
+  localparam logic [3:0] MAGNITUDE_THRESHOLD = 4'd2;
+  localparam logic [3:0] NOISE_FLOOR         = 4'd3;
+  localparam logic [3:0] PEAK_DROPS          = 4'd4;
+  localparam logic [3:0] FIFO_DROPS          = 4'd5;
+  localparam logic [3:0] FRAME_DROPS         = 4'd6;
+  localparam logic [3:0] STATUS              = 4'd7;
+
+  localparam real CFG_PERIOD_NS  = 40.0;
+  localparam real CFG_PHASE_NS   = 13.7;
+  localparam real DRIVE_NS       = 1.0;
+  localparam int  ACK_TIMEOUT    = 2000;
+  localparam int  LATENCY_LIMIT  = 24;
+  localparam int  FRAME_BEATS    = 512;
+  localparam int  FIFO_CAPACITY  = 33;
+  localparam int  READOUT_CYCLES = 512 + 40;
+  localparam int  TAG_MODULUS    = 2048;
+
+  // Reset pulse on clk_cfg, above the 3 clk_core plus 2 clk_cfg cycles required
+  localparam real CFG_RESET_NS   = 200.0;
+
+  // ==========================================================================
+  // Run settings and clocks
+  // ==========================================================================
+
+  string test_name      = "workload";
+  int    seed           = 1;
+  real   core_period_ns = 8.333;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // clk_cfg starts at an odd phase so that its edges drift across clk_core
+  initial begin
+    #(CFG_PHASE_NS);
+    forever begin
+      clk_cfg = ~clk_cfg;
+      #(CFG_PERIOD_NS / 2.0);
+    end
+  end
+
+  int core_edge = 0;
+  int cfg_edge  = 0;
+
+  always @(posedge clk_core) core_edge++;
+  always @(posedge clk_cfg) cfg_edge++;
+
+  // ==========================================================================
+  // Errors, random numbers and watchdog
+  // ==========================================================================
+
+  int  errors      = 0;
+  real watchdog_ns = 300000.0;
+
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors > 20) $display("%0d errors in all", errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void extend_watchdog(real nanoseconds);
+    watchdog_ns = $realtime + nanoseconds;
+  endfunction
+
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        report_error($sformatf("watchdog expired in test %s", test_name));
+        finish_run();
+      end
+    end
+  end
+
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  function automatic logic [31:0] register_mask(logic [3:0] address);
+    case (address)
+      CONTROL:             return 32'h0000_0001;
+      CFAR_SCALE:          return 32'h0000_00ff;
+      MAGNITUDE_THRESHOLD: return 32'h0007_ffff;
+      NOISE_FLOOR:         return 32'h003f_ffff;
+      default:             return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(logic [3:0] address);
+    return (address == CFAR_SCALE) ? 32'h30 : 32'h0;
+  endfunction
+
+  function automatic string describe(logic [47:0] record);
+    return $sformatf("bin %0d position %0d magnitude %0d tag %0d",
+                     record[8:0], record[17:9], record[36:18], record[47:37]);
+  endfunction
+
+  // ==========================================================================
+  // Frame tracker
+  // ==========================================================================
+
+  // Follows the frame rules at the spectra port to know the edge T that
+  // samples each frame's 512th beat and the chirp tag of each frame.
+  bit   tracker_enable   = 1'b0;
+  bit   tracker_in_frame = 1'b0;
+  int   tracker_beat     = 0;
+  int   tracker_tag      = 0;
+  int   chirp_count      = 0;
+  int   ignore_until     = 0;
+  int   frame_end_edge[int];
+  int   frame_tags[$];
+  int   frame_ends[$];
+  real  last_frame_ns    = 0.0;
+
+  function automatic void tracker_core_reset();
+    tracker_enable   = 1'b0;
+    tracker_in_frame = 1'b0;
+    chirp_count      = 0;
+    ignore_until     = 32'h7fff_ffff;
+  endfunction
+
+  // Beats at the first two edges after rst_core_n rises are still in reset
+  function automatic void tracker_core_release(int first_edge);
+    ignore_until = first_edge + 1;
+  endfunction
+
+  function automatic void track_beat(int edge_number, bit chirp, logic [2:0] pixel, logic [5:0] group);
+    int expected_pixel;
+    int expected_group;
+    if (edge_number <= ignore_until) return;
+    if (chirp) begin
+      tracker_in_frame = 1'b0;
+      if (tracker_enable && pixel == 0 && group == 0) begin
+        tracker_in_frame = 1'b1;
+        tracker_beat     = 1;
+        tracker_tag      = chirp_count;
+      end
+      chirp_count = (chirp_count + 1) % TAG_MODULUS;
+    end else if (tracker_in_frame) begin
+      expected_pixel = tracker_beat / 64;
+      expected_group = tracker_beat % 64;
+      if (pixel == expected_pixel && group == expected_group) tracker_beat++;
+      else tracker_in_frame = 1'b0;
+    end
+    if (tracker_in_frame && tracker_beat == FRAME_BEATS) begin
+      tracker_in_frame            = 1'b0;
+      frame_end_edge[tracker_tag] = edge_number;
+      frame_tags.push_back(tracker_tag);
+      frame_ends.push_back(edge_number);
+      last_frame_ns = $realtime;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Spectra port drivers
+  // ==========================================================================
+
+  // Inputs are changed DRIVE_NS after a rising clk_core edge and sampled at the next one
+  task automatic drive_idle(bit ready);
+    spec_valid       = 1'b0;
+    spec_chirp_start = next_random() % 2 == 1;
+    spec_pixel       = next_random() % 8;
+    spec_bin         = next_random() % 64;
+    for (int word = 0; word < 8; word++) spec_data[32 * word +: 32] = next_random();
+    det_ready = ready;
+  endtask
+
+  task automatic drive_beat(bit chirp, logic [2:0] pixel, logic [5:0] group, logic [255:0] data, bit ready);
+    spec_valid       = 1'b1;
+    spec_chirp_start = chirp;
+    spec_pixel       = pixel;
+    spec_bin         = group;
+    spec_data        = data;
+    det_ready        = ready;
+    track_beat(core_edge + 1, chirp, pixel, group);
+  endtask
+
+  task automatic next_core_cycle();
+    @(posedge clk_core);
+    #(DRIVE_NS);
+  endtask
+
+  task automatic idle_cycles(int count, bit ready);
+    repeat (count) begin
+      drive_idle(ready);
+      next_core_cycle();
+    end
+  endtask
+
+  // ==========================================================================
+  // Register port driver
+  // ==========================================================================
+
+  int  cfg_resets       = 0;
+  int  requests_raised  = 0;
+  bit  ack_seen_in_access = 1'b0;
+
+  always @(negedge rst_cfg_n) cfg_resets++;
+
+  // The request is raised DRIVE_NS after a clk_cfg edge and held until cfg_ack
+  // is sampled; it then stays low for exactly one cycle. A clk_cfg reset ends
+  // the access with done low.
+  task automatic cfg_access(bit write, logic [3:0] address, logic [31:0] data, bit wait_edge,
+                            output logic [31:0] read_data, output bit done);
+    int resets_at_start;
+    done      = 1'b0;
+    read_data = '0;
+    if (wait_edge) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+    end
+    resets_at_start = cfg_resets;
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    requests_raised++;
+    for (int cycle = 0; cycle < ACK_TIMEOUT && !done; cycle++) begin
+      @(negedge clk_cfg);
+      if (cfg_resets != resets_at_start) break;
+      if (cfg_ack) begin
+        read_data = cfg_rdata;
+        done      = 1'b1;
+      end
+    end
+    if (cfg_resets != resets_at_start) begin
+      cfg_req = 1'b0;
+      return;
+    end
+    if (!done) report_error($sformatf("no cfg_ack within %0d clk_cfg cycles for address %0d", ACK_TIMEOUT, address));
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    cfg_req   = 1'b0;
+    cfg_wdata = next_random();
+    if (done && write && address == CONTROL) tracker_enable = data[0];
+  endtask
+
+  task automatic write_register(logic [3:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    cfg_access(1'b1, address, data, 1'b1, unused, done);
+  endtask
+
+  task automatic read_register(logic [3:0] address, output logic [31:0] data);
+    bit done;
+    cfg_access(1'b0, address, '0, 1'b1, data, done);
+  endtask
+
+  task automatic check_register(logic [3:0] address, logic [31:0] expected, string context_text);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      report_error($sformatf("%s: register %0d read 0x%08h, expected 0x%08h", context_text, address, value, expected));
+  endtask
+
+  // ==========================================================================
+  // Port monitors
+  // ==========================================================================
+
+  typedef enum {EXPECT_NONE, EXPECT_CASE, EXPECT_LIST} expect_mode_t;
+
+  expect_mode_t expect_mode = EXPECT_NONE;
+  bit           checks_on   = 1'b0;
+  bit           check_latency = 1'b0;
+  int           origin      = 0;
+
+  // Case transfers (stream cycle and record) and directed records (record only)
+  int          expected_cycle[$];
+  logic [47:0] expected_record[$];
+  int          expected_index = 0;
+  logic [47:0] directed_record[$];
+  int          directed_index = 0;
+  int          transfer_mismatches = 0;
+
+  // Every transfer of the run, for the figures
+  int          transfer_edge[$];
+  logic [47:0] transfer_record[$];
+  int          largest_latency = -1000;
+  int          idle_start_edge = 32'h7fff_ffff;
+
+  logic        last_valid = 1'b0;
+  logic        last_ready = 1'b0;
+  logic        last_reset = 1'b1;
+  logic [47:0] last_data  = '0;
+  int          presented_edge = 0;
+
+  function automatic void take_transfer(int edge_number, logic [47:0] record);
+    int latency;
+    int bin;
+    bin = int'(record[8:0]);
+    if (frame_end_edge.exists(int'(record[47:37]))) begin
+      latency = presented_edge - (frame_end_edge[int'(record[47:37])] + 3 + bin);
+      if (latency > largest_latency) largest_latency = latency;
+      if (check_latency && latency > LATENCY_LIMIT)
+        report_error($sformatf("latency %0d cycles above %0d for %s", latency, LATENCY_LIMIT, describe(record)));
+    end else if (check_latency) begin
+      report_error($sformatf("record of no completed frame: %s", describe(record)));
+    end
+    if (edge_number >= idle_start_edge) report_error($sformatf("record in the idle window: %s", describe(record)));
+    transfer_edge.push_back(edge_number);
+    transfer_record.push_back(record);
+
+    case (expect_mode)
+      EXPECT_CASE: begin
+        if (expected_index >= expected_cycle.size()) begin
+          transfer_mismatches++;
+          if (transfer_mismatches <= 5)
+            report_error($sformatf("unexpected transfer at cycle %0d: %s", edge_number - origin, describe(record)));
+        end else if (expected_cycle[expected_index] != edge_number - origin || expected_record[expected_index] !== record) begin
+          transfer_mismatches++;
+          if (transfer_mismatches <= 5)
+            report_error($sformatf("transfer %0d: expected cycle %0d %s, got cycle %0d %s", expected_index,
+                                   expected_cycle[expected_index], describe(expected_record[expected_index]),
+                                   edge_number - origin, describe(record)));
+        end
+        expected_index++;
+      end
+      EXPECT_LIST: begin
+        if (directed_index >= directed_record.size())
+          report_error($sformatf("unexpected record %s", describe(record)));
+        else if (directed_record[directed_index] !== record)
+          report_error($sformatf("record %0d: expected %s, got %s", directed_index,
+                                 describe(directed_record[directed_index]), describe(record)));
+        directed_index++;
+      end
+      default: report_error($sformatf("record where none may leave: %s", describe(record)));
+    endcase
+  endfunction
+
+  // Outputs are sampled at the falling edge, which in a zero-delay simulation
+  // gives the value that the next rising edge samples.
+  always @(negedge clk_core) begin
+    int next_edge;
+    next_edge = core_edge + 1;
+    if (checks_on) begin
+      if (!rst_core_n && det_valid) report_error("det_valid high while rst_core_n is asserted");
+      if (last_valid && !last_ready && rst_core_n && !last_reset) begin
+        if (!det_valid) report_error("det_valid fell while det_ready was low");
+        else if (det_data !== last_data)
+          report_error($sformatf("det_data changed while det_ready was low: %s to %s", describe(last_data), describe(det_data)));
+      end
+      if (det_valid && (!last_valid || last_ready)) presented_edge = next_edge - 1;
+      if (det_valid && det_ready) take_transfer(next_edge, det_data);
+    end
+    last_valid = det_valid;
+    last_ready = det_ready;
+    last_reset = !rst_core_n;
+    last_data  = det_data;
+  end
+
+  logic last_ack = 1'b0;
+  int   acks     = 0;
+
+  always @(negedge clk_cfg) begin
+    if (checks_on) begin
+      if (cfg_ack && !rst_cfg_n) report_error("cfg_ack high while rst_cfg_n is asserted");
+      if (cfg_ack && last_ack) report_error("cfg_ack high for more than one clk_cfg cycle");
+      if (cfg_ack && !cfg_req) report_error("cfg_ack without a request");
+      if (cfg_rdata !== '0 && !(cfg_ack && cfg_req && !cfg_write))
+        report_error($sformatf("cfg_rdata 0x%08h outside the acknowledge of a read", cfg_rdata));
+      if (cfg_ack) acks++;
+    end
+    last_ack = cfg_ack;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    drive_idle(1'b1);
+    repeat (3) @(posedge clk_core);
+    checks_on = 1'b1;
+    #(CFG_RESET_NS);
+    tracker_core_reset();
+    next_core_cycle();
+    rst_core_n = 1'b1;
+    tracker_core_release(core_edge + 1);
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    rst_cfg_n = 1'b1;
+    first_access_after_reset(CFAR_SCALE, 32'h30, "first access after the initial resets");
+  endtask
+
+  // A read raised in the cycle in which the reset ends must still be served
+  task automatic first_access_after_reset(logic [3:0] address, logic [31:0] expected, string context_text);
+    logic [31:0] value;
+    bit          done;
+    cfg_access(1'b0, address, '0, 1'b0, value, done);
+    if (!done) report_error($sformatf("%s: no acknowledge", context_text));
+    else if (value !== expected)
+      report_error($sformatf("%s: register %0d read 0x%08h, expected 0x%08h", context_text, address, value, expected));
+  endtask
+
+  // Asserted at once, released DRIVE_NS after a clk_core edge
+  task automatic pulse_core_reset(int cycles);
+    rst_core_n = 1'b0;
+    tracker_core_reset();
+    repeat (cycles) @(posedge clk_core);
+    #(DRIVE_NS);
+    rst_core_n = 1'b1;
+    tracker_core_release(core_edge + 1);
+  endtask
+
+  // Asserted at once with the request dropped, released DRIVE_NS after a clk_cfg edge
+  task automatic pulse_cfg_reset();
+    rst_cfg_n = 1'b0;
+    cfg_req   = 1'b0;
+    #(CFG_RESET_NS);
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Test cases from the reference model
+  // ==========================================================================
+
+  typedef struct {
+    bit           beat;
+    int           count;
+    bit           chirp;
+    logic [2:0]   pixel;
+    logic [5:0]   group;
+    bit           ready;
+    logic [255:0] data;
+  } step_t;
+
+  typedef struct {
+    int          cycle;
+    bit          write;
+    logic [3:0]  address;
+    logic [31:0] data;
+  } access_t;
+
+  typedef struct {
+    int cycle;
+    int length;
+  } reset_t;
+
+  step_t       steps[$];
+  access_t     setup_writes[$];
+  access_t     accesses[$];
+  reset_t      core_resets[$];
+  int          expected_frame_cycle[$];
+  int          expected_frame_tag[$];
+  logic [15:0] expected_counters[3];
+  int          expected_level  = 0;
+  bit          counters_given  = 1'b0;
+  bit          level_given     = 1'b0;
+  int          stream_cycles   = 0;
+  int          driven_cycle    = -1;
+  bit          stream_done     = 1'b0;
+  real         load_start_ns   = 0.0;
+  real         load_end_ns     = 0.0;
+  real         idle_start_ns   = 0.0;
+  real         idle_end_ns     = 0.0;
+
+  function automatic bit content_line(string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") return 1'b0;
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void parse_stimulus(string line, int line_number);
+    step_t   step;
+    access_t access;
+    reset_t  reset;
+    int      fields;
+    int      value[4];
+    string   domain;
+    step = '{default: '0};
+    case (line[0])
+      "S": begin
+        fields = $sscanf(line, "S %d %h", value[0], access.data);
+        access.cycle   = 0;
+        access.write   = 1'b1;
+        access.address = value[0];
+        if (fields == 2) setup_writes.push_back(access);
+      end
+      "B": begin
+        fields = $sscanf(line, "B %d %d %d %d %h", value[0], value[1], value[2], value[3], step.data);
+        step.beat  = 1'b1;
+        step.count = 1;
+        step.chirp = value[0] != 0;
+        step.pixel = value[1];
+        step.group = value[2];
+        step.ready = value[3] != 0;
+        if (fields == 5) steps.push_back(step);
+      end
+      "I": begin
+        fields = $sscanf(line, "I %d %d", step.count, value[0]);
+        step.ready = value[0] != 0;
+        if (fields == 2) steps.push_back(step);
+      end
+      "W", "R": begin
+        fields = $sscanf(line.substr(2, line.len() - 1), "%d %d %h", access.cycle, value[0], access.data);
+        access.write   = line[0] == "W";
+        access.address = value[0];
+        if (fields == 3) accesses.push_back(access);
+      end
+      "X": begin
+        fields = $sscanf(line, "X %s %d %d", domain, reset.cycle, reset.length);
+        if (fields == 3 && domain != "core") fields = 0;
+        if (fields == 3) core_resets.push_back(reset);
+      end
+      default: fields = -1;
+    endcase
+    if (fields < 2) report_error($sformatf("stimulus line %0d not understood: %s", line_number, line));
+  endfunction
+
+  function automatic void parse_expected(string line, int line_number);
+    int          fields;
+    int          value[3];
+    logic [47:0] record;
+    case (line[0])
+      "T": begin
+        fields = $sscanf(line, "T %d %h", value[0], record);
+        expected_cycle.push_back(value[0]);
+        expected_record.push_back(record);
+      end
+      "F": begin
+        fields = $sscanf(line, "F %d %d %d", value[0], value[1], value[2]);
+        expected_frame_cycle.push_back(value[1]);
+        expected_frame_tag.push_back(value[2]);
+        if (fields == 3) fields = 2;
+      end
+      "C": begin
+        fields = $sscanf(line, "C %d %d %d", value[0], value[1], value[2]);
+        for (int i = 0; i < 3; i++) expected_counters[i] = value[i];
+        counters_given = fields == 3;
+        if (fields == 3) fields = 2;
+      end
+      "L": begin
+        fields = $sscanf(line, "L %d", expected_level);
+        level_given = fields == 1;
+        if (fields == 1) fields = 2;
+      end
+      default: fields = -1;
+    endcase
+    if (fields != 2) report_error($sformatf("expected line %0d not understood: %s", line_number, line));
+  endfunction
+
+  task automatic load_case(string name);
+    int    file;
+    int    line_number;
+    string line;
+    string path;
+
+    path = {"tests/cases/", name, "/stimulus.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (content_line(line)) parse_stimulus(line, line_number);
+    end
+    $fclose(file);
+
+    path = {"tests/cases/", name, "/expected.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    line_number = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (content_line(line)) parse_expected(line, line_number);
+    end
+    $fclose(file);
+
+    stream_cycles = 0;
+    foreach (steps[i]) stream_cycles += steps[i].count;
+    if (steps.size() == 0) report_error($sformatf("case %s has no stimulus", name));
+    if (!counters_given || !level_given) report_error($sformatf("case %s gives no final counters or level", name));
+    $display("case %s: %0d cycles, %0d register accesses, %0d core resets, %0d transfers expected",
+             name, stream_cycles, accesses.size(), core_resets.size(), expected_cycle.size());
+  endtask
+
+  // Core resets of the case, applied at the drive point of each stream cycle
+  task automatic apply_core_resets(int cycle);
+    foreach (core_resets[i]) begin
+      if (core_resets[i].cycle == cycle) begin
+        rst_core_n = 1'b0;
+        tracker_core_reset();
+      end
+      if (core_resets[i].cycle + core_resets[i].length == cycle) begin
+        rst_core_n = 1'b1;
+        tracker_core_release(core_edge + 1);
+      end
+    end
+  endtask
+
+  task automatic run_stream(bit measure);
+    int cycle;
+    int load_start_edge;
+    cycle = 0;
+    load_start_edge = 32'h7fff_ffff;
+    next_core_cycle();
+    origin = core_edge + 1;
+    foreach (steps[i]) begin
+      for (int n = 0; n < steps[i].count; n++) begin
+        apply_core_resets(cycle);
+        if (steps[i].beat) drive_beat(steps[i].chirp, steps[i].pixel, steps[i].group, steps[i].data, steps[i].ready);
+        else drive_idle(steps[i].ready);
+
+        // Full load lasts from a filled pipeline behind the first frame to the last frame's end
+        if (measure && frame_ends.size() == 1 && load_start_edge == 32'h7fff_ffff) load_start_edge = frame_ends[0] + 26;
+        if (measure && origin + cycle == load_start_edge) load_start_ns = $realtime;
+        if (measure && frame_ends.size() > 0 && origin + cycle == frame_ends[frame_ends.size() - 1] + 1)
+          load_end_ns = $realtime;
+        if (measure && origin + cycle == idle_start_edge) idle_start_ns = $realtime;
+
+        driven_cycle = cycle;
+        cycle++;
+        next_core_cycle();
+      end
+    end
+    if (measure) idle_end_ns = $realtime;
+
+    for (int n = 0; n < 100; n++) begin
+      apply_core_resets(cycle);
+      drive_idle(1'b1);
+      driven_cycle = cycle;
+      cycle++;
+      next_core_cycle();
+    end
+    stream_done = 1'b1;
+  endtask
+
+  task automatic run_accesses();
+    logic [31:0] value;
+    bit          done;
+    int          start_cycle;
+    foreach (accesses[i]) begin
+      start_cycle = accesses[i].cycle;
+      wait (driven_cycle >= start_cycle);
+      cfg_access(accesses[i].write, accesses[i].address, accesses[i].data, 1'b1, value, done);
+      if (!accesses[i].write && done && value !== accesses[i].data)
+        report_error($sformatf("read of register %0d at cycle %0d gave 0x%08h, expected 0x%08h",
+                               accesses[i].address, accesses[i].cycle, value, accesses[i].data));
+    end
+  endtask
+
+  // Power windows: the idle window starts once the last frame's readout has drained
+  task automatic watch_idle_window();
+    while (!stream_done) begin
+      if (frame_ends.size() > 0) idle_start_edge = frame_ends[frame_ends.size() - 1] + READOUT_CYCLES + FIFO_CAPACITY;
+      next_core_cycle();
+    end
+  endtask
+
+  task automatic run_case(string name, bit measure, bit disturb_register_port);
+    logic [31:0] value;
+
+    load_case(name);
+    extend_watchdog(200000.0 + 3.0 * core_period_ns * stream_cycles);
+    foreach (setup_writes[i]) write_register(setup_writes[i].address, setup_writes[i].data);
+
+    expect_mode    = EXPECT_CASE;
+    expected_index = 0;
+    check_latency  = measure;
+    stream_done    = 1'b0;
+    fork
+      run_stream(measure);
+      run_accesses();
+      if (measure) watch_idle_window();
+      if (disturb_register_port) disturb_during_traffic();
+    join
+
+    if (counters_given) begin
+      check_register(PEAK_DROPS, expected_counters[0], $sformatf("final PEAK_DROPS of case %s", name));
+      check_register(FIFO_DROPS, expected_counters[1], $sformatf("final FIFO_DROPS of case %s", name));
+      check_register(FRAME_DROPS, expected_counters[2], $sformatf("final FRAME_DROPS of case %s", name));
+    end
+    if (level_given) begin
+      read_register(STATUS, value);
+      if (value[5:0] != expected_level)
+        report_error($sformatf("final FIFO level of case %s is %0d, expected %0d", name, value[5:0], expected_level));
+    end
+    idle_cycles(4, 1'b1);
+    if (expected_index < expected_cycle.size())
+      report_error($sformatf("case %s: %0d of %0d expected transfers seen, first missing at cycle %0d: %s", name,
+                             expected_index, expected_cycle.size(), expected_cycle[expected_index],
+                             describe(expected_record[expected_index])));
+    if (transfer_mismatches > 0) report_error($sformatf("case %s: %0d transfers differ", name, transfer_mismatches));
+    expect_mode   = EXPECT_NONE;
+    check_latency = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Workload figures
+  // ==========================================================================
+
+  task automatic report_workload();
+    int earliest[int];
+    int frame_cycles;
+    int bin;
+    int tag;
+    int lost;
+
+    // The model's frame list must agree with the port's own count
+    if (expected_frame_cycle.size() != frame_ends.size())
+      report_error($sformatf("the case lists %0d completed frames, the stimulus gives %0d",
+                             expected_frame_cycle.size(), frame_ends.size()));
+    foreach (frame_ends[i]) begin
+      if (i < expected_frame_cycle.size() &&
+          (expected_frame_cycle[i] != frame_ends[i] - origin || expected_frame_tag[i] != frame_tags[i]))
+        report_error($sformatf("frame %0d: the case gives edge %0d tag %0d, the stimulus edge %0d tag %0d", i,
+                               expected_frame_cycle[i], expected_frame_tag[i], frame_ends[i] - origin, frame_tags[i]));
+    end
+
+    // S of a frame is its least leave cycle minus range bin
+    foreach (transfer_record[i]) begin
+      bin = int'(transfer_record[i][8:0]);
+      tag = int'(transfer_record[i][47:37]);
+      if (!earliest.exists(tag) || transfer_edge[i] - bin < earliest[tag]) earliest[tag] = transfer_edge[i] - bin;
+    end
+    frame_cycles = 0;
+    lost = 0;
+    foreach (frame_tags[i]) begin
+      if (!earliest.exists(frame_tags[i])) begin
+        report_error($sformatf("frame %0d (tag %0d) gave no record", i, frame_tags[i]));
+        lost++;
+      end else if (i > 0 && earliest.exists(frame_tags[i - 1])) begin
+        if (earliest[frame_tags[i]] - earliest[frame_tags[i - 1]] > frame_cycles)
+          frame_cycles = earliest[frame_tags[i]] - earliest[frame_tags[i - 1]];
+      end
+    end
+    if (frame_tags.size() < 8) report_error($sformatf("only %0d frames completed, 8 needed", frame_tags.size()));
+    if (frame_cycles > FRAME_BEATS) report_error($sformatf("frame_cycles %0d above %0d", frame_cycles, FRAME_BEATS));
+    if (idle_end_ns - idle_start_ns < 1000.0 * core_period_ns)
+      report_error("the idle window is shorter than 1000 cycles");
+
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+    $display("FIGURE latency_cycles %0d", largest_latency);
+    $display("FIGURE load_start_ns %0.3f", load_start_ns);
+    $display("FIGURE load_end_ns %0.3f", load_end_ns);
+    $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.3f", idle_end_ns);
+  endtask
+
+  // ==========================================================================
+  // Directed frames
+  // ==========================================================================
+
+  // Pixels 0 and 4 carry the same real sample in each target bin, so beams
+  // 0, 2, 4 and 6 reach exactly twice the sample and the odd beams stay zero.
+  // Every target bin then holds four equal peaks at fraction zero, and target_bins
+  // at least six apart keep each target out of the others' reference cells.
+  function automatic logic [255:0] target_beat(int pixel, int group, int targets[$], int amplitude);
+    logic [255:0] data;
+    data = '0;
+    if (pixel == 0 || pixel == 4) begin
+      foreach (targets[i]) begin
+        if (targets[i] / 8 == group) data[32 * (targets[i] % 8) +: 16] = amplitude[15:0];
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic logic [47:0] target_record(int bin, int beam, int amplitude, int tag);
+    logic [47:0] record;
+    record        = '0;
+    record[8:0]   = bin[8:0];
+    record[17:9]  = 9'(64 * beam);
+    record[36:18] = 19'(2 * amplitude);
+    record[47:37] = tag[10:0];
+    return record;
+  endfunction
+
+  // Sends a full frame back to back and lists the records that it must give,
+  // up to keep_records of them. Returns with T as the edge of its last beat.
+  task automatic send_frame(int targets[$], int amplitude, bit ready, int keep_records, output int frame_end);
+    int tag;
+    int kept;
+    tag = chirp_count;
+    for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+      drive_beat(beat == 0, 3'(beat / 64), 6'(beat % 64), target_beat(beat / 64, beat % 64, targets, amplitude), ready);
+      frame_end = core_edge + 1;
+      next_core_cycle();
+    end
+    drive_idle(ready);
+    kept = 0;
+    foreach (targets[i]) begin
+      for (int beam = 0; beam < 4; beam += 2) begin
+        if (kept < keep_records) directed_record.push_back(target_record(targets[i], beam, amplitude, tag));
+        kept++;
+      end
+    end
+  endtask
+
+  function automatic void spaced_bins(int first, int count, output int target_bins[$]);
+    target_bins.delete();
+    for (int i = 0; i < count; i++) target_bins.push_back(first + 6 * i);
+  endfunction
+
+  task automatic wait_readout(int frame_end);
+    while (core_edge < frame_end + READOUT_CYCLES) begin
+      drive_idle(det_ready);
+      next_core_cycle();
+    end
+  endtask
+
+  task automatic check_all_records_seen(string context_text);
+    if (directed_index != directed_record.size())
+      report_error($sformatf("%s: %0d of %0d records seen", context_text, directed_index, directed_record.size()));
+  endtask
+
+  // ==========================================================================
+  // Directed test: register port
+  // ==========================================================================
+
+  task automatic test_register_port();
+    logic [31:0] patterns[4] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'h0000_0000};
+    logic [31:0] known[4]    = '{32'h0, 32'h5a, 32'h1_2345, 32'h2a_bcde};
+    logic [31:0] value;
+    int          target_bins[$];
+    int          frame_end;
+
+    extend_watchdog(400000.0);
+
+    // Reset values
+    for (int address = 0; address < 16; address++)
+      check_register(4'(address), reset_value(4'(address)), "reset value");
+
+    // Write and read back
+    foreach (patterns[p]) begin
+      for (int address = 0; address < 4; address++) write_register(4'(address), patterns[p]);
+      for (int address = 0; address < 4; address++)
+        check_register(4'(address), patterns[p] & register_mask(4'(address)), "read back");
+    end
+
+    // STATUS and unused addresses ignore writes
+    for (int address = 0; address < 4; address++) write_register(4'(address), known[address]);
+    for (int address = 7; address < 16; address++) write_register(4'(address), 32'hffff_ffff);
+    for (int address = 0; address < 16; address++)
+      check_register(4'(address), address < 4 ? known[address] : 32'h0, "after writes to STATUS and unused addresses");
+
+    // Frame drops from chirp starts that carry the wrong sideband
+    write_register(CFAR_SCALE, 32'h30);
+    write_register(MAGNITUDE_THRESHOLD, 32'h0);
+    write_register(NOISE_FLOOR, 32'h0);
+    write_register(CONTROL, 32'h1);
+    for (int i = 0; i < 3; i++) begin
+      drive_beat(1'b1, 3'(i + 1), 6'(i), {8{next_random()}}, 1'b1);
+      next_core_cycle();
+      idle_cycles(2, 1'b1);
+    end
+    idle_cycles(8, 1'b1);
+    check_register(FRAME_DROPS, 32'd3, "three chirp starts with a wrong sideband");
+    write_register(FRAME_DROPS, 32'hffff);
+    check_register(FRAME_DROPS, 32'd0, "FRAME_DROPS after a write");
+
+    // A frame with targets, records checked in order
+    expect_mode   = EXPECT_LIST;
+    check_latency = 1'b1;
+    spaced_bins(10, 8, target_bins);
+    next_core_cycle();
+    send_frame(target_bins, 12000, 1'b1, 2 * target_bins.size(), frame_end);
+    read_register(STATUS, value);
+    if (value[8] !== 1'b1) report_error($sformatf("STATUS 0x%08h during a readout shows the reader idle", value));
+    wait_readout(frame_end);
+    check_latency = 1'b0;
+    check_all_records_seen("frame with eight targets");
+    check_register(STATUS, 32'h0, "STATUS after the readout");
+    check_register(PEAK_DROPS, 32'd16, "two of four peaks dropped in eight target_bins");
+    check_register(FIFO_DROPS, 32'd0, "FIFO_DROPS with det_ready high");
+
+    // FIFO full with det_ready low
+    spaced_bins(10, 40, target_bins);
+    send_frame(target_bins, 12000, 1'b0, FIFO_CAPACITY, frame_end);
+    wait_readout(frame_end);
+    check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
+    check_register(PEAK_DROPS, 32'd96, "peak drops of two frames");
+    check_register(FIFO_DROPS, 32'd47, "records beyond the FIFO capacity");
+    write_register(FIFO_DROPS, 32'h0);
+    write_register(PEAK_DROPS, 32'hffff_ffff);
+    write_register(STATUS, 32'hffff_ffff);
+    check_register(FIFO_DROPS, 32'd0, "FIFO_DROPS after a write");
+    check_register(PEAK_DROPS, 32'd0, "PEAK_DROPS after a write");
+    check_register(STATUS, FIFO_CAPACITY, "STATUS after a write to it");
+    idle_cycles(FIFO_CAPACITY + 8, 1'b1);
+    check_all_records_seen("FIFO drained");
+    check_register(STATUS, 32'h0, "STATUS after the FIFO drained");
+    expect_mode = EXPECT_NONE;
+    check_register(CONTROL, 32'h1, "CONTROL at the end");
+  endtask
+
+  // ==========================================================================
+  // Directed test: clk_cfg reset
+  // ==========================================================================
+
+  // A clk_cfg reset at every offset across the handshake of a write and of a
+  // read. The register must hold the old or the new value, and the new one
+  // once the acknowledge was seen.
+  task automatic cfg_reset_sweep(bit write);
+    logic [3:0]  address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit          done;
+    bit          acknowledged;
+    int          step;
+
+    step = 0;
+    for (int offset = 0; offset < 420; offset += 7) begin
+      address   = step % 2 == 0 ? CFAR_SCALE : NOISE_FLOOR;
+      old_value = next_random() & register_mask(address);
+      new_value = ~old_value & register_mask(address);
+      step++;
+      write_register(address, old_value);
+      done = 1'b0;
+      fork
+        cfg_access(write, address, new_value, 1'b1, value, done);
+        begin
+          wait (cfg_req);
+          #(offset);
+          pulse_cfg_reset();
+        end
+      join
+      acknowledged = done;
+      if (!write && done && value !== old_value)
+        report_error($sformatf("read of register %0d before a clk_cfg reset at %0d ns gave 0x%08h, expected 0x%08h",
+                               address, offset, value, old_value));
+      cfg_access(1'b0, address, '0, 1'b0, value, done);
+      if (!done) report_error($sformatf("no acknowledge for the first access after a clk_cfg reset at %0d ns", offset));
+      else if (!write && value !== old_value)
+        report_error($sformatf("clk_cfg reset at %0d ns in a read changed register %0d to 0x%08h from 0x%08h",
+                               offset, address, value, old_value));
+      else if (write && acknowledged && value !== new_value)
+        report_error($sformatf("write acknowledged before a clk_cfg reset at %0d ns left register %0d at 0x%08h, expected 0x%08h",
+                               offset, address, value, new_value));
+      else if (write && value !== old_value && value !== new_value)
+        report_error($sformatf("clk_cfg reset at %0d ns in a write left register %0d at 0x%08h, neither 0x%08h nor 0x%08h",
+                               offset, address, value, old_value, new_value));
+    end
+  endtask
+
+  int setup_value[4];
+
+  // clk_cfg resets at random points of register accesses while frames flow.
+  // Only reads and writes of unchanged values are made, so the records stay exact.
+  task automatic disturb_during_traffic();
+    logic [3:0]  address;
+    logic [31:0] value;
+    bit          done;
+    bit          write;
+    int          offset;
+    int          disturbances;
+
+    for (int address = 0; address < 4; address++) setup_value[address] = reset_value(4'(address));
+    foreach (setup_writes[i]) begin
+      if (setup_writes[i].address < 4)
+        setup_value[setup_writes[i].address] = setup_writes[i].data & register_mask(setup_writes[i].address);
+    end
+    if (accesses.size() != 0) begin
+      report_error("the cfg_reset case has its own register accesses, which the clk_cfg resets would cut");
+      return;
+    end
+
+    disturbances = 0;
+    while (!stream_done) begin
+      #(1000.0 + random_below(2000));
+      if (stream_done) break;
+      address = 4'(random_below(4));
+      write   = random_below(2) == 1;
+      offset  = random_below(400);
+      fork
+        cfg_access(write, address, setup_value[address], 1'b1, value, done);
+        begin
+          wait (cfg_req);
+          #(offset);
+          pulse_cfg_reset();
+        end
+      join
+      if (!write && done && value !== setup_value[address])
+        report_error($sformatf("read of register %0d gave 0x%08h, expected 0x%08h", address, value, setup_value[address]));
+      cfg_access(1'b0, address, '0, 1'b0, value, done);
+      if (!done) report_error("no acknowledge for the first access after a clk_cfg reset during traffic");
+      else if (value !== setup_value[address])
+        report_error($sformatf("register %0d read 0x%08h after a clk_cfg reset during traffic, expected 0x%08h",
+                               address, value, setup_value[address]));
+      disturbances++;
+    end
+    $display("%0d clk_cfg resets during traffic", disturbances);
+  endtask
+
+  task automatic both_resets(bit core_first);
+    logic [31:0] value;
+    bit          done;
+    write_register(CFAR_SCALE, 32'h11);
+    write_register(CONTROL, 32'h1);
+    fork
+      cfg_access(1'b1, CFAR_SCALE, 32'h22, 1'b1, value, done);
+      begin
+        wait (cfg_req);
+        #(60);
+        rst_core_n = 1'b0;
+        rst_cfg_n  = 1'b0;
+        cfg_req    = 1'b0;
+        tracker_core_reset();
+        #(CFG_RESET_NS);
+        if (core_first) begin
+          next_core_cycle();
+          rst_core_n = 1'b1;
+          tracker_core_release(core_edge + 1);
+          #(100);
+        end
+        @(posedge clk_cfg);
+        #(DRIVE_NS);
+        rst_cfg_n = 1'b1;
+        if (!core_first) begin
+          #(100);
+          next_core_cycle();
+          rst_core_n = 1'b1;
+          tracker_core_release(core_edge + 1);
+        end
+      end
+    join
+    first_access_after_reset(CFAR_SCALE, 32'h30, "first access after both resets");
+    check_register(CONTROL, 32'h0, "CONTROL after both resets");
+  endtask
+
+  task automatic test_cfg_reset();
+    extend_watchdog(400000.0);
+    cfg_reset_sweep(1'b1);
+    cfg_reset_sweep(1'b0);
+    check_register(CONTROL, 32'h0, "CONTROL after the clk_cfg resets");
+    both_resets(1'b1);
+    both_resets(1'b0);
+    run_case("cfg_reset", 1'b0, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Directed test: clk_core reset
+  // ==========================================================================
+
+  // A clk_core reset at every offset across a write. The write is served
+  // after the reset or lost with it, so only the reset or the new value may
+  // remain, and the access must complete with one acknowledge.
+  task automatic core_reset_sweep();
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit          done;
+    int          acks_before;
+
+    for (int offset = 0; offset < 420; offset += 11) begin
+      old_value = 32'h41 + offset % 64;
+      new_value = 32'hc2 - offset % 32;
+      write_register(CFAR_SCALE, old_value);
+      write_register(CONTROL, 32'h1);
+      acks_before = acks;
+      fork
+        cfg_access(1'b1, CFAR_SCALE, new_value, 1'b1, value, done);
+        begin
+          wait (cfg_req);
+          #(offset);
+          pulse_core_reset(1 + offset % 5);
+        end
+      join
+      if (!done) report_error($sformatf("write cut by a clk_core reset at %0d ns was never acknowledged", offset));
+      if (acks != acks_before + 1)
+        report_error($sformatf("%0d acknowledges for one write with a clk_core reset at %0d ns", acks - acks_before, offset));
+      read_register(CFAR_SCALE, value);
+      if (value !== 32'h30 && value !== new_value)
+        report_error($sformatf("clk_core reset at %0d ns in a write left CFAR_SCALE at 0x%08h, neither 0x30 nor 0x%08h",
+                               offset, value, new_value));
+      check_register(CONTROL, 32'h0, $sformatf("CONTROL after a clk_core reset at %0d ns", offset));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit          done;
+    int          target_bins[$];
+    int          frame_end;
+
+    run_case("core_reset", 1'b0, 1'b0);
+    extend_watchdog(400000.0);
+    core_reset_sweep();
+
+    // Records waiting in the FIFO are lost with a reset, and det_valid stays low
+    write_register(CFAR_SCALE, 32'h30);
+    write_register(CONTROL, 32'h1);
+    expect_mode = EXPECT_LIST;
+    spaced_bins(20, 12, target_bins);
+    next_core_cycle();
+    send_frame(target_bins, 9000, 1'b0, FIFO_CAPACITY, frame_end);
+    wait_readout(frame_end);
+    check_register(STATUS, FIFO_CAPACITY, "FIFO full before a clk_core reset");
+    directed_index = directed_record.size();
+    expect_mode = EXPECT_NONE;
+    next_core_cycle();
+    pulse_core_reset(4);
+    first_access_after_reset(STATUS, 32'h0, "first access after a clk_core reset");
+    idle_cycles(60, 1'b1);
+    check_register(PEAK_DROPS, 32'h0, "PEAK_DROPS after a clk_core reset");
+    check_register(FIFO_DROPS, 32'h0, "FIFO_DROPS after a clk_core reset");
+    check_register(CONTROL, 32'h0, "CONTROL after a clk_core reset");
+
+    // A write raised in the first clk_cfg cycle after a clk_core reset
+    next_core_cycle();
+    pulse_core_reset(2);
+    cfg_access(1'b1, CONTROL, 32'h1, 1'b0, value, done);
+    if (!done) report_error("no acknowledge for a write raised in the first cycle after a clk_core reset");
+    check_register(CONTROL, 32'h1, "write raised in the first cycle after a clk_core reset");
+
+    // Chirp starts at the first two edges after the release are still in reset,
+    // the one at the third edge is counted, so the next frame carries tag 1
+    next_core_cycle();
+    rst_core_n = 1'b0;
+    tracker_core_reset();
+    repeat (3) next_core_cycle();
+    rst_core_n = 1'b1;
+    tracker_core_release(core_edge + 1);
+    for (int i = 0; i < 3; i++) begin
+      drive_beat(1'b1, 3'd0, 6'd0, '0, 1'b1);
+      next_core_cycle();
+    end
+    idle_cycles(4, 1'b1);
+    write_register(CONTROL, 32'h1);
+    expect_mode   = EXPECT_LIST;
+    check_latency = 1'b1;
+    spaced_bins(100, 4, target_bins);
+    next_core_cycle();
+    send_frame(target_bins, 5000, 1'b1, 8, frame_end);
+    wait_readout(frame_end);
+    check_all_records_seen("frame after chirp starts at the release of a clk_core reset");
+    check_latency = 1'b0;
+    expect_mode   = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
+
+    start_up();
+    idle_cycles(4, 1'b1);
+
+    case (test_name)
+      "workload": begin
+        run_case("workload", 1'b1, 1'b0);
+        report_workload();
+      end
+      "random": run_case($sformatf("random_seed%0d", seed), 1'b0, 1'b0);
+      "settings", "frame_errors", "fifo_full", "peaks", "saturation", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "register_port": test_register_port();
+      "cfg_reset": test_cfg_reset();
+      "core_reset": test_core_reset();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    idle_cycles(8, 1'b1);
+    if (acks > requests_raised) report_error($sformatf("%0d acknowledges for %0d requests", acks, requests_raised));
+    finish_run();
+  end
+
+endmodule
