@@ -140,11 +140,13 @@ def tags_of(result):
 # Case builder
 # ----------------------------------------------------------------------------
 class CaseBuilder:
-    def __init__(self, name, seed, description):
+    def __init__(self, name, seed, description, enable=True):
         self.name = name
         self.description = description
         self.rng = random.Random(seed)
         self.stimulus = Stimulus()
+        if enable:
+            self.setup(CONTROL, 1)
         self.ready = lambda cycle: 1
         self.completions = []
         self.checks = []
@@ -158,6 +160,9 @@ class CaseBuilder:
 
     def setup(self, addr, data):
         self.stimulus.setup.append((addr, data))
+
+    def scene(self, low, high, noise):
+        return make_frame(self.rng, random_targets(self.rng, self.rng.randint(low, high)), noise=noise)
 
     def ready_at(self, ready):
         return self.ready(self.cycle) if ready is None else ready
@@ -277,7 +282,6 @@ def case_workload():
         "Ten frames back to back at one beat per clock with point targets and noise,",
         "then idle cycles. det_ready stays high."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     settings = (0x30, 0, 0)
     for _ in range(10):
         while True:
@@ -301,7 +305,6 @@ def case_random(seed):
     builder = CaseBuilder("random_seed%d" % seed, 200 + seed, [
         "Random frames, gaps inside and between frames, det_ready and settings writes."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     builder.ready = lambda cycle, pattern=ready_runs(rng, 12000): pattern[cycle] if cycle < len(pattern) else 1
     for _ in range(6):
         builder.idle(rng.choice([0, 0, rng.randint(1, 40), rng.randint(100, 700)]))
@@ -327,7 +330,6 @@ def case_settings():
         "readout start, so that the next frame takes them and the tail of the frame",
         "being read keeps its own. Every frame has the same scene."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     targets = [Target(b, rng.uniform(0, 8), a, rng.uniform(0, 2 * math.pi), 0.1) for b, a in (
         (6, 5000), (9, 1200), (40, 900), (75, 2500), (130, 600), (200, 4000), (260, 1500), (333, 800),
         (410, 3000), (470, 1000), (499, 2500), (503, 900), (506, 4000))]
@@ -358,11 +360,9 @@ def case_frame_errors():
     builder = CaseBuilder("frame_errors", 400, [
         "Early chirp starts, sideband errors, invalid chirp starts and beats outside",
         "frames while a readout runs. The frames that complete must stay exact."])
-    rng = builder.rng
-    builder.setup(CONTROL, 1)
 
     def scene():
-        return make_frame(rng, random_targets(rng, rng.randint(4, 8)), noise=150)
+        return builder.scene(4, 8, 150)
 
     # A dropped frame during a readout must not reach the set being read
     builder.frame(scene())
@@ -401,7 +401,6 @@ def case_fifo_full():
         "det_ready held low until the detection FIFO is full and records are dropped,",
         "then released, then toggled while dense detections arrive."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
 
     def dense():
         targets = random_targets(rng, 60, low=8, high=503, spacing=3)
@@ -441,7 +440,6 @@ def case_peaks():
         "Bins with four and three peaks across beams, equal neighbours, and peaks at",
         "beams 0 and 7 whose positions wrap."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     four = search_bin(rng, [0.1, 2.1, 4.0, 6.2], lambda m: len(peak_beams(m)) == 4)
     four_odd = search_bin(rng, [1.0, 3.0, 5.0, 7.0], lambda m: len(peak_beams(m)) == 4)
     three = search_bin(rng, [1.0, 3.8, 6.0], lambda m: len(peak_beams(m)) == 3)
@@ -473,7 +471,6 @@ def case_saturation():
     builder = CaseBuilder("saturation", 700, [
         "Invalid chirp starts push FRAME_DROPS to 65535, where it must stay, then a",
         "write clears it. The chirp tag wraps on the way."])
-    builder.setup(CONTROL, 1)
     for _ in range(model.COUNTER_MAX + 4):
         builder.beat(1, 1, 0)
     builder.idle(200)
@@ -485,7 +482,7 @@ def case_saturation():
     for pixel in (5, 2, 1):
         builder.beat(1, pixel, 0)
     builder.idle(100)
-    builder.frame(make_frame(builder.rng, random_targets(builder.rng, 3), noise=100))
+    builder.frame(builder.scene(3, 3, 100))
     builder.drain()
     reads = builder.stimulus.reads
     builder.check("FRAME_DROPS held at 65535", lambda r: r.value_at(FRAME_DROPS, reads[0][0]) == model.COUNTER_MAX)
@@ -501,12 +498,11 @@ def case_core_reset():
         "readout with records leaving. Frames sent before ENABLE is written again",
         "give no record, and the frames after it are exact."])
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     builder.setup(CFAR_SCALE, 0x40)
     builder.setup(NOISE_FLOOR, 2000)
 
     def scene():
-        return make_frame(rng, random_targets(rng, rng.randint(5, 9)), noise=150)
+        return builder.scene(5, 9, 150)
 
     # Records waiting in the FIFO while the next frame is written
     builder.frame(scene())
@@ -567,11 +563,11 @@ def case_core_reset():
 
 
 def case_chirp_tag():
-    builder = CaseBuilder("chirp_tag", 900, [
+    builder = CaseBuilder("chirp_tag", 900, enable=False, description=[
         "One hundred chirp starts with ENABLE = 0, some of them invalid and one",
         "followed by a whole frame, then ENABLE and two frames tagged 100 and 101."])
     rng = builder.rng
-    beats = make_frame(rng, random_targets(rng, 4), noise=100)
+    beats = builder.scene(4, 4, 100)
     builder.frame(beats)
     builder.completions.pop()
     for i in range(99):
@@ -582,8 +578,8 @@ def case_chirp_tag():
     builder.idle(150)
     builder.write(CONTROL, 1)
     builder.idle(150)
-    builder.frame(make_frame(rng, random_targets(rng, 5), noise=100))
-    builder.frame(make_frame(rng, random_targets(rng, 5), noise=100))
+    builder.frame(builder.scene(5, 5, 100))
+    builder.frame(builder.scene(5, 5, 100))
     builder.drain()
     builder.check("frames tagged 100 and 101", lambda r: tags_of(r) == [100, 101])
     builder.check("no frame drop while ENABLE is 0", lambda r: r.counters[2] == 0)
@@ -593,9 +589,8 @@ def case_chirp_tag():
 def case_plain(name, seed, frames, description):
     builder = CaseBuilder(name, seed, description)
     rng = builder.rng
-    builder.setup(CONTROL, 1)
     for _ in range(frames):
-        builder.frame(make_frame(rng, random_targets(rng, rng.randint(3, 6)), noise=120), gap=0.01)
+        builder.frame(builder.scene(3, 6, 120), gap=0.01)
         builder.idle(rng.randint(0, 200))
     builder.drain()
     return builder

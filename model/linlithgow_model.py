@@ -59,8 +59,6 @@ FRAME_DROPS = 6
 STATUS = 7
 REGISTER_COUNT = 8
 
-REGISTER_NAMES = ["CONTROL", "CFAR_SCALE", "MAGNITUDE_THRESHOLD", "NOISE_FLOOR",
-                  "PEAK_DROPS", "FIFO_DROPS", "FRAME_DROPS", "STATUS"]
 REGISTER_MASKS = [0x1, 0xFF, 0x7FFFF, 0x3FFFFF]
 REGISTER_RESETS = [0, 0x30, 0, 0]
 
@@ -610,6 +608,16 @@ def write_trace(path, result):
                 edge, ready, transferred, out is not None, out or 0, level, peak, fifo, frame, busy))
 
 
+def write_records(path, result):
+    with open(path, "w") as handle:
+        handle.write("frame bin position magnitude tag loaded left latency\n")
+        for entry in result.records:
+            fields = unpack_record(entry.record)
+            handle.write("%d %d %d %d %d %d %d %d\n" % (
+                entry.frame, fields["bin"], fields["position"], fields["magnitude"], fields["tag"],
+                entry.load_edge, entry.leave_edge, entry.latency))
+
+
 def summary(name, stimulus, result):
     lines = ["%s: %d cycles, %d frames, %d records, counters %d %d %d, level %d" % (
         name, stimulus.cycles, len(result.frames), len(result.transfers),
@@ -617,8 +625,9 @@ def summary(name, stimulus, result):
     values = latencies(result)
     if values:
         lines.append("FIGURE latency_cycles %d" % max(values))
-        lines.append("latency spread %d to %d, %d records at %d" % (
-            min(values), max(values), values.count(RECORD_LATENCY), RECORD_LATENCY))
+        spread = collections.Counter(min(v, LATENCY_LIMIT + 1) for v in values)
+        lines.append("records by latency: %d at 22, %d at 23, %d at 24, %d above 24" % tuple(
+            spread[v] for v in range(RECORD_LATENCY, LATENCY_LIMIT + 2)))
     figure = frame_cycles(result)
     if figure is not None:
         lines.append("FIGURE frame_cycles %d" % figure)
@@ -666,7 +675,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run cases through the beamformer model.")
     parser.add_argument("cases", nargs="*", help="case folders holding stimulus.txt and expected.txt")
     parser.add_argument("--interpolators", type=int, default=2)
-    parser.add_argument("--trace", help="folder for one per-cycle trace file per case")
+    parser.add_argument("--trace", help="folder for a per-cycle trace and a record list of each case")
     parser.add_argument("--self-test", action="store_true", help="check the arithmetic against floating point")
     arguments = parser.parse_args()
 
@@ -705,6 +714,7 @@ def main():
         if arguments.trace:
             os.makedirs(arguments.trace, exist_ok=True)
             write_trace(os.path.join(arguments.trace, name + ".trace"), result)
+            write_records(os.path.join(arguments.trace, name + ".records"), result)
     return status
 
 
