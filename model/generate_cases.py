@@ -555,8 +555,8 @@ def case_core_reset():
     def silent_until_enabled(result):
         resumed = min(edge for _, edge, _ in result.frames if edge > first_reset)
         return not [c for c, _ in result.transfers if first_reset <= c <= resumed]
-    builder.check("records waiting at the first reset", lambda r: r.trace[first_reset - 1][4] > 1)
-    builder.check("records leaving at the last reset", lambda r: r.trace[last_reset - 1][8] == 1 and
+    builder.check("records waiting at the first reset", lambda r: r.trace[first_reset - 1].level > 1)
+    builder.check("records leaving at the last reset", lambda r: r.trace[last_reset - 1].busy and
                   [c for c, _ in r.transfers if last_reset - 150 < c < last_reset])
     builder.check("no record before ENABLE is written again", silent_until_enabled)
     return builder

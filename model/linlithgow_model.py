@@ -321,6 +321,10 @@ class Result:
         return [edge for edge, _ in self.history[addr][1:] if first < edge <= last]
 
 
+TraceRow = collections.namedtuple("TraceRow", "cycle ready transfer det_valid det_data frame_done level "
+                                              "peak_drops fifo_drops frame_drops busy")
+
+
 class FrameRecord:
     __slots__ = ("record", "frame", "done_edge", "bin", "load_edge", "leave_edge")
 
@@ -482,6 +486,8 @@ class Model:
                 beat = None
                 ready = 1
             transfers_before = len(result.transfers)
+            frames_before = len(result.frames)
+            presented = None if edge in reset_edges else self.output
 
             if edge in reset_edges:
                 self.clear()
@@ -518,12 +524,11 @@ class Model:
                     last_values[addr] = value
 
             if self.keep_trace:
-                transferred = len(result.transfers) > transfers_before
-                out = self.output.record if self.output is not None else None
-                result.trace.append((edge, ready, int(transferred), out,
-                                     len(self.queue) + (out is not None),
-                                     self.counters[PEAK_DROPS], self.counters[FIFO_DROPS],
-                                     self.counters[FRAME_DROPS], int(edge < self.busy_until)))
+                result.trace.append(TraceRow(
+                    edge, ready, int(len(result.transfers) > transfers_before), int(presented is not None),
+                    presented.record if presented is not None else 0, int(len(result.frames) > frames_before),
+                    len(self.queue) + (self.output is not None), self.counters[PEAK_DROPS],
+                    self.counters[FIFO_DROPS], self.counters[FRAME_DROPS], int(edge < self.busy_until)))
 
         result.counters = (self.counters[PEAK_DROPS], self.counters[FIFO_DROPS], self.counters[FRAME_DROPS])
         result.level = len(self.queue) + (self.output is not None)
@@ -601,11 +606,11 @@ def compare_expected(path, lines):
 
 
 def write_trace(path, result):
+    """Inputs and outputs as sampled at each edge, then the state after it."""
     with open(path, "w") as handle:
-        handle.write("cycle ready transfer det_valid det_data level peak_drops fifo_drops frame_drops busy\n")
-        for edge, ready, transferred, out, level, peak, fifo, frame, busy in result.trace:
-            handle.write("%d %d %d %d %012x %d %d %d %d %d\n" % (
-                edge, ready, transferred, out is not None, out or 0, level, peak, fifo, frame, busy))
+        handle.write(" ".join(TraceRow._fields) + "\n")
+        for row in result.trace:
+            handle.write("%d %d %d %d %012x %d %d %d %d %d %d\n" % row)
 
 
 def write_records(path, result):
