@@ -279,6 +279,13 @@ module linlithgow_bf_tb;
   // Register port driver
   // ==========================================================================
 
+  typedef struct {
+    int          cycle;
+    bit          write;
+    logic [3:0]  address;
+    logic [31:0] data;
+  } access_t;
+
   int  cfg_resets       = 0;
   int  requests_raised  = 0;
   bit  ack_seen_in_access = 1'b0;
@@ -321,6 +328,35 @@ module linlithgow_bf_tb;
     cfg_req   = 1'b0;
     cfg_wdata = next_random();
     if (done && write && address == CONTROL) tracker_enable = data[0];
+  endtask
+
+  // cfg_req stays high after each acknowledge with the next command, which
+  // the port takes as a new request
+  task automatic held_request_chain(access_t chain[$]);
+    bit done;
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    foreach (chain[i]) begin
+      cfg_req   = 1'b1;
+      cfg_write = chain[i].write;
+      cfg_addr  = chain[i].address;
+      cfg_wdata = chain[i].data;
+      requests_raised++;
+      done = 1'b0;
+      for (int cycle = 0; cycle < ACK_TIMEOUT && !done; cycle++) begin
+        @(negedge clk_cfg);
+        if (cfg_ack) begin
+          done = 1'b1;
+          if (!chain[i].write && cfg_rdata !== chain[i].data)
+            report_error($sformatf("held request %0d: register %0d read 0x%08h, expected 0x%08h", i,
+                                   chain[i].address, cfg_rdata, chain[i].data));
+        end
+      end
+      if (!done) report_error($sformatf("held request %0d: no cfg_ack", i));
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+    end
+    cfg_req = 1'b0;
   endtask
 
   task automatic write_register(logic [3:0] address, logic [31:0] data);
@@ -515,13 +551,6 @@ module linlithgow_bf_tb;
     bit           ready;
     logic [255:0] data;
   } step_t;
-
-  typedef struct {
-    int          cycle;
-    bit          write;
-    logic [3:0]  address;
-    logic [31:0] data;
-  } access_t;
 
   typedef struct {
     int cycle;
@@ -914,7 +943,11 @@ module linlithgow_bf_tb;
     int          target_bins[$];
     int          frame_end;
 
+    run_case("register_port", 1'b0, 1'b0);
     extend_watchdog(400000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(CONTROL, 32'h0, "first access after a clk_core reset");
 
     // Reset values
     for (int address = 0; address < 16; address++)
@@ -926,6 +959,11 @@ module linlithgow_bf_tb;
       for (int address = 0; address < 4; address++)
         check_register(4'(address), patterns[p] & register_mask(4'(address)), "read back");
     end
+
+    // Requests held high across the acknowledge
+    held_request_chain('{'{0, 1'b1, CFAR_SCALE, 32'h77}, '{0, 1'b0, CFAR_SCALE, 32'h77},
+                         '{0, 1'b1, NOISE_FLOOR, 32'h2_1234}, '{0, 1'b0, NOISE_FLOOR, 32'h2_1234},
+                         '{0, 1'b0, CONTROL, 32'h0}});
 
     // STATUS and unused addresses ignore writes
     for (int address = 0; address < 4; address++) write_register(4'(address), known[address]);
@@ -960,7 +998,7 @@ module linlithgow_bf_tb;
     check_latency = 1'b0;
     check_all_records_seen("frame with eight targets");
     check_register(STATUS, 32'h0, "STATUS after the readout");
-    check_register(PEAK_DROPS, 32'd16, "two of four peaks dropped in eight target_bins");
+    check_register(PEAK_DROPS, 32'd16, "two of four peaks dropped in eight bins");
     check_register(FIFO_DROPS, 32'd0, "FIFO_DROPS with det_ready high");
 
     // FIFO full with det_ready low
