@@ -15,8 +15,8 @@ from linlithgow_model import (Beat, Model, Stimulus, CONTROL, CFAR_SCALE, MAGNIT
                               PEAK_DROPS, FIFO_DROPS, FRAME_DROPS, STATUS)
 
 INTERPOLATORS = 2
-GENERATOR = "model/generate_cases.py"
-COMMAND = "python3 model/generate_cases.py"
+GENERATOR     = "model/generate_cases.py"
+COMMAND       = "python3 model/generate_cases.py"
 
 
 # ----------------------------------------------------------------------------

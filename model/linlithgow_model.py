@@ -13,53 +13,57 @@ import sys
 # ----------------------------------------------------------------------------
 # Sizes and formats
 # ----------------------------------------------------------------------------
-PIXELS = 8
-BEAMS = 8
-BINS = 512
-GROUPS = 64
-FRAME_BEATS = 512
+PIXELS           = 8
+BEAMS            = 8
+BINS             = 512
+GROUPS           = 64
+FRAME_BEATS      = 512
 FIRST_TESTED_BIN = 5
-LAST_TESTED_BIN = 506
-FIFO_DEPTH = 32
-TAG_MASK = 0x7FF
-COUNTER_MAX = 0xFFFF
-MAX_PEAKS = 4
+LAST_TESTED_BIN  = 506
+FIFO_DEPTH       = 32
+TAG_MASK         = 0x7FF
+COUNTER_MAX      = 0xFFFF
+MAX_PEAKS        = 4
 RECIPROCAL_ROOT2 = 23170
 
 # ----------------------------------------------------------------------------
 # Edge offsets from T, the edge that samples a frame's last beat
 # ----------------------------------------------------------------------------
-READOUT_START = 1
+READOUT_START   = 1
 FIRST_READ_EDGE = 3
 PEAK_COUNT_EDGE = 19
 FIFO_WRITE_EDGE = 24
-READOUT_END = 513
-RECORD_LATENCY = 22
-LATENCY_LIMIT = 24
+READOUT_END     = 513
+RECORD_LATENCY  = 22
+LATENCY_LIMIT   = 24
+
+# Counters take an event this many edges after its cause. The port cannot see
+# the offset, because the cases keep every counter access 48 cycles away.
 FRAME_DROP_COUNT_DELAY = 2
-FIFO_DROP_COUNT_DELAY = 1
+FIFO_DROP_COUNT_DELAY  = 1
 
 # Core reset is held for two edges after rst_core_n rises
 RESET_RELEASE_EDGES = 2
 
-# Register accesses land within this many core cycles of their start cycle
-ACCESS_MARGIN = 48
+# A register access lands some cycles after its start, so the cases keep it
+# away from every event that its landing could move, and from other accesses
+ACCESS_MARGIN  = 48
 ACCESS_SPACING = 100
 
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
-CONTROL = 0
-CFAR_SCALE = 1
+CONTROL             = 0
+CFAR_SCALE          = 1
 MAGNITUDE_THRESHOLD = 2
-NOISE_FLOOR = 3
-PEAK_DROPS = 4
-FIFO_DROPS = 5
-FRAME_DROPS = 6
-STATUS = 7
-REGISTER_COUNT = 8
+NOISE_FLOOR         = 3
+PEAK_DROPS          = 4
+FIFO_DROPS          = 5
+FRAME_DROPS         = 6
+STATUS              = 7
+REGISTER_COUNT      = 8
 
-REGISTER_MASKS = [0x1, 0xFF, 0x7FFFF, 0x3FFFFF]
+REGISTER_MASKS  = [0x1, 0xFF, 0x7FFFF, 0x3FFFFF]
 REGISTER_RESETS = [0, 0x30, 0, 0]
 
 
@@ -462,7 +466,7 @@ class Model:
         if level == FIFO_DEPTH + 1:
             self.result.coverage["fifo_full"] += 1
 
-    def run(self, stimulus, extra_cycles=0):
+    def run(self, stimulus):
         self.result = result = Result()
         self.clear()
         for addr, data in stimulus.setup:
@@ -478,13 +482,9 @@ class Model:
             reset_edges.update(range(cycle, last + 1))
 
         last_values = [None] * REGISTER_COUNT
-        for edge in range(stimulus.cycles + extra_cycles):
-            if edge < stimulus.cycles:
-                beat = stimulus.beats[edge]
-                ready = stimulus.ready[edge]
-            else:
-                beat = None
-                ready = 1
+        for edge in range(stimulus.cycles):
+            beat = stimulus.beats[edge]
+            ready = stimulus.ready[edge]
             transfers_before = len(result.transfers)
             frames_before = len(result.frames)
             presented = None if edge in reset_edges else self.output
