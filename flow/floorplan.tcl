@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 set_thread_count $thread_count
+file mkdir $results_dir
 
 # ----------------------------------------------------------------------------
 # Design

@@ -19,7 +19,6 @@ set netlist       [flow_setting SYNTH_NETLIST $project_root/build/synth/$design_
 set sdc_file      [flow_setting SDC_FILE      $project_root/constraints/func.sdc]
 set results_dir   [flow_setting RESULTS_DIR   $project_root/build/flow]
 set thread_count  [flow_setting FLOW_THREADS  4]
-file mkdir $results_dir
 
 # ----------------------------------------------------------------------------
 # Kit
