@@ -21,7 +21,7 @@ module config_bridge (
     output logic        access_write,
     output logic [3:0]  access_address,
     output logic [21:0] access_write_data,
-    input  logic [31:0] read_data
+    input  logic [21:0] read_data
 );
 
     // ------------------------------------------------------------------------
@@ -41,7 +41,8 @@ module config_bridge (
     logic [21:0] command_write_data;
     logic        response_load;
     logic        response_clk;
-    logic [31:0] read_data_held;
+    logic [21:0] read_data_held;
+    logic [21:0] response_data;
 
     bit_synchronizer u_ack_sync (
         .clk(clk_cfg),
@@ -102,13 +103,16 @@ module config_bridge (
 
     always_ff @(posedge response_clk or negedge cfg_reset_n) begin
         if (!cfg_reset_n) begin
-            cfg_rdata <= '0;
+            response_data <= '0;
         end else if (request_done & !command_write) begin
-            cfg_rdata <= read_data_held;
+            response_data <= read_data_held;
         end else begin
-            cfg_rdata <= '0;
+            response_data <= '0;
         end
     end
+
+    // No register is wider than 22 bits
+    assign cfg_rdata = {10'b0, response_data};
 
     // ------------------------------------------------------------------------
     // clk_core half

@@ -62,7 +62,7 @@ module linlithgow_bf #(
     logic        access_write;
     logic [3:0]  access_address;
     logic [21:0] access_write_data;
-    logic [31:0] access_read_data;
+    logic [21:0] access_read_data;
     logic        enable;
     logic [7:0]  cfar_scale;
     logic [18:0] magnitude_threshold;

@@ -11,7 +11,7 @@ module register_file (
     input  logic        access_write,
     input  logic [3:0]  access_address,
     input  logic [21:0] access_write_data,
-    output logic [31:0] read_data,
+    output logic [21:0] read_data,
 
     input  logic [2:0]  peak_drops,
     input  logic [2:0]  fifo_drops,
