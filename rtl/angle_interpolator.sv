@@ -17,7 +17,7 @@ module angle_interpolator (
     output logic [47:0] out_record
 );
 
-    // One restoring division step, returning the quotient bit and remainder
+    // Restoring division step
     function automatic logic [20:0] divide_step(input logic [20:0] partial, input logic [19:0] divisor);
         if (partial >= 21'(divisor)) begin
             return {1'b1, 20'(partial - 21'(divisor))};
@@ -29,8 +29,8 @@ module angle_interpolator (
     // Valid flags and clock gate
     // ------------------------------------------------------------------------
 
-    // One gate serves all five stages. It stays open while any stage holds
-    // a record, so the stages always advance together.
+    // One gate serves all five stages and stays open while any stage holds
+    // a record. The stages therefore always advance together.
     logic [5:1] stage_valid;
     logic       stage_clk;
 
@@ -55,8 +55,16 @@ module angle_interpolator (
     // Stage 1  numerator and denominator
     // ------------------------------------------------------------------------
 
-    // A peak has center > left and center >= right, so the denominator is at
-    // least 1 and the numerator never exceeds it.
+    typedef struct packed {
+        logic        negative;
+        logic [2:0]  beam;
+        logic [18:0] center;
+        logic [8:0]  bin;
+        logic [10:0] tag;
+    } sideband_t;
+
+    // A peak has center > left and center >= right. The denominator is then
+    // at least 1 and never smaller than the numerator's magnitude.
     logic signed [19:0] numerator;
     logic [19:0]        denominator;
 
@@ -65,20 +73,12 @@ module angle_interpolator (
 
     logic [19:0] stage1_remainder;
     logic [19:0] stage1_divisor;
-    logic        stage1_negative;
-    logic [2:0]  stage1_beam;
-    logic [18:0] stage1_center;
-    logic [8:0]  stage1_bin;
-    logic [10:0] stage1_tag;
+    sideband_t   stage1_sideband;
 
     always_ff @(posedge stage_clk) begin
         stage1_remainder <= numerator[19] ? 20'(-numerator) : 20'(numerator);
         stage1_divisor   <= denominator;
-        stage1_negative  <= numerator[19];
-        stage1_beam      <= in_beam;
-        stage1_center    <= in_center;
-        stage1_bin       <= in_bin;
-        stage1_tag       <= in_tag;
+        stage1_sideband  <= {numerator[19], in_beam, in_center, in_bin, in_tag};
     end
 
     // ------------------------------------------------------------------------
@@ -95,11 +95,7 @@ module angle_interpolator (
     logic [19:0] stage2_remainder;
     logic [19:0] stage2_divisor;
     logic [5:4]  stage2_quotient;
-    logic        stage2_negative;
-    logic [2:0]  stage2_beam;
-    logic [18:0] stage2_center;
-    logic [8:0]  stage2_bin;
-    logic [10:0] stage2_tag;
+    sideband_t   stage2_sideband;
 
     assign step5 = divide_step({1'b0, stage1_remainder}, stage1_divisor);
     assign step4 = divide_step({step5[19:0], 1'b0}, stage1_divisor);
@@ -108,21 +104,13 @@ module angle_interpolator (
         stage2_remainder <= step4[19:0];
         stage2_divisor   <= stage1_divisor;
         stage2_quotient  <= {step5[20], step4[20]};
-        stage2_negative  <= stage1_negative;
-        stage2_beam      <= stage1_beam;
-        stage2_center    <= stage1_center;
-        stage2_bin       <= stage1_bin;
-        stage2_tag       <= stage1_tag;
+        stage2_sideband  <= stage1_sideband;
     end
 
     logic [19:0] stage3_remainder;
     logic [19:0] stage3_divisor;
     logic [5:2]  stage3_quotient;
-    logic        stage3_negative;
-    logic [2:0]  stage3_beam;
-    logic [18:0] stage3_center;
-    logic [8:0]  stage3_bin;
-    logic [10:0] stage3_tag;
+    sideband_t   stage3_sideband;
 
     assign step3 = divide_step({stage2_remainder, 1'b0}, stage2_divisor);
     assign step2 = divide_step({step3[19:0], 1'b0}, stage2_divisor);
@@ -131,30 +119,18 @@ module angle_interpolator (
         stage3_remainder <= step2[19:0];
         stage3_divisor   <= stage2_divisor;
         stage3_quotient  <= {stage2_quotient, step3[20], step2[20]};
-        stage3_negative  <= stage2_negative;
-        stage3_beam      <= stage2_beam;
-        stage3_center    <= stage2_center;
-        stage3_bin       <= stage2_bin;
-        stage3_tag       <= stage2_tag;
+        stage3_sideband  <= stage2_sideband;
     end
 
-    logic [5:0]  stage4_quotient;
-    logic        stage4_negative;
-    logic [2:0]  stage4_beam;
-    logic [18:0] stage4_center;
-    logic [8:0]  stage4_bin;
-    logic [10:0] stage4_tag;
+    logic [5:0] stage4_quotient;
+    sideband_t  stage4_sideband;
 
-    assign step1 = divide_step({stage3_remainder, 1'b0}, stage3_divisor);
+    assign step1    = divide_step({stage3_remainder, 1'b0}, stage3_divisor);
     assign last_bit = {step1[19:0], 1'b0} >= 21'(stage3_divisor);
 
     always_ff @(posedge stage_clk) begin
         stage4_quotient <= {stage3_quotient, step1[20], last_bit};
-        stage4_negative <= stage3_negative;
-        stage4_beam     <= stage3_beam;
-        stage4_center   <= stage3_center;
-        stage4_bin      <= stage3_bin;
-        stage4_tag      <= stage3_tag;
+        stage4_sideband <= stage3_sideband;
     end
 
     // ------------------------------------------------------------------------
@@ -164,11 +140,11 @@ module angle_interpolator (
     logic [8:0] fraction;
     logic [8:0] position;
 
-    assign fraction = stage4_negative ? -9'(stage4_quotient) : 9'(stage4_quotient);
-    assign position = {stage4_beam, 6'b0} + fraction;
+    assign fraction = stage4_sideband.negative ? -9'(stage4_quotient) : 9'(stage4_quotient);
+    assign position = {stage4_sideband.beam, 6'b0} + fraction;
 
     always_ff @(posedge stage_clk) begin
-        out_record <= {stage4_tag, stage4_center, position, stage4_bin};
+        out_record <= {stage4_sideband.tag, stage4_sideband.center, position, stage4_sideband.bin};
     end
 
 endmodule

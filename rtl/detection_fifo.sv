@@ -17,7 +17,7 @@ module detection_fifo #(
     output logic [2:0]                  fifo_drops
 );
 
-    // The queue is interleaved over one bank per write port, so each entry
+    // The queue is interleaved over one bank per write port. Each entry then
     // loads from a single bank input instead of a mux over every port. With
     // three ports the ring has 33 entries, of which at most 32 are in use.
     localparam int CAPACITY   = 32;
@@ -100,7 +100,7 @@ module detection_fifo #(
     for (genvar b = 0; b < INTERPOLATORS; b++) begin : gen_bank
         logic [47:0] bank_data;
 
-        // Valid ports have distinct ranks, so at most one targets this bank
+        // At most one valid port targets a bank, because ranks are distinct
         always_comb begin
             bank_data = record[0];
             for (int j = 1; j < INTERPOLATORS; j++) begin

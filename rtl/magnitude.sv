@@ -41,7 +41,7 @@ module magnitude (
     // Approximation per beam
     // ------------------------------------------------------------------------
 
-    // The beams never reach -2^19, so the absolute values fit 19 bits
+    // Absolute values fit 19 bits because the beams never reach -2^19
     logic signed [19:0] beam_real     [8];
     logic signed [19:0] beam_imag     [8];
     logic [18:0]        absolute_real [8];

@@ -55,7 +55,7 @@ module peak_select #(
     logic [19*INTERPOLATORS-1:0] next_right;
     logic [2:0]                  next_drops;
 
-    // Ranks of peaks are distinct, so the selections are merged with OR
+    // Peak ranks are distinct, which lets the slot selections merge by OR
     logic select [INTERPOLATORS][8];
 
     always_comb begin
