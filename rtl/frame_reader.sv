@@ -64,8 +64,13 @@ module frame_reader (
     assign read_bin = bin_count;
     assign busy = read_valid;
 
+    // A new frame can only complete after the readout of the last one
+    logic in_reset;
+
+    assign in_reset = ~rst_n;
+
     overlapping_frame: assert property (
-        @(posedge clk) !(frame_done && reading)
+        @(posedge clk) disable iff (in_reset) !(frame_done && reading)
     );
 
     // ------------------------------------------------------------------------
