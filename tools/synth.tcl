@@ -38,8 +38,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units stay apart in the cell names only, for the count per unit
-set_keep_hierarchy -all -across
+# Units stay apart in the cell names, for the count per unit. The count
+# runs also keep the logic inside the unit borders, which costs about 3% of
+# the cells but leaves none of a unit's logic at the top level.
+if {[info exists ::env(KEEP_UNIT_BORDERS)] && $::env(KEEP_UNIT_BORDERS)} {
+    set_keep_hierarchy -all
+} else {
+    set_keep_hierarchy -all -across
+}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
