@@ -84,11 +84,12 @@ counts: runs/synthesis_counts.rst
 
 $(BUILD)/counts/i%/units.tsv: $(RTL) $(FUNC_SDC) tools/synth.tcl scripts/unit_cells.py
 	mkdir -p $(@D)
-	$(call synthesize,$(@D),$*,$(FUNC_SDC),$(RTL))
+	$(call synthesize_units,$(@D),$*,$(FUNC_SDC),$(RTL))
 	python3 scripts/unit_cells.py $(@D)/$(TOP).v --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
 		--format tsv > $@
 
 runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
+	mkdir -p runs
 	python3 scripts/count_table.py $(COUNT_TABLES) --commit $$(git rev-parse --short HEAD) > $@
 
 # ----------------------------------------------------------------------------

@@ -62,13 +62,14 @@ def main():
     body = text[text.index(");") + 2:]
 
     totals = defaultdict(lambda: defaultdict(float))
+    macros = 0
     for cell, name in INSTANCE.findall(body):
-        if cell in ("module", "endmodule") or cell not in areas:
+        if cell.startswith("RM_IHPSG13"):
+            macros += 1
+            continue
+        if cell not in areas:
             if cell.startswith("sg13g2_"):
                 sys.exit(f"cell {cell} has no area in the libraries")
-            continue
-        if cell.startswith("RM_IHPSG13"):
-            totals["Macros"]["count"] += 1
             continue
         if PHYSICAL.match(cell):
             continue
@@ -102,7 +103,7 @@ def main():
         for unit, row in rows:
             print(f"{unit:<26}{row['flops']:>8.0f}{row['gates']:>7.0f}{row['cells']:>9.0f}"
                   f"{row['area']:>12.0f}{row['scan_area']:>12.0f}{row['buffers']:>9.0f}{row['ties']:>6.0f}")
-    print(f"Macros {totals['Macros']['count']:.0f}", file=sys.stderr)
+    print(f"Macros {macros}", file=sys.stderr)
 
 
 if __name__ == "__main__":
