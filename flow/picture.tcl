@@ -11,13 +11,14 @@ foreach lef $lef_files {
 }
 read_def $results_dir/$stage.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal1" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 2.0 $image
+# Rails and stripes hide the cells, so only the top straps are drawn
+save_image -resolution 2.0 \
+    -display_option {Layers/Metal1 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/Via1 false} \
+    -display_option {Layers/Via2 false} \
+    -display_option {Layers/Via3 false} \
+    -display_option {Layers/Via4 false} \
+    -display_option {Layers/TopVia1 false} \
+    $image
 puts "picture: $image"

@@ -38,6 +38,56 @@ global_placement -timing_driven -skip_initial_place -density $place_density \
     -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
+# Capture registers
+# ----------------------------------------------------------------------------
+# Every load of a bank output is put just outside the halo at its pin and then
+# legalized, because the read leaves under a nanosecond for that wire. Loads
+# behind a buffer from the timing-driven placement follow it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $dbu)}]
+set anchored 0
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $bank_master} {
+        continue
+    }
+    set bank_box [$bank getBBox]
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $bank || [$inst isFixed] || ![$load isInputSignal]} {
+                    continue
+                }
+                set master [$inst getMaster]
+                if {$pin_y - [$bank_box yMin] < [$bank_box yMax] - $pin_y} {
+                    set y [expr {$pin_y - $halo - [$master getHeight]}]
+                } else {
+                    set y [expr {$pin_y + $halo}]
+                }
+                $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+                incr anchored
+                if {[string match sg13g2_buf_* [$master getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend nets [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "place: $anchored bank output loads put at their pins"
+
+# ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

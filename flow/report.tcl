@@ -27,7 +27,7 @@ report_design_area
 report_worst_slack -max > $report_file
 report_tns >> $report_file
 report_design_area >> $report_file
-report_checks -path_delay max -group_path_count $report_path_count \
+report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack \
     -fields {slew cap fanout} -digits 3 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 puts "report: $report_file"
