@@ -135,11 +135,11 @@ module config_bridge (
     );
 
     // Register port reset copy
-    // This half is cleared synchronously from a copy of rst_cfg_n, so a
-    // write strobe is never cut inside the setup window of the configuration
-    // clock gate. rst_cfg_n must stay low for at least 3 clk_core plus
-    // 2 clk_cfg cycles, or this half can miss the reset and go on serving
-    // while the clk_cfg half starts over.
+    // Clear this half synchronously from a copy of rst_cfg_n, so that a write
+    // strobe cannot be cut inside the setup window of the configuration clock
+    // gate. rst_cfg_n must stay low for at least 3 clk_core plus 2 clk_cfg
+    // cycles, or this half can miss the reset and go on serving while the
+    // clk_cfg half starts over.
     bit_synchronizer u_cfg_reset_sync (
         .clk(clk),
         .d  (rst_cfg_n),
@@ -149,6 +149,8 @@ module config_bridge (
     assign clear = test_mode ? !rst_cfg_n : !cfg_reset_copy_n;
 
     // Core reset state
+    // The copy lags the assertion of the core reset by two edges. An access
+    // taken in that window meets a register file already in reset and is lost.
     bit_synchronizer u_core_ready_sync (
         .clk(clk),
         .d  (core_reset_n),
