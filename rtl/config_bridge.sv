@@ -149,8 +149,9 @@ module config_bridge (
     assign clear = test_mode ? !rst_cfg_n : !cfg_reset_copy_n;
 
     // Core reset state
-    // The copy lags the assertion of the core reset by two edges. An access
-    // taken in that window meets a register file already in reset and is lost.
+    // The copy lags the core reset by two edges, so the reset itself also
+    // blocks a new access at once. Its asynchronous assertion can only stop an
+    // access that the register file, already in reset, would lose anyway.
     bit_synchronizer u_core_ready_sync (
         .clk(clk),
         .d  (core_reset_n),
@@ -158,7 +159,7 @@ module config_bridge (
     );
 
     // Access sequence
-    assign take = request_seen & !ack_level & !access_valid & !respond & core_ready & !clear;
+    assign take = request_seen & !ack_level & !access_valid & !respond & core_ready & core_reset_n & !clear;
 
     always_ff @(posedge clk) begin
         if (clear) begin
