@@ -11,8 +11,8 @@ module linlithgow_bf_tb;
 
   logic         clk_core         = 1'b0;
   logic         clk_cfg          = 1'b0;
-  logic         rst_core_n       = 1'b0;
-  logic         rst_cfg_n        = 1'b0;
+  logic         rst_core_n       = 1'b1;
+  logic         rst_cfg_n        = 1'b1;
   logic         spec_valid       = 1'b0;
   logic         spec_chirp_start = 1'b0;
   logic [2:0]   spec_pixel       = '0;
@@ -243,8 +243,23 @@ module linlithgow_bf_tb;
   // Spectra port drivers
   // ==========================================================================
 
-  // Inputs are changed DRIVE_NS after a rising clk_core edge and sampled at the next one
+  real core_drive_ns = -1.0;
+
+  task automatic next_core_cycle();
+    @(posedge clk_core);
+    #(DRIVE_NS);
+    core_drive_ns = $realtime;
+  endtask
+
+  // Inputs change only DRIVE_NS after a rising clk_core edge, so that the
+  // monitors see what the next edge samples. Register accesses return on
+  // clk_cfg, so the first drive after one waits for the next clk_core edge.
+  task automatic align_core();
+    if ($realtime != core_drive_ns) next_core_cycle();
+  endtask
+
   task automatic drive_idle(bit ready);
+    align_core();
     spec_valid       = 1'b0;
     spec_chirp_start = next_random() % 2 == 1;
     spec_pixel       = next_random() % 8;
@@ -254,6 +269,7 @@ module linlithgow_bf_tb;
   endtask
 
   task automatic drive_beat(bit chirp, logic [2:0] pixel, logic [5:0] group, logic [255:0] data, bit ready);
+    align_core();
     spec_valid       = 1'b1;
     spec_chirp_start = chirp;
     spec_pixel       = pixel;
@@ -261,11 +277,6 @@ module linlithgow_bf_tb;
     spec_data        = data;
     det_ready        = ready;
     track_beat(core_edge + 1, chirp, pixel, group);
-  endtask
-
-  task automatic next_core_cycle();
-    @(posedge clk_core);
-    #(DRIVE_NS);
   endtask
 
   task automatic idle_cycles(int count, bit ready);
@@ -491,9 +502,14 @@ module linlithgow_bf_tb;
   // Resets
   // ==========================================================================
 
+  // Both resets are held high for a few cycles of each clock before they are
+  // asserted. The reset synchronizers then fill with ones and their outputs
+  // fall, which a two-state simulation needs to reach registers on gated clocks.
   task automatic start_up();
+    #(5.0 * CFG_PERIOD_NS);
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
+    next_core_cycle();
     drive_idle(1'b1);
     repeat (3) @(posedge clk_core);
     checks_on = 1'b1;
@@ -522,8 +538,8 @@ module linlithgow_bf_tb;
   task automatic pulse_core_reset(int cycles);
     rst_core_n = 1'b0;
     tracker_core_reset();
-    repeat (cycles) @(posedge clk_core);
-    #(DRIVE_NS);
+    repeat (cycles - 1) @(posedge clk_core);
+    next_core_cycle();
     rst_core_n = 1'b1;
     tracker_core_release(core_edge + 1);
   endtask
@@ -1219,7 +1235,7 @@ module linlithgow_bf_tb;
     write_register(CFAR_SCALE, 32'h30);
     write_register(CONTROL, 32'h1);
     expect_mode = EXPECT_LIST;
-    spaced_bins(20, 12, target_bins);
+    spaced_bins(20, 20, target_bins);
     next_core_cycle();
     send_frame(target_bins, 9000, 1'b0, FIFO_CAPACITY, frame_end);
     wait_readout(frame_end);
