@@ -23,7 +23,7 @@ PLACED_DEF     := $(FLOW_DIR)/place.def
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
-.PHONY: all synth floorplan place formal formal-synth early counts ci clean
+.PHONY: all synth floorplan place report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -55,9 +55,20 @@ place: $(PLACE_DB)
 $(PLACE_DB) $(PLACED_NETLIST) $(PLACED_DEF) &: $(FLOORPLAN_DB)
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
+report: $(PLACE_DB)
+	$(LAYOUT_ENV) FLOW_STAGE=place $(call layout,flow/report.tcl,$(FLOW_DIR)/report.log)
+
+# The picture needs the GUI's renderer, which runs without a display here
+picture: $(PLACED_DEF)
+	$(LAYOUT_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+floorplan-check: $(PLACED_DEF)
+	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $<
 
 FORMAL_DIR := $(shell readlink -f $(BUILD))/formal
 
@@ -71,7 +82,7 @@ formal-synth: $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
-ci: place formal early
+ci: place floorplan-check formal early
 
 # ----------------------------------------------------------------------------
 # Cell counts across interpolator counts
