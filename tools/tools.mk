@@ -20,6 +20,17 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/s
 synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
 
 # ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(call simulate,TOP,SOURCES,PLUSARGS,SEED)
+simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) --top $(1) --seed $(4) \
+	$(2) $(SRAM_MODELS) $(3)
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
