@@ -23,7 +23,7 @@ PLACED_DEF     := $(FLOW_DIR)/place.def
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
-.PHONY: all synth floorplan place report picture formal formal-synth floorplan-check early counts ci clean
+.PHONY: all synth sim floorplan place report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -39,6 +39,18 @@ $(SYNTH_NETLIST): $(RTL) $(FUNC_SDC) tools/synth.tcl
 	python3 scripts/unit_cells.py $@ --lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
 		> $(SYNTH_DIR)/unit_cells.txt
 	cat $(SYNTH_DIR)/unit_cells.txt
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+BENCH    := tb/linlithgow_bf_tb.sv
+SIM_TEST ?= test=workload
+SIM_SEED ?= 1
+
+# One bench run, such as make sim SIM_TEST='test=random +seed=2'
+sim:
+	$(call simulate,linlithgow_bf_tb,$(RTL) sim/sg13g2_slgcp_1.v $(BENCH),+$(SIM_TEST),$(SIM_SEED))
 
 # ----------------------------------------------------------------------------
 # Layout
