@@ -12,8 +12,9 @@ Linlithgow-BF Integration Notes
 
 ``linlithgow_bf`` is a hard block with sixteen SRAM macros inside it. It sits between the range FFT, which abuts its
 west edge, and the point-cloud packer, which lies across the core from its east edge. It has one supply pair, VDD
-and VSS, and two clocks. The planned core is about 2,345 x 1,675 um, with a margin of about 10 um around it. The
-outline is to be measured at the first synthesis, and the LEF view gives the final size. The base revision and the
+and VSS, and two clocks. The first floorplan has a core of 2,329.44 x 1,663.20 um inside margins of 10.08 um at the
+east and west and 11.34 um at the north and south. The outline follows the synthesized netlist, so the LEF view of
+each hand-off gives the final size. The base revision and the
 automotive stepping share the outline, the pins and the clock tree, and the stepping differs only by a timing ECO.
 
 ------

@@ -252,9 +252,9 @@ With ``test_mode`` at 1 both reset synchronizers are bypassed, and ``rst_core_n`
 The table gives the outcome wherever two requests or events meet on one resource or register, or says that the
 order is free.
 
-===================================================================  ================================================================================================================================
+===================================================================  =========================================================================================================
 Case                                                                 Outcome
-===================================================================  ================================================================================================================================
+===================================================================  =========================================================================================================
 Records arrive while the FIFO is full                                the records beyond the room are dropped and counted (section 3.4)
 More peaks in a bin than ``INTERPOLATORS``                           the lowest beams take the slots in order, and PEAK_DROPS is raised by the number of the others
 Chirp start inside a frame                                           the frame is dropped and counted once, and the beat begins a new frame where rule 1 of section 2.2 allows
@@ -262,8 +262,9 @@ Settings write during a frame                                        the frame k
 Settings write at edge A+1 within 2 ``clk_core`` cycles of edge T+1  the order is free, and the frame is judged with either value
 CONTROL write during a frame                                         the frame goes on, and ENABLE acts from the next chirp-start beat
 Counter event at the edge of a clearing write                        the clear wins and the event is lost
-Core reset during an access                                          the request waits and is served after the reset, or it is acknowledged with a write lost and a read that may return reset values
+Core reset before step 3 of an access                                the request waits and is served after the reset
+Core reset at or after step 3 of an access                           the access is acknowledged, a write is lost, and a read may return reset values
 Register port reset before step 3 of an access                       the access is abandoned and no register changes
 Register port reset at or after step 3 of an access                  a write stands, and no acknowledge follows unless it was already given
 Both resets together                                                 both domains start clean, and the order of their release is free
-===================================================================  ================================================================================================================================
+===================================================================  =========================================================================================================

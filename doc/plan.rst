@@ -19,8 +19,8 @@ local maxima across beams are refined by parabolic interpolation. Each detection
 valid/ready stream.
 
 The block is one flat level, ``linlithgow_bf``, in IHP SG13G2. It runs at 120 MHz from the pixel ADC clock and
-takes one range bin of eight pixels per clock, which matches eight pixels sampled at 120 MS/s. It holds about
-32,000 logic cells and sixteen ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros.
+takes one range bin of eight pixels per clock, which matches eight pixels sampled at 120 MS/s. It was planned
+at about 32,000 logic cells and holds sixteen ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros.
 
 The parameter ``INTERPOLATORS`` sets the number of angle interpolators and may take the values 1 to 4. It is fixed
 at the first synthesis as the value that brings the logic cell count nearest 32,000 (section 12). The plan assumes
@@ -333,24 +333,27 @@ the chip.
 ~~~~~~~~~~~~
 
 Utilization counts standard cells and macros against the core area. The outline follows from the cell area, the
-macro area, 53% utilization and an aspect of 1.4:1 (width to height). The table gives the planned figures and the
-figures that the floorplan takes from the first synthesis.
+macro area, 53% utilization and an aspect of 1.4:1 (width to height). The floorplan computes it from the
+synthesized netlist, with every flop counted as a scan flop. The table compares the plan with the first placement
+run (runs table), whose netlist has ``INTERPOLATORS = 2``.
 
-===================  ===========================================  =====================================
+===================  ===========================================  ==================================
 Item                 Plan                                         First synthesis
-===================  ===========================================  =====================================
-Scan flops           7,570 x 64 um^2 = 0.484 mm^2                 to be measured at the first synthesis
-Other logic cells    24,430 x 13 um^2 = 0.318 mm^2                to be measured at the first synthesis
-Standard-cell area   0.802 mm^2                                   to be measured at the first synthesis
+===================  ===========================================  ==================================
+Flops                7,570 at 64 um^2                             7,633 at 63.5 um^2
+Other cells          24,430 at 13 um^2                            30,509, buffers included
+Standard-cell area   0.802 mm^2                                   0.779 mm^2
 Banks                16 x 416.64 x 191.34 um = 1.276 mm^2         1.276 mm^2
-Core area at 53%     (0.802 + 1.276) / 0.53 = 3.92 mm^2           to be measured at the first synthesis
-Core width x height  2,343 x 1,673 um, taken as 2,345 x 1,675 um  to be measured at the first synthesis
-===================  ===========================================  =====================================
+Core area at 53%     (0.802 + 1.276) / 0.53 = 3.92 mm^2           (0.779 + 1.276) / 0.53 = 3.87 mm^2
+Core width x height  2,343 x 1,673 um, taken as 2,345 x 1,675 um  2,329.44 x 1,663.20 um
+East column          378 um                                       362.88 um
+South strip          660 um                                       638.82 um
+===================  ===========================================  ==================================
 
-The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wide, and with the west column it
-leaves about 378 um for the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, which leaves
-a strip of about 660 um to the south. The area open to standard cells is then about 2.6 mm^2 for 0.80 mm^2 of
-cells. Hold cells, clock buffers and repair buffers are added after placement, so the 53% holds at the floorplan.
+The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wide, and the west column takes 200 um
+more, which leaves the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, and the strip to
+the south takes the rest. The area open to standard cells is then about 2.6 mm^2 for 0.78 mm^2 of cells. Hold
+cells, clock buffers and repair buffers are added after placement, so the 53% holds at the floorplan.
 
 11.2 Channels
 ~~~~~~~~~~~~~
@@ -444,26 +447,32 @@ arrival.
 12 Cell count at synthesis
 --------------------------
 
-The counts per unit and per ``INTERPOLATORS`` value are to be measured at the first synthesis and entered below,
-in logic cells without buffers and ties.
+The design was synthesized at the slow corner once for each value of ``INTERPOLATORS``, on commit 747e200 (the
+synthesis count run in the runs table). The counts per unit are given below in logic cells without buffers and
+ties. The area counts every flop as ``sg13g2_sdfrbpq_1``.
 
-========================  =  =  =  =
-Unit                      1  2  3  4
-========================  =  =  =  =
-Writer and write rotator
-Bank pairs (8)
-Reader and read rotator
-Spatial FFT
-Magnitude
-CFAR (8 beams)
-Peak select
-Interpolators
-Detection FIFO
-Register port
-Total cells
-Flops
-Area, mm^2
-========================  =  =  =  =
+========================  ======  ======  ======  ======
+Unit                      1       2       3       4
+========================  ======  ======  ======  ======
+Writer and write rotator  1,773   1,738   1,765   1,740
+Bank pairs (8)            1,391   1,390   1,399   1,399
+Reader and read rotator   2,261   2,272   2,258   2,212
+Spatial FFT               6,237   6,297   6,305   6,236
+Magnitude                 3,356   3,357   3,351   3,353
+CFAR (8 beams)            14,536  14,455  14,461  14,483
+Peak select               796     1,189   1,403   1,545
+Interpolators             1,508   3,031   4,566   6,024
+Detection FIFO            2,846   3,124   3,700   3,729
+Register port             623     622     622     625
+Resets and top level      116     170     344     299
+Logic cells               35,443  37,645  40,174  41,645
+Flops                     7,215   7,633   8,101   8,469
+Area, mm^2                0.729   0.772   0.821   0.855
+========================  ======  ======  ======  ======
+
+Every value gives more cells than planned, mostly because the CFAR takes 14,500 cells against 8,200. The
+multiplexers are smaller than assumed, so the area stays below the planned 0.80 mm^2 up to three interpolators.
+The value nearest 32,000 cells is ``INTERPOLATORS = 1``. The RTL default and the first placement run still use 2.
 
 -------------------
 13 Sign-off figures
