@@ -107,15 +107,15 @@ write are lost, and a counter that is left alone saturates.
 ------
 
 Full scan uses nine chains, and each chain stays in one clock domain, so none needs a lockup latch. The chains are
-stitched by location in the layout, and the hand-off netlist gives their order and lengths, which are to be
-measured at stitching. The chains are listed below.
+stitched by location in the layout, and the hand-off netlist gives their order. The chains are listed below with
+their lengths in the first placement run, which had two interpolators.
 
-======  ================================  ==================================  ============  ====================================
+======  ================================  ==================================  ============  ========
 Chain   Input                             Output                              Clock         Flops
-======  ================================  ==================================  ============  ====================================
-0 to 7  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``  ``clk_core``  about 920 each
-8       ``scan_in[8]``                    ``scan_out[8]``                     ``clk_cfg``   the register port's ``clk_cfg`` half
-======  ================================  ==================================  ============  ====================================
+======  ================================  ==================================  ============  ========
+0 to 7  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``  ``clk_core``  947 each
+8       ``scan_in[8]``                    ``scan_out[8]``                     ``clk_cfg``   57
+======  ================================  ==================================  ============  ========
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 25 MHz. In capture, ``scan_en`` is 0 and
 ``test_mode`` stays 1, which bypasses the reset synchronizers so that the tester controls both resets directly.

@@ -234,8 +234,8 @@ seen at the port are specified in the Linlithgow-BF Port and Register Interface,
 8.1 Scan
 ~~~~~~~~
 
-Full scan uses ``sg13g2_sdfrbpq`` flops in nine chains. Chains 0 to 7 hold the ``clk_core`` domain at about 920
-flops each, and chain 8 holds the ``clk_cfg`` domain, so no chain needs a lockup latch. The flops are swapped in
+Full scan uses ``sg13g2_sdfrbpq`` flops in nine chains. Chains 0 to 7 hold the ``clk_core`` domain in equal
+lengths, and chain 8 holds the ``clk_cfg`` domain, so no chain needs a lockup latch. The flops are swapped in
 after the floorplan, and the chains are stitched by location after the first global placement. No chain ends on the
 first stage of a synchronizer. ``scan_en`` is driven by a separate buffer tree. The RTL ties ``scan_out`` to 0 and leaves
 ``scan_in`` unread. The SRAM BIST pins are tied inactive, so the banks are tested through the functional path.
