@@ -40,7 +40,8 @@ Position from south  Pins
 ===================  =========================================================================================
 
 The sideband pins follow the last data bit at the north end, beside tier 1. Their nets to the lower tier are
-longer but have ample slack.
+longer but have ample slack. In the first floorplan the 267 pins stand 3.78 um apart, from 645.5 um to 1,651.0 um
+above the south edge of the die.
 
 2.2 East and south edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
