@@ -88,11 +88,16 @@ foreach bank [$block getInsts] {
 puts "place: $anchored bank output loads put at their pins"
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+scan_enable_tree
+
+# ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 # The scan enable sits under case analysis in the functional constraints, and
-# still needs its buffer tree.
+# the long upper nets of its tree still need repair.
 repair_design -case_ports
 detailed_placement
 check_placement

@@ -209,11 +209,7 @@ proc scan_connect_chain {chain flops} {
     }
     set buffer [odb::dbInst_create $block [$db findMaster $::scan_port_buffer] "scan_out_buffer_$chain"]
     [scan_single_input $buffer] connect $previous
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $out_net
-        }
-    }
+    [scan_output_net_iterm $buffer] connect $out_net
 }
 
 # Eight chains of equal length in the core clock, one in the register port clock
@@ -252,4 +248,124 @@ proc scan_stitch_chains {} {
     scan_connect_chain $::scan_cfg_chain $flops
     puts [format "scan chain %d: %5d flops in %s, ends on %s" $::scan_cfg_chain [llength $flops] \
               $::scan_cfg_clock [[lindex $flops end] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Loads of a net below any buffers and inverters, as {iterm inverted}, with
+# the cells in between
+proc scan_tree_sinks {net inverted} {
+    set sinks {}
+    set cells {}
+    foreach iterm [scan_net_loads $net] {
+        set inst [$iterm getInst]
+        if {[scan_single_input $inst] eq ""} {
+            lappend sinks [list $iterm $inverted]
+            continue
+        }
+        set flip [string match *_inv_* [[$inst getMaster] getName]]
+        lassign [scan_tree_sinks [scan_output_net $inst] [expr {$inverted ^ $flip}]] below below_cells
+        lappend cells $inst {*}$below_cells
+        lappend sinks {*}$below
+    }
+    return [list $sinks $cells]
+}
+
+# The buffers that earlier steps hung on the scan enable are taken out, and a
+# tree is built in levels of at most scan_enable_fanout loads, each group taken
+# in location order, so that the tree is balanced and its nets stay short.
+proc scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $::scan_enable_buffer]
+    set root [[$block findBTerm $::scan_enable_port] getNet]
+
+    # Start below the port buffer, if there is one
+    set loads [scan_net_loads $root]
+    if {[llength $loads] == 1 && [scan_single_input [[lindex $loads 0] getInst]] ne ""} {
+        set root [scan_output_net [[lindex $loads 0] getInst]]
+    }
+
+    # Old tree
+    lassign [scan_tree_sinks $root 0] sinks cells
+    set loads {}
+    foreach sink $sinks {
+        lassign $sink iterm inverted
+        if {$inverted} {
+            error "scan enable: [[$iterm getInst] getName] sits behind an odd number of inverters"
+        }
+        $iterm disconnect
+        $iterm connect $root
+        lappend loads $iterm
+    }
+    foreach inst $cells {
+        set net [scan_output_net $inst]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # New tree
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $::scan_enable_fanout} {
+        set by_inst {}
+        foreach iterm $loads {
+            dict set by_inst [$iterm getInst] $iterm
+        }
+        set ordered [scan_order_by_location [dict keys $by_inst]]
+        set next_loads {}
+        for {set start 0} {$start < [llength $ordered]} {incr start $::scan_enable_fanout} {
+            set group [lrange $ordered $start [expr {$start + $::scan_enable_fanout - 1}]]
+            set name "scan_enable_l${level}_$buffers"
+            set net [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set x 0
+            set y 0
+            foreach inst $group {
+                set iterm [dict get $by_inst $inst]
+                $iterm disconnect
+                $iterm connect $net
+                lassign [$inst getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+            }
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [scan_output_net_iterm $buffer] connect $net
+            set input [scan_single_input $buffer]
+            $input connect $root
+            lappend next_loads $input
+            incr buffers
+        }
+        set loads $next_loads
+        incr level
+    }
+    puts "scan enable: [llength $cells] cells removed, $buffers buffers in $level levels\
+          below [$root getName] for [llength $sinks] pins"
+}
+
+proc scan_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc scan_output_net_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc scan_output_net {inst} {
+    return [[scan_output_net_iterm $inst] getNet]
 }

@@ -100,6 +100,8 @@ set scan_cfg_clock        clk_cfg
 set scan_cfg_chain        8
 set scan_band_height      18.9
 set scan_port_buffer      sg13g2_buf_2
+set scan_enable_buffer    sg13g2_buf_4
+set scan_enable_fanout    8
 
 # ----------------------------------------------------------------------------
 # Placement
