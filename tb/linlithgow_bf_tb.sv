@@ -121,16 +121,23 @@ module linlithgow_bf_tb;
   int  errors      = 0;
   real watchdog_ns = 300000.0;
 
+  bit  finished    = 1'b0;
+
   function automatic void report_error(string message);
     errors++;
-    if (errors <= 20) $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors <= 20 && !finished) $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // The calling process is parked after $finish, which lets it run on to its
+  // next wait, so that nothing prints after the verdict
   task automatic finish_run();
+    if (finished) return;
     if (errors > 20) $display("%0d errors in all", errors);
+    finished = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+    wait (1'b0);
   endtask
 
   function automatic void extend_watchdog(real nanoseconds);
