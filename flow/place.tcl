@@ -75,11 +75,7 @@ foreach bank [$block getInsts] {
                 $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
                 incr anchored
                 if {[string match sg13g2_buf_* [$master getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal]} {
-                            lappend nets [$output getNet]
-                        }
-                    }
+                    lappend nets [scan_output_net $inst]
                 }
             }
         }

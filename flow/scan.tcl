@@ -21,9 +21,10 @@ proc scan_net_driver {net} {
     return {none {}}
 }
 
-proc scan_inputs {inst} {
+# Input pins of a cell, or loads of a net
+proc scan_inputs {object} {
     set inputs {}
-    foreach iterm [$inst getITerms] {
+    foreach iterm [$object getITerms] {
         if {[$iterm isInputSignal]} {
             lappend inputs $iterm
         }
@@ -259,7 +260,7 @@ proc scan_stitch_chains {} {
 proc scan_tree_sinks {net inverted} {
     set sinks {}
     set cells {}
-    foreach iterm [scan_net_loads $net] {
+    foreach iterm [scan_inputs $net] {
         set inst [$iterm getInst]
         if {[scan_single_input $inst] eq ""} {
             lappend sinks [list $iterm $inverted]
@@ -282,7 +283,7 @@ proc scan_enable_tree {} {
     set root [[$block findBTerm $::scan_enable_port] getNet]
 
     # Start below the port buffer, if there is one
-    set loads [scan_net_loads $root]
+    set loads [scan_inputs $root]
     if {[llength $loads] == 1 && [scan_single_input [[lindex $loads 0] getInst]] ne ""} {
         set root [scan_output_net [[lindex $loads 0] getInst]]
     }
@@ -345,16 +346,6 @@ proc scan_enable_tree {} {
     }
     puts "scan enable: [llength $cells] cells removed, $buffers buffers in $level levels\
           below [$root getName] for [llength $sinks] pins"
-}
-
-proc scan_net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
 }
 
 proc scan_output_net_iterm {inst} {
