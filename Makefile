@@ -5,7 +5,8 @@
 include tools/tools.mk
 
 TOP           := linlithgow_bf
-INTERPOLATORS ?= 2
+# The build follows the top's default unless a value is given
+INTERPOLATORS ?= $(shell sed -n 's/.*parameter int INTERPOLATORS *= *\([0-9]*\).*/\1/p' rtl/linlithgow_bf.sv)
 RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/func.sdc
 
