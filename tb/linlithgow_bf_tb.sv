@@ -28,7 +28,7 @@ module linlithgow_bf_tb;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
   logic         scan_en          = 1'b0;
-  logic         test_mode        = 1'b0;
+  logic         test_mode        = 1'b1;
   logic [8:0]   scan_in          = '0;
   logic [8:0]   scan_out;
 
@@ -475,6 +475,8 @@ module linlithgow_bf_tb;
     int next_edge;
     next_edge = core_edge + 1;
     if (checks_on) begin
+      if ($isunknown(det_valid) || (det_valid && $isunknown(det_data)))
+        report_error("det_valid or det_data unknown after reset");
       if (!rst_core_n && det_valid) report_error("det_valid high while rst_core_n is asserted");
       if (last_valid && !last_ready && rst_core_n && !last_reset) begin
         if (!det_valid) report_error("det_valid fell while det_ready was low");
@@ -495,6 +497,7 @@ module linlithgow_bf_tb;
 
   always @(negedge clk_cfg) begin
     if (checks_on) begin
+      if ($isunknown(cfg_ack) || $isunknown(cfg_rdata)) report_error("cfg_ack or cfg_rdata unknown after reset");
       if (cfg_ack && !rst_cfg_n) report_error("cfg_ack high while rst_cfg_n is asserted");
       if (cfg_ack && last_ack) report_error("cfg_ack high for more than one clk_cfg cycle");
       if (cfg_ack && !cfg_req) report_error("cfg_ack without a request");
@@ -509,16 +512,18 @@ module linlithgow_bf_tb;
   // Resets
   // ==========================================================================
 
-  // Both resets are held high for a few cycles of each clock before they are
-  // asserted. The reset synchronizers then fill with ones and their outputs
-  // fall, which a two-state simulation needs to reach registers on gated clocks.
+  // test_mode bypasses the reset synchronizers while the first reset is
+  // asserted, before the first clock edge. Every register then sees the
+  // reset fall, also behind gated clocks in a two-state simulation, and no
+  // edge meets unknown state. test_mode is low again before the release.
   task automatic start_up();
-    #(5.0 * CFG_PERIOD_NS);
+    #(DRIVE_NS);
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
     next_core_cycle();
     drive_idle(1'b1);
     repeat (3) @(posedge clk_core);
+    test_mode = 1'b0;
     checks_on = 1'b1;
     #(CFG_RESET_NS);
     tracker_core_reset();
