@@ -98,6 +98,9 @@ repair_design -case_ports
 detailed_placement
 check_placement
 
+# Buffers made by the scan script join their supplies only here
+global_connect
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
