@@ -22,8 +22,8 @@ read_lef       $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Clock gates are instantiated only through their wrapper, and the plain
-# gate has no test pin for scan
+# Barred as in the kit's own flow, which also keeps clock gates to the
+# wrapper instances
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ SLOW_SRAM_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slo
 
 # $(call synthesize,OUT_DIR,INTERPOLATORS,SDC,RTL)
 synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(4) \
-	> $(1)/synth.log 2>&1
+	> $(1)/synth.log 2>&1 || { grep -E 'ERROR|Warning' $(1)/synth.log | head -20; exit 1; }
 
 # $(call synthesize_units,OUT_DIR,INTERPOLATORS,SDC,RTL)
 synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
