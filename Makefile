@@ -24,6 +24,7 @@ PLACED_DEF     := $(FLOW_DIR)/place.def
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
+.DELETE_ON_ERROR:
 .PHONY: all synth sim floorplan place report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
