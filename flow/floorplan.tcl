@@ -143,13 +143,12 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min
 
 # Gaps between banks, or between a bank and the core edge, that would leave
 # rows under the least row width are blocked whole.
-set narrow [expr {$min_row_width + 2 * $macro_halo}]
 set boxes {}
 foreach inst $banks {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set narrow_dbu [expr {round($narrow * $dbu)}]
+set narrow_dbu [expr {round(($min_row_width + 2 * $macro_halo) * $dbu)}]
 set blockages 0
 foreach first $boxes {
     lassign $first ax0 ay0 ax1 ay1
