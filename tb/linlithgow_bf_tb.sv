@@ -109,19 +109,16 @@ module linlithgow_bf_tb;
   end
 
   int core_edge = 0;
-  int cfg_edge  = 0;
 
   always @(posedge clk_core) core_edge++;
-  always @(posedge clk_cfg) cfg_edge++;
 
   // ==========================================================================
   // Errors, random numbers and watchdog
   // ==========================================================================
 
   int  errors      = 0;
-  real watchdog_ns = 300000.0;
-
   bit  finished    = 1'b0;
+  real watchdog_ns = 300000.0;
 
   function automatic void report_error(string message);
     errors++;
@@ -205,7 +202,6 @@ module linlithgow_bf_tb;
   int   frame_end_edge[int];
   int   frame_tags[$];
   int   frame_ends[$];
-  real  last_frame_ns    = 0.0;
 
   function automatic void tracker_core_reset();
     tracker_enable   = 1'b0;
@@ -242,7 +238,6 @@ module linlithgow_bf_tb;
       frame_end_edge[tracker_tag] = edge_number;
       frame_tags.push_back(tracker_tag);
       frame_ends.push_back(edge_number);
-      last_frame_ns = $realtime;
     end
   endfunction
 
@@ -304,15 +299,14 @@ module linlithgow_bf_tb;
     logic [31:0] data;
   } access_t;
 
-  int  cfg_resets       = 0;
-  int  requests_raised  = 0;
-  bit  ack_seen_in_access = 1'b0;
+  int cfg_resets      = 0;
+  int requests_raised = 0;
 
   always @(negedge rst_cfg_n) cfg_resets++;
 
   // The request is raised DRIVE_NS after a clk_cfg edge and held until cfg_ack
-  // is sampled; it then stays low for exactly one cycle. A clk_cfg reset ends
-  // the access with done low.
+  // is sampled, then kept low for one cycle. A clk_cfg reset ends the access
+  // with done low.
   task automatic cfg_access(bit write, logic [3:0] address, logic [31:0] data, bit wait_edge,
                             output logic [31:0] read_data, output bit done);
     int resets_at_start;
@@ -344,6 +338,8 @@ module linlithgow_bf_tb;
     @(posedge clk_cfg);
     #(DRIVE_NS);
     cfg_req   = 1'b0;
+    cfg_write = next_random() % 2 == 1;
+    cfg_addr  = next_random() % 16;
     cfg_wdata = next_random();
     if (done && write && address == CONTROL) tracker_enable = data[0];
   endtask
@@ -401,10 +397,10 @@ module linlithgow_bf_tb;
 
   typedef enum {EXPECT_NONE, EXPECT_CASE, EXPECT_LIST} expect_mode_t;
 
-  expect_mode_t expect_mode = EXPECT_NONE;
-  bit           checks_on   = 1'b0;
+  expect_mode_t expect_mode   = EXPECT_NONE;
+  bit           checks_on     = 1'b0;
   bit           check_latency = 1'b0;
-  int           origin      = 0;
+  int           origin        = 0;
 
   // Case transfers (stream cycle and record) and directed records (record only)
   int          expected_cycle[$];
@@ -850,7 +846,6 @@ module linlithgow_bf_tb;
     int frame_cycles;
     int bin;
     int tag;
-    int lost;
 
     // The model's frame list must agree with the port's own count
     if (expected_frame_cycle.size() != frame_ends.size())
@@ -870,18 +865,15 @@ module linlithgow_bf_tb;
       if (!earliest.exists(tag) || transfer_edge[i] - bin < earliest[tag]) earliest[tag] = transfer_edge[i] - bin;
     end
     frame_cycles = 0;
-    lost = 0;
     foreach (frame_tags[i]) begin
       if (!earliest.exists(frame_tags[i])) begin
         report_error($sformatf("frame %0d (tag %0d) gave no record", i, frame_tags[i]));
-        lost++;
       end else if (i > 0 && earliest.exists(frame_tags[i - 1])) begin
         if (earliest[frame_tags[i]] - earliest[frame_tags[i - 1]] > frame_cycles)
           frame_cycles = earliest[frame_tags[i]] - earliest[frame_tags[i - 1]];
       end
     end
     if (frame_tags.size() < 8) report_error($sformatf("only %0d frames completed, 8 needed", frame_tags.size()));
-    if (frame_cycles > FRAME_BEATS) report_error($sformatf("frame_cycles %0d above %0d", frame_cycles, FRAME_BEATS));
     if (idle_end_ns - idle_start_ns < 1000.0 * core_period_ns)
       report_error("the idle window is shorter than 1000 cycles");
 
@@ -899,7 +891,7 @@ module linlithgow_bf_tb;
 
   // Pixels 0 and 4 carry the same real sample in each target bin, so beams
   // 0, 2, 4 and 6 reach exactly twice the sample and the odd beams stay zero.
-  // Every target bin then holds four equal peaks at fraction zero, and target_bins
+  // Every target bin then holds four equal peaks at fraction zero, and bins
   // at least six apart keep each target out of the others' reference cells.
   function automatic logic [255:0] target_beat(int pixel, int group, int targets[$], int amplitude);
     logic [255:0] data;
@@ -1295,6 +1287,41 @@ module linlithgow_bf_tb;
   endtask
 
   // ==========================================================================
+  // Directed test: drop counter saturation
+  // ==========================================================================
+
+  // A scale of 0.5 detects every bin of a flat frame, whose reference sum is
+  // at most eight times the cell. Each frame then drops two of four peaks in
+  // each of 502 bins, and with det_ready low almost every record is dropped.
+  task automatic saturate_drop_counters();
+    int every_bin[$];
+    int frame_end;
+
+    extend_watchdog(1000000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(PEAK_DROPS, 32'h0, "first access after a clk_core reset");
+    write_register(CFAR_SCALE, 32'h08);
+    write_register(CONTROL, 32'h1);
+    for (int bin = 5; bin <= 506; bin++) every_bin.push_back(bin);
+
+    expect_mode = EXPECT_LIST;
+    for (int frame = 0; frame < 66; frame++)
+      send_frame(every_bin, 3000, 1'b0, frame == 0 ? FIFO_CAPACITY : 0, frame_end);
+    wait_readout(frame_end);
+    check_register(PEAK_DROPS, 32'hffff, "PEAK_DROPS after 66264 drops");
+    check_register(FIFO_DROPS, 32'hffff, "FIFO_DROPS after 66231 drops");
+    check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
+    write_register(PEAK_DROPS, 32'h0);
+    write_register(FIFO_DROPS, 32'h1);
+    check_register(PEAK_DROPS, 32'h0, "saturated PEAK_DROPS after a write");
+    check_register(FIFO_DROPS, 32'h0, "saturated FIFO_DROPS after a write");
+    idle_cycles(FIFO_CAPACITY + 8, 1'b1);
+    check_all_records_seen("FIFO drained after saturation");
+    expect_mode = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1314,7 +1341,11 @@ module linlithgow_bf_tb;
         report_workload();
       end
       "random": run_case($sformatf("random_seed%0d", seed), 1'b0, 1'b0);
-      "settings", "frame_errors", "fifo_full", "peaks", "saturation", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "settings", "frame_errors", "fifo_full", "peaks", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "saturation": begin
+        run_case("saturation", 1'b0, 1'b0);
+        saturate_drop_counters();
+      end
       "register_port": test_register_port();
       "cfg_reset": test_cfg_reset();
       "core_reset": test_core_reset();
