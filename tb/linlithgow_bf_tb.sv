@@ -686,13 +686,10 @@ module linlithgow_bf_tb;
     if (fields != 2) report_error($sformatf("expected line %0d not understood: %s", line_number, line));
   endfunction
 
-  task automatic load_case(string name);
+  task automatic read_case_file(string path, bit results);
     int    file;
     int    line_number;
     string line;
-    string path;
-
-    path = {"tests/cases/", name, "/stimulus.txt"};
     file = $fopen(path, "r");
     if (file == 0) begin
       report_error($sformatf("cannot open %s", path));
@@ -701,22 +698,16 @@ module linlithgow_bf_tb;
     line_number = 0;
     while ($fgets(line, file) != 0) begin
       line_number++;
-      if (content_line(line)) parse_stimulus(line, line_number);
+      if (!content_line(line)) continue;
+      if (results) parse_expected(line, line_number);
+      else parse_stimulus(line, line_number);
     end
     $fclose(file);
+  endtask
 
-    path = {"tests/cases/", name, "/expected.txt"};
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      report_error($sformatf("cannot open %s", path));
-      finish_run();
-    end
-    line_number = 0;
-    while ($fgets(line, file) != 0) begin
-      line_number++;
-      if (content_line(line)) parse_expected(line, line_number);
-    end
-    $fclose(file);
+  task automatic load_case(string name);
+    read_case_file({"tests/cases/", name, "/stimulus.txt"}, 1'b0);
+    read_case_file({"tests/cases/", name, "/expected.txt"}, 1'b1);
 
     stream_cycles = 0;
     foreach (steps[i]) stream_cycles += steps[i].count;
@@ -1045,6 +1036,19 @@ module linlithgow_bf_tb;
   // Directed test: clk_cfg reset
   // ==========================================================================
 
+  // rst_cfg_n falls offset nanoseconds after the request is raised
+  task automatic access_cut_by_cfg_reset(bit write, logic [3:0] address, logic [31:0] data, int offset,
+                                         output logic [31:0] value, output bit done);
+    fork
+      cfg_access(write, address, data, 1'b1, value, done);
+      begin
+        wait (cfg_req);
+        #(offset);
+        pulse_cfg_reset();
+      end
+    join
+  endtask
+
   // A clk_cfg reset at every offset across the handshake of a write and of a
   // read. The register must hold the old or the new value, and the new one
   // once the acknowledge was seen.
@@ -1064,15 +1068,7 @@ module linlithgow_bf_tb;
       new_value = ~old_value & register_mask(address);
       step++;
       write_register(address, old_value);
-      done = 1'b0;
-      fork
-        cfg_access(write, address, new_value, 1'b1, value, done);
-        begin
-          wait (cfg_req);
-          #(offset);
-          pulse_cfg_reset();
-        end
-      join
+      access_cut_by_cfg_reset(write, address, new_value, offset, value, done);
       acknowledged = done;
       if (!write && done && value !== old_value)
         report_error($sformatf("read of register %0d before a clk_cfg reset at %0d ns gave 0x%08h, expected 0x%08h",
@@ -1120,14 +1116,7 @@ module linlithgow_bf_tb;
       address = 4'(random_below(4));
       write   = random_below(2) == 1;
       offset  = random_below(400);
-      fork
-        cfg_access(write, address, setup_value[address], 1'b1, value, done);
-        begin
-          wait (cfg_req);
-          #(offset);
-          pulse_cfg_reset();
-        end
-      join
+      access_cut_by_cfg_reset(write, address, setup_value[address], offset, value, done);
       if (!write && done && value !== setup_value[address])
         report_error($sformatf("read of register %0d gave 0x%08h, expected 0x%08h", address, value, setup_value[address]));
       cfg_access(1'b0, address, '0, 1'b0, value, done);
