@@ -3,20 +3,16 @@
 // ============================================================================
 
 module formal_environment (
-    output reg        clk,
+    output wire       clk,
     output reg        rst_n,
     output wire [2:0] watched_pixel,
     output wire [8:0] watched_bin
 );
 
-    // Clock from the solver step
+    // One solver step is one clock cycle
     (* gclk *) wire solver_step;
 
-    initial clk = 1'b0;
-
-    always @(posedge solver_step) begin
-        clk <= !clk;
-    end
+    assign clk = solver_step;
 
     // Reset during the first cycle only
     initial rst_n = 1'b0;
