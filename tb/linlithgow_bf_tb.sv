@@ -880,50 +880,83 @@ module linlithgow_bf_tb;
   // Directed frames
   // ==========================================================================
 
-  // Pixels 0 and 4 carry the same real sample in each target bin, so beams
-  // 0, 2, 4 and 6 reach exactly twice the sample and the odd beams stay zero.
-  // Every target bin then holds four equal peaks at fraction zero, and bins
-  // at least six apart keep each target out of the others' reference cells.
-  function automatic logic [255:0] target_beat(int pixel, int group, int targets[$], int amplitude);
+  // Only pixels 0 and 4 carry samples, real ones. Beams 0, 2, 4 and 6 then see
+  // exactly the sum of the two samples and beams 1, 3, 5 and 7 their
+  // difference, so every magnitude, peak and fraction follows directly.
+  int pixel0_sample[FRAME_BEATS];
+  int pixel4_sample[FRAME_BEATS];
+
+  function automatic void clear_samples();
+    for (int bin = 0; bin < FRAME_BEATS; bin++) begin
+      pixel0_sample[bin] = 0;
+      pixel4_sample[bin] = 0;
+    end
+  endfunction
+
+  function automatic logic [255:0] sample_beat(int pixel, int group);
     logic [255:0] data;
+    int           sample;
     data = '0;
-    if (pixel == 0 || pixel == 4) begin
-      foreach (targets[i]) begin
-        if (targets[i] / 8 == group) data[32 * (targets[i] % 8) +: 16] = amplitude[15:0];
-      end
+    for (int lane = 0; lane < 8; lane++) begin
+      sample = pixel == 0 ? pixel0_sample[8 * group + lane] : pixel == 4 ? pixel4_sample[8 * group + lane] : 0;
+      data[32 * lane +: 16] = sample[15:0];
     end
     return data;
   endfunction
 
-  function automatic logic [47:0] target_record(int bin, int beam, int amplitude, int tag);
+  function automatic logic [47:0] peak_record(int bin, int beam, int magnitude, int tag);
     logic [47:0] record;
     record        = '0;
     record[8:0]   = bin[8:0];
     record[17:9]  = 9'(64 * beam);
-    record[36:18] = 19'(2 * amplitude);
+    record[36:18] = magnitude[18:0];
     record[47:37] = tag[10:0];
     return record;
   endfunction
 
-  // Sends a full frame back to back and lists the records that it must give,
-  // up to keep_records of them. Returns with T as the edge of its last beat.
-  task automatic send_frame(int targets[$], int amplitude, bit ready, int keep_records, output int frame_end);
-    int tag;
-    int kept;
-    tag = chirp_count;
+  // Sends the samples as one frame back to back and returns with T, the edge
+  // of its last beat
+  task automatic send_samples(bit ready, output int frame_end);
     for (int beat = 0; beat < FRAME_BEATS; beat++) begin
-      drive_beat(beat == 0, 3'(beat / 64), 6'(beat % 64), target_beat(beat / 64, beat % 64, targets, amplitude), ready);
+      drive_beat(beat == 0, 3'(beat / 64), 6'(beat % 64), sample_beat(beat / 64, beat % 64), ready);
       frame_end = core_edge + 1;
       next_core_cycle();
     end
     drive_idle(ready);
+  endtask
+
+  // Both pixels carry the amplitude in each target bin, which gives four
+  // equal peaks at fraction zero on the even beams. Bins at least six apart
+  // keep each target out of the others' reference cells. The first
+  // keep_records records are listed as expected.
+  task automatic send_frame(int targets[$], int amplitude, bit ready, int keep_records, output int frame_end);
+    int tag;
+    int kept;
+    clear_samples();
+    foreach (targets[i]) begin
+      pixel0_sample[targets[i]] = amplitude;
+      pixel4_sample[targets[i]] = amplitude;
+    end
+    tag = chirp_count;
+    send_samples(ready, frame_end);
     kept = 0;
     foreach (targets[i]) begin
       for (int beam = 0; beam < 4; beam += 2) begin
-        if (kept < keep_records) directed_record.push_back(target_record(targets[i], beam, amplitude, tag));
+        if (kept < keep_records) directed_record.push_back(peak_record(targets[i], beam, 2 * amplitude, tag));
         kept++;
       end
     end
+  endtask
+
+  // Chirp starts with ENABLE low are counted and nothing else
+  task automatic count_chirps(int count);
+    write_register(CONTROL, 32'h0);
+    repeat (count) begin
+      drive_beat(1'b1, 3'(random_below(8)), 6'(random_below(64)), '0, 1'b1);
+      next_core_cycle();
+    end
+    drive_idle(1'b1);
+    write_register(CONTROL, 32'h1);
   endtask
 
   function automatic void spaced_bins(int first, int count, output int target_bins[$]);
@@ -997,7 +1030,8 @@ module linlithgow_bf_tb;
     write_register(FRAME_DROPS, 32'hffff);
     check_register(FRAME_DROPS, 32'd0, "FRAME_DROPS after a write");
 
-    // A frame with targets, records checked in order
+    // A frame with targets, records checked in order, tagged 0x555
+    count_chirps(32'h555 - chirp_count);
     expect_mode   = EXPECT_LIST;
     check_latency = 1'b1;
     spaced_bins(10, 8, target_bins);
@@ -1012,7 +1046,8 @@ module linlithgow_bf_tb;
     check_register(PEAK_DROPS, 32'd16, "two of four peaks dropped in eight bins");
     check_register(FIFO_DROPS, 32'd0, "FIFO_DROPS with det_ready high");
 
-    // FIFO full with det_ready low
+    // FIFO full with det_ready low, in a frame tagged 0x2aa after the tag wraps
+    count_chirps(TAG_MODULUS + 32'h2aa - chirp_count);
     spaced_bins(10, 40, target_bins);
     send_frame(target_bins, 12000, 1'b0, FIFO_CAPACITY, frame_end);
     wait_readout(frame_end);
@@ -1271,8 +1306,108 @@ module linlithgow_bf_tb;
     send_frame(target_bins, 5000, 1'b1, 8, frame_end);
     wait_readout(frame_end);
     check_all_records_seen("frame after chirp starts at the release of a clk_core reset");
+
+    // With test_mode high the reset acts directly, so the chirp start at the
+    // first edge after the release is counted and the next frame carries tag 1
+    next_core_cycle();
+    test_mode  = 1'b1;
+    rst_core_n = 1'b0;
+    tracker_core_reset();
+    repeat (3) next_core_cycle();
+    rst_core_n = 1'b1;
+    ignore_until = core_edge;
+    drive_beat(1'b1, 3'd0, 6'd0, '0, 1'b1);
+    next_core_cycle();
+    idle_cycles(4, 1'b1);
+    test_mode = 1'b0;
+    write_register(CONTROL, 32'h1);
+    send_frame(target_bins, 7000, 1'b1, 8, frame_end);
+    wait_readout(frame_end);
+    check_all_records_seen("frame after a clk_core reset in test_mode");
     check_latency = 1'b0;
     expect_mode   = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
+  // Directed test: detection margins
+  // ==========================================================================
+
+  function automatic bit detects(longint magnitude, longint reference_sum, longint scale, longint noise_floor,
+                                 longint threshold);
+    longint floor_sum;
+    floor_sum = reference_sum > noise_floor ? reference_sum : noise_floor;
+    return 128 * magnitude > scale * floor_sum && magnitude >= threshold;
+  endfunction
+
+  // Each probe bin has one sample in all eight reference bins, empty guard
+  // bins, and samples u and -v at pixels 0 and 4. Its odd beams reach u + v,
+  // the four peaks, and its even beams |u - v|, which is 0 or 1. The probe
+  // magnitudes alternate between one below and exactly the least value that
+  // the frame's settings detect.
+  task automatic margin_frame(int scale, int noise_floor, int threshold);
+    int     tag;
+    int     frame_end;
+    int     drops;
+    int     reference;
+    int     magnitude;
+    int     probe_index;
+    longint least;
+    longint reference_limit;
+
+    write_register(CFAR_SCALE, scale);
+    write_register(NOISE_FLOOR, noise_floor);
+    write_register(MAGNITUDE_THRESHOLD, threshold);
+    clear_samples();
+    tag = chirp_count;
+    drops = 0;
+    probe_index = 0;
+    reference_limit = scale == 0 ? 32767 : 60000 * 16 / scale;
+    if (reference_limit > 32767) reference_limit = 32767;
+
+    for (int probe = 10; probe <= 500; probe += 11) begin
+      reference = 1 + random_below(int'(reference_limit));
+      least = longint'(scale) * (8 * reference > noise_floor ? 8 * reference : noise_floor) / 128 + 1;
+      if (least < threshold) least = threshold;
+      if (least > 60000) continue;
+      magnitude = int'(least) - probe_index % 2;
+      if (magnitude < 2) magnitude = 2;
+      probe_index++;
+
+      for (int offset = 2; offset <= 5; offset++) begin
+        pixel0_sample[probe - offset] = reference;
+        pixel0_sample[probe + offset] = reference;
+      end
+      pixel0_sample[probe] = magnitude - magnitude / 2;
+      pixel4_sample[probe] = -(magnitude / 2);
+      if (detects(magnitude, 8 * reference, scale, noise_floor, threshold)) begin
+        directed_record.push_back(peak_record(probe, 1, magnitude, tag));
+        directed_record.push_back(peak_record(probe, 3, magnitude, tag));
+        drops += 2;
+      end
+    end
+
+    send_samples(1'b1, frame_end);
+    wait_readout(frame_end);
+    check_register(PEAK_DROPS, drops, $sformatf("peak drops of a margin frame with scale 0x%02h", scale));
+    write_register(PEAK_DROPS, 32'h0);
+  endtask
+
+  task automatic test_detection_margins();
+    extend_watchdog(400000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(CFAR_SCALE, 32'h30, "first access after a clk_core reset");
+    write_register(CONTROL, 32'h1);
+    expect_mode = EXPECT_LIST;
+    margin_frame(16, 0, 0);
+    margin_frame(24, random_below(200000), 0);
+    margin_frame(255, 0, 1 + random_below(40000));
+    margin_frame(1 + random_below(255), random_below(1 << 22), random_below(1 << 19));
+    margin_frame(0, random_below(1 << 22), 1 + random_below(60000));
+    check_all_records_seen("margin frames");
+    $display("%0d records from the margin frames", directed_index);
+    check_register(FIFO_DROPS, 32'h0, "FIFO_DROPS after the margin frames");
+    expect_mode = EXPECT_NONE;
   endtask
 
   // ==========================================================================
@@ -1330,7 +1465,11 @@ module linlithgow_bf_tb;
         report_workload();
       end
       "random": run_case($sformatf("random_seed%0d", seed), 1'b0, 1'b0);
-      "settings", "frame_errors", "fifo_full", "peaks", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "settings", "frame_errors", "fifo_full", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "peaks": begin
+        run_case("peaks", 1'b0, 1'b0);
+        test_detection_margins();
+      end
       "saturation": begin
         run_case("saturation", 1'b0, 1'b0);
         saturate_drop_counters();
