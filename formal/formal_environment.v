@@ -3,16 +3,20 @@
 // ============================================================================
 
 module formal_environment (
-    output wire       clk,
+    output reg        clk,
     output reg        rst_n,
     output wire [2:0] watched_pixel,
     output wire [8:0] watched_bin
 );
 
-    // One solver step is one clock cycle
+    // Clock from the solver step
     (* gclk *) wire solver_step;
 
-    assign clk = solver_step;
+    initial clk = 1'b0;
+
+    always @(posedge solver_step) begin
+        clk <= !clk;
+    end
 
     // Reset during the first cycle only
     initial rst_n = 1'b0;

@@ -30,41 +30,37 @@ if [ $task = mutate ]; then
     rotator=$work/read_rotator_mutant.sv
 fi
 
-# Read and flatten, with every abstract macro watching the reference cell
 rtl="$root/rtl/spectra_writer.sv $root/rtl/write_rotator.sv $root/rtl/bank_pair.sv
-     $root/rtl/sram_512x32.sv $root/rtl/frame_reader.sv $rotator $root/rtl/clock_gate.sv"
+     $root/rtl/sram_512x32.sv $root/rtl/frame_reader.sv $rotator
+     $root/rtl/clock_gate.sv $root/sim/sg13g2_slgcp_1.v"
 formal="$root/formal/corner_turn_check.sv $root/formal/formal_environment.v $root/formal/abstract_sram.v"
-blackboxes="--blackboxed-module formal_environment --blackboxed-module RM_IHPSG13_1P_512x32_c2_bm_bist
-            --blackboxed-module sg13g2_slgcp_1"
 
-{
-    echo "read_slang --top corner_turn_check" $rtl $root/sim/sg13g2_slgcp_1.v $formal $blackboxes
-    echo "read_verilog -formal -overwrite $root/formal/formal_environment.v $root/formal/abstract_sram.v"
-    echo "hierarchy -top corner_turn_check"
-    echo "proc"
-    echo "flatten"
-    echo "rename -unescape w:*watched_address"
-    for m in 0 1 2 3 4 5 6 7; do
-        for set in a b; do
-            echo "connect -nomap -set gen_bank_${m}__u_bank_pair_u_sram_${set}_u_macro_watched_address watched_address"
-        done
+# Every abstract macro watches the reference cell's address
+connections=""
+for m in 0 1 2 3 4 5 6 7; do
+    for set in a b; do
+        connections+="connect -nomap -set gen_bank_${m}__u_bank_pair_u_sram_${set}_u_macro_watched_address watched_address"$'\n'
     done
-} > read_$task.ys
-
-yosys -q -l ungate_$task.log -y "$root/formal/ungate_clocks.py" -- read_$task.ys corner_turn_$task.il
-grep "gated registers" ungate_$task.log
+done
 
 cat > corner_turn_$task.sby <<SBY
 [options]
 mode bmc
-depth $cycles
+depth $((2 * cycles))
+multiclock on
 timeout $limit
 
 [engines]
 abc bmc3
 
 [script]
-read_rtlil $work/corner_turn_$task.il
+read_slang --top corner_turn_check $(echo $rtl) $formal --blackboxed-module formal_environment --blackboxed-module RM_IHPSG13_1P_512x32_c2_bm_bist
+read_verilog -formal -overwrite $root/formal/formal_environment.v $root/formal/abstract_sram.v
+hierarchy -top corner_turn_check
+proc
+flatten
+rename -unescape w:*watched_address
+${connections}opt_clean
 SBY
 
 start=$(date +%s)
@@ -72,7 +68,7 @@ status=0
 sby -f corner_turn_$task.sby > sby_$task.log 2>&1 || status=$?
 elapsed=$(( $(date +%s) - start ))
 grep -E "summary|DONE|Assert failed" sby_$task.log || true
-echo "task $task, $cycles cycles, $elapsed s, sby status $status"
+echo "task $task, $cycles cycles ($((2 * cycles)) steps), $elapsed s, sby status $status"
 
 # The mutant must fail, and the design must pass
 if [ $task = mutate ]; then
