@@ -299,17 +299,31 @@ module linlithgow_bf_tb;
     logic [31:0] data;
   } access_t;
 
-  int cfg_resets      = 0;
-  int requests_raised = 0;
+  int  cfg_resets       = 0;
+  int  requests_raised  = 0;
+  real cfg_release_ns   = 0.0;
+  real core_release_ns  = 0.0;
 
   always @(negedge rst_cfg_n) cfg_resets++;
+  always @(posedge rst_cfg_n) cfg_release_ns = $realtime;
+  always @(posedge rst_core_n) core_release_ns = $realtime;
+
+  // With both domains settled, cfg_ack is sampled 5 to 8 clk_cfg edges after
+  // the edge that precedes the request. That is C1 from C0+3 to C0+5, with C0
+  // one or two edges after the raise, the second when the bridge still ends
+  // the previous access.
+  localparam int ACK_EDGES_LEAST = 5;
+  localparam int ACK_EDGES_MOST  = 8;
+  localparam real SETTLED_NS     = 300.0;
 
   // The request is raised DRIVE_NS after a clk_cfg edge and held until cfg_ack
   // is sampled, then kept low for one cycle. A clk_cfg reset ends the access
   // with done low.
   task automatic cfg_access(bit write, logic [3:0] address, logic [31:0] data, bit wait_edge,
                             output logic [31:0] read_data, output bit done);
-    int resets_at_start;
+    int  resets_at_start;
+    bit  settled;
+    real raised_ns;
     done      = 1'b0;
     read_data = '0;
     if (wait_edge) begin
@@ -317,6 +331,8 @@ module linlithgow_bf_tb;
       #(DRIVE_NS);
     end
     resets_at_start = cfg_resets;
+    raised_ns = $realtime;
+    settled   = rst_core_n;
     cfg_req   = 1'b1;
     cfg_write = write;
     cfg_addr  = address;
@@ -325,9 +341,16 @@ module linlithgow_bf_tb;
     for (int cycle = 0; cycle < ACK_TIMEOUT && !done; cycle++) begin
       @(negedge clk_cfg);
       if (cfg_resets != resets_at_start) break;
+
+      // A release in the time step of the raise is recorded only by now
+      if (cycle == 0 && (raised_ns - core_release_ns < SETTLED_NS || raised_ns - cfg_release_ns < SETTLED_NS))
+        settled = 1'b0;
+      if (!rst_core_n) settled = 1'b0;
       if (cfg_ack) begin
         read_data = cfg_rdata;
         done      = 1'b1;
+        if (settled && (cycle + 1 < ACK_EDGES_LEAST || cycle + 1 > ACK_EDGES_MOST))
+          report_error($sformatf("cfg_ack for address %0d sampled %0d clk_cfg edges after the request", address, cycle + 1));
       end
     end
     if (cfg_resets != resets_at_start) begin
@@ -407,6 +430,7 @@ module linlithgow_bf_tb;
   logic [47:0] expected_record[$];
   int          expected_index = 0;
   logic [47:0] directed_record[$];
+  int          directed_latency[$];
   int          directed_index = 0;
   int          transfer_mismatches = 0;
 
@@ -426,6 +450,7 @@ module linlithgow_bf_tb;
     int latency;
     int bin;
     bin = int'(record[8:0]);
+    latency = -1;
     if (frame_end_edge.exists(int'(record[47:37]))) begin
       latency = presented_edge - (frame_end_edge[int'(record[47:37])] + 3 + bin);
       if (latency > largest_latency) largest_latency = latency;
@@ -459,6 +484,9 @@ module linlithgow_bf_tb;
         else if (directed_record[directed_index] !== record)
           report_error($sformatf("record %0d: expected %s, got %s", directed_index,
                                  describe(directed_record[directed_index]), describe(record)));
+        else if (directed_latency[directed_index] >= 0 && directed_latency[directed_index] != latency)
+          report_error($sformatf("record %0d loaded %0d cycles after its bank read, expected %0d: %s", directed_index,
+                                 latency, directed_latency[directed_index], describe(record)));
         directed_index++;
       end
       default: report_error($sformatf("record where none may leave: %s", describe(record)));
@@ -904,6 +932,13 @@ module linlithgow_bf_tb;
     return data;
   endfunction
 
+  // The first record of a bin is loaded 22 cycles after the bank read and the
+  // second one a cycle later, while the FIFO is empty and det_ready is high
+  function automatic void expect_record(logic [47:0] record, int slot, bit ready);
+    directed_record.push_back(record);
+    directed_latency.push_back(ready ? 22 + slot : -1);
+  endfunction
+
   function automatic logic [47:0] peak_record(int bin, int beam, int magnitude, int tag);
     logic [47:0] record;
     record        = '0;
@@ -942,7 +977,7 @@ module linlithgow_bf_tb;
     kept = 0;
     foreach (targets[i]) begin
       for (int beam = 0; beam < 4; beam += 2) begin
-        if (kept < keep_records) directed_record.push_back(peak_record(targets[i], beam, 2 * amplitude, tag));
+        if (kept < keep_records) expect_record(peak_record(targets[i], beam, 2 * amplitude, tag), beam / 2, ready);
         kept++;
       end
     end
@@ -1380,8 +1415,8 @@ module linlithgow_bf_tb;
       pixel0_sample[probe] = magnitude - magnitude / 2;
       pixel4_sample[probe] = -(magnitude / 2);
       if (detects(magnitude, 8 * reference, scale, noise_floor, threshold)) begin
-        directed_record.push_back(peak_record(probe, 1, magnitude, tag));
-        directed_record.push_back(peak_record(probe, 3, magnitude, tag));
+        expect_record(peak_record(probe, 1, magnitude, tag), 0, 1'b1);
+        expect_record(peak_record(probe, 3, magnitude, tag), 1, 1'b1);
         drops += 2;
       end
     end
