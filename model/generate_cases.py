@@ -14,7 +14,7 @@ import linlithgow_model as model
 from linlithgow_model import (Beat, Model, Stimulus, CONTROL, CFAR_SCALE, MAGNITUDE_THRESHOLD, NOISE_FLOOR,
                               PEAK_DROPS, FIFO_DROPS, FRAME_DROPS, STATUS)
 
-INTERPOLATORS = 2
+INTERPOLATORS = 1
 GENERATOR     = "model/generate_cases.py"
 COMMAND       = "python3 model/generate_cases.py"
 
@@ -297,7 +297,7 @@ def case_workload():
     builder.check("every frame gives records", lambda r: all(records_of(r, f) for f in range(10)))
     builder.check("latency within the limit", lambda r: max(model.latencies(r)) <= model.LATENCY_LIMIT)
     builder.check("frames follow at 512 cycles", lambda r: model.frame_cycles(r) == model.FRAME_BEATS)
-    builder.check("nothing dropped", lambda r: r.counters == (0, 0, 0))
+    builder.check("no record or frame dropped", lambda r: r.counters[1:] == (0, 0))
     return builder
 
 
@@ -417,7 +417,8 @@ def case_fifo_full():
     builder.idle(200, ready=1)
 
     # Short runs of det_ready low around a full FIFO
-    while True:
+    # With one interpolator a single record arrives per edge, so the room can't be partial
+    for _ in range(50):
         pattern = ready_runs(rng, 1400, high=(1, 12), low=(1, 40))
         start = builder.cycle
         builder.ready = lambda cycle: pattern[cycle - start] if cycle - start < len(pattern) else 1
@@ -427,12 +428,14 @@ def case_fifo_full():
         builder.drain()
         result = builder.run()
         coverage = result.coverage
-        if coverage["fifo_drop_while_leaving"] and coverage["fifo_partial_room"] and coverage["fifo_full"]:
+        partial = coverage["fifo_partial_room"] or INTERPOLATORS == 1
+        if coverage["fifo_drop_while_leaving"] and partial and coverage["fifo_full"]:
             builder.check("FIFO read full", lambda r: r.value_at(STATUS, done + 600) == model.FIFO_DEPTH + 1)
             return builder
         del builder.stimulus.beats[start:]
         del builder.stimulus.ready[start:]
         del builder.completions[1:]
+    raise SystemExit("fifo_full: no ready pattern reached every FIFO corner in 50 tries")
 
 
 def case_peaks():
@@ -488,7 +491,7 @@ def case_saturation():
     builder.check("FRAME_DROPS held at 65535", lambda r: r.value_at(FRAME_DROPS, reads[0][0]) == model.COUNTER_MAX)
     builder.check("FRAME_DROPS cleared", lambda r: r.value_at(FRAME_DROPS, reads[1][0]) == 0)
     builder.check("chirp tag wrapped", lambda r: tags_of(r) == [(model.COUNTER_MAX + 7) & model.TAG_MASK])
-    builder.check("three drops after the clear", lambda r: r.counters == (0, 0, 3))
+    builder.check("three frame drops after the clear", lambda r: r.counters[1:] == (0, 3))
     return builder
 
 

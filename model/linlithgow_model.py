@@ -346,7 +346,7 @@ class FrameRecord:
 
 
 class Model:
-    def __init__(self, interpolators=2, trace=False):
+    def __init__(self, interpolators=1, trace=False):
         assert 1 <= interpolators <= 4
         self.interpolators = interpolators
         self.keep_trace = trace
@@ -679,7 +679,7 @@ def self_test(trials=2000):
 def main():
     parser = argparse.ArgumentParser(description="Run cases through the beamformer model.")
     parser.add_argument("cases", nargs="*", help="case folders holding stimulus.txt and expected.txt")
-    parser.add_argument("--interpolators", type=int, default=2)
+    parser.add_argument("--interpolators", type=int, default=1)
     parser.add_argument("--trace", help="folder for a per-cycle trace and a record list of each case")
     parser.add_argument("--self-test", action="store_true", help="check the arithmetic against floating point")
     arguments = parser.parse_args()

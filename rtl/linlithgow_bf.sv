@@ -3,7 +3,7 @@
 // ============================================================================
 
 module linlithgow_bf #(
-    parameter int INTERPOLATORS = 2
+    parameter int INTERPOLATORS = 1
 ) (
     input  logic         clk_core,
     input  logic         clk_cfg,
