@@ -25,7 +25,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim floorplan place report picture formal formal-synth floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -83,6 +83,7 @@ picture: $(PLACED_DEF)
 
 floorplan-check: $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $<
+	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< --self-test
 
 FORMAL_DIR := $(shell readlink -f $(BUILD))/formal
 
@@ -96,7 +97,11 @@ formal-synth: $(SYNTH_NETLIST)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
-ci: place floorplan-check formal early
+# Lock, design, bench and mutants on the RTL
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+ci: function place floorplan-check formal early
 
 # ----------------------------------------------------------------------------
 # Cell counts across interpolator counts
@@ -122,4 +127,4 @@ runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(FORMAL_DIR) $(BUILD)/signoff/$(TOP).early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(FORMAL_DIR) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/function

@@ -320,9 +320,10 @@ proc scan_enable_tree {} {
         set next_loads {}
         for {set start 0} {$start < [llength $ordered]} {incr start $::scan_enable_fanout} {
             set group [lrange $ordered $start [expr {$start + $::scan_enable_fanout - 1}]]
+            # Instance and net names differ, or the written netlist can't be read back
             set name "scan_enable_l${level}_$buffers"
             set net [odb::dbNet_create $block $name]
-            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
             set x 0
             set y 0
             foreach inst $group {

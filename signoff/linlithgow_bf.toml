@@ -8,9 +8,9 @@ design  = "design.json"
 # Build results
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/flow/synth/linlithgow_bf.v"
-def   = "build/flow/final/linlithgow_bf.def"
-gds   = "build/flow/final/linlithgow_bf.gds"
+synth = "build/synth/linlithgow_bf.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
