@@ -9,6 +9,7 @@ TOP           := linlithgow_bf
 INTERPOLATORS ?= $(shell sed -n 's/.*parameter int INTERPOLATORS *= *\([0-9]*\).*/\1/p' rtl/linlithgow_bf.sv)
 RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC      := constraints/func.sdc
+SHIFT_SDC     := constraints/shift.sdc
 
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
@@ -19,13 +20,19 @@ FLOORPLAN_DB   := $(FLOW_DIR)/floorplan.odb
 PLACE_DB       := $(FLOW_DIR)/place.odb
 PLACED_NETLIST := $(FLOW_DIR)/place.v
 PLACED_DEF     := $(FLOW_DIR)/place.def
+CTS_DB         := $(FLOW_DIR)/cts.odb
+ROUTE_DB       := $(FLOW_DIR)/route.odb
+FINAL_DB       := $(FLOW_DIR)/final.odb
+FINAL_DEF      := $(FLOW_DIR)/final.def
+FINAL_NETLIST  := $(FLOW_DIR)/final.v
+FINAL_GDS      := $(FLOW_DIR)/final.gds
 
 # The layout scripts take their inputs and results folder from these
-LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) \
+LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place report picture formal formal-synth floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -68,6 +75,11 @@ place: $(PLACE_DB)
 
 $(PLACE_DB) $(PLACED_NETLIST) $(PLACED_DEF) &: $(FLOORPLAN_DB)
 	$(LAYOUT_ENV) $(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DB) $(SHIFT_SDC) flow/cts.tcl flow/timing.tcl
+	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
 report: $(PLACE_DB)
 	$(LAYOUT_ENV) FLOW_STAGE=place $(call layout,flow/report.tcl,$(FLOW_DIR)/report.log)

@@ -113,3 +113,47 @@ set place_seed            1
 # Reports
 # ----------------------------------------------------------------------------
 set report_path_count     10
+
+# ----------------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------------
+set fast_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib]
+set shift_sdc_file [flow_setting SHIFT_SDC_FILE $project_root/constraints/shift.sdc]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too
+set cts_cluster_size      8
+set cts_cluster_diameter  60.0
+set cts_max_skew          0.35
+set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin          0.05
+# The banks' input hold is long and varies with the clock slew
+set hold_margin           0.10
+set hold_buffer_percent   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_cell          sg13g2_antennanp
+set antenna_margin        10
+set route_seed            1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Decap cells break the Metal1 rules beside some cells, so only fillers go in
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

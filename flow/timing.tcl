@@ -1,0 +1,36 @@
+# ============================================================================
+# timing.tcl  Libraries, modes and scenes for the stages after placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+foreach lib [concat $slow_lib_files $fast_lib_files] {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Modes and scenes
+# ----------------------------------------------------------------------------
+# Shift is a mode of its own, so that hold is repaired on the scan paths that
+# the functional case analysis cuts.
+read_sdc -mode func  $sdc_file
+read_sdc -mode shift $shift_sdc_file
+
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_lib_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_lib_files
+}
+set scenes {func_slow func_fast shift_slow shift_fast}
+
+source $rc_file
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# Slack of every scene, hold rows first
+proc report_scene_slack {} {
+    foreach scene $::scenes {
+        puts "scene $scene"
+        report_check_types -scenes $scene -max_delay -min_delay -format slack_only
+    }
+}
