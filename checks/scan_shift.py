@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift.py  Scan shift simulation of the routed netlist
+# ============================================================================
+"""Trace the nine chains in the netlist, then shift a pattern through each in the simulator."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+from netlist import Netlist, tie_pin
+
+CHAINS = 9
+BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+SIMULATION_SECONDS = 900
+
+
+def next_link(netlist, net, flops):
+    """Next scan flop on the chain, or the port name, through buffers and inverters."""
+    queue = [(net, 0)]
+    visited = set()
+    while queue:
+        net, inversions = queue.pop(0)
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in netlist.loads.get(net, []):
+            if pin == "SCD" and instance in flops:
+                return instance, inversions
+        for instance, pin in netlist.loads.get(net, []):
+            master, pins = netlist.instances[instance]
+            if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                output = pins.get("X") or pins.get("Y")
+                queue.append((output, inversions + master.startswith("sg13g2_inv")))
+        for port, target in netlist.aliases.items():
+            if netlist.net_of(target) == net and port.startswith("scan_out"):
+                return port, inversions
+        if net.startswith("scan_out"):
+            return net, inversions
+    return None, 0
+
+
+def trace_chains(netlist):
+    flops = netlist.masters(r"sg13g2_sdf")
+    lengths = []
+    on_chain = set()
+    problems = []
+    for chain in range(CHAINS):
+        net = netlist.net_of("scan_in[%d]" % chain)
+        link, inversions = next_link(netlist, net, flops)
+        length = 0
+        while link in flops and link not in on_chain:
+            on_chain.add(link)
+            length += 1
+            link, more = next_link(netlist, netlist.instances[link][1].get("Q"), flops)
+            inversions += more
+        if link != "scan_out[%d]" % chain:
+            problems.append("chain %d ends after %d flops at %s" % (chain, length, link))
+        if inversions % 2:
+            problems.append("chain %d inverts" % chain)
+        lengths.append(length)
+    if len(on_chain) != len(flops):
+        problems.append("%d of %d scan flops are on no chain" % (len(flops) - len(on_chain), len(flops)))
+    return lengths, problems
+
+
+def simulate(command, netlist_path, lengths, work, log_path):
+    arguments = shlex.split(command) + [netlist_path, BENCH]
+    arguments += ["+chain%d=%d" % (chain, length) for chain, length in enumerate(lengths)]
+    with open(log_path, "w") as log:
+        result = subprocess.run(arguments, cwd=work, stdout=log, stderr=subprocess.STDOUT,
+                                timeout=SIMULATION_SECONDS)
+    with open(log_path) as log:
+        text = log.read()
+    for line in text.splitlines():
+        if line.startswith("chain "):
+            print(line)
+    lines = [line for line in text.splitlines() if line.strip()]
+    passed = result.returncode == 0 and lines and lines[-1] == "SCAN SHIFT PASS"
+    return passed, text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
+    parser.add_argument("--simulate", required=True,
+                        help="simulator command, to which the netlist, bench and plusargs are added")
+    parser.add_argument("--work", required=True, help="folder for logs and copies")
+    parser.add_argument("--self-test", action="store_true",
+                        help="cut the scan enable of one flop in a copy and expect the shift to fail")
+    arguments = parser.parse_args()
+
+    try:
+        os.makedirs(arguments.work, exist_ok=True)
+        netlist = Netlist(arguments.netlist)
+        lengths, problems = trace_chains(netlist)
+        print("chain lengths %s" % " ".join(str(length) for length in lengths))
+        for problem in problems:
+            print("FAIL %s" % problem)
+        netlist_path = os.path.abspath(arguments.netlist)
+
+        if arguments.self_test:
+            # The middle flop of chain 3 loses its scan enable, so it captures D
+            flops = netlist.masters(r"sg13g2_sdf")
+            link, _ = next_link(netlist, netlist.net_of("scan_in[3]"), flops)
+            for _ in range(lengths[3] // 2):
+                link, _ = next_link(netlist, netlist.instances[link][1].get("Q"), flops)
+            netlist_path = os.path.abspath(os.path.join(arguments.work, "broken_chain.v"))
+            with open(netlist_path, "w") as broken:
+                broken.write(tie_pin(netlist.text, link, "SCE", 0))
+            print("self-test: SCE of %s tied low" % link)
+
+        log_path = os.path.join(arguments.work, "self_test.log" if arguments.self_test else "scan_shift.log")
+        passed, text = simulate(arguments.simulate, netlist_path, lengths, os.path.abspath(arguments.work), log_path)
+    except (OSError, ValueError, KeyError, TypeError, subprocess.SubprocessError) as error:
+        print("SCAN SHIFT FAIL: cannot run: %s" % error)
+        return 1
+
+    # Only chain 3 may fail, and it must fail in the shift itself
+    if arguments.self_test:
+        errors = {int(chain): int(count) for chain, count in
+                  re.findall(r"^chain (\d+) .* errors\s+(\d+)$", text, re.M)}
+        caught = not passed and len(errors) == CHAINS and errors[3] > 0 and \
+            all(count == 0 for chain, count in errors.items() if chain != 3)
+        print("SCAN SHIFT SELF-TEST %s" % ("PASS" if caught else "FAIL"))
+        return 0 if caught else 1
+    verdict = passed and not problems
+    print("SCAN SHIFT %s (log %s)" % ("PASS" if verdict else "FAIL", log_path))
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,138 @@
+`timescale 1ns/1ps
+// ============================================================================
+// scan_shift_tb.sv  Pattern shift through every scan chain
+// ============================================================================
+
+module scan_shift_tb;
+
+  localparam int  CHAINS       = 9;
+  localparam int  CHECKED_BITS = 200;
+  localparam real PERIOD_NS    = 40.0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic               clk_core         = 1'b0;
+  logic               clk_cfg          = 1'b0;
+  logic               rst_core_n       = 1'b1;
+  logic               rst_cfg_n        = 1'b1;
+  logic               spec_valid       = 1'b0;
+  logic               spec_chirp_start = 1'b0;
+  logic [2:0]         spec_pixel       = '0;
+  logic [5:0]         spec_bin         = '0;
+  logic [255:0]       spec_data        = '0;
+  logic               det_valid;
+  logic               det_ready        = 1'b1;
+  logic [47:0]        det_data;
+  logic               cfg_req          = 1'b0;
+  logic               cfg_write        = 1'b0;
+  logic [3:0]         cfg_addr         = '0;
+  logic [31:0]        cfg_wdata        = '0;
+  logic               cfg_ack;
+  logic [31:0]        cfg_rdata;
+  logic               scan_en          = 1'b1;
+  logic               test_mode        = 1'b1;
+  logic [CHAINS-1:0]  scan_in          = '0;
+  logic [CHAINS-1:0]  scan_out;
+
+  linlithgow_bf dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .spec_valid      (spec_valid),
+    .spec_chirp_start(spec_chirp_start),
+    .spec_pixel      (spec_pixel),
+    .spec_bin        (spec_bin),
+    .spec_data       (spec_data),
+    .det_valid       (det_valid),
+    .det_ready       (det_ready),
+    .det_data        (det_data),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Chain lengths and patterns
+  // ==========================================================================
+
+  int          length [CHAINS];
+  int          longest = 0;
+  logic [31:0] pattern_state [CHAINS];
+  logic        sent [CHAINS][$];
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), length[chain])) begin
+        $display("no length given for chain %0d", chain);
+        $display("SCAN SHIFT FAIL");
+        $finish;
+      end
+      if (length[chain] > longest) longest = length[chain];
+      pattern_state[chain] = 32'h1357_9bdf ^ (chain * 32'h9e37_79b9);
+    end
+  end
+
+  function automatic logic next_bit(int chain);
+    pattern_state[chain] ^= pattern_state[chain] << 13;
+    pattern_state[chain] ^= pattern_state[chain] >> 17;
+    pattern_state[chain] ^= pattern_state[chain] << 5;
+    return pattern_state[chain][0];
+  endfunction
+
+  // ==========================================================================
+  // Shift
+  // ==========================================================================
+
+  // Both domains shift on the same 25 MHz edge. Inputs change half a period
+  // before the edge and outputs are sampled just ahead of it.
+  int errors [CHAINS];
+  int checked [CHAINS];
+
+  initial begin
+    #1;
+    for (int cycle = 0; cycle < longest + CHECKED_BITS; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        sent[chain].push_back(next_bit(chain));
+        scan_in[chain] = sent[chain][cycle];
+      end
+      #(PERIOD_NS / 2.0 - 2.0);
+
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= length[chain] && checked[chain] < CHECKED_BITS) begin
+          checked[chain]++;
+          if (scan_out[chain] !== sent[chain][cycle - length[chain]]) begin
+            errors[chain]++;
+            if (errors[chain] <= 3)
+              $display("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain],
+                       sent[chain][cycle - length[chain]]);
+          end
+        end
+      end
+      #2.0;
+
+      clk_core = 1'b1;
+      clk_cfg  = 1'b1;
+      #(PERIOD_NS / 2.0);
+      clk_core = 1'b0;
+      clk_cfg  = 1'b0;
+    end
+
+    for (int chain = 0; chain < CHAINS; chain++)
+      $display("chain %0d  length %4d  bits checked %3d  errors %3d", chain, length[chain], checked[chain],
+               errors[chain]);
+    if (errors.sum() == 0 && checked.sum() == CHAINS * CHECKED_BITS) $display("SCAN SHIFT PASS");
+    else $display("SCAN SHIFT FAIL");
+    $finish;
+  end
+
+endmodule
