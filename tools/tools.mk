@@ -30,6 +30,21 @@ SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) --top $(1) --seed $(4) \
 	$(2) $(SRAM_MODELS) $(3)
 
+CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Netlist runs of the checks, which add the netlist, bench and plusargs.
+# The kit's flop models need no clock-to-output delay here, because a flop
+# behind three clock buffers still took its neighbour's old Q in this
+# simulator, where Icarus took the new one.
+# $(call simulate_netlist,TOP)
+simulate_netlist = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top $(1) \
+	$(CELL_MODELS) $(SRAM_MODELS)
+
+# Activity in SAIF between two times in ps. The run stops at the end of the
+# window and then exits with 1, so the power check judges the file instead.
+ACTIVITY_WINDOW = --activity {file} --activity-scope {scope} --activity-from {start_ps} -timeout {end_ps}
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
