@@ -7,15 +7,14 @@
 import argparse
 import os
 import re
-import shlex
 import subprocess
 import sys
 
+from bench import CHECKS, last_line, run_bench
 from netlist import Netlist, tie_pin
 
 CHAINS = 9
-BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
-SIMULATION_SECONDS = 900
+BENCH = os.path.join(CHECKS, "scan_shift_tb.sv")
 
 
 def next_link(netlist, net, flops):
@@ -67,20 +66,13 @@ def trace_chains(netlist):
     return lengths, problems
 
 
-def simulate(command, netlist_path, lengths, work, log_path):
-    arguments = shlex.split(command) + [netlist_path, BENCH]
-    arguments += ["+chain%d=%d" % (chain, length) for chain, length in enumerate(lengths)]
-    with open(log_path, "w") as log:
-        result = subprocess.run(arguments, cwd=work, stdout=log, stderr=subprocess.STDOUT,
-                                timeout=SIMULATION_SECONDS)
-    with open(log_path) as log:
-        text = log.read()
+def simulate(command, netlist_path, lengths, work, log_name):
+    plusargs = ["+chain%d=%d" % (chain, length) for chain, length in enumerate(lengths)]
+    status, text, log_path = run_bench(command, [netlist_path, BENCH], plusargs, work, log_name)
     for line in text.splitlines():
         if line.startswith("chain "):
             print(line)
-    lines = [line for line in text.splitlines() if line.strip()]
-    passed = result.returncode == 0 and lines and lines[-1] == "SCAN SHIFT PASS"
-    return passed, text
+    return status == 0 and last_line(text) == "SCAN SHIFT PASS", text, log_path
 
 
 def main():
@@ -113,8 +105,8 @@ def main():
                 broken.write(tie_pin(netlist.text, link, "SCE", 0))
             print("self-test: SCE of %s tied low" % link)
 
-        log_path = os.path.join(arguments.work, "self_test.log" if arguments.self_test else "scan_shift.log")
-        passed, text = simulate(arguments.simulate, netlist_path, lengths, os.path.abspath(arguments.work), log_path)
+        log_name = "self_test.log" if arguments.self_test else "scan_shift.log"
+        passed, text, log_path = simulate(arguments.simulate, netlist_path, lengths, arguments.work, log_name)
     except (OSError, ValueError, KeyError, TypeError, subprocess.SubprocessError) as error:
         print("SCAN SHIFT FAIL: cannot run: %s" % error)
         return 1

@@ -1,0 +1,147 @@
+`timescale 1ns/1ps
+// ============================================================================
+// reset_state_tb.sv  Control outputs known from reset on
+// ============================================================================
+
+module reset_state_tb;
+
+  localparam real CORE_PERIOD_NS = 8.333;
+  localparam real CFG_PERIOD_NS  = 40.0;
+  localparam real RESET_NS       = 400.0;
+  localparam real RUN_NS         = 4000.0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk_core         = 1'b0;
+  logic         clk_cfg          = 1'b0;
+  logic         rst_core_n       = 1'b0;
+  logic         rst_cfg_n        = 1'b0;
+  logic         spec_valid       = 1'b0;
+  logic         spec_chirp_start = 1'b0;
+  logic [2:0]   spec_pixel       = '0;
+  logic [5:0]   spec_bin         = '0;
+  logic [255:0] spec_data        = '0;
+  logic         det_valid;
+  logic         det_ready        = 1'b1;
+  logic [47:0]  det_data;
+  logic         cfg_req          = 1'b0;
+  logic         cfg_write        = 1'b0;
+  logic [3:0]   cfg_addr         = '0;
+  logic [31:0]  cfg_wdata        = '0;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en          = 1'b0;
+  logic         test_mode        = 1'b0;
+  logic [8:0]   scan_in          = '0;
+  logic [8:0]   scan_out;
+
+  linlithgow_bf dut (
+    .clk_core        (clk_core),
+    .clk_cfg         (clk_cfg),
+    .rst_core_n      (rst_core_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .spec_valid      (spec_valid),
+    .spec_chirp_start(spec_chirp_start),
+    .spec_pixel      (spec_pixel),
+    .spec_bin        (spec_bin),
+    .spec_data       (spec_data),
+    .det_valid       (det_valid),
+    .det_ready       (det_ready),
+    .det_data        (det_data),
+    .cfg_req         (cfg_req),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  initial forever #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+
+  initial begin
+    #7.1;
+    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // Both resets are asserted from time 0, so every sample below lies after reset
+  initial begin
+    #(RESET_NS);
+    @(negedge clk_core) rst_core_n = 1'b1;
+    @(negedge clk_cfg) rst_cfg_n = 1'b1;
+  end
+
+  // ==========================================================================
+  // Unknown outputs
+  // ==========================================================================
+
+  int unknown_valid = 0;
+  int unknown_ack   = 0;
+  int unknown_data  = 0;
+  int samples       = 0;
+  int acknowledges  = 0;
+
+  initial begin
+    #1.0;
+    while ($realtime < RUN_NS) begin
+      samples++;
+      if ($isunknown(det_valid)) begin
+        if (unknown_valid == 0) $display("det_valid unknown at %0.3f ns", $realtime);
+        unknown_valid++;
+      end
+      if ($isunknown(cfg_ack)) begin
+        if (unknown_ack == 0) $display("cfg_ack unknown at %0.3f ns", $realtime);
+        unknown_ack++;
+      end
+      if (cfg_ack === 1'b1 && $isunknown(cfg_rdata)) begin
+        if (unknown_data == 0) $display("cfg_rdata unknown with cfg_ack at %0.3f ns", $realtime);
+        unknown_data++;
+      end
+      #1.0;
+    end
+    $display("samples %0d, unknown det_valid %0d, cfg_ack %0d, cfg_rdata with cfg_ack %0d", samples,
+             unknown_valid, unknown_ack, unknown_data);
+    $display("acknowledges %0d of 3", acknowledges);
+    if (unknown_valid + unknown_ack + unknown_data == 0 && acknowledges == 3) $display("RESET STATE PASS");
+    else $display("RESET STATE FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Register accesses after reset
+  // ==========================================================================
+
+  task automatic access(logic write, logic [3:0] address, logic [31:0] data);
+    @(negedge clk_cfg);
+    cfg_req   = 1'b1;
+    cfg_write = write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        acknowledges++;
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+  endtask
+
+  initial begin
+    #(RESET_NS + 200.0);
+    access(1'b0, 4'd1, '0);
+    access(1'b1, 4'd0, 32'h1);
+    access(1'b0, 4'd7, '0);
+  end
+
+endmodule
