@@ -8,6 +8,7 @@ import re
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)(?:\s*\[\d+\])?"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + IDENTIFIER + r"|1'b[01])?\s*\)")
+BUS_CONNECTION = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(" + IDENTIFIER + r")\s*=\s*(" + IDENTIFIER + r"|1'b[01])\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
@@ -28,6 +29,10 @@ class Netlist:
             if master in KEYWORDS:
                 continue
             pins = {pin: plain_name(net) for pin, net in CONNECTION.findall(body) if net}
+            for pin, nets in BUS_CONNECTION.findall(body):
+                nets = [net for net in re.split(r",(?![^\[]*\])", nets) if net.strip()]
+                for index, net in enumerate(reversed(nets)):
+                    pins["%s[%d]" % (pin, index)] = plain_name(net)
             self.instances[plain_name(name)] = (master, pins)
         self.aliases = {plain_name(left): plain_name(right) for left, right in ASSIGN.findall(self.text)}
         if not self.instances:
