@@ -11,6 +11,8 @@ RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 FUNC_SDC      := constraints/func.sdc
 SHIFT_SDC     := constraints/shift.sdc
 
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
@@ -32,7 +34,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts report picture formal formal-synth floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture formal formal-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -80,6 +82,22 @@ cts: $(CTS_DB)
 
 $(CTS_DB): $(PLACE_DB) $(SHIFT_SDC) flow/cts.tcl flow/timing.tcl
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl
+	$(LAYOUT_ENV) $(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+
+final: $(FINAL_DB)
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_DB) flow/final.tcl
+	$(LAYOUT_ENV) $(call layout,flow/final.tcl,$(FLOW_DIR)/final.log)
+
+gds: $(FINAL_GDS)
+
+# The merge needs KLayout's Python module
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --out $@
 
 report: $(PLACE_DB)
 	$(LAYOUT_ENV) FLOW_STAGE=place $(call layout,flow/report.tcl,$(FLOW_DIR)/report.log)

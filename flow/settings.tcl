@@ -157,3 +157,4 @@ set route_seed            1
 # ----------------------------------------------------------------------------
 # Decap cells break the Metal1 rules beside some cells, so only fillers go in
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules      $platform_dir/rcx_patterns.rules

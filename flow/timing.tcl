@@ -27,10 +27,17 @@ source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
-# Slack of every scene, hold rows first
-proc report_scene_slack {} {
+# Slack of every scene, hold rows first, to the log or appended to a file
+proc report_scene_slack {{file ""}} {
     foreach scene $::scenes {
-        puts "scene $scene"
-        report_check_types -scenes $scene -max_delay -min_delay -format slack_only
+        if {$file eq ""} {
+            puts "scene $scene"
+            report_check_types -scenes $scene -max_delay -min_delay -format slack_only
+        } else {
+            set channel [open $file a]
+            puts $channel "scene $scene"
+            close $channel
+            report_check_types -scenes $scene -max_delay -min_delay -format slack_only >> $file
+        }
     }
 }
