@@ -95,9 +95,21 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTE_DB) flow/final.tcl
 
 gds: $(FINAL_GDS)
 
+# The DEF is read with the LEF that the layout used, and each master then
+# takes its drawn layout from the kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+BANK_MASTER  := RM_IHPSG13_1P_512x32_c2_bm_bist
+GDS_VIEWS := \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(KIT_LIBS)/sg13g2_sram/lef/$(BANK_MASTER).lef \
+	--gds $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	--gds $(KIT_LIBS)/sg13g2_sram/gds/$(BANK_MASTER).gds \
+	--map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
 # The merge needs KLayout's Python module
 $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< --out $@
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
 
 report: $(PLACE_DB)
 	$(LAYOUT_ENV) FLOW_STAGE=place $(call layout,flow/report.tcl,$(FLOW_DIR)/report.log)
