@@ -28,7 +28,7 @@ module linlithgow_bf_tb;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
   logic         scan_en          = 1'b0;
-  logic         test_mode        = 1'b1;
+  logic         test_mode        = 1'b0;
   logic [8:0]   scan_in          = '0;
   logic [8:0]   scan_out;
 
@@ -536,18 +536,17 @@ module linlithgow_bf_tb;
   // Resets
   // ==========================================================================
 
-  // test_mode bypasses the reset synchronizers while the first reset is
-  // asserted, before the first clock edge. Every register then sees the
-  // reset fall, also behind gated clocks in a two-state simulation, and no
-  // edge meets unknown state. test_mode is low again before the release.
+  // Both resets start high and fall once the reset synchronizers have filled
+  // with ones. A fall before that meets synchronizer outputs that a two-state
+  // simulation starts at 0, and registers behind gated clocks keep 0.
   task automatic start_up();
+    repeat (3) @(posedge clk_cfg);
     #(DRIVE_NS);
     rst_core_n = 1'b0;
     rst_cfg_n  = 1'b0;
     next_core_cycle();
     drive_idle(1'b1);
     repeat (3) @(posedge clk_core);
-    test_mode = 1'b0;
     checks_on = 1'b1;
     #(CFG_RESET_NS);
     tracker_core_reset();
@@ -932,11 +931,11 @@ module linlithgow_bf_tb;
     return data;
   endfunction
 
-  // The first record of a bin is loaded 22 cycles after the bank read and the
-  // second one a cycle later, while the FIFO is empty and det_ready is high
-  function automatic void expect_record(logic [47:0] record, int slot, bit ready);
+  // A record is loaded 22 cycles after the bank read of its bin while the
+  // FIFO is empty and det_ready is high
+  function automatic void expect_record(logic [47:0] record, bit ready);
     directed_record.push_back(record);
-    directed_latency.push_back(ready ? 22 + slot : -1);
+    directed_latency.push_back(ready ? 22 : -1);
   endfunction
 
   function automatic logic [47:0] peak_record(int bin, int beam, int magnitude, int tag);
@@ -961,12 +960,12 @@ module linlithgow_bf_tb;
   endtask
 
   // Both pixels carry the amplitude in each target bin, which gives four
-  // equal peaks at fraction zero on the even beams. Bins at least six apart
-  // keep each target out of the others' reference cells. The first
-  // keep_records records are listed as expected.
+  // equal peaks at fraction zero on the even beams. Beam 0 takes the one
+  // interpolator and the other three peaks are dropped. Bins at least six
+  // apart keep each target out of the others' reference cells. The records
+  // of the first keep_records targets are listed as expected.
   task automatic send_frame(int targets[$], int amplitude, bit ready, int keep_records, output int frame_end);
     int tag;
-    int kept;
     clear_samples();
     foreach (targets[i]) begin
       pixel0_sample[targets[i]] = amplitude;
@@ -974,12 +973,8 @@ module linlithgow_bf_tb;
     end
     tag = chirp_count;
     send_samples(ready, frame_end);
-    kept = 0;
     foreach (targets[i]) begin
-      for (int beam = 0; beam < 4; beam += 2) begin
-        if (kept < keep_records) expect_record(peak_record(targets[i], beam, 2 * amplitude, tag), beam / 2, ready);
-        kept++;
-      end
+      if (i < keep_records) expect_record(peak_record(targets[i], 0, 2 * amplitude, tag), ready);
     end
   endtask
 
@@ -1071,14 +1066,14 @@ module linlithgow_bf_tb;
     check_latency = 1'b1;
     spaced_bins(10, 8, target_bins);
     next_core_cycle();
-    send_frame(target_bins, 12000, 1'b1, 2 * target_bins.size(), frame_end);
+    send_frame(target_bins, 12000, 1'b1, target_bins.size(), frame_end);
     read_register(STATUS, value);
     if (value[8] !== 1'b1) report_error($sformatf("STATUS 0x%08h during a readout shows the reader idle", value));
     wait_readout(frame_end);
     check_latency = 1'b0;
     check_all_records_seen("frame with eight targets");
     check_register(STATUS, 32'h0, "STATUS after the readout");
-    check_register(PEAK_DROPS, 32'd16, "two of four peaks dropped in eight bins");
+    check_register(PEAK_DROPS, 32'd24, "three of four peaks dropped in eight bins");
     check_register(FIFO_DROPS, 32'd0, "FIFO_DROPS with det_ready high");
 
     // FIFO full with det_ready low, in a frame tagged 0x2aa after the tag wraps
@@ -1087,8 +1082,8 @@ module linlithgow_bf_tb;
     send_frame(target_bins, 12000, 1'b0, FIFO_CAPACITY, frame_end);
     wait_readout(frame_end);
     check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
-    check_register(PEAK_DROPS, 32'd96, "peak drops of two frames");
-    check_register(FIFO_DROPS, 32'd47, "records beyond the FIFO capacity");
+    check_register(PEAK_DROPS, 32'd144, "peak drops of two frames");
+    check_register(FIFO_DROPS, 32'd7, "records beyond the FIFO capacity");
     write_register(FIFO_DROPS, 32'h0);
     write_register(PEAK_DROPS, 32'hffff_ffff);
     write_register(STATUS, 32'hffff_ffff);
@@ -1298,11 +1293,13 @@ module linlithgow_bf_tb;
     write_register(CFAR_SCALE, 32'h30);
     write_register(CONTROL, 32'h1);
     expect_mode = EXPECT_LIST;
-    spaced_bins(20, 20, target_bins);
+    spaced_bins(20, 40, target_bins);
     next_core_cycle();
     send_frame(target_bins, 9000, 1'b0, FIFO_CAPACITY, frame_end);
     wait_readout(frame_end);
     check_register(STATUS, FIFO_CAPACITY, "FIFO full before a clk_core reset");
+    check_register(PEAK_DROPS, 32'd120, "PEAK_DROPS before a clk_core reset");
+    check_register(FIFO_DROPS, 32'd7, "FIFO_DROPS before a clk_core reset");
     directed_index = directed_record.size();
     expect_mode = EXPECT_NONE;
     next_core_cycle();
@@ -1338,7 +1335,7 @@ module linlithgow_bf_tb;
     check_latency = 1'b1;
     spaced_bins(100, 4, target_bins);
     next_core_cycle();
-    send_frame(target_bins, 5000, 1'b1, 8, frame_end);
+    send_frame(target_bins, 5000, 1'b1, target_bins.size(), frame_end);
     wait_readout(frame_end);
     check_all_records_seen("frame after chirp starts at the release of a clk_core reset");
 
@@ -1356,7 +1353,7 @@ module linlithgow_bf_tb;
     idle_cycles(4, 1'b1);
     test_mode = 1'b0;
     write_register(CONTROL, 32'h1);
-    send_frame(target_bins, 7000, 1'b1, 8, frame_end);
+    send_frame(target_bins, 7000, 1'b1, target_bins.size(), frame_end);
     wait_readout(frame_end);
     check_all_records_seen("frame after a clk_core reset in test_mode");
     check_latency = 1'b0;
@@ -1376,7 +1373,8 @@ module linlithgow_bf_tb;
 
   // Each probe bin has one sample in all eight reference bins, empty guard
   // bins, and samples u and -v at pixels 0 and 4. Its odd beams reach u + v,
-  // the four peaks, and its even beams |u - v|, which is 0 or 1. The probe
+  // the four peaks of which beam 1 gets the record, and its even beams
+  // |u - v|, which is 0 or 1. The probe
   // magnitudes alternate between one below and exactly the least value that
   // the frame's settings detect.
   task automatic margin_frame(int scale, int noise_floor, int threshold);
@@ -1415,9 +1413,8 @@ module linlithgow_bf_tb;
       pixel0_sample[probe] = magnitude - magnitude / 2;
       pixel4_sample[probe] = -(magnitude / 2);
       if (detects(magnitude, 8 * reference, scale, noise_floor, threshold)) begin
-        expect_record(peak_record(probe, 1, magnitude, tag), 0, 1'b1);
-        expect_record(peak_record(probe, 3, magnitude, tag), 1, 1'b1);
-        drops += 2;
+        expect_record(peak_record(probe, 1, magnitude, tag), 1'b1);
+        drops += 3;
       end
     end
 
@@ -1450,13 +1447,19 @@ module linlithgow_bf_tb;
   // ==========================================================================
 
   // A scale of 0.5 detects every bin of a flat frame, whose reference sum is
-  // at most eight times the cell. Each frame then drops two of four peaks in
-  // each of 502 bins, and with det_ready low almost every record is dropped.
+  // at most eight times the cell. Each frame then drops three of four peaks in
+  // each of 502 bins, and with det_ready low every record beyond the 33 that
+  // the FIFO holds. PEAK_DROPS saturates in frame 44 and FIFO_DROPS in frame
+  // 131, and both are read exactly on either side.
+  function automatic logic [31:0] saturated(int count);
+    return count > 32'hffff ? 32'hffff : count;
+  endfunction
+
   task automatic saturate_drop_counters();
     int every_bin[$];
     int frame_end;
 
-    extend_watchdog(1000000.0);
+    extend_watchdog(2000000.0);
     next_core_cycle();
     pulse_core_reset(3);
     first_access_after_reset(PEAK_DROPS, 32'h0, "first access after a clk_core reset");
@@ -1465,11 +1468,15 @@ module linlithgow_bf_tb;
     for (int bin = 5; bin <= 506; bin++) every_bin.push_back(bin);
 
     expect_mode = EXPECT_LIST;
-    for (int frame = 0; frame < 66; frame++)
-      send_frame(every_bin, 3000, 1'b0, frame == 0 ? FIFO_CAPACITY : 0, frame_end);
-    wait_readout(frame_end);
-    check_register(PEAK_DROPS, 32'hffff, "PEAK_DROPS after 66264 drops");
-    check_register(FIFO_DROPS, 32'hffff, "FIFO_DROPS after 66231 drops");
+    for (int frame = 1; frame <= 131; frame++) begin
+      send_frame(every_bin, 3000, 1'b0, frame == 1 ? FIFO_CAPACITY : 0, frame_end);
+      if (frame inside {1, 43, 44, 130, 131}) begin
+        wait_readout(frame_end);
+        check_register(PEAK_DROPS, saturated(1506 * frame), $sformatf("PEAK_DROPS after %0d flat frames", frame));
+        check_register(FIFO_DROPS, saturated(502 * frame - FIFO_CAPACITY),
+                       $sformatf("FIFO_DROPS after %0d flat frames", frame));
+      end
+    end
     check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
     write_register(PEAK_DROPS, 32'h0);
     write_register(FIFO_DROPS, 32'h1);
