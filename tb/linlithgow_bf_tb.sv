@@ -536,10 +536,19 @@ module linlithgow_bf_tb;
   // Resets
   // ==========================================================================
 
-  // Both resets start high and fall once the reset synchronizers have filled
-  // with ones. A fall before that meets synchronizer outputs that a two-state
-  // simulation starts at 0, and registers behind gated clocks keep 0.
+  // Both resets start high and fall twice. The first fall comes before any
+  // clock edge, so that a four-state simulation never clocks unknown state.
+  // The second comes once the reset synchronizers hold ones, because a
+  // two-state simulation starts them at 0 and registers behind gated clocks
+  // then see no fall at the first.
   task automatic start_up();
+    #(DRIVE_NS);
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    repeat (3) @(posedge clk_cfg);
+    #(DRIVE_NS);
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
     repeat (3) @(posedge clk_cfg);
     #(DRIVE_NS);
     rst_core_n = 1'b0;
