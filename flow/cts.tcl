@@ -11,6 +11,141 @@ read_db $results_dir/place.odb
 source [file join [file dirname [info script]] timing.tcl]
 
 # ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# The placement leaves tie cells behind trees of buffers and inverters that
+# span hundreds of microns. The timer computes no slew on a constant net, so
+# repair never sizes them, and sign-off found 2.0 ns at the far end of one.
+# Every tree is taken apart, and its loads get tie cells of their own, one to
+# at most eight loads of a tile.
+
+# Loads below any buffers and inverters as {pin value}, with those cells
+proc constant_tree {net value} {
+    set leaves {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(inv|buf)_\d+$} [[$inst getMaster] getName] -> kind]} {
+            lappend leaves [list $iterm $value]
+            continue
+        }
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                set next_value [expr {$kind eq "inv" ? !$value : $value}]
+                lassign [constant_tree [$output getNet] $next_value] more_leaves more_cells
+                set leaves [concat $leaves $more_leaves]
+                set cells [concat $cells $more_cells]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend leaves [list $bterm $value]
+    }
+    return [list $leaves $cells]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tie_master [dict create]
+set tie_pin [dict create]
+foreach {value cell pin} $tie_cells {
+    dict set tie_master $value [[ord::get_db] findMaster $cell]
+    dict set tie_pin $value $pin
+}
+
+set leaves {}
+set old_cells {}
+set old_nets {}
+foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    foreach {value tie_cell pin} $tie_cells {
+        if {$cell ne $tie_cell} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        lappend old_cells $inst
+        if {$net ne "NULL"} {
+            lassign [constant_tree $net $value] tree_leaves tree_cells
+            set leaves [concat $leaves $tree_leaves]
+            set old_cells [concat $old_cells $tree_cells]
+        }
+    }
+}
+foreach inst $old_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend old_nets [$iterm getNet]
+        }
+    }
+}
+
+# Ports keep their own net, every other load is grouped by value and tile
+set tile [expr {round($tie_tile * $dbu)}]
+set groups [dict create]
+set port_leaves {}
+foreach leaf $leaves {
+    lassign $leaf pin value
+    if {[string match *dbBTerm* $pin]} {
+        lappend port_leaves $leaf
+        continue
+    }
+    $pin disconnect
+    lassign [$pin getAvgXY] found x y
+    dict lappend groups [list $value [expr {$x / $tile}] [expr {$y / $tile}]] [list $pin $x $y]
+}
+foreach inst $old_cells {
+    odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $old_nets] {
+    if {[llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+set tie_count 0
+proc place_tie {value x y} {
+    set master [dict get $::tie_master $value]
+    set inst [odb::dbInst_create $::block $master "constant_tie_$::tie_count"]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr ::tie_count
+    return [$inst findITerm [dict get $::tie_pin $value]]
+}
+dict for {key members} $groups {
+    set value [lindex $key 0]
+    for {set first 0} {$first < [llength $members]} {incr first $tie_fanout} {
+        set group [lrange $members $first [expr {$first + $tie_fanout - 1}]]
+        set x_sum 0
+        set y_sum 0
+        foreach member $group {
+            lassign $member pin x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set output [place_tie $value [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]]
+        set net [odb::dbNet_create $block "constant_net_$tie_count"]
+        $output connect $net
+        foreach member $group {
+            [lindex $member 0] connect $net
+        }
+    }
+}
+foreach leaf $port_leaves {
+    lassign $leaf bterm value
+    set box [$bterm getBBox]
+    set output [place_tie $value [$box xCenter] [$box yCenter]]
+    $output connect [$bterm getNet]
+}
+puts "constant nets: [llength $old_cells] tie and tree cells and [llength $leaves] loads, now $tie_count tie cells"
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

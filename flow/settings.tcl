@@ -123,6 +123,17 @@ set fast_lib_files [list \
 set shift_sdc_file [flow_setting SHIFT_SDC_FILE $project_root/constraints/shift.sdc]
 
 # ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# Value, cell and output pin
+set tie_cells {
+    1 sg13g2_tiehi L_HI
+    0 sg13g2_tielo L_LO
+}
+set tie_fanout            8
+set tie_tile              40.0
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 holds on clock nets too
