@@ -11,8 +11,10 @@ work=${FORMAL_WORK:-$root/build/formal}
 # 520 cycles compare bins 0 and 1 of every pixel, the second at step 1039.
 # The wrong rotation fails there after 43 minutes on one core. The design
 # itself was free of failures through step 1038 after 38 minutes, and step
-# 1039 was still undecided eight minutes later, so no pass has been seen
-# at this depth. The full readout needs 1040 cycles and was not run.
+# 1039 was still undecided 40 minutes later, when the run was stopped, so
+# no pass has been seen at this depth. A run of 200 cycles, which checks the
+# frame rules before any frame can complete, passes in three minutes. The
+# full readout needs 1040 cycles and was not run.
 cycles=520
 limit=${FORMAL_TIMEOUT:-10800}
 task=check
