@@ -34,7 +34,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts route final gds report picture formal formal-synth floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture formal equiv equiv-synth floorplan-check early counts ci clean
 
 all: place
 
@@ -127,14 +127,18 @@ floorplan-check: $(PLACED_DEF)
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $<
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< --self-test
 
-FORMAL_DIR := $(shell readlink -f $(BUILD))/formal
+EQUIV_DIR := $(shell readlink -f $(BUILD))/equiv
 
 # The last netlist of the flow against the RTL
-formal: $(PLACED_NETLIST)
-	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(FORMAL_DIR),$(INTERPOLATORS),$(RTL))
+equiv: $(PLACED_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(INTERPOLATORS),$(RTL))
 
-formal-synth: $(SYNTH_NETLIST)
-	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(FORMAL_DIR),$(INTERPOLATORS),$(RTL))
+equiv-synth: $(SYNTH_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(INTERPOLATORS),$(RTL))
+
+# Bounded check of the corner-turn buffer against a plain memory, outside CI
+formal:
+	formal/run.sh
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
@@ -143,7 +147,7 @@ early: $(PLACED_DEF)
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
-ci: function place floorplan-check formal early
+ci: function place floorplan-check equiv early
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -222,4 +226,4 @@ runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(FORMAL_DIR) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/function
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(EQUIV_DIR) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/function
