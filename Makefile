@@ -153,11 +153,16 @@ ci: function place floorplan-check equiv early
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR   := $(BUILD)/signoff/$(TOP)
-CHECKS_DIR    := $(BUILD)/checks
-FLOORPLAN_DEF := $(FLOW_DIR)/floorplan.def
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+CHECKS_DIR  := $(BUILD)/checks
+
+# Inputs of the checks. Give other files here, never as FINAL_DEF and the like,
+# which would make the layout rules rebuild them.
+CHECK_NETLIST   ?= $(FINAL_NETLIST)
+CHECK_DEF       ?= $(FINAL_DEF)
+CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 # Slow-corner parasitics from the sign-off run; set it empty to estimate them
-CHECK_SPEF    ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization
 
@@ -171,36 +176,36 @@ signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS); echo $$? > $(CHECKS_DIR)/signoff.status
 	$(MAKE) -k $(SIGNOFF_CHECKS) && test "$$(cat $(CHECKS_DIR)/signoff.status)" = 0
 
-check-scan-shift: $(FINAL_NETLIST)
+check-scan-shift: $(CHECK_NETLIST)
 	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/scan_shift \
 		--simulate '$(call simulate_netlist,scan_shift_tb)'
 	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/scan_shift \
 		--simulate '$(call simulate_netlist,scan_shift_tb)' --self-test
 
-check-reset-state: $(FINAL_NETLIST)
+check-reset-state: $(CHECK_NETLIST)
 	python3 checks/reset_state.py --netlist $< --work $(CHECKS_DIR)/reset_state \
 		--simulate '$(call simulate_netlist,reset_state_tb)'
 	python3 checks/reset_state.py --netlist $< --work $(CHECKS_DIR)/reset_state \
 		--simulate '$(call simulate_netlist,reset_state_tb)' --self-test
 
-POWER_ARGUMENTS = --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --spef '$(CHECK_SPEF)' \
+POWER_ARGUMENTS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' \
 	--simulate '$(call simulate_netlist,linlithgow_bf_tb)' --window '$(ACTIVITY_WINDOW)' \
 	--layout '$(call layout,checks/idle_power.tcl,{log})'
 
-check-idle-power: $(FINAL_NETLIST) $(FINAL_DEF)
+check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power_self_test --self-test
 
-check-clock-tree: $(FINAL_DEF)
+check-clock-tree: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DEF=$< CHECK_SPEF='$(CHECK_SPEF)' \
 		$(call layout,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log)
 	CHECK_DEF=$< CHECK_SPEF='$(CHECK_SPEF)' CHECK_SELF_TEST=1 \
 		$(call layout,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree_self_test.log)
 
-check-utilization: $(FINAL_DEF)
-	python3 checks/utilization.py --floorplan $(FLOORPLAN_DEF) --final $<
-	python3 checks/utilization.py --floorplan $(FLOORPLAN_DEF) --final $< --self-test
+check-utilization: $(CHECK_DEF)
+	python3 checks/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $<
+	python3 checks/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $< --self-test
 
 # ----------------------------------------------------------------------------
 # Cell counts across interpolator counts
