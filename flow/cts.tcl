@@ -146,6 +146,28 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan enable and test mode trees
+# ----------------------------------------------------------------------------
+# Both modes hold these ports constant, so the timer sees no slew on their
+# trees either, and setup repair shrank their buffers until one far load saw
+# 1.35 ns at sign-off. The trees keep the cells that the placement gave them.
+set held_cells 0
+foreach port $held_ports {
+    set net [[$block findBTerm $port] getNet]
+    $net setDoNotTouch 1
+    foreach inst [lindex [constant_tree $net 0] 1] {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr held_cells
+    }
+}
+puts "held trees: $held_cells cells below $held_ports"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

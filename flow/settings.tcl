@@ -132,6 +132,7 @@ set tie_cells {
 }
 set tie_fanout            8
 set tie_tile              40.0
+set held_ports            {scan_en test_mode}
 
 # ----------------------------------------------------------------------------
 # Clock tree
