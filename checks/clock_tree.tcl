@@ -1,18 +1,7 @@
 # ============================================================================
 # clock_tree.tcl  Clock insertion, skew and port register spread
 # ============================================================================
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
-foreach lef $lef_files {
-    read_lef $lef
-}
-foreach lib $slow_lib_files {
-    read_liberty $lib
-}
-read_def $::env(CHECK_DEF)
-
-set clock_tree_built 1
-read_sdc $sdc_file
+source [file join [file dirname [info script]] load_layout.tcl]
 
 # ----------------------------------------------------------------------------
 # Self-test: one late sink
@@ -40,23 +29,6 @@ proc delay_sink {pin_name stages} {
 }
 
 set self_test [expr {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST)}]
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-proc annotate_parasitics {} {
-    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-        read_spef $::env(CHECK_SPEF)
-        return extracted
-    }
-    source $::rc_file
-    set_routing_layers -signal $::signal_layers
-    estimate_parasitics -placement
-    return estimated
-}
-
-set parasitics [annotate_parasitics]
 
 # ----------------------------------------------------------------------------
 # Insertion and skew over every clk_core sink

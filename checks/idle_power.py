@@ -4,14 +4,13 @@
 # ============================================================================
 """Simulate the workload on the netlist, record activity in the load and idle windows, and compare their power."""
 
-import argparse
 import os
 import re
 import shlex
 import subprocess
 import sys
 
-from bench import last_line, run_bench
+from common import broken_copy, check_arguments, last_line, run_bench, verdict
 from netlist import Netlist, tie_pin
 
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -97,17 +96,12 @@ def window_power(arguments, saif, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="final netlist")
+    parser = check_arguments(__doc__, "hold every clock gate open in a copy of the netlist and expect the limit to fail")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--spef", help="parasitics at the slow corner; estimated from placement if left out")
-    parser.add_argument("--simulate", required=True, help="simulator command for the workload bench")
     parser.add_argument("--window", required=True,
                         help="simulator options for an activity window, with {file} {scope} {start_ps} {end_ps}")
     parser.add_argument("--layout", required=True, help="command that runs idle_power.tcl, with {log}")
-    parser.add_argument("--work", required=True, help="folder for logs and activity")
-    parser.add_argument("--self-test", action="store_true",
-                        help="hold every clock gate open in a copy of the netlist and expect the limit to fail")
     arguments = parser.parse_args()
 
     try:
@@ -119,9 +113,7 @@ def main():
             gates = sorted(netlist.masters(r"sg13g2_slgcp"))
             for gate in gates:
                 text = tie_pin(text, gate, "GATE", 1)
-            netlist_path = os.path.join(arguments.work, "gates_open.v")
-            with open(netlist_path, "w") as broken:
-                broken.write(text)
+            netlist_path = broken_copy(text, arguments.work, "gates_open.v")
             print("self-test: %d clock gates held open" % len(gates))
 
         status, text, log_path = run_bench(arguments.simulate, [netlist_path, BENCH], ["+test=workload"],
@@ -149,11 +141,7 @@ def main():
     passed = share <= IDLE_LIMIT_PERCENT
     print("idle is %.1f%% of full load, limit %.0f%%, slow corner, %s parasitics"
           % (share, IDLE_LIMIT_PERCENT, "extracted" if arguments.spef else "estimated"))
-    if arguments.self_test:
-        print("IDLE POWER SELF-TEST %s" % ("FAIL" if passed else "PASS"))
-        return 1 if passed else 0
-    print("IDLE POWER %s" % ("PASS" if passed else "FAIL"))
-    return 0 if passed else 1
+    return verdict("IDLE POWER", passed != arguments.self_test, arguments.self_test)
 
 
 if __name__ == "__main__":

@@ -4,13 +4,12 @@
 # ============================================================================
 """Simulate the netlist from unknown state through both resets and a few register accesses."""
 
-import argparse
 import os
 import re
 import subprocess
 import sys
 
-from bench import CHECKS, last_line, run_bench
+from common import CHECKS, broken_copy, check_arguments, last_line, run_bench, verdict
 from netlist import Netlist, tie_pin
 
 BENCH = os.path.join(CHECKS, "reset_state_tb.sv")
@@ -33,13 +32,7 @@ def output_register(netlist, port):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--simulate", required=True,
-                        help="simulator command, to which the netlist and bench are added")
-    parser.add_argument("--work", required=True, help="folder for logs and copies")
-    parser.add_argument("--self-test", action="store_true",
-                        help="cut the reset of the det_valid register in a copy and expect unknown outputs")
+    parser = check_arguments(__doc__, "cut the reset of the det_valid register in a copy and expect unknown outputs")
     arguments = parser.parse_args()
 
     try:
@@ -48,10 +41,7 @@ def main():
         if arguments.self_test:
             netlist = Netlist(arguments.netlist)
             register = output_register(netlist, "det_valid")
-            os.makedirs(arguments.work, exist_ok=True)
-            netlist_path = os.path.join(arguments.work, "no_reset.v")
-            with open(netlist_path, "w") as broken:
-                broken.write(tie_pin(netlist.text, register, "RESET_B", 1))
+            netlist_path = broken_copy(tie_pin(netlist.text, register, "RESET_B", 1), arguments.work, "no_reset.v")
             log_name = "self_test.log"
             print("self-test: RESET_B of %s tied high" % register)
         status, text, log_path = run_bench(arguments.simulate, [netlist_path, BENCH], [], arguments.work, log_name)
@@ -64,11 +54,8 @@ def main():
             print(line)
     passed = status == 0 and last_line(text) == "RESET STATE PASS"
     if arguments.self_test:
-        caught = not passed and "det_valid unknown" in text
-        print("RESET STATE SELF-TEST %s" % ("PASS" if caught else "FAIL"))
-        return 0 if caught else 1
-    print("RESET STATE %s (log %s)" % ("PASS" if passed else "FAIL", log_path))
-    return 0 if passed else 1
+        return verdict("RESET STATE", not passed and "det_valid unknown" in text, self_test=True)
+    return verdict("RESET STATE", passed, note=" (log %s)" % log_path)
 
 
 if __name__ == "__main__":

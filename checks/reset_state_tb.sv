@@ -14,53 +14,14 @@ module reset_state_tb;
   // Design under test
   // ==========================================================================
 
-  logic         clk_core         = 1'b0;
-  logic         clk_cfg          = 1'b0;
-  logic         rst_core_n       = 1'b0;
-  logic         rst_cfg_n        = 1'b0;
-  logic         spec_valid       = 1'b0;
-  logic         spec_chirp_start = 1'b0;
-  logic [2:0]   spec_pixel       = '0;
-  logic [5:0]   spec_bin         = '0;
-  logic [255:0] spec_data        = '0;
-  logic         det_valid;
-  logic         det_ready        = 1'b1;
-  logic [47:0]  det_data;
-  logic         cfg_req          = 1'b0;
-  logic         cfg_write        = 1'b0;
-  logic [3:0]   cfg_addr         = '0;
-  logic [31:0]  cfg_wdata        = '0;
-  logic         cfg_ack;
-  logic [31:0]  cfg_rdata;
-  logic         scan_en          = 1'b0;
-  logic         test_mode        = 1'b0;
-  logic [8:0]   scan_in          = '0;
-  logic [8:0]   scan_out;
+`include "dut_ports.svh"
 
-  linlithgow_bf dut (
-    .clk_core        (clk_core),
-    .clk_cfg         (clk_cfg),
-    .rst_core_n      (rst_core_n),
-    .rst_cfg_n       (rst_cfg_n),
-    .spec_valid      (spec_valid),
-    .spec_chirp_start(spec_chirp_start),
-    .spec_pixel      (spec_pixel),
-    .spec_bin        (spec_bin),
-    .spec_data       (spec_data),
-    .det_valid       (det_valid),
-    .det_ready       (det_ready),
-    .det_data        (det_data),
-    .cfg_req         (cfg_req),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_ack         (cfg_ack),
-    .cfg_rdata       (cfg_rdata),
-    .scan_en         (scan_en),
-    .test_mode       (test_mode),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out)
-  );
+  initial begin
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    scan_en    = 1'b0;
+    test_mode  = 1'b0;
+  end
 
   // ==========================================================================
   // Clocks and resets

@@ -4,13 +4,12 @@
 # ============================================================================
 """Trace the nine chains in the netlist, then shift a pattern through each in the simulator."""
 
-import argparse
 import os
 import re
 import subprocess
 import sys
 
-from bench import CHECKS, last_line, run_bench
+from common import CHECKS, broken_copy, check_arguments, last_line, run_bench, verdict
 from netlist import Netlist, tie_pin
 
 CHAINS = 9
@@ -76,17 +75,10 @@ def simulate(command, netlist_path, lengths, work, log_name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
-    parser.add_argument("--simulate", required=True,
-                        help="simulator command, to which the netlist, bench and plusargs are added")
-    parser.add_argument("--work", required=True, help="folder for logs and copies")
-    parser.add_argument("--self-test", action="store_true",
-                        help="cut the scan enable of one flop in a copy and expect the shift to fail")
+    parser = check_arguments(__doc__, "cut the scan enable of one flop in a copy and expect the shift to fail")
     arguments = parser.parse_args()
 
     try:
-        os.makedirs(arguments.work, exist_ok=True)
         netlist = Netlist(arguments.netlist)
         lengths, problems = trace_chains(netlist)
         print("chain lengths %s" % " ".join(str(length) for length in lengths))
@@ -100,9 +92,7 @@ def main():
             link, _ = next_link(netlist, netlist.net_of("scan_in[3]"), flops)
             for _ in range(lengths[3] // 2):
                 link, _ = next_link(netlist, netlist.instances[link][1].get("Q"), flops)
-            netlist_path = os.path.abspath(os.path.join(arguments.work, "broken_chain.v"))
-            with open(netlist_path, "w") as broken:
-                broken.write(tie_pin(netlist.text, link, "SCE", 0))
+            netlist_path = broken_copy(tie_pin(netlist.text, link, "SCE", 0), arguments.work, "broken_chain.v")
             print("self-test: SCE of %s tied low" % link)
 
         log_name = "self_test.log" if arguments.self_test else "scan_shift.log"
@@ -117,11 +107,8 @@ def main():
                   re.findall(r"^chain (\d+) .* errors\s+(\d+)$", text, re.M)}
         caught = not passed and len(errors) == CHAINS and errors[3] > 0 and \
             all(count == 0 for chain, count in errors.items() if chain != 3)
-        print("SCAN SHIFT SELF-TEST %s" % ("PASS" if caught else "FAIL"))
-        return 0 if caught else 1
-    verdict = passed and not problems
-    print("SCAN SHIFT %s (log %s)" % ("PASS" if verdict else "FAIL", log_path))
-    return 0 if verdict else 1
+        return verdict("SCAN SHIFT", caught, self_test=True)
+    return verdict("SCAN SHIFT", passed and not problems, note=" (log %s)" % log_path)
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ import shutil
 import sys
 import tempfile
 
+from common import verdict
 from floorplan_check import SETTINGS, UTILIZATION_TOLERANCE, core_box, read_def, read_lef, read_settings
 
 # Fillers only close the rows, so they count as free area
@@ -75,11 +76,7 @@ def main():
 
     for failure in failures:
         print("FAIL %s" % failure)
-    if arguments.self_test:
-        print("UTILIZATION SELF-TEST %s" % ("PASS" if failures else "FAIL"))
-        return 0 if failures else 1
-    print("UTILIZATION %s" % ("FAIL" if failures else "PASS"))
-    return 1 if failures else 0
+    return verdict("UTILIZATION", bool(failures) == arguments.self_test, arguments.self_test)
 
 
 if __name__ == "__main__":
