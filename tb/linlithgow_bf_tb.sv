@@ -1239,10 +1239,39 @@ module linlithgow_bf_tb;
     check_register(CONTROL, 32'h0, "CONTROL after both resets");
   endtask
 
+  // In test_mode rst_cfg_n clears the bridge's clk_core half at the next
+  // clk_core edge. Falling at most 16 ns after C0, before the third clk_core
+  // edge and so before step 3, it must abandon the write.
+  task automatic cfg_reset_before_step3();
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bit          done;
+
+    test_mode = 1'b1;
+    for (int offset = 1; offset <= 16; offset += 3) begin
+      old_value = next_random() & register_mask(NOISE_FLOOR);
+      write_register(NOISE_FLOOR, old_value);
+      repeat (6) @(posedge clk_cfg);
+      fork
+        cfg_access(1'b1, NOISE_FLOOR, ~old_value & register_mask(NOISE_FLOOR), 1'b1, value, done);
+        begin
+          wait (cfg_req);
+          @(posedge clk_cfg);
+          #(offset);
+          pulse_cfg_reset();
+        end
+      join
+      check_register(NOISE_FLOOR, old_value,
+                     $sformatf("write cut by a clk_cfg reset %0d ns after C0 in test_mode", offset));
+    end
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_cfg_reset();
     extend_watchdog(400000.0);
     cfg_reset_sweep(1'b1);
     cfg_reset_sweep(1'b0);
+    cfg_reset_before_step3();
     check_register(CONTROL, 32'h0, "CONTROL after the clk_cfg resets");
     both_resets(1'b1);
     both_resets(1'b0);
