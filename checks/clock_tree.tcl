@@ -97,6 +97,7 @@ set port_registers [lsort -unique $port_registers]
 set spread_limit 0.3
 set mean [mean_clock_arrival clk_core]
 set spread 0.0
+set widest none
 foreach pin $port_registers {
     set offset [expr {abs([dict get $arrivals $pin] - $mean)}]
     if {$offset > $spread} {
