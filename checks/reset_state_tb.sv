@@ -34,7 +34,8 @@ module reset_state_tb;
     forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
   end
 
-  // Both resets are asserted from time 0, so every sample below lies after reset
+  // Both resets are asserted from time 0, so every sample below lies after reset.
+  // Each domain is later reset alone while the other runs.
   initial begin
     #(RESET_NS);
     @(negedge clk_core) rst_core_n = 1'b1;
@@ -71,8 +72,8 @@ module reset_state_tb;
     end
     $display("samples %0d, unknown det_valid %0d, cfg_ack %0d, cfg_rdata with cfg_ack %0d", samples,
              unknown_valid, unknown_ack, unknown_data);
-    $display("acknowledges %0d of 3", acknowledges);
-    if (unknown_valid + unknown_ack + unknown_data == 0 && acknowledges == 3) $display("RESET STATE PASS");
+    $display("acknowledges %0d of 5", acknowledges);
+    if (unknown_valid + unknown_ack + unknown_data == 0 && acknowledges == 5) $display("RESET STATE PASS");
     else $display("RESET STATE FAIL");
     $finish;
   end
@@ -103,6 +104,16 @@ module reset_state_tb;
     access(1'b0, 4'd1, '0);
     access(1'b1, 4'd0, 32'h1);
     access(1'b0, 4'd7, '0);
+
+    // Each domain reset alone
+    @(negedge clk_core) rst_core_n = 1'b0;
+    repeat (10) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    access(1'b0, 4'd0, '0);
+    @(negedge clk_cfg) rst_cfg_n = 1'b0;
+    #(RESET_NS);
+    @(negedge clk_cfg) rst_cfg_n = 1'b1;
+    access(1'b0, 4'd1, '0);
   end
 
 endmodule
