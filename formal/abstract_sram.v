@@ -1,10 +1,9 @@
 // ============================================================================
-// abstract_sram.v  One-word abstract SRAM macro for the formal check
+// abstract_sram.v  Abstract SRAM macro for the formal checks
 // ============================================================================
 
-// The macro keeps only the word at watched_address. The check script ties
-// watched_address of every instance to the cell under watch, and any other
-// address reads as a fresh free value.
+// A read returns a free word. The checks follow each word from these pins,
+// so the stored contents are never modelled.
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input  wire        A_CLK,
     input  wire        A_MEN,
@@ -25,26 +24,14 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input  wire [31:0] A_BIST_BM
 );
 
-    (* anyconst *) reg [8:0] watched_address;
-    (* anyseq *) reg [31:0] other_word;
+    // Left undriven, so the solver picks it anew in every step
+    wire [31:0] stored_word;
 
-    reg [31:0] watched_word;
     reg [31:0] read_word;
 
-    wire hit = (A_ADDR == watched_address);
-    wire [31:0] written = (watched_word & ~A_BM) | (A_DIN & A_BM);
-
-    // Write, read and write-through as in the kit model
     always @(posedge A_CLK) begin
-        if (A_MEN && A_WEN) begin
-            if (hit) begin
-                watched_word <= written;
-            end
-            if (A_REN) begin
-                read_word <= hit ? written : other_word;
-            end
-        end else if (A_MEN && A_REN) begin
-            read_word <= hit ? watched_word : other_word;
+        if (A_MEN && A_REN) begin
+            read_word <= stored_word;
         end
     end
 

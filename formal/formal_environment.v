@@ -1,12 +1,10 @@
 // ============================================================================
-// formal_environment.v  Clock, reset and free choices for the formal check
+// formal_environment.v  Clock and reset for the formal checks
 // ============================================================================
 
 module formal_environment (
-    output reg        clk,
-    output reg        rst_n,
-    output wire [2:0] watched_pixel,
-    output wire [8:0] watched_bin
+    output reg clk,
+    output reg rst_n
 );
 
     // Clock from the solver step
@@ -24,12 +22,5 @@ module formal_environment (
     always @(posedge clk) begin
         rst_n <= 1'b1;
     end
-
-    // Watched cell of the reference memory
-    (* anyconst *) reg [2:0] chosen_pixel;
-    (* anyconst *) reg [8:0] chosen_bin;
-
-    assign watched_pixel = chosen_pixel;
-    assign watched_bin = chosen_bin;
 
 endmodule

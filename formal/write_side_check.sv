@@ -1,36 +1,30 @@
 // ============================================================================
-// corner_turn_check.sv  Corner-turn buffer against a plain memory model
+// write_side_check.sv  Frame writer and write rotator against the bank map
 // ============================================================================
 
-module corner_turn_check (
+module write_side_check (
     input  logic         spec_valid,
     input  logic         spec_chirp_start,
     input  logic [2:0]   spec_pixel,
     input  logic [5:0]   spec_bin,
     input  logic [255:0] spec_data,
-    input  logic         enable
+    input  logic         enable,
+    input  logic         read_valid,
+    input  logic         read_set,
+    input  logic [8:0]   read_bin
 );
 
     // ------------------------------------------------------------------------
     // Environment
     // ------------------------------------------------------------------------
 
-    logic       clk;
-    logic       rst_n;
-    logic [2:0] watched_pixel;
-    logic [8:0] watched_bin;
-    logic       scan_en;
+    logic clk;
+    logic rst_n;
+    logic scan_en;
 
     formal_environment u_environment (.*);
 
     assign scan_en = 1'b0;
-
-    // The check script ties every abstract macro to this address, which is
-    // where the plan puts the watched cell. A design that stores the cell
-    // anywhere else reads back a free value and fails.
-    (* keep *) logic [8:0] watched_address;
-
-    assign watched_address = {watched_pixel, watched_bin[8:3]};
 
     // ------------------------------------------------------------------------
     // Design under check
@@ -51,16 +45,10 @@ module corner_turn_check (
 
     write_rotator u_write_rotator (.*);
 
-    logic         read_valid;
-    logic         read_set;
-    logic [8:0]   read_bin;
-    logic         busy;
-    logic         capture_valid;
-    logic         capture_set;
-    logic [8:0]   capture_bin;
-    logic         capture_first;
-    logic [255:0] capture_a;
-    logic [255:0] capture_b;
+    // Pins of every macro, set A in index 0 and set B in index 1
+    logic [7:0][1:0]       macro_write;
+    logic [7:0][1:0][8:0]  macro_address;
+    logic [7:0][1:0][31:0] macro_data;
 
     for (genvar m = 0; m < 8; m++) begin : gen_bank
         bank_pair #(
@@ -76,41 +64,34 @@ module corner_turn_check (
             .read_valid   (read_valid),
             .read_set     (read_set),
             .read_bin     (read_bin),
-            .capture_a    (capture_a[32*m +: 32]),
-            .capture_b    (capture_b[32*m +: 32])
+            .capture_a    (),
+            .capture_b    ()
         );
+
+        assign macro_write[m][0] = u_bank_pair.u_sram_a.u_macro.A_MEN & u_bank_pair.u_sram_a.u_macro.A_WEN;
+        assign macro_write[m][1] = u_bank_pair.u_sram_b.u_macro.A_MEN & u_bank_pair.u_sram_b.u_macro.A_WEN;
+        assign macro_address[m][0] = u_bank_pair.u_sram_a.u_macro.A_ADDR;
+        assign macro_address[m][1] = u_bank_pair.u_sram_b.u_macro.A_ADDR;
+        assign macro_data[m][0] = u_bank_pair.u_sram_a.u_macro.A_DIN;
+        assign macro_data[m][1] = u_bank_pair.u_sram_b.u_macro.A_DIN;
     end
 
-    // Settings only ride along with the frame
-    logic [7:0]  cfar_scale;
-    logic [18:0] magnitude_threshold;
-    logic [21:0] noise_floor;
-    logic [10:0] held_tag;
-    logic [7:0]  held_scale;
-    logic [18:0] held_magnitude_threshold;
-    logic [21:0] held_noise_floor;
-
-    assign cfar_scale = 8'd0;
-    assign magnitude_threshold = 19'd0;
-    assign noise_floor = 22'd0;
-
-    frame_reader u_frame_reader (.*);
-
-    logic         beat_valid;
-    logic [8:0]   beat_bin;
-    logic         beat_first;
-    logic [255:0] beat_pixels;
-
-    read_rotator u_read_rotator (.*);
+    // The reader is left free here. Its requests never meet a write in the
+    // same set, which the hand-off check proves.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assume (!(write_valid && read_valid && (write_set == read_set)));
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Reference frame rules
     // ------------------------------------------------------------------------
 
-    logic        seen_valid;
-    logic        seen_chirp_start;
-    logic [8:0]  seen_position;
-    logic [31:0] seen_word;
+    logic         seen_valid;
+    logic         seen_chirp_start;
+    logic [8:0]   seen_position;
+    logic [255:0] seen_data;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -120,19 +101,18 @@ module corner_turn_check (
         end
         seen_chirp_start <= spec_chirp_start;
         seen_position <= {spec_pixel, spec_bin};
-        seen_word <= spec_data[32*watched_bin[2:0] +: 32];
+        seen_data <= spec_data;
     end
 
     logic        model_in_frame;
     logic [8:0]  model_count;
     logic [10:0] model_chirps;
     logic [10:0] model_tag;
-    logic [31:0] model_pending;
+    logic        model_set;
     logic        model_start;
     logic        model_accept;
     logic        model_complete;
     logic        model_drop;
-    logic [31:0] model_pending_next;
 
     always_comb begin
         model_start = seen_valid && seen_chirp_start && enable && (seen_position == 9'd0);
@@ -148,18 +128,14 @@ module corner_turn_check (
             model_drop = 1'b1;
         end
         model_complete = model_accept && !model_start && (model_count == 9'd511);
-        model_pending_next = model_pending;
-        if (model_accept && (seen_position == watched_address)) begin
-            model_pending_next = seen_word;
-        end
     end
 
     always_ff @(posedge clk) begin
-        model_pending <= model_pending_next;
         if (!rst_n) begin
             model_in_frame <= 1'b0;
             model_count <= 9'd0;
             model_chirps <= 11'd0;
+            model_set <= 1'b0;
         end else begin
             if (seen_valid && seen_chirp_start) begin
                 model_chirps <= model_chirps + 11'd1;
@@ -174,89 +150,91 @@ module corner_turn_check (
             end else if (model_accept) begin
                 model_count <= model_count + 9'd1;
             end
+            if (model_complete) begin
+                model_set <= !model_set;
+            end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Reference readout slots
+    // Expected bank writes and frame events
     // ------------------------------------------------------------------------
 
-    // A completed frame's watched word waits in one of two slots until its
-    // bin leaves the read rotator. Completions are at least 512 cycles apart,
-    // so two slots cover every overlap.
-    logic [1:0]        slot_active;
-    logic [1:0][9:0]   slot_age;
-    logic [1:0][31:0]  slot_word;
-    logic [1:0][10:0]  slot_tag;
-    logic              next_slot;
+    logic         expect_write;
+    logic         expect_set;
+    logic [8:0]   expect_position;
+    logic [255:0] expect_data;
+    logic         expect_done;
+    logic         expect_drop;
+    logic         expect_frame_set;
+    logic [10:0]  expect_tag;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            slot_active <= 2'b00;
-            next_slot <= 1'b0;
+            expect_write <= 1'b0;
+            expect_done <= 1'b0;
+            expect_drop <= 1'b0;
         end else begin
-            for (int s = 0; s < 2; s++) begin
-                if (slot_active[s]) begin
-                    slot_age[s] <= slot_age[s] + 10'd1;
-                    if (slot_age[s] == 10'd515) begin
-                        slot_active[s] <= 1'b0;
-                    end
-                end
-            end
-            if (model_complete) begin
-                slot_active[next_slot] <= 1'b1;
-                slot_age[next_slot] <= 10'd0;
-                slot_word[next_slot] <= model_pending_next;
-                slot_tag[next_slot] <= model_tag;
-                next_slot <= !next_slot;
-            end
+            expect_write <= model_accept;
+            expect_done <= model_complete;
+            expect_drop <= model_drop;
         end
+        expect_set <= model_set;
+        expect_position <= seen_position;
+        expect_data <= seen_data;
+        expect_frame_set <= model_set;
+        expect_tag <= model_tag;
     end
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
 
-    logic             expect_done;
-    logic             expect_drop;
-    logic [1:0]       expect_beat;
-    logic [1:0][8:0]  expect_bin;
+    // Beat (p, g) lane j must reach bank (p + 8g + j) mod 8 at address 64p + g
+    logic [7:0][31:0] expect_word;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            expect_done <= 1'b0;
-            expect_drop <= 1'b0;
-        end else begin
-            expect_done <= model_complete;
-            expect_drop <= model_drop;
-        end
-    end
+    for (genvar m = 0; m < 8; m++) begin : gen_expect
+        logic [2:0] lane;
 
-    // Bin b of a frame leaves the read rotator b + 4 cycles after frame_done
-    always_comb begin
-        for (int s = 0; s < 2; s++) begin
-            expect_beat[s] = slot_active[s] && (slot_age[s] >= 10'd4);
-            expect_bin[s] = 9'(slot_age[s] - 10'd4);
-        end
+        assign lane = 3'(m) - expect_position[8:6];
+        assign expect_word[m] = expect_data[32*lane +: 32];
     end
 
     always_ff @(posedge clk) begin
         if (rst_n) begin
+            for (int m = 0; m < 8; m++) begin
+                for (int s = 0; s < 2; s++) begin
+                    assert (macro_write[m][s] == (expect_write && (expect_set == 1'(s))));
+                    if (expect_write && (expect_set == 1'(s))) begin
+                        assert (macro_address[m][s] == expect_position);
+                        assert (macro_data[m][s] == expect_word[m]);
+                    end
+                end
+            end
             assert (frame_done == expect_done);
             assert (frame_drop == expect_drop);
             if (frame_done) begin
-                assert (frame_tag == slot_tag[!next_slot]);
+                assert (frame_set == expect_frame_set);
+                assert (frame_tag == expect_tag);
             end
-            assert (!(expect_beat[0] && expect_beat[1]));
-            assert (beat_valid == (expect_beat[0] || expect_beat[1]));
-            for (int s = 0; s < 2; s++) begin
-                if (expect_beat[s]) begin
-                    assert (beat_bin == expect_bin[s]);
-                    assert (beat_first == (expect_bin[s] == 9'd0));
-                    if (expect_bin[s] == watched_bin) begin
-                        assert (beat_pixels[32*watched_pixel +: 32] == slot_word[s]);
-                    end
-                end
+        end
+    end
+
+    // Writer state equals the reference, which lets the induction close
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (u_spectra_writer.beat_valid == seen_valid);
+            if (seen_valid) begin
+                assert (u_spectra_writer.beat_chirp_start == seen_chirp_start);
+                assert ({u_spectra_writer.beat_pixel, u_spectra_writer.beat_bin} == seen_position);
+                assert (u_spectra_writer.beat_data == seen_data);
+            end
+            assert (u_spectra_writer.in_frame == model_in_frame);
+            assert (u_spectra_writer.beat_count == model_count);
+            assert (u_spectra_writer.chirp_count == model_chirps);
+            assert (write_set == model_set);
+            if (model_in_frame) begin
+                assert (u_spectra_writer.current_tag == model_tag);
             end
         end
     end

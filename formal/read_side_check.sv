@@ -1,0 +1,181 @@
+// ============================================================================
+// read_side_check.sv  Bank reads and read rotator against the bank map
+// ============================================================================
+
+module read_side_check (
+    input  logic         frame_done,
+    input  logic         frame_set,
+    input  logic [10:0]  frame_tag,
+    input  logic         write_valid,
+    input  logic         write_set,
+    input  logic [8:0]   write_address,
+    input  logic [255:0] bank_write_data
+);
+
+    // ------------------------------------------------------------------------
+    // Environment
+    // ------------------------------------------------------------------------
+
+    logic clk;
+    logic rst_n;
+    logic scan_en;
+
+    formal_environment u_environment (.*);
+
+    assign scan_en = 1'b0;
+
+    // ------------------------------------------------------------------------
+    // Design under check
+    // ------------------------------------------------------------------------
+
+    logic [7:0]  cfar_scale;
+    logic [18:0] magnitude_threshold;
+    logic [21:0] noise_floor;
+    logic        read_valid;
+    logic        read_set;
+    logic [8:0]  read_bin;
+    logic        busy;
+    logic        capture_valid;
+    logic        capture_set;
+    logic [8:0]  capture_bin;
+    logic        capture_first;
+    logic [10:0] held_tag;
+    logic [7:0]  held_scale;
+    logic [18:0] held_magnitude_threshold;
+    logic [21:0] held_noise_floor;
+
+    assign cfar_scale = 8'd0;
+    assign magnitude_threshold = 19'd0;
+    assign noise_floor = 22'd0;
+
+    frame_reader u_frame_reader (.*);
+
+    logic [255:0] capture_a;
+    logic [255:0] capture_b;
+
+    // Pins of every macro, set A in index 0 and set B in index 1
+    logic [7:0][1:0]       macro_read;
+    logic [7:0][1:0][8:0]  macro_address;
+    logic [7:0][1:0][31:0] macro_word;
+
+    for (genvar m = 0; m < 8; m++) begin : gen_bank
+        bank_pair #(
+            .BANK(m)
+        ) u_bank_pair (
+            .clk          (clk),
+            .rst_n        (rst_n),
+            .scan_en      (scan_en),
+            .write_valid  (write_valid),
+            .write_set    (write_set),
+            .write_address(write_address),
+            .write_data   (bank_write_data[32*m +: 32]),
+            .read_valid   (read_valid),
+            .read_set     (read_set),
+            .read_bin     (read_bin),
+            .capture_a    (capture_a[32*m +: 32]),
+            .capture_b    (capture_b[32*m +: 32])
+        );
+
+        assign macro_read[m][0] = u_bank_pair.u_sram_a.u_macro.A_MEN & u_bank_pair.u_sram_a.u_macro.A_REN;
+        assign macro_read[m][1] = u_bank_pair.u_sram_b.u_macro.A_MEN & u_bank_pair.u_sram_b.u_macro.A_REN;
+        assign macro_address[m][0] = u_bank_pair.u_sram_a.u_macro.A_ADDR;
+        assign macro_address[m][1] = u_bank_pair.u_sram_b.u_macro.A_ADDR;
+        assign macro_word[m][0] = u_bank_pair.u_sram_a.u_macro.A_DOUT;
+        assign macro_word[m][1] = u_bank_pair.u_sram_b.u_macro.A_DOUT;
+    end
+
+    logic         beat_valid;
+    logic [8:0]   beat_bin;
+    logic         beat_first;
+    logic [255:0] beat_pixels;
+
+    read_rotator u_read_rotator (.*);
+
+    // Writes and frame completions are left free here. The hand-off check
+    // proves both rules assumed below.
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assume (!(write_valid && read_valid && (write_set == read_set)));
+            assume (!(frame_done && u_frame_reader.reading));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Expected reads and beats
+    // ------------------------------------------------------------------------
+
+    // Stage 1 is the bank input register, 2 the SRAM read, 3 the capture
+    // register and 4 the read rotator output.
+    logic [4:1]      expect_valid;
+    logic [4:1]      expect_set;
+    logic [4:1][8:0] expect_bin;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            expect_valid <= '0;
+        end else begin
+            expect_valid <= {expect_valid[3:1], read_valid};
+        end
+        expect_set <= {expect_set[3:1], read_set};
+        expect_bin <= {expect_bin[3:1], read_bin};
+    end
+
+    // Words that the banks of the read set return, in bank order
+    logic [7:0][31:0] returned_word;
+    logic [7:0][31:0] expect_pixel;
+
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 8; m++) begin
+            returned_word[m] <= macro_word[m][expect_set[2]];
+        end
+    end
+
+    for (genvar p = 0; p < 8; p++) begin : gen_pixel
+        logic [2:0] bank;
+
+        assign bank = 3'(p) + expect_bin[3][2:0];
+
+        always_ff @(posedge clk) begin
+            expect_pixel[p] <= returned_word[bank];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    // Bin b of pixel p sits in bank (p + b) mod 8 at address 64p + b/8
+    logic [7:0][8:0] expect_address;
+
+    for (genvar m = 0; m < 8; m++) begin : gen_address
+        logic [2:0] pixel;
+
+        assign pixel = 3'(m) - expect_bin[1][2:0];
+        assign expect_address[m] = {pixel, expect_bin[1][8:3]};
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            for (int m = 0; m < 8; m++) begin
+                for (int s = 0; s < 2; s++) begin
+                    assert (macro_read[m][s] == (expect_valid[1] && (expect_set[1] == 1'(s))));
+                    if (expect_valid[1] && (expect_set[1] == 1'(s))) begin
+                        assert (macro_address[m][s] == expect_address[m]);
+                    end
+                end
+            end
+            assert (capture_valid == expect_valid[3]);
+            if (capture_valid) begin
+                assert (capture_set == expect_set[3]);
+                assert (capture_bin == expect_bin[3]);
+            end
+            assert (beat_valid == expect_valid[4]);
+            if (beat_valid) begin
+                assert (beat_bin == expect_bin[4]);
+                assert (beat_first == (expect_bin[4] == 9'd0));
+                assert (beat_pixels == expect_pixel);
+            end
+        end
+    end
+
+endmodule
