@@ -95,7 +95,9 @@ module detection_fifo #(
     // Storage banks
     // ------------------------------------------------------------------------
 
-    logic [47:0] storage [INTERPOLATORS][ROWS];
+    // Entries are plain registers in a packed vector, since an unpacked array
+    // written through many gated clocks reads back as a multi-clock memory
+    logic [ENTRIES-1:0][47:0] storage;
 
     for (genvar b = 0; b < INTERPOLATORS; b++) begin : gen_bank
         logic [47:0] bank_data;
@@ -130,9 +132,13 @@ module detection_fifo #(
                 .gated_clk  (entry_clk)
             );
 
+            logic [47:0] entry_data;
+
             always_ff @(posedge entry_clk) begin
-                storage[b][r] <= bank_data;
+                entry_data <= bank_data;
             end
+
+            assign storage[r * INTERPOLATORS + b] = entry_data;
         end
     end
 
@@ -150,7 +156,7 @@ module detection_fifo #(
     );
 
     always_ff @(posedge output_clk) begin
-        det_data <= storage[int'(read_index) % INTERPOLATORS][int'(read_index) / INTERPOLATORS];
+        det_data <= storage[read_index];
     end
 
 endmodule
