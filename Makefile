@@ -143,9 +143,9 @@ formal:
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 
-# Lock, design, bench and mutants on the RTL
+# Lock, design, bench, coverage and mutants on the RTL
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 
