@@ -194,11 +194,7 @@ report_scene_slack
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement
+repair_and_legalize
 
 estimate_parasitics -placement
 report_scene_slack

@@ -25,11 +25,7 @@ report_scene_slack
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement
+repair_and_legalize
 
 global_route -congestion_report_file $results_dir/congestion.rpt
 estimate_parasitics -global_routing

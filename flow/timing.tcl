@@ -27,6 +27,15 @@ source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# Design, setup and hold repair on the parasitics at hand, then legalization
+proc repair_and_legalize {} {
+    repair_design
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+    detailed_placement
+    check_placement
+}
+
 # Slack of every scene, hold rows first, to the log or appended to a file
 proc report_scene_slack {{file ""}} {
     foreach scene $::scenes {
