@@ -16,11 +16,14 @@ module formal_environment (
         clk <= !clk;
     end
 
-    // Reset during the first cycle only
+    // Reset in the first cycle and whenever the solver chooses. It is
+    // asserted and released at a clock edge, as the reset synchronizer does.
+    (* anyseq *) wire reset_request;
+
     initial rst_n = 1'b0;
 
     always @(posedge clk) begin
-        rst_n <= 1'b1;
+        rst_n <= !reset_request;
     end
 
 endmodule

@@ -6,35 +6,48 @@ set -euo pipefail
 
 # The bank mapping is proved in three parts, each by k-induction from any
 # state that satisfies its assertions, so no part has to run a frame from
-# reset. The solver is yices through the SMT flow, two steps per clock.
+# reset. The solver is yices through the SMT flow, at two steps per clock.
+# The table gives the induction depth and the run time on four cores. All
+# three parts together take about 55 s.
 #
-#   part        proves                                           depth   time
-#   write_side  an accepted beat (p, g) writes lane j to bank      6 cy    50 s
-#               (p + j) mod 8 of the write set at 64p + g,
-#               no other macro write, frame events and tags
-#   read_side   a request for bin b reads address 64((m - b)       7 cy    50 s
-#               mod 8) + b/8 of every bank m of the read set,
-#               and pixel p leaves from bank (p + b) mod 8
-#   hand_off    frame_done starts bins 0 to 511 of frame_set,      3 cy     2 s
-#               no write meets a read of the same set
+#   part        proves                                         depth   time
+#   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    42 s
+#               (p + j) mod 8 of the write set at 64p + g, and
+#               no other macro is written; frame events, tags
+#   read_side   a request for bin b reads 64((m - b) mod 8)      7 cy    51 s
+#               + b/8 in every bank m of the read set, and
+#               pixel p leaves from bank (p + b) mod 8
+#   hand_off    frame_done starts bins 0 to 511 of frame_set,    3 cy     2 s
+#               and no write meets a read of the same set
 #
-# The times are on four cores, all three parts together in 90 s. Each part
-# covers every pixel, bin, bank and both sets, and the write and read sides
-# check the pins of all sixteen macros.
+# Every pixel, bin, bank and both sets are covered, because the write and
+# read sides check the pins of all sixteen macros. Reset may be asserted
+# and released at any clock edge.
 #
 # The parts compose as follows. The write side shows that a completed frame
 # has put bin b of pixel p into bank (p + b) mod 8 at 64p + b/8 of the set
-# that frame_set names, and that nothing else writes that set. The hand-off
-# shows that this set is read from the cycle of frame_done for 512 cycles,
-# one bin per cycle, with no write to it in between. Write and read requests
-# both reach the macros one edge later, so the last write of a frame comes
-# before its first read. The read side then returns the word read from bank
-# (p + b) mod 8 as pixel p of bin b. Each side takes the other two rules as
-# assumptions, and the hand-off check proves them.
+# that frame_set names, and that only accepted beats write a set. The
+# hand-off shows that this set is then read for 512 cycles from the cycle
+# of frame_done, one bin per cycle, and that no write reaches it meanwhile.
+# Write and read requests both reach the macros one edge later, so the last
+# write of a frame comes before its first read. The read side returns the
+# word read from bank (p + b) mod 8 as pixel p of bin b. So the word that
+# leaves for (pixel, bin) is the one written for it. The write and read
+# sides assume the two hand-off rules, which the hand-off part proves.
 #
-# Left out: resets after the first cycle, scan mode, the macro itself (a read
-# returns a free word, so the proof relies on the macro storing what it is
-# given), and the frame settings that ride along with the readout.
+# Each mutant must give a counterexample from reset:
+#
+#   mutant    change                                 part                 step
+#   rotation  read rotation by -b instead of +b      read_side              13
+#   address   write address {bin, pixel}             write_side              9
+#   drop      write set also toggles on a drop       hand_off_from_reset  1031
+#
+# The drop mutant needs a completed frame first, so it runs as a bounded
+# check of 520 cycles from reset, which takes about 5 minutes.
+#
+# Not covered: a reset asserted between clock edges, scan mode, the frame
+# settings, and the macro itself. A read returns a free word, so the result
+# holds for a macro that returns what was last written to the address.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${FORMAL_WORK:-$root/build/formal}
@@ -44,8 +57,13 @@ mutant=none
 
 while [ $# -gt 0 ]; do
     case $1 in
-        --mutate) mutant=${2:-rotation}; shift ;;
-        *) echo "usage: run.sh [--mutate rotation|address]" >&2; exit 2 ;;
+        --mutate)
+            mutant=rotation
+            if [ $# -gt 1 ] && [ "${2#--}" = "$2" ]; then
+                mutant=$2
+                shift
+            fi ;;
+        *) echo "usage: run.sh [--mutate rotation|address|drop]" >&2; exit 2 ;;
     esac
     shift
 done
@@ -71,6 +89,11 @@ case $mutant in
         cmp -s "$writer" spectra_writer_mutant.sv && { echo "mutation did not apply" >&2; exit 1; }
         writer=$work/spectra_writer_mutant.sv
         tasks=write_side ;;
+    drop)
+        sed 's/end else if (drop) begin/end else if (drop) begin\n            write_set <= ~write_set;/' "$writer" > spectra_writer_mutant.sv
+        cmp -s "$writer" spectra_writer_mutant.sv && { echo "mutation did not apply" >&2; exit 1; }
+        writer=$work/spectra_writer_mutant.sv
+        tasks=hand_off_from_reset ;;
     *) echo "unknown mutant $mutant" >&2; exit 2 ;;
 esac
 
@@ -82,27 +105,31 @@ cat > corner_turn.sby <<SBY
 [tasks]
 write_side
 read_side
-hand_off
+hand_off : hand_off_design
+hand_off_from_reset : hand_off_design
 
 [options]
-mode prove
+~hand_off_from_reset: mode prove
+hand_off_from_reset: mode bmc
 multiclock on
 timeout $limit
 write_side: depth 12
 read_side: depth 14
 hand_off: depth 6
+hand_off_from_reset: depth 1040
 
 [engines]
-smtbmc yices
+~hand_off_from_reset: smtbmc yices
+hand_off_from_reset: abc bmc3
 
 [script]
 write_side: read_slang --top write_side_check $root/formal/write_side_check.sv $writer $rtl/write_rotator.sv $common --blackboxed-module formal_environment
 read_side: read_slang --top read_side_check $root/formal/read_side_check.sv $rtl/frame_reader.sv $rotator $common --blackboxed-module formal_environment
-hand_off: read_slang --top hand_off_check $root/formal/hand_off_check.sv $writer $rtl/write_rotator.sv $rtl/frame_reader.sv $common --blackboxed-module formal_environment
+hand_off_design: read_slang --top hand_off_check $root/formal/hand_off_check.sv $writer $rtl/write_rotator.sv $rtl/frame_reader.sv $common --blackboxed-module formal_environment
 read_verilog -formal -overwrite $root/formal/formal_environment.v
 write_side: hierarchy -top write_side_check
 read_side: hierarchy -top read_side_check
-hand_off: hierarchy -top hand_off_check
+hand_off_design: hierarchy -top hand_off_check
 proc
 flatten
 opt_clean
