@@ -12,6 +12,64 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 
 # ----------------------------------------------------------------------------
+# Diodes at the banks
+# ----------------------------------------------------------------------------
+# The banks' abstract carries no antenna figures, so the router judges neither
+# the gate behind a bank input nor the wire from a bank output to the gate it
+# drives, and the check passes where the GDS may not. Every bank input and
+# every load of a bank output gets a diode beside it. Clock pins and the
+# short nets of tie cells are left out.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set tie_masters {}
+foreach {value cell pin} $tie_cells {
+    lappend tie_masters $cell
+}
+set diode_pins {}
+foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $bank_master} {
+        continue
+    }
+    foreach iterm [$bank getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $tie_masters} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lappend diode_pins $iterm
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend diode_pins $load
+            }
+        }
+    }
+}
+set diode_count 0
+foreach pin $diode_pins {
+    lassign [$pin getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "bank_diode_$diode_count"]
+    $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$pin getNet]
+    incr diode_count
+}
+puts "bank diodes: $diode_count"
+global_connect
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 foreach {layer adjustment} $route_layer_adjustments {
