@@ -42,47 +42,45 @@ module hand_off_check (
 
     write_rotator u_write_rotator (.*);
 
-    logic [7:0]  cfar_scale;
-    logic [18:0] magnitude_threshold;
-    logic [21:0] noise_floor;
     logic        read_valid;
     logic        read_set;
     logic [8:0]  read_bin;
-    logic        busy;
-    logic        capture_valid;
-    logic        capture_set;
-    logic [8:0]  capture_bin;
-    logic        capture_first;
-    logic [10:0] held_tag;
-    logic [7:0]  held_scale;
-    logic [18:0] held_magnitude_threshold;
-    logic [21:0] held_noise_floor;
 
-    assign cfar_scale = 8'd0;
-    assign magnitude_threshold = 19'd0;
-    assign noise_floor = 22'd0;
-
-    frame_reader u_frame_reader (.*);
+    frame_reader u_frame_reader (
+        .clk                     (clk),
+        .rst_n                   (rst_n),
+        .scan_en                 (scan_en),
+        .frame_done              (frame_done),
+        .frame_set               (frame_set),
+        .frame_tag               (frame_tag),
+        .cfar_scale              ('0),
+        .magnitude_threshold     ('0),
+        .noise_floor             ('0),
+        .read_valid              (read_valid),
+        .read_set                (read_set),
+        .read_bin                (read_bin),
+        .busy                    (),
+        .capture_valid           (),
+        .capture_set             (),
+        .capture_bin             (),
+        .capture_first           (),
+        .held_tag                (),
+        .held_scale              (),
+        .held_magnitude_threshold(),
+        .held_noise_floor        ()
+    );
 
     // The bank pairs carry the set_collision assertion
-    for (genvar m = 0; m < 8; m++) begin : gen_bank
-        bank_pair #(
-            .BANK(m)
-        ) u_bank_pair (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .scan_en      (scan_en),
-            .write_valid  (write_valid),
-            .write_set    (write_set),
-            .write_address(write_address),
-            .write_data   (bank_write_data[32*m +: 32]),
-            .read_valid   (read_valid),
-            .read_set     (read_set),
-            .read_bin     (read_bin),
-            .capture_a    (),
-            .capture_b    ()
-        );
-    end
+    bank_array u_banks (
+        .capture_a     (),
+        .capture_b     (),
+        .macro_write   (),
+        .macro_read    (),
+        .macro_address (),
+        .macro_data_in (),
+        .macro_data_out(),
+        .*
+    );
 
     // ------------------------------------------------------------------------
     // Expected readout

@@ -28,61 +28,47 @@ module read_side_check (
     // Design under check
     // ------------------------------------------------------------------------
 
-    logic [7:0]  cfar_scale;
-    logic [18:0] magnitude_threshold;
-    logic [21:0] noise_floor;
-    logic        read_valid;
-    logic        read_set;
-    logic [8:0]  read_bin;
-    logic        busy;
-    logic        capture_valid;
-    logic        capture_set;
-    logic [8:0]  capture_bin;
-    logic        capture_first;
-    logic [10:0] held_tag;
-    logic [7:0]  held_scale;
-    logic [18:0] held_magnitude_threshold;
-    logic [21:0] held_noise_floor;
+    logic         read_valid;
+    logic         read_set;
+    logic [8:0]   read_bin;
+    logic         capture_valid;
+    logic         capture_set;
+    logic [8:0]   capture_bin;
+    logic         capture_first;
 
-    assign cfar_scale = 8'd0;
-    assign magnitude_threshold = 19'd0;
-    assign noise_floor = 22'd0;
+    frame_reader u_frame_reader (
+        .clk                     (clk),
+        .rst_n                   (rst_n),
+        .scan_en                 (scan_en),
+        .frame_done              (frame_done),
+        .frame_set               (frame_set),
+        .frame_tag               (frame_tag),
+        .cfar_scale              ('0),
+        .magnitude_threshold     ('0),
+        .noise_floor             ('0),
+        .read_valid              (read_valid),
+        .read_set                (read_set),
+        .read_bin                (read_bin),
+        .busy                    (),
+        .capture_valid           (capture_valid),
+        .capture_set             (capture_set),
+        .capture_bin             (capture_bin),
+        .capture_first           (capture_first),
+        .held_tag                (),
+        .held_scale              (),
+        .held_magnitude_threshold(),
+        .held_noise_floor        ()
+    );
 
-    frame_reader u_frame_reader (.*);
-
-    logic [255:0] capture_a;
-    logic [255:0] capture_b;
-
-    // Pins of every macro, set A in index 0 and set B in index 1
+    logic [255:0]          capture_a;
+    logic [255:0]          capture_b;
+    logic [7:0][1:0]       macro_write;
     logic [7:0][1:0]       macro_read;
     logic [7:0][1:0][8:0]  macro_address;
-    logic [7:0][1:0][31:0] macro_word;
+    logic [7:0][1:0][31:0] macro_data_in;
+    logic [7:0][1:0][31:0] macro_data_out;
 
-    for (genvar m = 0; m < 8; m++) begin : gen_bank
-        bank_pair #(
-            .BANK(m)
-        ) u_bank_pair (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .scan_en      (scan_en),
-            .write_valid  (write_valid),
-            .write_set    (write_set),
-            .write_address(write_address),
-            .write_data   (bank_write_data[32*m +: 32]),
-            .read_valid   (read_valid),
-            .read_set     (read_set),
-            .read_bin     (read_bin),
-            .capture_a    (capture_a[32*m +: 32]),
-            .capture_b    (capture_b[32*m +: 32])
-        );
-
-        assign macro_read[m][0] = u_bank_pair.u_sram_a.u_macro.A_MEN & u_bank_pair.u_sram_a.u_macro.A_REN;
-        assign macro_read[m][1] = u_bank_pair.u_sram_b.u_macro.A_MEN & u_bank_pair.u_sram_b.u_macro.A_REN;
-        assign macro_address[m][0] = u_bank_pair.u_sram_a.u_macro.A_ADDR;
-        assign macro_address[m][1] = u_bank_pair.u_sram_b.u_macro.A_ADDR;
-        assign macro_word[m][0] = u_bank_pair.u_sram_a.u_macro.A_DOUT;
-        assign macro_word[m][1] = u_bank_pair.u_sram_b.u_macro.A_DOUT;
-    end
+    bank_array u_banks (.*);
 
     logic         beat_valid;
     logic [8:0]   beat_bin;
@@ -126,7 +112,7 @@ module read_side_check (
 
     always_ff @(posedge clk) begin
         for (int m = 0; m < 8; m++) begin
-            returned_word[m] <= macro_word[m][expect_set[2]];
+            returned_word[m] <= macro_data_out[m][expect_set[2]];
         end
     end
 

@@ -8,16 +8,16 @@ set -euo pipefail
 # state that satisfies its assertions, so no part has to run a frame from
 # reset. The solver is yices through the SMT flow, at two steps per clock.
 # The table gives the induction depth and the run time on four cores. All
-# three parts together take about 55 s.
+# three parts together take about 40 s.
 #
 #   part        proves                                         depth   time
-#   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    42 s
-#               (p + j) mod 8 of the write set at 64p + g, and
-#               no other macro is written; frame events, tags
-#   read_side   a request for bin b reads 64((m - b) mod 8)      7 cy    51 s
+#   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    31 s
+#               (p + j) mod 8 of the write set at 64p + g, no
+#               other macro is written, frame events and tags
+#   read_side   a request for bin b reads 64((m - b) mod 8)      7 cy    38 s
 #               + b/8 in every bank m of the read set, and
 #               pixel p leaves from bank (p + b) mod 8
-#   hand_off    frame_done starts bins 0 to 511 of frame_set,    3 cy     2 s
+#   hand_off    frame_done starts bins 0 to 511 of frame_set,    3 cy     1 s
 #               and no write meets a read of the same set
 #
 # Every pixel, bin, bank and both sets are covered, because the write and
@@ -33,17 +33,19 @@ set -euo pipefail
 # write of a frame comes before its first read. The read side returns the
 # word read from bank (p + b) mod 8 as pixel p of bin b. So the word that
 # leaves for (pixel, bin) is the one written for it. The write and read
-# sides assume the two hand-off rules, which the hand-off part proves.
+# sides assume that no write meets a read of the same set and that
+# frame_done never comes during a readout. The hand-off part proves both.
 #
 # Each mutant must give a counterexample from reset:
 #
-#   mutant    change                                 part                 step
+#   mutant    change                                 part           solver step
 #   rotation  read rotation by -b instead of +b      read_side              13
 #   address   write address {bin, pixel}             write_side              9
 #   drop      write set also toggles on a drop       hand_off_from_reset  1031
 #
 # The drop mutant needs a completed frame first, so it runs as a bounded
-# check of 520 cycles from reset, which takes about 5 minutes.
+# check of 520 cycles from reset with the bmc3 engine of ABC, which takes
+# about 4.5 minutes.
 #
 # Not covered: a reset asserted between clock edges, scan mode, the frame
 # settings, and the macro itself. A read returns a free word, so the result
@@ -97,7 +99,7 @@ case $mutant in
     *) echo "unknown mutant $mutant" >&2; exit 2 ;;
 esac
 
-common="$rtl/bank_pair.sv $rtl/sram_512x32.sv $rtl/clock_gate.sv $root/sim/sg13g2_slgcp_1.v
+common="$root/formal/bank_array.sv $rtl/bank_pair.sv $rtl/sram_512x32.sv $rtl/clock_gate.sv $root/sim/sg13g2_slgcp_1.v
         $root/formal/abstract_sram.v $root/formal/formal_environment.v"
 common=$(echo $common)
 

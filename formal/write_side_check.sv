@@ -45,36 +45,17 @@ module write_side_check (
 
     write_rotator u_write_rotator (.*);
 
-    // Pins of every macro, set A in index 0 and set B in index 1
     logic [7:0][1:0]       macro_write;
+    logic [7:0][1:0]       macro_read;
     logic [7:0][1:0][8:0]  macro_address;
-    logic [7:0][1:0][31:0] macro_data;
+    logic [7:0][1:0][31:0] macro_data_in;
+    logic [7:0][1:0][31:0] macro_data_out;
 
-    for (genvar m = 0; m < 8; m++) begin : gen_bank
-        bank_pair #(
-            .BANK(m)
-        ) u_bank_pair (
-            .clk          (clk),
-            .rst_n        (rst_n),
-            .scan_en      (scan_en),
-            .write_valid  (write_valid),
-            .write_set    (write_set),
-            .write_address(write_address),
-            .write_data   (bank_write_data[32*m +: 32]),
-            .read_valid   (read_valid),
-            .read_set     (read_set),
-            .read_bin     (read_bin),
-            .capture_a    (),
-            .capture_b    ()
-        );
-
-        assign macro_write[m][0] = u_bank_pair.u_sram_a.u_macro.A_MEN & u_bank_pair.u_sram_a.u_macro.A_WEN;
-        assign macro_write[m][1] = u_bank_pair.u_sram_b.u_macro.A_MEN & u_bank_pair.u_sram_b.u_macro.A_WEN;
-        assign macro_address[m][0] = u_bank_pair.u_sram_a.u_macro.A_ADDR;
-        assign macro_address[m][1] = u_bank_pair.u_sram_b.u_macro.A_ADDR;
-        assign macro_data[m][0] = u_bank_pair.u_sram_a.u_macro.A_DIN;
-        assign macro_data[m][1] = u_bank_pair.u_sram_b.u_macro.A_DIN;
-    end
+    bank_array u_banks (
+        .capture_a(),
+        .capture_b(),
+        .*
+    );
 
     // The reader is left free here. Its requests never meet a write in the
     // same set, which the hand-off check proves.
@@ -207,7 +188,7 @@ module write_side_check (
                     assert (macro_write[m][s] == (expect_write && (expect_set == 1'(s))));
                     if (expect_write && (expect_set == 1'(s))) begin
                         assert (macro_address[m][s] == expect_position);
-                        assert (macro_data[m][s] == expect_word[m]);
+                        assert (macro_data_in[m][s] == expect_word[m]);
                     end
                 end
             end
