@@ -146,8 +146,8 @@ echo "$tasks: $elapsed s"
 # Every part must be proved, and a mutant must give a counterexample
 failed=0
 for task in $tasks; do
-    result=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' corner_turn_$task/status 2>/dev/null || true)
-    [ -n "$result" ] || result=$(grep -o "DONE ([A-Z]*" corner_turn_$task/logfile.txt 2>/dev/null | cut -c7- || echo ERROR)
+    result=$(cut -d ' ' -f 1 corner_turn_$task/status 2>/dev/null || true)
+    [ -n "$result" ] || result=ERROR
     if [ $mutant = none ]; then
         [ "$result" = PASS ] || { echo "FORMAL FAIL: $task $result"; failed=1; }
     else
