@@ -2,8 +2,9 @@
 // abstract_sram.v  Abstract SRAM macro for the formal checks
 // ============================================================================
 
-// A read returns a free word. The checks follow each word from these pins,
-// so the stored contents are never modelled.
+// The macro keeps only the word at watched_address, which the end-to-end
+// check ties to its own cell. A read of any other address returns a free
+// word, and the other checks leave watched_address free as well.
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input  wire        A_CLK,
     input  wire        A_MEN,
@@ -24,14 +25,20 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     input  wire [31:0] A_BIST_BM
 );
 
-    // Left undriven, so the solver picks it anew in every step
-    wire [31:0] stored_word;
+    // Left undriven, so the solver picks them anew in every step
+    wire [8:0]  watched_address;
+    wire [31:0] other_word;
 
-    reg [31:0] read_word;
+    reg  [31:0] watched_word;
+    reg  [31:0] read_word;
+    wire        hit = (A_ADDR == watched_address);
 
     always @(posedge A_CLK) begin
+        if (A_MEN && A_WEN && hit) begin
+            watched_word <= A_DIN;
+        end
         if (A_MEN && A_REN) begin
-            read_word <= stored_word;
+            read_word <= hit ? watched_word : other_word;
         end
     end
 

@@ -3,8 +3,10 @@
 // ============================================================================
 
 module formal_environment (
-    output reg clk,
-    output reg rst_n
+    output reg        clk,
+    output reg        rst_n,
+    output wire [2:0] watched_pixel,
+    output wire [8:0] watched_bin
 );
 
     // Clock from the solver step
@@ -25,5 +27,12 @@ module formal_environment (
     always @(posedge clk) begin
         rst_n <= !reset_request;
     end
+
+    // Cell watched by the end-to-end check
+    (* anyconst *) reg [2:0] chosen_pixel;
+    (* anyconst *) reg [8:0] chosen_bin;
+
+    assign watched_pixel = chosen_pixel;
+    assign watched_bin = chosen_bin;
 
 endmodule

@@ -19,7 +19,12 @@ module hand_off_check (
     logic rst_n;
     logic scan_en;
 
-    formal_environment u_environment (.*);
+    formal_environment u_environment (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .watched_pixel(),
+        .watched_bin  ()
+    );
 
     assign scan_en = 1'b0;
 

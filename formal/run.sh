@@ -4,13 +4,28 @@
 # ============================================================================
 set -euo pipefail
 
-# The bank mapping is proved in three parts, each by k-induction from any
-# state that satisfies its assertions, so no part has to run a frame from
-# reset. The solver is yices through the SMT flow, at two steps per clock.
-# The table gives the induction depth and the run time on four cores. All
-# three parts together take about 40 s.
+# The corner-turn buffer is proved at full size by k-induction, from any
+# state that satisfies the assertions, so no proof has to run a frame from
+# reset. The end-to-end part compares the writer, both rotators, the sixteen
+# macros and the reader with a plain memory, in the manner of a cache check.
+# The free watched cell (pixel p, bin b) is kept by every macro at address
+# 64p + b/8 and by the reference memory for each set. Every beat of bin b
+# that leaves the read rotator must carry in pixel p the word that the
+# reference holds for the frame's set. Its induction needs the writer to
+# follow the frame rules and the reader to follow the completed frames,
+# which it asserts as invariants.
+#
+# The other three parts check the same mapping at the macro pins of all
+# sixteen macros, so a fault shows where it is. The write and read sides
+# assume that no write meets a read of the same set and that frame_done
+# never comes during a readout, which the hand-off part proves.
+#
+# The solver is yices through the SMT flow, at two steps per clock. The
+# table gives the induction depth and the run time on four cores. All four
+# parts together take about 2 minutes.
 #
 #   part        proves                                         depth   time
+#   end_to_end  pixel p of bin b is the word written for it      7 cy    98 s
 #   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    31 s
 #               (p + j) mod 8 of the write set at 64p + g, no
 #               other macro is written, frame events and tags
@@ -20,36 +35,24 @@ set -euo pipefail
 #   hand_off    frame_done starts bins 0 to 511 of frame_set,    3 cy     1 s
 #               and no write meets a read of the same set
 #
-# Every pixel, bin, bank and both sets are covered, because the write and
-# read sides check the pins of all sixteen macros. Reset may be asserted
-# and released at any clock edge.
-#
-# The parts compose as follows. The write side shows that a completed frame
-# has put bin b of pixel p into bank (p + b) mod 8 at 64p + b/8 of the set
-# that frame_set names, and that only accepted beats write a set. The
-# hand-off shows that this set is then read for 512 cycles from the cycle
-# of frame_done, one bin per cycle, and that no write reaches it meanwhile.
-# Write and read requests both reach the macros one edge later, so the last
-# write of a frame comes before its first read. The read side returns the
-# word read from bank (p + b) mod 8 as pixel p of bin b. So the word that
-# leaves for (pixel, bin) is the one written for it. The write and read
-# sides assume that no write meets a read of the same set and that
-# frame_done never comes during a readout. The hand-off part proves both.
-#
 # Each mutant must give a counterexample from reset:
 #
 #   mutant    change                                 part           solver step
-#   rotation  read rotation by -b instead of +b      read_side              13
-#   address   write address {bin, pixel}             write_side              9
-#   drop      write set also toggles on a drop       hand_off_from_reset  1031
+#   rotation  read rotation by -b instead of +b      read_side               13
+#   address   write address {bin, pixel}             write_side               9
+#                                                    end_to_end              11
+#   drop      write set also toggles on a drop       hand_off_from_reset   1031
 #
-# The drop mutant needs a completed frame first, so it runs as a bounded
-# check of 520 cycles from reset with the bmc3 engine of ABC, which takes
-# about 4.5 minutes.
+# The wrong rotation shows only after a frame has completed, so the
+# end-to-end part fails on it in the induction step without a trace from
+# reset. The drop mutant needs a completed frame as well, so it runs as a
+# bounded check of 520 cycles from reset with the bmc3 engine of ABC, which
+# takes about 4.5 minutes.
 #
-# Not covered: a reset asserted between clock edges, scan mode, the frame
-# settings, and the macro itself. A read returns a free word, so the result
-# holds for a macro that returns what was last written to the address.
+# Reset may be asserted and released at any clock edge. Not covered: a reset
+# asserted between clock edges, scan mode and the frame settings. The macro
+# is abstract and holds one word, so the result assumes that a macro returns
+# what was last written to the address.
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${FORMAL_WORK:-$root/build/formal}
@@ -76,7 +79,7 @@ cd "$work"
 rtl=$root/rtl
 writer=$rtl/spectra_writer.sv
 rotator=$rtl/read_rotator.sv
-tasks="write_side read_side hand_off"
+tasks="write_side read_side hand_off end_to_end"
 
 # Mutants
 case $mutant in
@@ -90,7 +93,7 @@ case $mutant in
         sed 's/assign write_address = {beat_pixel, beat_bin};/assign write_address = {beat_bin, beat_pixel};/' "$writer" > spectra_writer_mutant.sv
         cmp -s "$writer" spectra_writer_mutant.sv && { echo "mutation did not apply" >&2; exit 1; }
         writer=$work/spectra_writer_mutant.sv
-        tasks=write_side ;;
+        tasks="write_side end_to_end" ;;
     drop)
         sed 's/end else if (drop) begin/end else if (drop) begin\n            write_set <= ~write_set;/' "$writer" > spectra_writer_mutant.sv
         cmp -s "$writer" spectra_writer_mutant.sv && { echo "mutation did not apply" >&2; exit 1; }
@@ -107,6 +110,7 @@ cat > corner_turn.sby <<SBY
 [tasks]
 write_side
 read_side
+end_to_end
 hand_off : hand_off_design
 hand_off_from_reset : hand_off_design
 
@@ -117,6 +121,7 @@ multiclock on
 timeout $limit
 write_side: depth 12
 read_side: depth 14
+end_to_end: depth 14
 hand_off: depth 6
 hand_off_from_reset: depth 1040
 
@@ -125,12 +130,14 @@ hand_off_from_reset: depth 1040
 hand_off_from_reset: abc bmc3
 
 [script]
-write_side: read_slang --top write_side_check $root/formal/write_side_check.sv $writer $rtl/write_rotator.sv $common --blackboxed-module formal_environment
+write_side: read_slang --top write_side_check $root/formal/write_side_check.sv $root/formal/frame_model.sv $writer $rtl/write_rotator.sv $common --blackboxed-module formal_environment
 read_side: read_slang --top read_side_check $root/formal/read_side_check.sv $rtl/frame_reader.sv $rotator $common --blackboxed-module formal_environment
+end_to_end: read_slang --top end_to_end_check $root/formal/end_to_end_check.sv $root/formal/frame_model.sv $writer $rtl/write_rotator.sv $rtl/frame_reader.sv $rotator $common --blackboxed-module formal_environment
 hand_off_design: read_slang --top hand_off_check $root/formal/hand_off_check.sv $writer $rtl/write_rotator.sv $rtl/frame_reader.sv $common --blackboxed-module formal_environment
 read_verilog -formal -overwrite $root/formal/formal_environment.v
 write_side: hierarchy -top write_side_check
 read_side: hierarchy -top read_side_check
+end_to_end: hierarchy -top end_to_end_check
 hand_off_design: hierarchy -top hand_off_check
 proc
 flatten

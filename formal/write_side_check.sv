@@ -22,7 +22,12 @@ module write_side_check (
     logic rst_n;
     logic scan_en;
 
-    formal_environment u_environment (.*);
+    formal_environment u_environment (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .watched_pixel(),
+        .watched_bin  ()
+    );
 
     assign scan_en = 1'b0;
 
@@ -73,69 +78,17 @@ module write_side_check (
     logic         seen_chirp_start;
     logic [8:0]   seen_position;
     logic [255:0] seen_data;
+    logic         model_in_frame;
+    logic [8:0]   model_count;
+    logic [10:0]  model_chirps;
+    logic [10:0]  model_tag;
+    logic         model_set;
+    logic         model_start;
+    logic         model_accept;
+    logic         model_complete;
+    logic         model_drop;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            seen_valid <= 1'b0;
-        end else begin
-            seen_valid <= spec_valid;
-        end
-        seen_chirp_start <= spec_chirp_start;
-        seen_position <= {spec_pixel, spec_bin};
-        seen_data <= spec_data;
-    end
-
-    logic        model_in_frame;
-    logic [8:0]  model_count;
-    logic [10:0] model_chirps;
-    logic [10:0] model_tag;
-    logic        model_set;
-    logic        model_start;
-    logic        model_accept;
-    logic        model_complete;
-    logic        model_drop;
-
-    always_comb begin
-        model_start = seen_valid && seen_chirp_start && enable && (seen_position == 9'd0);
-        model_accept = model_start;
-        model_drop = 1'b0;
-        if (seen_valid && model_in_frame) begin
-            if (seen_chirp_start || (seen_position != model_count)) begin
-                model_drop = 1'b1;
-            end else begin
-                model_accept = 1'b1;
-            end
-        end else if (seen_valid && seen_chirp_start && enable && !model_start) begin
-            model_drop = 1'b1;
-        end
-        model_complete = model_accept && !model_start && (model_count == 9'd511);
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            model_in_frame <= 1'b0;
-            model_count <= 9'd0;
-            model_chirps <= 11'd0;
-            model_set <= 1'b0;
-        end else begin
-            if (seen_valid && seen_chirp_start) begin
-                model_chirps <= model_chirps + 11'd1;
-            end
-            if (model_start) begin
-                model_in_frame <= 1'b1;
-                model_count <= 9'd1;
-                model_tag <= model_chirps;
-            end else if (model_complete || model_drop) begin
-                model_in_frame <= 1'b0;
-                model_count <= 9'd0;
-            end else if (model_accept) begin
-                model_count <= model_count + 9'd1;
-            end
-            if (model_complete) begin
-                model_set <= !model_set;
-            end
-        end
-    end
+    frame_model u_model (.*);
 
     // ------------------------------------------------------------------------
     // Expected bank writes and frame events
