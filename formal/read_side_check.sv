@@ -42,27 +42,15 @@ module read_side_check (
     logic         capture_first;
 
     frame_reader u_frame_reader (
-        .clk                     (clk),
-        .rst_n                   (rst_n),
-        .scan_en                 (scan_en),
-        .frame_done              (frame_done),
-        .frame_set               (frame_set),
-        .frame_tag               (frame_tag),
         .cfar_scale              ('0),
         .magnitude_threshold     ('0),
         .noise_floor             ('0),
-        .read_valid              (read_valid),
-        .read_set                (read_set),
-        .read_bin                (read_bin),
         .busy                    (),
-        .capture_valid           (capture_valid),
-        .capture_set             (capture_set),
-        .capture_bin             (capture_bin),
-        .capture_first           (capture_first),
         .held_tag                (),
         .held_scale              (),
         .held_magnitude_threshold(),
-        .held_noise_floor        ()
+        .held_noise_floor        (),
+        .*
     );
 
     logic [255:0]          capture_a;

@@ -22,14 +22,14 @@ set -euo pipefail
 #
 # The solver is yices through the SMT flow, at two steps per clock. The
 # table gives the induction depth and the run time on four cores. All four
-# parts together take about 2 minutes.
+# parts together take about 2.5 minutes.
 #
 #   part        proves                                         depth   time
-#   end_to_end  pixel p of bin b is the word written for it      7 cy    98 s
-#   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    31 s
+#   end_to_end  pixel p of bin b is the word written for it      7 cy   128 s
+#   write_side  an accepted beat (p, g) writes lane j to bank    6 cy    36 s
 #               (p + j) mod 8 of the write set at 64p + g, no
 #               other macro is written, frame events and tags
-#   read_side   a request for bin b reads 64((m - b) mod 8)      7 cy    38 s
+#   read_side   a request for bin b reads 64((m - b) mod 8)      7 cy    55 s
 #               + b/8 in every bank m of the read set, and
 #               pixel p leaves from bank (p + b) mod 8
 #   hand_off    frame_done starts bins 0 to 511 of frame_set,    3 cy     1 s
@@ -47,7 +47,7 @@ set -euo pipefail
 # end-to-end part fails on it in the induction step without a trace from
 # reset. The drop mutant needs a completed frame as well, so it runs as a
 # bounded check of 520 cycles from reset with the bmc3 engine of ABC, which
-# takes about 4.5 minutes.
+# takes 3 to 5 minutes.
 #
 # Reset may be asserted and released at any clock edge. Not covered: a reset
 # asserted between clock edges, scan mode and the frame settings. The macro
