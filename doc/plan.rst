@@ -19,12 +19,12 @@ local maxima across beams are refined by parabolic interpolation. Each detection
 valid/ready stream.
 
 The block is one flat level, ``linlithgow_bf``, in IHP SG13G2. It runs at 120 MHz from the pixel ADC clock and
-takes one range bin of eight pixels per clock, which matches eight pixels sampled at 120 MS/s. It was planned
-at about 32,000 logic cells and holds sixteen ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros.
+takes one range bin of eight pixels per clock, which matches eight pixels sampled at 120 MS/s. It holds sixteen
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros and about 35,550 logic cells (section 9).
 
-The parameter ``INTERPOLATORS`` sets the number of angle interpolators and may take the values 1 to 4. It is fixed
-at the first synthesis as the value that brings the logic cell count nearest 32,000 (section 12). The plan assumes
-2.
+The parameter ``INTERPOLATORS`` sets the number of angle interpolators and may take the values 1 to 4. It is set
+to 1, the value whose synthesized logic cell count lies nearest 32,000 (section 12.1). With one interpolator each
+range bin gives at most one record, and the other peaks of the bin are dropped and counted.
 
 Two revisions are delivered. The base revision ships to the industrial customer. The automotive stepping is a
 timing-only ECO on the routed base database with a higher hold margin and a tighter transition limit (section 13).
@@ -142,9 +142,27 @@ Bin b of pixel p is stored in bank (p + b) mod 8 at address 64p + floor(b/8). A 
 8g to 8g+7, and its lane j goes to bank (j + p) mod 8, with all eight banks at address 64p + g. A read of bin b
 takes pixel p from bank m = (p + b) mod 8, so bank m reads address 64((m - b) mod 8) + floor(b/8) and the read
 rotator returns the word to lane p. Each bank is touched once per beat and once per read, so the buffer sustains
-one beat and one bin per clock with single-port macros. The mapping is proved at full size by a bounded formal check
-of the writer, both rotators and the eight bank pairs against a plain 8 x 512 memory model, in the manner of the
-cache check in section B3 of "Performance optimization and a simple cache".
+one beat and one bin per clock with single-port macros.
+
+The mapping is proved at full size by k-induction, from any state that meets the proofs' invariants, and
+``make formal`` runs the four proofs below. The end-to-end proof compares the writer, both rotators, the sixteen
+macros and the reader with a plain memory over any sequence of frames, in the manner of the cache check in section
+B3 of "Performance optimization and a simple cache". The other three check the same mapping at the pins of all
+sixteen macros, so that a fault shows where it lies.
+
+==========  ==========================================================================================================
+Proof       Property
+==========  ==========================================================================================================
+End to end  pixel p of bin b leaves the read rotator with the word written for it in the frame's set
+Write side  beat (p, g) writes lane j into bank (j + p) mod 8 of the write set at 64p + g, and nothing else
+Read side   bin b reads 64((m - b) mod 8) + floor(b/8) in bank m of the read set, and pixel p leaves bank (p + b) mod 8
+Hand-off    a completed frame starts bins 0 to 511 of its set, and no write meets a read of the same set
+==========  ==========================================================================================================
+
+Three mutants are run against the proofs, and each gives a counterexample: a read rotation by -b, a write address
+with bin and pixel swapped, and a write set that also changes on a dropped frame. The last one needs a completed
+frame, so it is found by a bounded check of 520 cycles from reset. The proofs take the macro as returning what was
+last written to the address. A reset between clock edges, scan mode and the frame settings are outside them.
 
 5.2 Sets and hand-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -158,8 +176,9 @@ set before the writer needs it again.
 The hand-off has no spare cycle. With frames back to back, the last read of a set (bin 511) happens at edge T+514
 and the first write of the frame after next into the same set at edge T+515. This holds only because write and read
 requests reach the banks through the same number of register stages. Frames back to back at one beat per clock are
-therefore the throughput case. An assertion in ``bank_pair`` checks that no SRAM is written and read in the same
-cycle and that the set being read is not written.
+therefore the throughput case. The hand-off proof of section 5.1 covers it, and the assertion ``set_collision`` in
+``bank_pair`` checks in every simulation that no SRAM is written and read in the same cycle and that the set being
+read is not written.
 
 ----------------------
 6 Detection processing
@@ -206,7 +225,8 @@ still judged with its own settings.
 
 A detected beam k is a peak when m[k] > m[k-1] and m[k] >= m[k+1], with beams taken modulo 8 and the neighbours'
 magnitudes used whether they are detected or not. At most four peaks can occur in one bin. Peaks go to the
-interpolator slots in ascending beam order. With L = m[k-1], C = m[k] and R = m[k+1], the interpolator forms
+interpolator slots in ascending beam order, and the peaks beyond ``INTERPOLATORS`` are dropped and counted in
+PEAK_DROPS. With one interpolator only the lowest peak beam of a bin is interpolated. With L = m[k-1], C = m[k] and R = m[k+1], the interpolator forms
 N = R - L and D = 2C - L - R, which is at least 1 for a peak. The fraction is q = sign(N) floor(32 \|N\| / D), from
 -31 to +32, and the beam position is (64k + q) mod 512 in unsigned 3.6 format.
 
@@ -223,8 +243,9 @@ request is raised only after the returned acknowledge has been seen low.
 The bridge's ``clk_core`` half (request synchronizer, acknowledge level and read data register) is cleared by
 ``rst_cfg_n`` and not by ``rst_core_n``. The clear is synchronous, taken from a ``bit_synchronizer`` copy of
 ``rst_cfg_n`` in ``clk_core``. An asynchronous clear could end an access strobe inside the setup window of the
-configuration registers' clock gate and leave a register with a partial value. The bridge serves a request only
-when a synchronized copy of the core reset shows ``register_file`` out of reset. The register map and the handshake
+configuration registers' clock gate and leave a register with a partial value. The bridge takes a command only
+while the core reset is released and a synchronized copy of it shows ``register_file`` out of reset, so a falling
+``rst_core_n`` stops the serving at once. The register map and the handshake
 seen at the port are specified in the Linlithgow-BF Port and Register Interface, sections 4 and 5.
 
 ----------------
@@ -254,28 +275,36 @@ measured from the load and idle windows of the workload run.
 9 Budgets
 ---------
 
-The cell estimate per unit is given below, in logic cells after synthesis without buffers and ties. Scan flops
-count at 64 um^2 (``sg13g2_sdfrbpq_1`` is 63.5 um^2) and other cells at 13 um^2, since much of the logic is
-multiplexers.
+The cell budget per unit is given below in logic cells after synthesis, without buffers and ties. The estimate was
+made before synthesis for two interpolators, with scan flops at 64 um^2 (``sg13g2_sdfrbpq_1`` is 63.5 um^2) and
+other cells at 13 um^2, since much of the logic is multiplexers. The synthesized column is the count at one
+interpolator from the synthesis count run (section 12.1).
 
-========================  =====  ======
-Unit                      Flops  Cells
-========================  =====  ======
-Writer and write rotator  550    1,800
-Bank pairs (8)            880    1,600
-Reader and read rotator   310    1,800
-Spatial FFT               1,150  7,500
-Magnitude                 160    1,800
-CFAR (8 beams)            1,900  8,200
-Peak select               160    1,200
-Interpolators (2)         600    3,400
-Detection FIFO            1,610  4,000
-Register port             250    700
-Total                     7,570  32,000
-========================  =====  ======
+========================  ===============  ===============  ===============
+Unit                      Estimate, flops  Estimate, cells  Synthesized
+========================  ===============  ===============  ===============
+Writer and write rotator  550              1,800            1,735
+Bank pairs (8)            880              1,600            1,394
+Reader and read rotator   310              1,800            2,308
+Spatial FFT               1,150            7,500            6,370
+Magnitude                 160              1,800            3,362
+CFAR (8 beams)            1,900            8,200            14,454
+Peak select               160              1,200            817
+Interpolators             600              3,400            1,520
+Detection FIFO            1,610            4,000            2,847
+Register port             250              700              625
+Resets and top level                                        118
+Total                     7,570            32,000           35,550
+========================  ===============  ===============  ===============
 
-The bank read path sets the clock (section 11.3). All other paths have at least 2 ns of slack at placement by
-design. The hold delay cells at the bank inputs take under 3% of the cell area (section 11.4).
+The synthesized count is the planned size of the block. It has 7,215 flops and 0.729 mm^2 of standard cells with
+every flop counted as a scan flop. The count stays above 32,000 at every interpolator count, mostly because the CFAR
+takes about 14,500 cells against the 8,200 estimated, and no function is added or removed to approach 32,000.
+
+The bank read path sets the clock (section 11.3). The other paths were planned with at least 2 ns of slack at
+placement. In placement_1 the interpolator divider and the CFAR compare and reference sum fell short of that,
+with a worst slack of 0.37 ns, and the routed setup slack is given in section 13. The hold delay cells at the bank inputs take under 3% of the cell area (section
+11.4).
 
 ------------
 10 Floorplan
@@ -334,26 +363,28 @@ the chip.
 
 Utilization counts standard cells and macros against the core area. The outline follows from the cell area, the
 macro area, 53% utilization and an aspect of 1.4:1 (width to height). The floorplan computes it from the
-synthesized netlist, with every flop counted as a scan flop. The table compares the plan with the first placement
-run (runs table), whose netlist has ``INTERPOLATORS = 2``.
+synthesized netlist, with every flop counted as a scan flop. The table derives it from the estimate and from the
+synthesis count at one interpolator.
 
-===================  ===========================================  ==================================
-Item                 Plan                                         First synthesis
-===================  ===========================================  ==================================
-Flops                7,570 at 64 um^2                             7,633 at 63.5 um^2
-Other cells          24,430 at 13 um^2                            30,509, buffers included
-Standard-cell area   0.802 mm^2                                   0.779 mm^2
+===================  ===========================================  ===========================================
+Item                 Estimate                                     Synthesis, one interpolator
+===================  ===========================================  ===========================================
+Flops                7,570 at 64 um^2                             7,215 at 63.5 um^2
+Other cells          24,430 at 13 um^2                            28,335
+Standard-cell area   0.802 mm^2                                   0.729 mm^2
 Banks                16 x 416.64 x 191.34 um = 1.276 mm^2         1.276 mm^2
-Core area at 53%     (0.802 + 1.276) / 0.53 = 3.92 mm^2           (0.779 + 1.276) / 0.53 = 3.87 mm^2
-Core width x height  2,343 x 1,673 um, taken as 2,345 x 1,675 um  2,329.44 x 1,663.20 um
-East column          378 um                                       362.88 um
-South strip          660 um                                       638.82 um
-===================  ===========================================  ==================================
+Core area at 53%     (0.802 + 1.276) / 0.53 = 3.92 mm^2           (0.729 + 1.276) / 0.53 = 3.78 mm^2
+Core width x height  2,343 x 1,673 um                             2,301 x 1,644 um
+East column          376 um                                       334 um
+South strip          658 um                                       629 um
+===================  ===========================================  ===========================================
 
 The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wide, and the west column takes 200 um
 more, which leaves the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, and the strip to
-the south takes the rest. The area open to standard cells is then about 2.6 mm^2 for 0.78 mm^2 of cells. Hold
-cells, clock buffers and repair buffers are added after placement, so the 53% holds at the floorplan.
+the south takes the rest. The area open to standard cells is then about 2.5 mm^2 for 0.73 mm^2 of cells. The
+floorplan also counts the buffers of the synthesized netlist and snaps the rows to the site grid, so the routed
+runs have a core of 3.800 mm^2 (section 13). Hold cells, clock buffers and repair buffers are added after
+placement, so the 53% holds at the floorplan.
 
 11.2 Channels
 ~~~~~~~~~~~~~
@@ -443,36 +474,41 @@ and the ungated sinks (bank clock pins, valid flags, counters and synchronizers)
 that the tree can be balanced within the 0.6 ns skew limit. Registers on port paths stay within 300 ps of the mean
 arrival.
 
---------------------------
-12 Cell count at synthesis
---------------------------
+--------------------------------------
+12 Interpolator count and RTL freeze
+--------------------------------------
 
-The design was synthesized at the slow corner once for each value of ``INTERPOLATORS``, on commit 747e200 (the
-synthesis count run in the runs table). The counts per unit are given below in logic cells without buffers and
-ties. The area counts every flop as ``sg13g2_sdfrbpq_1``.
+12.1 Interpolator count
+~~~~~~~~~~~~~~~~~~~~~~~
 
-========================  ======  ======  ======  ======
-Unit                      1       2       3       4
-========================  ======  ======  ======  ======
-Writer and write rotator  1,773   1,738   1,765   1,740
-Bank pairs (8)            1,391   1,390   1,399   1,399
-Reader and read rotator   2,261   2,272   2,258   2,212
-Spatial FFT               6,237   6,297   6,305   6,236
-Magnitude                 3,356   3,357   3,351   3,353
-CFAR (8 beams)            14,536  14,455  14,461  14,483
-Peak select               796     1,189   1,403   1,545
-Interpolators             1,508   3,031   4,566   6,024
-Detection FIFO            2,846   3,124   3,700   3,729
-Register port             623     622     622     625
-Resets and top level      116     170     344     299
-Logic cells               35,443  37,645  40,174  41,645
-Flops                     7,215   7,633   8,101   8,469
-Area, mm^2                0.729   0.772   0.821   0.855
-========================  ======  ======  ======  ======
+The design was synthesized at the slow corner on commit addec3a once for each value of ``INTERPOLATORS`` (the
+synthesis count run, recorded in Synthesis cell counts). The units whose count follows the number of interpolators
+are given below with the totals, in logic cells without buffers and ties. The other units stay within 3% of the
+counts in section 9 at every value. The area counts every flop as ``sg13g2_sdfrbpq_1``.
 
-Every value gives more cells than planned, mostly because the CFAR takes 14,500 cells against 8,200. The
-multiplexers are smaller than assumed, so the area stays below the planned 0.80 mm^2 up to three interpolators.
-The value nearest 32,000 cells is ``INTERPOLATORS = 1``. The RTL default and the first placement run still use 2.
+====================  ======  ======  ======  ======
+Unit                  1       2       3       4
+====================  ======  ======  ======  ======
+Peak select           817     1,190   1,408   1,615
+Interpolators         1,520   3,014   4,604   6,020
+Detection FIFO        2,847   3,138   3,712   3,733
+Resets and top level  118     121     316     283
+Logic cells           35,550  37,460  40,355  41,737
+Flops                 7,215   7,633   8,101   8,469
+Area, mm^2            0.729   0.771   0.822   0.856
+====================  ======  ======  ======  ======
+
+Every value gives more than 32,000 cells, and the value nearest 32,000 is ``INTERPOLATORS = 1``, which the RTL
+sets. A bin then gives at most one record, so the detection FIFO takes at most one record per clock.
+
+12.2 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 1c78ba2. Its last change held the detection FIFO entries in a packed vector of
+registers, because the sign-off RTL reader took the unpacked array, written through one clock gate per entry, as a
+memory with many write clocks and could not map it. A later RTL change needs a reason from a run record, a review
+finding or a failing test. The synthesis count run and the routed runs of section 13 were made before that last
+change and have not been repeated on the frozen RTL.
 
 -------------------
 13 Sign-off figures
@@ -508,3 +544,30 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
+
+The base revision is not yet signed off. The figures measured so far are listed below with the run that made
+each, as named in the runs table. The clock figures of route_1 come from the flow's own extraction, and the others
+from the sign-off command.
+
+===============================================  ==================================  ====================
+Figure                                           Measured                            Run
+===============================================  ==================================  ====================
+Setup slack, ``func``, slow corner               0.76 ns                             route_2
+Hold slack, worst mode and corner                0.03 ns                             route_2
+Worst transition, slow corner                    1.35 ns, 7 pins over 1.2 ns         route_2
+Sign-off clock check                             pass                                route_2
+Antenna check                                    pass, bank pins not judged          route_2
+``clk_core`` insertion, slow corner              1.93 ns                             route_1
+``clk_core`` skew with derates                   0.49 ns                             route_1
+Hold buffers and delay cells                     973                                 route_1
+Global route overflow and router violations      0 and 0                             route_1, route_2
+Core area                                        3.800 mm^2                          route_1, route_2
+Utilization at the floorplan                     53.0%                               placement_1
+Utilization after routing                        55.3%                               route_1, route_2
+===============================================  ==================================  ====================
+
+The transitions over the limit lie on the ``scan_en`` tree, which the layout timer does not time because both
+modes hold ``scan_en`` constant. The antenna result rests on the macro abstract, which carries no antenna figures.
+placement_1 is the only run that recorded the utilization at the floorplan, and its netlist predates the choice of
+one interpolator. Idle power, static IR drop, DRC, LVS and the ECO have not been run on a routed database. The
+workload bench run prints the latency and ``frame_cycles`` each time it runs, and no run record keeps them yet.
