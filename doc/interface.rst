@@ -10,7 +10,7 @@ Linlithgow-BF Port and Register Interface
 1 Ports
 -------
 
-``linlithgow_bf`` has one parameter, ``INTERPOLATORS`` (default 2), and the ports below, in this order. Inputs are
+``linlithgow_bf`` has one parameter, ``INTERPOLATORS`` (1 in the RTL, 1 to 4 allowed), and the ports below, in this order. Inputs are
 sampled on the rising edge of the clock given, and outputs change only after that edge. In this document "edge n"
 is a rising edge of the named clock, counted from a reference that each rule gives.
 
@@ -225,25 +225,35 @@ writer and its chirp counter, the reader, the pipeline valid flags, the FIFO, th
 configuration registers, CONTROL included. ``det_valid`` is low during the reset. Beats are ignored during it and
 afterwards until ENABLE is written to 1 and a frame begins by the rules of section 2.2.
 
-The core reset does not reset the register port bridge. The bridge serves a request only when the ``clk_core``
-domain is out of reset, and a request that arrives during the reset is served after it ends, at edge 5 of the count
-above at the earliest. A write served before the reset is lost with the register it wrote.
+The core reset does not reset the register port bridge, but it stops the serving of register accesses at once,
+because the bridge takes no new command while ``rst_core_n`` is low. A request that arrives during the reset is
+served after it ends, with step 3 of section 5.1 at edge 5 of the count above at the earliest. An access whose
+command the core took just before ``rst_core_n`` fell is still acknowledged. Its write is lost with the registers,
+like every write performed before the reset, and a read may return reset values.
 
 6.2 Register port reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_cfg_n`` resets the whole bridge. Its ``clk_cfg`` half is reset asynchronously. Its ``clk_core`` half is
 cleared synchronously at the third or fourth ``clk_core`` edge after ``rst_cfg_n`` falls and released the same way,
-so ``clk_core`` must run during the pulse. Because that clear is synchronous, a write in flight is either performed
-whole at edge A+1 or not at all, and a configuration register holds its old or its new value. ``rst_cfg_n`` must stay low for at least 3 ``clk_core`` cycles plus 2
-``clk_cfg`` cycles. ``cfg_ack`` and ``cfg_rdata`` are 0 during the reset. Counting the first ``clk_cfg`` edge after
-``rst_cfg_n`` rises as edge 1, edge 5 is the first that can take a request. The register port reset does not touch
-the configuration registers, the counters or the datapath.
+so ``clk_core`` must run during the pulse. ``rst_cfg_n`` must stay low for at least 3 ``clk_core`` cycles plus 2
+``clk_cfg`` cycles. ``cfg_ack`` and ``cfg_rdata`` are 0 during the reset, and no acknowledge follows for an access
+that the reset cuts. Counting the first ``clk_cfg`` edge after ``rst_cfg_n`` rises as edge 1, edge 5 is the first
+that can take a request. The register port reset does not touch the configuration registers, the counters or the
+datapath.
+
+A write cut by a ``clk_cfg`` reset is performed whole or not at all. It is performed, at edge A+1, when the core
+took its command at step 3 (edge A) before the synchronous clear, and not otherwise. Because the reset may fall at
+any time relative to ``clk_core``, which of the two happens is free. The register then holds its old or its new
+value and never another, and the new one if ``cfg_ack`` of the write was seen. A read cut by the reset changes no
+register.
 
 6.3 Test mode
 ~~~~~~~~~~~~~
 
 With ``test_mode`` at 1 both reset synchronizers are bypassed, and ``rst_core_n`` and ``rst_cfg_n`` act directly.
+The bridge's ``clk_core`` half then stops taking commands as soon as ``rst_cfg_n`` falls, so a write whose command
+the core has not taken by then is not performed.
 
 --------------------
 7 Requests that meet
@@ -264,7 +274,6 @@ CONTROL write during a frame                                         the frame g
 Counter event at the edge of a clearing write                        the clear wins and the event is lost
 Core reset before step 3 of an access                                the request waits and is served after the reset
 Core reset at or after step 3 of an access                           the access is acknowledged, a write is lost, and a read may return reset values
-Register port reset before step 3 of an access                       the access is abandoned and no register changes
-Register port reset at or after step 3 of an access                  a write stands, and no acknowledge follows unless it was already given
+Register port reset during an access                                 a write is performed whole or not at all, and which is free (section 6.2), a read changes nothing
 Both resets together                                                 both domains start clean, and the order of their release is free
 ===================================================================  =========================================================================================================
