@@ -12,10 +12,11 @@ Linlithgow-BF Integration Notes
 
 ``linlithgow_bf`` is a hard block with sixteen SRAM macros inside it. It sits between the range FFT, which abuts its
 west edge, and the point-cloud packer, which lies across the core from its east edge. It has one supply pair, VDD
-and VSS, and two clocks. The first floorplan has a core of 2,329.44 x 1,663.20 um inside margins of 10.08 um at the
-east and west and 11.34 um at the north and south. The outline follows the synthesized netlist, so the LEF view of
-each hand-off gives the final size. The base revision and the
-automotive stepping share the outline, the pins and the clock tree, and the stepping differs only by a timing ECO.
+and VSS, and two clocks. The core lies inside margins of 10.08 um at the east and west and 11.34 um at the north
+and south. Its outline follows the synthesized netlist, as derived in the Linlithgow-BF Beamformer Specification,
+section 11.1, and came to 3.800 mm^2 in the routed runs route_1 and route_2. The LEF view of each hand-off gives
+the final size. The base revision and the automotive stepping share the outline, the pins and the clock tree, and
+the stepping differs only by a timing ECO.
 
 ------
 2 Pins
@@ -40,8 +41,9 @@ Position from south  Pins
 ===================  =========================================================================================
 
 The sideband pins follow the last data bit at the north end, beside tier 1. Their nets to the lower tier are
-longer but have ample slack. In the first floorplan the 267 pins stand 3.78 um apart, from 645.5 um to 1,651.0 um
-above the south edge of the die.
+longer but have ample slack. The 267 pins are spread evenly beside the tiers, from the halo of the lower tier to a
+keep-out at the north-west corner, at a pitch rounded down to a whole number of routing tracks. The LEF view
+gives their positions.
 
 2.2 East and south edges
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,13 +110,14 @@ write are lost, and a counter that is left alone saturates.
 ------
 
 Full scan uses nine chains, and each chain stays in one clock domain, so none needs a lockup latch. The chains are
-stitched by location in the layout, and the hand-off netlist gives their order. The chains are listed below with
-their lengths in the first placement run, which had two interpolators.
+stitched by location in the layout, and the hand-off netlist gives their order. The chains are listed below. The
+core chains share the 7,215 flops of the synthesis count run, less the 57 of the ``clk_cfg`` domain, so each holds
+894 or 895. These lengths are to be measured on the routed netlist of the frozen RTL.
 
 ======  ================================  ==================================  ============  ========
 Chain   Input                             Output                              Clock         Flops
 ======  ================================  ==================================  ============  ========
-0 to 7  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``  ``clk_core``  947 each
+0 to 7  ``scan_in[0]`` to ``scan_in[7]``  ``scan_out[0]`` to ``scan_out[7]``  ``clk_core``  894 or 895
 8       ``scan_in[8]``                    ``scan_out[8]``                     ``clk_cfg``   57
 ======  ================================  ==================================  ============  ========
 
@@ -140,7 +143,8 @@ grid down to those pins adds to it, so the chip budget must allow for both level
 ----------------
 
 The Makefile builds the views below from a clean checkout for both revisions. Their figures are to be measured at
-sign-off, and the README states whether the design is signed off.
+sign-off, and the README states whether the design is signed off. The figures of the routed runs so far are given
+in the Linlithgow-BF Beamformer Specification, section 13.
 
 ==========  ===================================================================================================================
 View        Content
