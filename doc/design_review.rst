@@ -12,10 +12,10 @@ Linlithgow-BF Design Review
 
 The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases
 through it and recomputing its budgets. Only faults that could be shown with a failing case were kept. R1 to R9
-come from that review. R10 and R11 come from a second review of the register port reset and the chirp tag, and
+come from that review. R10 and R11 come from a later review of the register port reset and the chirp tag, and
 the rules they led to are part of the Linlithgow-BF Port and Register Interface, sections 2.3 and 6.2. The table
-gives each failing case, its severity, the fix now in the specification and the test or run that covers it. The
-results of those tests and runs are kept in the runs table.
+gives each failing case, its severity, the fix now in the specification and what covers it. Bench runs are named
+by their test, layout runs by their name in the runs table, and checks by their sign-off or make target name.
 
 .. list-table::
    :header-rows: 1
@@ -33,16 +33,17 @@ results of those tests and runs are kept in the runs table.
      - serious
      - The write set changes only when a frame completes, so a dropped frame's set is reused. The assertion
        ``set_collision`` in ``bank_pair`` checks that the set being read is not written.
-     - ``test=frame_errors``, with early chirp starts and sideband errors during a readout and the later frames
-       checked bit-exact. The assertion ``set_collision`` in all runs.
+     - ``make formal``, whose hand-off proof shows by induction that no write meets a read of the same set and
+       whose drop mutant is caught. ``test=frame_errors``, with early chirp starts and sideband errors during a
+       readout and the later frames checked bit-exact. The assertion ``set_collision`` in every bench run.
    * - R2
      - Bank clock pins 0.3 to 0.5 ns ahead of the registers take most of the 0.6 ns skew limit and leave 0.1 to
        0.3 ns for about 7,400 flops behind clock gates of 0.41 ns at the slow corner.
      - serious
      - The bank clock pins are balanced with the registers. The SRAM input hold is met by delay cells at the bank
        inputs in the channels, and the read path keeps 0.96 ns without a clock offset.
-     - Clock insertion and skew over all sinks, banks included, and slack at both corners in the first full pass
-       (runs table).
+     - The sign-off ``clocks`` and ``slack`` checks of route_2 and the clock insertion and skew of route_1. The
+       clock tree check of ``make signoff``, over every ``clk_core`` sink with the bank clock pins.
    * - R3
      - ``det_data`` taken from the FIFO's 32-to-1 read multiplexer, whose select drives 384 multiplexer inputs,
        needs about 2 ns after the launch edge against the 4.33 ns left by the output budget. The path passes on
@@ -50,7 +51,7 @@ results of those tests and runs are kept in the runs table.
      - serious as raised, moderate after checking
      - ``det_valid`` and ``det_data`` come from an output register beside the east pins. The latency rises from
        21 to 22 cycles.
-     - Setup at the ``det_*`` outputs in the placement run (runs table) and at sign-off. ``FIGURE
+     - The sign-off ``slack`` check of route_2, which times the ``det_*`` output budget. ``FIGURE
        latency_cycles`` of ``test=workload``.
    * - R4
      - For pixel 4 the banks on channel 1 take lanes 4 to 7. With the spectra pins in lane order, 256 nets cross
@@ -58,7 +59,8 @@ results of those tests and runs are kept in the runs table.
      - moderate
      - The west column is about 200 um wide, and the spectra pins are ordered by bit, so each bit of the write
        rotator is a local 8-to-8 selection and only 128 nets cross between the tiers.
-     - Global route overflow and the congestion map of the west column in the placement run (runs table).
+     - The global route overflow of route_1 and route_2 (runs table), and the west column and pin side checks of
+       ``make floorplan-check``.
    * - R5
      - A CFAR_SCALE write lands 100 cycles into a readout. Settings sampled at the next readout start reach bins
        500 to 506 of the frame still in the CFAR window, so one frame is judged with two settings.
@@ -71,8 +73,9 @@ results of those tests and runs are kept in the runs table.
        clears the counter, the pending request is served again, and the read data register changes near the
        ``clk_cfg`` capture edge. A write can be served twice.
      - moderate
-     - The bridge's ``clk_core`` half is reset by ``rst_cfg_n``, not by ``rst_core_n``. It serves nothing while
-       ``clk_core`` is in reset and never drops a raised acknowledge.
+     - The bridge's ``clk_core`` half is reset by ``rst_cfg_n``, not by ``rst_core_n``. It stops taking commands
+       as soon as ``rst_core_n`` falls, serves nothing while ``clk_core`` is in reset and never drops a raised
+       acknowledge.
      - ``test=core_reset``, with a core reset in each handshake phase and an access in the first cycle after the
        reset.
    * - R7
@@ -92,9 +95,10 @@ results of those tests and runs are kept in the runs table.
      - The CFAR windows alone need 1,672 flops, and the FIFO and rotator multiplexers about twice the area
        allowed. The cell area grows from 0.74 to about 0.82 mm^2 and the core to about 3.96 mm^2.
      - minor
-     - The estimate and the outline are revised (13 um^2 per logic cell, core about 3.93 mm^2) and are
-       recomputed from the first synthesis.
-     - The cell count table at the first synthesis and the floorplan check of the placement run.
+     - The estimate was revised to 13 um^2 per logic cell, and the floorplan computes the outline from the
+       synthesized netlist.
+     - The synthesis count run (Synthesis cell counts), ``make floorplan-check`` and the utilization check of
+       ``make signoff``.
    * - R10
      - ``rst_cfg_n`` falls while the bridge presents a write to ``register_file``. With the bridge's
        ``clk_core`` half cleared asynchronously, the access strobe can end inside the setup window of the
@@ -102,10 +106,11 @@ results of those tests and runs are kept in the runs table.
        value.
      - serious
      - The ``clk_core`` half is cleared synchronously from a ``bit_synchronizer`` copy of ``rst_cfg_n``, so a
-       write is performed whole or not at all. ``rst_cfg_n`` must stay low for at least 3 ``clk_core`` cycles
-       plus 2 ``clk_cfg`` cycles.
-     - ``test=cfg_reset``, with ``rst_cfg_n`` low in each handshake phase of a write and of a read, checking that
-       the register holds its old or its new value.
+       write is performed whole or not at all and the register holds its old or its new value. ``rst_cfg_n``
+       must stay low for at least 3 ``clk_core`` cycles plus 2 ``clk_cfg`` cycles.
+     - ``test=cfg_reset``, with ``rst_cfg_n`` low across every phase of a write and of a read, during traffic,
+       with both resets and in ``test_mode``. The sign-off ``crossings`` check, with its entries for both reset
+       synchronizers and for the copy of ``rst_cfg_n`` into ``clk_core``.
    * - R11
      - 100 chirp starts arrive with ENABLE at 0, then ENABLE is set and a frame follows. The plan called the tag
        a count of chirp starts without saying whether disabled or dropped ones count, so the frame's records
