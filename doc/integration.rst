@@ -14,9 +14,9 @@ Linlithgow-BF Integration Notes
 west edge, and the point-cloud packer, which lies across the core from its east edge. It has one supply pair, VDD
 and VSS, and two clocks. The core lies inside margins of 10.08 um at the east and west and 11.34 um at the north
 and south. Its outline follows the synthesized netlist, as derived in the Linlithgow-BF Beamformer Specification,
-section 11.1, and came to 3.800 mm^2 in the routed runs route_1 and route_2. The LEF view of each hand-off gives
-the final size. The base revision and the automotive stepping share the outline, the pins and the clock tree, and
-the stepping differs only by a timing ECO.
+section 11.1, and the core of the routed runs is given in section 13 of that document. The LEF view of each
+hand-off gives the final size. The base revision and the automotive stepping share the outline, the pins and the
+clock tree, and the stepping differs only by a timing ECO.
 
 ------
 2 Pins

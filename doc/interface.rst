@@ -10,9 +10,10 @@ Linlithgow-BF Port and Register Interface
 1 Ports
 -------
 
-``linlithgow_bf`` has one parameter, ``INTERPOLATORS`` (1 in the RTL, 1 to 4 allowed), and the ports below, in this order. Inputs are
-sampled on the rising edge of the clock given, and outputs change only after that edge. In this document "edge n"
-is a rising edge of the named clock, counted from a reference that each rule gives.
+``linlithgow_bf`` has one parameter, ``INTERPOLATORS``, which the RTL sets to 1 and which may take the values 1 to
+4, and the ports below, in this order. Inputs are sampled on the rising edge of the clock given, and outputs change
+only after that edge. In this document "edge n" is a rising edge of the named clock, counted from a reference that
+each rule gives.
 
 ====================  ===  =====  ============  =========================================================
 Port                  Dir  Width  Clock         Function

@@ -303,8 +303,8 @@ takes about 14,500 cells against the 8,200 estimated, and no function is added o
 
 The bank read path sets the clock (section 11.3). The other paths were planned with at least 2 ns of slack at
 placement. In placement_1 the interpolator divider and the CFAR compare and reference sum fell short of that,
-with a worst slack of 0.37 ns, and the routed setup slack is given in section 13. The hold delay cells at the bank inputs take under 3% of the cell area (section
-11.4).
+with a worst slack of 0.37 ns, and the routed setup slack is given in section 13. The hold delay cells at the bank
+inputs take under 3% of the cell area (section 11.4).
 
 ------------
 10 Floorplan
@@ -383,7 +383,7 @@ The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wid
 more, which leaves the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, and the strip to
 the south takes the rest. The area open to standard cells is then about 2.5 mm^2 for 0.73 mm^2 of cells. The
 floorplan also counts the buffers of the synthesized netlist and snaps the rows to the site grid, so the routed
-runs have a core of 3.800 mm^2 (section 13). Hold cells, clock buffers and repair buffers are added after
+runs have a slightly larger core (section 13). Hold cells, clock buffers and repair buffers are added after
 placement, so the 53% holds at the floorplan.
 
 11.2 Channels
