@@ -147,8 +147,9 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Timing repair
 # ----------------------------------------------------------------------------
 set setup_margin          0.05
-# The banks' input hold is long and varies with the clock slew
-set hold_margin           0.10
+# Hold into the banks loses about 70 ps at the fast corner between the global
+# and the detailed route, and sign-off reads 20 ps less again
+set hold_margin           0.14
 set hold_buffer_percent   10
 
 # ----------------------------------------------------------------------------
