@@ -148,7 +148,8 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # ----------------------------------------------------------------------------
 set setup_margin          0.05
 # Hold into the banks loses about 70 ps at the fast corner between the global
-# and the detailed route, and sign-off reads 20 ps less again
+# and the detailed route here, and sign-off's extraction clocks the banks
+# later again, which takes up to 70 ps more
 set hold_margin           0.14
 set hold_buffer_percent   10
 
