@@ -185,6 +185,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc -mode func  $sdc_file
 read_sdc -mode shift $shift_sdc_file
+hold_bank_margin
 
 estimate_parasitics -placement
 report_clock_latency -clocks clk_core -scenes func_slow

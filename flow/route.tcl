@@ -10,6 +10,7 @@ set_thread_count $thread_count
 read_db $results_dir/cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
+hold_bank_margin
 
 # ----------------------------------------------------------------------------
 # Diodes at the banks

@@ -152,6 +152,9 @@ set setup_margin          0.05
 # later again, which takes up to 70 ps more
 set hold_margin           0.14
 set hold_buffer_percent   10
+# Hold uncertainty at the bank clock pins during repair: the constraints' 40 ps
+# and the 70 ps that sign-off's extraction adds there
+set bank_hold_uncertainty 0.11
 
 # ----------------------------------------------------------------------------
 # Routing

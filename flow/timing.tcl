@@ -27,6 +27,18 @@ source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
+# Repair keeps more hold in hand at the bank clock pins than the constraints
+# ask, because sign-off's fast extraction clocks the banks later than the
+# flow's own. Sign-off reads the constraints without it.
+proc hold_bank_margin {} {
+    set bank_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_clock_uncertainty -hold $::bank_hold_uncertainty $bank_clocks
+    }
+    set_mode func
+}
+
 # Design, setup and hold repair on the parasitics at hand, then legalization
 proc repair_and_legalize {} {
     repair_design
