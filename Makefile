@@ -164,6 +164,10 @@ CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 # Slow-corner parasitics from the sign-off run; set it empty to estimate them
 CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 
+# --record writes the run's main figures into runs/signoff.csv, which is then
+# committed; sign-off's record check compares later runs with it
+SIGNOFF_FLAGS ?=
+
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
@@ -173,7 +177,7 @@ SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-cloc
 # that calls make, does not start a sign-off run.
 signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS); echo $$? > $(CHECKS_DIR)/signoff.status
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS_DIR)/signoff.status
 	$(MAKE) -k $(SIGNOFF_CHECKS) && test "$$(cat $(CHECKS_DIR)/signoff.status)" = 0
 
 check-scan-shift: $(CHECK_NETLIST)
