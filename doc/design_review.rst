@@ -42,8 +42,9 @@ by their test, layout runs by their name in the runs table, and checks by their 
      - serious
      - The bank clock pins are balanced with the registers. The SRAM input hold is met by delay cells at the bank
        inputs in the channels, and the read path keeps 0.96 ns without a clock offset.
-     - The sign-off ``clocks`` and ``slack`` checks of route_2 and the clock insertion and skew of route_1. The
-       clock tree check of ``make signoff``, over every ``clk_core`` sink with the bank clock pins.
+     - The sign-off ``clocks`` and ``slack`` checks of signoff_3 (hold 0.106 ns at the fast corner into a bank
+       address pin) and the clock tree check of ``make signoff`` in the same run, over every ``clk_core`` sink with
+       the bank clock pins (skew 0.374 ns).
    * - R3
      - ``det_data`` taken from the FIFO's 32-to-1 read multiplexer, whose select drives 384 multiplexer inputs,
        needs about 2 ns after the launch edge against the 4.33 ns left by the output budget. The path passes on
@@ -51,7 +52,7 @@ by their test, layout runs by their name in the runs table, and checks by their 
      - serious as raised, moderate after checking
      - ``det_valid`` and ``det_data`` come from an output register beside the east pins. The latency rises from
        21 to 22 cycles.
-     - The sign-off ``slack`` check of route_2, which times the ``det_*`` output budget. ``FIGURE
+     - The sign-off ``slack`` check of signoff_3, which times the ``det_*`` output budget. ``FIGURE
        latency_cycles`` of ``test=workload``.
    * - R4
      - For pixel 4 the banks on channel 1 take lanes 4 to 7. With the spectra pins in lane order, 256 nets cross
@@ -59,7 +60,7 @@ by their test, layout runs by their name in the runs table, and checks by their 
      - moderate
      - The west column is about 200 um wide, and the spectra pins are ordered by bit, so each bit of the write
        rotator is a local 8-to-8 selection and only 128 nets cross between the tiers.
-     - The global route overflow of route_1 and route_2 (runs table), and the west column and pin side checks of
+     - The global route overflow of routes 1 to 6 (runs table), and the west column and pin side checks of
        ``make floorplan-check``.
    * - R5
      - A CFAR_SCALE write lands 100 cycles into a readout. Settings sampled at the next readout start reach bins

@@ -545,29 +545,28 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
 
-The base revision is not yet signed off. The figures measured so far are listed below with the run that made
-each, as named in the runs table. The clock figures of route_1 come from the flow's own extraction, and the others
-from the sign-off command.
+The base revision is signed off: run signoff_3, a ``make signoff`` from a clean checkout of commit 31f7457, ended
+in SIGNOFF PASS, and every check of the project passed in it. The figures below come from that run, from the
+sign-off command unless the project's own check is named, and with extracted parasitics.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
 ===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.76 ns                             route_2
-Hold slack, worst mode and corner                0.03 ns                             route_2
-Worst transition, slow corner                    1.35 ns, 7 pins over 1.2 ns         route_2
-Sign-off clock check                             pass                                route_2
-Antenna check                                    pass, bank pins not judged          route_2
-``clk_core`` insertion, slow corner              1.93 ns                             route_1
-``clk_core`` skew with derates                   0.49 ns                             route_1
-Hold buffers and delay cells                     973                                 route_1
-Global route overflow and router violations      0 and 0                             route_1, route_2
-Core area                                        3.800 mm^2                          route_1, route_2
-Utilization at the floorplan                     53.0%                               placement_1
-Utilization after routing                        55.3%                               route_1, route_2
+Setup slack, ``func``, slow corner               0.791 ns, TNS 0                     signoff_3
+Hold slack, worst mode and corner                0.106 ns, fast corner               signoff_3
+Worst transition, slow corner                    1.186 ns, no pin over 1.2 ns        signoff_3
+``clk_core`` insertion, slow corner (own check)  2.427 ns                            signoff_3
+``clk_core`` skew, every sink (own check)        0.374 ns                            signoff_3
+Port register spread about the mean (own check)  0.288 ns                            signoff_3
+Hold cells, share of cell area                   2.2%                                route_6
+Idle standard-cell power (own check)             8.5% of full load                   signoff_3
+Static IR drop, VDD and VSS                      0.149% and 0.115%                   signoff_3
+Latency and ``frame_cycles``                     22 cycles and 512                   signoff_3
+Global route overflow and router violations      0 and 0                             route_6
+DRC, LVS, antenna                                pass                                signoff_3
+Core and die area                                3.800 and 3.886 mm^2                signoff_3
+Utilization at the floorplan and after routing   53.0% and 55.9%                     signoff_3
 ===============================================  ==================================  ====================
 
-The transitions over the limit lie on the ``scan_en`` tree, which the layout timer does not time because both
-modes hold ``scan_en`` constant. The antenna result rests on the macro abstract, which carries no antenna figures.
-placement_1 is the only run that recorded the utilization at the floorplan, and its netlist predates the choice of
-one interpolator. Idle power, static IR drop, DRC, LVS and the ECO have not been run on a routed database. The
-workload bench run prints the latency and ``frame_cycles`` each time it runs, and no run record keeps them yet.
+DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
+the bank pins, since the macro abstract carries no antenna figures. The automotive ECO has not been started.
