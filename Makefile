@@ -168,7 +168,8 @@ CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 # committed; sign-off's record check compares later runs with it
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization
+SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization \
+	floorplan-check
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 

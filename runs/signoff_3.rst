@@ -69,10 +69,15 @@ glitches out; IR drop is static; the crossing check is structural only.
             7174 sinks with 16 SRAM clock pins
    port spread 0.288 ns (limit 0.3) over 316 port registers, mean arrival 2.062 ns
    floorplan utilization 53.0%, final 55.9%
+   FLOORPLAN CHECK PASS            utilization 0.5295, aspect 1.3989, channels 122.40 um,
+                                   32 keep-outs with no cell inside, pin sides and macro orientation
 
 Each self-test failed its check as intended, as in run signoff_2 (chain 3
 broken, ``det_valid`` unknown, idle at 60.0% with the clock gates held open,
-insertion 7.134 ns with eight delay cells, 19.4% with the banks dropped).
+insertion 7.134 ns with eight delay cells, 19.4% with the banks dropped). The
+floorplan check joined ``make signoff`` after this run; it was run alone on the
+same build afterwards, passed, and its self-test caught a broken chain and a
+wrong utilization.
 
 The port spread is 12 ps inside the project's own 0.3 ns bound, the thinnest
 margin of the run; sign-off's own port-skew limit of 0.5 ns is met by 0.32 ns.

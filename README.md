@@ -75,7 +75,7 @@ command's early checks on the placed DEF. `.ci/run` installs what it needs and c
 
 rebuilds the layout from a clean checkout to GDS, runs the full sign-off and then the project's own checks (scan shift
 through all nine chains, four-state outputs after reset, idle against full-load power, clock insertion and skew,
-utilization). `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures into runs/signoff.csv, to be
+utilization, and the floorplan rules of CI), each with a self-test that must fail its check. `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures into runs/signoff.csv, to be
 committed when a change moves them. `make formal` runs the corner-turn proofs, which are outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
