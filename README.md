@@ -60,6 +60,8 @@ Each figure names the run that made it. The table of runs and the record of each
 - The bench lets the start-up resets fall twice, which two-state simulation needs. The drop counters' clear-wins
   rule is not tested at the ports, and PEAK and FIFO saturation are exercised by the bench only.
 - Line 72 of the register file (one case branch) is not covered.
+- The spread of the 316 port registers about the mean clock arrival, 0.288 ns, is only 12 ps inside the project's own
+  bound of 0.3 ns (run signoff_3); the sign-off port skew limit of 0.5 ns is met at 0.175 ns.
 
 ## Building and testing
 
