@@ -1,7 +1,7 @@
 # Linlithgow-BF sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 logic cells
+cells = 42667                  # synthesis may hold 1.5 times this: 64,000, twice the planned 32,000
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply net
@@ -78,3 +78,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 512
+
+# Outline: 1.4:1 at 53% utilization of the frozen RTL (core 2,305 x 1,648 um and its margin)
+[[goal]]
+figure = "die_area_um2"
+max = 3920000

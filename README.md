@@ -32,7 +32,7 @@ Each figure names the run that made it. The table of runs and the record of each
 |---|---|---|---|
 | Throughput, `frame_cycles` | 512 | 512 | sign-off bench `test=workload`, signoff_3, 31f7457 |
 | Bank read to record latency | 24 cycles | 22 cycles | sign-off bench `test=workload`, signoff_3, 31f7457 |
-| Logic cells (planned about 32,000) | 64,000 ceiling in the specification's limits (the sign-off command reads 64,000 as the planned count and bounds at 96,000) | 34,473 at `INTERPOLATORS = 1`, buffers and ties aside | sign-off size, signoff_3, 31f7457 |
+| Logic cells (planned about 32,000) | 64,000, twice the planned count (sign-off size check, limit `cells = 42667` times 1.5) | 34,473 at `INTERPOLATORS = 1`, buffers and ties aside | sign-off size, signoff_3, 31f7457 |
 | Setup slack, slow corner, `func` | 0 ns | +0.791 ns | signoff_3, 31f7457 |
 | Hold slack, every corner and mode | 0 ns | +0.106 ns (fast corner, bank address pin) | signoff_3, 31f7457 |
 | Max transition | 1.2 ns | 1.186 ns worst, 0 pins over | signoff_3, 31f7457 |
