@@ -232,6 +232,23 @@ runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
 	python3 scripts/count_table.py $(COUNT_TABLES) --commit $$(git rev-parse --short HEAD) > $@
 
 # ----------------------------------------------------------------------------
+# Chip grid feed points
+# ----------------------------------------------------------------------------
+
+# Sign-off reads the committed points. The DEF is named but is no
+# prerequisite, so that neither target rebuilds the layout.
+FEED_DEF    ?= $(FINAL_DEF)
+FEED_POINTS := signoff/feed_points.toml
+
+.PHONY: feed-points feed-points-check
+
+feed-points:
+	python3 scripts/feed_points.py --def $(FEED_DEF) --out $(FEED_POINTS)
+
+feed-points-check:
+	python3 scripts/feed_points.py --def $(FEED_DEF) --out $(FEED_POINTS) --check
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 

@@ -130,13 +130,79 @@ tied inactive inside the block, so the banks can be tested only through the func
 7 Supplies
 ----------
 
-The block has one supply pair, VDD and VSS. Vertical TopMetal1 stripes are its supply pins. Inside, Metal5 stripes
-run east to west over the Metal1 rails and cross the SRAMs' Metal4 supply straps, and the SRAMs' array supply is
-tied to VDD. The block uses Metal1 to Metal5 for signals and Metal1 to TopMetal1 for its grid. TopMetal2 is free
-for the chip, which connects its grid to the TopMetal1 stripes and may route over the block on TopMetal2 only.
+7.1 Block grid
+~~~~~~~~~~~~~~
 
-The block is signed off at a static IR drop of 3% per rail, measured from its TopMetal1 pins. The drop of the chip
-grid down to those pins adds to it, so the chip budget must allow for both levels.
+The block has one supply pair, VDD and VSS. The SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are tied to VDD and their
+``VSS!`` pins to VSS. The grid is built on the layers below, with widths and pitches in um and each pitch taken
+between stripes of one net.
+
+=========  ==============  =====  =====  ===================================================================
+Layer      Direction       Width  Pitch  Extent
+=========  ==============  =====  =====  ===================================================================
+Metal1     east to west    0.44   row    rails along every standard cell row
+Metal5     east to west    2.0    20     over each bank only, across the bank's Metal4 supply straps
+TopMetal1  north to south  2.2    75.6   the whole core height, as the block's supply pins
+=========  ==============  =====  =====  ===================================================================
+
+The VSS stripes on TopMetal1 lie at x = 23.68 + 75.6k um and the VDD stripes 37.8 um east of them, which gives 31
+VSS and 30 VDD stripes. No Metal5 runs over the standard cells. The Metal1 rails join the TopMetal1 stripes
+directly, through stacked vias from Metal1 to TopMetal1 where they cross. The bank stripes join the banks' Metal4
+straps below them and the TopMetal1 stripes above them. In the 60 um gap between the second and third bank
+columns the regular VDD stripe falls in the halo of the third column and misses the rows, so the grid generator
+adds three short VDD stripes down the middle of the gap (x = 1093.58 um) beside the bank rows. The block uses
+Metal1 to Metal5 for signals and Metal1 to TopMetal1 for its grid.
+
+7.2 Chip grid
+~~~~~~~~~~~~~
+
+TopMetal2 belongs to the chip, which may route over the block on that layer only. The chip reaches the block only
+where its TopMetal2 straps cross the TopMetal1 stripes, through TopVia2 arrays that it places itself. Sign-off of
+the block assumes the chip grid below, measured from the block's south edge.
+
+=================  ====================================================================
+Item               Assumed value
+=================  ====================================================================
+Layer              TopMetal2, east to west, across the TopMetal1 stripes
+Strap width        10 um
+Pitch, one net     100 um
+VDD strap centres  25 um above the south edge, then every 100 um
+VSS strap centres  75 um above the south edge, halfway between the VDD straps
+Straps             17 VDD and 16 VSS
+Feed points        519 on VDD and 496 on VSS
+=================  ====================================================================
+
+A strap of 10 um is five times the layer's minimum width. It holds a column of five TopVia2 cuts over each 2.2 um
+stripe, about 0.44 ohm, which at the average current of a VDD crossing (0.21 mA) drops 0.1 mV on the chip's side of
+the feed point.
+
+Sign-off holds each net at its supply at one point per crossing, on the stripe's centre line and in the middle of
+the strap. Where a strap only clips the end of a short VDD stripe, the overlap must hold at least one TopVia2 cut
+and its enclosure (2 um). The points are taken from the final DEF by ``make feed-points`` and kept in
+``signoff/feed_points.toml``, which the sign-off configuration includes. ``make feed-points-check`` fails when the
+stripes of the DEF no longer give the same points.
+
+7.3 Static IR drop
+~~~~~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 3% on each supply net (Linlithgow-BF Beamformer Specification,
+section 13). The block and the chip grid share it, because their drops add. The block's drop was measured by
+sign-off run ir_1 on the layout of commit 008b065 with the feed points of section 7.2, at the workload's power of 130 mW at the
+typical corner (1.2 V, 25 C). The table gives the drop per rail, the share of the 3% that it takes, and for
+comparison the drop of run signoff_3, which fed each rail over the whole length of its TopMetal1 stripes.
+
+======  ================  ===========  ============================
+Rail    Drop, run ir_1    Share of 3%  Stripes fed whole, signoff_3
+======  ================  ===========  ============================
+VDD     0.156% (1.87 mV)  5.2%         0.149% (1.78 mV)
+VSS     0.116% (1.39 mV)  3.9%         0.115% (1.37 mV)
+======  ================  ===========  ============================
+
+The chip grid therefore has 2.84% of the supply on VDD and 2.88% on VSS, from its supply down to the crossings.
+Most of the block's drop lies below the TopMetal1 stripes, in the standard cell rows. The worst VDD point is a
+register of bank pair 1 in the west column (x = 195 um, y = 1270 um), while the banks' supply pins lose under
+0.3 mV. Feeding at the crossings instead of along the whole stripes adds 0.09 mV on VDD and 0.02 mV on VSS, so the
+figure depends little on where the chip's straps fall.
 
 ----------------
 8 Hand-off views
