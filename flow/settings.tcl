@@ -175,3 +175,14 @@ set route_seed            1
 # Decap cells break the Metal1 rules beside some cells, so only fillers go in
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules      $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Automotive stepping ECO
+# ----------------------------------------------------------------------------
+set eco_sdc_file          [flow_setting ECO_SDC_FILE $project_root/constraints/eco.sdc]
+# Slew is repaired to 25% below the stepping's 0.9 ns, because sign-off's
+# extraction reads the worst base pin 14% slower than the flow's
+set eco_slew_margin         25
+set eco_hold_margin         0.0
+set eco_hold_buffer_percent 3
+set eco_repair_rounds       4
