@@ -69,7 +69,10 @@ sim:
 
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(wildcard flow/*.tcl)
+# The stepping's and the hand-off views' scripts don't touch the base layout
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
 	$(LAYOUT_ENV) $(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
@@ -123,7 +126,10 @@ picture: $(PLACED_DEF)
 # Checks
 # ----------------------------------------------------------------------------
 
-floorplan-check: $(PLACED_DEF)
+# The stepping's check gives its final DEF here
+CHECK_PLACED ?= $(PLACED_DEF)
+
+floorplan-check: $(CHECK_PLACED)
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $<
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< --self-test
 
@@ -142,12 +148,37 @@ formal:
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
+	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
 
 # Lock, design, bench, coverage and mutants on the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 ci: function place floorplan-check equiv early
+
+# ----------------------------------------------------------------------------
+# Automotive stepping
+# ----------------------------------------------------------------------------
+
+ECO_DIR     := $(BUILD)/eco
+ECO_DB      := $(ECO_DIR)/final.odb
+ECO_DEF     := $(ECO_DIR)/final.def
+ECO_NETLIST := $(ECO_DIR)/final.v
+ECO_GDS     := $(ECO_DIR)/final.gds
+
+.PHONY: eco eco-gds
+
+eco: $(ECO_DB)
+
+$(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) &: $(FINAL_DB) flow/eco.tcl flow/settings.tcl flow/timing.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC) constraints/eco.sdc
+	mkdir -p $(ECO_DIR)
+	$(LAYOUT_ENV) ECO_DIR=$(ECO_DIR) $(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -171,15 +202,41 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization \
 	floorplan-check
 
-.PHONY: signoff $(SIGNOFF_CHECKS)
+# The stepping's checks read its own layout and parasitics, in a folder of their own
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
+ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) \
+	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
 
-# The checks run whatever the sign-off verdict, and any failure fails the
-# target. The verdict waits in a file, so that make -n, which runs every line
-# that calls make, does not start a sign-off run.
-signoff: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+# Checks that span both revisions, and the hand-off views
+REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power
+
+.PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
+
+# The checks run whatever the sign-off verdicts, and any failure fails the
+# target. The verdicts wait in files, so that make -n, which runs every line
+# that calls make, does not start a sign-off run. With make -j2 the two
+# levels are judged side by side.
+signoff: signoff-base signoff-eco
+	status=0; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
+	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
+	for level in $(TOP) $(TOP)_eco; do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
+	exit $$status
+
+signoff-base: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(CHECKS_DIR)/signoff.status
-	$(MAKE) -k $(SIGNOFF_CHECKS) && test "$$(cat $(CHECKS_DIR)/signoff.status)" = 0
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(TOP).status
+
+signoff-eco: $(FINAL_DEF) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(TOP)_eco.status
+
+check-eco-budget: $(FINAL_DEF) $(ECO_DEF)
+	python3 checks/eco_budget.py --base $(FINAL_DEF) --eco $(ECO_DEF) --liberty $(SLOW_CELL_LIB)
+	python3 checks/eco_budget.py --base $(FINAL_DEF) --eco $(ECO_DEF) --liberty $(SLOW_CELL_LIB) --self-test
 
 check-scan-shift: $(CHECK_NETLIST)
 	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/scan_shift \
@@ -211,6 +268,103 @@ check-clock-tree: $(CHECK_DEF)
 check-utilization: $(CHECK_DEF)
 	python3 checks/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $<
 	python3 checks/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $< --self-test
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR      := $(BUILD)/views
+VIEW_REVISIONS := base eco
+VIEW_MODES     := func shift
+VIEW_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+
+# The stepping's layout folder and the files of its ECO, which its views carry
+ECO_LAYOUT_DIR ?= $(ECO_DIR)
+ECO_FILES      ?= flow/eco.tcl
+
+# Layout, added constraints and sign-off run of each revision
+LAYOUT_DIR_base  := $(FLOW_DIR)
+LAYOUT_DIR_eco   := $(ECO_LAYOUT_DIR)
+EXTRA_SDC_base   :=
+EXTRA_SDC_eco    := constraints/eco.sdc
+SIGNOFF_RUN_base := $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN_eco  := $(BUILD)/signoff/$(TOP)_eco
+
+# $(call view_files,FOLDER) and $(call view_reports,FOLDER)
+view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/reports/timing_$(mode)_$(corner).rpt))
+view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
+	$(VIEW_CORNERS:%=_%.lib)) $(call view_reports,$(1))
+
+VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' \
+	RESULTS_DIR=$(LAYOUT_DIR_$*) VIEW_DIR=$(VIEWS_DIR)/$* VIEW_WORK_DIR=$(VIEWS_DIR)/work/$* FLOW_THREADS=$(THREADS)
+
+.PHONY: views views-base views-eco views-power check-views
+
+views: $(VIEW_REVISIONS:%=views-%)
+
+views-base: $(call view_files,$(VIEWS_DIR)/base)
+
+views-eco: $(call view_files,$(VIEWS_DIR)/eco) $(ECO_FILES:%=$(VIEWS_DIR)/eco/scripts/%)
+
+# Each revision takes its layout files from its own folder
+.SECONDEXPANSION:
+
+$(VIEWS_DIR)/%/$(TOP).gds: $$(LAYOUT_DIR_$$*)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%/$(TOP).v: $$(LAYOUT_DIR_$$*)/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/eco/scripts/%: %
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, parasitics and constraints in one session
+.PRECIOUS: $(VIEWS_DIR)/work/%/model.sdc
+
+$(addprefix $(VIEWS_DIR)/%/$(TOP),.lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) $(VIEWS_DIR)/work/%/model.sdc &: \
+		$$(LAYOUT_DIR_$$*)/final.odb $(FUNC_SDC) $(SHIFT_SDC) $$(EXTRA_SDC_$$*) flow/views.tcl flow/settings.tcl
+	mkdir -p $(VIEWS_DIR)/work/$*
+	$(VIEW_ENV) $(call layout,flow/views.tcl,$(VIEWS_DIR)/work/$*/views.log)
+
+# Timing model and reports, one session a corner
+$(addprefix $(VIEWS_DIR)/%/$(TOP),$(VIEW_CORNERS:%=_%.lib)) $(call view_reports,$(VIEWS_DIR)/%) &: \
+		$(addprefix $(VIEWS_DIR)/%/$(TOP),$(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef)) \
+		$(VIEWS_DIR)/work/%/model.sdc $$(LAYOUT_DIR_$$*)/final.odb flow/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(VIEWS_DIR)/work/$*/$$corner.log) || exit 1; \
+	done
+
+# Workload power of each revision's sign-off run. The runs take about an hour,
+# so they are never started from here, and this target follows them.
+views-power: $(VIEW_REVISIONS:%=$(VIEWS_DIR)/%/reports/power.rpt)
+
+$(VIEWS_DIR)/%/reports/power.rpt: $$(SIGNOFF_RUN_$$*)/power/instances.tsv
+	mkdir -p $(@D)
+	cp $< $(@D)/power_instances.tsv
+	awk -F'\t' 'NR > 1 { group = $$2 == "$(BANK_MASTER)" ? "SRAM macros" : "standard cells"; \
+		for (column = 3; column <= 6; column++) { power[group, column] += $$column; power["total", column] += $$column } } \
+		END { printf "%-16s %12s %12s %12s %12s\n", "mW", "internal", "switching", "leakage", "total"; \
+			split("standard cells,SRAM macros,total", groups, ","); \
+			for (row = 1; row <= 3; row++) { printf "%-16s", groups[row]; \
+				for (column = 3; column <= 6; column++) printf " %12.4f", 1e3 * power[groups[row], column]; print "" } }' \
+		$< > $@
+	echo "from $<" >> $@
+
+$(BUILD)/signoff/%/power/instances.tsv:
+	@echo "views-power: $@ is missing; it is left by a full sign-off run of $*" >&2
+	@exit 1
+
+# Read-back of every revision, then a self-test on damaged copies of the base
+check-views: views
+	for revision in $(VIEW_REVISIONS); do \
+		python3 checks/views.py --views $(VIEWS_DIR)/$$revision --work $(CHECKS_DIR)/views/$$revision \
+			--layout '$(call layout,checks/views.tcl,{log})' || exit 1; \
+	done
+	python3 checks/views.py --views $(VIEWS_DIR)/base --work $(CHECKS_DIR)/views/self_test \
+		--layout '$(call layout,checks/views.tcl,{log})' --self-test
 
 # ----------------------------------------------------------------------------
 # Cell counts across interpolator counts

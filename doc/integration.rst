@@ -208,18 +208,35 @@ figure depends little on where the chip's straps fall.
 8 Hand-off views
 ----------------
 
-The Makefile builds the views below from a clean checkout for both revisions. Their figures are to be measured at
-sign-off, and the README states whether the design is signed off. The figures of the routed runs so far are given
-in the Linlithgow-BF Beamformer Specification, section 13.
+Each revision is handed over in a folder of its own, built by ``make views`` from that revision's routed database.
+The base revision ships to the industrial customer and the automotive stepping is the base after the timing ECO.
+Both share the outline, the pins and the clock tree, so the chip's floorplan and routing are the same for either.
+Each folder contains the files below.
 
-==========  ===================================================================================================================
-View        Content
-==========  ===================================================================================================================
-GDS         full layout with the SRAM macros merged
-LEF         abstract with signal pins on Metal2 and Metal3, supply pins on TopMetal1 and blockages up to TopMetal1
-Liberty     timing model of the block at the slow and fast corners
-Netlist     Verilog after routing, with scan flops and stitched chains
-SPEF        parasitics of the routed block at the slow and fast corners
-SDC         constraints of the ``func`` and ``shift`` modes
-ECO script  the timing-only script that turns the base database into the automotive stepping, with its timing and power reports
-==========  ===================================================================================================================
+=======================================  ====  ========  ===================================================
+File                                     Base  Stepping  Use in the chip
+=======================================  ====  ========  ===================================================
+``linlithgow_bf.gds``                    yes   yes       merged into the chip's GDS, SRAM layouts included
+``linlithgow_bf.lef``                    yes   yes       placement and routing, the block as one macro
+``linlithgow_bf_slow_1p08V_125C.lib``    yes   yes       setup timing of the chip around the block
+``linlithgow_bf_fast_1p32V_m40C.lib``    yes   yes       hold timing of the chip around the block
+``linlithgow_bf.v``                      yes   yes       flat timing, equivalence and LVS of the chip
+``linlithgow_bf_CORNER.spef``            yes   yes       flat timing with the netlist, one file per corner
+``linlithgow_bf_func.sdc``, ``_shift``   yes   yes       the block's own modes in flat timing
+``scripts/flow/eco.tcl``                 no    yes       the ECO that turns the base database into the stepping
+``reports/timing_MODE_CORNER.rpt``       yes   yes       worst setup and hold path of each group, transitions
+``reports/power.rpt``                    yes   yes       workload power from the revision's sign-off run
+=======================================  ====  ========  ===================================================
+
+The Liberty views model the ``func`` mode with the clock tree delays inside their arcs. Each corner is written in a
+session of its own and without input drivers, so that the chip's drivers are counted once. Ports that the
+functional mode leaves untimed (``scan_en``, ``test_mode``, ``cfg_rdata[22]`` to ``[31]`` and ``cfg_wdata[22]`` to
+``[31]``) have no arcs. Hold at the block's ports must be judged with the fast view.
+
+The SPEF files are extracted from the routed layout with the technology's via resistances. The extraction rules hold
+a single nominal corner, so the capacitance is scaled by 1.12 for the slow corner and by 0.88 for the fast corner.
+The SDC files stand alone. Their port budgets refer to the register nearest the mean clock arrival at both corners,
+so they apply to the routed netlist. The stepping's constraints carry a hold uncertainty of 60 ps and a transition
+limit of 0.9 ns. The power report gives the sign-off workload's power split into standard cells and SRAM macros,
+with every instance in ``power_instances.tsv``. ``make views-power`` copies it once the revision's sign-off run
+exists, and ``make check-views`` reads every view back into the timer.
