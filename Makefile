@@ -199,6 +199,10 @@ CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 # committed; sign-off's record check compares later runs with it
 SIGNOFF_FLAGS ?=
 
+# Threads of each sign-off run, apart from the layout's, whose results depend on
+# its thread count
+SIGNOFF_JOBS ?= $(THREADS)
+
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization \
 	floorplan-check
 
@@ -226,12 +230,12 @@ signoff: signoff-base signoff-eco
 
 signoff-base: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(CHECKS_DIR)/$(TOP).status
 
 signoff-eco: $(FINAL_DEF) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS); \
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(CHECKS_DIR)/$(TOP)_eco.status
 
 check-eco-budget: $(FINAL_DEF) $(ECO_DEF)
