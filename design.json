@@ -42,12 +42,12 @@
       "+test=random +seed=2",
       "+test=settings",
       "+test=frame_errors",
-      "+test=fifo_full",
+      "+test=fifo_full,counter_clear",
       "+test=peaks",
-      "+test=saturation",
+      "+test=saturation,counter_saturation",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=register_port",
+      "+test=register_port,register_writes",
       "+test=chirp_tag"
     ]
   },

@@ -91,3 +91,11 @@ what   = "unread_input"
 names  = ["cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]",
           "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register is wider than 22 bits, so write data above bit 21 has nowhere to go"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "register_file"
+text   = ["default: ;"]
+reason = "the configuration registers are clocked only for writes to words 0 to 3, so with scan_en low the case never reaches its default"

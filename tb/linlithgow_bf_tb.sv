@@ -1526,26 +1526,367 @@ module linlithgow_bf_tb;
   endtask
 
   // ==========================================================================
+  // Directed test: counter clear against counter events
+  // ==========================================================================
+
+  // Records reach the FIFO at edge T+24+b, one edge before they could load
+  // the output register
+  localparam int FIFO_ARRIVAL = 24;
+  localparam int CLEAR_FRAMES = 6;
+
+  // An access is performed at edge A+1, the 4th or 5th clk_core edge after
+  // C0. Edges are counted here from the first one after C0.
+  localparam int PERFORMED_AFTER_FIRST = 3;
+
+  // The request is raised gap clk_cfg edges after the previous access ended,
+  // when the bridge is idle again, so C0 is the next clk_cfg edge. Returns
+  // the first clk_core edge after C0 and how long after C0 it comes.
+  task automatic timed_access(bit write, logic [3:0] address, logic [31:0] data, int gap,
+                              output logic [31:0] read_data, output int first_edge, output real lead_ns);
+    bit  done;
+    real c0_ns;
+    repeat (gap) @(posedge clk_cfg);
+    #(DRIVE_NS);
+    fork
+      cfg_access(write, address, data, 1'b0, read_data, done);
+      begin
+        @(posedge clk_cfg);
+        c0_ns = $realtime;
+        @(posedge clk_core);
+        if ($realtime == c0_ns) @(posedge clk_core);
+        lead_ns = $realtime - c0_ns;
+        #(DRIVE_NS);
+        first_edge = core_edge;
+      end
+    join
+    if (!done) report_error($sformatf("no acknowledge for a timed access to register %0d", address));
+  endtask
+
+  // Events of per_edge at every edge from first to last. A read performed at
+  // edge read_at returns those before it, and a clear performed at edge
+  // cleared_at loses the event of its own edge.
+  function automatic int events_counted(int first, int last, int per_edge, int cleared_at, int read_at);
+    int low;
+    int high;
+    low  = cleared_at + 1 > first ? cleared_at + 1 : first;
+    high = read_at - 1 < last ? read_at - 1 : last;
+    return high < low ? 0 : per_edge * (high - low + 1);
+  endfunction
+
+  // Flat frames with the FIFO full give three peak drops and one FIFO drop at
+  // every edge of a run of 502, so every clear lands on an edge with events
+  // of both counters and the count after it shows where it cut the run.
+  // FIFO drops come at edge T+24+b, so a FIFO clear must leave exactly the
+  // drops after the 4th or the 5th edge after its C0. The edge of the peak
+  // drops is not given, so the first read of each frame finds it.
+  // A zero-delay simulation has no metastability, so every access is
+  // performed at the same edge after C0, and a read after a clear must count
+  // exactly the events after the clear's own edge.
+  task automatic test_counter_clear();
+    int          every_bin[$];
+    int          frame_end;
+    int          first_event[2];
+    int          last_event[2];
+    int          per_edge[2];
+    int          cleared_at[2];
+    int          first_edge;
+    int          performed;
+    int          expected;
+    int          expected_late;
+    int          latency;
+    int          counter;
+    int          clears;
+    bit          write;
+    real         lead_ns;
+    real         least_lead_ns;
+    real         most_lead_ns;
+    logic [3:0]  address[2];
+    logic [31:0] value;
+
+    extend_watchdog(600000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(PEAK_DROPS, 32'h0, "first access after a clk_core reset");
+    write_register(CFAR_SCALE, 32'h08);
+    write_register(CONTROL, 32'h1);
+    for (int bin = 5; bin <= 506; bin++) every_bin.push_back(bin);
+    address  = '{PEAK_DROPS, FIFO_DROPS};
+    per_edge = '{3, 1};
+
+    // Fill the FIFO and keep det_ready low
+    expect_mode = EXPECT_LIST;
+    send_frame(every_bin, 3000, 1'b0, FIFO_CAPACITY, frame_end);
+    wait_readout(frame_end);
+    check_register(PEAK_DROPS, 32'd1506, "PEAK_DROPS after the first flat frame");
+    check_register(FIFO_DROPS, 32'd469, "FIFO_DROPS after the first flat frame");
+    write_register(PEAK_DROPS, 32'h0);
+    write_register(FIFO_DROPS, 32'h0);
+
+    clears        = 0;
+    least_lead_ns = 1.0e9;
+    most_lead_ns  = 0.0;
+    for (int frame = 0; frame < CLEAR_FRAMES; frame++) begin
+      send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+      first_event[1] = frame_end + FIFO_ARRIVAL + 5;
+      last_event[1]  = frame_end + FIFO_ARRIVAL + 506;
+      cleared_at     = '{-1, -1};
+
+      fork
+        wait_readout(frame_end);
+        begin
+          while (core_edge < frame_end + 20) @(posedge clk_core);
+
+          // Peak read, two clears, two reads and one more clear, the order alternating by frame
+          for (int step = 0; step < 6; step++) begin
+            counter = step == 0 ? 0 : step == 5 ? frame % 2 : (step + frame) % 2;
+            write   = step inside {1, 2, 5};
+            timed_access(write, address[counter], next_random(), 3 + (step + frame) % 5, value, first_edge, lead_ns);
+            performed = first_edge + PERFORMED_AFTER_FIRST;
+
+            if (step == 0) begin
+              first_event[0] = performed - value / 3;
+              last_event[0]  = first_event[0] + 501;
+              latency        = first_event[0] - 5 - frame_end;
+              if (value == 0 || value % 3 != 0 || latency < 4 || latency > FIFO_ARRIVAL - 1)
+                report_error($sformatf("frame %0d: PEAK_DROPS read %0d puts the peak drops of bin b at edge T+%0d+b",
+                                       frame, value, latency));
+            end else if (write) begin
+              if (performed <= first_event[counter] || performed + 1 >= last_event[counter])
+                report_error($sformatf("frame %0d: clear of register %0d at edge T+%0d is outside the events", frame,
+                                       address[counter], performed - frame_end));
+              cleared_at[counter] = performed;
+              clears++;
+              if (lead_ns < least_lead_ns) least_lead_ns = lead_ns;
+              if (lead_ns > most_lead_ns) most_lead_ns = lead_ns;
+            end else begin
+              expected = events_counted(first_event[counter], last_event[counter], per_edge[counter],
+                                        cleared_at[counter], performed);
+              if (value !== expected)
+                report_error($sformatf("frame %0d: register %0d read %0d, %0d edges after a clear, expected %0d",
+                                       frame, address[counter], value, performed - cleared_at[counter], expected));
+            end
+          end
+        end
+      join
+
+      // After the readout
+      expected = events_counted(first_event[0], last_event[0], 3, cleared_at[0], 32'h7fff_ffff);
+      check_register(PEAK_DROPS, expected, $sformatf("frame %0d: PEAK_DROPS after the readout", frame));
+      expected      = events_counted(first_event[1], last_event[1], 1, cleared_at[1], 32'h7fff_ffff);
+      expected_late = events_counted(first_event[1], last_event[1], 1, cleared_at[1] + 1, 32'h7fff_ffff);
+      read_register(FIFO_DROPS, value);
+      if (value !== expected && value !== expected_late)
+        report_error($sformatf("frame %0d: FIFO_DROPS read %0d after a clear performed at edge T+%0d or T+%0d, expected %0d or %0d",
+                               frame, value, cleared_at[1] - frame_end, cleared_at[1] + 1 - frame_end, expected,
+                               expected_late));
+      write_register(PEAK_DROPS, 32'h0);
+      write_register(FIFO_DROPS, 32'h0);
+    end
+    $display("%0d clears on edges with events, C0 %0.3f to %0.3f ns before the next clk_core edge", clears,
+             least_lead_ns, most_lead_ns);
+
+    check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
+    idle_cycles(FIFO_CAPACITY + 8, 1'b1);
+    check_all_records_seen("FIFO drained after the clears");
+    expect_mode = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
+  // Directed test: writes to addresses without a writable register
+  // ==========================================================================
+
+  // Three chirp starts with a wrong sideband and a frame of 40 targets with
+  // det_ready low raise every drop counter. After the first frame the FIFO
+  // is full, so all 40 records are dropped.
+  task automatic raise_drop_counters(bit first, inout logic [31:0] expected[16]);
+    int target_bins[$];
+    int frame_end;
+
+    for (int i = 0; i < 3; i++) begin
+      drive_beat(1'b1, 3'(i + 1), 6'(i), {8{next_random()}}, 1'b0);
+      next_core_cycle();
+      idle_cycles(2, 1'b0);
+    end
+    spaced_bins(10, 40, target_bins);
+    send_frame(target_bins, 12000, 1'b0, first ? FIFO_CAPACITY : 0, frame_end);
+    wait_readout(frame_end);
+    expected[PEAK_DROPS]  += 120;
+    expected[FIFO_DROPS]  += first ? 40 - FIFO_CAPACITY : 40;
+    expected[FRAME_DROPS] += 3;
+    expected[STATUS]       = FIFO_CAPACITY;
+  endtask
+
+  task automatic check_all_registers(logic [31:0] expected[16], string context_text);
+    for (int address = 0; address < 16; address++) check_register(4'(address), expected[address], context_text);
+  endtask
+
+  task automatic test_register_writes();
+    logic [31:0] expected[16];
+    logic [31:0] patterns[3];
+    logic [31:0] data;
+
+    extend_watchdog(600000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(CONTROL, 32'h0, "first access after a clk_core reset");
+
+    // Settings that differ from every pattern written below
+    foreach (expected[address]) expected[address] = 32'h0;
+    expected[CONTROL]             = 32'h1;
+    expected[CFAR_SCALE]          = 32'h5a;
+    expected[MAGNITUDE_THRESHOLD] = 32'h4321;
+    expected[NOISE_FLOOR]         = 32'h123;
+    for (int address = 0; address < 4; address++) write_register(4'(address), expected[address]);
+    expect_mode = EXPECT_LIST;
+    raise_drop_counters(1'b1, expected);
+    check_all_registers(expected, "before the writes");
+
+    // STATUS and unused addresses
+    for (int address = 7; address < 16; address++) begin
+      patterns = '{32'hffff_ffff, 32'h0000_0000, next_random()};
+      foreach (patterns[p]) write_register(4'(address), patterns[p]);
+      check_all_registers(expected, $sformatf("after writes to address %0d", address));
+    end
+
+    // Each counter write clears its own counter and nothing else
+    for (int address = 4; address < 7; address++) begin
+      raise_drop_counters(1'b0, expected);
+      check_all_registers(expected, $sformatf("before a write to counter %0d", address));
+      data = address == PEAK_DROPS ? 32'h0 : address == FIFO_DROPS ? 32'hffff_ffff : expected[address];
+      write_register(4'(address), data);
+      expected[address] = 32'h0;
+      check_all_registers(expected, $sformatf("after a write of 0x%08h to counter %0d", data, address));
+    end
+
+    idle_cycles(FIFO_CAPACITY + 8, 1'b1);
+    check_all_records_seen("FIFO drained after the register writes");
+    check_register(STATUS, 32'h0, "STATUS after the FIFO drained");
+    expect_mode = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
+  // Directed test: drop counters held at saturation
+  // ==========================================================================
+
+  // Pixels that carry 3, 1, -1, 1, 3, 1, -1, 1 times an amplitude give beams
+  // 0, 2 and 6 of eight times it and exact zeros elsewhere, so the bin has
+  // three peaks and drops two
+  function automatic int triple_weight(int pixel);
+    return pixel % 4 == 0 ? 3 : pixel % 4 == 2 ? -1 : 1;
+  endfunction
+
+  // Flat over bins 5 to last_bin and empty beyond, with a three-peak bin
+  // unless triple_bin is 0. The FIFO is full, so every record is dropped.
+  task automatic send_partial_frame(int last_bin, int triple_bin, output int frame_end);
+    logic [255:0] data;
+    int           sample;
+
+    clear_samples();
+    for (int bin = 5; bin <= last_bin; bin++) begin
+      pixel0_sample[bin] = 3000;
+      pixel4_sample[bin] = 3000;
+    end
+    for (int beat = 0; beat < FRAME_BEATS; beat++) begin
+      data = sample_beat(beat / 64, beat % 64);
+      if (triple_bin > 0 && triple_bin / 8 == beat % 64) begin
+        sample = 1000 * triple_weight(beat / 64);
+        data[32 * (triple_bin % 8) +: 16] = sample[15:0];
+      end
+      drive_beat(beat == 0, 3'(beat / 64), 6'(beat % 64), data, 1'b0);
+      frame_end = core_edge + 1;
+      next_core_cycle();
+    end
+    drive_idle(1'b0);
+  endtask
+
+  task automatic check_drop_counters(logic [31:0] peak_drops, logic [31:0] fifo_drops, string context_text);
+    check_register(PEAK_DROPS, peak_drops, context_text);
+    check_register(FIFO_DROPS, fifo_drops, context_text);
+  endtask
+
+  // Flat frames drop 1506 peaks, three at each edge, and with the FIFO full
+  // 502 records, one at each edge. Partial frames stop PEAK_DROPS at 65534,
+  // so that three drops at one edge cross the limit, and FIFO_DROPS at 65534.
+  task automatic test_counter_saturation();
+    int every_bin[$];
+    int frame_end;
+
+    extend_watchdog(2500000.0);
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(FIFO_DROPS, 32'h0, "first access after a clk_core reset");
+    write_register(CFAR_SCALE, 32'h08);
+    write_register(CONTROL, 32'h1);
+    for (int bin = 5; bin <= 506; bin++) every_bin.push_back(bin);
+    expect_mode = EXPECT_LIST;
+
+    // 43 flat frames, the first filling the FIFO
+    for (int frame = 1; frame <= 43; frame++)
+      send_frame(every_bin, 3000, 1'b0, frame == 1 ? FIFO_CAPACITY : 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'd64758, 32'd21553, "after 43 flat frames");
+
+    // 258 flat bins and one three-peak bin
+    send_partial_frame(262, 400, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'd65534, 32'd21812, "PEAK_DROPS one below saturation");
+
+    // Three drops at 65534
+    send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'hffff, 32'd22314, "PEAK_DROPS saturated");
+
+    for (int frame = 1; frame <= 86; frame++) send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'hffff, 32'd65486, "PEAK_DROPS held over 86 frames");
+
+    // 48 records
+    send_partial_frame(52, 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'hffff, 32'd65534, "FIFO_DROPS one below saturation");
+
+    send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'hffff, 32'hffff, "FIFO_DROPS saturated");
+
+    // Read again while the next frame's drops are counted
+    send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+    fork
+      wait_readout(frame_end);
+      begin
+        while (core_edge < frame_end + 200) @(posedge clk_core);
+        check_drop_counters(32'hffff, 32'hffff, "saturated counters during drops");
+      end
+    join
+    check_drop_counters(32'hffff, 32'hffff, "saturated counters after another frame");
+
+    // Counting resumes after a clear
+    write_register(PEAK_DROPS, 32'h0);
+    write_register(FIFO_DROPS, 32'hffff_ffff);
+    check_drop_counters(32'h0, 32'h0, "saturated counters after a write");
+    send_frame(every_bin, 3000, 1'b0, 0, frame_end);
+    wait_readout(frame_end);
+    check_drop_counters(32'd1506, 32'd502, "one flat frame after the clear");
+
+    check_register(STATUS, FIFO_CAPACITY, "STATUS with the FIFO full");
+    idle_cycles(FIFO_CAPACITY + 8, 1'b1);
+    check_all_records_seen("FIFO drained after saturation");
+    check_register(STATUS, 32'h0, "STATUS after the FIFO drained");
+    expect_mode = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
-    if (random_state == 0) random_state = 32'h1;
-    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
-
-    start_up();
-    idle_cycles(4, 1'b1);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": begin
         run_case("workload", 1'b1, 1'b0);
         report_workload();
       end
       "random": run_case($sformatf("random_seed%0d", seed), 1'b0, 1'b0);
-      "settings", "frame_errors", "fifo_full", "chirp_tag": run_case(test_name, 1'b0, 1'b0);
+      "settings", "frame_errors", "fifo_full", "chirp_tag": run_case(name, 1'b0, 1'b0);
       "peaks": begin
         run_case("peaks", 1'b0, 1'b0);
         test_detection_margins();
@@ -1557,8 +1898,33 @@ module linlithgow_bf_tb;
       "register_port": test_register_port();
       "cfg_reset": test_cfg_reset();
       "core_reset": test_core_reset();
-      default: report_error($sformatf("unknown test %s", test_name));
+      "counter_clear": test_counter_clear();
+      "register_writes": test_register_writes();
+      "counter_saturation": test_counter_saturation();
+      default: report_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int first;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
+
+    start_up();
+    idle_cycles(4, 1'b1);
+
+    // A comma-separated list runs its tests in turn
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     idle_cycles(8, 1'b1);
     if (acks > requests_raised) report_error($sformatf("%0d acknowledges for %0d requests", acks, requests_raised));
