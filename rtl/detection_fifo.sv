@@ -53,17 +53,19 @@ module detection_fifo #(
             read_index  <= '0;
             count       <= '0;
             det_valid   <= 1'b0;
-            fifo_drops  <= '0;
         end else begin
             write_index <= ring_add(write_index, written);
             read_index  <= ring_add(read_index, 3'(take));
             count       <= count - 6'(take) + 6'(written);
             det_valid   <= take || (det_valid && !det_ready);
-            fifo_drops  <= dropped;
         end
     end
 
     assign level = count + 6'(det_valid);
+
+    // FIFO_DROPS rises at the edge at which the records are dropped, so a
+    // clearing write at that edge wins
+    assign fifo_drops = dropped;
 
     // ------------------------------------------------------------------------
     // Write ports
