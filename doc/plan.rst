@@ -350,9 +350,10 @@ crossing and the clock entry sit on the south edge near the east column.
 
 Spectra pins lie on the west edge beside the tiers, detection pins on the east edge beside the output register,
 and clocks, resets, register port and test pins on the south edge. The pin order is given in the Linlithgow-BF
-Integration Notes, section 2. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes that cross
-the banks' Metal4 supply straps, and TopMetal1 stripes that are the block's supply pins. TopMetal2 stays free for
-the chip.
+Integration Notes, section 2. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 stripes over the
+banks only, which cross the banks' Metal4 supply straps, and TopMetal1 stripes that are the block's supply pins. The
+rails join the TopMetal1 stripes directly through stacked vias. TopMetal2 belongs to the chip, whose straps feed the
+block where they cross the TopMetal1 stripes (Linlithgow-BF Integration Notes, section 7).
 
 --------------------
 11 Sizes and margins
@@ -509,6 +510,12 @@ registers, because the sign-off RTL reader took the unpacked array, written thro
 memory with many write clocks and could not map it. A later RTL change needs a reason from a run record, a review
 finding or a failing test. The synthesis count run and the routed runs of section 13 were made before that last
 change and have not been repeated on the frozen RTL.
+
+One change was made after the freeze, at commit 7768c47. The bench test of a drop counter event at the edge of its
+clearing write failed on FIFO_DROPS, which read 445 where the interface description allows 443 or 444, because the
+detection FIFO registered its drop count and so raised the counter one edge after the drop. The FIFO now gives the
+count at the edge of the drop, which removes three flops. Every routed figure of section 13 from run signoff_4 on
+comes from the RTL with this change.
 
 -------------------
 13 Sign-off figures
