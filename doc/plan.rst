@@ -577,3 +577,71 @@ Utilization at the floorplan and after routing   53.0% and 55.9%                
 
 DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
 the bank pins, since the macro abstract carries no antenna figures. The automotive ECO has not been started.
+
+----------------------
+14 Automotive stepping
+----------------------
+
+14.1 The ECO
+~~~~~~~~~~~~
+
+The automotive stepping is the base revision after a timing-only ECO on its routed database, for a hold uncertainty
+of 60 ps and a maximum transition of 0.9 ns on core nets (section 13). The base RTL, constraints and flow are not
+changed, so ``make`` rebuilds the base database, and the ECO is a stage of its own that starts from it. It takes
+these steps:
+
+1. The base database is read with the constraints of both modes and the stepping's uncertainty and transition, and
+   extracted by the flow.
+2. Flops, latches, clock gates, every cell that drives a clock net, and the banks are marked untouchable. The scan
+   enable and test mode trees, which the base holds whole, are released, and the case analysis on ``scan_en`` and
+   ``test_mode`` is lifted while slew is repaired, because the timer gives a constant net no slew.
+3. Slew is repaired in up to four rounds. A cell that the repair enlarges keeps its base place if the larger cell
+   fits there, and otherwise gets its base size back and is marked untouchable, so that the next round buffers its
+   net instead. The case analysis is then restored.
+4. Hold is repaired at the failing endpoints only, with no margin.
+5. Only new cells are legalized, every base cell being locked. The fillers that were taken out go back where
+   nothing new stands, and the gaps are filled again.
+6. Only the nets whose pins changed lose their wires, and they are routed again incrementally. Antennas are checked,
+   and the database, DEF, netlist, SPEF and merged GDS are written. The hand-off views give the stepping's SPEF at
+   both corners.
+
+14.2 Budgets
+~~~~~~~~~~~~
+
+The stepping's budgets and the reasons for their values are given in the table.
+
+==============================  =====================  =========================================================
+Budget                          Value                  Reason
+==============================  =====================  =========================================================
+Slew target of the repair       0.675 ns               0.9 ns less 25%, because sign-off read the worst base pin
+                                                       14% slower than the flow's extraction (1.186 ns against
+                                                       1.04 ns, run eco_1)
+Instances touched               1,405 (3%)             3% of the base's 46,859 placed standard cells, fill cells
+                                                       aside, counting added, resized and removed cells
+Hold and delay cells            under 10% of area      of standard-cell area after the ECO, the base's included
+Hold repair margin              0                      the base held 0.099 ns at 60 ps of uncertainty (run eco_3)
+Base cells moved or removed     0                      only sizes and buffers may differ from the base
+==============================  =====================  =========================================================
+
+The kept cells, the count of touched cells and the hold-cell share are measured by the project's ECO budget check
+on the two final DEFs. Slack, transition, the frozen cells, clock tree, logic and placement are judged by sign-off
+at the stepping's level.
+
+14.3 Figures
+~~~~~~~~~~~~
+
+The table compares the two revisions on the layout of the RTL with the change of section 12.2 (run eco_3, partial
+sign-off of the stepping).
+
+================================  ================  ================
+Figure                            Base              Stepping
+================================  ================  ================
+Setup slack, ``func``, slow       +0.610 ns         +0.732 ns
+Hold slack at 60 ps, fast         +0.099 ns         +0.107 ns
+Worst transition, slow            1.036 ns          0.764 ns
+Pins over 0.9 ns, slow            66                0
+Cells added, resized, removed     --                60, 11, 0
+Instances touched                 --                71 (0.15%)
+Hold and delay cells, area share  2.01%             2.01%
+Nets rerouted                     --                213
+================================  ================  ================
