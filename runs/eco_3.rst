@@ -43,5 +43,6 @@ Cells touched                     --         71 (0.15%)
 Hold and delay cells, area share  2.01%      2.01%
 ================================  =========  ==========
 
-The new base's own setup slack under its own limits fell from +0.791 ns (signoff_3) to +0.610 ns, on the bank read
-path. The whole sign-off of both revisions is run signoff_4.
+The new base's own setup slack under its own limits fell from +0.791 ns (signoff_3) to +0.610 ns, now on a path
+from the read rotator into the spatial FFT (``u_read_rotator.beat_pixels[33]`` to
+``u_spatial_fft.stage1_twiddle1_imag[16]``), because the placement moved. The whole sign-off of both revisions is run signoff_4.
