@@ -30,7 +30,7 @@ def strip_ports(text, ports):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages")
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--wall", type=int, default=3600)
@@ -45,10 +45,15 @@ def main():
     netlist = Path(arguments.netlist).read_text()
     (inputs / "net.v").write_text(strip_ports(netlist, REMOVED_PORTS))
 
+    # Synthesis stages guide a proof against the RTL, and a netlist against
+    # a netlist needs none
     stages = inputs / "stages"
     if stages.exists():
         shutil.rmtree(stages)
-    shutil.copytree(Path(arguments.stages).resolve(), stages)
+    hints = []
+    if arguments.stages:
+        shutil.copytree(Path(arguments.stages).resolve(), stages)
+        hints = ["hints: ['in/stages']"]
 
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in arguments.lib)
     job = [
@@ -66,7 +71,7 @@ def main():
         # and crossings are left to the crossing check of sign-off
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: ['in/stages']",
+        *hints,
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
         "report_json: 'report.json'",

@@ -57,15 +57,17 @@ layout = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # ----------------------------------------------------------------------------
 
 # The checker refuses paths through links, so it works in the real folder
-# behind build/, with its inputs one folder below.
-# $(call equivalence,NETLIST,STAGES,WORK_DIR,INTERPOLATORS,RTL)
+# behind build/, with its inputs one folder below. The reference is written
+# from the RTL with INTERPOLATORS given, or else from a netlist. Synthesis
+# stages guide the search where they are given.
+# $(call equivalence,NETLIST,STAGES,WORK_DIR,INTERPOLATORS,RTL or REFERENCE_NETLIST)
 define equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
-	gatesyn ref --top linlithgow_bf -G INTERPOLATORS=$(4) \
+	gatesyn ref --top linlithgow_bf $(if $(4),-G INTERPOLATORS=$(4)) \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
 		--remove-port scan_out --findings $(3)/in/ref.findings \
 		-o $(3)/in/ref.v $(5) > $(3)/ref.log 2>&1
-	python3 tools/equivalence_job.py --netlist $(1) --stages $(2) --work $(3) \
+	python3 tools/equivalence_job.py --netlist $(1) $(if $(2),--stages $(2)) --work $(3) \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --threads $(THREADS)
 	cd $(3) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
