@@ -6,7 +6,8 @@
 eco_1
 =====
 
-The first ECO script on the base layout of commit 008b065 repaired slew to 10% below 0.9 ns with the flow's own
+The first ECO script, uncommitted on top of commit 6c73dfe and committed in its final form at bf57046, ran on the
+base layout of commit 008b065. It repaired slew to 10% below 0.9 ns with the flow's own
 extraction, then legalized every new and resized cell. The flow's extraction read the worst base pin at 1.04 ns,
 where sign-off read 1.186 ns, so the margin was raised to 25% before the first sign-off trial. That run resized 22
 cells and added 18 buffers. Sign-off (``--only slack,electrical,frozen,routing,antenna,placement``) gave these lines.
