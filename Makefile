@@ -34,7 +34,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts route final gds report picture formal equiv equiv-synth floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture formal equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
 
 all: place
 
@@ -135,12 +135,30 @@ floorplan-check: $(CHECK_PLACED)
 
 EQUIV_DIR := $(shell readlink -f $(BUILD))/equiv
 
-# The last netlist of the flow against the RTL
-equiv: $(PLACED_NETLIST)
-	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(INTERPOLATORS),$(RTL))
+# Netlists of the proofs. Give other files here, never as FINAL_NETLIST and
+# the like, which would make the layout rules rebuild them. The stepping's
+# netlist is named in full, because its section comes later.
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_FINAL_NETLIST ?= $(FINAL_NETLIST)
+EQUIV_ECO_NETLIST   ?= $(BUILD)/eco/final.v
 
-equiv-synth: $(SYNTH_NETLIST)
-	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(INTERPOLATORS),$(RTL))
+# The last netlist of CI's flow against the RTL
+equiv: $(PLACED_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/placed,$(INTERPOLATORS),$(RTL))
+
+equiv-synth: $(EQUIV_SYNTH_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/synth,$(INTERPOLATORS),$(RTL))
+
+# Routed netlists of both revisions against the RTL
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/final,$(INTERPOLATORS),$(RTL))
+
+equiv-eco: $(EQUIV_ECO_NETLIST)
+	$(call equivalence,$<,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/eco,$(INTERPOLATORS),$(RTL))
+
+# The stepping against the routed base, which is the reference here
+equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
+	$(call equivalence,$<,,$(EQUIV_DIR)/eco_base,,$(word 2,$^))
 
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
