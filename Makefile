@@ -229,8 +229,10 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) \
 	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
 
-# Checks that span both revisions, and the hand-off views
-REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power
+# Checks that span both revisions, the hand-off views and the proofs of the
+# routed netlists
+REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
+	equiv-synth equiv-final equiv-eco equiv-eco-base
 
 .PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
 

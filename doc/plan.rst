@@ -552,31 +552,32 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
 
-The base revision is signed off: run signoff_3, a ``make signoff`` from a clean checkout of commit 31f7457, ended
-in SIGNOFF PASS, and every check of the project passed in it. The figures below come from that run, from the
-sign-off command unless the project's own check is named, and with extracted parasitics.
+Both revisions are signed off: run signoff_4, a ``make signoff`` from a clean checkout of commit d4c013a, ended in
+SIGNOFF PASS at both levels, and every check of the project passed on both layouts. The figures below come from
+that run, from the sign-off command unless the project's own check is named, and with extracted parasitics. Those
+of the automotive stepping are given in section 14.3.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
 ===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.791 ns, TNS 0                     signoff_3
-Hold slack, worst mode and corner                0.106 ns, fast corner               signoff_3
-Worst transition, slow corner                    1.186 ns, no pin over 1.2 ns        signoff_3
-``clk_core`` insertion, slow corner (own check)  2.427 ns                            signoff_3
-``clk_core`` skew, every sink (own check)        0.374 ns                            signoff_3
-Port register spread about the mean (own check)  0.288 ns                            signoff_3
-Hold cells, share of cell area                   2.2%                                route_6
-Idle standard-cell power (own check)             8.5% of full load                   signoff_3
-Static IR drop, VDD and VSS                      0.149% and 0.115%                   signoff_3
-Latency and ``frame_cycles``                     22 cycles and 512                   signoff_3
-Global route overflow and router violations      0 and 0                             route_6
-DRC, LVS, antenna                                pass                                signoff_3
-Core and die area                                3.800 and 3.886 mm^2                signoff_3
-Utilization at the floorplan and after routing   53.0% and 55.9%                     signoff_3
+Setup slack, ``func``, slow corner               0.610 ns, TNS 0                     signoff_4
+Hold slack, worst mode and corner                0.119 ns, fast corner               signoff_4
+Worst transition, slow corner                    1.036 ns, no pin over 1.2 ns        signoff_4
+``clk_core`` insertion, slow corner (own check)  2.082 ns                            signoff_4
+``clk_core`` skew, every sink (own check)        0.248 ns                            signoff_4
+Port register spread about the mean (own check)  0.165 ns                            signoff_4
+Hold cells, share of cell area (own check)       2.01%                               signoff_4
+Idle standard-cell power (own check)             7.8% of full load                   signoff_4
+Static IR drop, VDD and VSS, chip feed points    0.182% and 0.164%                   signoff_4
+Latency and ``frame_cycles``                     22 cycles and 512                   signoff_4
+Router violations                                0                                   signoff_4
+DRC, LVS, antenna                                pass                                signoff_4
+Core and die area                                3.789 and 3.875 mm^2                signoff_4
+Utilization at the floorplan and after routing   53.1% and 55.9%                     signoff_4
 ===============================================  ==================================  ====================
 
 DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
-the bank pins, since the macro abstract carries no antenna figures. The automotive ECO has not been started.
+the bank pins, since the macro abstract carries no antenna figures.
 
 ----------------------
 14 Automotive stepping
@@ -630,8 +631,9 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions on the layout of the RTL with the change of section 12.2 (run eco_3, partial
-sign-off of the stepping).
+The table compares the two revisions on the layout of the RTL with the change of section 12.2. The figures are those
+of run eco_3, a partial sign-off, and run signoff_4 gave the same values for the stepping. The base's transition and
+hold are taken here under the stepping's limits.
 
 ================================  ================  ================
 Figure                            Base              Stepping

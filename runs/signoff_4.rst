@@ -34,7 +34,7 @@ Cells added, resized, removed               --                    60, 11, 0
 Nets rerouted                               --                    213
 Line and branch coverage                    100% and 100%         100% and 100%
 Mutants caught, all and control             30 of 30, 20 of 20    30 of 30, 20 of 20
-RTL compare points on random cycles         232 of 24,214         232 of 24,214
+RTL compare points on random cycles         232 of 24,214         231 of 24,214
 ==========================================  ====================  ====================
 
 The IR drop is fed from the chip grid's 519 VDD and 496 VSS feed points. Coverage excludes the default branch of

@@ -6,62 +6,108 @@ buffer of sixteen 512x32 SRAMs, forms eight beams with a spatial FFT, finds targ
 range, refines beam peaks by parabolic interpolation and sends 48-bit detection records on a valid/ready stream. A
 register port on its own 25 MHz clock holds the CFAR settings and the drop counters.
 
-<img src="runs/signoff_3.png" alt="Routed layout of run signoff_3" width="420">
+<img src="runs/signoff_4.png" alt="Routed layout of the base revision, run signoff_4" width="420">
 
-The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. The specification, the
-interface description (ports, registers, frame rules and resets), the integration notes and the design review are in
-doc/.
+The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
+revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
+repairs transition to 0.9 ns and holds 60 ps of hold uncertainty, with the clock tree, the banks and every flop
+unchanged. The specification, the interface description (ports, registers, frame rules and resets), the
+integration notes and the design review are in doc/.
 
 ## Status
 
-The layout built by `make signoff` from a clean checkout of commit 31f7457 is **signed off**: run signoff_3 ended
-with `SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every
-project check passed (record of run signoff_3 in runs/). The record check was not applicable in that run because it wrote the
-figures that later runs are compared with (runs/signoff.csv). Nothing is open, so there is no pending list.
+Both revisions are **signed off**. Run signoff_4, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout
+of commit d4c013a, ended in SIGNOFF PASS at both levels, and every project check passed on both layouts (record of
+run signoff_4 in runs/).
 
-The RTL is frozen at commit 1c78ba2, declared in the specification, section 12.2. No RTL has changed since. A later
-RTL change needs a reason from a report, a review or a failing test, and this section will name it.
+    SIGNOFF PASS linlithgow_bf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS linlithgow_bf_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The hold and transition ECO for the automotive stepping has not started.
+Nothing is open, so there is no pending list.
+
+The RTL was frozen at commit 1c78ba2. One change followed, at commit 7768c47, for a failing test: the bench test of
+a drop counter event at the edge of its clearing write found that FIFO_DROPS counted a drop one edge late, so the
+event survived the clear, against the Linlithgow-BF Port and Register Interface, section 4.2. The detection FIFO now
+gives its drop count at the edge of the drop. The specification, section 12.2, describes the change.
 
 ## Targets and results
 
-Each figure names the run that made it. The table of runs and the record of each run are in runs/.
+Each figure names the run that made it, all from run signoff_4 at commit d4c013a unless another is named. The table
+of runs and the record of each run are in runs/.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Base | Automotive stepping |
 |---|---|---|---|
-| Throughput, `frame_cycles` | 512 | 512 | sign-off bench `test=workload`, signoff_3, 31f7457 |
-| Bank read to record latency | 24 cycles | 22 cycles | sign-off bench `test=workload`, signoff_3, 31f7457 |
-| Logic cells (planned about 32,000) | 64,000, twice the planned count (sign-off size check, limit `cells = 42667` times 1.5) | 34,473 at `INTERPOLATORS = 1`, buffers and ties aside | sign-off size, signoff_3, 31f7457 |
-| Setup slack, slow corner, `func` | 0 ns | +0.791 ns | signoff_3, 31f7457 |
-| Hold slack, every corner and mode | 0 ns | +0.106 ns (fast corner, bank address pin) | signoff_3, 31f7457 |
-| Max transition | 1.2 ns | 1.186 ns worst, 0 pins over | signoff_3, 31f7457 |
-| clk_core insertion / skew | 3.0 / 0.6 ns | 2.427 / 0.374 ns | own clock check on sign-off parasitics, signoff_3 |
-| Port register spread about the mean | 0.3 ns | 0.288 ns | own clock check, signoff_3 |
-| Idle power against full load | 15% | 8.5% (3.98 of 46.70 mW, standard cells) | own power check, signoff_3 |
-| Utilization, floorplan / final | 53% +/- 2 | 53.0% / 55.9% | own utilization check, signoff_3 |
-| Floorplan aspect | 1.4:1 | 1.399 | floorplan check, CI at 95baf96 |
-| Placed setup slack | about -0.42 ns or better | +0.76 ns, TNS 0 | CI placement, 95baf96 |
-| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | sign-off mutants, signoff_3 |
-| Line and branch coverage | 90% | 99.8% / 99.1% | sign-off coverage, signoff_3 |
-| Core / die area | | 3.800 / 3.886 mm^2 | signoff_3 |
-| DRC, LVS, routing, antenna, grid, IR drop | clean | pass | signoff_3, 31f7457 |
+| Throughput, `frame_cycles` | 512 | 512 | 512 |
+| Bank read to record latency | 24 cycles | 22 cycles | 22 cycles |
+| Logic cells (planned about 32,000) | 64,000 | 34,509, buffers and ties aside | same netlist |
+| Setup slack, slow corner | 0 ns | +0.610 ns | +0.732 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.119 ns | +0.107 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.036 ns | 0.764 ns |
+| Instances touched by the ECO | 3% of 46,859 | | 71 (0.15%): 60 added, 11 resized, 0 removed (own ECO budget check) |
+| Hold and delay cells, area share | under 10% | 2.01% | 2.01% (own ECO budget check) |
+| clk_core insertion / skew | 3.0 / 0.6 ns | 2.082 / 0.248 ns | 2.084 / 0.249 ns (own clock check) |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.165 ns | 0.174 ns (own clock check) |
+| Idle power against full load | 15% | 7.8% (3.65 of 46.96 mW) | 7.8% (3.65 of 47.02 mW) (own power check) |
+| Static IR drop, VDD / VSS, from the chip grid's feed points | 3% | 0.182% / 0.164% | 0.182% / 0.164% |
+| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 55.9% | 53.1% / 55.9% (own utilization check) |
+| Floorplan aspect | 1.4:1 | 1.401 | same outline |
+| Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline |
+| Workload power, typical corner | | 129.9 mW | 130.0 mW |
+| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Line and branch coverage | 90% | 100% / 100% | 100% / 100% |
+| DRC, LVS, routing, antenna, grid | clean | pass | pass |
+
+Coverage leaves out the default branch of the configuration write decode, which the configuration clock gate makes
+unreachable, with that reason in the sign-off settings.
+
+## Equivalence
+
+The routed netlist of each revision is proved equal to the RTL by full proofs alone. A proof passes only when the
+checker exits with 0, so an undecided point or a time-out fails it. `make signoff` runs every proof in the table,
+and the results below are those of run signoff_5. The sign-off command's rtl check, which rests some registers on
+random cycles (see the known limits), is not part of this chain.
+
+| Proof | Run by | Compare points |
+|---|---|---|
+| RTL = synthesized netlist | `make equiv-synth` | 82 outputs, 297 register words, 2,496 SRAM pins |
+| synthesized = routed base | sign-off equiv check, level `linlithgow_bf` | 82 outputs, 7,212 registers with clocks and resets, 2,496 SRAM inputs |
+| RTL = routed base | `make equiv-final` | as for `equiv-synth` |
+| routed base = routed stepping | `make equiv-eco-base` | 82 outputs, 36,357 register pins, 3,717 SRAM and antenna diode pins |
+| RTL = routed stepping | `make equiv-eco` | as for `equiv-synth` |
+| synthesized = routed stepping | sign-off equiv check, level `linlithgow_bf_eco` | as for the base |
+
+The base is covered directly by `equiv-final`, and again through the synthesized netlist. The stepping is covered
+directly by `equiv-eco`, through the base by `equiv-eco-base`, and through the synthesized netlist by sign-off. Each
+of the four project targets was seen to fail on a copy of its netlist with one NAND gate of a CFAR beam changed to
+a NOR gate. The CFAR detect and reference-level registers that the rtl check leaves to random cycles are compare
+points of these proofs.
+
+The proofs hold `scan_en` at 0 and leave out the scan outputs, and compare the SRAMs at their pins only. With two
+asynchronous clocks the checker's control rule is off, so glitches on clocks and resets and the crossings are not
+looked for. The proofs against the RTL do not pair registers one to one: every behaviour of the netlist from any
+power-up is shown to be one of the RTL from some power-up, at the outputs, registers and SRAM pins. Fill cells are
+dropped and antenna diodes are not judged.
 
 ## Known limits of the checks
 
-- The sign-off command's RTL check rests 374 of its 24,223 compare points, in the CFAR beams' detect and
-  reference-level registers, on 20,000 random cycles rather than on a proof. The equivalence of the placed netlist
-  in CI is a full proof.
-- The RTL and netlist comparisons hold `scan_en` at 0 and leave out the scan outputs; the scan shift check covers the
+- The sign-off command's RTL check rests 232 of its 24,214 compare points (231 for the stepping), in the CFAR beams'
+  detect and reference-level registers and the spatial FFT's second stage, on 20,000 random cycles rather than on a
+  proof (run signoff_4). Synthesis already keeps every register under its own name, and these registers are fed by
+  fused adder trees. The chain of proofs in the section above covers them without a random step.
+- The RTL and netlist comparisons hold `scan_en` at 0 and leave out the scan outputs. The scan shift check covers the
   chains.
-- DRC and LVS treat the SRAM as a black box, and DRC did not check density. IR drop is static. Power leaves glitches
-  out. The crossing check is structural: pulse widths and data stability rest on the bench.
+- DRC and LVS treat the SRAM as a black box, and DRC did not check density. IR drop is static, and the chip's
+  TopVia2 arrays at the feed points are not counted. Power leaves glitches out. The crossing check is structural:
+  pulse widths and data stability rest on the bench.
 - The corner-turn proofs take the SRAM as an abstract memory.
-- The bench lets the start-up resets fall twice, which two-state simulation needs. The drop counters' clear-wins
-  rule is not tested at the ports, and PEAK and FIFO saturation are exercised by the bench only.
-- Line 72 of the register file (one case branch) is not covered.
-- The spread of the 316 port registers about the mean clock arrival, 0.288 ns, is only 12 ps inside the project's own
-  bound of 0.3 ns (run signoff_3); the sign-off port skew limit of 0.5 ns is met at 0.175 ns.
+- The bench lets the start-up resets fall twice, which two-state simulation needs.
+- The bench test of the clear-wins rule sees PEAK_DROPS only through reads, because the interface description
+  gives no edge for a peak drop, and it assumes that reads and writes take the same number of edges after the
+  register port's request is captured.
+- The ECO repairs transition with the flow's own extraction, which reads slews about 14% lower than sign-off's, so
+  its target is 25% below 0.9 ns. Sign-off judges the result.
+- The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
+  budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
 
 ## Building and testing
 
@@ -71,14 +117,25 @@ The test command is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, synthesis, the floorplan and
 placement, the floorplan check and its self-test, the equivalence of the placed netlist with the RTL, and the sign-off
-command's early checks on the placed DEF. `.ci/run` installs what it needs and calls it.
+command's early checks of both revisions' configurations on the placed DEF. `.ci/run` installs what it needs and
+calls it.
 
-    make signoff
+    make -j2 signoff THREADS=8 SIGNOFF_JOBS=7
 
-rebuilds the layout from a clean checkout to GDS, runs the full sign-off and then the project's own checks (scan shift
-through all nine chains, four-state outputs after reset, idle against full-load power, clock insertion and skew,
-utilization, and the floorplan rules of CI), each with a self-test that must fail its check. `make signoff SIGNOFF_FLAGS=--record` also writes the run's main figures into runs/signoff.csv, to be
-committed when a change moves them. `make formal` runs the corner-turn proofs, which are outside CI.
+rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, and judges both
+levels side by side. It then runs the project's own checks on both layouts (scan shift through all nine chains,
+four-state outputs after reset, idle against full-load power, clock insertion and skew, utilization, and the
+floorplan rules of CI), each with a self-test that must fail its check, then the ECO budget check, the check of the
+feed points against the layout, and the hand-off views with their read-back check. The layout's results depend on
+its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each level's main
+figures into runs/signoff.csv, to be committed when a change moves them.
+
+    make eco
+    make views
+
+build the stepping alone and the hand-off views of both revisions, whose use is described in the integration notes,
+section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make formal` runs the
+corner-turn proofs, which are outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in the tools notes in tools/. Everything that names those tools lives in tools/.
