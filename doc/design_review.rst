@@ -131,4 +131,5 @@ reference sums within 22 bits), the peak rule (D at least 1, fraction from -31 t
 latency count, the SRAM timing figures against the kit's Liberty, the channel demand (about 280 of 570 tracks), the
 reach of the clock insertion, the spectra and register port budgets, and the idle power (about 7% of full load).
 Static IR drop and the ECO's limit of 3% of instances could not be judged from the plan and are left to the
-sign-off runs.
+sign-off runs. Run signoff_4 measured them at 0.182% on VDD and 0.164% on VSS from the chip grid's feed points, and
+71 instances touched (0.15%).
