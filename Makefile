@@ -431,4 +431,5 @@ feed-points-check:
 # ----------------------------------------------------------------------------
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/counts $(EQUIV_DIR) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/function
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(VIEWS_DIR) $(BUILD)/counts $(EQUIV_DIR) \
+		$(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco.early $(BUILD)/signoff/function
