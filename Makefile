@@ -171,6 +171,7 @@ early: $(PLACED_DEF)
 # Lock, design, bench, coverage and mutants on the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP)_eco.toml --only lock --out $(BUILD)/signoff/function_eco -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 
@@ -432,4 +433,5 @@ feed-points-check:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(VIEWS_DIR) $(BUILD)/counts $(EQUIV_DIR) \
-		$(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco.early $(BUILD)/signoff/function
+		$(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco.early $(BUILD)/signoff/function \
+		$(BUILD)/signoff/function_eco
