@@ -31,6 +31,7 @@ eco_1        6c73dfe  ECO         0.78   0.00  0.09   --        0    3.800      
 eco_2        bf57046  ECO         0.79   0.00  0.09   --        0    3.800      --
 eco_3        7768c47  ECO         0.73   0.00  0.11   --        0    3.789      55.9%
 signoff_4    d4c013a  sign-off    0.61   0.00  0.12   --        0    3.789      55.9%
+signoff_5    e918295  release     0.61   0.00  0.12   --        0    3.789      55.9%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -38,6 +39,7 @@ judged the IR drop of the signoff_3 layout from the chip grid's feed points. The
 stepping, whose hold column is taken at 60 ps of uncertainty. Run eco_0 measured the base layout against the
 stepping's limits, eco_1 and eco_2 were the first ECO runs on it, and eco_3 ran the ECO on the layout of the RTL
 changed at commit 7768c47. Run signoff_4 judged both revisions from a clean checkout, and its row gives the base.
-The stepping's figures in that run are +0.73 ns setup and +0.11 ns hold at 60 ps.
+The stepping's figures in that run are +0.73 ns setup and +0.11 ns hold at 60 ps. Run signoff_5 repeated it on
+the release commit and added the release bars of both levels, with the same figures.
 
 A dash marks a figure that the run did not produce.

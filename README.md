@@ -16,12 +16,13 @@ integration notes and the design review are in doc/.
 
 ## Status
 
-Both revisions are **signed off**. Run signoff_4, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout
-of commit d4c013a, ended in SIGNOFF PASS at both levels, and every project check passed on both layouts (record of
-run signoff_4 in runs/).
+Both revisions are **signed off** and released as **release 1.0**, tag `v1.0` on commit e918295. Run signoff_5,
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout of that commit, ended in SIGNOFF PASS at both
+levels, and every project check passed on both layouts. `signoff run --release` then passed on both
+configurations (record of run signoff_5 in runs/).
 
-    SIGNOFF PASS linlithgow_bf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS linlithgow_bf_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS linlithgow_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS linlithgow_bf_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Nothing is open, so there is no pending list.
 
@@ -32,8 +33,8 @@ gives its drop count at the edge of the drop. The specification, section 12.2, d
 
 ## Targets and results
 
-Each figure names the run that made it, all from run signoff_4 at commit d4c013a unless another is named. The table
-of runs and the record of each run are in runs/.
+Each figure comes from run signoff_4 at commit d4c013a and was found equal in the release run signoff_5 at commit
+e918295, whose layouts are the same. The table of runs and the record of each run are in runs/.
 
 | Target | Limit | Base | Automotive stepping |
 |---|---|---|---|
@@ -108,6 +109,13 @@ dropped and antenna diodes are not judged.
   its target is 25% below 0.9 ns. Sign-off judges the result.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
+
+## Release 1.0
+
+Release 1.0 is commit e918295, tagged `v1.0`. It holds both revisions: the base for the industrial customer and the
+automotive stepping. Its hand-off views are built by `make views` from a checkout of the tag and described in the
+integration notes, section 8. Every figure of this README was compared with run signoff_5 before the tag was set.
+Commits after the tag change only records and documents.
 
 ## Building and testing
 
