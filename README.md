@@ -115,7 +115,7 @@ dropped and antenna diodes are not judged.
 Release 1.0 is commit e918295, tagged `v1.0`. It holds both revisions: the base for the industrial customer and the
 automotive stepping. Its hand-off views are built by `make views` from a checkout of the tag and described in the
 integration notes, section 8. Every figure of this README was compared with run signoff_5 before the tag was set.
-Commits after the tag change only records and documents.
+Commits after the tag change only records, documents, CI and `make clean`.
 
 ## Building and testing
 
