@@ -106,7 +106,12 @@ dropped and antenna diodes are not judged.
   gives no edge for a peak drop, and it assumes that reads and writes take the same number of edges after the
   register port's request is captured.
 - The ECO repairs transition with the flow's own extraction, which reads slews about 14% lower than sign-off's, so
-  its target is 25% below 0.9 ns. Sign-off judges the result.
+  its target is 25% below 0.9 ns. Sign-off judges the result. The flow's extraction, and so the layout's own SPEF,
+  takes the platform's via resistance, a tenth of the technology LEF's. The hand-off views extract with the LEF's
+  values, from rules that hold one corner, and scale the capacitance for the slow and fast corners.
+- Synthesis keeps two configuration register bits (`u_register_file.cfar_scale[4]` and `[5]`) inverted although it
+  is told to keep every register's polarity. The sign-off equiv and rtl checks and the proofs of the routed
+  netlists pass with them.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
 
