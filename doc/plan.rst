@@ -555,7 +555,8 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 Both revisions are signed off: run signoff_4, a ``make signoff`` from a clean checkout of commit d4c013a, ended in
 SIGNOFF PASS at both levels, and every check of the project passed on both layouts. The figures below come from
 that run, from the sign-off command unless the project's own check is named, and with extracted parasitics. Those
-of the automotive stepping are given in section 14.3.
+of the automotive stepping are given in section 14.3. Run signoff_5, the same make target on release commit
+e918295 followed by the release bars of both levels, passed with the same figures.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
