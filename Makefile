@@ -171,7 +171,7 @@ early: $(PLACED_DEF)
 # Lock, design, bench, coverage and mutants on the RTL
 function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
-	signoff run signoff/$(TOP)_eco.toml --only lock --out $(BUILD)/signoff/function_eco -j $(THREADS)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design --out $(BUILD)/signoff/function_eco -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 

@@ -128,7 +128,7 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock check of both configurations and its design, bench, coverage and mutant checks
+It runs the sign-off command's lock and design checks of both configurations and its bench, coverage and mutant checks
 on the RTL, synthesis, the floorplan and placement, the floorplan check and its self-test, the equivalence of the
 placed netlist with the RTL, and the sign-off command's early checks of both configurations on the placed DEF.
 `.ci/run` installs what it needs and calls it.
