@@ -10,7 +10,7 @@ register port on its own 25 MHz clock holds the CFAR settings and the drop count
 
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
-repairs transition to 0.9 ns and holds 60 ps of hold uncertainty, with the clock tree, the banks and every flop
+repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
 unchanged. The specification, the interface description (ports, registers, frame rules and resets), the
 integration notes and the design review are in doc/.
 
