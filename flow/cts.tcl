@@ -60,8 +60,12 @@ foreach {value cell pin} $tie_cells {
 set leaves {}
 set old_cells {}
 set old_nets {}
+# Spare groups keep their own tie cells
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
+    if {[string match "$spare_prefix*" [$inst getName]]} {
+        continue
+    }
     foreach {value tie_cell pin} $tie_cells {
         if {$cell ne $tie_cell} {
             continue

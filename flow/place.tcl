@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
@@ -82,6 +83,13 @@ foreach bank [$block getInsts] {
     }
 }
 puts "place: $anchored bank output loads put at their pins"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Placed once the chains are stitched, so that no spare joins one, and fixed,
+# so that legalization moves the logic around them
+spare_place_groups
 
 # ----------------------------------------------------------------------------
 # Scan enable tree

@@ -110,6 +110,37 @@ set place_density         0.60
 set place_seed            1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# One group: the design's scan flop with reset, its clock gate and its
+# commonest functions, with a buffer to drive a long fix net. The plan's
+# figures are in the specification's floorplan section.
+set spare_prefix          spare_
+set spare_cells {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_slgcp_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_a22oi_1   1
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    1
+    sg13g2_inv_1     2
+    sg13g2_xnor2_1   1
+    sg13g2_a21oi_1   1
+    sg13g2_buf_2     1
+}
+# Every spare input, clock pins included, is tied low
+set spare_tie_cell        {sg13g2_tielo L_LO}
+set spare_tie_fanout      8
+set spare_group_rows      3
+# Manhattan distance from any logic cell to the centre of a group; groups are
+# placed for the reach less the margin, which legalization may take
+set spare_reach           250.0
+set spare_margin          15.0
+# Rows beside a bank's pin edge stay clear
+set spare_pin_clearance   20.0
+set spare_search_step     4.8
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 set report_path_count     10
