@@ -31,8 +31,8 @@ report_check_types -max_slew -violators -scenes {func_slow shift_slow}
 # ----------------------------------------------------------------------------
 # Cells that the stepping keeps
 # ----------------------------------------------------------------------------
-# Flops, clock gates, the clock tree and the banks are neither resized nor
-# moved, so their nets are mended by buffering only.
+# Flops, clock gates, the clock tree, the banks and the spare cells are
+# neither resized nor moved, so their nets are mended by buffering only.
 set block [ord::get_db_block]
 set sequential_masters {}
 foreach cell [get_lib_cells -filter "is_sequential == true" */*] {
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     if {[$master isFiller] || [$master getType] ne "CORE"} {
         continue
     }
-    if {[$master getName] in $sequential_masters} {
+    if {[$master getName] in $sequential_masters || [string match "$spare_prefix*" [$inst getName]]} {
         lappend kept $inst
         continue
     }
@@ -77,7 +77,7 @@ foreach inst $kept {
     set_dont_touch [get_cells [$inst getName]]
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" || [string match "$spare_prefix*" [$net getName]]} {
         set_dont_touch [get_nets [$net getName]]
     }
 }
@@ -89,7 +89,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
         continue
     }
-    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
 # ----------------------------------------------------------------------------
@@ -177,6 +177,8 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
                 incr reverted
             }
         }
+        # A moved cell may have taken another row's orientation
+        $inst setOrient [lindex $place 3]
         $inst setLocation [lindex $place 1] [lindex $place 2]
     }
     puts "eco: round $round, [llength $resized] resized in place, $reverted given back their size"
@@ -197,6 +199,7 @@ report_scene_slack
 # Legalize new cells only
 # ----------------------------------------------------------------------------
 set changed_cells {}
+set base_status {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $base_cells $name]} {
@@ -205,14 +208,13 @@ foreach inst [$block getInsts] {
         if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
             lappend changed_cells $inst
         }
+        lappend base_status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach {inst status} $base_status {
+    $inst setPlacementStatus $status
 }
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 
