@@ -34,7 +34,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts route final gds report picture formal equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture spare-map formal equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
 
 all: place
 
@@ -122,16 +122,28 @@ picture: $(PLACED_DEF)
 	$(LAYOUT_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl
 
+# Spare groups over the final layout, drawn with KLayout's Python module
+SPARE_MAP_DEF ?= $(FINAL_DEF)
+
+spare-map: $(SPARE_MAP_DEF) scripts/spare_map.py
+	$(KLAYOUT_PYTHON) scripts/spare_map.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(KIT_LIBS)/sg13g2_sram/lef/$(BANK_MASTER).lef \
+		--out $(FLOW_DIR)/spares.png
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# The stepping's check gives its final DEF here
-CHECK_PLACED ?= $(PLACED_DEF)
+# Sign-off gives each revision's final DEF here, with the DEF whose spare cells
+# it must keep
+CHECK_PLACED    ?= $(PLACED_DEF)
+CHECK_REFERENCE ?=
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $(CHECK_PLACED) \
+	$(if $(CHECK_REFERENCE),--reference $(CHECK_REFERENCE))
 
-floorplan-check: $(CHECK_PLACED)
-	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $<
-	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< --self-test
+floorplan-check: $(CHECK_PLACED) $(CHECK_REFERENCE)
+	$(FLOORPLAN_CHECK)
+	$(FLOORPLAN_CHECK) --self-test
 
 EQUIV_DIR := $(shell readlink -f $(BUILD))/equiv
 
@@ -227,7 +239,7 @@ SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-cloc
 
 # The stepping's checks read its own layout and parasitics, in a folder of their own
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
-ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) \
+ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) CHECK_REFERENCE=$(FINAL_DEF) \
 	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
 
 # Checks that span both revisions, the hand-off views and the proofs of the
@@ -243,7 +255,7 @@ REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
 # levels are judged side by side.
 signoff: signoff-base signoff-eco
 	status=0; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
 	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
 	for level in $(TOP) $(TOP)_eco; do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \

@@ -9,12 +9,11 @@ import re
 import sys
 
 from common import verdict
-from floorplan_check import SETTINGS, read_lef, read_settings
+from floorplan_check import FILLER, SETTINGS, read_lef, read_settings
 
 TOUCHED_LIMIT = 0.03
 HOLD_AREA_LIMIT = 0.10
 
-FILLER = re.compile(r"sg13g2_(fill|decap)")
 DELAY_CELL = re.compile(r"sg13g2_dlygate")
 # Hold repair names its buffers so
 HOLD_PREFIX = "hold"
@@ -61,41 +60,36 @@ def read_layout(path):
     return components, clock_pins
 
 
-def clock_tree_cells(components, clock_pins, masters_outputs):
+def clock_tree_cells(components, clock_pins, masters):
     """Cells that drive a clock net."""
     cells = set()
     for instance, pin in clock_pins:
         if instance == "PIN" or instance not in components:
             continue
-        if pin in masters_outputs.get(components[instance][0], ()):
+        if pin in masters.get(components[instance][0], {}).get("outputs", ()):
             cells.add(instance)
     return cells
 
 
-def output_pins(lef_paths):
-    outputs = {}
-    for path in lef_paths:
-        with open(path) as lef:
-            text = lef.read()
-        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
-            outputs[match.group(1)] = set(re.findall(r"PIN (\S+)\s+DIRECTION OUTPUT", match.group(2)))
-    return outputs
-
-
-def budgets(base, eco, kept, masters):
+def budgets(base, eco, kept, masters, prefix):
     """Failures and figures of the ECO against the base."""
     failures = []
     base_cells = {name: value for name, value in base.items() if not FILLER.match(value[0])}
     eco_cells = {name: value for name, value in eco.items() if not FILLER.match(value[0])}
-    standard = [name for name, value in base_cells.items() if masters[value[0]]["height"] < 10]
+    base_spares = {name: value for name, value in base_cells.items() if name.startswith(prefix)}
+    eco_spares = {name: value for name, value in eco_cells.items() if name.startswith(prefix)}
+    base_logic = set(base_cells) - set(base_spares)
+    eco_logic = set(eco_cells) - set(eco_spares)
+    standard = [name for name in base_logic if masters[base_cells[name][0]]["height"] < 10]
 
-    added = sorted(set(eco_cells) - set(base_cells))
-    removed = sorted(set(base_cells) - set(eco_cells))
-    resized = sorted(name for name in set(base_cells) & set(eco_cells) if base_cells[name][0] != eco_cells[name][0])
-    moved = sorted(name for name in set(base_cells) & set(eco_cells) if base_cells[name][1] != eco_cells[name][1])
+    added = sorted(eco_logic - base_logic)
+    removed = sorted(base_logic - eco_logic)
+    resized = sorted(name for name in base_logic & eco_logic if base_cells[name][0] != eco_cells[name][0])
+    moved = sorted(name for name in base_logic & eco_logic if base_cells[name][1] != eco_cells[name][1])
     touched = len(added) + len(resized) + len(removed)
     share = touched / len(standard)
-    print("base standard cells %d (placed, fill cells aside)" % len(standard))
+    print("base standard cells %d (placed, fill cells and %d spare-group cells aside)"
+          % (len(standard), len(base_spares)))
     print("added %d  resized %d  removed %d  moved %d  touched %d (%.2f%%, limit %.0f%%)"
           % (len(added), len(resized), len(removed), len(moved), touched, 100 * share, 100 * TOUCHED_LIMIT))
 
@@ -112,6 +106,15 @@ def budgets(base, eco, kept, masters):
         if name not in kept:
             failures.append(("moved", "%s moved from %s to %s" % (name, base_cells[name][1], eco_cells[name][1])))
 
+    # Spare groups unchanged
+    changed = sorted(name for name in set(base_spares) | set(eco_spares)
+                     if base_spares.get(name) != eco_spares.get(name))
+    print("spare-group cells %d in the base, %d changed" % (len(base_spares), len(changed)))
+    if not base_spares:
+        failures.append(("spares", "the base holds no spare-group cell"))
+    for name in changed:
+        failures.append(("spares", "%s was %s, is %s" % (name, base_spares.get(name), eco_spares.get(name))))
+
     def area(cells):
         return sum(masters[value[0]]["width"] * masters[value[0]]["height"] for value in cells.values())
 
@@ -126,11 +129,12 @@ def budgets(base, eco, kept, masters):
     return failures
 
 
-def self_test(base, eco, kept, masters):
+def self_test(base, eco, kept, masters, prefix):
     """Damage copies of the ECO's cells and expect each budget to catch its fault."""
     flop = next(name for name in sorted(kept) if name in eco)
     movable = next(name for name, value in sorted(eco.items())
-                   if name not in kept and not FILLER.match(value[0]) and value[1])
+                   if name not in kept and not name.startswith(prefix) and not FILLER.match(value[0]) and value[1])
+    spare = next(name for name in sorted(eco) if name.startswith(prefix))
     delay = next(value for value in eco.values() if DELAY_CELL.match(value[0]))
     count = int(TOUCHED_LIMIT * len(base)) + 1
     cases = []
@@ -154,9 +158,14 @@ def self_test(base, eco, kept, masters):
         changed["%s_self_test_%d" % (HOLD_PREFIX, index)] = delay
     cases.append(("hold_area", changed))
 
+    changed = dict(eco)
+    x, y, orient = eco[spare][1]
+    changed[spare] = (eco[spare][0], (str(int(x) + 480), y, orient))
+    cases.append(("spares", changed))
+
     missed = 0
     for rule, damaged in cases:
-        caught = any(failure[0] == rule for failure in budgets(base, damaged, kept, masters))
+        caught = any(failure[0] == rule for failure in budgets(base, damaged, kept, masters, prefix))
         print("self-test %-10s %s" % (rule, "caught" if caught else "MISSED"))
         missed += not caught
     return missed
@@ -172,22 +181,23 @@ def main():
 
     try:
         settings = read_settings(SETTINGS)
-        lef_files = settings["lef_files"].split()
-        masters, _ = read_lef(lef_files)
+        masters, _ = read_lef(settings["lef_files"].split())
         base, clock_pins = read_layout(arguments.base)
         eco, _ = read_layout(arguments.eco)
         sequential = sequential_cells(arguments.liberty)
         if not sequential:
             raise RuntimeError("no sequential cell found in %s" % arguments.liberty)
-        kept = {name for name, value in base.items() if value[0] in sequential}
+        prefix = settings["spare_prefix"]
+        kept = {name for name, value in base.items() if value[0] in sequential and not name.startswith(prefix)}
         kept |= {name for name, value in base.items() if masters[value[0]]["height"] >= 10}
-        tree = clock_tree_cells(base, clock_pins, output_pins(lef_files))
+        tree = clock_tree_cells(base, clock_pins, masters)
         kept |= tree
-        print("kept cells %d (flops, latches and clock gates, banks, %d clock tree cells)" % (len(kept), len(tree)))
+        print("kept cells %d (flops, latches and clock gates, banks, %d clock tree cells; spare groups apart)"
+              % (len(kept), len(tree)))
         if arguments.self_test:
-            missed = self_test(base, eco, kept, masters)
+            missed = self_test(base, eco, kept, masters, prefix)
             return verdict("ECO BUDGET", missed == 0, self_test=True)
-        failures = budgets(base, eco, kept, masters)
+        failures = budgets(base, eco, kept, masters, prefix)
     except (OSError, RuntimeError, KeyError, StopIteration, ValueError) as error:
         print("ECO BUDGET FAIL: %s" % error)
         return 1

@@ -8,10 +8,9 @@ import argparse
 import math
 import os
 import re
-import shutil
 import subprocess
 import sys
-import tempfile
+from collections import Counter
 
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(PROJECT_ROOT, "flow", "settings.tcl")
@@ -21,6 +20,11 @@ ASPECT_TOLERANCE = 0.02
 CHAIN_COUNT = 9
 BANK_NAME = re.compile(r"gen_bank\\?\[(\d+)\\?\]\.u_bank_pair\.u_sram_([ab])\b")
 ORIENTATIONS = {"R0": "N", "MX": "FS"}
+FILLER = re.compile(r"sg13g2_(fill|decap)")
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+CLOCK_PORTS = ("clk_core", "clk_cfg")
+SPARE_NAME = re.compile(r"(\d+)_(\w+)_(\d+)")
 
 
 # ----------------------------------------------------------------------------
@@ -31,7 +35,9 @@ def read_settings(path):
     """Evaluate the flow's settings in Tcl and return the variables."""
     names = ["lef_files", "bank_master", "bank_rows", "core_utilization", "core_aspect",
              "macro_halo", "bank_spacing", "trunk_spacing", "channel_height", "tier_spacing",
-             "west_column", "top_signal_layer", "signal_layers", "scan_core_chains"]
+             "west_column", "top_signal_layer", "signal_layers", "scan_core_chains", "tie_cells",
+             "antenna_cell", "spare_prefix", "spare_cells", "spare_tie_cell", "spare_tie_fanout",
+             "spare_reach"]
     script = "source {%s}\n" % path
     for name in names:
         script += "puts \"%s=[string map {\\n { }} [set %s]]\"\n" % (name, name)
@@ -45,7 +51,7 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Sizes and signal pin boxes of masters, site heights and the routing layer order."""
+    """Sizes, classes, pins and signal pin boxes of masters, site heights and the routing layer order."""
     masters = {}
     layers = []
     sites = {}
@@ -60,8 +66,14 @@ def read_lef(paths):
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             body = match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
             pins = []
+            directions = {"INPUT": [], "OUTPUT": []}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                supply = re.search(r"USE\s+(POWER|GROUND)", pin.group(2))
+                if direction and direction.group(1) in directions and not supply:
+                    directions[direction.group(1)].append(pin.group(1))
                 if "USE SIGNAL" not in pin.group(2):
                     continue
                 for rect in re.finditer(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
@@ -70,7 +82,10 @@ def read_lef(paths):
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "inputs": directions["INPUT"],
+                "outputs": directions["OUTPUT"],
             }
     masters["SITES"] = sites
     return masters, layers
@@ -88,7 +103,10 @@ def statements(section):
 
 def read_def(path, sites):
     with open(path) as source:
-        text = source.read()
+        return parse_def(source.read(), sites, path)
+
+
+def parse_def(text, sites, path):
     design = {"path": path}
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     scale = design["units"]
@@ -112,6 +130,7 @@ def read_def(path, sites):
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         components[words[0]] = {
             "master": words[1],
+            "status": place.group(1) if place else None,
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
@@ -143,15 +162,19 @@ def read_def(path, sites):
     design["blockages"] = blockages
 
     nets = {}
+    net_of = {}
     net_layers = set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     for statement in statements(section.group(1) if section else ""):
         name = statement.split()[0]
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
         nets[name] = terminals
+        for terminal in terminals:
+            net_of[terminal] = name
         for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", statement):
             net_layers.add(match.group(1))
     design["nets"] = nets
+    design["net_of"] = net_of
     design["net_layers"] = net_layers
 
     special_layers = set()
@@ -337,8 +360,9 @@ def check_layers(design, settings, layers, failures):
         failures.append(("layers", "supply wires on TopMetal2"))
 
 
-def next_link(design, net_of, net, scan_flops, chain):
+def next_link(design, net, scan_flops, chain, chain_nets):
     """Next scan flop or the chain's output, through buffers and inverters."""
+    net_of = design["net_of"]
     queue = [net]
     visited = set()
     while queue:
@@ -346,6 +370,7 @@ def next_link(design, net_of, net, scan_flops, chain):
         if net is None or net in visited or len(visited) > 5000:
             continue
         visited.add(net)
+        chain_nets.add(net)
         terminals = design["nets"][net]
         if ("PIN", "scan_out[%d]" % chain) in terminals:
             return "OUT"
@@ -354,28 +379,27 @@ def next_link(design, net_of, net, scan_flops, chain):
                 return instance
         for instance, pin in terminals:
             master = design["components"].get(instance, {}).get("master", "")
-            if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            if pin == "A" and BUFFER.match(master):
                 queue.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
     return None
 
 
 def check_chains(design, settings, failures):
-    net_of = {}
-    for net, terminals in design["nets"].items():
-        for instance, pin in terminals:
-            net_of[(instance, pin)] = net
+    net_of = design["net_of"]
+    prefix = settings["spare_prefix"]
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("sg13g2_sdf")}
+                  if component["master"].startswith("sg13g2_sdf") and not name.startswith(prefix)}
     seen = set()
+    chain_nets = set()
     lengths = []
     for chain in range(CHAIN_COUNT):
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         length = 0
-        link = next_link(design, net_of, net, scan_flops, chain)
+        link = next_link(design, net, scan_flops, chain, chain_nets)
         while link not in (None, "OUT") and link not in seen:
             seen.add(link)
             length += 1
-            link = next_link(design, net_of, net_of.get((link, "Q")), scan_flops, chain)
+            link = next_link(design, net_of.get((link, "Q")), scan_flops, chain, chain_nets)
         lengths.append(length)
         if link != "OUT":
             failures.append(("chains", "chain %d breaks after %d flops" % (chain, length)))
@@ -386,70 +410,372 @@ def check_chains(design, settings, failures):
     if core and max(core) - min(core) > max(1, 0.02 * max(core)):
         failures.append(("chains", "core chains range from %d to %d flops" % (min(core), max(core))))
 
+    spares = sorted({instance for net in chain_nets for instance, _ in design["nets"][net]
+                     if instance.startswith(prefix)})
+    if spares:
+        failures.append(("spare_scan", "%d spare cells on a chain, such as %s" % (len(spares), spares[0])))
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+def spare_plan(settings, masters):
+    """Masters and counts of one group, and its number of ties."""
+    words = settings["spare_cells"].split()
+    plan = Counter({master: int(count) for master, count in zip(words[::2], words[1::2])})
+    inputs = sum(count * len(masters[master]["inputs"]) for master, count in plan.items())
+    return plan, math.ceil(inputs / int(settings["spare_tie_fanout"]))
+
+
+def spare_groups(design, settings, masters, failures):
+    """Spare cells and ties of each group, found by name."""
+    prefix = settings["spare_prefix"]
+    tie_master = settings["spare_tie_cell"].split()[0]
+    plan, _ = spare_plan(settings, masters)
+    short_names = {re.sub(r"^sg13g2_", "", master): master for master in plan}
+    groups = {}
+    for name, component in design["components"].items():
+        if not name.startswith(prefix):
+            continue
+        match = SPARE_NAME.fullmatch(name[len(prefix):])
+        if match is None:
+            failures.append(("spare_count", "%s is not named as a spare cell or tie" % name))
+            continue
+        kind = match.group(2)
+        expected = tie_master if kind == "tie" else short_names.get(kind)
+        if component["master"] != expected:
+            failures.append(("spare_count", "%s is a %s" % (name, component["master"])))
+            continue
+        group = groups.setdefault(int(match.group(1)), {"cells": [], "ties": []})
+        group["ties" if kind == "tie" else "cells"].append(name)
+    return groups
+
+
+def cell_area(design, masters, names):
+    total = 0.0
+    for name in names:
+        master = masters[design["components"][name]["master"]]
+        total += master["width"] * master["height"]
+    return total
+
+
+def check_spare_count(design, settings, masters, groups, failures):
+    plan, tie_count = spare_plan(settings, masters)
+    if not groups:
+        failures.append(("spare_count", "no spare group"))
+    for index, group in sorted(groups.items()):
+        found = Counter(design["components"][name]["master"] for name in group["cells"])
+        if found != plan:
+            failures.append(("spare_count", "group %d lacks %s and has extra %s"
+                             % (index, dict(plan - found) or "nothing", dict(found - plan) or "nothing")))
+        if len(group["ties"]) != tie_count:
+            failures.append(("spare_count", "group %d has %d ties, %d planned"
+                             % (index, len(group["ties"]), tie_count)))
+
+    spares = [name for group in groups.values() for name in group["cells"]]
+    ties = [name for group in groups.values() for name in group["ties"]]
+    loose = sorted(name for name in spares + ties if design["components"][name]["status"] != "FIXED")
+    if loose:
+        failures.append(("spare_fixed", "%d spare cells and ties are not fixed, such as %s" % (len(loose), loose[0])))
+
+    standard = [name for name, component in design["components"].items()
+                if component["x"] is not None and masters[component["master"]]["class"] == "CORE"
+                and not FILLER.match(component["master"])]
+    spare_area = cell_area(design, masters, spares + ties)
+    standard_area = cell_area(design, masters, standard)
+    print("spare groups %d, spare cells %d, ties %d, area %.0f um2, %.2f%% of %.0f um2 standard-cell area"
+          " (placed cells other than fillers, spares and ties included)"
+          % (len(groups), len(spares), len(ties), spare_area, 100 * spare_area / max(standard_area, 1e-9),
+             standard_area))
+
+
+def logic_cells(design, settings, masters):
+    """Centres of placed standard cells other than fillers, ties, diodes and spares."""
+    words = settings["tie_cells"].split()
+    others = set(words[1::3]) | {settings["antenna_cell"]}
+    prefix = settings["spare_prefix"]
+    cells = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] != "CORE" or FILLER.match(component["master"]) or component["master"] in others \
+                or name.startswith(prefix):
+            continue
+        if component["x"] is None:
+            cells.append((name, None, None))
+            continue
+        box = component_box(component, master)
+        cells.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return cells
+
+
+def group_centres(design, masters, groups):
+    """Centre of the bounding box of each group's placed cells and ties."""
+    centres = {}
+    for index, group in groups.items():
+        boxes = [component_box(design["components"][name], masters[design["components"][name]["master"]])
+                 for name in group["cells"] + group["ties"] if design["components"][name]["x"] is not None]
+        if boxes:
+            centres[index] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    return centres
+
+
+def check_spare_reach(design, settings, masters, groups, failures):
+    reach = float(settings["spare_reach"])
+    cells = logic_cells(design, settings, masters)
+    centres = list(group_centres(design, masters, groups).values())
+    if not centres or not cells:
+        failures.append(("spare_reach", "%d placed groups and %d logic cells to judge" % (len(centres), len(cells))))
+        return
+    unplaced = [name for name, x, _ in cells if x is None]
+    if unplaced:
+        failures.append(("spare_reach", "%d logic cells are not placed, such as %s" % (len(unplaced), unplaced[0])))
+    worst, worst_cell, beyond = -1.0, None, 0
+    for name, x, y in cells:
+        if x is None:
+            continue
+        distance = min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres)
+        beyond += distance > reach
+        if distance > worst:
+            worst, worst_cell = distance, name
+    print("spare reach worst %.1f um at %s (limit %.1f um), %d logic cells, %d groups"
+          % (worst, worst_cell, reach, len(cells), len(centres)))
+    if beyond:
+        failures.append(("spare_reach", "%d logic cells beyond %.1f um of every group, worst %.1f um at %s"
+                         % (beyond, reach, worst, worst_cell)))
+
+
+def clock_nets(design, masters, failures):
+    """Nets reached from the clock ports through buffers, inverters and clock gates."""
+    # Traced rather than read from USE CLOCK, which the placed DEF carries on no net
+    queue = []
+    for port in CLOCK_PORTS:
+        if ("PIN", port) not in design["net_of"]:
+            failures.append(("spare_clock", "port %s is on no net" % port))
+        queue.append(design["net_of"].get(("PIN", port)))
+    nets = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        for instance, pin in design["nets"][net]:
+            master = design["components"].get(instance, {}).get("master", "")
+            if (pin == "A" and BUFFER.match(master)) or (pin == "CLK" and CLOCK_GATE.match(master)):
+                queue.extend(design["net_of"].get((instance, output)) for output in masters[master]["outputs"])
+    return nets
+
+
+def check_spare_pins(design, settings, masters, groups, failures):
+    tie_pin = settings["spare_tie_cell"].split()[1]
+    fanout = int(settings["spare_tie_fanout"])
+    net_of = design["net_of"]
+    clocks = clock_nets(design, masters, failures)
+    untied, crowded, driving, clocked = [], [], [], []
+    inputs = 0
+    for index, group in sorted(groups.items()):
+        members = set(group["cells"])
+        tie_nets = {net_of[(tie, tie_pin)]: tie for tie in group["ties"] if (tie, tie_pin) in net_of}
+        for net, tie in sorted(tie_nets.items()):
+            loads = [terminal for terminal in design["nets"][net] if terminal != (tie, tie_pin)]
+            outside = [terminal for terminal in loads if terminal[0] not in members]
+            if outside or len(loads) > fanout:
+                crowded.append("%s (%d loads, %d outside group %d)" % (net, len(loads), len(outside), index))
+        for name in group["cells"] + group["ties"]:
+            master = masters[design["components"][name]["master"]]
+            for pin in master["inputs"] + master["outputs"]:
+                if net_of.get((name, pin)) in clocks:
+                    clocked.append("%s/%s" % (name, pin))
+            if name in members:
+                inputs += len(master["inputs"])
+                untied += ["%s/%s" % (name, pin) for pin in master["inputs"]
+                           if net_of.get((name, pin)) not in tie_nets]
+                driving += ["%s/%s" % (name, pin) for pin in master["outputs"] if (name, pin) in net_of]
+    print("spare inputs %d, %d not on a tie net of their group, outputs on a net %d, pins on %d clock nets %d"
+          % (inputs, len(untied), len(driving), len(clocks), len(clocked)))
+    if untied:
+        failures.append(("spare_tied", "%d spare inputs are not on a tie net of their group, such as %s"
+                         % (len(untied), untied[0])))
+    if crowded:
+        failures.append(("spare_tied", "%d tie nets have loads outside their group or beyond %d, such as %s"
+                         % (len(crowded), fanout, crowded[0])))
+    if driving:
+        failures.append(("spare_open", "%d spare outputs are on a net, such as %s" % (len(driving), driving[0])))
+    if clocked:
+        failures.append(("spare_clock", "%d spare pins are on a clock net, such as %s" % (len(clocked), clocked[0])))
+
+
+def check_spare_kept(design, reference, settings, failures):
+    prefix = settings["spare_prefix"]
+
+    def spares(layout):
+        return {name: (component["master"], component["x"], component["y"], component["orient"])
+                for name, component in layout["components"].items() if name.startswith(prefix)}
+
+    now, before = spares(design), spares(reference)
+    changed = sorted(name for name in set(now) | set(before) if now.get(name) != before.get(name))
+    print("spare cells and ties %d, %d changed against %s" % (len(before), len(changed), reference["path"]))
+    if not before:
+        failures.append(("spare_kept", "%s holds no spare cell" % reference["path"]))
+    if changed:
+        failures.append(("spare_kept", "%d spare cells and ties differ, such as %s, %s then %s"
+                         % (len(changed), changed[0], before.get(changed[0]), now.get(changed[0]))))
+
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_checks(floorplan_path, placed_path, settings, masters, layers):
+def run_checks(floorplan, placed, settings, masters, layers, reference=None):
     failures = []
-    floorplan = read_def(floorplan_path, masters["SITES"])
     check_utilization(floorplan, settings, masters, failures)
-    placed = read_def(placed_path, masters["SITES"])
     check_banks(placed, settings, masters, failures)
     check_keepouts(placed, settings, masters, failures)
     check_pins(placed, settings, layers, failures)
     check_layers(placed, settings, layers, failures)
     check_chains(placed, settings, failures)
+    groups = spare_groups(placed, settings, masters, failures)
+    check_spare_count(placed, settings, masters, groups, failures)
+    check_spare_reach(placed, settings, masters, groups, failures)
+    check_spare_pins(placed, settings, masters, groups, failures)
+    if reference is not None:
+        check_spare_kept(placed, reference, settings, failures)
     return failures
 
 
-def alter(text, pattern, replacement):
-    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
-    if count == 0:
+def alter(text, pattern, replacement, count=1):
+    changed, found = re.subn(pattern, replacement, text, count=count, flags=re.M)
+    if found == 0:
         raise RuntimeError("self-test: nothing to alter for %r" % pattern)
     return changed
 
 
-def self_test(floorplan_path, placed_path, settings, masters, layers):
+def in_section(section, damage):
+    """Damage that applies to one DEF section alone."""
+    def apply(text):
+        match = re.search(r"^%s \d+ ;.*?^END %s" % (section, section), text, re.M | re.S)
+        if match is None:
+            raise RuntimeError("self-test: no %s section" % section)
+        return text[:match.start()] + damage(match.group(0)) + text[match.end():]
+    return apply
+
+
+def terminal(instance, pin):
+    return r"\(\s*%s\s+%s\s*\)" % (re.escape(instance), re.escape(pin))
+
+
+def connect(text, instance, pin, net):
+    return alter(text, r"^(\s*-\s+%s\s)" % re.escape(net),
+                 lambda match: "%s( %s %s ) " % (match.group(1), instance, pin))
+
+
+def move_components(names, dx, dy):
+    """Damage that moves the named components by dx, dy database units."""
+    pattern = r"^(\s*-\s+(?:%s)\s+\S+\s+\+\s+\w+\s+\(\s*)(-?\d+)(\s+)(-?\d+)" \
+        % "|".join(re.escape(name) for name in names)
+
+    def shift(match):
+        return "%s%d%s%d" % (match.group(1), int(match.group(2)) + dx, match.group(3), int(match.group(4)) + dy)
+
+    return in_section("COMPONENTS", lambda text: alter(text, pattern, shift, count=0))
+
+
+def reach_case(design, settings, masters, groups):
+    """Cells of the group that the logic cell with the farthest second group depends on."""
+    centres = group_centres(design, masters, groups)
+    worst, needed = -1.0, None
+    for _, x, y in logic_cells(design, settings, masters):
+        if x is None:
+            continue
+        distances = sorted((abs(x - centre_x) + abs(y - centre_y), index)
+                           for index, (centre_x, centre_y) in centres.items())
+        second = distances[1][0] if len(distances) > 1 else math.inf
+        if second > worst:
+            worst, needed = second, distances[0][1]
+    return groups[needed]["cells"] + groups[needed]["ties"]
+
+
+def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None):
     """Alter copies of the DEFs and expect each rule to catch its fault."""
     with open(placed_path) as source:
-        placed = source.read()
+        placed_text = source.read()
     with open(floorplan_path) as source:
-        floorplan = source.read()
-    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", placed).group(1))
-    bank = re.search(r"^\s*-\s+(\S*u_sram_a\S*)\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", placed, re.M)
+        floorplan_text = source.read()
+    placed = parse_def(placed_text, masters["SITES"], placed_path)
+    floorplan = parse_def(floorplan_text, masters["SITES"], floorplan_path)
+    scale = int(placed["units"])
+    prefix = settings["spare_prefix"]
+    bank = re.search(r"^\s*-\s+(\S*u_sram_a\S*)\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", placed_text, re.M)
     inside_x = int(bank.group(2)) + 50 * scale
     inside_y = int(bank.group(3)) + 50 * scale
-    first_row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", floorplan, re.M)
+    first_row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", floorplan_text, re.M)
+
+    # Spare cells to damage: a flop and a gate of the first group
+    groups = spare_groups(placed, settings, masters, [])
+    if not groups:
+        raise RuntimeError("self-test: %s holds no spare group" % placed_path)
+    cells = sorted(groups[min(groups)]["cells"])
+    flop = next(name for name in cells
+                if {"CLK", "SCD"} <= set(masters[placed["components"][name]["master"]]["inputs"]))
+    gate = next(name for name in cells if name != flop)
+    gate_master = masters[placed["components"][gate]["master"]]
+    clock_net = placed["net_of"][("PIN", CLOCK_PORTS[0])]
+    other_net = next(net for net in placed["nets"] if not net.startswith(prefix) and net != clock_net)
+    spare_lines = r"^\s*-\s+%s\S+\s+[^;]*;\n" % re.escape(prefix)
+
+    def on_net(instance, pin, net):
+        return lambda text: connect(alter(text, terminal(instance, pin), ""), instance, pin, net)
+
+    def pattern(expression, replacement):
+        return lambda text: alter(text, expression, replacement)
+
     cases = [
-        ("orientation", "placed", r"(u_sram_a\.u_macro \S+ \+ (?:FIXED|PLACED|COVER) \(\s*-?\d+\s+-?\d+\s*\)) N",
-         r"\1 FS"),
-        ("keepouts", "placed", r"^(\s*-\s+(?!\S*u_macro)\S+\s+sg13g2_\S+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)",
-         r"\g<1>( %d %d )" % (inside_x, inside_y)),
-        ("pins", "placed", r"(-\s+spec_data\[0\][^;]*?\+\s+(?:PLACED|FIXED)\s+\()\s*-?\d+",
-         r"\g<1> %d" % int(read_def(placed_path, masters["SITES"])["die"][2] * scale)),
-        ("layers", "placed", r"(-\s+det_valid[^;]*?\+\s+LAYER\s+)\S+", r"\1TopMetal2"),
-        ("chains", "placed", r"\(\s*(\S+)\s+SCD\s*\)", r"( \1 SCD_CUT )"),
-        ("utilization", "floorplan", r"^(ROW\s+\S+\s+\S+\s+)(-?\d+)(\s+)(-?\d+)",
-         r"\g<1>%d\g<3>%d" % (int(first_row.group(1)), int(first_row.group(2)) - 400 * scale)),
+        ("orientation", "bank A0 turned", "placed",
+         pattern(r"(u_sram_a\.u_macro \S+ \+ (?:FIXED|PLACED|COVER) \(\s*-?\d+\s+-?\d+\s*\)) N", r"\1 FS")),
+        ("keepouts", "cell inside a bank", "placed",
+         pattern(r"^(\s*-\s+(?!\S*u_macro)\S+\s+sg13g2_\S+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)",
+                 r"\g<1>( %d %d )" % (inside_x, inside_y))),
+        ("pins", "spectra pin on the east edge", "placed",
+         pattern(r"(-\s+spec_data\[0\][^;]*?\+\s+(?:PLACED|FIXED)\s+\()\s*-?\d+",
+                 r"\g<1> %d" % int(placed["die"][2] * scale))),
+        ("layers", "pin on TopMetal2", "placed", pattern(r"(-\s+det_valid[^;]*?\+\s+LAYER\s+)\S+", r"\1TopMetal2")),
+        ("chains", "scan input cut", "placed",
+         pattern(r"\(\s*((?!%s)\S+)\s+SCD\s*\)" % re.escape(prefix), r"( \1 SCD_CUT )")),
+        ("utilization", "core rows moved", "floorplan",
+         pattern(r"^(ROW\s+\S+\s+\S+\s+)(-?\d+)(\s+)(-?\d+)",
+                 r"\g<1>%d\g<3>%d" % (int(first_row.group(1)), int(first_row.group(2)) - 400 * scale))),
+        ("spare_count", "spare gate deleted", "placed",
+         in_section("COMPONENTS", pattern(r"^\s*-\s+%s\s[^;]*;\n" % re.escape(gate), ""))),
+        ("spare_count", "every spare group deleted", "placed",
+         in_section("COMPONENTS", lambda text: alter(text, spare_lines, "", count=0))),
+        ("spare_reach", "needed group 2 mm north", "placed",
+         move_components(reach_case(placed, settings, masters, groups), 0, 2000 * scale)),
+        ("spare_tied", "spare input on a logic net", "placed",
+         in_section("NETS", on_net(gate, gate_master["inputs"][0], other_net))),
+        ("spare_open", "spare output on a logic net", "placed",
+         in_section("NETS", lambda text: connect(text, gate, gate_master["outputs"][0], other_net))),
+        ("spare_clock", "spare flop clock on %s" % CLOCK_PORTS[0], "placed",
+         in_section("NETS", on_net(flop, "CLK", clock_net))),
+        ("spare_scan", "spare flop on a chain", "placed",
+         in_section("NETS", lambda text: alter(alter(text, terminal(flop, "SCD"), ""),
+                                               r"\(\s*(?!%s)\S+\s+SCD\s*\)" % re.escape(prefix),
+                                               "( %s SCD )" % flop))),
+        ("spare_fixed", "spare flop not fixed", "placed",
+         in_section("COMPONENTS", pattern(r"^(\s*-\s+%s\s+\S+\s+\+\s+)FIXED" % re.escape(flop), r"\1PLACED"))),
     ]
-    scratch = tempfile.mkdtemp(prefix="floorplan_check_", dir=os.path.dirname(os.path.abspath(placed_path)))
+    if reference is not None:
+        cases.append(("spare_kept", "spare flop moved 10 um", "placed", move_components([flop], 10 * scale, 0)))
+
     missed = 0
-    try:
-        for rule, which, pattern, replacement in cases:
-            bad_placed = os.path.join(scratch, "placed.def")
-            bad_floorplan = os.path.join(scratch, "floorplan.def")
-            with open(bad_placed, "w") as target:
-                target.write(alter(placed, pattern, replacement) if which == "placed" else placed)
-            with open(bad_floorplan, "w") as target:
-                target.write(alter(floorplan, pattern, replacement) if which == "floorplan" else floorplan)
-            failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers)
-            caught = any(failure[0] == rule for failure in failures)
-            print("self-test %-12s %s" % (rule, "caught" if caught else "MISSED"))
-            missed += not caught
-    finally:
-        shutil.rmtree(scratch)
+    for rule, label, which, damage in cases:
+        bad_placed = parse_def(damage(placed_text), masters["SITES"], placed_path) if which == "placed" else placed
+        bad_floorplan = parse_def(damage(floorplan_text), masters["SITES"], floorplan_path) \
+            if which == "floorplan" else floorplan
+        failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference)
+        caught = any(failure[0] == rule for failure in failures)
+        print("self-test %-12s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
+        missed += not caught
     return missed
 
 
@@ -457,6 +783,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement, chains stitched")
+    parser.add_argument("--reference", help="earlier DEF of the same layout, whose spare cells must stand unchanged")
     parser.add_argument("--settings", default=SETTINGS, help="the flow's settings")
     parser.add_argument("--self-test", action="store_true",
                         help="alter copies of the DEFs and expect every rule to fail on them")
@@ -465,12 +792,16 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         masters, layers = read_lef(settings["lef_files"].split())
+        reference = read_def(arguments.reference, masters["SITES"]) if arguments.reference else None
         if arguments.self_test:
-            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers)
+            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers, reference)
             print("FLOORPLAN SELF-TEST %s" % ("PASS" if missed == 0 else "FAIL"))
             return 1 if missed else 0
-        failures = run_checks(arguments.floorplan, arguments.placed, settings, masters, layers)
-    except (OSError, subprocess.SubprocessError, RuntimeError, KeyError, ValueError, AttributeError) as error:
+        floorplan = read_def(arguments.floorplan, masters["SITES"])
+        placed = read_def(arguments.placed, masters["SITES"])
+        failures = run_checks(floorplan, placed, settings, masters, layers, reference)
+    except (OSError, subprocess.SubprocessError, RuntimeError, KeyError, ValueError, AttributeError,
+            StopIteration) as error:
         print("FLOORPLAN CHECK FAIL: cannot run: %s" % error)
         return 1
 

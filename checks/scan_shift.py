@@ -10,13 +10,14 @@ import subprocess
 import sys
 
 from common import CHECKS, broken_copy, check_arguments, last_line, run_bench, verdict
+from floorplan_check import SETTINGS, read_settings
 from netlist import Netlist, tie_pin
 
 CHAINS = 9
 BENCH = os.path.join(CHECKS, "scan_shift_tb.sv")
 
 
-def next_link(netlist, net, flops):
+def next_link(netlist, net, flops, chain_nets):
     """Next scan flop on the chain, or the port name, through buffers and inverters."""
     queue = [(net, 0)]
     visited = set()
@@ -25,6 +26,7 @@ def next_link(netlist, net, flops):
         if net in visited:
             continue
         visited.add(net)
+        chain_nets.add(net)
         for instance, pin in netlist.loads.get(net, []):
             if pin == "SCD" and instance in flops:
                 return instance, inversions
@@ -41,25 +43,37 @@ def next_link(netlist, net, flops):
     return None, 0
 
 
-def trace_chains(netlist):
-    flops = netlist.masters(r"sg13g2_sdf")
+def scan_flops(netlist, prefix):
+    """Scan flops that belong on a chain, spare flops aside."""
+    return {name for name in netlist.masters(r"sg13g2_sdf") if not name.startswith(prefix)}
+
+
+def trace_chains(netlist, prefix):
+    flops = scan_flops(netlist, prefix)
     lengths = []
     on_chain = set()
     problems = []
     for chain in range(CHAINS):
+        chain_nets = set()
         net = netlist.net_of("scan_in[%d]" % chain)
-        link, inversions = next_link(netlist, net, flops)
+        link, inversions = next_link(netlist, net, flops, chain_nets)
         length = 0
         while link in flops and link not in on_chain:
             on_chain.add(link)
             length += 1
-            link, more = next_link(netlist, netlist.instances[link][1].get("Q"), flops)
+            link, more = next_link(netlist, netlist.instances[link][1].get("Q"), flops, chain_nets)
             inversions += more
         if link != "scan_out[%d]" % chain:
             problems.append("chain %d ends after %d flops at %s" % (chain, length, link))
         if inversions % 2:
             problems.append("chain %d inverts" % chain)
         lengths.append(length)
+
+        cells = {instance for net in chain_nets for instance, _ in netlist.loads.get(net, [])}
+        cells |= {netlist.driver[net][0] for net in chain_nets if net in netlist.driver}
+        spares = sorted(name for name in cells if name.startswith(prefix))
+        if spares:
+            problems.append("chain %d reaches %d spare cells, such as %s" % (chain, len(spares), spares[0]))
     if len(on_chain) != len(flops):
         problems.append("%d of %d scan flops are on no chain" % (len(flops) - len(on_chain), len(flops)))
     return lengths, problems
@@ -75,12 +89,14 @@ def simulate(command, netlist_path, lengths, work, log_name):
 
 
 def main():
-    parser = check_arguments(__doc__, "cut the scan enable of one flop in a copy and expect the shift to fail")
+    parser = check_arguments(__doc__, "cut the scan enable of one flop in a copy and expect the shift to fail,"
+                                      " and put a spare flop on a chain and expect the trace to fail")
     arguments = parser.parse_args()
 
     try:
+        prefix = read_settings(SETTINGS)["spare_prefix"]
         netlist = Netlist(arguments.netlist)
-        lengths, problems = trace_chains(netlist)
+        lengths, problems = trace_chains(netlist, prefix)
         print("chain lengths %s" % " ".join(str(length) for length in lengths))
         for problem in problems:
             print("FAIL %s" % problem)
@@ -88,12 +104,21 @@ def main():
 
         if arguments.self_test:
             # The middle flop of chain 3 loses its scan enable, so it captures D
-            flops = netlist.masters(r"sg13g2_sdf")
-            link, _ = next_link(netlist, netlist.net_of("scan_in[3]"), flops)
+            flops = scan_flops(netlist, prefix)
+            link, _ = next_link(netlist, netlist.net_of("scan_in[3]"), flops, set())
             for _ in range(lengths[3] // 2):
-                link, _ = next_link(netlist, netlist.instances[link][1].get("Q"), flops)
+                link, _ = next_link(netlist, netlist.instances[link][1].get("Q"), flops, set())
             netlist_path = broken_copy(tie_pin(netlist.text, link, "SCE", 0), arguments.work, "broken_chain.v")
             print("self-test: SCE of %s tied low" % link)
+
+            # A spare flop's scan input joins the net of scan_in[0], which the trace must report
+            spare = min(name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix))
+            pins = netlist.instances[spare][1]
+            netlist.loads[pins["SCD"]].remove((spare, "SCD"))
+            pins["SCD"] = netlist.net_of("scan_in[0]")
+            netlist.loads.setdefault(pins["SCD"], []).append((spare, "SCD"))
+            spare_caught = any(spare in problem for problem in trace_chains(netlist, prefix)[1])
+            print("self-test: spare flop %s on chain 0 %s" % (spare, "caught" if spare_caught else "MISSED"))
 
         log_name = "self_test.log" if arguments.self_test else "scan_shift.log"
         passed, text, log_path = simulate(arguments.simulate, netlist_path, lengths, arguments.work, log_name)
@@ -105,7 +130,7 @@ def main():
     if arguments.self_test:
         errors = {int(chain): int(count) for chain, count in
                   re.findall(r"^chain (\d+) .* errors\s+(\d+)$", text, re.M)}
-        caught = not passed and len(errors) == CHAINS and errors[3] > 0 and \
+        caught = spare_caught and not passed and len(errors) == CHAINS and errors[3] > 0 and \
             all(count == 0 for chain, count in errors.items() if chain != 3)
         return verdict("SCAN SHIFT", caught, self_test=True)
     return verdict("SCAN SHIFT", passed and not problems, note=" (log %s)" % log_path)
