@@ -240,3 +240,52 @@ so they apply to the routed netlist. The stepping's constraints carry a hold unc
 limit of 0.9 ns. The power report gives the sign-off workload's power split into standard cells and SRAM macros,
 with every instance in ``power_instances.tsv``. ``make views-power`` copies it once the revision's sign-off run
 exists, and ``make check-views`` reads every view back into the timer.
+
+--------------
+9 Spare cells
+--------------
+
+Both revisions carry the same spare cells, placed in the base and kept by the stepping's ECO, so that a logic fix
+found at chip level or in silicon can be made by a change of metal and vias only. The group's contents and spacing
+are derived in the Linlithgow-BF Beamformer Specification, section 10.4. The block holds the spares below in 53
+groups.
+
+=================  ====================  =====  ==========
+Type               Cell                  Count  Area, um^2
+=================  ====================  =====  ==========
+Flop with reset    ``sg13g2_sdfrbpq_1``  106    6,731
+Clock gate         ``sg13g2_slgcp_1``    53     1,635
+OR-AND-invert      ``sg13g2_o21ai_1``    53     481
+AND-OR-invert      ``sg13g2_a22oi_1``    53     577
+NAND               ``sg13g2_nand2_1``    106    769
+Inverter           ``sg13g2_inv_1``      106    577
+NOR                ``sg13g2_nor2_1``     53     385
+XNOR               ``sg13g2_xnor2_1``    53     769
+AND-OR-invert      ``sg13g2_a21oi_1``    53     481
+Buffer             ``sg13g2_buf_2``      53     481
+Tie low            ``sg13g2_tielo``      265    1,923
+Total                                    954    14,809
+=================  ====================  =====  ==========
+
+Every cell of group g is named ``spare_g_CELL_i``, where CELL is the cell name without ``sg13g2_``, and its tie
+cells and their nets ``spare_g_tie_i`` and ``spare_g_tie_net_i``. Each group is 24.96 x 11.34 um, three rows high.
+The figure shows the groups over the routed base of release 1.1 (run signoff_6), with the logic cells in blue and
+the banks in grey. A group is drawn larger than it is. Every logic cell lies within 250 um, in x plus y, of the
+centre of a group.
+
+.. figure:: ../runs/signoff_6_spares.png
+   :width: 100%
+
+   Spare groups of the routed base, run signoff_6
+
+A fix keeps Activ, GatPoly, Cont and Metal1, where the cells and their pins are drawn, and TopMetal1 and TopMetal2,
+which carry the supplies. It changes Via1 to Via4 and Metal2 to Metal5, the layers of the block's signal wiring,
+which are the ones the chip's metal fix masks must hold. A spare input is freed by cutting its tie net on Metal2 or
+above, and a spare output, which is left open, is reached through a new Via1 on its pin.
+
+Every input of a spare is tied low, the clock pins included. A spare flop therefore has no clock and is no clock
+sink, since the clock tree was built from the clock ports, and it is on no scan chain, since its scan enable and
+scan input are tied low and the chains were stitched before the spares were placed. A fix that uses a spare flop
+connects its clock pin to a leaf net of the clock tree near the group, its reset pin to the block reset or high, and
+its scan enable to ``scan_en``. A flop added so is not on a chain and is not tested by scan. The spare clock gate is
+used the same way, with its test enable joined to ``scan_en``.

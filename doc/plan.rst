@@ -355,6 +355,80 @@ banks only, which cross the banks' Metal4 supply straps, and TopMetal1 stripes t
 rails join the TopMetal1 stripes directly through stacked vias. TopMetal2 belongs to the chip, whose straps feed the
 block where they cross the TopMetal1 stripes (Linlithgow-BF Integration Notes, section 7).
 
+10.4 Spare cells
+~~~~~~~~~~~~~~~~
+
+Spare cells let a logic fix found late, at chip level or in silicon, be made in metal only. Such a fix keeps the
+base layers, which are Activ, GatPoly, Cont and Metal1 with the cells and their pins, and changes Via1 to Via4 and
+Metal2 to Metal5, the layers of the block's signal wiring. TopMetal1 and TopMetal2 carry only the supplies and are
+not changed. Two kinds of fix are planned for. The first is a configuration register of up to 16 bits with its
+address decode and read-back, which takes 16 flops, a clock gate for its write enable, a few gates to decode the word
+address and about 32 gates to merge its bits into the read multiplexer. The second is a few tens of gates in a
+datapath anywhere in the standard-cell logic, of the functions that the datapath already uses.
+
+Each group holds the design's own flop and clock gate and the commonest functions of the synthesized netlist, with
+one buffer to drive a long fix net. The table gives one group, with the count of each function in the synthesized
+netlist at one interpolator.
+
+=================  ====================  ========  ==========  =================
+Type               Cell                  In group  Area, um^2  In the netlist
+=================  ====================  ========  ==========  =================
+Flop with reset    ``sg13g2_sdfrbpq_1``  2         127.0       7,206
+Clock gate         ``sg13g2_slgcp_1``    1         30.8        99
+OR-AND-invert      ``sg13g2_o21ai_1``    1         9.1         4,188
+AND-OR-invert      ``sg13g2_a22oi_1``    1         10.9        3,818
+NAND               ``sg13g2_nand2_1``    2         14.5        3,038
+Inverter           ``sg13g2_inv_1``      2         10.9        2,480
+NOR                ``sg13g2_nor2_1``     1         7.3         2,445
+XNOR               ``sg13g2_xnor2_1``    1         14.5        2,413
+AND-OR-invert      ``sg13g2_a21oi_1``    1         9.1         1,913
+Buffer             ``sg13g2_buf_2``      1         9.1         745
+Tie low            ``sg13g2_tielo``      5         36.3
+Group                                    18        279.4
+=================  ====================  ========  ==========  =================
+
+Every flop of the design is the scan flop with reset (the plain flops of the netlist are swapped for it), and a
+register without reset has its reset tied high, so the spare flop serves both. The 34 inputs of a group's 13 spares
+are tied low by the group's five tie cells, at most eight to a tie, which is the library's fanout limit. The clock
+pins of the spare flops and clock gate are tied low as well. A spare flop is then no clock sink, because the clock
+tree is built from the clock ports and never reaches it, and no scan cell, because its scan enable and scan input are
+tied and the spares are placed after the chains are stitched. A fix that uses one connects its clock and reset
+pins in metal. The register fix takes the flops of eight groups and the gates of about four.
+
+The distance from a logic cell to the nearest group sets the new wire of a fix, whose nets run from the logic to a
+spare and back. Transition binds first. The stepping's limit of 0.9 ns less 10% is 0.81 ns, which
+``sg13g2_o21ai_1``, the weakest driver of the commonest functions, reaches at the slow corner at 51.8 fF with an
+input transition of 0.2 ns. Sign-off's slow extraction of release 1.0 (run signoff_5) gives 0.165 fF per um on the
+routed nets longer than 200 um, on Metal2 to Metal5. The table derives the reach.
+
+=========================================  ========
+Item                                       Value
+=========================================  ========
+Load at 0.81 ns, slow corner               51.8 fF
+Less one input pin                         48.7 fF
+Wire at 0.165 fF/um                        296 um
+Reach, with 15% for detours                250 um
+=========================================  ========
+
+Every logic cell must therefore lie within 250 um of the centre of a group, counted in x plus y. A net of that
+length adds 0.64 ns at the slow corner behind ``sg13g2_o21ai_1``, so the two nets of a fix add about 1.3 ns, 15% of
+the 8.33 ns period. Where a path has less slack, the group's ``sg13g2_buf_2`` drives the long net, 250 um in
+0.28 ns.
+
+The groups are placed after global placement and fixed. They first go on a checkerboard lattice whose rows are
+235 um apart, with a group every 470 um along a row and every other row shifted by half, so that diamonds of 235 um
+around the points tile the core. The 15 um below the reach allows for the legalization of the logic around the
+groups. Each lattice point takes the nearest legal place within half that distance. No group stands in a bank's
+halo, in the 20 um of rows beside a bank's pin edge or in a gap between banks, with the same 20 um beyond the gap's
+ends, because the congestion map of release 1.0 (run signoff_5) shows the write and read rotator wiring there. The
+bank array leaves logic in the channels and columns that no lattice point reaches. For each such cluster, a further
+group goes where it reaches the most of the cluster's cells.
+
+The routed base of release 1.1 has 53 groups (38 on the lattice), 689 spare cells and 265 ties, in 14,809 um^2.
+This is 1.7% of the standard-cell area, within the usual 1 to 2%. The count follows from the reach and the group
+from the register fix. The core is kept, so utilization after routing rises by 0.4 points, and the die stays within
+its area goal. The Linlithgow-BF Integration Notes, section 9, give the map of the groups.
+
 --------------------
 11 Sizes and margins
 --------------------

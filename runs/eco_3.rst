@@ -46,3 +46,10 @@ Hold and delay cells, area share  2.01%      2.01%
 The new base's own setup slack under its own limits fell from +0.791 ns (signoff_3) to +0.610 ns, now on a path
 from the read rotator into the spatial FFT (``u_read_rotator.beat_pixels[33]`` to
 ``u_spatial_fft.stage1_twiddle1_imag[16]``), because the placement moved. The whole sign-off of both revisions is run signoff_4.
+
+The two counts of rerouted nets measure different things. The ECO log's 141 counts the signal nets with a pin on an
+added or resized cell, whose wires the script removed before the incremental route. Sign-off's ``nets_rerouted``
+(213) counts every net whose wiring differs between the base and the stepping. A comparison of the two final DEFs
+found 60 new nets and 154 existing nets with other wires, 95 of them with unchanged connections, which the detailed
+router moved while it routed the new and changed nets. The ECO's figure is the one that the script controls, and
+sign-off's includes the router's side effects.
