@@ -117,9 +117,12 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 report: $(PLACE_DB)
 	$(LAYOUT_ENV) FLOW_STAGE=place $(call layout,flow/report.tcl,$(FLOW_DIR)/report.log)
 
-# The picture needs the GUI's renderer, which runs without a display here
-picture: $(PLACED_DEF)
-	$(LAYOUT_ENV) FLOW_STAGE=place QT_QPA_PLATFORM=offscreen \
+# The picture needs the GUI's renderer, which runs without a display here.
+# PICTURE_STAGE=final draws the routed layout.
+PICTURE_STAGE ?= place
+
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).def
+	$(LAYOUT_ENV) FLOW_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash -log $(FLOW_DIR)/picture.log flow/picture.tcl
 
 # Spare groups over the final layout, drawn with KLayout's Python module
