@@ -668,15 +668,17 @@ these steps:
 
 1. The base database is read with the constraints of both modes and the stepping's uncertainty and transition, and
    extracted by the flow.
-2. Flops, latches, clock gates, every cell that drives a clock net, and the banks are marked untouchable. The scan
+2. Flops, latches, clock gates, every cell that drives a clock net, the banks and the spare cells of section 10.4
+   with their tie nets are marked untouchable. The scan
    enable and test mode trees, which the base holds whole, are released, and the case analysis on ``scan_en`` and
    ``test_mode`` is lifted while slew is repaired, because the timer gives a constant net no slew.
 3. Slew is repaired in up to four rounds. A cell that the repair enlarges keeps its base place if the larger cell
-   fits there, and otherwise gets its base size back and is marked untouchable, so that the next round buffers its
-   net instead. The case analysis is then restored.
+   fits there, and otherwise gets its base size, place and orientation back and is marked untouchable, so that the
+   next round buffers its net instead. The case analysis is then restored.
 4. Hold is repaired at the failing endpoints only, with no margin.
-5. Only new cells are legalized, every base cell being locked. The fillers that were taken out go back where
-   nothing new stands, and the gaps are filled again.
+5. Only new cells are legalized, every base cell being locked and then given its own placement status back, so
+   the spare cells stay fixed. The fillers that were taken out go back where nothing new stands, and the gaps are
+   filled again.
 6. Only the nets whose pins changed lose their wires, and they are routed again incrementally. Antennas are checked,
    and the database, DEF, netlist, SPEF and merged GDS are written. The hand-off views give the stepping's SPEF at
    both corners.
@@ -692,15 +694,19 @@ Budget                          Value                  Reason
 Slew target of the repair       0.675 ns               0.9 ns less 25%, because sign-off read the worst base pin
                                                        14% slower than the flow's extraction (1.186 ns against
                                                        1.04 ns, run eco_1)
-Instances touched               1,405 (3%)             3% of the base's 46,859 placed standard cells, fill cells
-                                                       aside, counting added, resized and removed cells
-Hold and delay cells            under 10% of area      of standard-cell area after the ECO, the base's included
+Instances touched               1,419 (3%)             3% of the base's 47,319 placed standard cells in release
+                                                       1.1, fill cells and the 954 spare cells and ties aside,
+                                                       counting added, resized and removed cells (46,859 in
+                                                       release 1.0)
+Hold and delay cells            under 10% of area      of standard-cell area after the ECO, the base's and the
+                                                       spare cells included
+Spare cells and ties changed    0                      a metal-only fix relies on each spare where it was placed
 Hold repair margin              0                      the base held 0.099 ns at 60 ps of uncertainty (run eco_3)
 Base cells moved or removed     0                      only sizes and buffers may differ from the base
 ==============================  =====================  =========================================================
 
-The kept cells, the count of touched cells and the hold-cell share are measured by the project's ECO budget check
-on the two final DEFs. Slack, transition, the frozen cells, clock tree, logic and placement are judged by sign-off
+The kept cells, the spare cells, the count of touched cells and the hold-cell share are measured by the project's
+ECO budget check on the two final DEFs. Slack, transition, the frozen cells, clock tree, logic and placement are judged by sign-off
 at the stepping's level.
 
 14.3 Figures
