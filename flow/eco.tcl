@@ -205,9 +205,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $base_cells $name]} {
         lappend changed_cells $inst
     } else {
-        if {[lindex [dict get $base_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lassign [dict get $base_cells $name] master_name x y orient
+        if {$master_name ne [[$inst getMaster] getName]} {
             lappend changed_cells $inst
         }
+        # Hold repair can move a base cell again that slew repair had moved
+        $inst setOrient $orient
+        $inst setLocation $x $y
         lappend base_status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -274,7 +278,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 # Detailed route and antennas
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed $route_seed \
-    -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer
 check_antennas -report_file $report_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------
