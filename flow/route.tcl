@@ -107,7 +107,26 @@ check_placement
 # Detailed route
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $results_dir/route_drc.rpt -or_seed $route_seed \
-    -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer
+check_antennas
+
+# ----------------------------------------------------------------------------
+# Slew repair on the routed nets
+# ----------------------------------------------------------------------------
+# Global routing leaves overflow in the gaps between the banks, and the
+# detailed router takes some nets that cross a gap the long way round, past
+# what repair saw on the global routes. Such nets are buffered on their
+# extracted wires and routed again.
+extract_parasitics -ext_model_file $extraction_rules
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+detailed_placement
+filler_placement $fill_cells
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $results_dir/route_repair_drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer
 check_antennas
 
 # ----------------------------------------------------------------------------

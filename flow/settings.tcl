@@ -67,6 +67,7 @@ set min_row_width     14.0
 set track_pitch_x     0.48
 set track_pitch_y     0.42
 set signal_layers     Metal2-Metal5
+set bottom_signal_layer Metal2
 set top_signal_layer  Metal5
 
 # ----------------------------------------------------------------------------
@@ -178,6 +179,9 @@ set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Timing repair
 # ----------------------------------------------------------------------------
 set setup_margin          0.05
+# Slew is repaired to 20% below the limit, because sign-off's extraction reads
+# slews about 14% higher than the flow's (run eco_1)
+set slew_margin           20
 # Hold into the banks loses about 70 ps at the fast corner between the global
 # and the detailed route here, and sign-off's extraction clocks the banks
 # later again, which takes up to 70 ps more

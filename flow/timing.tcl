@@ -41,8 +41,10 @@ proc hold_bank_margin {} {
 
 # Design, setup and hold repair on the parasitics at hand, then legalization
 proc repair_and_legalize {} {
-    repair_design
+    repair_design -slew_margin $::slew_margin
     repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+    # Setup repair can leave a new buffer on a long net over the limit
+    repair_design -slew_margin $::slew_margin
     repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
     detailed_placement
     check_placement
