@@ -20,6 +20,8 @@ CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 MESSAGE = re.compile(r"^(?:\[(WARNING|ERROR) [A-Z]+-\d+\]|(Warning|Error):) (.*)$")
 ANNOTATION = re.compile(r"^Found (\d+) (partially )?unannotated drivers")
+CELL_LIBERTY = [os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lib",
+                             "sg13g2_stdcell_slow_1p08V_125C.lib")]
 
 
 # ----------------------------------------------------------------------------
@@ -37,8 +39,14 @@ def read_back(layout, folder, corner, work):
 
 def facts(lines):
     found = {"lef": {}, "liberty": {}, "arcs": set(), "ports": {}, "messages": [], "annotation": {},
-             "ended": False}
+             "unannotated": {"none": [], "partial": []}, "ended": False}
+    listing = None
     for line in lines:
+        # The timer lists the drivers of each count below it, one to a line
+        if listing and line.startswith(" ") and len(line.split()) == 1:
+            found["unannotated"][listing].append(line.strip())
+            continue
+        listing = None
         words = line.split()
         message = MESSAGE.match(line)
         annotation = ANNOTATION.match(line)
@@ -53,13 +61,38 @@ def facts(lines):
         elif message:
             found["messages"].append(((message.group(1) or message.group(2)).upper(), message.group(3)))
         elif annotation:
-            found["annotation"]["partial" if annotation.group(2) else "none"] = int(annotation.group(1))
+            listing = "partial" if annotation.group(2) else "none"
+            found["annotation"][listing] = int(annotation.group(1))
         elif line.strip() == "VIEWS READ END":
             found["ended"] = True
     return found
 
 
-def corner_faults(found, status, log, liberty):
+def open_outputs_of(netlist, liberty_paths):
+    """Output pins of the netlist's cells that connect to nothing, as INSTANCE/PIN."""
+    outputs = {}
+    for path in liberty_paths:
+        with open(path) as source:
+            text = source.read()
+        for cell in re.finditer(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M):
+            following = re.search(r"^\s*cell\s*\(", text[cell.end():], re.M)
+            body = text[cell.end():cell.end() + following.start()] if following else text[cell.end():]
+            outputs[cell.group(1)] = set(re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?output',
+                                                    body, re.S))
+    with open(netlist) as source:
+        text = source.read()
+    found = set()
+    for instance in re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, body = instance.groups()
+        if master not in outputs:
+            continue
+        connected = set(re.findall(r"\.(\w+)\s*\(\s*[^)\s]", body))
+        name = name.lstrip("\\")
+        found |= {"%s/%s" % (name, pin) for pin in outputs[master] - connected}
+    return found
+
+
+def corner_faults(found, status, log, liberty, open_outputs):
     faults = []
     if status != 0 or not found["ended"]:
         faults.append("the session stopped with status %d (log %s)" % (status, log))
@@ -86,12 +119,23 @@ def corner_faults(found, status, log, liberty):
             faults.append("port %s is %s in the netlist but has %s arc in the model"
                           % (name, "untimed" if name in untimed else "timed", "an" if name in with_arcs else "no"))
 
+    # An output left open, such as a spare cell's, drives no net and has
+    # nothing to annotate; every other driver must be annotated in full
     for kind in ("none", "partial"):
         count = found["annotation"].get(kind)
+        listed = found["unannotated"][kind]
         if count is None:
             faults.append("no count of %s annotated drivers in the log" % ("unannotated" if kind == "none" else "partly"))
-        elif count:
-            faults.append("%d drivers are %s annotated by the SPEF" % (count, "not" if kind == "none" else "partly"))
+            continue
+        if len(listed) != count:
+            faults.append("%d %s annotated drivers counted, %d listed" % (count, "un" if kind == "none" else "partly",
+                                                                           len(listed)))
+        driving = [pin for pin in listed if kind == "partial" or pin not in open_outputs]
+        for pin in driving[:5]:
+            faults.append("%s is %s annotated by the SPEF" % (pin, "not" if kind == "none" else "partly"))
+        if len(driving) > 5:
+            faults.append("%d more drivers are %s annotated" % (len(driving) - 5, "not" if kind == "none" else "partly"))
+    print("%s: %d open outputs without parasitics" % (liberty, len(set(found["unannotated"]["none"]) & open_outputs)))
 
     # The model warns of its untimed ports, which the arc rule above covers
     for kind, text in found["messages"]:
@@ -119,12 +163,13 @@ def check(layout, folder, work):
     """Faults of every corner, and between the corners."""
     os.makedirs(work, exist_ok=True)
     faults = sdc_faults(folder)
+    open_outputs = open_outputs_of(os.path.join(folder, "%s.v" % TOP), CELL_LIBERTY)
     found = {}
     for corner in CORNERS:
         status, lines, log = read_back(layout, folder, corner, work)
         found[corner] = facts(lines)
         liberty = "%s_%s.lib" % (TOP, corner)
-        corner_faults_found = corner_faults(found[corner], status, log, liberty)
+        corner_faults_found = corner_faults(found[corner], status, log, liberty, open_outputs)
         print("%s: %d LEF pins, %d Liberty pins, %d arcs, %d ports of which %d timed, %d faults"
               % (corner, len(found[corner]["lef"]), len(found[corner]["liberty"]), len(found[corner]["arcs"]),
                  len(found[corner]["ports"]), sum(timed for _, timed in found[corner]["ports"].values()),
@@ -181,10 +226,25 @@ def rename_spef_net(text, net="cfg_ack"):
     return renamed, count, net + "_renamed"
 
 
+def drop_spef_net(text):
+    """The parasitics of the first net go, and its driver is the mark."""
+    start = re.search(r"^\*D_NET (\*\d+) ", text, re.M)
+    if not start:
+        return text, 0, ""
+    end = text.index("*END", start.end()) + len("*END")
+    driver = re.search(r"^\*I (\*\d+):(\S+) O ", text[start.end():end], re.M)
+    if not driver:
+        return text, 0, ""
+    name = re.search(r"^%s (\S+)$" % re.escape(driver.group(1)), text, re.M)
+    mark = "%s/%s" % (name.group(1) if name else driver.group(1), driver.group(2))
+    return text[:start.start()] + text[end:], 1, mark
+
+
 DAMAGES = (
     ("sdc", "%s_func.sdc" % TOP, rename_sdc_pin),
     ("liberty", "%s_%s.lib" % (TOP, CORNERS[0]), drop_pin_arcs),
     ("spef", "%s_%s.spef" % (TOP, CORNERS[0]), rename_spef_net),
+    ("parasitics", "%s_%s.spef" % (TOP, CORNERS[0]), drop_spef_net),
 )
 
 
@@ -206,7 +266,8 @@ def self_test(layout, folder, work):
             target.write(text)
         print("self-test %s: %s damaged at %s" % (name, damaged, mark))
         faults = check(layout, copy, os.path.join(work, name))
-        named = [fault for fault in faults if mark in fault]
+        # Names may carry the escapes of one format and not of the other
+        named = [fault for fault in faults if mark.replace("\\", "") in fault.replace("\\", "")]
         for fault in (named or faults)[:3]:
             print("  FAIL %s" % fault)
         caught.append(bool(named))

@@ -52,5 +52,5 @@ foreach port [get_ports *] {
 read_sdc -mode shift $views/${design_name}_shift.sdc
 define_scene shift -mode shift -liberty $lib_files
 
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 puts "VIEWS READ END"
