@@ -425,9 +425,10 @@ bank array leaves logic in the channels and columns that no lattice point reache
 group goes where it reaches the most of the cluster's cells.
 
 The routed base of release 1.1 has 53 groups (38 on the lattice), 689 spare cells and 265 ties, in 14,809 um^2.
-This is 1.7% of the standard-cell area, within the usual 1 to 2%. The count follows from the reach and the group
-from the register fix. The core is kept, so utilization after routing rises by 0.4 points, and the die stays within
-its area goal. The Linlithgow-BF Integration Notes, section 9, give the map of the groups.
+This is 1.7% of the standard-cell area after routing (860,191 um^2, the spares included), within the usual 1 to
+2%. The count follows from the reach, and the group's size from the register fix. The core is kept, because the rows
+have room and a larger core would push the die towards its area goal, so utilization after routing rises from
+55.9% in release 1.0 to 56.4%, 0.4 points of it for the spares. The Linlithgow-BF Integration Notes, section 9, give the map of the groups.
 
 --------------------
 11 Sizes and margins
@@ -694,7 +695,7 @@ Budget                          Value                  Reason
 Slew target of the repair       0.675 ns               0.9 ns less 25%, because sign-off read the worst base pin
                                                        14% slower than the flow's extraction (1.186 ns against
                                                        1.04 ns, run eco_1)
-Instances touched               1,419 (3%)             3% of the base's 47,319 placed standard cells in release
+Instances touched               1,413 (3%)             3% of the base's 47,118 placed standard cells in release
                                                        1.1, fill cells and the 954 spare cells and ties aside,
                                                        counting added, resized and removed cells (46,859 in
                                                        release 1.0)
