@@ -188,20 +188,20 @@ stripes of the DEF no longer give the same points.
 The specification's limit is a static drop of 3% on each supply net (Linlithgow-BF Beamformer Specification,
 section 13). The block and the chip grid share it, because their drops add. The block's drop was measured by
 sign-off with the feed points of section 7.2, at the workload's power of 130 mW at the typical corner (1.2 V,
-25 C). The table gives the drop per rail of both revisions in run signoff_4 and the share of the 3% that it takes.
-Run ir_1 measured the layout before the change of the FIFO drop count with the same feed points, and run signoff_3
-fed the same earlier layout over the whole length of its TopMetal1 stripes.
+25 C). The table gives the drop per rail of the base of release 1.1 in run signoff_6 and the share of the 3% that it
+takes, with release 1.0 in run signoff_4. Run ir_1 measured an earlier layout with the same feed points, and run
+signoff_3 fed that layout over the whole length of its TopMetal1 stripes.
 
-======  ==================  ===========  ================  ================
-Rail    Drop, signoff_4     Share of 3%  ir_1, crossings   signoff_3, whole
-======  ==================  ===========  ================  ================
-VDD     0.182% (2.18 mV)    6.1%         0.156% (1.87 mV)  0.149% (1.78 mV)
-VSS     0.164% (1.97 mV)    5.5%         0.116% (1.39 mV)  0.115% (1.37 mV)
-======  ==================  ===========  ================  ================
+======  ==================  ===========  ==================  ================  ================
+Rail    Drop, signoff_6     Share of 3%  Release 1.0         ir_1, crossings   signoff_3, whole
+======  ==================  ===========  ==================  ================  ================
+VDD     0.159% (1.91 mV)    5.3%         0.182% (2.18 mV)    0.156% (1.87 mV)  0.149% (1.78 mV)
+VSS     0.120% (1.44 mV)    4.0%         0.164% (1.97 mV)    0.116% (1.39 mV)  0.115% (1.37 mV)
+======  ==================  ===========  ==================  ================  ================
 
-The chip grid therefore has 2.82% of the supply on VDD and 2.84% on VSS, from its supply down to the crossings.
-The stepping's drop is the same to within 0.001%. Most of the block's drop lies below the TopMetal1 stripes, in the
-standard cell rows. In run ir_1 the feed at the crossings instead of along the whole stripes added 0.09 mV on VDD
+The chip grid therefore has 2.84% of the supply on VDD and 2.88% on VSS, from its supply down to the crossings.
+The stepping's drop is 0.159% on VDD and 0.123% on VSS. Most of the block's drop lies below the TopMetal1 stripes, in
+the standard cell rows. In run ir_1 the feed at the crossings instead of along the whole stripes added 0.09 mV on VDD
 and 0.02 mV on VSS, so the figure depends little on where the chip's straps fall.
 
 ----------------
