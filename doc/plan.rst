@@ -627,29 +627,30 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
 
-Both revisions are signed off: run signoff_4, a ``make signoff`` from a clean checkout of commit d4c013a, ended in
-SIGNOFF PASS at both levels, and every check of the project passed on both layouts. The figures below come from
-that run, from the sign-off command unless the project's own check is named, and with extracted parasitics. Those
-of the automotive stepping are given in section 14.3. Run signoff_5, the same make target on release commit
-e918295 followed by the release bars of both levels, passed with the same figures.
+Both revisions of release 1.1 are signed off: run signoff_6, a ``make signoff`` from a clean checkout of commit
+3d2895d, ended in SIGNOFF PASS at both levels, and run signoff_7, the same target on release commit 7db79bb followed
+by the release bars of both levels, passed with the same figures and every check of the project. The figures below
+come from run signoff_6, from the sign-off command unless the project's own check is named, and with extracted
+parasitics. Those of the automotive stepping are given in section 14.3, and run signoff_6 compares both revisions
+with release 1.0 (run signoff_5).
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
 ===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.610 ns, TNS 0                     signoff_4
-Hold slack, worst mode and corner                0.119 ns, fast corner               signoff_4
-Worst transition, slow corner                    1.036 ns, no pin over 1.2 ns        signoff_4
-``clk_core`` insertion, slow corner (own check)  2.082 ns                            signoff_4
-``clk_core`` skew, every sink (own check)        0.248 ns                            signoff_4
-Port register spread about the mean (own check)  0.165 ns                            signoff_4
-Hold cells, share of cell area (own check)       2.01%                               signoff_4
-Idle standard-cell power (own check)             7.8% of full load                   signoff_4
-Static IR drop, VDD and VSS, chip feed points    0.182% and 0.164%                   signoff_4
-Latency and ``frame_cycles``                     22 cycles and 512                   signoff_4
-Router violations                                0                                   signoff_4
-DRC, LVS, antenna                                pass                                signoff_4
-Core and die area                                3.789 and 3.875 mm^2                signoff_4
-Utilization at the floorplan and after routing   53.1% and 55.9%                     signoff_4
+Setup slack, ``func``, slow corner               0.741 ns, TNS 0                     signoff_6
+Hold slack, worst mode and corner                0.051 ns, fast corner               signoff_6
+Worst transition, slow corner                    1.102 ns, no pin over 1.2 ns        signoff_6
+``clk_core`` insertion, slow corner (own check)  2.303 ns                            signoff_6
+``clk_core`` skew, every sink (own check)        0.369 ns                            signoff_6
+Port register spread about the mean (own check)  0.262 ns                            signoff_6
+Idle standard-cell power (own check)             8.1% of full load                   signoff_6
+Static IR drop, VDD and VSS, chip feed points    0.159% and 0.120%                   signoff_6
+Spare cells (own check)                          53 groups, 1.72% of cell area       signoff_6
+Latency and ``frame_cycles``                     22 cycles and 512                   signoff_6
+Router violations                                0                                   signoff_6
+DRC, LVS, antenna                                pass                                signoff_6
+Core and die area                                3.789 and 3.875 mm^2                signoff_6
+Utilization at the floorplan and after routing   53.1% and 56.4%                     signoff_6
 ===============================================  ==================================  ====================
 
 DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
@@ -713,19 +714,18 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions on the layout of the RTL with the change of section 12.2. The figures are those
-of run eco_3, a partial sign-off, and run signoff_4 gave the same values for the stepping. The base's transition and
-hold are taken here under the stepping's limits.
+The table compares the two revisions of release 1.1, each under its own limits, from run signoff_6. The figures of
+release 1.0, with its base taken under the stepping's limits, are given in run eco_3.
 
 ================================  ================  ================
 Figure                            Base              Stepping
 ================================  ================  ================
-Setup slack, ``func``, slow       +0.610 ns         +0.732 ns
-Hold slack at 60 ps, fast         +0.099 ns         +0.107 ns
-Worst transition, slow            1.036 ns          0.764 ns
-Pins over 0.9 ns, slow            66                0
-Cells added, resized, removed     --                60, 11, 0
-Instances touched                 --                71 (0.15%)
-Hold and delay cells, area share  2.01%             2.01%
-Nets rerouted                     --                213
+Setup slack, ``func``, slow       +0.741 ns         +0.740 ns
+Hold slack, fast                  +0.051 ns, 40 ps  +0.071 ns, 60 ps
+Worst transition, slow            1.102 ns          0.784 ns
+Cells added, resized, removed     --                53, 3, 0
+Instances touched                 --                56 (0.12%)
+Spare cells and ties changed      --                0 of 954
+Hold and delay cells, area share  --                2.77%
+Nets rerouted                     --                123
 ================================  ================  ================

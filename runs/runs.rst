@@ -32,6 +32,9 @@ eco_2        bf57046  ECO         0.79   0.00  0.09   --        0    3.800      
 eco_3        7768c47  ECO         0.73   0.00  0.11   --        0    3.789      55.9%
 signoff_4    d4c013a  sign-off    0.61   0.00  0.12   --        0    3.789      55.9%
 signoff_5    e918295  release     0.61   0.00  0.12   --        0    3.789      55.9%
+spares_1     8bb1446  sign-off    0.63   0.00  0.11   --        0    3.789      --
+signoff_6    3d2895d  sign-off    0.74   0.00  0.05   --        0    3.789      56.4%
+signoff_7    7db79bb  release     0.74   0.00  0.05   --        0    3.789      56.4%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -41,5 +44,10 @@ stepping's limits, eco_1 and eco_2 were the first ECO runs on it, and eco_3 ran 
 changed at commit 7768c47. Run signoff_4 judged both revisions from a clean checkout, and its row gives the base.
 The stepping's figures in that run are +0.73 ns setup and +0.11 ns hold at 60 ps. Run signoff_5 repeated it on
 the release commit and added the release bars of both levels, with the same figures.
+
+Run spares_1 judged the first layout with spare cells, built from the working tree after commit 8bb1446, at both
+levels. Run signoff_6 judged release 1.1 from a clean checkout and recorded its figures, and compares them with
+release 1.0. Its row gives the base, and the stepping's figures are +0.74 ns setup and +0.07 ns hold at 60 ps. Run
+signoff_7 repeated it on release commit 7db79bb and added the release bars of both levels.
 
 A dash marks a figure that the run did not produce.

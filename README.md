@@ -6,20 +6,20 @@ buffer of sixteen 512x32 SRAMs, forms eight beams with a spatial FFT, finds targ
 range, refines beam peaks by parabolic interpolation and sends 48-bit detection records on a valid/ready stream. A
 register port on its own 25 MHz clock holds the CFAR settings and the drop counters.
 
-<img src="runs/signoff_4.png" alt="Routed layout of the base revision, run signoff_4" width="420">
+<img src="runs/signoff_6.png" alt="Routed layout of the base revision, run signoff_6" width="420">
 
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
 repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
-unchanged. The specification, the interface description (ports, registers, frame rules and resets), the
+unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. The specification, the interface description (ports, registers, frame rules and resets), the
 integration notes and the design review are in doc/.
 
 ## Status
 
-Both revisions are **signed off** and released as **release 1.0**, tag `v1.0` on commit e918295. Run signoff_5,
-`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout of that commit, ended in SIGNOFF PASS at both
-levels, and every project check passed on both layouts. `signoff run --release` then passed on both
-configurations (record of run signoff_5 in runs/).
+Both revisions are **signed off** and released as **release 1.1**, commit 7db79bb (see Releases below). Run
+signoff_7, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout of that commit, ended in SIGNOFF PASS at
+both levels, and every project check passed on both layouts. `signoff run --release` then passed on both
+configurations (record of run signoff_7 in runs/).
 
     SIGNOFF PASS linlithgow_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS linlithgow_bf_eco: 31 passed; not applicable: rebuilt, levels, faults
@@ -33,27 +33,30 @@ gives its drop count at the edge of the drop. The specification, section 12.2, d
 
 ## Targets and results
 
-Each figure comes from run signoff_4 at commit d4c013a and was found equal in the release run signoff_5 at commit
-e918295, whose layouts are the same. The table of runs and the record of each run are in runs/.
+Each figure comes from run signoff_6 at commit 3d2895d and was found equal in the release run signoff_7 at commit
+7db79bb, whose layouts are the same. Run signoff_6 compares every figure with release 1.0. The table of runs and the
+record of each run are in runs/.
 
 | Target | Limit | Base | Automotive stepping |
 |---|---|---|---|
 | Throughput, `frame_cycles` | 512 | 512 | 512 |
 | Bank read to record latency | 24 cycles | 22 cycles | 22 cycles |
 | Logic cells (planned about 32,000) | 64,000 | 34,509, buffers and ties aside | same netlist |
-| Setup slack, slow corner | 0 ns | +0.610 ns | +0.732 ns |
-| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.119 ns | +0.107 ns |
-| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.036 ns | 0.764 ns |
-| Instances touched by the ECO | 3% of 46,859 | | 71 (0.15%): 60 added, 11 resized, 0 removed (own ECO budget check) |
-| Hold and delay cells, area share | under 10% | 2.01% | 2.01% (own ECO budget check) |
-| clk_core insertion / skew | 3.0 / 0.6 ns | 2.082 / 0.248 ns | 2.084 / 0.249 ns (own clock check) |
-| Port register spread about the mean | 0.3 ns (own bound) | 0.165 ns | 0.174 ns (own clock check) |
-| Idle power against full load | 15% | 7.8% (3.65 of 46.96 mW) | 7.8% (3.65 of 47.02 mW) (own power check) |
-| Static IR drop, VDD / VSS, from the chip grid's feed points | 3% | 0.182% / 0.164% | 0.182% / 0.164% |
-| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 55.9% | 53.1% / 55.9% (own utilization check) |
+| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns |
+| Instances touched by the ECO | 3% of 47,118 | | 56 (0.12%): 53 added, 3 resized, 0 removed (own ECO budget check) |
+| Hold and delay cells, area share | under 10% | | 2.77% (own ECO budget check) |
+| Spare cells, area share | 1 to 2% (plan) | 53 groups, 689 spares and 265 ties, 1.72% | same cells, none changed (own ECO budget check) |
+| Spare reach from every logic cell | 250 um (plan) | 244.0 um | 244.0 um (own floorplan check) |
+| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns (own clock check) |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns (own clock check) |
+| Idle power against full load | 15% | 8.1% (3.83 of 47.08 mW) | 8.1% (3.83 of 47.11 mW) (own power check) |
+| Static IR drop, VDD / VSS, from the chip grid's feed points | 3% | 0.159% / 0.120% | 0.159% / 0.123% |
+| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 56.4% | 53.1% / 56.4% (own utilization check) |
 | Floorplan aspect | 1.4:1 | 1.401 | same outline |
 | Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline |
-| Workload power, typical corner | | 129.9 mW | 130.0 mW |
+| Workload power, typical corner | | 130.0 mW | 130.0 mW |
 | Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Line and branch coverage | 90% | 100% / 100% | 100% / 100% |
 | DRC, LVS, routing, antenna, grid | clean | pass | pass |
@@ -65,7 +68,7 @@ unreachable, with that reason in the sign-off settings.
 
 The routed netlist of each revision is proved equal to the RTL by full proofs alone. A proof passes only when the
 checker exits with 0, so an undecided point or a time-out fails it. `make signoff` runs every proof in the table,
-and the results below are those of run signoff_5. The sign-off command's rtl check, which rests some registers on
+and the results below are those of run signoff_7. The sign-off command's rtl check, which rests some registers on
 random cycles (see the known limits), is not part of this chain.
 
 | Proof | Run by | Compare points |
@@ -73,7 +76,7 @@ random cycles (see the known limits), is not part of this chain.
 | RTL = synthesized netlist | `make equiv-synth` | 82 outputs, 297 register words, 2,496 SRAM pins |
 | synthesized = routed base | sign-off equiv check, level `linlithgow_bf` | 82 outputs, 7,212 registers with clocks and resets, 2,496 SRAM inputs |
 | RTL = routed base | `make equiv-final` | as for `equiv-synth` |
-| routed base = routed stepping | `make equiv-eco-base` | 82 outputs, 36,357 register pins, 3,717 SRAM and antenna diode pins |
+| routed base = routed stepping | `make equiv-eco-base` | 82 outputs, 36,357 register pins, 3,716 SRAM and antenna diode pins |
 | RTL = routed stepping | `make equiv-eco` | as for `equiv-synth` |
 | synthesized = routed stepping | sign-off equiv check, level `linlithgow_bf_eco` | as for the base |
 
@@ -86,14 +89,15 @@ points of these proofs.
 The proofs hold `scan_en` at 0 and leave out the scan outputs, and compare the SRAMs at their pins only. With two
 asynchronous clocks the checker's control rule is off, so glitches on clocks and resets and the crossings are not
 looked for. The proofs against the RTL do not pair registers one to one: every behaviour of the netlist from any
-power-up is shown to be one of the RTL from some power-up, at the outputs, registers and SRAM pins. Fill cells are
+power-up is shown to be one of the RTL from some power-up, at the outputs, registers and SRAM pins. The spare flops
+reach no output and are free registers of the routed netlists. Fill cells are
 dropped and antenna diodes are not judged.
 
 ## Known limits of the checks
 
-- The sign-off command's RTL check rests 232 of its 24,214 compare points (231 for the stepping), in the CFAR beams'
+- The sign-off command's RTL check rests 231 of its 24,214 compare points (232 for the stepping), in the CFAR beams'
   detect and reference-level registers and the spatial FFT's second stage, on 20,000 random cycles rather than on a
-  proof (run signoff_4). Synthesis already keeps every register under its own name, and these registers are fed by
+  proof (run signoff_6). Synthesis already keeps every register under its own name, and these registers are fed by
   fused adder trees. The chain of proofs in the section above covers them without a random step.
 - The RTL and netlist comparisons hold `scan_en` at 0 and leave out the scan outputs. The scan shift check covers the
   chains.
@@ -112,15 +116,32 @@ dropped and antenna diodes are not judged.
 - Synthesis keeps two configuration register bits (`u_register_file.cfar_scale[4]` and `[5]`) inverted although it
   is told to keep every register's polarity. The sign-off equiv and rtl checks and the proofs of the routed
   netlists pass with them.
+- The spare cells' reach is measured between cell centres and group centres, not along a route, and the spare flops
+  are on no scan chain, so a register added from them is not tested by scan. The groups beyond the lattice are placed
+  for the logic of the first global placement.
+- Global routing leaves overflow in the gaps between the banks, and the detailed router takes some nets across a gap
+  the long way round. The flow repairs slew once more on the routed nets, which caught two such nets in run
+  signoff_6's layout, but it does not remove the overflow.
+- The base's hold slack at the bank data inputs, +0.051 ns at the fast corner, is the thinnest margin of release 1.1.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e918295, tagged `v1.0`. It holds both revisions: the base for the industrial customer and the
-automotive stepping. Its hand-off views are built by `make views` from a checkout of the tag and described in the
-integration notes, section 8. Every figure of this README was compared with run signoff_5 before the tag was set.
-Commits after the tag change only records, documents, CI and `make clean`.
+Each release is named by its commit. The repository holds only the main branch, so a release is built from a
+checkout of its commit.
+
+| Release | Commit | Sign-off run | Holds |
+|---|---|---|---|
+| 1.0 | e918295 | signoff_5 | base and automotive stepping, without spare cells |
+| 1.1 | 7db79bb | signoff_7 (figures recorded in signoff_6) | base and automotive stepping, with 53 groups of spare cells for metal-only fixes, and the stepping's ECO run again on the new base |
+
+A release is rebuilt and judged from a clean checkout of its commit in a folder of its own, beside the lock, with
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. Release 1.0 is rebuilt so from commit e918295, whose
+`runs/signoff.csv` holds that release's figures, so its record check compares with them. The layout is repeatable
+only at the same thread count, hence `THREADS=8`. The hand-off views of a release are built by `make views` in the
+same checkout and described in the integration notes, section 8. Commits after a release's commit change only
+records and documents.
 
 ## Building and testing
 
@@ -138,7 +159,7 @@ placed netlist with the RTL, and the sign-off command's early checks of both con
 rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, and judges both
 levels side by side. It then runs the project's own checks on both layouts (scan shift through all nine chains,
 four-state outputs after reset, idle against full-load power, clock insertion and skew, utilization, and the
-floorplan rules of CI), each with a self-test that must fail its check, then the ECO budget check, the check of the
+floorplan and spare-cell rules of CI), each with a self-test that must fail its check, then the ECO budget check, the check of the
 feed points against the layout, and the hand-off views with their read-back check. The layout's results depend on
 its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each level's main
 figures into runs/signoff.csv, to be committed when a change moves them.
@@ -147,7 +168,8 @@ figures into runs/signoff.csv, to be committed when a change moves them.
     make views
 
 build the stepping alone and the hand-off views of both revisions, whose use is described in the integration notes,
-section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make formal` runs the
+section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make picture PICTURE_STAGE=final` draws
+the routed layout and `make spare-map` the spare groups over it, whose use the integration notes give in section 9. `make formal` runs the
 corner-turn proofs, which are outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
