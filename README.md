@@ -11,8 +11,9 @@ register port on its own 25 MHz clock holds the CFAR settings and the drop count
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
 repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
-unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. The specification, the interface description (ports, registers, frame rules and resets), the
-integration notes and the design review are in doc/.
+unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. The
+specification, the interface description (ports, registers, frame rules and resets), the integration notes and the
+design review are in doc/.
 
 ## Status
 
@@ -159,18 +160,18 @@ placed netlist with the RTL, and the sign-off command's early checks of both con
 rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, and judges both
 levels side by side. It then runs the project's own checks on both layouts (scan shift through all nine chains,
 four-state outputs after reset, idle against full-load power, clock insertion and skew, utilization, and the
-floorplan and spare-cell rules of CI), each with a self-test that must fail its check, then the ECO budget check, the check of the
-feed points against the layout, and the hand-off views with their read-back check. The layout's results depend on
-its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each level's main
-figures into runs/signoff.csv, to be committed when a change moves them.
+floorplan and spare-cell rules of CI), each with a self-test that must fail its check, then the ECO budget check,
+the check of the feed points against the layout, and the hand-off views with their read-back check. The layout's
+results depend on its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each
+level's main figures into runs/signoff.csv, to be committed when a change moves them.
 
     make eco
     make views
 
 build the stepping alone and the hand-off views of both revisions, whose use is described in the integration notes,
-section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make picture PICTURE_STAGE=final` draws
-the routed layout and `make spare-map` the spare groups over it, whose use the integration notes give in section 9. `make formal` runs the
-corner-turn proofs, which are outside CI.
+section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make picture
+PICTURE_STAGE=final` draws the routed layout and `make spare-map` the spare groups over it, whose use the
+integration notes give in section 9. `make formal` runs the corner-turn proofs, which are outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in the tools notes in tools/. Everything that names those tools lives in tools/.
