@@ -384,36 +384,48 @@ def next_link(design, net, scan_flops, chain, chain_nets):
     return None
 
 
-def check_chains(design, settings, failures):
+def check_chains(design, settings, failures, used=frozenset()):
     net_of = design["net_of"]
     prefix = settings["spare_prefix"]
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("sg13g2_sdf") and not name.startswith(prefix)}
+                  if component["master"].startswith("sg13g2_sdf") and (not name.startswith(prefix) or name in used)}
     seen = set()
     chain_nets = set()
     lengths = []
+    spare_counts = []
     for chain in range(CHAIN_COUNT):
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         length = 0
+        spare_count = 0
         link = next_link(design, net, scan_flops, chain, chain_nets)
         while link not in (None, "OUT") and link not in seen:
             seen.add(link)
             length += 1
+            spare_count += link.startswith(prefix)
             link = next_link(design, net_of.get((link, "Q")), scan_flops, chain, chain_nets)
         lengths.append(length)
+        spare_counts.append(spare_count)
         if link != "OUT":
             failures.append(("chains", "chain %d breaks after %d flops" % (chain, length)))
     print("chain lengths %s, scan flops %d" % (" ".join(str(value) for value in lengths), len(scan_flops)))
+    if used:
+        print("used spare flops by chain %s" % " ".join(str(value) for value in spare_counts))
     if len(seen) != len(scan_flops):
-        failures.append(("chains", "%d of %d scan flops are on a chain" % (len(seen), len(scan_flops))))
-    core = lengths[:int(settings["scan_core_chains"])]
+        missing = sorted(scan_flops - seen)
+        failures.append(("chains", "%d of %d scan flops are on a chain, %s is not"
+                         % (len(seen), len(scan_flops), missing[0])))
+
+    # A metal change stitches each new flop into the nearest chain, so the
+    # balance is judged without the used spare flops
+    core = [length - spare_count for length, spare_count in zip(lengths, spare_counts)]
+    core = core[:int(settings["scan_core_chains"])]
     if core and max(core) - min(core) > max(1, 0.02 * max(core)):
         failures.append(("chains", "core chains range from %d to %d flops" % (min(core), max(core))))
 
     spares = sorted({instance for net in chain_nets for instance, _ in design["nets"][net]
-                     if instance.startswith(prefix)})
+                     if instance.startswith(prefix) and instance not in used})
     if spares:
-        failures.append(("spare_scan", "%d spare cells on a chain, such as %s" % (len(spares), spares[0])))
+        failures.append(("spare_scan", "%d unused spare cells on a chain, such as %s" % (len(spares), spares[0])))
 
 
 # ----------------------------------------------------------------------------
@@ -524,7 +536,8 @@ def group_centres(design, masters, groups):
 def check_spare_reach(design, settings, masters, groups, failures):
     reach = float(settings["spare_reach"])
     cells = logic_cells(design, settings, masters)
-    centres = list(group_centres(design, masters, groups).values())
+    by_group = group_centres(design, masters, groups)
+    centres = list(by_group.values())
     if not centres or not cells:
         failures.append(("spare_reach", "%d placed groups and %d logic cells to judge" % (len(centres), len(cells))))
         return
@@ -544,6 +557,14 @@ def check_spare_reach(design, settings, masters, groups, failures):
     if beyond:
         failures.append(("spare_reach", "%d logic cells beyond %.1f um of every group, worst %.1f um at %s"
                          % (beyond, reach, worst, worst_cell)))
+
+    # Groups that no logic cell needs, a figure and no rule
+    placed = [(x, y) for _, x, y in cells if x is not None]
+    idle = [(index, centre) for index, centre in sorted(by_group.items())
+            if not any(abs(x - centre[0]) + abs(y - centre[1]) <= reach for x, y in placed)]
+    print("spare groups with no logic cell within %.1f um: %d" % (reach, len(idle)))
+    for index, (x, y) in idle:
+        print("  group %d at (%.1f, %.1f) um" % (index, x, y))
 
 
 def clock_nets(design, masters, failures):
@@ -567,7 +588,7 @@ def clock_nets(design, masters, failures):
     return nets
 
 
-def check_spare_pins(design, settings, masters, groups, failures):
+def check_spare_pins(design, settings, masters, groups, failures, used=frozenset()):
     tie_pin = settings["spare_tie_cell"].split()[1]
     fanout = int(settings["spare_tie_fanout"])
     net_of = design["net_of"]
@@ -583,6 +604,8 @@ def check_spare_pins(design, settings, masters, groups, failures):
             if outside or len(loads) > fanout:
                 crowded.append("%s (%d loads, %d outside group %d)" % (net, len(loads), len(outside), index))
         for name in group["cells"] + group["ties"]:
+            if name in used:
+                continue
             master = masters[design["components"][name]["master"]]
             for pin in master["inputs"] + master["outputs"]:
                 if net_of.get((name, pin)) in clocks:
@@ -592,8 +615,8 @@ def check_spare_pins(design, settings, masters, groups, failures):
                 untied += ["%s/%s" % (name, pin) for pin in master["inputs"]
                            if net_of.get((name, pin)) not in tie_nets]
                 driving += ["%s/%s" % (name, pin) for pin in master["outputs"] if (name, pin) in net_of]
-    print("spare inputs %d, %d not on a tie net of their group, outputs on a net %d, pins on %d clock nets %d"
-          % (inputs, len(untied), len(driving), len(clocks), len(clocked)))
+    print("%s inputs %d, %d not on a tie net of their group, outputs on a net %d, pins on %d clock nets %d"
+          % ("unused spare" if used else "spare", inputs, len(untied), len(driving), len(clocks), len(clocked)))
     if untied:
         failures.append(("spare_tied", "%d spare inputs are not on a tie net of their group, such as %s"
                          % (len(untied), untied[0])))
@@ -624,23 +647,117 @@ def check_spare_kept(design, reference, settings, failures):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells of a metal change
+# ----------------------------------------------------------------------------
+
+USED_HEADER = ["instance", "master", "group", "function", "connections"]
+
+
+def bare(name):
+    """Net name without DEF's escapes, as a list written from the database may give it."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Spares that a metal change uses, with the wiring it gives each pin."""
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        raise ValueError("%s: the first line is not the header %s" % (path, " ".join(USED_HEADER)))
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        pairs = [pair.partition("=") for pair in fields[-1].split()]
+        if len(fields) != len(USED_HEADER) or not fields[2].isdigit() or not pairs \
+                or any(not pin or not equals or not net for pin, equals, net in pairs) \
+                or len({pin for pin, _, _ in pairs}) != len(pairs) or fields[0] in used:
+            raise ValueError("%s:%d: unparsed line %r" % (path, number, line[:100]))
+        used[fields[0]] = {"master": fields[1], "group": int(fields[2]), "function": fields[3],
+                           "connections": {pin: bare(net) for pin, _, net in pairs}}
+    if not used:
+        raise ValueError("%s lists no spare" % path)
+    return used
+
+
+def pin_nets(design, masters, name):
+    """Net on every signal pin of a cell, with '-' for an open pin."""
+    master = masters[design["components"][name]["master"]]
+    return {pin: bare(design["net_of"].get((name, pin), "-")) for pin in master["inputs"] + master["outputs"]}
+
+
+def rewired_spares(design, reference, masters, prefix):
+    """Spare cells and ties of the reference whose pins are wired otherwise in the layout."""
+    return sorted(name for name in reference["components"]
+                  if name.startswith(prefix) and name in design["components"]
+                  and pin_nets(design, masters, name) != pin_nets(reference, masters, name))
+
+
+def print_used(cell_masters):
+    counts = Counter(cell_masters)
+    print("spares used %d" % sum(counts.values()))
+    for master, count in sorted(counts.items()):
+        print("  %-18s %3d" % (master, count))
+
+
+def check_spare_list(design, reference, settings, masters, listed, failures):
+    prefix = settings["spare_prefix"]
+    spares = {name: index for index, group in spare_groups(reference, settings, masters, []).items()
+              for name in group["cells"]}
+    print_used(entry["master"] for entry in listed.values())
+    wrong = []
+    for name, entry in sorted(listed.items()):
+        if name not in spares:
+            wrong.append("%s is no spare cell of %s" % (name, reference["path"]))
+            continue
+        master = reference["components"][name]["master"]
+        if entry["master"] != master or entry["group"] != spares[name]:
+            wrong.append("%s is listed as %s of group %d, is %s of group %d"
+                         % (name, entry["master"], entry["group"], master, spares[name]))
+            continue
+        if name not in design["components"]:
+            continue
+        wiring = pin_nets(design, masters, name)
+        if wiring == pin_nets(reference, masters, name):
+            wrong.append("%s is wired as in the reference" % name)
+        pins = sorted(set(wiring) | set(entry["connections"]))
+        differ = ["%s listed %s, is %s" % (pin, entry["connections"].get(pin, "nothing"), wiring.get(pin, "no pin"))
+                  for pin in pins if wiring.get(pin) != entry["connections"].get(pin)]
+        if differ:
+            wrong.append("%s: %s" % (name, ", ".join(differ)))
+    if wrong:
+        failures.append(("spare_list", "%d listed spares are wrong, such as %s" % (len(wrong), wrong[0])))
+
+    rewired = rewired_spares(design, reference, masters, prefix)
+    unlisted = [name for name in rewired if name not in listed]
+    print("spares and ties rewired against the reference %d, not listed %d" % (len(rewired), len(unlisted)))
+    if unlisted:
+        failures.append(("spare_unlisted", "%d spares are rewired but not listed, such as %s"
+                         % (len(unlisted), unlisted[0])))
+
+
+# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_checks(floorplan, placed, settings, masters, layers, reference=None):
+def run_checks(floorplan, placed, settings, masters, layers, reference=None, listed=None):
     failures = []
+    used = frozenset(listed or ())
     check_utilization(floorplan, settings, masters, failures)
     check_banks(placed, settings, masters, failures)
     check_keepouts(placed, settings, masters, failures)
     check_pins(placed, settings, layers, failures)
     check_layers(placed, settings, layers, failures)
-    check_chains(placed, settings, failures)
+    check_chains(placed, settings, failures, used)
     groups = spare_groups(placed, settings, masters, failures)
     check_spare_count(placed, settings, masters, groups, failures)
     check_spare_reach(placed, settings, masters, groups, failures)
-    check_spare_pins(placed, settings, masters, groups, failures)
+    check_spare_pins(placed, settings, masters, groups, failures, used)
     if reference is not None:
         check_spare_kept(placed, reference, settings, failures)
+    if listed is not None:
+        check_spare_list(placed, reference, settings, masters, listed, failures)
     return failures
 
 
@@ -696,7 +813,55 @@ def reach_case(design, settings, masters, groups):
     return groups[needed]["cells"] + groups[needed]["ties"]
 
 
-def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None):
+def metal_cases(placed, masters, prefix, listed, gate, gate_pin, other_net, on_net):
+    """Damage to a metal layout or its list of used spares."""
+    scale = int(placed["units"])
+    net_of = placed["net_of"]
+    wired = next(name for name in sorted(listed)
+                 if any(net_of.get((name, pin)) not in (None, other_net)
+                        for pin in masters[placed["components"][name]["master"]]["inputs"]))
+    wired_pin = next(pin for pin in masters[placed["components"][wired]["master"]]["inputs"]
+                     if net_of.get((wired, pin)) not in (None, other_net))
+    logic = next(name for name, component in sorted(placed["components"].items())
+                 if name not in listed and component["master"] == "sg13g2_nand2_1" and not name.startswith(prefix))
+
+    # A used flop whose chain link is joined around it
+    flops = {name for name, component in placed["components"].items() if component["master"].startswith("sg13g2_sdf")}
+    links = {name: next_link(placed, net_of.get((name, "Q")), flops, -1, set()) for name in set(listed) & flops}
+    flop, after = next((name, link) for name, link in sorted(links.items()) if link in flops)
+
+    def bypass(text):
+        text = on_net(after, "SCD", net_of[(flop, "SCD")])(text)
+        return alter(text, terminal(flop, "SCD"), "")
+
+    def dropped(entries):
+        del entries[wired]
+        return entries
+
+    def renamed(entries):
+        other = "sg13g2_nor2_1" if entries[wired]["master"] != "sg13g2_nor2_1" else "sg13g2_inv_1"
+        entries[wired] = dict(entries[wired], master=other)
+        return entries
+
+    def foreign(entries):
+        entries[logic] = {"master": "sg13g2_nand2_1", "group": 0, "function": "self-test",
+                          "connections": pin_nets(placed, masters, logic)}
+        return entries
+
+    return [
+        ("spare_list", "listed spare wired otherwise", "placed",
+         in_section("NETS", on_net(wired, wired_pin, other_net))),
+        ("spare_list", "listed master changed", "list", renamed),
+        ("spare_list", "logic cell listed", "list", foreign),
+        ("spare_unlisted", "used spare missing from list", "list", dropped),
+        ("spare_unlisted", "unlisted spare rewired", "placed",
+         in_section("NETS", on_net(gate, gate_pin, other_net))),
+        ("chains", "used spare flop off its chain", "placed", in_section("NETS", bypass)),
+        ("spare_kept", "used spare moved 10 um", "placed", move_components([wired], 10 * scale, 0)),
+    ]
+
+
+def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None, listed=None):
     """Alter copies of the DEFs and expect each rule to catch its fault."""
     with open(placed_path) as source:
         placed_text = source.read()
@@ -711,11 +876,13 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     inside_y = int(bank.group(3)) + 50 * scale
     first_row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", floorplan_text, re.M)
 
-    # Spare cells to damage: a flop and a gate of the first group
+    # Spare cells to damage: a flop and a gate of the first group that a metal
+    # change left unused
     groups = spare_groups(placed, settings, masters, [])
-    if not groups:
-        raise RuntimeError("self-test: %s holds no spare group" % placed_path)
-    cells = sorted(groups[min(groups)]["cells"])
+    unused = [index for index, group in sorted(groups.items()) if not set(group["cells"]) & set(listed or ())]
+    if not unused:
+        raise RuntimeError("self-test: %s holds no unused spare group" % placed_path)
+    cells = sorted(groups[unused[0]]["cells"])
     flop = next(name for name in cells
                 if {"CLK", "SCD"} <= set(masters[placed["components"][name]["master"]]["inputs"]))
     gate = next(name for name in cells if name != flop)
@@ -766,15 +933,18 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     ]
     if reference is not None:
         cases.append(("spare_kept", "spare flop moved 10 um", "placed", move_components([flop], 10 * scale, 0)))
+    if listed is not None:
+        cases += metal_cases(placed, masters, prefix, listed, gate, gate_master["inputs"][0], other_net, on_net)
 
     missed = 0
     for rule, label, which, damage in cases:
         bad_placed = parse_def(damage(placed_text), masters["SITES"], placed_path) if which == "placed" else placed
         bad_floorplan = parse_def(damage(floorplan_text), masters["SITES"], floorplan_path) \
             if which == "floorplan" else floorplan
-        failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference)
+        bad_listed = damage({name: dict(entry) for name, entry in listed.items()}) if which == "list" else listed
+        failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference, bad_listed)
         caught = any(failure[0] == rule for failure in failures)
-        print("self-test %-12s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
+        print("self-test %-14s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
         missed += not caught
     return missed
 
@@ -784,6 +954,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement, chains stitched")
     parser.add_argument("--reference", help="earlier DEF of the same layout, whose spare cells must stand unchanged")
+    parser.add_argument("--used", help="spares that a metal change uses, as it lists them; --reference is then the"
+                                       " final DEF that the change started from")
     parser.add_argument("--settings", default=SETTINGS, help="the flow's settings")
     parser.add_argument("--self-test", action="store_true",
                         help="alter copies of the DEFs and expect every rule to fail on them")
@@ -792,14 +964,17 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         masters, layers = read_lef(settings["lef_files"].split())
+        if arguments.used and not arguments.reference:
+            raise ValueError("--used needs the starting layout as --reference")
+        listed = read_used(arguments.used) if arguments.used else None
         reference = read_def(arguments.reference, masters["SITES"]) if arguments.reference else None
         if arguments.self_test:
-            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers, reference)
+            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers, reference, listed)
             print("FLOORPLAN SELF-TEST %s" % ("PASS" if missed == 0 else "FAIL"))
             return 1 if missed else 0
         floorplan = read_def(arguments.floorplan, masters["SITES"])
         placed = read_def(arguments.placed, masters["SITES"])
-        failures = run_checks(floorplan, placed, settings, masters, layers, reference)
+        failures = run_checks(floorplan, placed, settings, masters, layers, reference, listed)
     except (OSError, subprocess.SubprocessError, RuntimeError, KeyError, ValueError, AttributeError,
             StopIteration) as error:
         print("FLOORPLAN CHECK FAIL: cannot run: %s" % error)

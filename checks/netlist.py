@@ -11,6 +11,11 @@ CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + IDENTIFIER + r"|1'b[01])?\s*\)")
 BUS_CONNECTION = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(" + IDENTIFIER + r")\s*=\s*(" + IDENTIFIER + r"|1'b[01])\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
+OUTPUTS = ("Q", "X", "Y", "GCLK", "L_HI", "L_LO")
+
+
+def is_output(pin):
+    return pin in OUTPUTS or pin.startswith("A_DOUT")
 
 
 def plain_name(name):
@@ -42,10 +47,24 @@ class Netlist:
         self.driver = {}
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
-                if pin in ("Q", "X", "Y", "GCLK", "L_HI", "L_LO") or pin.startswith("A_DOUT"):
-                    self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
+                self.attach(name, pin, net)
+
+    def attach(self, instance, pin, net):
+        if is_output(pin):
+            self.driver[net] = (instance, pin)
+        else:
+            self.loads.setdefault(net, []).append((instance, pin))
+
+    def connect(self, instance, pin, net):
+        """Move one pin of an instance to another net, in memory only."""
+        pins = self.instances[instance][1]
+        old = pins.get(pin)
+        if self.driver.get(old) == (instance, pin):
+            del self.driver[old]
+        if (instance, pin) in self.loads.get(old, []):
+            self.loads[old].remove((instance, pin))
+        pins[pin] = net
+        self.attach(instance, pin, net)
 
     def net_of(self, name):
         """Follow assignments from a port or net to the net that cells use."""

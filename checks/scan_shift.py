@@ -4,6 +4,7 @@
 # ============================================================================
 """Trace the nine chains in the netlist, then shift a pattern through each in the simulator."""
 
+import copy
 import os
 import re
 import subprocess
@@ -43,13 +44,25 @@ def next_link(netlist, net, flops, chain_nets):
     return None, 0
 
 
+def tied(netlist, net):
+    return net is None or net.startswith("1'b") or netlist.driver.get(net, ("", ""))[1] in ("L_LO", "L_HI")
+
+
+def stitched(netlist, name):
+    """A spare flop that a metal change stitched: scan enable and scan input off the tie nets."""
+    pins = netlist.instances[name][1]
+    return not tied(netlist, pins.get("SCE")) and not tied(netlist, pins.get("SCD"))
+
+
 def scan_flops(netlist, prefix):
-    """Scan flops that belong on a chain, spare flops aside."""
-    return {name for name in netlist.masters(r"sg13g2_sdf") if not name.startswith(prefix)}
+    """Scan flops that belong on a chain, unused spare flops aside."""
+    return {name for name in netlist.masters(r"sg13g2_sdf") if not name.startswith(prefix) or stitched(netlist, name)}
 
 
 def trace_chains(netlist, prefix):
     flops = scan_flops(netlist, prefix)
+    spare_flops = {name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix)}
+    unused = spare_flops - flops
     lengths = []
     on_chain = set()
     problems = []
@@ -71,12 +84,18 @@ def trace_chains(netlist, prefix):
 
         cells = {instance for net in chain_nets for instance, _ in netlist.loads.get(net, [])}
         cells |= {netlist.driver[net][0] for net in chain_nets if net in netlist.driver}
-        spares = sorted(name for name in cells if name.startswith(prefix))
+        spares = sorted(cells & unused)
         if spares:
-            problems.append("chain %d reaches %d spare cells, such as %s" % (chain, len(spares), spares[0]))
+            problems.append("chain %d reaches %d unused spare flops, such as %s" % (chain, len(spares), spares[0]))
     if len(on_chain) != len(flops):
         problems.append("%d of %d scan flops are on no chain" % (len(flops) - len(on_chain), len(flops)))
-    return lengths, problems
+
+    # A spare flop with a clock but a tied scan pin is a new register off the chains
+    clocked = sorted(name for name in unused if not tied(netlist, netlist.instances[name][1].get("CLK")))
+    if clocked:
+        problems.append("%d spare flops have a clock but a tied scan enable or input, such as %s"
+                        % (len(clocked), clocked[0]))
+    return lengths, problems, (len(on_chain & spare_flops), len(unused))
 
 
 def simulate(command, netlist_path, lengths, work, log_name):
@@ -88,16 +107,50 @@ def simulate(command, netlist_path, lengths, work, log_name):
     return status == 0 and last_line(text) == "SCAN SHIFT PASS", text, log_path
 
 
+def spare_cases(netlist, prefix, lengths):
+    """Trace copies with a spare flop put on, stitched into and clocked beside chain 0."""
+    flops = scan_flops(netlist, prefix)
+    spares = sorted(name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix) and name not in flops)
+    first, _ = next_link(netlist, netlist.net_of("scan_in[0]"), flops, set())
+    first_pins = netlist.instances[first][1]
+    results = []
+
+    # An unused spare flop's scan input joins the net of scan_in[0]
+    damaged = copy.deepcopy(netlist)
+    damaged.connect(spares[0], "SCD", netlist.net_of("scan_in[0]"))
+    caught = any(spares[0] in problem for problem in trace_chains(damaged, prefix)[1])
+    results.append(("unused spare flop on chain 0", "caught" if caught else "MISSED"))
+
+    # The same flop stitched in front of the first flop of chain 0 must lengthen it by one
+    damaged = copy.deepcopy(netlist)
+    for pin in ("SCD", "SCE", "CLK"):
+        damaged.connect(spares[0], pin, first_pins[pin])
+    damaged.connect(spares[0], "Q", "self_test_link")
+    damaged.connect(first, "SCD", "self_test_link")
+    traced, problems, _ = trace_chains(damaged, prefix)
+    results.append(("stitched spare flop", "traced" if not problems and traced[0] == lengths[0] + 1 else "MISSED"))
+
+    damaged = copy.deepcopy(netlist)
+    damaged.connect(spares[1], "CLK", first_pins["CLK"])
+    caught = any(spares[1] in problem for problem in trace_chains(damaged, prefix)[1])
+    results.append(("clocked spare flop off the chains", "caught" if caught else "MISSED"))
+
+    for label, outcome in results:
+        print("self-test: %s %s" % (label, outcome))
+    return all(outcome != "MISSED" for _, outcome in results)
+
+
 def main():
     parser = check_arguments(__doc__, "cut the scan enable of one flop in a copy and expect the shift to fail,"
-                                      " and put a spare flop on a chain and expect the trace to fail")
+                                      " and expect the trace to judge spare flops put on, into and beside a chain")
     arguments = parser.parse_args()
 
     try:
         prefix = read_settings(SETTINGS)["spare_prefix"]
         netlist = Netlist(arguments.netlist)
-        lengths, problems = trace_chains(netlist, prefix)
+        lengths, problems, spares = trace_chains(netlist, prefix)
         print("chain lengths %s" % " ".join(str(length) for length in lengths))
+        print("spare flops on chains %d, left tied %d" % spares)
         for problem in problems:
             print("FAIL %s" % problem)
         netlist_path = os.path.abspath(arguments.netlist)
@@ -111,14 +164,7 @@ def main():
             netlist_path = broken_copy(tie_pin(netlist.text, link, "SCE", 0), arguments.work, "broken_chain.v")
             print("self-test: SCE of %s tied low" % link)
 
-            # A spare flop's scan input joins the net of scan_in[0], which the trace must report
-            spare = min(name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix))
-            pins = netlist.instances[spare][1]
-            netlist.loads[pins["SCD"]].remove((spare, "SCD"))
-            pins["SCD"] = netlist.net_of("scan_in[0]")
-            netlist.loads.setdefault(pins["SCD"], []).append((spare, "SCD"))
-            spare_caught = any(spare in problem for problem in trace_chains(netlist, prefix)[1])
-            print("self-test: spare flop %s on chain 0 %s" % (spare, "caught" if spare_caught else "MISSED"))
+            spares_judged = spare_cases(netlist, prefix, lengths)
 
         log_name = "self_test.log" if arguments.self_test else "scan_shift.log"
         passed, text, log_path = simulate(arguments.simulate, netlist_path, lengths, arguments.work, log_name)
@@ -130,7 +176,7 @@ def main():
     if arguments.self_test:
         errors = {int(chain): int(count) for chain, count in
                   re.findall(r"^chain (\d+) .* errors\s+(\d+)$", text, re.M)}
-        caught = spare_caught and not passed and len(errors) == CHAINS and errors[3] > 0 and \
+        caught = spares_judged and not passed and len(errors) == CHAINS and errors[3] > 0 and \
             all(count == 0 for chain, count in errors.items() if chain != 3)
         return verdict("SCAN SHIFT", caught, self_test=True)
     return verdict("SCAN SHIFT", passed and not problems, note=" (log %s)" % log_path)
