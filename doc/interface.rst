@@ -146,8 +146,9 @@ level is the size of Q plus 1 when O is valid, from 0 to 33.
 ~~~~~~~~~~~~~~~~
 
 The registers live in the ``clk_core`` domain and are reached through the register port (section 5). Each word is 32
-bits wide. Unused bits read 0 and ignore writes. Writes to STATUS and to addresses 8 to 15 are ignored, and those
-addresses read 0.
+bits wide. Unused bits read 0 and ignore writes. Writes to STATUS and to addresses 9 to 15 are ignored, and those
+addresses read 0. Word 8 holds RANGE_START in release 1.2 (section 4.4). In releases 1.0 and 1.1 it is unused like
+words 9 to 15.
 
 ====  ===================  ======  =====  ====  =================================================
 Word  Name                 Access  Reset  Bits  Function
@@ -160,6 +161,7 @@ Word  Name                 Access  Reset  Bits  Function
 5     FIFO_DROPS           RW      0      15:0  records that found the FIFO full
 6     FRAME_DROPS          RW      0      15:0  frames ended by a drop, and rule 2 of section 2.2
 7     STATUS               RO      0      8:0   FIFO level and reader busy
+8     RANGE_START          RW      0      8:0   least range bin that gives a record, release 1.2
 ====  ===================  ======  =====  ====  =================================================
 
 The STATUS fields are listed below.
@@ -183,6 +185,26 @@ read returns the count before the edge at which the access is performed.
 
 CFAR_SCALE, MAGNITUDE_THRESHOLD and NOISE_FLOOR are sampled for a frame in the cycle after edge T+1, its readout
 start, and the whole frame is judged with those values. A later write applies from the next frame that completes.
+
+4.4 Range start
+~~~~~~~~~~~~~~~
+
+Release 1.2 of both revisions adds RANGE_START at word 8, so that detections from the receive window and the housing
+can be dropped before they take interpolator slots or FIFO room. A frame's CFAR results at range bins below its
+RANGE_START give no peak. They take no interpolator slot, count no PEAK_DROPS and give no record. Results at bins
+from RANGE_START up are judged as before. Because records come only from bins 5 to 506, values 0 to 5 change nothing
+and a value from 507 to 511 leaves every frame without records.
+
+RANGE_START is sampled for a frame at edge T+11, at which the frame's bin 0 enters the CFAR window, and the whole
+frame is judged with that value. A write performed at edge A+1 up to T+8 applies to the frame, and one at T+14 or
+later applies from the next frame. For a write at edges T+9 to T+13 the order is free, and the frame is judged with
+either value. With frames back to back, a frame's last tested bin (506) is judged with its own frame's value, even
+though the next frame samples at the edge that completes that bin.
+
+The core reset clears RANGE_START like the other configuration registers. The register port reset does not touch
+it. Software tells release 1.2 from earlier releases by writing a nonzero value to word 8 and reading it back:
+release 1.2 returns the value's bits 8:0, and releases 1.0 and 1.1 return 0. Record format, latency and throughput
+are the same in all releases.
 
 -------------------------
 5 Register port handshake
@@ -271,6 +293,8 @@ More peaks in a bin than ``INTERPOLATORS``                           the lowest 
 Chirp start inside a frame                                           the frame is dropped and counted once, and the beat begins a new frame where rule 1 of section 2.2 allows
 Settings write during a frame                                        the frame keeps the values sampled at its readout start
 Settings write at edge A+1 within 2 ``clk_core`` cycles of edge T+1  the order is free, and the frame is judged with either value
+RANGE_START write during a frame                                     the frame keeps the value sampled at edge T+11
+RANGE_START write at edge A+1 within 2 ``clk_core`` cycles of T+11   the order is free, and the frame is judged with either value
 CONTROL write during a frame                                         the frame goes on, and ENABLE acts from the next chirp-start beat
 Counter event at the edge of a clearing write                        the clear wins and the event is lost
 Core reset before step 3 of an access                                the request waits and is served after the reset
