@@ -31,6 +31,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages")
+    parser.add_argument("--top", default="linlithgow_bf")
+    parser.add_argument("--reset", action="append", default=[], metavar="PORT=LEVEL")
+    parser.add_argument("--reset-cycles", type=int)
+    parser.add_argument("--settle-on")
+    parser.add_argument("--unset-registers")
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--wall", type=int, default=3600)
@@ -55,15 +60,29 @@ def main():
         shutil.copytree(Path(arguments.stages).resolve(), stages)
         hints = ["hints: ['in/stages']"]
 
+    # A proof between releases starts both designs from the reset, where a
+    # proof against the design's own netlist lets the reference power up
+    # in whatever state serves
+    start = ["mode: replace"]
+    if arguments.reset:
+        levels = ", ".join(arguments.reset).replace("=", ": ")
+        start = ["mode: reset", f"reset: {{{levels}}}"]
+        if arguments.reset_cycles:
+            start.append(f"reset_cycles: {arguments.reset_cycles}")
+        if arguments.settle_on:
+            start.append(f"settle_on: {arguments.settle_on}")
+        if arguments.unset_registers:
+            start.append(f"unset_registers: {arguments.unset_registers}")
+
     libraries = ", ".join(f"'{Path(lib).resolve()}'" for lib in arguments.lib)
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'linlithgow_bf'",
-        "verilog_design2_top: 'linlithgow_bf'",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: [{libraries}]",
-        "mode: replace",
+        *start,
         "golden_x: free",
         "coarse_cells: true",
         f"clock: [{', '.join(CLOCKS)}]",

@@ -30,7 +30,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top linlithgow_bf -parameter INTERPOLATORS=$interpolators $rtl_files
+# The release proof synthesizes a wrapper around the block instead
+set top linlithgow_bf
+if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
+    set top $::env(SYNTH_TOP)
+}
+
+read_rtl -top $top -parameter INTERPOLATORS=$interpolators $rtl_files
 
 # Every register of the source keeps its own cell, so that the sign-off RTL
 # check and the equivalence check can pair them by name
@@ -55,7 +61,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/linlithgow_bf.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 
 # ----------------------------------------------------------------------------

@@ -72,3 +72,49 @@ define equivalence
 	cd $(3) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
 endef
+
+# ----------------------------------------------------------------------------
+# Metal change
+# ----------------------------------------------------------------------------
+
+# Cells that a group of spares holds, the only ones the change may map to
+SPARE_FUNCTIONS = $(shell sed -n '/^set spare_cells {/,/^}/p' flow/settings.tcl | awk 'NF == 2 { print $$1 }')
+
+# $(call synthesize_change,OUT_DIR,SOURCE)
+synthesize_change = gatesyn --top range_start_change --lib $(SLOW_CELL_LIB) \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --same-polarity \
+	$$(grep -o 'cell *( *"*sg13g2_[a-z0-9_]*' $(SLOW_CELL_LIB) | sed 's/.*(\s*"*//' | sort -u \
+		| grep -vxF $(SPARE_FUNCTIONS:%=-e %) | sed 's/^/--dont-use /') \
+	--stat $(1)/change_cells.txt -o $(1)/change.v $(2) > $(1)/change.log 2>&1 \
+	|| { grep -E 'ERROR|Error' $(1)/change.log | head -20; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence between releases
+# ----------------------------------------------------------------------------
+
+# The reference is written from one RTL inside the wrapper, and the other RTL
+# is synthesized inside the same wrapper with its register names kept. Both
+# start with the resets asserted for one tick of each clock. With two clocks
+# the checker counts reset ticks only under settle_on: two_clocks, and then
+# takes one. Registers without reset take whatever value serves after the
+# reset, because the range start copy is first loaded with the frame
+# settings, and only an invariant of the reader shows that nothing reads it
+# before.
+RELEASE_PROOF_WALL ?= 1800
+
+# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL,WRAPPER)
+define release_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
+	gatesyn ref --top $(basename $(notdir $(6))) -G INTERPOLATORS=$(2) \
+		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+		--remove-port scan_out --findings $(1)/in/ref.findings \
+		-o $(1)/in/ref.v $(4) $(6) > $(1)/ref.log 2>&1
+	SYNTH_TOP=$(basename $(notdir $(6))) $(call synthesize,$(1)/synth,$(2),$(3),$(5) $(6))
+	python3 tools/equivalence_job.py --netlist $(1)/synth/$(basename $(notdir $(6))).v \
+		--stages $(1)/synth/stages --work $(1) --top $(basename $(notdir $(6))) \
+		--reset rst_core_n=0 --reset rst_cfg_n=0 --reset-cycles 1 --settle-on two_clocks \
+		--unset-registers chosen_after_reset \
+		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --threads $(THREADS) --wall $(RELEASE_PROOF_WALL)
+	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; exit $$status
+endef
