@@ -215,6 +215,122 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
 
 # ----------------------------------------------------------------------------
+# Release 1.2: range start on the spare cells, metal only
+# ----------------------------------------------------------------------------
+
+METAL_DIR        := $(BUILD)/metal
+METAL_SOURCE     := $(METAL_DIR)/source
+METAL_PATCH      := eco/range_start.patch
+METAL_DESIGN     := $(METAL_SOURCE)/design.json
+METAL_SYNTH_DIR  := $(METAL_DIR)/synth
+METAL_NETLIST    := $(METAL_SYNTH_DIR)/$(TOP).v
+CHANGE_DIR       := $(METAL_DIR)/change
+CHANGE_LIST      := $(CHANGE_DIR)/change.tcl
+START_SUMS       := eco/release_1_1.sha256
+METAL_REVISIONS  := base eco
+
+# The patch goes onto a copy of the released sources, whose bench reads its
+# cases from the copy
+METAL_SOURCE_FILES := $(RTL) $(shell find tb model tests -type f) design.json
+
+$(METAL_DESIGN): $(METAL_PATCH) $(METAL_SOURCE_FILES) scripts/patched_design.py
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model tests design.json $(METAL_SOURCE)/
+	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 scripts/patched_design.py $@ --root $(METAL_SOURCE)
+
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
+
+.PHONY: metal metal-source metal-synth metal-start-check metal-gds
+
+metal-source: $(METAL_DESIGN)
+
+metal-synth: $(METAL_NETLIST)
+
+$(METAL_NETLIST): $(METAL_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(METAL_SYNTH_DIR)
+	$(call synthesize,$(METAL_SYNTH_DIR),$(INTERPOLATORS),$(FUNC_SDC),$(METAL_RTL))
+
+# The change on its own, mapped onto the spare cells' functions
+$(CHANGE_LIST): eco/range_start_change.sv flow/settings.tcl scripts/change_list.py
+	mkdir -p $(CHANGE_DIR)
+	$(call synthesize_change,$(CHANGE_DIR),$<)
+	python3 scripts/change_list.py $(CHANGE_DIR)/change.v --out $@
+
+# A metal change holds only on release 1.1's base layers, so each start
+# layout must be the released one
+$(METAL_DIR)/start.ok: $(FINAL_DEF) $(ECO_DEF) $(START_SUMS)
+	mkdir -p $(METAL_DIR)
+	sha256sum --check $(START_SUMS)
+	touch $@
+
+metal-start-check: $(METAL_DIR)/start.ok
+
+START_DIR_base := $(FLOW_DIR)
+START_DIR_eco  := $(ECO_DIR)
+METAL_SDC_base :=
+METAL_SDC_eco  := constraints/eco.sdc
+
+metal: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.odb) metal-gds
+
+$(METAL_DIR)/%/final.odb $(METAL_DIR)/%/final.def $(METAL_DIR)/%/final.v $(METAL_DIR)/%/spares_used.tsv &: \
+		$(METAL_DIR)/start.ok $(CHANGE_LIST) flow/metal.tcl flow/settings.tcl flow/timing.tcl \
+		$(FUNC_SDC) $(SHIFT_SDC) constraints/eco.sdc
+	mkdir -p $(METAL_DIR)/$*
+	$(LAYOUT_ENV) METAL_START_DIR=$(START_DIR_$*) METAL_DIR=$(METAL_DIR)/$* CHANGE_LIST=$(CHANGE_LIST) \
+		METAL_EXTRA_SDC=$(METAL_SDC_$*) $(call layout,flow/metal.tcl,$(METAL_DIR)/$*/metal.log)
+
+metal-gds: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.gds)
+
+.PRECIOUS: $(METAL_DIR)/%/final.odb $(METAL_DIR)/%/final.def $(METAL_DIR)/%/final.v $(METAL_DIR)/%/spares_used.tsv
+
+$(METAL_DIR)/%/final.gds: $(METAL_DIR)/%/final.def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
+
+# Checks of each metal layout against the release 1.1 layout it started from
+START_DEF_base := $(FINAL_DEF)
+START_DEF_eco  := $(ECO_DEF)
+
+METAL_FLOORPLAN_CHECKS := $(METAL_REVISIONS:%=metal-floorplan-check-%)
+METAL_BUDGET_CHECKS    := $(METAL_REVISIONS:%=metal-budget-%)
+METAL_SCAN_CHECKS      := $(METAL_REVISIONS:%=metal-scan-shift-%)
+
+.PHONY: metal-checks $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS)
+
+metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS)
+
+$(METAL_FLOORPLAN_CHECKS): metal-floorplan-check-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
+	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< \
+		--reference $(START_DEF_$*) --used $(METAL_DIR)/$*/spares_used.tsv
+	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< \
+		--reference $(START_DEF_$*) --used $(METAL_DIR)/$*/spares_used.tsv --self-test
+
+$(METAL_BUDGET_CHECKS): metal-budget-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
+	python3 checks/eco_budget.py --metal --base $(START_DEF_$*) --eco $< --used $(METAL_DIR)/$*/spares_used.tsv
+	python3 checks/eco_budget.py --metal --base $(START_DEF_$*) --eco $< --used $(METAL_DIR)/$*/spares_used.tsv \
+		--self-test
+
+$(METAL_SCAN_CHECKS): metal-scan-shift-%: $(METAL_DIR)/%/final.v
+	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/metal_$*/scan_shift \
+		--simulate '$(call simulate_netlist,scan_shift_tb)'
+	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/metal_$*/scan_shift \
+		--simulate '$(call simulate_netlist,scan_shift_tb)' --self-test
+
+# Proofs of release 1.2: every word but 8 and the datapath as in release 1.1,
+# both RTLs from reset behind a filter of word 8 requests, and the routed
+# metal netlists against the patched RTL
+.PHONY: equiv-release-1-1 equiv-metal equiv-eco-metal
+
+equiv-release-1-1: $(METAL_DESIGN) formal/word_8_filter.sv
+	$(call release_equivalence,$(EQUIV_DIR)/release_1_1,$(INTERPOLATORS),$(FUNC_SDC),$(RTL),$(METAL_RTL),formal/word_8_filter.sv)
+
+equiv-metal: $(METAL_DIR)/base/final.v $(METAL_NETLIST)
+	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal,$(INTERPOLATORS),$(METAL_RTL))
+
+equiv-eco-metal: $(METAL_DIR)/eco/final.v $(METAL_NETLIST)
+	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/eco_metal,$(INTERPOLATORS),$(METAL_RTL))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

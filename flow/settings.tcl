@@ -221,3 +221,58 @@ set eco_slew_margin         25
 set eco_hold_margin         0.0
 set eco_hold_buffer_percent 3
 set eco_repair_rounds       4
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the spare cells
+# ----------------------------------------------------------------------------
+# Release 1.1's fanout limit and planned reach hold for every net that the
+# change touches, and a load beyond the reach gets a group buffer
+set metal_fanout          8
+set metal_reach           $spare_reach
+set metal_buffer          sg13g2_buf_2
+# The stepping's 0.9 ns less a third, because the placement's estimate read
+# up to a quarter below the routed nets' slew in the first trial
+set metal_slew_target     0.6
+# A clock, reset or scan enable net takes a new load only while its slew is
+# well inside the limit
+set metal_local_slew      0.5
+set metal_buffer_rounds   40
+# A buffer takes a long net's new loads where it lies within the reach of
+# the net's driver
+set metal_buffer_reach    $spare_reach
+set metal_improve_passes  20
+# Hold at the inputs that the change joins, with the margin of the base flow
+set metal_hold_margin     $hold_margin
+set metal_hold_rounds     3
+# A hold cell may lie further off, since its wire adds delay too, within the
+# reach of a flop's output
+set metal_hold_reach      500.0
+# Scan links within reach of a group are weighed by their clocks, those
+# within the near distance first; the next flop's clock must come this much
+# before the new flops' clock
+set metal_link_reach      $spare_reach
+set metal_link_near       120.0
+set metal_link_margin     0.05
+# Clock to gated clock of the spare gate at the slow corner
+set metal_gate_delay      0.30
+# Reach of each driver in um: the load at which its slowest output edge
+# reaches the slew target in the slow library (input slew 0.33 ns), less
+# 8 fF of pins, at the 0.165 fF/um of routed wire that sign-off extracts.
+# Routes run about 15% longer than the pins' span.
+set metal_drive_reach {
+    sg13g2_buf_2     1090
+    sg13g2_and2_2    1083
+    sg13g2_sdfrbpq_1  518
+    sg13g2_inv_1      515
+    sg13g2_nand2_1    332
+    sg13g2_nor2_1     223
+    sg13g2_xnor2_1    215
+    sg13g2_a21oi_1    216
+    sg13g2_a22oi_1    206
+    sg13g2_o21ai_1    174
+    sg13g2_nand3_1    204
+    sg13g2_nand4_1    135
+    default           200
+}
+set metal_route_factor    0.85
+set metal_reach_penalty   10.0

@@ -1,8 +1,6 @@
 # ============================================================================
-# common.toml  Sign-off settings shared by both revisions
+# common.toml  Sign-off settings shared by every revision
 # ============================================================================
-design = "design.json"
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # linlithgow_bf.toml  Sign-off configuration of the beamformer block
 # ============================================================================
 include = ["signoff/linlithgow_bf.limits.toml", "signoff/common.toml", "signoff/feed_points.toml"]
+design  = "design.json"
 
 # ----------------------------------------------------------------------------
 # Build results

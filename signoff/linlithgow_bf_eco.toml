@@ -2,6 +2,7 @@
 # linlithgow_bf_eco.toml  Sign-off of the automotive stepping
 # ============================================================================
 include = ["signoff/linlithgow_bf_eco.limits.toml", "signoff/common.toml", "signoff/feed_points.toml"]
+design  = "design.json"
 
 [vars]
 layout = "build/eco"
