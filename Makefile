@@ -258,10 +258,17 @@ $(CHANGE_LIST): eco/range_start_change.sv flow/settings.tcl scripts/change_list.
 	python3 scripts/change_list.py $(CHANGE_DIR)/change.v --out $@
 
 # A metal change holds only on release 1.1's base layers, so each start
-# layout must be the released one
+# layout must be the released one. A copy with one added line must fail.
 $(METAL_DIR)/start.ok: $(FINAL_DEF) $(ECO_DEF) $(START_SUMS)
 	mkdir -p $(METAL_DIR)
 	sha256sum --check $(START_SUMS)
+	cp $(FINAL_DEF) $(METAL_DIR)/start_changed.def
+	sed -i '0,/^COMPONENTS/s//#\n&/' $(METAL_DIR)/start_changed.def
+	sed -n '1s|$(FINAL_DEF)|$(METAL_DIR)/start_changed.def|p' $(START_SUMS) > $(METAL_DIR)/start_changed.sha256
+	if sha256sum --check --status $(METAL_DIR)/start_changed.sha256; then \
+		echo "metal-start-check: a changed start DEF was not caught" >&2; exit 1; \
+	else echo "metal-start-check: a changed start DEF is caught"; fi
+	rm $(METAL_DIR)/start_changed.def
 	touch $@
 
 metal-start-check: $(METAL_DIR)/start.ok
@@ -294,10 +301,19 @@ START_DEF_eco  := $(ECO_DEF)
 METAL_FLOORPLAN_CHECKS := $(METAL_REVISIONS:%=metal-floorplan-check-%)
 METAL_BUDGET_CHECKS    := $(METAL_REVISIONS:%=metal-budget-%)
 METAL_SCAN_CHECKS      := $(METAL_REVISIONS:%=metal-scan-shift-%)
+METAL_LAYER_CHECKS     := $(METAL_REVISIONS:%=metal-layer-check-%)
+START_GDS_base         := $(FINAL_GDS)
+START_GDS_eco          := $(ECO_GDS)
 
-.PHONY: metal-checks $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS)
+.PHONY: metal-checks $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS) $(METAL_LAYER_CHECKS)
 
-metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS)
+metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS) $(METAL_LAYER_CHECKS)
+
+# Sign-off's [frozen] layers counts every new Via1 as a Metal1 change, so the
+# merged masks that must stay are compared here as well
+$(METAL_LAYER_CHECKS): metal-layer-check-%: $(METAL_DIR)/%/final.gds
+	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $<
+	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --self-test
 
 $(METAL_FLOORPLAN_CHECKS): metal-floorplan-check-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
 	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< \
@@ -361,23 +377,35 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) CHECK_REFERENCE=$(FINAL_DEF) \
 	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
 
-# Checks that span both revisions, the hand-off views and the proofs of the
+# The metal revisions' checks likewise, with the floorplan, budget and scan
+# checks that judge the change against release 1.1
+METAL_LAYOUT_CHECKS := check-reset-state check-idle-power check-clock-tree check-utilization
+METAL_CHECK_FILES_base = CHECK_NETLIST=$(METAL_DIR)/base/final.v CHECK_DEF=$(METAL_DIR)/base/final.def \
+	CHECK_SPEF=$(BUILD)/signoff/$(TOP)_metal/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/metal_base
+METAL_CHECK_FILES_eco = CHECK_NETLIST=$(METAL_DIR)/eco/final.v CHECK_DEF=$(METAL_DIR)/eco/final.def \
+	CHECK_SPEF=$(BUILD)/signoff/$(TOP)_eco_metal/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/metal_eco
+
+# Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base
+	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal equiv-eco-metal equiv-release-1-1
+LEVELS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_eco_metal
 
-.PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-base signoff-eco signoff-metal-base signoff-metal-eco check-eco-budget $(SIGNOFF_CHECKS)
 
 # The checks run whatever the sign-off verdicts, and any failure fails the
 # target. The verdicts wait in files, so that make -n, which runs every line
-# that calls make, does not start a sign-off run. With make -j2 the two
+# that calls make, does not start a sign-off run. With make -j2 or -j4 the
 # levels are judged side by side.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-metal-base signoff-metal-eco
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
+	$(MAKE) -k $(METAL_LAYOUT_CHECKS) $(METAL_CHECK_FILES_base) || status=1; \
+	$(MAKE) -k $(METAL_LAYOUT_CHECKS) $(METAL_CHECK_FILES_eco) || status=1; \
+	$(MAKE) -k metal-checks || status=1; \
 	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
-	for level in $(TOP) $(TOP)_eco; do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
+	for level in $(LEVELS); do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
 	exit $$status
 
 signoff-base: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
@@ -389,6 +417,16 @@ signoff-eco: $(FINAL_DEF) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 	mkdir -p $(CHECKS_DIR)
 	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(CHECKS_DIR)/$(TOP)_eco.status
+
+signoff-metal-base: $(FINAL_DEF) $(METAL_DIR)/base/final.def $(METAL_DIR)/base/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(TOP)_metal.toml --out $(BUILD)/signoff/$(TOP)_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(TOP)_metal.status
+
+signoff-metal-eco: $(ECO_DEF) $(METAL_DIR)/eco/final.def $(METAL_DIR)/eco/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(TOP)_eco_metal.toml --out $(BUILD)/signoff/$(TOP)_eco_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(TOP)_eco_metal.status
 
 check-eco-budget: $(FINAL_DEF) $(ECO_DEF)
 	python3 checks/eco_budget.py --base $(FINAL_DEF) --eco $(ECO_DEF) --liberty $(SLOW_CELL_LIB)
@@ -430,7 +468,7 @@ check-utilization: $(CHECK_DEF)
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR      := $(BUILD)/views
-VIEW_REVISIONS := base eco
+VIEW_REVISIONS := base eco metal_base metal_eco
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
@@ -446,6 +484,15 @@ EXTRA_SDC_eco    := constraints/eco.sdc
 SIGNOFF_RUN_base := $(BUILD)/signoff/$(TOP)
 SIGNOFF_RUN_eco  := $(BUILD)/signoff/$(TOP)_eco
 
+# The metal revisions of release 1.2 carry their change and its script
+METAL_FILES ?= flow/metal.tcl eco/range_start.patch eco/range_start_change.sv
+LAYOUT_DIR_metal_base  := $(METAL_DIR)/base
+LAYOUT_DIR_metal_eco   := $(METAL_DIR)/eco
+EXTRA_SDC_metal_base   :=
+EXTRA_SDC_metal_eco    := constraints/eco.sdc
+SIGNOFF_RUN_metal_base := $(BUILD)/signoff/$(TOP)_metal
+SIGNOFF_RUN_metal_eco  := $(BUILD)/signoff/$(TOP)_eco_metal
+
 # $(call view_files,FOLDER) and $(call view_reports,FOLDER)
 view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/reports/timing_$(mode)_$(corner).rpt))
 view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
@@ -454,13 +501,17 @@ view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIE
 VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' \
 	RESULTS_DIR=$(LAYOUT_DIR_$*) VIEW_DIR=$(VIEWS_DIR)/$* VIEW_WORK_DIR=$(VIEWS_DIR)/work/$* FLOW_THREADS=$(THREADS)
 
-.PHONY: views views-base views-eco views-power check-views
+.PHONY: views views-base views-eco views-metal_base views-metal_eco views-power check-views
 
 views: $(VIEW_REVISIONS:%=views-%)
 
 views-base: $(call view_files,$(VIEWS_DIR)/base)
 
 views-eco: $(call view_files,$(VIEWS_DIR)/eco) $(ECO_FILES:%=$(VIEWS_DIR)/eco/scripts/%)
+
+views-metal_base: $(call view_files,$(VIEWS_DIR)/metal_base) $(METAL_FILES:%=$(VIEWS_DIR)/metal_base/scripts/%)
+
+views-metal_eco: $(call view_files,$(VIEWS_DIR)/metal_eco) $(METAL_FILES:%=$(VIEWS_DIR)/metal_eco/scripts/%)
 
 # Each revision takes its layout files from its own folder
 .SECONDEXPANSION:
@@ -474,6 +525,14 @@ $(VIEWS_DIR)/%/$(TOP).v: $$(LAYOUT_DIR_$$*)/final.v
 	cp $< $@
 
 $(VIEWS_DIR)/eco/scripts/%: %
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/metal_base/scripts/%: %
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/metal_eco/scripts/%: %
 	mkdir -p $(@D)
 	cp $< $@
 
