@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages")
     parser.add_argument("--top", default="linlithgow_bf")
+    parser.add_argument("--clock", action="append", help="clock ports, by default both of the block's")
+    parser.add_argument("--removed-port", action="append", help="ports taken off, by default the scan outputs")
     parser.add_argument("--reset", action="append", default=[], metavar="PORT=LEVEL")
     parser.add_argument("--reset-cycles", type=int)
     parser.add_argument("--settle-on")
@@ -48,7 +50,8 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
 
     netlist = Path(arguments.netlist).read_text()
-    (inputs / "net.v").write_text(strip_ports(netlist, REMOVED_PORTS))
+    removed = REMOVED_PORTS if arguments.removed_port is None else [port for port in arguments.removed_port if port]
+    (inputs / "net.v").write_text(strip_ports(netlist, removed))
 
     # Synthesis stages guide a proof against the RTL, and a netlist against
     # a netlist needs none
@@ -85,7 +88,7 @@ def main():
         *start,
         "golden_x: free",
         "coarse_cells: true",
-        f"clock: [{', '.join(CLOCKS)}]",
+        f"clock: [{', '.join(arguments.clock or CLOCKS)}]",
         # The control rule is off with two asynchronous clocks, so glitches
         # and crossings are left to the crossing check of sign-off
         "control_rule: off",

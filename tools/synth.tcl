@@ -36,7 +36,18 @@ if {[info exists ::env(SYNTH_TOP)] && $::env(SYNTH_TOP) ne ""} {
     set top $::env(SYNTH_TOP)
 }
 
-read_rtl -top $top -parameter INTERPOLATORS=$interpolators $rtl_files
+# A part of the block for a proof between releases takes no parameter, and
+# the release 1.2 side of such a proof is read with its define
+set read_options {}
+if {$interpolators ne ""} {
+    lappend read_options -parameter INTERPOLATORS=$interpolators
+}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend read_options -define $define
+    }
+}
+read_rtl -top $top {*}$read_options $rtl_files
 
 # Every register of the source keeps its own cell, so that the sign-off RTL
 # check and the equivalence check can pair them by name

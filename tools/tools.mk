@@ -13,7 +13,7 @@ SLOW_SRAM_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slo
 # ----------------------------------------------------------------------------
 
 # $(call synthesize,OUT_DIR,INTERPOLATORS,SDC,RTL)
-synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) $(4) \
+synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) '$(2)' $(3) $(4) \
 	> $(1)/synth.log 2>&1 || { grep -E 'ERROR|Warning' $(1)/synth.log | head -20; exit 1; }
 
 # $(call synthesize_units,OUT_DIR,INTERPOLATORS,SDC,RTL)
@@ -102,18 +102,21 @@ synthesize_change = gatesyn --top range_start_change --lib $(SLOW_CELL_LIB) \
 # before.
 RELEASE_PROOF_WALL ?= 1800
 
-# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL,WRAPPER)
+# The release 1.2 side is read with RELEASE_1_2 defined. A part of the block
+# is proved with its own clocks, resets and no scan ports.
+# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL,WRAPPER,CLOCKS,RESETS,REMOVED_PORTS)
 define release_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
-	gatesyn ref --top $(basename $(notdir $(6))) -G INTERPOLATORS=$(2) \
+	gatesyn ref --top $(basename $(notdir $(6))) $(if $(2),-G INTERPOLATORS=$(2)) \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
-		--remove-port scan_out --findings $(1)/in/ref.findings \
+		$(foreach port,$(9),--remove-port $(port)) --findings $(1)/in/ref.findings \
 		-o $(1)/in/ref.v $(4) $(6) > $(1)/ref.log 2>&1
-	SYNTH_TOP=$(basename $(notdir $(6))) $(call synthesize,$(1)/synth,$(2),$(3),$(5) $(6))
+	SYNTH_TOP=$(basename $(notdir $(6))) SYNTH_DEFINES=RELEASE_1_2 $(call synthesize,$(1)/synth,$(2),$(3),$(5) $(6))
 	python3 tools/equivalence_job.py --netlist $(1)/synth/$(basename $(notdir $(6))).v \
 		--stages $(1)/synth/stages --work $(1) --top $(basename $(notdir $(6))) \
-		--reset rst_core_n=0 --reset rst_cfg_n=0 --reset-cycles 1 --settle-on two_clocks \
-		--unset-registers chosen_after_reset \
+		$(foreach clock,$(7),--clock $(clock)) $(foreach reset,$(8),--reset $(reset)) \
+		$(if $(9),$(foreach port,$(9),--removed-port $(port)),--removed-port '') \
+		--reset-cycles 1 $(if $(word 2,$(7)),--settle-on two_clocks) --unset-registers chosen_after_reset \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --threads $(THREADS) --wall $(RELEASE_PROOF_WALL)
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
