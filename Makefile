@@ -29,6 +29,18 @@ FINAL_DEF      := $(FLOW_DIR)/final.def
 FINAL_NETLIST  := $(FLOW_DIR)/final.v
 FINAL_GDS      := $(FLOW_DIR)/final.gds
 
+# Release 1.2: the patched sources, their synthesis and the metal layouts
+METAL_DIR       := $(BUILD)/metal
+METAL_SOURCE    := $(METAL_DIR)/source
+METAL_PATCH     := eco/range_start.patch
+METAL_DESIGN    := $(METAL_SOURCE)/design.json
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_NETLIST   := $(METAL_SYNTH_DIR)/$(TOP).v
+CHANGE_DIR      := $(METAL_DIR)/change
+CHANGE_LIST     := $(CHANGE_DIR)/change.tcl
+START_SUMS      := eco/release_1_1.sha256
+METAL_REVISIONS := base eco
+
 # The layout scripts take their inputs and results folder from these
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
@@ -179,14 +191,23 @@ equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 formal:
 	formal/run.sh
 
-early: $(PLACED_DEF)
+# The metal levels are not placed in CI, so their patched synthesis netlist
+# stands in
+early: $(PLACED_DEF) $(METAL_NETLIST)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
+	signoff run signoff/$(TOP)_metal.toml --early $(METAL_NETLIST) --out $(BUILD)/signoff/$(TOP)_metal.early -j $(THREADS)
+	signoff run signoff/$(TOP)_eco_metal.toml --early $(METAL_NETLIST) --out $(BUILD)/signoff/$(TOP)_eco_metal.early \
+		-j $(THREADS)
 
 # Lock, design, bench, coverage and mutants on the RTL
-function:
+# and the same of the patched sources of release 1.2
+function: $(METAL_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design --out $(BUILD)/signoff/function_eco -j $(THREADS)
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_metal \
+		-j $(THREADS)
+	signoff run signoff/$(TOP)_eco_metal.toml --only lock,design --out $(BUILD)/signoff/function_eco_metal -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 
@@ -217,17 +238,6 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 # ----------------------------------------------------------------------------
 # Release 1.2: range start on the spare cells, metal only
 # ----------------------------------------------------------------------------
-
-METAL_DIR        := $(BUILD)/metal
-METAL_SOURCE     := $(METAL_DIR)/source
-METAL_PATCH      := eco/range_start.patch
-METAL_DESIGN     := $(METAL_SOURCE)/design.json
-METAL_SYNTH_DIR  := $(METAL_DIR)/synth
-METAL_NETLIST    := $(METAL_SYNTH_DIR)/$(TOP).v
-CHANGE_DIR       := $(METAL_DIR)/change
-CHANGE_LIST      := $(CHANGE_DIR)/change.tcl
-START_SUMS       := eco/release_1_1.sha256
-METAL_REVISIONS  := base eco
 
 # The patch goes onto a copy of the released sources, whose bench reads its
 # cases from the copy
@@ -312,7 +322,7 @@ metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHEC
 # Sign-off's [frozen] layers counts every new Via1 as a Metal1 change, so the
 # merged masks that must stay are compared here as well
 $(METAL_LAYER_CHECKS): metal-layer-check-%: $(METAL_DIR)/%/final.gds
-	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $<
+	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --changeable
 	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --self-test
 
 $(METAL_FLOORPLAN_CHECKS): metal-floorplan-check-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
@@ -338,7 +348,27 @@ $(METAL_SCAN_CHECKS): metal-scan-shift-%: $(METAL_DIR)/%/final.v
 .PHONY: equiv-release-1-1 equiv-metal equiv-eco-metal
 
 equiv-release-1-1: $(METAL_DESIGN) formal/word_8_filter.sv
-	$(call release_equivalence,$(EQUIV_DIR)/release_1_1,$(INTERPOLATORS),$(FUNC_SDC),$(RTL),$(METAL_RTL),formal/word_8_filter.sv)
+	$(call release_equivalence,$(EQUIV_DIR)/release_1_1,$(INTERPOLATORS),$(FUNC_SDC),$(RTL),$(METAL_RTL),formal/word_8_filter.sv,\
+		clk_core clk_cfg,rst_core_n=0 rst_cfg_n=0,scan_out)
+
+# The whole block's proof above ends undecided, so the claim is also proved
+# in parts by formal/release.sh, with a copy whose decode aliases word 9 to
+# word 8 that must fail. The units outside those parts must be the same text
+# in both releases, and the top may differ only in the range start's wiring.
+.PHONY: formal-release equiv-release-units
+
+formal-release: $(METAL_DESIGN) equiv-release-units
+	formal/release.sh
+	formal/release.sh --mutate
+
+equiv-release-units: $(METAL_DESIGN)
+	for file in $(filter-out rtl/register_file.sv rtl/cfar_control.sv rtl/$(TOP).sv,$(RTL)); do \
+		cmp $$file $(METAL_SOURCE)/$$file || exit 1; done
+	sed 's/,$$//' rtl/$(TOP).sv | grep -v range_start > $(METAL_DIR)/top_1_1.sv
+	sed 's/,$$//' $(METAL_SOURCE)/rtl/$(TOP).sv | grep -v range_start > $(METAL_DIR)/top_1_2.sv
+	diff $(METAL_DIR)/top_1_1.sv $(METAL_DIR)/top_1_2.sv || \
+		{ echo "equiv-release-units: the top changed beyond the range start" >&2; exit 1; }
+	echo "equiv-release-units: every other unit is the same text in both releases"
 
 equiv-metal: $(METAL_DIR)/base/final.v $(METAL_NETLIST)
 	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal,$(INTERPOLATORS),$(METAL_RTL))
@@ -388,7 +418,7 @@ METAL_CHECK_FILES_eco = CHECK_NETLIST=$(METAL_DIR)/eco/final.v CHECK_DEF=$(METAL
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal equiv-eco-metal equiv-release-1-1
+	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal equiv-eco-metal formal-release
 LEVELS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_eco_metal
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal-base signoff-metal-eco check-eco-budget $(SIGNOFF_CHECKS)
@@ -624,4 +654,5 @@ feed-points-check:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(VIEWS_DIR) $(BUILD)/counts $(EQUIV_DIR) \
 		$(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco.early $(BUILD)/signoff/function \
-		$(BUILD)/signoff/function_eco
+		$(BUILD)/signoff/function_eco $(METAL_DIR) $(BUILD)/signoff/$(TOP)_metal.early \
+		$(BUILD)/signoff/$(TOP)_eco_metal.early $(BUILD)/signoff/function_metal $(BUILD)/signoff/function_eco_metal

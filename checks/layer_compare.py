@@ -8,11 +8,22 @@ import time
 
 import klayout.db as db
 
-# GDS layer and datatype of each drawn mask, as the kit's layer map gives them
+# GDS layer and datatype of each drawn mask, as the kit's layer map gives them.
+# The held masks must not change, and the others are reported.
 LAYERS = {
     "Metal1":    (8, 0),
     "TopVia1":   (125, 0),
     "TopMetal1": (126, 0),
+}
+CHANGEABLE = {
+    "Via1":   (19, 0),
+    "Metal2": (10, 0),
+    "Via2":   (29, 0),
+    "Metal3": (30, 0),
+    "Via3":   (49, 0),
+    "Metal4": (50, 0),
+    "Via4":   (66, 0),
+    "Metal5": (67, 0),
 }
 
 
@@ -26,8 +37,9 @@ def compare(start, changed, names, damage=False):
     failures = []
     for name in names:
         begin = time.time()
-        before = merged(start, LAYERS[name])
-        after = merged(changed, LAYERS[name])
+        layer = LAYERS.get(name) or CHANGEABLE[name]
+        before = merged(start, layer)
+        after = merged(changed, layer)
         if damage:
             # One square of 1 um beside the first shape stands for a stray patch
             box = next(before.each()).bbox()
@@ -51,6 +63,7 @@ def main():
     parser.add_argument("--start", required=True, help="GDS of the layout that the change started from")
     parser.add_argument("--changed", required=True, help="GDS of the changed layout")
     parser.add_argument("--layers", nargs="+", default=list(LAYERS), choices=list(LAYERS))
+    parser.add_argument("--changeable", action="store_true", help="also report which of the other masks changed")
     parser.add_argument("--self-test", action="store_true", help="add a patch to the changed layout and expect a failure")
     args = parser.parse_args()
 
@@ -65,6 +78,9 @@ def main():
         print("LAYER COMPARE SELF-TEST %s" % ("PASS" if caught else "FAIL"))
         return 0 if caught else 1
     failures = compare(start, changed, args.layers)
+    if args.changeable:
+        changed_masks = [failure.split(":")[0] for failure in compare(start, changed, list(CHANGEABLE))]
+        print("masks changed: %s" % (", ".join(changed_masks) or "none"))
     for failure in failures:
         print("fail " + failure)
     print("LAYER COMPARE %s" % ("FAIL" if failures else "PASS"))

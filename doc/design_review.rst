@@ -121,6 +121,72 @@ by their test, layout runs by their name in the runs table, and checks by their 
        and the first is tagged 0.
      - ``test=chirp_tag``, whose frame must carry tag 100.
 
+1.1 Release 1.2
+~~~~~~~~~~~~~~~
+
+The metal-only change of release 1.2 (specification section 15) was reviewed in the same way, from the
+requirements, the plan's section on the change and the released interface, specification and RTL. M1 to M5 come
+from that review, and the table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Frames N and N+1 back to back. The edge that loads N+1's range start copy as its bin 0 enters the CFAR
+       window also loads N's last tested bin (506) into the result registers. A gate after result valid judges
+       bin 506 of N with N+1's value, so with 0 then 507 N loses its bin 506 record, and with 507 then 0 N
+       gives one it should not.
+     - serious
+     - The test sits at the D input of result valid, ahead of the register, so bin 506 meets its own frame's
+       copy.
+     - ``test=range_register`` (frames back to back with 0, 507 and 0 and a detection at bin 506) and
+       ``test=range_start`` (ten frames back to back, the model's case), on the patched RTL in the bench and on
+       the synthesized and both routed metal netlists in sign-off's ``gatesim``. Both fail on a copy of the RTL
+       with the test after result valid.
+   * - M2
+     - The register's nine flops lie in at least five spare groups 455 um apart. One spare clock gate for all
+       of them drives a clock net of over 1,200 um (about 225 fF, 1.41 ns transition, about 1.16 ns more
+       insertion and a fanout of 9). Joining the copy flops to the settings' gated clock adds nine sinks to a
+       net at its fanout limit.
+     - serious
+     - Each used group's own gate clocks only its two flops, with its clock from the nearest ``clk_core`` leaf
+       net with fewer than 8 sinks and its test enable on ``scan_en``. The enables travel as data nets, the
+       write enable behind a group buffer.
+     - The clock tree check of ``make signoff`` on both metal layouts, and sign-off's ``electrical`` (transition
+       and fanout) and ``clocks`` checks of the metal levels.
+   * - M3
+     - With scan enable and scan input tied, a stuck RANGE_START bit or a comparison stuck at "in range" cannot
+       be seen by scan, and the copy flops can be neither loaded nor observed.
+     - moderate
+     - Every new flop is passed into a ``clk_core`` chain in metal, two flops to a cut link, with its scan
+       enable on ``scan_en``.
+     - The scan shift check of ``make signoff`` on both metal netlists, which traces every chain with the new
+       flops, and sign-off's ``slack`` check in shift mode.
+   * - M4
+     - A patched decode that uses address bit 3 alone makes words 9 to 15 write and read RANGE_START, and a proof
+       with ``cfg_addr[3]`` held at 0 passes on it. Without the reset the proof fails on a correct design, since
+       the new register can power up nonzero and suppress every record.
+     - moderate
+     - Both RTLs are compared from reset, each behind the same wrapper that passes no request for word 8, under
+       any access sequence. Word 8 itself is left to the bench.
+     - ``make equiv-release-1-1``, which ends undecided on the whole block (a listed miss), and
+       ``make equiv-release-port`` on the register port alone. Both fail on a copy whose decode aliases word 9 to
+       word 8. ``test=range_register`` reads words 8 to 15.
+   * - M5
+     - The spares hold 530 logic gates, not 583. The word 8 select drives nine read-back gates and the write
+       decode, a fanout of 10. The AND of two true signals needs two cells.
+     - minor
+     - The counts come from the group table, synthesis maps the change with fanouts of 8 at most and splits the
+       select, and the AND is mapped as two cells.
+     - The table of the change's cells in the specification, and sign-off's ``electrical`` fanout check of both
+       metal levels.
+
 -------------------------
 2 Checked without a fault
 -------------------------
@@ -133,3 +199,9 @@ reach of the clock insertion, the spectra and register port budgets, and the idl
 Static IR drop and the ECO's limit of 3% of instances could not be judged from the plan and are left to the
 sign-off runs. Run signoff_4 measured them at 0.182% on VDD and 0.164% on VSS from the chip grid's feed points, and
 71 instances touched (0.15%).
+
+The review of release 1.2 also found these sound: the read-back insertion point (the held read data loads the
+read multiplexer directly), release 1.1's write decode (a word 8 write touches no existing register), the value
+range 0 to 5 and above 506 against the tested bins 5 to 506, the resets (register to 0, and a copy flop without
+reset is harmless because result valid is reset), no new crossing and no new pipeline stage (latency stays 22), the
+spare flop's drive for the data nets, 18 of 106 flops, and the layers that a fix changes.
