@@ -175,9 +175,9 @@ from that review, and the table gives them in the same form.
      - moderate
      - Both RTLs are compared from reset, each behind the same wrapper that passes no request for word 8, under
        any access sequence. Word 8 itself is left to the bench.
-     - ``make equiv-release-1-1``, which ends undecided on the whole block (a listed miss), and
-       ``make equiv-release-port`` on the register port alone. Both fail on a copy whose decode aliases word 9 to
-       word 8. ``test=range_register`` reads words 8 to 15.
+     - ``make equiv-release-1-1`` on the whole block, which ends undecided (a listed miss) and gives a
+       difference on a copy whose decode aliases word 9 to word 8. ``make formal-release``, which proves the
+       claim in parts and fails on the same copy. ``test=range_register``, which reads words 8 to 15.
    * - M5
      - The spares hold 530 logic gates, not 583. The word 8 select drives nine read-back gates and the write
        decode, a fanout of 10. The AND of two true signals needs two cells.

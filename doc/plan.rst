@@ -729,3 +729,119 @@ Spare cells and ties changed      --                0 of 954
 Hold and delay cells, area share  --                2.77%
 Nets rerouted                     --                123
 ================================  ================  ================
+
+------------------------------------
+15 Release 1.2: range start register
+------------------------------------
+
+15.1 Function
+~~~~~~~~~~~~~
+
+Release 1.2 adds RANGE_START at word 8 to both revisions of release 1.1 by a change of metal and vias only, so that
+the point-cloud packer is spared the near-range detections of the receive window and the housing. Its behaviour at
+the ports is given in the Linlithgow-BF Port and Register Interface, section 4.4. Every cell of release 1.1, fill
+included, keeps its master, place and orientation. Record format, latency (22 cycles) and ``frame_cycles`` (512)
+do not change.
+
+15.2 RTL
+~~~~~~~~
+
+The RTL change is small and is kept apart from the frozen RTL, as a patch that ``make`` applies to a copy of the
+sources together with the model, testbench and case changes. The levels of release 1.1 keep rebuilding from the
+unpatched sources.
+
+- ``register_file`` holds the 9-bit register behind a clock gate of its own, enabled by a write to word 8, reset by
+  the core reset, and read back through the read multiplexer.
+- ``cfar_control`` takes a copy of the register with the other frame settings, at edge T+11 where the frame's bin
+  0 enters the window, and loads result valid with (compare load AND sum bin >= copy). Because the test sits ahead
+  of the result valid register, a frame's last tested bin (506), which that register takes at the edge that loads
+  the next frame's copy, is judged with its own frame's value (review item M1). The copy has no reset, which is
+  harmless because result valid is reset and the copy is loaded before the first comparison of every frame.
+
+The patched RTL is synthesized as release 1.1 is, and that netlist is the metal levels' synthesis netlist.
+
+15.3 Mapping onto the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is described once more as logic between release 1.1's nets (the change description), with the register
+and copy flops and their clock gates written as spare cells, and synthesis maps the rest onto the ten functions
+that a spare group holds. Its inputs are the outputs of the bridge's access registers, the CFAR's sum bin
+registers, the enable of the CFAR's settings gate and the data pins of the read data and result valid registers,
+whose old nets become inputs of the change.
+
+- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins the nearest
+  ``clk_core`` leaf net with fewer than 8 sinks, and its test enable joins ``scan_en``. The five register gates take
+  the word 8 write enable through a group buffer, and the five copy gates take the settings enable.
+- A group holds one AND-OR gate, and the read multiplexer's last gates are weak (``nand4_1``), so the read-back of
+  four bits uses the functions of one group in four forms: a21oi with an inverter, nand2 with xnor2 (word 8 reads 0
+  from release 1.1's multiplexer), inverter and nor2 into o21ai, and a22oi with a nand2 as inverter.
+- The register flops take the core reset, and the copy flops a high reset from a release 1.1 tie-high net.
+- Every net keeps a fanout of 8 at most, and the AND at result valid takes two cells (review item M5).
+
+The layout stage assigns each cell to a free spare of its function. Cells go first to the spare nearest their
+place in a relaxation from the tap pins, and are then moved to free spares or swapped with cells of their
+function while the summed net length falls, each net weighed by its length over its driver's reach and each
+micron past that reach counted ten times. A driver's reach is the wire that brings its slowest output edge to the
+slew target below at the slow corner, with 8 fF of pins and the 0.165 fF/um that sign-off extracts, less 15% for
+routes longer than the pins' span.
+
+=====================  ======  ========================================================
+Driver                 Reach   Cells
+=====================  ======  ========================================================
+``buf_2``              1090    group buffer
+``sdfrbpq_1``, inv_1   515     register and copy flops, inverters
+``nand2_1``            332
+``nor2_1``, ``xnor2``  220
+a21oi, a22oi           210
+``o21ai_1``            174
+``nand4_1``            135     release 1.1's read multiplexer, whose nets already carry
+                               their own wire
+=====================  ======  ========================================================
+
+After the assignment, a group buffer near the driver takes the new loads of any touched net whose slew, estimated
+from the placement, passes 0.6 ns (the stepping's 0.9 ns less a third, because the estimate read up to a quarter
+below the routed slew in run metal_1). Scan enable and reset nets are full nearly everywhere, so where none with room
+lies within 250 um a group buffer takes over the nearest load of the nearest such net and drives it with the new
+pins.
+
+15.4 Scan
+~~~~~~~~~
+
+Each used group's two flops are passed into a ``clk_core`` chain link in metal, by cutting one link from a chain
+flop's output to the next one's scan input (review item M3). The new flops sit behind a gate on a clock leaf, while
+most flops nearby sit deeper behind gated trees, so of the links within 250 um of the group the nearest whose next
+flop is clocked at least 0.05 ns before the new flops is cut, and where none is, the one with the most margin.
+After routing, a scan or data input that the change joined and that keeps less than the flow's 0.14 ns of hold is
+given a free group buffer or two free inverters in front, within 500 um.
+
+15.5 Cells of the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both metal revisions use the same spares. The first table lists every cell of the change with its function, the
+spare it uses, its group and the nets its pins join in the base's metal revision, and the second the spares of each
+type that remain.
+
+.. include:: range_start_cells.rst
+
+15.6 Layers and levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change may alter Via1 to Via4 and Metal2 to Metal5. Metal1, TopVia1 and TopMetal1 are held, and the router
+routes the touched nets from Metal2 up. Two levels sign the change off with the limits of the revision they start
+from.
+
+============================  =================================  ==========================
+Level                         Start                              Limits
+============================  =================================  ==========================
+``linlithgow_bf_metal``       routed base of release 1.1         those of ``linlithgow_bf``
+``linlithgow_bf_eco_metal``   routed stepping of release 1.1     those of ``linlithgow_bf_eco``
+============================  =================================  ==========================
+
+Each level's [frozen] table keeps the ports, pins, pin order, outline, base layers and clock tree of its start
+DEF, and the layers Metal1, TopVia1 and TopMetal1. The spare cells that the change connects join the clock tree
+and are listed as exceptions. Sign-off's layer comparison counts each Via1 that the change adds or removes as a
+Metal1 change, so that item is open with a 'tool:' reason, and the project's layer check compares the merged
+masks of each metal GDS with release 1.1's instead (section 15.7).
+
+Before the change, ``make`` compares each rebuilt start DEF with the committed checksum of release 1.1's, because a
+metal fix holds only on the released base layers.
