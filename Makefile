@@ -304,6 +304,14 @@ metal-gds: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.gds)
 $(METAL_DIR)/%/final.gds: $(METAL_DIR)/%/final.def scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
 
+# The specification's table of the change's cells, which is committed
+.PHONY: change-table
+
+change-table: $(METAL_REVISIONS:%=$(METAL_DIR)/%/spares_used.tsv) $(CHANGE_LIST) scripts/change_table.py
+	python3 scripts/change_table.py --change $(CHANGE_DIR)/change.v \
+		--used $(METAL_DIR)/base/spares_used.tsv --names base --used $(METAL_DIR)/eco/spares_used.tsv --names stepping \
+		--def $(METAL_DIR)/base/final.def --out doc/range_start_cells.rst
+
 # Checks of each metal layout against the release 1.1 layout it started from
 START_DEF_base := $(FINAL_DEF)
 START_DEF_eco  := $(ECO_DEF)
@@ -370,6 +378,16 @@ equiv-release-units: $(METAL_DESIGN)
 		{ echo "equiv-release-units: the top changed beyond the range start" >&2; exit 1; }
 	echo "equiv-release-units: every other unit is the same text in both releases"
 
+# The routed metal netlists against the patched RTL end undecided: the copy
+# flops hang on five spare clock gates where the RTL has the settings gate,
+# and the checker finds no partner for them. The chain through the patched
+# synthesis netlist covers them: that netlist against the patched RTL here,
+# and the routed netlists against it in sign-off's equiv check.
+.PHONY: equiv-metal-synth
+
+equiv-metal-synth: $(METAL_NETLIST)
+	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal_synth,$(INTERPOLATORS),$(METAL_RTL))
+
 equiv-metal: $(METAL_DIR)/base/final.v $(METAL_NETLIST)
 	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal,$(INTERPOLATORS),$(METAL_RTL))
 
@@ -418,7 +436,7 @@ METAL_CHECK_FILES_eco = CHECK_NETLIST=$(METAL_DIR)/eco/final.v CHECK_DEF=$(METAL
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal equiv-eco-metal formal-release
+	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal-synth formal-release
 LEVELS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_eco_metal
 
 .PHONY: signoff signoff-base signoff-eco signoff-metal-base signoff-metal-eco check-eco-budget $(SIGNOFF_CHECKS)
