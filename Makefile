@@ -139,11 +139,12 @@ picture: $(FLOW_DIR)/$(PICTURE_STAGE).def
 
 # Spare groups over the final layout, drawn with KLayout's Python module
 SPARE_MAP_DEF ?= $(FINAL_DEF)
+SPARE_MAP_USED ?=
 
 spare-map: $(SPARE_MAP_DEF) scripts/spare_map.py
 	$(KLAYOUT_PYTHON) scripts/spare_map.py --def $< --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(KIT_LIBS)/sg13g2_sram/lef/$(BANK_MASTER).lef \
-		--out $(FLOW_DIR)/spares.png
+		$(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) --out $(FLOW_DIR)/spares.png
 
 # ----------------------------------------------------------------------------
 # Checks

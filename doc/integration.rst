@@ -289,3 +289,35 @@ scan input are tied low and the chains were stitched before the spares were plac
 connects its clock pin to a leaf net of the clock tree near the group, its reset pin to the block reset or high, and
 its scan enable to ``scan_en``. A flop added so is not on a chain and is not tested by scan. The spare clock gate is
 used the same way, with its test enable joined to ``scan_en``.
+
+-------------------------------
+10 Metal revisions, release 1.2
+-------------------------------
+
+Release 1.2 adds the RANGE_START register at word 8 to both revisions by a change of metal and vias only, on the
+spare cells of section 9. Its function is given in the Linlithgow-BF Port and Register Interface, section 4.4, and
+the change in the Linlithgow-BF Beamformer Specification, section 15. Ports, pins, timing budgets, supplies and
+the outline are those of release 1.1, and so are the record format, the latency and the throughput.
+
+Software tells the releases apart by writing a nonzero value to word 8 and reading it back. Release 1.2 returns
+the value's bits 8:0, and releases 1.0 and 1.1 return 0, since they ignore writes to word 8. The core reset clears
+RANGE_START to 0, where it changes nothing, so software written for release 1.1 runs unchanged on release 1.2.
+
+The masks of release 1.1 that the change alters, and those that it keeps, are listed below. They were measured by
+comparing the merged layers of each metal revision's GDS with those of the revision it started from, in the layer
+check of ``make signoff``.
+
+=======================================  ==========  ===============================================
+Masks                                    Both        Note
+=======================================  ==========  ===============================================
+Via1 to Via4, Metal2 to Metal5           changed     fix masks of the chip's metal change
+Metal1, TopVia1, TopMetal1               unchanged   every Via1 cut lands on existing Metal1
+Activ to Cont, TopVia2, TopMetal2        unchanged   no cell is added, moved or resized, fill included
+=======================================  ==========  ===============================================
+
+The change uses 115 of the 689 spare cells. The spares left by type are given in the specification, section 15.5,
+and stay tied and unconnected for later fixes. The new flops are in the scan chains, which are longer by the
+number below in both metal revisions.
+
+The metal revisions' hand-off views (section 8) are built by ``make views`` in folders ``metal_base`` and
+``metal_eco``, with the change's script, patch and description beside them.

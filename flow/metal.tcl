@@ -614,9 +614,12 @@ proc touch {net} {
     dict set ::touched_nets [$net getName] $net
 }
 
+# New nets are named after the change, without the bus brackets that the
+# netlist and parasitics would escape differently
 proc new_net {name} {
     if {![dict exists $::new_nets $name]} {
-        set net [odb::dbNet_create $::block "range_start_[string trim $name _]"]
+        regsub {^range_start_} [string map {\\ "" [ _ ] _ . _} [string trim $name _]] "" base
+        set net [odb::dbNet_create $::block "range_start_[string trim $base _]"]
         if {$net eq "NULL"} {
             error "metal: net range_start_$name exists"
         }
@@ -683,12 +686,86 @@ proc free_buffer_near {place} {
     return [lindex $best 1]
 }
 
+# Free spares that invert their first input while the others stay on the
+# group's tie low: inverters, NORs and XNORs, nearest first
+proc inverting_spares {place reach count} {
+    set found {}
+    foreach master {sg13g2_inv_1 sg13g2_nor2_1 sg13g2_xnor2_1} {
+        foreach inst [dict get $::spares $master] {
+            set distance [distance $place [inst_place $inst]]
+            if {$distance <= $reach} {
+                lappend found [list $distance $inst]
+            }
+        }
+    }
+    set found [lsort -real -index 0 $found]
+    if {[llength $found] < $count} {
+        return {}
+    }
+    set insts {}
+    foreach entry [lrange $found 0 [expr {$count - 1}]] {
+        lappend insts [lindex $entry 1]
+    }
+    return $insts
+}
+
+# Two inverting spares in series between a net and the given loads
+proc insert_pair {name net loads insts} {
+    lassign $insts first second
+    dict set ::cell_master ${name}_first [[$first getMaster] getName]
+    dict set ::cell_master ${name}_second [[$second getMaster] getName]
+    take_spare ${name}_first $first
+    take_spare ${name}_second $second
+    set middle [new_net "[$net getName]_inverted"]
+    set output [new_net "[$net getName]_delayed"]
+    $middle setSigType [$net getSigType]
+    $output setSigType [$net getSigType]
+    join_net [$first findITerm A] $net
+    join_net [$first findITerm Y] $middle
+    join_net [$second findITerm A] $middle
+    join_net [$second findITerm Y] $output
+    foreach iterm $loads {
+        join_net $iterm $output
+    }
+}
+
+# Of the clock leaves with room within reach, the one whose arrival brings
+# the new flops nearest the middle of the skew window below the latest sink,
+# because a spare gate on a leaf clocks them early against release 1.1's
+# flops behind gated trees
+proc timed_leaf {iterm nets} {
+    set place [pin_place $iterm]
+    set target [expr {$::latest - $::metal_clock_skew / 2 - $::metal_gate_delay}]
+    set best ""
+    foreach net $nets {
+        if {[llength [net_loads $net]] >= $::metal_fanout} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {[distance $place [pin_place $driver]] > $::metal_reach} {
+            continue
+        }
+        set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $net]
+        }
+    }
+    if {$best eq ""} {
+        return [lindex [nearest_net $iterm $nets clk_core] 1]
+    }
+    return [lindex $best 1]
+}
+
 # The scan enable tree and the reset tree are full nearly everywhere. Where
 # no net with room lies within reach, a group buffer takes over the nearest
 # load of the nearest net and drives it with the new pins.
 set branches {}
 proc local_net {iterm kind} {
     set nets [dict get $::local_nets $kind]
+    if {$kind eq "clk_core"} {
+        return [timed_leaf $iterm $nets]
+    }
     lassign [nearest_net $iterm $nets $kind] reach net
     if {$reach <= $::metal_reach || $kind ni $::branch_kinds} {
         return $net
@@ -765,49 +842,54 @@ proc worst_slew {net} {
 }
 
 set buffered {}
-set unbuffered {}
-for {set round 0} {$round < $metal_buffer_rounds} {incr round} {
-    estimate_parasitics -placement
-    set worst ""
-    foreach net [dict values $touched_nets] {
-        if {[$net getSigType] ne "SIGNAL" || ![dict exists $added_pins [$net getName]] || [net_driver $net] eq "NULL"} {
-            continue
-        }
-        set moved {}
-        foreach iterm [dict get $added_pins [$net getName]] {
-            if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
-                lappend moved $iterm
+proc mend_slew {} {
+    global buffered touched_nets added_pins metal_buffer_rounds metal_slew_target metal_buffer_reach \
+        metal_buffer cell_master
+    set unbuffered {}
+    for {set round 0} {$round < $metal_buffer_rounds} {incr round} {
+        estimate_parasitics -placement
+        set worst ""
+        foreach net [dict values $touched_nets] {
+            if {[$net getSigType] ne "SIGNAL" || ![dict exists $added_pins [$net getName]] || [net_driver $net] eq "NULL"} {
+                continue
+            }
+            set moved {}
+            foreach iterm [dict get $added_pins [$net getName]] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq $net} {
+                    lappend moved $iterm
+                }
+            }
+            set slew [worst_slew $net]
+            if {[string match "*_buffered" [$net getName]] || [lsearch -exact -index 1 $buffered [$net getName]] >= 0
+                    || [lsearch -exact -index 1 $unbuffered [$net getName]] >= 0} {
+                continue
+            }
+            if {$moved ne "" && $slew > $metal_slew_target && ($worst eq "" || $slew > [lindex $worst 0])} {
+                set worst [list $slew $net $moved]
             }
         }
-        set slew [worst_slew $net]
-        if {[string match "*_buffered" [$net getName]] || [lsearch -exact -index 1 $buffered [$net getName]] >= 0
-                || [lsearch -exact -index 1 $unbuffered [$net getName]] >= 0} {
+        if {$worst eq ""} {
+            break
+        }
+        lassign $worst slew net moved
+        set buffer [free_buffer_near [pin_place [net_driver $net]]]
+        if {[distance [pin_place [net_driver $net]] [inst_place $buffer]] > $metal_buffer_reach} {
+            lappend unbuffered [list [format %.3f $slew] [$net getName]]
             continue
         }
-        if {$moved ne "" && $slew > $metal_slew_target && ($worst eq "" || $slew > [lindex $worst 0])} {
-            set worst [list $slew $net $moved]
+        set name "buffer_[llength $buffered]"
+        dict set cell_master $name $metal_buffer
+        take_spare $name $buffer
+        $buffer setDoNotTouch 0
+        set output [new_net "[$net getName]_buffered"]
+        join_net [$buffer findITerm A] $net
+        join_net [$buffer findITerm X] $output
+        foreach iterm $moved {
+            join_net $iterm $output
         }
+        lappend buffered [list [$buffer getName] [$net getName] [format %.3f $slew] [llength $moved]]
     }
-    if {$worst eq ""} {
-        break
-    }
-    lassign $worst slew net moved
-    set buffer [free_buffer_near [pin_place [net_driver $net]]]
-    if {[distance [pin_place [net_driver $net]] [inst_place $buffer]] > $metal_buffer_reach} {
-        lappend unbuffered [list [format %.3f $slew] [$net getName]]
-        continue
-    }
-    set name "buffer_[llength $buffered]"
-    dict set cell_master $name $metal_buffer
-    take_spare $name $buffer
-    $buffer setDoNotTouch 0
-    set output [new_net "[$net getName]_buffered"]
-    join_net [$buffer findITerm A] $net
-    join_net [$buffer findITerm X] $output
-    foreach iterm $moved {
-        join_net $iterm $output
-    }
-    lappend buffered [list [$buffer getName] [$net getName] [format %.3f $slew] [llength $moved]]
+    puts "metal: no buffer near the driver of [join $unbuffered {, }]"
 }
 estimate_parasitics -placement
 set slews {}
@@ -816,29 +898,77 @@ foreach net [dict values $touched_nets] {
         lappend slews [list [format %.3f [worst_slew $net]] [$net getName]]
     }
 }
-puts "metal: buffered [join $buffered {, }]"
-puts "metal: no buffer near the driver of [join $unbuffered {, }]"
 puts "metal: worst estimated slews [lrange [lsort -real -decreasing -index 0 $slews] 0 9]"
 
 # ----------------------------------------------------------------------------
 # Clock, reset, scan enable and constants
 # ----------------------------------------------------------------------------
-# These pins join nets of their kind where they stand, after the data nets
-# have taken the group buffers that they need
-foreach cell $change_cells {
-    lassign $cell name master pins
-    set inst [dict get $assigned $name]
-    foreach {pin port} $pins {
-        set iterm [$inst findITerm $pin]
-        # A constant low stays on the group's own tie
-        if {$port eq "logic_zero" && [string match "${spare_prefix}*_tie_net_*" [[$iterm getNet] getName]]} {
-            continue
-        }
-        if {[dict exists $local_nets $port]} {
+# The latest clk_core sink of release 1.1, from the placement's estimate
+proc clock_arrival {inst} {
+    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+set latest 0.0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] in $clock_nets} {
+        set latest [expr {max($latest, [clock_arrival $inst])}]
+    }
+}
+
+# These pins join nets of their kind where they stand. Clocks and constants
+# come first; the scan enable and reset pins, whose branches take group
+# buffers, wait until the data nets have taken those that they need.
+proc join_local {kinds} {
+    foreach cell $::change_cells {
+        lassign $cell name master pins
+        set inst [dict get $::assigned $name]
+        foreach {pin port} $pins {
+            set iterm [$inst findITerm $pin]
+            if {$port ni $kinds} {
+                continue
+            }
+            # A constant low stays on the group's own tie
+            if {$port eq "logic_zero" && [string match "${::spare_prefix}*_tie_net_*" [[$iterm getNet] getName]]} {
+                continue
+            }
             join_net $iterm [local_net $iterm $port]
         }
     }
 }
+join_local {clk_core logic_one logic_zero}
+
+# ----------------------------------------------------------------------------
+# Clock arrival of the new flops
+# ----------------------------------------------------------------------------
+# A gate on a clock leaf clocks the new flops about half a nanosecond before
+# the flops behind release 1.1's gated trees, which would double the skew.
+# Pairs of free inverters between each gate and its flops delay them until
+# they arrive within the skew target of the latest clk_core sink. Arrivals
+# are estimated from the placement.
+estimate_parasitics -placement
+
+
+set clock_floor [expr {$latest - $metal_clock_skew}]
+set clock_delays {}
+foreach gate_set [lsort -index 0 $gate_sets] {
+    lassign $gate_set gate flops
+    set gate_inst [dict get $assigned $gate]
+    set first_flop [dict get $assigned [lindex [lsort $flops] 0]]
+    for {set pair 0} {$pair < $metal_clock_pairs && [clock_arrival $first_flop] < $clock_floor} {incr pair} {
+        set insts [inverting_spares [inst_place $gate_inst] $metal_clock_reach 2]
+        if {$insts eq ""} {
+            break
+        }
+        set clock [[$first_flop findITerm CLK] getNet]
+        $clock setSigType CLOCK
+        insert_pair "${gate}_delay_$pair" $clock [net_loads $clock] $insts
+        estimate_parasitics -placement
+    }
+    lappend clock_delays [list $gate $pair [format %.3f [clock_arrival $first_flop]]]
+}
+puts "metal: latest clk_core sink [format %.3f $latest] ns, new flops clocked from [format %.3f $clock_floor] ns"
+puts "metal: inverter pairs and arrival by gate [join $clock_delays {, }]"
 
 # ----------------------------------------------------------------------------
 # Scan links
@@ -867,20 +997,11 @@ foreach net [$block getNets] {
 }
 puts "metal: [llength $scan_links] clk_core chain links"
 
-proc clock_arrival {inst} {
-    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-}
-
-# Clock arrivals come from release 1.1's parasitics
-read_spef $start_dir/final.spef
 set stitched {}
 foreach gate_set [lsort -index 0 $gate_sets] {
     lassign $gate_set gate flops
     set place [inst_place [dict get $assigned $gate]]
-    # The gate's clock net is not in those parasitics yet, so its leaf's
-    # arrival and the gate's own delay stand for it
-    set leaf_driver [net_driver [[[dict get $assigned $gate] findITerm CLK] getNet]]
-    set new_clock [expr {[get_property [get_pins "[[$leaf_driver getInst] getName]/[[$leaf_driver getMTerm] getName]"] arrival_max_rise] + $metal_gate_delay}]
+    set new_clock [clock_arrival [dict get $assigned [lindex [lsort $flops] 0]]]
     set nearest ""
     set best ""
     foreach iterm $scan_links {
@@ -915,6 +1036,38 @@ foreach gate_set [lsort -index 0 $gate_sets] {
     lappend stitched [list $gate [[$next_input getInst] getName] [format %.1f [lindex $best 0]] [format %.3f [lindex $best 2]]]
 }
 puts "metal: scan links cut [join $stitched {, }]"
+
+# Slew is judged once the scan links load the new flops' outputs, and the
+# scan enable and reset branches take the group buffers left
+mend_slew
+puts "metal: buffered [join $buffered {, }]"
+join_local {scan_en core_reset_n}
+
+# A spare tie whose every load the change took is left open like the other
+# spare outputs, since a net with a driver alone has no parasitics
+set emptied {}
+foreach net [$block getNets] {
+    if {[string match "${spare_prefix}*_tie_net_*" [$net getName]] && [net_loads $net] eq ""} {
+        lappend emptied $net
+    }
+}
+foreach net $emptied {
+    dict unset touched_nets [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $held
+    }
+    odb::dbNet_destroy $net
+}
+puts "metal: [llength $emptied] spare tie nets left without loads and removed"
 
 # ----------------------------------------------------------------------------
 # Checks before routing
@@ -1011,33 +1164,14 @@ for {set round 1} {$round <= $metal_hold_rounds} {incr round} {
             lappend hold_buffers [list [$buffer getName] $endpoint [format %.3f $slack]]
             continue
         }
-        # Without a group buffer in reach, two free inverters in series serve
-        set inverters {}
-        foreach inst [dict get $spares sg13g2_inv_1] {
-            set reach [distance $place [inst_place $inst]]
-            if {$reach <= $metal_hold_reach} {
-                lappend inverters [list $reach $inst]
-            }
-        }
-        if {[llength $inverters] < 2} {
+        # Without a group buffer in reach, two free inverting spares serve
+        set insts [inverting_spares $place $metal_hold_reach 2]
+        if {$insts eq ""} {
             lappend hold_unmended [list [format %.3f $slack] $endpoint]
             continue
         }
-        set inverters [lsort -real -index 0 $inverters]
-        set first  [lindex $inverters 0 1]
-        set second [lindex $inverters 1 1]
-        dict set cell_master ${name}_first sg13g2_inv_1
-        dict set cell_master ${name}_second sg13g2_inv_1
-        take_spare ${name}_first $first
-        take_spare ${name}_second $second
-        set middle [new_net "[$source getName]_held_inverted"]
-        set output [new_net "[$source getName]_held"]
-        join_net [$first findITerm A] $source
-        join_net [$first findITerm Y] $middle
-        join_net [$second findITerm A] $middle
-        join_net [$second findITerm Y] $output
-        join_net $iterm $output
-        lappend hold_buffers [list "[$first getName] [$second getName]" $endpoint [format %.3f $slack]]
+        insert_pair $name $source [list $iterm] $insts
+        lappend hold_buffers [list "[[lindex $insts 0] getName] [[lindex $insts 1] getName]" $endpoint [format %.3f $slack]]
     }
     if {[llength $hold_buffers] == $placed_before} {
         break

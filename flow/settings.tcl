@@ -244,16 +244,23 @@ set metal_improve_passes  20
 # Hold at the inputs that the change joins, with the margin of the base flow
 set metal_hold_margin     $hold_margin
 set metal_hold_rounds     3
-# A hold cell may lie further off, since its wire adds delay too, within the
-# reach of a flop's output
-set metal_hold_reach      500.0
+# Hold cells lie within the planned reach, since a longer wire to them slows
+# the net that they tap
+set metal_hold_reach      $spare_reach
 # Scan links within reach of a group are weighed by their clocks, those
 # within the near distance first; the next flop's clock must come this much
 # before the new flops' clock
 set metal_link_reach      $spare_reach
 set metal_link_near       120.0
-set metal_link_margin     0.05
-# Clock to gated clock of the spare gate at the slow corner
+set metal_link_margin     0.0
+# The new flops arrive no earlier than this before the latest clk_core sink,
+# which leaves room under the 0.6 ns skew limit for the routed clock wires
+# and for release 1.1's earliest sinks, with up to this many pairs of
+# inverting spares within the clock reach behind each gate
+set metal_clock_skew      0.45
+set metal_clock_pairs     3
+set metal_clock_reach     $spare_reach
+# Clock to gated clock of a spare gate at the slow corner, from the estimate
 set metal_gate_delay      0.30
 # Reach of each driver in um: the load at which its slowest output edge
 # reaches the slew target in the slow library (input slew 0.33 ns), less

@@ -2,7 +2,8 @@
 # ============================================================================
 # spare_map.py  Picture of the spare-cell groups over the layout
 # ============================================================================
-"""Draw the banks, the logic cells and the spare groups of a DEF into a PNG."""
+"""Draw the banks, the logic cells and the spare groups of a DEF into a PNG, and
+with a used-spare list the change's cells and the nets they join."""
 
 import argparse
 import re
@@ -20,6 +21,8 @@ LAYERS = {
     "bank": (3, "#c0c0c0", 0),
     "group": (4, "#ff2020", 0),
     "label": (5, "#ffff00", 0),
+    "net": (6, "#40ff40", 0),
+    "used": (7, "#ffffff", 0),
 }
 
 
@@ -43,11 +46,48 @@ def read_components(path):
     if die is None or section is None:
         raise RuntimeError("%s has no DIEAREA or COMPONENTS" % path)
     components = []
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+"
                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", section.group(1), re.M):
         name, master, x, y, orient = match.groups()
         components.append((name, master, int(x) / scale, int(y) / scale, orient))
     return [int(value) / scale for value in die.groups()], components
+
+
+def read_used(path):
+    """Instances and nets of a used-spare list, tie nets aside."""
+    instances, nets = set(), set()
+    with open(path) as handle:
+        if handle.readline().split("\t")[0] != "instance":
+            raise RuntimeError("%s is no used-spare list" % path)
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise RuntimeError("unparsed line in %s: %r" % (path, line))
+            instances.add(fields[0])
+            for connection in fields[4].split():
+                net = connection.split("=", 1)[1].replace("\\", "")
+                if net != "-" and "_tie_net_" not in net:
+                    nets.add(net)
+    return instances, nets
+
+
+def net_members(path, names):
+    """Components on each named net of the DEF."""
+    with open(path) as source:
+        text = source.read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    members = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?)(?=^\s*-\s|\Z)", section.group(1), re.M | re.S):
+        name = match.group(1).replace("\\", "")
+        if name in names:
+            connections = match.group(2).split("+")[0]
+            members[name] = [component.replace("\\", "")
+                             for component, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+                             if component != "PIN"]
+    missing = sorted(names - set(members))
+    if missing:
+        raise RuntimeError("%d nets of the list are not in the DEF, such as %s" % (len(missing), missing[0]))
+    return members
 
 
 def main():
@@ -56,6 +96,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--used", help="used-spare list of a metal change")
+    parser.add_argument("--net-prefix", default="range_start_", help="names of the nets that the change adds")
     arguments = parser.parse_args()
 
     sizes = master_sizes(arguments.lef)
@@ -68,6 +110,7 @@ def main():
     top.shapes(index["die"]).insert(db.DBox(*die))
 
     groups = {}
+    centres = {}
     for name, master, x, y, orient in components:
         if master not in sizes:
             raise RuntimeError("no LEF size for %s" % master)
@@ -75,6 +118,7 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.DBox(x, y, x + width, y + height)
+        centres[name.replace("\\", "")] = box.center()
         match = GROUP.match(name)
         if match:
             group = int(match.group(1))
@@ -89,6 +133,25 @@ def main():
         # Each group is drawn larger than it is, so that it shows at this scale
         top.shapes(index["group"]).insert(box.enlarged(12, 12))
         top.shapes(index["label"]).insert(db.DText(str(group), db.DTrans(box.right + 14, box.bottom)))
+
+    if arguments.used:
+        used, nets = read_used(arguments.used)
+        for name in used:
+            top.shapes(index["used"]).insert(db.DBox(centres[name], centres[name]).enlarged(8, 8))
+        # A net of the change is drawn whole, and a released net that the
+        # change joins only from each used spare to its nearest other pin
+        for net, members in net_members(arguments.def_path, nets).items():
+            if net.startswith(arguments.net_prefix):
+                links = [(members[0], member) for member in members[1:]]
+            else:
+                others = [member for member in members if member not in used]
+                links = [(member, min(others, key=lambda other: centres[other].distance(centres[member])))
+                         for member in members if member in used and others]
+            for start, end in links:
+                begin, finish = centres[start], centres[end]
+                path = db.DPath([begin, db.DPoint(finish.x, begin.y), finish], 3.0)
+                top.shapes(index["net"]).insert(path)
+        print("spare map: %d used spares and %d nets of the change" % (len(used), len(nets)))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
