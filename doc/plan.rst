@@ -769,8 +769,8 @@ that a spare group holds. Its inputs are the outputs of the bridge's access regi
 registers, the enable of the CFAR's settings gate and the data pins of the read data and result valid registers,
 whose old nets become inputs of the change.
 
-- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins the nearest
-  ``clk_core`` leaf net with fewer than 8 sinks, and its test enable joins ``scan_en``. The five register gates take
+- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins a ``clk_core`` leaf
+  net with fewer than 8 sinks near the group, and its test enable joins ``scan_en``. The five register gates take
   the word 8 write enable through a group buffer, and the five copy gates take the settings enable.
 - A group holds one AND-OR gate, and the read multiplexer's last gates are weak (``nand4_1``), so the read-back of
   four bits uses the functions of one group in four forms: a21oi with an inverter, nand2 with xnor2 (word 8 reads 0
@@ -783,7 +783,7 @@ place in a relaxation from the tap pins, and are then moved to free spares or sw
 function while the summed net length falls, each net weighed by its length over its driver's reach and each
 micron past that reach counted ten times. A driver's reach is the wire that brings its slowest output edge to the
 slew target below at the slow corner, with 8 fF of pins and the 0.165 fF/um that sign-off extracts, less 15% for
-routes longer than the pins' span.
+routes longer than the pins' span. The reaches, in um, are listed below.
 
 =====================  ======  ========================================================
 Driver                 Reach   Cells
@@ -798,21 +798,33 @@ a21oi, a22oi           210
                                their own wire
 =====================  ======  ========================================================
 
-After the assignment, a group buffer near the driver takes the new loads of any touched net whose slew, estimated
-from the placement, passes 0.6 ns (the stepping's 0.9 ns less a third, because the estimate read up to a quarter
-below the routed slew in run metal_1). Scan enable and reset nets are full nearly everywhere, so where none with room
-lies within 250 um a group buffer takes over the nearest load of the nearest such net and drives it with the new
-pins.
+The pins are then joined in an order that keeps the group buffers for the nets that need them.
+
+1. Each spare gate's clock joins a ``clk_core`` leaf net with fewer than 8 sinks within 250 um. A gate on a leaf
+   clocks its flops about 0.4 ns before release 1.1's flops, which sit behind gated trees, and would double the
+   skew over every sink. Of the leaves within reach, the gate takes the one whose arrival brings its flops nearest
+   the middle of a 0.45 ns window below the latest sink, and pairs of free inverting spares (inverters, and NORs and
+   XNORs with their other input left on the group's tie) between the gate and its flops delay them further where
+   they still come early. The copy flops take their high reset from a release 1.1 tie-high net.
+2. The scan links are cut (section 15.4).
+3. A group buffer near the driver takes the new loads of any touched net whose slew, estimated from the placement,
+   passes 0.6 ns, the stepping's 0.9 ns less a third, because the estimate read up to a quarter below the routed
+   slew in run metal_1.
+4. The scan enable and core reset pins join nets of their trees with room within 250 um. Those trees are full
+   nearly everywhere, so elsewhere a group buffer takes over the nearest load of the nearest tree net and drives it
+   with the new pins.
+
+A spare tie net that has lost every load is removed and its tie output left open, like the other spare outputs.
 
 15.4 Scan
 ~~~~~~~~~
 
 Each used group's two flops are passed into a ``clk_core`` chain link in metal, by cutting one link from a chain
-flop's output to the next one's scan input (review item M3). The new flops sit behind a gate on a clock leaf, while
-most flops nearby sit deeper behind gated trees, so of the links within 250 um of the group the nearest whose next
-flop is clocked at least 0.05 ns before the new flops is cut, and where none is, the one with the most margin.
+flop's output to the next one's scan input (review item M3). Of the links within 250 um of the group, the nearest
+whose next flop is clocked no later than the new flops is cut, and where none is, the one with the most margin.
 After routing, a scan or data input that the change joined and that keeps less than the flow's 0.14 ns of hold is
-given a free group buffer or two free inverters in front, within 500 um.
+given a free group buffer, or else two free inverting spares, within 250 um in front, and the nets are routed
+again.
 
 15.5 Cells of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@
 metal_1
 =======
 
-The first layouts of the range start change were made from the working tree before commit b04fe78, on the routed
+The first layouts of the range start change were made from the working tree after commit fc072af, on the routed
 base and stepping of release 1.1, with the change mapped by synthesis onto the spare functions and each cell placed
 greedily on the free spare nearest its place in a relaxation from the tap pins. The trial was to learn whether
 sign-off pairs the spare flops with the patched RTL's registers (the plan's open risk), and what the change costs in

@@ -35,6 +35,9 @@ signoff_5    e918295  release     0.61   0.00  0.12   --        0    3.789      
 spares_1     8bb1446  sign-off    0.63   0.00  0.11   --        0    3.789      --
 signoff_6    3d2895d  sign-off    0.74   0.00  0.05   --        0    3.789      56.4%
 signoff_7    7db79bb  release     0.74   0.00  0.05   --        0    3.789      56.4%
+metal_1      fc072af  sign-off    --     --    0.03   --        0    3.789      56.4%
+metal_2      4875d7e  sign-off    0.75   0.00  0.02   --        0    3.789      56.4%
+metal_3      34a43db  sign-off    0.77   0.00  0.06   --        0    3.789      56.4%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -49,5 +52,8 @@ Run spares_1 judged the first layout with spare cells, built from the working tr
 levels. Run signoff_6 judged release 1.1 from a clean checkout and recorded its figures, and compares them with
 release 1.0. Its row gives the base, and the stepping's figures are +0.74 ns setup and +0.07 ns hold at 60 ps. Run
 signoff_7 repeated it on release commit 7db79bb and added the release bars of both levels.
+
+Runs metal_1 to metal_3 are the metal-only layouts of release 1.2, judged in part by sign-off; their rows give
+the stepping's metal level, the stricter of the two, and utilization does not change in a metal-only change.
 
 A dash marks a figure that the run did not produce.
