@@ -742,7 +742,7 @@ proc timed_leaf {iterm nets} {
             continue
         }
         set driver [net_driver $net]
-        if {[distance $place [pin_place $driver]] > $::metal_reach} {
+        if {[distance $place [pin_place $driver]] > $::metal_leaf_reach} {
             continue
         }
         set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]

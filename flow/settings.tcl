@@ -256,10 +256,15 @@ set metal_link_margin     0.0
 # The new flops arrive no earlier than this before the latest clk_core sink,
 # which leaves room under the 0.6 ns skew limit for the routed clock wires
 # and for release 1.1's earliest sinks, with up to this many pairs of
-# inverting spares within the clock reach behind each gate
+# inverting spares behind each gate. They come from the gate's own group,
+# because a pair further off slowed a clock edge to 0.25 ns at the typical
+# corner against sign-off's 0.15 ns.
 set metal_clock_skew      0.45
 set metal_clock_pairs     3
-set metal_clock_reach     $spare_reach
+set metal_clock_reach     40.0
+# A gate may take a leaf this far off, whose strong buffer drives the longer
+# branch, to find one that brings its flops into the window
+set metal_leaf_reach      500.0
 # Clock to gated clock of a spare gate at the slow corner, from the estimate
 set metal_gate_delay      0.30
 # Reach of each driver in um: the load at which its slowest output edge
