@@ -11,9 +11,11 @@ register port on its own 25 MHz clock holds the CFAR settings and the drop count
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
 repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
-unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. The
-specification, the interface description (ports, registers, frame rules and resets), the integration notes and the
-design review are in doc/.
+unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. Release 1.2
+uses 112 of the 689 spare cells (114 in the stepping) to add a range start register (word 8) to both revisions by a
+change of metal and vias only, which gives two more levels, `linlithgow_bf_metal` and `linlithgow_bf_eco_metal`.
+The specification, the interface description (ports, registers, frame rules and resets), the integration notes and
+the design review are in doc/.
 
 ## Status
 
@@ -126,6 +128,25 @@ dropped and antenna diodes are not judged.
 - The base's hold slack at the bank data inputs, +0.051 ns at the fast corner, is the thinnest margin of release 1.1.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
+- Release 1.2, metal levels: sign-off's [frozen] item `layer/Metal1` counts each Via1 that the change adds or removes
+  as a Metal1 change, so both metal levels end in SIGNOFF OPEN with that item in signoff/pending under a 'tool:'
+  reason, and are not signed off by the command. The project's layer check compares the merged Metal1, TopVia1 and
+  TopMetal1 of each metal GDS with release 1.1's and finds no difference (`make metal-checks`).
+- Release 1.2, proofs: the direct proofs of the routed metal netlists against the patched RTL (`make equiv-metal`,
+  `make equiv-eco-metal`) and the proof of the whole block against release 1.1 behind the word 8 filter (`make
+  equiv-release-1-1`) end undecided and are listed misses in signoff/pending. The routed netlists are covered by the
+  chain `make equiv-metal-synth` and sign-off's equiv check, and the claim between the releases by the proof in
+  parts of `make formal-release`, which assumes that a frame's first bin reaches the CFAR control first after a
+  core reset (shown by the reader's own proofs, not in that run).
+- Release 1.2, bench: two release 1.1 tests (`register_port` and `register_writes`) wrote word 8 as an unused address
+  and had to leave it out, since word 8 is a register in release 1.2. Every other release 1.1 test runs unchanged on
+  the patched RTL.
+- The spare lattice is sparse where the change lands: only groups 4 and 10 lie within 300 um of the register port
+  bridge. The read-back therefore loads the read multiplexer's weak last gates with up to 300 um of new wire, and the
+  register and copy nets run up to 1,400 um behind group buffers. Three spare groups (0, 6 and 37) have no logic
+  cell within the planned 250 um reach, as the floorplan check measures it, so no fix can use them.
+- The metal stage chooses clock leaves and delays from the placement's estimate of clock arrival, which read about
+  0.2 ns away from the routed arrival in run metal_3; the clock check judges the result.
 
 ## Releases
 
@@ -150,28 +171,35 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock and design checks of both configurations and its bench, coverage and mutant checks
-on the RTL, synthesis, the floorplan and placement, the floorplan check and its self-test, the equivalence of the
-placed netlist with the RTL, and the sign-off command's early checks of both configurations on the placed DEF.
-`.ci/run` installs what it needs and calls it.
+It runs the sign-off command's lock and design checks of all four configurations and its bench, coverage and
+mutant checks on the RTL of release 1.1 and on the patched RTL of release 1.2, synthesis, the floorplan and
+placement, the floorplan check and its self-test, the equivalence of the placed netlist with the RTL, and the
+sign-off command's early checks of the release 1.1 configurations on the placed DEF and of the metal configurations
+on the patched synthesis netlist. `.ci/run` installs what it needs and calls it.
 
     make -j2 signoff THREADS=8 SIGNOFF_JOBS=7
 
-rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, and judges both
-levels side by side. It then runs the project's own checks on both layouts (scan shift through all nine chains,
+rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, applies the
+release 1.2 patch and metal change to both, and judges the four levels two at a time (four side by side ran out of
+memory in 47 GB). It then runs the project's own checks on every layout (scan shift through all nine chains,
 four-state outputs after reset, idle against full-load power, clock insertion and skew, utilization, and the
 floorplan and spare-cell rules of CI), each with a self-test that must fail its check, then the ECO budget check,
-the check of the feed points against the layout, and the hand-off views with their read-back check. The layout's
-results depend on its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each
-level's main figures into runs/signoff.csv, to be committed when a change moves them.
+the metal checks (used spares against the change's list, no cell changed, scan shift with the new flops, the masks
+kept), the check of the feed points against the layout, the proofs, and the hand-off views with their read-back
+check. The layout's results depend on its thread count, so the runs are made with `THREADS=8`.
+`SIGNOFF_FLAGS=--record` also writes each level's main figures into runs/signoff.csv, to be committed when a change
+moves them.
 
     make eco
     make views
 
-build the stepping alone and the hand-off views of both revisions, whose use is described in the integration notes,
-section 8. `make feed-points` writes the chip grid's feed points again from the layout. `make picture
-PICTURE_STAGE=final` draws the routed layout and `make spare-map` the spare groups over it, whose use the
-integration notes give in section 9. `make formal` runs the corner-turn proofs, which are outside CI.
+build the stepping alone and the hand-off views of all four revisions, whose use is described in the integration
+notes, sections 8 and 10. `make metal` builds both metal revisions, `make change-table` writes the specification's
+table of the change's cells, and `make formal-release` runs the proof of release 1.2 against 1.1 in parts. `make
+feed-points` writes the chip grid's feed points again from the layout. `make picture PICTURE_STAGE=final` draws the
+routed layout and `make spare-map` the spare groups over it (with `SPARE_MAP_USED=` a used-spare list, the change's
+cells and nets too), whose use the integration notes give in section 9. `make formal` runs the corner-turn proofs,
+which are outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in the tools notes in tools/. Everything that names those tools lives in tools/.
@@ -184,9 +212,10 @@ equivalence tools named in the tools notes in tools/. Everything that names thos
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated testbench cases |
-| formal/ | proofs of the corner-turn buffer |
+| formal/ | proofs of the corner-turn buffer, and of release 1.2 against 1.1 |
+| eco/ | release 1.2: the RTL, model, bench and case patch, the change description and release 1.1's DEF checksums |
 | constraints/ | one SDC per mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing and final stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, final, ECO and metal change stages |
 | checks/ | the project's own sign-off checks |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
