@@ -22,6 +22,8 @@ BANK_NAME = re.compile(r"gen_bank\\?\[(\d+)\\?\]\.u_bank_pair\.u_sram_([ab])\b")
 ORIENTATIONS = {"R0": "N", "MX": "FS"}
 FILLER = re.compile(r"sg13g2_(fill|decap)")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+# Spare NORs and XNORs that a metal change uses as inverters, other input tied low
+INVERTING = re.compile(r"sg13g2_x?nor2_")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 SPARE_NAME = re.compile(r"(\d+)_(\w+)_(\d+)")
@@ -379,9 +381,16 @@ def next_link(design, net, scan_flops, chain, chain_nets):
                 return instance
         for instance, pin in terminals:
             master = design["components"].get(instance, {}).get("master", "")
-            if pin == "A" and BUFFER.match(master):
+            if pin == "A" and (BUFFER.match(master) or (INVERTING.match(master) and tied_low(design, instance))):
                 queue.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
     return None
+
+
+def tied_low(design, instance):
+    """A NOR or XNOR whose other input sits on a tie low, so that it inverts its A input."""
+    net = design["net_of"].get((instance, "B"))
+    return net is not None and any(design["components"].get(driver, {}).get("master", "") == "sg13g2_tielo"
+                                   for driver, _ in design["nets"].get(net, []))
 
 
 def check_chains(design, settings, failures, used=frozenset()):
@@ -687,11 +696,17 @@ def pin_nets(design, masters, name):
     return {pin: bare(design["net_of"].get((name, pin), "-")) for pin in master["inputs"] + master["outputs"]}
 
 
+def opened_tie(design, masters, name):
+    """A spare tie whose every load a metal change took, left open like the other spare outputs."""
+    return "_tie_" in name and set(pin_nets(design, masters, name).values()) == {"-"}
+
+
 def rewired_spares(design, reference, masters, prefix):
     """Spare cells and ties of the reference whose pins are wired otherwise in the layout."""
     return sorted(name for name in reference["components"]
                   if name.startswith(prefix) and name in design["components"]
-                  and pin_nets(design, masters, name) != pin_nets(reference, masters, name))
+                  and pin_nets(design, masters, name) != pin_nets(reference, masters, name)
+                  and not opened_tie(design, masters, name))
 
 
 def print_used(cell_masters):

@@ -36,6 +36,10 @@ def next_link(netlist, net, flops, chain_nets):
             if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
                 output = pins.get("X") or pins.get("Y")
                 queue.append((output, inversions + master.startswith("sg13g2_inv")))
+            # A spare NOR or XNOR with its other input tied low inverts, as a metal change uses it
+            elif pin == "A" and re.match(r"sg13g2_x?nor2_", master) \
+                    and netlist.driver.get(pins.get("B"), ("", ""))[1] == "L_LO":
+                queue.append((pins.get("Y"), inversions + 1))
         for port, target in netlist.aliases.items():
             if netlist.net_of(target) == net and port.startswith("scan_out"):
                 return port, inversions
