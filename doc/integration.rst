@@ -318,8 +318,10 @@ Activ to Cont, TopVia2, TopMetal2        unchanged   no cell is added, moved or 
 The change uses 112 of the 689 spare cells in the base's metal revision and 114 in the stepping's, which mends hold
 with two more. The spares left by type are given in the specification, section 15.5, and stay tied and unconnected
 for later fixes. Of the 53 groups, 3 have no logic cell within the planned 250 um (groups 0, 6 and 37, in corners of
-the core), as the floorplan check measures from cell centres to group centres, so no fix can use them. The new flops are in the scan chains, which are longer by the
-number below in both metal revisions.
+the core), as the floorplan check measures from cell centres to group centres, so no fix can use them.
+
+The 18 new flops are in the ``clk_core`` scan chains, whose lengths in both metal revisions are 898, 900, 897, 894,
+899, 896, 894 and 895 (chains 0 to 7, run signoff_9). Chain 8 keeps its 57 flops.
 
 The metal revisions' hand-off views (section 8) are built by ``make views`` in folders ``metal_base`` and
 ``metal_eco``, with the change's script, patch and description beside them.

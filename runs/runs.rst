@@ -38,6 +38,8 @@ signoff_7    7db79bb  release     0.74   0.00  0.05   --        0    3.789      
 metal_1      fc072af  sign-off    --     --    0.03   --        0    3.789      56.4%
 metal_2      4875d7e  sign-off    0.75   0.00  0.02   --        0    3.789      56.4%
 metal_3      34a43db  sign-off    0.77   0.00  0.06   --        0    3.789      56.4%
+signoff_8    34a43db  sign-off    0.74   0.00  0.05   --        0    3.789      56.4%
+signoff_9    866f135  release     0.79   0.00  0.07   --        0    3.789      56.4%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -55,5 +57,8 @@ signoff_7 repeated it on release commit 7db79bb and added the release bars of bo
 
 Runs metal_1 to metal_3 are the metal-only layouts of release 1.2, judged in part by sign-off; their rows give
 the stepping's metal level, the stricter of the two, and utilization does not change in a metal-only change.
+Run signoff_8 judged commit 34a43db from a clean checkout and was stopped after its metal levels failed the clock
+slew (its row gives the base). Run signoff_9 judged release 1.2 at all four levels; its row gives the stepping's
+metal level.
 
 A dash marks a figure that the run did not produce.

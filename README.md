@@ -19,50 +19,56 @@ the design review are in doc/.
 
 ## Status
 
-Both revisions are **signed off** and released as **release 1.1**, commit 7db79bb (see Releases below). Run
-signoff_7, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7` on a clean checkout of that commit, ended in SIGNOFF PASS at
-both levels, and every project check passed on both layouts. `signoff run --release` then passed on both
-configurations (record of run signoff_7 in runs/).
+**Release 1.2**, commit 866f135, adds RANGE_START (word 8) to both revisions by a metal-only change. Run signoff_9,
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit, gave:
 
-    SIGNOFF PASS linlithgow_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS linlithgow_bf_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN linlithgow_bf_metal (not signed off): 29 passed; open: frozen
+    SIGNOFF OPEN linlithgow_bf_eco_metal (not signed off): 29 passed; open: frozen
 
-Nothing is open, so there is no pending list.
+Release 1.1's two levels are signed off again. **The two metal levels are not signed off**: their one open item is
+sign-off's [frozen] `layer/Metal1`, which counts every Via1 that the change adds or removes as a Metal1 change. It
+stands in signoff/pending with a 'tool:' reason, and the project's layer check, which finds the merged Metal1,
+TopVia1 and TopMetal1 unchanged, stands in for it. `signoff run --release` passed on the two release 1.1 levels of
+that build and was not run on the metal levels, whose open item the release bars refuse. The project's checks of
+the metal layouts passed with the check scripts of commit 427c33c, which mended two check faults and changes no
+layout, except the views read-back of the stepping's metal revision (one emptied spare tie net), which is listed in
+signoff/pending with three proofs that ended undecided. Run signoff_9's record gives the details and compares every
+figure with release 1.1.
 
-The RTL was frozen at commit 1c78ba2. One change followed, at commit 7768c47, for a failing test: the bench test of
-a drop counter event at the edge of its clearing write found that FIFO_DROPS counted a drop one edge late, so the
-event survived the clear, against the Linlithgow-BF Port and Register Interface, section 4.2. The detection FIFO now
-gives its drop count at the edge of the drop. The specification, section 12.2, describes the change.
+The RTL of release 1.1 was frozen at commit 1c78ba2, with one change at commit 7768c47 for a failing test (the
+specification, section 12.2). Release 1.2 changes no file of rtl/: its RTL, model, bench and case changes are the
+patch eco/range_start.patch, which make applies to a copy.
 
 ## Targets and results
 
-Each figure comes from run signoff_6 at commit 3d2895d and was found equal in the release run signoff_7 at commit
-7db79bb, whose layouts are the same. Run signoff_6 compares every figure with release 1.0. The table of runs and the
-record of each run are in runs/.
+The figures of release 1.1's levels come from run signoff_9, where they equal those of runs signoff_6 and
+signoff_7; those of the metal levels come from run signoff_9 too. The table of runs and the record of each run are
+in runs/.
 
-| Target | Limit | Base | Automotive stepping |
-|---|---|---|---|
-| Throughput, `frame_cycles` | 512 | 512 | 512 |
-| Bank read to record latency | 24 cycles | 22 cycles | 22 cycles |
-| Logic cells (planned about 32,000) | 64,000 | 34,509, buffers and ties aside | same netlist |
-| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns |
-| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns |
-| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns |
-| Instances touched by the ECO | 3% of 47,118 | | 56 (0.12%): 53 added, 3 resized, 0 removed (own ECO budget check) |
-| Hold and delay cells, area share | under 10% | | 2.77% (own ECO budget check) |
-| Spare cells, area share | 1 to 2% (plan) | 53 groups, 689 spares and 265 ties, 1.72% | same cells, none changed (own ECO budget check) |
-| Spare reach from every logic cell | 250 um (plan) | 244.0 um | 244.0 um (own floorplan check) |
-| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns (own clock check) |
-| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns (own clock check) |
-| Idle power against full load | 15% | 8.1% (3.83 of 47.08 mW) | 8.1% (3.83 of 47.11 mW) (own power check) |
-| Static IR drop, VDD / VSS, from the chip grid's feed points | 3% | 0.159% / 0.120% | 0.159% / 0.123% |
-| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 56.4% | 53.1% / 56.4% (own utilization check) |
-| Floorplan aspect | 1.4:1 | 1.401 | same outline |
-| Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline |
-| Workload power, typical corner | | 130.0 mW | 130.0 mW |
-| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Line and branch coverage | 90% | 100% / 100% | 100% / 100% |
-| DRC, LVS, routing, antenna, grid | clean | pass | pass |
+| Target | Limit | Base | Stepping | Base, metal (1.2) | Stepping, metal (1.2) |
+|---|---|---|---|---|---|
+| Throughput, `frame_cycles` | 512 | 512 | 512 | 512 | 512 |
+| Bank read to record latency | 24 cycles | 22 cycles | 22 cycles | 22 cycles | 22 cycles |
+| Logic cells (planned about 32,000) | 64,000 | 34,509 | same netlist | 34,629 (patched synthesis) | same |
+| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns | +0.787 ns | +0.785 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns | +0.045 ns | +0.067 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns | 1.102 ns | 0.899 ns |
+| Instances touched by the ECO | 3% of 47,118 | | 56 (0.12%) | 0 cells changed (own budget check) | 0 cells changed |
+| Hold and delay cells, area share | under 10% | | 2.77% | | 2.77% |
+| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares, 1.72% | same | 112 used, 577 left | 114 used, 575 left |
+| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns | 2.301 / 0.536 ns | 2.301 / 0.539 ns |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns | 0.252 ns | 0.253 ns |
+| Idle power against full load | 15% | 8.1% | 8.1% | 8.3% | 8.3% |
+| Static IR drop, VDD, chip feed points | 3% | 0.159% | 0.159% | 0.159% | 0.159% |
+| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 56.4% | 53.1% / 56.4% | unchanged | unchanged |
+| Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline | same outline | same outline |
+| Workload power, typical corner | | 130.0 mW | 130.0 mW | 130.1 mW | 130.1 mW |
+| Masks changed against release 1.1 | Via1-Via4, Metal2-Metal5 | | | those only (own layer check) | those only |
+| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | 30 of 30, 20 of 20 (patched RTL) | same |
+| Line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| DRC, LVS, routing, antenna, grid | clean | pass | pass | pass | pass |
 
 Coverage leaves out the default branch of the configuration write decode, which the configuration clock gate makes
 unreachable, with that reason in the sign-off settings.
@@ -95,6 +101,12 @@ looked for. The proofs against the RTL do not pair registers one to one: every b
 power-up is shown to be one of the RTL from some power-up, at the outputs, registers and SRAM pins. The spare flops
 reach no output and are free registers of the routed netlists. Fill cells are
 dropped and antenna diodes are not judged.
+
+For release 1.2, `make equiv-metal-synth` proves the patched synthesis netlist equal to the patched RTL, and
+sign-off's equiv check of each metal level proves its routed netlist equal to that netlist (run signoff_9). The
+direct proofs of the routed metal netlists and the whole-block proof against release 1.1 end undecided and are
+listed in signoff/pending; `make formal-release` proves in three parts, with the open solvers, that release 1.2
+adds only word 8 (known limits below).
 
 ## Known limits of the checks
 
@@ -157,6 +169,7 @@ checkout of its commit.
 |---|---|---|---|
 | 1.0 | e918295 | signoff_5 | base and automotive stepping, without spare cells |
 | 1.1 | 7db79bb | signoff_7 (figures recorded in signoff_6) | base and automotive stepping, with 53 groups of spare cells for metal-only fixes, and the stepping's ECO run again on the new base |
+| 1.2 | 866f135 | signoff_9 (checks of 427c33c) | release 1.1's two revisions unchanged, and their metal revisions with RANGE_START at word 8; the metal levels are not signed off (open tool item) |
 
 A release is rebuilt and judged from a clean checkout of its commit in a folder of its own, beside the lock, with
 `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. Release 1.0 is rebuilt so from commit e918295, whose
