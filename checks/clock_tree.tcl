@@ -72,7 +72,18 @@ set macro_sinks [llength [lsearch -all [dict keys $arrivals] */A_CLK]]
 
 puts [format "clk_core sinks      %6d  (%d SRAM clock pins)" [dict size $arrivals] $macro_sinks]
 puts [format "insertion           %6.3f ns  limit %.1f ns  at %s" $latest $insertion_limit [latest_sink $arrivals]]
-puts [format "earliest arrival    %6.3f ns" $earliest]
+proc earliest_sink {arrivals} {
+    lindex [lsort -real -increasing -stride 2 -index 1 $arrivals] 0
+}
+puts [format "earliest arrival    %6.3f ns  at %s" $earliest [earliest_sink $arrivals]]
+
+# Sinks that a metal change clocks from spare cells, where there are any
+set spare_arrivals [dict filter $arrivals key "${spare_prefix}*"]
+if {[dict size $spare_arrivals] > 0} {
+    puts [format "spare sinks         %6d  from %.3f ns at %s to %.3f ns at %s" [dict size $spare_arrivals] \
+        [dict get $spare_arrivals [earliest_sink $spare_arrivals]] [earliest_sink $spare_arrivals] \
+        [dict get $spare_arrivals [latest_sink $spare_arrivals]] [latest_sink $spare_arrivals]]
+}
 puts [format "skew                %6.3f ns  limit %.1f ns" [expr {$latest - $earliest}] $skew_limit]
 
 # ----------------------------------------------------------------------------

@@ -139,6 +139,43 @@ def spare_cases(netlist, prefix, lengths):
     caught = any(spares[1] in problem for problem in trace_chains(damaged, prefix)[1])
     results.append(("clocked spare flop off the chains", "caught" if caught else "MISSED"))
 
+    # A spare NOR and a spare XNOR, each with its other input on a spare tie
+    # low, stitched in front of the first flop of chain 0, invert twice: the
+    # trace follows them and the chain keeps its length. With the XNOR's other
+    # input on a logic net instead, the pair is no inverter and the trace must
+    # stop there. A NOR alone leaves the chain inverted.
+    def free_gate(pattern, taken):
+        for name in sorted(netlist.masters(pattern)):
+            pins = netlist.instances[name][1]
+            if name.startswith(prefix) and name not in taken and tied(netlist, pins.get("B")) \
+                    and netlist.driver.get(pins.get("B"), ("", ""))[1] == "L_LO" and not pins.get("Y"):
+                return name
+        raise ValueError("no free spare %s for the self-test" % pattern)
+    nor = free_gate(r"sg13g2_nor2_", set())
+    xnor = free_gate(r"sg13g2_xnor2_", {nor})
+
+    def through_gates(gates, other_input=None):
+        damaged = copy.deepcopy(netlist)
+        net = first_pins["SCD"]
+        for index, gate in enumerate(gates):
+            damaged.connect(gate, "A", net)
+            net = "self_test_inverted_%d" % index
+            damaged.connect(gate, "Y", net)
+        if other_input:
+            damaged.connect(gates[-1], "B", other_input)
+        damaged.connect(first, "SCD", net)
+        return trace_chains(damaged, prefix)
+
+    traced, problems, _ = through_gates([nor, xnor])
+    results.append(("link through a spare NOR and XNOR on tie low",
+                    "traced" if not problems and traced[0] == lengths[0] else "MISSED"))
+    traced, problems, _ = through_gates([nor, xnor], other_input=first_pins["SCE"])
+    results.append(("link through a spare XNOR whose other input is the scan enable",
+                    "caught" if any("chain 0 ends" in problem for problem in problems) else "MISSED"))
+    traced, problems, _ = through_gates([nor])
+    results.append(("link through a spare NOR alone",
+                    "caught" if "chain 0 inverts" in problems else "MISSED"))
+
     for label, outcome in results:
         print("self-test: %s %s" % (label, outcome))
     return all(outcome != "MISSED" for _, outcome in results)
