@@ -81,8 +81,8 @@ sim:
 
 floorplan: $(FLOORPLAN_DB)
 
-# The stepping's and the hand-off views' scripts don't touch the base layout
-BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+# The stepping's, the metal change's and the hand-off views' scripts don't touch the base layout
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/metal.tcl,$(wildcard flow/*.tcl))
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
@@ -263,7 +263,7 @@ $(METAL_NETLIST): $(METAL_DESIGN) $(FUNC_SDC) tools/synth.tcl
 	$(call synthesize,$(METAL_SYNTH_DIR),$(INTERPOLATORS),$(FUNC_SDC),$(METAL_RTL))
 
 # The change on its own, mapped onto the spare cells' functions
-$(CHANGE_LIST): eco/range_start_change.sv flow/settings.tcl scripts/change_list.py
+$(CHANGE_LIST): eco/range_start_change.sv flow/settings.tcl scripts/change_list.py tools/tools.mk
 	mkdir -p $(CHANGE_DIR)
 	$(call synthesize_change,$(CHANGE_DIR),$<)
 	python3 scripts/change_list.py $(CHANGE_DIR)/change.v --out $@
@@ -317,6 +317,19 @@ change-table: $(METAL_REVISIONS:%=$(METAL_DIR)/%/spares_used.tsv) $(CHANGE_LIST)
 START_DEF_base := $(FINAL_DEF)
 START_DEF_eco  := $(ECO_DEF)
 
+# The metal levels' frozen Metal1 exceptions, which are committed: the nets
+# that gained or lost a Via1 cut on an existing Metal1 pin
+.PHONY: frozen-except
+LEVEL_base := $(TOP)_metal
+LEVEL_eco  := $(TOP)_eco_metal
+TITLE_base := Nets whose Via1 cuts the metal change of the base revision moved
+TITLE_eco  := Nets whose Via1 cuts the metal change of the stepping moved
+
+frozen-except: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.def) scripts/frozen_except.py
+	$(foreach revision,$(METAL_REVISIONS),python3 scripts/frozen_except.py --start $(START_DEF_$(revision)) \
+		--final $(METAL_DIR)/$(revision)/final.def --keep 'spare_*' --title '$(TITLE_$(revision))' \
+		--out signoff/$(LEVEL_$(revision)).except.toml &&) true
+
 METAL_FLOORPLAN_CHECKS := $(METAL_REVISIONS:%=metal-floorplan-check-%)
 METAL_BUDGET_CHECKS    := $(METAL_REVISIONS:%=metal-budget-%)
 METAL_SCAN_CHECKS      := $(METAL_REVISIONS:%=metal-scan-shift-%)
@@ -328,8 +341,8 @@ START_GDS_eco          := $(ECO_GDS)
 
 metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS) $(METAL_LAYER_CHECKS)
 
-# Sign-off's [frozen] layers counts every new Via1 as a Metal1 change, so the
-# merged masks that must stay are compared here as well
+# Sign-off's [frozen] layers judges Metal1 net by net, with the change's nets
+# excepted, so the merged masks that must stay are compared here as well
 $(METAL_LAYER_CHECKS): metal-layer-check-%: $(METAL_DIR)/%/final.gds
 	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --changeable
 	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --self-test

@@ -9,6 +9,7 @@ set metal_dir   [flow_setting METAL_DIR       $project_root/build/metal/base]
 set change_list [flow_setting CHANGE_LIST     $project_root/build/metal/change/change.tcl]
 set extra_sdc   [flow_setting METAL_EXTRA_SDC ""]
 set report_dir  $metal_dir/reports
+file delete -force $report_dir
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
@@ -26,11 +27,24 @@ if {$extra_sdc ne ""} {
 }
 source $change_list
 
+# Release 1.1's own extraction times its clock tree. The placement's estimate
+# had read the new flops' clock about 0.2 ns later than the routed layout
+# (run metal_3), so the clock choices below rest on this extraction.
+read_spef [flow_setting METAL_START_SPEF $start_dir/final.spef]
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# The router is told of every net that the change touches
+# The router is told of every net that the change touches: from here until
+# the first routing, and again from each later edit until the next one
 global_route -start_incremental
+set editing 1
+proc begin_edit {} {
+    if {!$::editing} {
+        global_route -start_incremental
+        set ::editing 1
+    }
+}
 
 # Release 1.1's cells, to show at the end that none moved or changed
 set start_cells [dict create]
@@ -168,21 +182,62 @@ foreach {direction port} $change_ports {
     }
 }
 
-# Clock leaves: clk_core's tree nets that feed no buffer
+# Clock taps: clk_core's tree nets below the root, through buffers but not
+# through clock gates. A leaf clocks flops; a net above it, which feeds the
+# leaves' buffers, arrives earlier by a buffer's delay, so that a spare
+# gate there clocks its flops about when a leaf's flops are clocked.
 set clock_root [[$block findBTerm clk_core] getNet]
-set clock_leaves [dict create]
+set clock_taps [dict create]
 foreach net [net_tree $clock_root] {
-    set leaf 1
-    foreach iterm [net_loads $net] {
-        if {[is_buffer [$iterm getInst]]} {
-            set leaf 0
-        }
-    }
-    if {$leaf && $net ne $clock_root} {
-        dict set clock_leaves [$net getName] $net
+    if {$net ne $clock_root} {
+        dict set clock_taps [$net getName] $net
     }
 }
 set clock_nets [net_tree $clock_root 1]
+
+# Arrival of every clk_core register clock and of each clock tap's driver,
+# from release 1.1's extraction
+proc pin_arrival {iterm} {
+    return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc sink_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [get_fanout -from [get_ports clk_core] -endpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+# The window of release 1.1's sinks in the parasitics loaded now
+proc start_window {arrivals} {
+    set values {}
+    dict for {pin arrival} $arrivals {
+        if {![string match "${::spare_prefix}*" $pin]} {
+            lappend values $arrival
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set start_arrivals [sink_arrivals]
+lassign [start_window $start_arrivals] start_earliest start_latest
+set sink_target [expr {$start_earliest + $metal_clock_offset}]
+set tap_arrivals [dict create]
+dict for {name net} $clock_taps {
+    dict set tap_arrivals $name [pin_arrival [net_driver $net]]
+}
+proc start_arrival {inst} {
+    set pin "[string map {\\ {}} [$inst getName]]/CLK"
+    if {![dict exists $::start_arrivals $pin]} {
+        return ""
+    }
+    return [dict get $::start_arrivals $pin]
+}
+puts [format "metal: release 1.1's clk_core sinks from %.3f to %.3f ns, new flops aimed at %.3f ns" \
+    $start_earliest $start_latest $sink_target]
 
 # Scan enable tree and core reset tree
 set scan_enable_nets [net_tree [[$block findBTerm $scan_enable_port] getNet]]
@@ -205,7 +260,7 @@ foreach inst [$block getInsts] {
         lappend tie_low_nets [output_net $inst]
     }
 }
-puts "metal: [dict size $clock_leaves] clock leaves, [llength $scan_enable_nets] scan enable nets,\
+puts "metal: [dict size $clock_taps] clock tree nets, [llength $scan_enable_nets] scan enable nets,\
     [llength $reset_nets] core reset nets, [llength $tie_high_nets] tie-high nets"
 
 # ----------------------------------------------------------------------------
@@ -680,9 +735,6 @@ proc free_buffer_near {place} {
             set best [list $reach $inst]
         }
     }
-    if {$best eq ""} {
-        error "metal: no free $::metal_buffer left"
-    }
     return [lindex $best 1]
 }
 
@@ -729,24 +781,82 @@ proc insert_pair {name net loads insts} {
     }
 }
 
-# Of the clock leaves with room within reach, the one whose arrival brings
-# the new flops nearest the middle of the skew window below the latest sink,
-# because a spare gate on a leaf clocks them early against release 1.1's
-# flops behind gated trees
-proc timed_leaf {iterm nets} {
+# A gate's wire slows the tap's driver and the gate's clock edge. The delay
+# that the wire from the tap's nearest pin adds, and the arrival at the
+# gate's flops before any pair, from the tap's extracted arrival.
+proc tap_delay {net place} {
+    set driver [net_driver $net]
+    set master [[[$driver getInst] getMaster] getName]
+    set per_um [dict get $::metal_tap_wire_delay default]
+    if {[dict exists $::metal_tap_wire_delay $master]} {
+        set per_um [dict get $::metal_tap_wire_delay $master]
+    }
+    set wire ""
+    foreach iterm [$net getITerms] {
+        set reach [distance $place [pin_place $iterm]]
+        if {$wire eq "" || $reach < $wire} {
+            set wire $reach
+        }
+    }
+    return [list [expr {$per_um * $wire}] $wire]
+}
+
+proc gate_arrival {net place} {
+    set slowed [lindex [tap_delay $net $place] 0]
+    return [expr {[dict get $::tap_arrivals [$net getName]] + (1.0 + $::metal_gate_slew_share) * $slowed
+                  + $::metal_gate_delay}]
+}
+
+proc wanted_pairs {arrival {most ""}} {
+    if {$most eq ""} {
+        set most $::metal_clock_pairs
+    }
+    set early [expr {$::sink_target - $::metal_clock_early - $arrival}]
+    return [expr {max(0, min($most, int(floor($early / $::metal_pair_delay + 0.5))))}]
+}
+
+# Pairs that the free inverting spares beside a gate can still make
+proc free_pairs {place} {
+    set count 0
+    foreach master {sg13g2_inv_1 sg13g2_nor2_1 sg13g2_xnor2_1} {
+        foreach inst [dict get $::spares $master] {
+            if {[distance $place [inst_place $inst]] <= $::metal_clock_reach} {
+                incr count
+            }
+        }
+    }
+    return [expr {min($::metal_clock_pairs, $count / 2)}]
+}
+
+# Of the clock taps with room within reach, and with no spare gate yet, the
+# one whose arrival brings the new flops nearest the aim, with whole pairs
+# of inverting spares behind the gate making up the rest. The delay that a
+# gate's wire adds to release 1.1's sinks behind the tap counts against it.
+proc timed_tap {iterm nets} {
     set place [pin_place $iterm]
-    set target [expr {$::latest - $::metal_clock_skew / 2 - $::metal_gate_delay}]
     set best ""
     foreach net $nets {
         if {[llength [net_loads $net]] >= $::metal_fanout} {
             continue
         }
-        set driver [net_driver $net]
-        if {[distance $place [pin_place $driver]] > $::metal_leaf_reach} {
+        set taken 0
+        foreach load [net_loads $net] {
+            if {[string match "${::spare_prefix}*" [[$load getInst] getName]]} {
+                set taken 1
+            }
+        }
+        lassign [tap_delay $net $place] slowed wire
+        if {$taken || $wire > $::metal_tap_reach} {
             continue
         }
-        set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-        set miss [expr {abs($arrival - $target)}]
+        set arrival [gate_arrival $net $place]
+        set pairs [wanted_pairs $arrival [free_pairs $place]]
+        set miss [expr {abs($::sink_target - $::metal_clock_early - $arrival - $pairs * $::metal_pair_delay)
+                        + $::metal_pair_cost * $pairs + $slowed}]
+        # A sink after release 1.1's latest widens the skew at once
+        if {$arrival > $::start_latest - $::metal_clock_late} {
+            set miss [expr {$miss + 1.0}]
+        }
         if {$best eq "" || $miss < [lindex $best 0]} {
             set best [list $miss $net]
         }
@@ -757,6 +867,14 @@ proc timed_leaf {iterm nets} {
     return [lindex $best 1]
 }
 
+# Reach of a driver in um, from the settings' table
+proc drive_reach {master} {
+    if {[dict exists $::metal_drive_reach $master]} {
+        return [dict get $::metal_drive_reach $master]
+    }
+    return [dict get $::metal_drive_reach default]
+}
+
 # The scan enable tree and the reset tree are full nearly everywhere. Where
 # no net with room lies within reach, a group buffer takes over the nearest
 # load of the nearest net and drives it with the new pins.
@@ -764,23 +882,42 @@ set branches {}
 proc local_net {iterm kind} {
     set nets [dict get $::local_nets $kind]
     if {$kind eq "clk_core"} {
-        return [timed_leaf $iterm $nets]
+        return [timed_tap $iterm $nets]
     }
     lassign [nearest_net $iterm $nets $kind] reach net
     if {$reach <= $::metal_reach || $kind ni $::branch_kinds} {
         return $net
     }
-    lassign [nearest_net $iterm $nets $kind 1] reach net
+    # The buffer takes the place of one load of a net of the kind, and drives
+    # that load and the new pin. Of every such load and free buffer, the one
+    # whose wires weigh least against the reach of the net's driver and of
+    # the buffer is taken, so that a weak driver's wire stays short.
     set place [pin_place $iterm]
-    set buffer [free_buffer_near $place]
-    set moved ""
-    foreach load [net_loads $net] {
-        set load_reach [distance [inst_place $buffer] [pin_place $load]]
-        if {$moved eq "" || $load_reach < [lindex $moved 0]} {
-            set moved [list $load_reach $load]
+    set buffers [dict get $::spares $::metal_buffer]
+    if {$buffers eq ""} {
+        error "metal: no free $::metal_buffer left for a $kind branch"
+    }
+    set buffer_reach [drive_reach $::metal_buffer]
+    set best ""
+    foreach candidate $nets {
+        set driver [net_driver $candidate]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set net_reach [drive_reach [[[$driver getInst] getMaster] getName]]
+        foreach load [net_loads $candidate] {
+            set load_place [pin_place $load]
+            foreach inst $buffers {
+                set buffer_place [inst_place $inst]
+                set tap [distance $buffer_place $load_place]
+                set cost [expr {$tap / $net_reach + ($tap + [distance $buffer_place $place]) / $buffer_reach}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $candidate $load $inst]
+                }
+            }
         }
     }
-    set moved [lindex $moved 1]
+    lassign $best cost net moved buffer
     set name "${kind}_branch_[llength $::branches]"
     dict set ::cell_master $name $::metal_buffer
     take_spare $name $buffer
@@ -797,7 +934,7 @@ proc local_net {iterm kind} {
 
 set branch_kinds {scan_en core_reset_n}
 set local_nets [dict create \
-    clk_core     [dict values $clock_leaves] \
+    clk_core     [dict values $clock_taps] \
     scan_en      $scan_enable_nets \
     core_reset_n $reset_nets \
     logic_one    $tie_high_nets \
@@ -841,6 +978,19 @@ proc worst_slew {net} {
     return $worst
 }
 
+# A free group buffer takes the given loads of a net onto a new net
+proc buffer_loads {name buffer net loads suffix} {
+    dict set ::cell_master $name $::metal_buffer
+    take_spare $name $buffer
+    $buffer setDoNotTouch 0
+    set output [new_net "[$net getName]_$suffix"]
+    join_net [$buffer findITerm A] $net
+    join_net [$buffer findITerm X] $output
+    foreach iterm $loads {
+        join_net $iterm $output
+    }
+}
+
 set buffered {}
 proc mend_slew {} {
     global buffered touched_nets added_pins metal_buffer_rounds metal_slew_target metal_buffer_reach \
@@ -873,20 +1023,11 @@ proc mend_slew {} {
         }
         lassign $worst slew net moved
         set buffer [free_buffer_near [pin_place [net_driver $net]]]
-        if {[distance [pin_place [net_driver $net]] [inst_place $buffer]] > $metal_buffer_reach} {
+        if {$buffer eq "" || [distance [pin_place [net_driver $net]] [inst_place $buffer]] > $metal_buffer_reach} {
             lappend unbuffered [list [format %.3f $slew] [$net getName]]
             continue
         }
-        set name "buffer_[llength $buffered]"
-        dict set cell_master $name $metal_buffer
-        take_spare $name $buffer
-        $buffer setDoNotTouch 0
-        set output [new_net "[$net getName]_buffered"]
-        join_net [$buffer findITerm A] $net
-        join_net [$buffer findITerm X] $output
-        foreach iterm $moved {
-            join_net $iterm $output
-        }
+        buffer_loads "buffer_[llength $buffered]" $buffer $net $moved buffered
         lappend buffered [list [$buffer getName] [$net getName] [format %.3f $slew] [llength $moved]]
     }
     puts "metal: no buffer near the driver of [join $unbuffered {, }]"
@@ -903,19 +1044,6 @@ puts "metal: worst estimated slews [lrange [lsort -real -decreasing -index 0 $sl
 # ----------------------------------------------------------------------------
 # Clock, reset, scan enable and constants
 # ----------------------------------------------------------------------------
-# The latest clk_core sink of release 1.1, from the placement's estimate
-proc clock_arrival {inst} {
-    return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-}
-
-set latest 0.0
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {[[$inst getMaster] isSequential] && $clock_pin ne "NULL" && [$clock_pin getNet] in $clock_nets} {
-        set latest [expr {max($latest, [clock_arrival $inst])}]
-    }
-}
-
 # These pins join nets of their kind where they stand. Clocks and constants
 # come first; the scan enable and reset pins, whose branches take group
 # buffers, wait until the data nets have taken those that they need.
@@ -941,34 +1069,47 @@ join_local {clk_core logic_one logic_zero}
 # ----------------------------------------------------------------------------
 # Clock arrival of the new flops
 # ----------------------------------------------------------------------------
-# A gate on a clock leaf clocks the new flops about half a nanosecond before
-# the flops behind release 1.1's gated trees, which would double the skew.
-# Pairs of free inverters between each gate and its flops delay them until
-# they arrive within the skew target of the latest clk_core sink. Arrivals
-# are estimated from the placement.
-estimate_parasitics -placement
+# Where a gate's tap arrives too early for the aim, pairs of free inverting
+# spares of the gate's own group, between the gate and its flops, delay
+# them. The arrival is predicted from the tap's extracted arrival, and
+# measured again once the change is routed.
+set clock_pairs [dict create]
+proc add_clock_pair {gate} {
+    set gate_inst [dict get $::assigned $gate]
+    set insts [inverting_spares [inst_place $gate_inst] $::metal_clock_reach 2]
+    if {$insts eq ""} {
+        return 0
+    }
+    begin_edit
+    # The pair goes behind the pairs that the gate already has
+    set pair [expr {[dict exists $::clock_pairs $gate] ? [dict get $::clock_pairs $gate] : 0}]
+    set flop [dict get $::assigned [lindex [lsort [dict get $::gate_flops $gate]] 0]]
+    set clock [[$flop findITerm CLK] getNet]
+    $clock setSigType CLOCK
+    insert_pair "${gate}_delay_$pair" $clock [net_loads $clock] $insts
+    dict set ::clock_pairs $gate [expr {$pair + 1}]
+    return 1
+}
 
-
-set clock_floor [expr {$latest - $metal_clock_skew}]
+set gate_flops [dict create]
+foreach gate_set $gate_sets {
+    dict set gate_flops {*}$gate_set
+}
+set predicted [dict create]
 set clock_delays {}
 foreach gate_set [lsort -index 0 $gate_sets] {
     lassign $gate_set gate flops
     set gate_inst [dict get $assigned $gate]
-    set first_flop [dict get $assigned [lindex [lsort $flops] 0]]
-    for {set pair 0} {$pair < $metal_clock_pairs && [clock_arrival $first_flop] < $clock_floor} {incr pair} {
-        set insts [inverting_spares [inst_place $gate_inst] $metal_clock_reach 2]
-        if {$insts eq ""} {
-            break
-        }
-        set clock [[$first_flop findITerm CLK] getNet]
-        $clock setSigType CLOCK
-        insert_pair "${gate}_delay_$pair" $clock [net_loads $clock] $insts
-        estimate_parasitics -placement
+    set tap [[$gate_inst findITerm CLK] getNet]
+    set arrival [gate_arrival $tap [pin_place [$gate_inst findITerm CLK]]]
+    set wanted [wanted_pairs $arrival]
+    for {set pair 0} {$pair < $wanted && [add_clock_pair $gate]} {incr pair} {
+        set arrival [expr {$arrival + $metal_pair_delay}]
     }
-    lappend clock_delays [list $gate $pair [format %.3f [clock_arrival $first_flop]]]
+    dict set predicted $gate $arrival
+    lappend clock_delays [list $gate $pair [format %.3f $arrival]]
 }
-puts "metal: latest clk_core sink [format %.3f $latest] ns, new flops clocked from [format %.3f $clock_floor] ns"
-puts "metal: inverter pairs and arrival by gate [join $clock_delays {, }]"
+puts "metal: inverter pairs and predicted arrival by gate [join $clock_delays {, }]"
 
 # ----------------------------------------------------------------------------
 # Scan links
@@ -1001,7 +1142,7 @@ set stitched {}
 foreach gate_set [lsort -index 0 $gate_sets] {
     lassign $gate_set gate flops
     set place [inst_place [dict get $assigned $gate]]
-    set new_clock [clock_arrival [dict get $assigned [lindex [lsort $flops] 0]]]
+    set new_clock [dict get $predicted $gate]
     set nearest ""
     set best ""
     foreach iterm $scan_links {
@@ -1014,7 +1155,11 @@ foreach gate_set [lsort -index 0 $gate_sets] {
         }
         # Near links that keep the margin come first, then far ones, then
         # the best margin
-        set margin [expr {$new_clock - [clock_arrival [$iterm getInst]]}]
+        set link_clock [start_arrival [$iterm getInst]]
+        if {$link_clock eq ""} {
+            continue
+        }
+        set margin [expr {$new_clock - $link_clock}]
         set rank [expr {$margin < $metal_link_margin ? 2 : ($reach > $metal_link_near ? 1 : 0)}]
         set key [expr {$rank == 2 ? -$margin : $reach}]
         if {$best eq "" || $rank < [lindex $best 3] || ($rank == [lindex $best 3] && $key < [lindex $best 4])} {
@@ -1044,30 +1189,34 @@ puts "metal: buffered [join $buffered {, }]"
 join_local {scan_en core_reset_n}
 
 # A spare tie whose every load the change took is left open like the other
-# spare outputs, since a net with a driver alone has no parasitics
-set emptied {}
-foreach net [$block getNets] {
-    if {[string match "${spare_prefix}*_tie_net_*" [$net getName]] && [net_loads $net] eq ""} {
-        lappend emptied $net
+# spare outputs, since a net with a driver alone has no parasitics. Hold
+# mending can take a tie's last load later, so this runs again at the end.
+proc remove_emptied_ties {} {
+    set emptied {}
+    foreach net [$::block getNets] {
+        if {[string match "${::spare_prefix}*_tie_net_*" [$net getName]] && [net_loads $net] eq ""} {
+            lappend emptied $net
+        }
     }
+    foreach net $emptied {
+        dict unset ::touched_nets [$net getName]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $held
+        }
+        odb::dbNet_destroy $net
+    }
+    return [llength $emptied]
 }
-foreach net $emptied {
-    dict unset touched_nets [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $inst setDoNotTouch $held
-    }
-    odb::dbNet_destroy $net
-}
-puts "metal: [llength $emptied] spare tie nets left without loads and removed"
+puts "metal: [remove_emptied_ties] spare tie nets left without loads and removed"
 
 # ----------------------------------------------------------------------------
 # Checks before routing
@@ -1094,6 +1243,7 @@ if {[llength [$block getInsts]] != [dict size $start_cells]} {
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 proc route_touched {round} {
+    set ::editing 0
     foreach net [dict values $::touched_nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -1108,7 +1258,130 @@ proc route_touched {round} {
     write_spef $::metal_dir/final.spef
     read_spef  $::metal_dir/final.spef
 }
+# A long net of the change is routed with free tracks beside it, since on
+# these nets the coupling to neighbours is much of the load that slows the
+# edge of a weak driver
+create_ndr -name change_spaced -spacing $metal_spaced_rule
+set spaced {}
+foreach net [dict values $touched_nets] {
+    if {[$net getSigType] ne "SIGNAL" || [net_driver $net] eq "NULL"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [pin_place $iterm]
+    }
+    if {[pins_span $points] > $metal_spaced_span} {
+        assign_ndr -ndr change_spaced -net [$net getName]
+        lappend spaced [$net getName]
+    }
+}
+puts "metal: [llength $spaced] nets of the change routed with free tracks beside them"
+
 route_touched 0
+
+# ----------------------------------------------------------------------------
+# Clock arrival of the new flops, routed
+# ----------------------------------------------------------------------------
+# The routed and extracted arrival of each gate's flops is held against the
+# aim above release 1.1's earliest sink in the same extraction, and a gate
+# whose flops still come early by more than half a pair gets one more pair
+proc new_flop_arrival {gate} {
+    set flop [dict get $::assigned [lindex [lsort [dict get $::gate_flops $gate]] 0]]
+    return [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
+}
+
+for {set round 1} {$round <= $metal_clock_rounds} {incr round} {
+    lassign [start_window [sink_arrivals]] earliest latest
+    set aim [expr {$earliest + $metal_clock_offset}]
+    set measured {}
+    set added {}
+    foreach gate_set [lsort -index 0 $gate_sets] {
+        set gate [lindex $gate_set 0]
+        set arrival [new_flop_arrival $gate]
+        lappend measured [list $gate [format %.3f $arrival]]
+        set pairs [expr {[dict exists $clock_pairs $gate] ? [dict get $clock_pairs $gate] : 0}]
+        if {$aim - $arrival > $metal_pair_delay / 2 && $pairs < $metal_clock_pairs} {
+            if {[add_clock_pair $gate]} {
+                lappend added $gate
+            }
+        }
+    }
+    puts [format "metal: clock round %d, release 1.1's sinks from %.3f to %.3f ns, aim %.3f ns" $round $earliest $latest $aim]
+    puts "metal: new flops routed at [join $measured {, }]"
+    puts "metal: pairs added behind [join $added {, }]"
+    if {$added eq ""} {
+        break
+    }
+    route_touched clock_$round
+}
+
+# ----------------------------------------------------------------------------
+# Slew of the touched nets, routed
+# ----------------------------------------------------------------------------
+# The placement's estimate read the routed slew up to half as high again,
+# so each touched net is judged once more on the extracted parasitics. The
+# change's loads of a net over the target move behind the free group buffer
+# nearest its driver, or, where the driver is weaker than an inverter, behind
+# two free inverting spares beside the driver. Then the nets are routed again.
+
+set routed_buffers {}
+for {set round 1} {$round <= $metal_slew_rounds} {incr round} {
+    set over {}
+    foreach net [dict values $touched_nets] {
+        if {[$net getSigType] ne "SIGNAL" || [net_driver $net] eq "NULL" || ![dict exists $added_pins [$net getName]]} {
+            continue
+        }
+        set slew [worst_slew $net]
+        if {$slew > $metal_routed_slew} {
+            lappend over [list $slew $net]
+        }
+    }
+    set mended 0
+    set unmended {}
+    foreach entry [lsort -real -decreasing -index 0 $over] {
+        lassign $entry slew net
+        set moved {}
+        foreach iterm [dict get $added_pins [$net getName]] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq $net && $iterm ni $moved} {
+                lappend moved $iterm
+            }
+        }
+        if {$moved eq ""} {
+            lappend unmended [list [format %.3f $slew] [$net getName]]
+            continue
+        }
+        set driver [net_driver $net]
+        set place [pin_place $driver]
+        set buffer [free_buffer_near $place]
+        set name "routed_buffer_[llength $routed_buffers]"
+        if {$buffer ne "" && [distance $place [inst_place $buffer]] <= $metal_buffer_reach} {
+            begin_edit
+            buffer_loads $name $buffer $net $moved rebuffered
+            lappend routed_buffers [list [$buffer getName] [$net getName] [format %.3f $slew] [llength $moved]]
+            incr mended
+            continue
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        set insts [inverting_spares $place $metal_clock_reach 2]
+        if {[drive_reach $master] < $metal_pair_gain * [drive_reach sg13g2_inv_1] && $insts ne ""} {
+            begin_edit
+            insert_pair $name $net $moved $insts
+            lappend routed_buffers [list "[[lindex $insts 0] getName] [[lindex $insts 1] getName]" [$net getName] \
+                [format %.3f $slew] [llength $moved]]
+            incr mended
+            continue
+        }
+        lappend unmended [list [format %.3f $slew] [$net getName]]
+    }
+    puts "metal: slew round $round, [llength $over] nets over $metal_routed_slew ns, $mended mended"
+    puts "metal: no free buffer or inverting pair by the driver of [join $unmended {, }]"
+    if {$mended == 0} {
+        break
+    }
+    route_touched slew_$round
+}
+puts "metal: routed slew buffers [join $routed_buffers {, }]"
 
 # ----------------------------------------------------------------------------
 # Hold at the touched pins
@@ -1145,7 +1418,6 @@ for {set round 1} {$round <= $metal_hold_rounds} {incr round} {
     if {$misses eq ""} {
         break
     }
-    global_route -start_incremental
     set placed_before [llength $hold_buffers]
     foreach miss $misses {
         lassign $miss slack iterm
@@ -1154,7 +1426,8 @@ for {set round 1} {$round <= $metal_hold_rounds} {incr round} {
         set buffer [free_buffer_near $place]
         set name "hold_[llength $hold_buffers]"
         set source [$iterm getNet]
-        if {[distance $place [inst_place $buffer]] <= $metal_hold_reach} {
+        if {$buffer ne "" && [distance $place [inst_place $buffer]] <= $metal_hold_reach} {
+            begin_edit
             dict set cell_master $name $metal_buffer
             take_spare $name $buffer
             set output [new_net "[$source getName]_held"]
@@ -1170,6 +1443,7 @@ for {set round 1} {$round <= $metal_hold_rounds} {incr round} {
             lappend hold_unmended [list [format %.3f $slack] $endpoint]
             continue
         }
+        begin_edit
         insert_pair $name $source [list $iterm] $insts
         lappend hold_buffers [list "[[lindex $insts 0] getName] [[lindex $insts 1] getName]" $endpoint [format %.3f $slack]]
     }
@@ -1181,6 +1455,11 @@ for {set round 1} {$round <= $metal_hold_rounds} {incr round} {
 puts "metal: hold buffers [join $hold_buffers {, }]"
 puts "metal: hold misses without a buffer or inverters in reach [join [lsort -unique $hold_unmended] {, }]"
 puts "metal: hold misses left [llength [hold_misses]]"
+
+puts "metal: [remove_emptied_ties] more spare tie nets left without loads and removed"
+if {$editing} {
+    error "metal: edits left unrouted"
+}
 
 check_antennas -report_file $report_dir/antenna.rpt
 foreach inst [$block getInsts] {

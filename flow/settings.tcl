@@ -230,9 +230,14 @@ set eco_repair_rounds       4
 set metal_fanout          8
 set metal_reach           $spare_reach
 set metal_buffer          sg13g2_buf_2
-# The stepping's 0.9 ns less a third, because the placement's estimate read
-# up to a quarter below the routed nets' slew in the first trial
-set metal_slew_target     0.6
+# The placement's estimate read the change's routed nets' slew 1.3 to 1.6
+# times too high (run metal_4), so group buffers go first to the nets whose
+# estimate passes this, and the routed pass below gives those left to the
+# nets that the extraction still finds over its target. Handing out every
+# buffer in the routed pass instead let the scan enable and reset branches
+# take the buffers by the register port first, and the worst net rose from
+# 0.86 to 0.93 ns (run metal_4).
+set metal_slew_target     0.9
 # A clock, reset or scan enable net takes a new load only while its slew is
 # well inside the limit
 set metal_local_slew      0.5
@@ -253,20 +258,46 @@ set metal_hold_reach      $spare_reach
 set metal_link_reach      $spare_reach
 set metal_link_near       120.0
 set metal_link_margin     0.0
-# The new flops arrive no earlier than this before the latest clk_core sink,
-# which leaves room under the 0.6 ns skew limit for the routed clock wires
-# and for release 1.1's earliest sinks, with up to this many pairs of
-# inverting spares behind each gate. They come from the gate's own group,
-# because a pair further off slowed a clock edge to 0.25 ns at the typical
-# corner against sign-off's 0.15 ns.
-set metal_clock_skew      0.45
+# The new flops are aimed this far above the earliest of release 1.1's
+# clk_core sinks, near their mean, with up to this many pairs of inverting
+# spares behind each gate. The pairs come from the gate's own group, because
+# a pair further off slowed a clock edge to 0.25 ns at the typical corner
+# against sign-off's 0.15 ns.
+set metal_clock_offset    0.15
 set metal_clock_pairs     3
 set metal_clock_reach     40.0
-# A gate may take a leaf this far off, whose strong buffer drives the longer
+# Routed delays in the flow's extraction of release 1.2's layouts (run
+# signoff_9): clock to gated clock of a spare gate with two flops 0.16 to
+# 0.21 ns, and a pair of inverting spares 0.20 to 0.21 ns. A pair costs as
+# much as this much distance from the aim.
+set metal_gate_delay      0.19
+set metal_pair_delay      0.20
+set metal_pair_cost       0.02
+# A gate's wire on a clock tap delays the tap's driver by this much per um
+# of wire from the tap's nearest pin, and the gate's own delay grows by this
+# share of it with the slower edge (run metal_4: a buf_2 leaf came 0.12 ns
+# later with 490 um to one gate and 0.19 ns with 908 um to three). One gate
+# takes a tap, and the wire's delay counts against a tap.
+set metal_tap_wire_delay {
+    sg13g2_buf_1   0.00040
+    sg13g2_buf_2   0.00024
+    sg13g2_buf_4   0.00012
+    sg13g2_buf_8   0.00005
+    sg13g2_buf_16  0.00002
+    default        0.00024
+}
+set metal_gate_slew_share 0.3
+# The prediction aims this much early, since the routed measurement can add
+# a pair but not take one away
+set metal_clock_early     0.05
+# A tap that would clock the new flops later than this before release 1.1's
+# latest sink is taken only where no other serves
+set metal_clock_late      0.05
+# Rounds of measuring the routed arrival and adding pairs
+set metal_clock_rounds    2
+# A gate may take a tap this far off, whose strong buffer drives the longer
 # branch, to find one that brings its flops into the window
-set metal_leaf_reach      500.0
-# Clock to gated clock of a spare gate at the slow corner, from the estimate
-set metal_gate_delay      0.30
+set metal_tap_reach       500.0
 # Reach of each driver in um: the load at which its slowest output edge
 # reaches the slew target in the slow library (input slew 0.33 ns), less
 # 8 fF of pins, at the 0.165 fF/um of routed wire that sign-off extracts.
@@ -288,3 +319,18 @@ set metal_drive_reach {
 }
 set metal_route_factor    0.85
 set metal_reach_penalty   10.0
+# Routed slew target of a touched net in the flow's extraction, which read
+# 0.89 to 0.93 of sign-off's on the change's nets (runs signoff_9 and
+# metal_4): about 0.75 ns at sign-off, under the 0.80 ns asked of the
+# change. A pair of inverting spares mends a driver whose reach is below
+# this share of an inverter's.
+set metal_routed_slew     0.68
+set metal_slew_rounds     5
+set metal_pair_gain       0.8
+# The change's nets whose pins span more than this are routed with twice
+# the spacing on every layer, which leaves the neighbouring tracks free: on
+# the long nets of weak spare drivers much of the load was coupling to
+# neighbours, and the worst routed slew fell from 0.89 to 0.82 ns in the
+# flow's extraction (run metal_4)
+set metal_spaced_span     200.0
+set metal_spaced_rule     *2
