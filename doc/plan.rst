@@ -769,7 +769,7 @@ that a spare group holds. Its inputs are the outputs of the bridge's access regi
 registers, the enable of the CFAR's settings gate and the data pins of the read data and result valid registers,
 whose old nets become inputs of the change.
 
-- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins a ``clk_core`` leaf
+- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins a ``clk_core`` tree
   net with fewer than 8 sinks near the group, and its test enable joins ``scan_en``. The five register gates take
   the word 8 write enable through a group buffer, and the five copy gates take the settings enable.
 - A group holds one AND-OR gate, and the read multiplexer's last gates are weak (``nand4_1``), so the read-back of
@@ -800,28 +800,46 @@ a21oi, a22oi           210
 
 The pins are then joined in an order that keeps the group buffers for the nets that need them.
 
-1. Each spare gate's clock joins a ``clk_core`` leaf net with fewer than 8 sinks within 250 um. A gate on a leaf
-   clocks its flops about 0.4 ns before release 1.1's flops, which sit behind gated trees, and would double the
-   skew over every sink. Of the leaves within reach, the gate takes the one whose arrival brings its flops nearest
-   the middle of a 0.45 ns window below the latest sink, and pairs of free inverting spares (inverters, and NORs and
-   XNORs with their other input left on the group's tie) between the gate and its flops delay them further where
-   they still come early. The copy flops take their high reset from a release 1.1 tie-high net.
+1. Each spare gate's clock joins a net of the ``clk_core`` tree, at any level below the root, with fewer than 8
+   sinks, no other spare gate, and a pin within 500 um. The new flops are aimed 0.15 ns above the earliest of
+   release 1.1's ``clk_core`` sinks, inside their window. Arrivals come from release 1.1's own extraction: a gate
+   adds 0.19 ns, its wire slows the net's driver by an amount set by the driver's strength, and each pair of free
+   inverting spares of the gate's group (inverters, and NORs and XNORs with their other input left on the group's
+   tie) between the gate and its flops adds 0.20 ns. Of the nets within reach, the gate takes the one that brings
+   its flops nearest the aim with the pairs that its group can make, and one whose flops would come within
+   0.05 ns of release 1.1's latest sink only where no other serves. The copy flops take their high reset from a
+   release 1.1 tie-high net.
 2. The scan links are cut (section 15.4).
-3. A group buffer near the driver takes the new loads of any touched net whose slew, estimated from the placement,
-   passes 0.6 ns, the stepping's 0.9 ns less a third, because the estimate read up to a quarter below the routed
-   slew in run metal_1.
+3. A group buffer near the driver takes the new loads of any touched net whose slew, estimated from the
+   placement, passes 0.9 ns; the estimate reads the routed slew 1.3 to 1.6 times too high, and the buffers left
+   are given out after routing (step 6).
 4. The scan enable and core reset pins join nets of their trees with room within 250 um. Those trees are full
-   nearly everywhere, so elsewhere a group buffer takes over the nearest load of the nearest tree net and drives it
-   with the new pins.
+   nearly everywhere, so elsewhere a group buffer takes over one load of a tree net and drives it with the new
+   pins; of every such load and free buffer, the one whose wires weigh least against the reach of the tree net's
+   driver and of the buffer is taken.
+5. The change's nets whose pins span more than 200 um are routed with twice the spacing on every layer, which
+   keeps the neighbouring tracks free and the coupling low, and the touched nets are routed from Metal2 up and
+   extracted.
+6. The new flops' arrival is measured on that extraction, and a gate whose flops still come more than half a
+   pair before the aim takes one more pair. Then every touched net over 0.68 ns in the flow's extraction (which
+   reads 0.89 to 0.93 of sign-off's slew) gives its new loads to the free group buffer nearest its driver within
+   250 um, or, where its driver is weaker than an inverter, to two free inverting spares beside the driver, and is
+   routed again.
+7. Hold is mended (section 15.4).
 
-A spare tie net that has lost every load is removed and its tie output left open, like the other spare outputs.
+A spare tie net that has lost every load, before routing or in hold mending, is removed and its tie output left
+open, like the other spare outputs.
+
+Release 1.2.1 lays the same change out again with steps 1, 5 and 6 and the branch choice of step 4, which release
+1.2 made from the placement's estimate alone.
 
 15.4 Scan
 ~~~~~~~~~
 
 Each used group's two flops are passed into a ``clk_core`` chain link in metal, by cutting one link from a chain
 flop's output to the next one's scan input (review item M3). Of the links within 250 um of the group, the nearest
-whose next flop is clocked no later than the new flops is cut, and where none is, the one with the most margin.
+whose next flop is clocked no later than the new flops' predicted arrival (release 1.1's extraction) is cut, and
+where none is, the one with the most margin.
 After routing, a scan or data input that the change joined and that keeps less than the flow's 0.14 ns of hold is
 given a free group buffer, or else two free inverting spares, within 250 um in front, and the nets are routed
 again.
@@ -851,9 +869,13 @@ Level                         Start                              Limits
 
 Each level's [frozen] table keeps the ports, pins, pin order, outline, base layers and clock tree of its start
 DEF, and the layers Metal1, TopVia1 and TopMetal1. The spare cells that the change connects join the clock tree
-and are listed as exceptions. Sign-off's layer comparison counts each Via1 that the change adds or removes as a
-Metal1 change, so that item is open with a 'tool:' reason, and the project's layer check compares the merged
-masks of each metal GDS with release 1.1's instead (section 15.7).
+and are excepted by the pattern ``spare_*``, which also covers the spare tie nets that the change empties. A net
+that the change connects or routes again gains or loses Via1 cuts, whose Metal1 enclosures land on release 1.1's
+Metal1 pins; sign-off's layer comparison prints each such net. Those nets are listed by name in an exception file
+that each level's configuration includes, which ``make frozen-except`` writes from the start and changed DEFs and
+which is committed. Every other net's Metal1 stays judged, and sign-off fails a listed name that matches no change.
+The project's layer check compares the merged masks of each metal GDS with release 1.1's as well: Metal1, TopVia1
+and TopMetal1 must be unchanged (``make metal-checks``).
 
 Before the change, ``make`` compares each rebuilt start DEF with the committed checksum of release 1.1's, because a
 metal fix holds only on the released base layers.

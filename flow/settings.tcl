@@ -330,7 +330,7 @@ set metal_pair_gain       0.8
 # The change's nets whose pins span more than this are routed with twice
 # the spacing on every layer, which leaves the neighbouring tracks free: on
 # the long nets of weak spare drivers much of the load was coupling to
-# neighbours, and the worst routed slew fell from 0.89 to 0.82 ns in the
-# flow's extraction (run metal_4)
+# neighbours, and the worst routed slew of the base's change fell from 0.89
+# to 0.79 ns in the flow's extraction (run metal_4)
 set metal_spaced_span     200.0
 set metal_spaced_rule     *2
