@@ -291,8 +291,8 @@ its scan enable to ``scan_en``. A flop added so is not on a chain and is not tes
 used the same way, with its test enable joined to ``scan_en``.
 
 -------------------------------
-10 Metal revisions, release 1.2
--------------------------------
+10 Metal revisions, releases 1.2 and 1.2.1
+-----------------------------------------
 
 Release 1.2 adds the RANGE_START register at word 8 to both revisions by a change of metal and vias only, on the
 spare cells of section 9. Its function is given in the Linlithgow-BF Port and Register Interface, section 4.4, and
@@ -315,13 +315,28 @@ Metal1, TopVia1, TopMetal1               unchanged   every Via1 cut lands on exi
 Activ to Cont, TopVia2, TopMetal2        unchanged   no cell is added, moved or resized, fill included
 =======================================  ==========  ===============================================
 
-The change uses 112 of the 689 spare cells in the base's metal revision and 114 in the stepping's, which mends hold
-with two more. The spares left by type are given in the specification, section 15.5, and stay tied and unconnected
-for later fixes. Of the 53 groups, 3 have no logic cell within the planned 250 um (groups 0, 6 and 37, in corners of
-the core), as the floorplan check measures from cell centres to group centres, so no fix can use them.
+Release 1.2.1 lays the same change out again on the same release 1.1 revisions: the new flops are timed on
+release 1.1's extraction and now arrive inside the window of release 1.1's ``clk_core`` sinks, the change's long
+nets are routed with free tracks beside them, and its nets are judged once more after routing (the specification,
+section 15.3). Its function, its ports and its registers are those of release 1.2, so software cannot tell 1.2 and
+1.2.1 apart. The masks that it changes against release 1.1 are the same as release 1.2's (table above), but they
+are new masks: a chip made at release 1.2 takes release 1.2.1 as another metal change of Via1 to Via4 and Metal2 to
+Metal5.
 
-The 18 new flops are in the ``clk_core`` scan chains, whose lengths in both metal revisions are 898, 900, 897, 894,
-899, 896, 894 and 895 (chains 0 to 7, run signoff_9). Chain 8 keeps its 57 flops.
+Both metal revisions of release 1.2.1 use 118 of the 689 spare cells: 18 ``sdfrbpq_1``, 10 ``slgcp_1``, 21
+``buf_2``, 25 ``inv_1``, 9 ``nand2_1``, 9 ``nor2_1``, 8 ``a22oi_1``, 7 ``o21ai_1``, 7 ``xnor2_1`` and 4 ``a21oi_1``
+(release 1.2: 112 in the base's and 114 in the stepping's). The spares left by type are given in the
+specification, section 15.5, and stay tied and unconnected for later fixes. The groups by the register port are
+used up: a later fix there finds no free group buffer within about 800 um. Of the 53 groups, 3 have no logic cell within the
+planned 250 um (groups 0, 6 and 37, in corners of the core), as the floorplan check measures from cell centres to
+group centres, so no fix can use them.
+
+The 18 new flops are in the ``clk_core`` scan chains, whose lengths in both metal revisions of release 1.2.1 are
+896, 900, 901, 897, 894, 896, 894 and 895 (chains 0 to 7, run signoff_10). Chain 8 keeps its 57 flops.
+
+Sign-off judges each metal level's frozen Metal1 net by net. The nets whose Via1 cuts the change moved are listed
+by name in an exception file that each level's configuration includes (``make frozen-except`` writes it from the
+layouts); every other net's Metal1 stays judged, and the project's layer check compares the merged masks.
 
 The metal revisions' hand-off views (section 8) are built by ``make views`` in folders ``metal_base`` and
 ``metal_eco``, with the change's script, patch and description beside them.

@@ -96,3 +96,8 @@ NOR and XNOR on tie low traced; the XNOR with its other input on the scan enable
 with the tie-low condition taken out of the rule the second case reported MISSED and the self-test failed. The views
 of both metal revisions were built and read back without fault (the emptied tie nets are now removed after hold
 mending too). ``make equiv-metal`` and ``make equiv-eco-metal`` ended undecided again (exit 2, about a minute).
+
+Whole sign-off runs of both metal levels on the working tree of commit d0c544f (``signoff run ... -j 8``, into
+scratch folders) ended in SIGNOFF PASS linlithgow_bf_metal (31 passed) and SIGNOFF PASS linlithgow_bf_eco_metal (31
+passed), with setup +0.742 and +0.743 ns and hold +0.049 and +0.069 ns. Release 1.2.1 was then judged from a clean
+checkout in run signoff_10.

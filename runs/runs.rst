@@ -40,6 +40,8 @@ metal_2      4875d7e  sign-off    0.75   0.00  0.02   --        0    3.789      
 metal_3      34a43db  sign-off    0.77   0.00  0.06   --        0    3.789      56.4%
 signoff_8    34a43db  sign-off    0.74   0.00  0.05   --        0    3.789      56.4%
 signoff_9    866f135  release     0.79   0.00  0.07   --        0    3.789      56.4%
+metal_4      d0c544f  sign-off    0.74   0.00  0.07   --        0    3.789      56.4%
+signoff_10   d50e2b4  release     0.74   0.00  0.07   --        0    3.789      56.4%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -60,5 +62,10 @@ the stepping's metal level, the stricter of the two, and utilization does not ch
 Run signoff_8 judged commit 34a43db from a clean checkout and was stopped after its metal levels failed the clock
 slew (its row gives the base). Run signoff_9 judged release 1.2 at all four levels; its row gives the stepping's
 metal level.
+
+Run metal_4 laid out the metal revisions again after each change of the metal stage for release 1.2.1 and judged
+the kept stage in part by sign-off (``--only``, then whole runs of both metal levels on the working tree, both
+SIGNOFF PASS); its row gives the stepping's metal level. Run signoff_10 judged release 1.2.1 at all four levels from
+a clean checkout and added the release bars of all four; its row gives the stepping's metal level.
 
 A dash marks a figure that the run did not produce.

@@ -12,30 +12,31 @@ The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`.
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
 repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
 unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. Release 1.2
-uses 112 of the 689 spare cells (114 in the stepping) to add a range start register (word 8) to both revisions by a
-change of metal and vias only, which gives two more levels, `linlithgow_bf_metal` and `linlithgow_bf_eco_metal`.
+adds a range start register (word 8) to both revisions by a change of metal and vias only, which gives two more
+levels, `linlithgow_bf_metal` and `linlithgow_bf_eco_metal`; release 1.2.1 lays that change out again on 118 of the
+689 spare cells and signs both metal levels off.
 The specification, the interface description (ports, registers, frame rules and resets), the integration notes and
 the design review are in doc/.
 
 ## Status
 
-**Release 1.2**, commit 866f135, adds RANGE_START (word 8) to both revisions by a metal-only change. Run signoff_9,
-`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit, gave:
+**Release 1.2.1**, commit d50e2b4, lays release 1.2's range start change (RANGE_START, word 8) out again on both
+revisions, with the new flops timed on release 1.1's extraction, the change's long nets routed with free tracks
+beside them, and its nets judged once more after routing. Run signoff_10, `make -j2 signoff THREADS=8
+SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
 
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF OPEN linlithgow_bf_metal (not signed off): 29 passed; open: frozen
-    SIGNOFF OPEN linlithgow_bf_eco_metal (not signed off): 29 passed; open: frozen
+    SIGNOFF PASS linlithgow_bf_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS linlithgow_bf_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.1's two levels are signed off again. **The two metal levels are not signed off**: their one open item is
-sign-off's [frozen] `layer/Metal1`, which counts every Via1 that the change adds or removes as a Metal1 change. It
-stands in signoff/pending with a 'tool:' reason, and the project's layer check, which finds the merged Metal1,
-TopVia1 and TopMetal1 unchanged, stands in for it. `signoff run --release` passed on the two release 1.1 levels of
-that build and was not run on the metal levels, whose open item the release bars refuse. The project's checks of
-the metal layouts passed with the check scripts of commit 427c33c, which mended two check faults and changes no
-layout, except the views read-back of the stepping's metal revision (one emptied spare tie net), which is listed in
-signoff/pending with three proofs that ended undecided. Run signoff_9's record gives the details and compares every
-figure with release 1.1.
+All four levels are signed off, and `signoff run --release` passed on all four configurations of that
+build (30, 31, 31 and 31 passed). The metal levels' [frozen] item `layer/Metal1` keeps
+Metal1 judged for every net and excepts by name the nets whose Via1 cuts the change moved, from a list that `make
+frozen-except` writes (the specification, section 15.6); the project's layer check finds the merged Metal1,
+TopVia1 and TopMetal1 unchanged. Every project check of `make signoff` passed on all four layouts. One figure that
+release 1.2.1 aimed at stays short: two of the change's nets slew past 0.80 ns (known limits below). Run
+signoff_10's record compares every figure with release 1.2 (run signoff_9).
 
 The RTL of release 1.1 was frozen at commit 1c78ba2, with one change at commit 7768c47 for a failing test (the
 specification, section 12.2). Release 1.2 changes no file of rtl/: its RTL, model, bench and case changes are the
@@ -43,28 +44,29 @@ patch eco/range_start.patch, which make applies to a copy.
 
 ## Targets and results
 
-The figures of release 1.1's levels come from run signoff_9, where they equal those of runs signoff_6 and
-signoff_7; those of the metal levels come from run signoff_9 too. The table of runs and the record of each run are
+The figures of release 1.1's levels come from run signoff_10, where they equal those of runs signoff_6,
+signoff_7 and signoff_9; those of the metal levels (release 1.2.1) come from run signoff_10 too. The table of runs and the record of each run are
 in runs/.
 
-| Target | Limit | Base | Stepping | Base, metal (1.2) | Stepping, metal (1.2) |
+| Target | Limit | Base | Stepping | Base, metal (1.2.1) | Stepping, metal (1.2.1) |
 |---|---|---|---|---|---|
 | Throughput, `frame_cycles` | 512 | 512 | 512 | 512 | 512 |
 | Bank read to record latency | 24 cycles | 22 cycles | 22 cycles | 22 cycles | 22 cycles |
 | Logic cells (planned about 32,000) | 64,000 | 34,509 | same netlist | 34,629 (patched synthesis) | same |
-| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns | +0.787 ns | +0.785 ns |
-| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns | +0.045 ns | +0.067 ns |
-| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns | 1.102 ns | 0.899 ns |
+| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns | +0.742 ns | +0.743 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns | +0.049 ns | +0.069 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns | 1.102 ns | 0.898 ns |
 | Instances touched by the ECO | 3% of 47,118 | | 56 (0.12%) | 0 cells changed (own budget check) | 0 cells changed |
 | Hold and delay cells, area share | under 10% | | 2.77% | | 2.77% |
-| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares, 1.72% | same | 112 used, 577 left | 114 used, 575 left |
-| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns | 2.301 / 0.536 ns | 2.301 / 0.539 ns |
-| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns | 0.252 ns | 0.253 ns |
+| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares, 1.72% | same | 118 used, 571 left | 118 used, 571 left |
+| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns | 2.301 / 0.308 ns | 2.300 / 0.305 ns |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns | 0.256 ns | 0.256 ns |
 | Idle power against full load | 15% | 8.1% | 8.1% | 8.3% | 8.3% |
 | Static IR drop, VDD, chip feed points | 3% | 0.159% | 0.159% | 0.159% | 0.159% |
 | Utilization, floorplan / final | 53% +/- 2 | 53.1% / 56.4% | 53.1% / 56.4% | unchanged | unchanged |
 | Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline | same outline | same outline |
 | Workload power, typical corner | | 130.0 mW | 130.0 mW | 130.1 mW | 130.1 mW |
+| Change nets' transition | 0.80 ns (release 1.2.1 aim) | | | 0.855 ns, 2 nets over | 0.897 ns, 1 net over |
 | Masks changed against release 1.1 | Via1-Via4, Metal2-Metal5 | | | those only (own layer check) | those only |
 | Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | 30 of 30, 20 of 20 (patched RTL) | same |
 | Line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
@@ -103,7 +105,8 @@ reach no output and are free registers of the routed netlists. Fill cells are
 dropped and antenna diodes are not judged.
 
 For release 1.2, `make equiv-metal-synth` proves the patched synthesis netlist equal to the patched RTL, and
-sign-off's equiv check of each metal level proves its routed netlist equal to that netlist (run signoff_9). The
+sign-off's equiv check of each metal level proves its routed netlist equal to that netlist (runs signoff_9 and
+signoff_10). The
 direct proofs of the routed metal netlists and the whole-block proof against release 1.1 end undecided and are
 listed in signoff/pending; `make formal-release` proves in three parts, with the open solvers, that release 1.2
 adds only word 8 (known limits below).
@@ -140,13 +143,21 @@ adds only word 8 (known limits below).
 - The base's hold slack at the bank data inputs, +0.051 ns at the fast corner, is the thinnest margin of release 1.1.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
-- Release 1.2, metal levels: sign-off's [frozen] item `layer/Metal1` counts each Via1 that the change adds or removes
-  as a Metal1 change, so both metal levels end in SIGNOFF OPEN with that item in signoff/pending under a 'tool:'
-  reason, and are not signed off by the command. The project's layer check compares the merged Metal1, TopVia1 and
-  TopMetal1 of each metal GDS with release 1.1's and finds no difference (`make metal-checks`).
-- Release 1.2, proofs: the direct proofs of the routed metal netlists against the patched RTL (`make equiv-metal`,
-  `make equiv-eco-metal`) and the proof of the whole block against release 1.1 behind the word 8 filter (`make
-  equiv-release-1-1`) end undecided and are listed misses in signoff/pending. The routed netlists are covered by the
+- Release 1.2.1, change nets: the aim of at most 0.80 ns on every net of the change is missed by the word 8
+  select `range_start_033` (0.855 ns base, 0.897 ns stepping, against the stepping's limit of 0.9 ns) and by
+  release 1.1's read multiplexer NAND `u_config_bridge._073_` in the base (0.812 ns). The first is one spare inverter
+  that drives seven read-back gates in four groups up to 480 um apart, the second a weak gate 345 um from the
+  nearest spare NOR; the groups by the register port are used up, the nearest free buffer lies 935 um off, and the
+  trials of run metal_4 (a routed slew pass with buffers and inverting pairs, spaced routing, clones, repeaters,
+  respacing and a change synthesized with fewer readers a net) left these two nets the worst. A later fix by the
+  register port has no free buffer within about 800 um.
+- Release 1.2.1, frozen list: the metal levels' exception lists are generated from the layouts and committed, so a
+  layout that the stage draws otherwise needs `make frozen-except` again; sign-off fails a stale list (an unlisted
+  change, or a listed name that matches none).
+- Release 1.2 and 1.2.1, proofs: the direct proofs of the routed metal netlists against the patched RTL (`make
+  equiv-metal`, `make equiv-eco-metal`, run again on release 1.2.1's layouts, and the base's also from both resets)
+  and the proof of the whole block against release 1.1 behind the word 8 filter (`make equiv-release-1-1`, which
+  compares the RTLs and was not run again) end undecided and are listed misses in signoff/pending. The routed netlists are covered by the
   chain `make equiv-metal-synth` and sign-off's equiv check, and the claim between the releases by the proof in
   parts of `make formal-release`, which assumes that a frame's first bin reaches the CFAR control first after a
   core reset (shown by the reader's own proofs, not in that run).
@@ -155,10 +166,13 @@ adds only word 8 (known limits below).
   the patched RTL.
 - The spare lattice is sparse where the change lands: only groups 4 and 10 lie within 300 um of the register port
   bridge. The read-back therefore loads the read multiplexer's weak last gates with up to 300 um of new wire, and the
-  register and copy nets run up to 1,400 um behind group buffers. Three spare groups (0, 6 and 37) have no logic
+  register, copy and reset nets run up to 1,620 um behind group buffers. Three spare groups (0, 6 and 37) have no logic
   cell within the planned 250 um reach, as the floorplan check measures it, so no fix can use them.
-- The metal stage chooses clock leaves and delays from the placement's estimate of clock arrival, which read about
-  0.2 ns away from the routed arrival in run metal_3; the clock check judges the result.
+- The metal stage predicts the new flops' clock from release 1.1's extraction and the flow's own, which reads about
+  0.07 ns below sign-off's; the clock check on sign-off's extraction judges the result. The spare gates' wires on
+  clock tree nets above the leaves delay release 1.1's earliest sinks by about 0.05 ns, which is part of the lower
+  skew. The spaced routing of the change's long nets moves neighbours too: 614 and 573 nets were rerouted, against
+  285 and 284 in release 1.2.
 
 ## Releases
 
@@ -170,6 +184,7 @@ checkout of its commit.
 | 1.0 | e918295 | signoff_5 | base and automotive stepping, without spare cells |
 | 1.1 | 7db79bb | signoff_7 (figures recorded in signoff_6) | base and automotive stepping, with 53 groups of spare cells for metal-only fixes, and the stepping's ECO run again on the new base |
 | 1.2 | 866f135 | signoff_9 (checks of 427c33c) | release 1.1's two revisions unchanged, and their metal revisions with RANGE_START at word 8; the metal levels are not signed off (open tool item) |
+| 1.2.1 | d50e2b4 | signoff_10 | release 1.2's change laid out again, with its clock inside release 1.1's window; all four levels signed off |
 
 A release is rebuilt and judged from a clean checkout of its commit in a folder of its own, beside the lock, with
 `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. Release 1.0 is rebuilt so from commit e918295, whose
