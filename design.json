@@ -40,14 +40,14 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=settings",
+      "+test=settings,range_start,range_race",
       "+test=frame_errors",
       "+test=fifo_full,counter_clear",
       "+test=peaks",
       "+test=saturation,counter_saturation",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=register_port,register_writes",
+      "+test=core_reset,range_core_reset",
+      "+test=cfg_reset,range_cfg_reset",
+      "+test=register_port,register_writes,range_register",
       "+test=chirp_tag"
     ]
   },

@@ -12,7 +12,7 @@ import sys
 
 import linlithgow_model as model
 from linlithgow_model import (Beat, Model, Stimulus, CONTROL, CFAR_SCALE, MAGNITUDE_THRESHOLD, NOISE_FLOOR,
-                              PEAK_DROPS, FIFO_DROPS, FRAME_DROPS, STATUS)
+                              PEAK_DROPS, FIFO_DROPS, FRAME_DROPS, STATUS, RANGE_START)
 
 INTERPOLATORS = 1
 GENERATOR     = "model/generate_cases.py"
@@ -210,6 +210,8 @@ class CaseBuilder:
             edges = [edge for edge, _ in result.history[addr][1:]] if addr < model.REGISTER_COUNT else []
         elif addr in (CFAR_SCALE, MAGNITUDE_THRESHOLD, NOISE_FLOOR):
             edges = result.readout_starts
+        elif addr == RANGE_START:
+            edges = result.range_samples
         elif addr == CONTROL:
             edges = result.chirp_edges
         else:
@@ -589,6 +591,71 @@ def case_chirp_tag():
     return builder
 
 
+def case_range_start():
+    builder = CaseBuilder("range_start", 1200, [
+        "Frames back to back, each judged with its own RANGE_START, which is written",
+        "during the readout of the frame before. Every frame has detections at bins",
+        "5, 6, 254, 255, 505 and 506, the lower of each pair with four peaks. Then a",
+        "core reset during a readout, after which RANGE_START reads 0 and low bins",
+        "give records again. Words 9 to 15 are written and read on the way."])
+    rng = builder.rng
+    four = search_bin(rng, [0.1, 2.1, 4.0, 6.2], lambda m: len(peak_beams(m)) == 4)
+    single = search_bin(rng, [3.0], lambda m: len(peak_beams(m)) == 1)
+    fixed = {5: four, 6: single, 254: four, 255: single, 505: four, 506: single}
+    targets = [Target(b, rng.uniform(0, 8), rng.uniform(2000, 6000), rng.uniform(0, 2 * math.pi))
+               for b in (40, 120, 200, 300, 380, 450)]
+    scene = make_frame(rng, targets, noise=80, fixed=fixed)
+    full = [(b, [r & ((1 << 37) - 1) for r in records], dropped)
+            for b, records, dropped in model.process_frame(scene, (0x30, 0, 0), 0, INTERPOLATORS)]
+
+    def expected(first):
+        return [(b, r) for b, records, _ in full if b >= first for r in records]
+
+    # The write for the next frame lands about 100 cycles after this frame's
+    # sampling edge, and about 420 before the next one
+    values = [0, 507, 0, 6, 255, 506, 507, 5, 511, 0]
+    for i, value in enumerate(values):
+        done = builder.frame(scene)
+        if i + 1 < len(values):
+            builder.write(RANGE_START, values[i + 1], done + 100)
+            builder.read(RANGE_START, done + 200)
+            builder.write(9 + i % 7, rng.getrandbits(32), done + 300)
+            builder.read(9 + i % 7, done + 400)
+    builder.idle(1000)
+    drops_read = builder.cycle - 350
+    builder.read(PEAK_DROPS, drops_read)
+
+    # Core reset while records of bins from 300 up leave
+    builder.write(RANGE_START, 300, builder.cycle - 200)
+    builder.idle(150)
+    builder.frame(scene)
+    builder.idle(399)
+    builder.core_reset(20)
+    builder.idle(100)
+    builder.read(RANGE_START)
+    builder.idle(100)
+    builder.write(CONTROL, 1)
+    builder.idle(150)
+    builder.frame(scene)
+    builder.drain()
+
+    def frame_records(result, frame):
+        return [(b, r & ((1 << 37) - 1)) for b, r in records_of(result, frame)]
+
+    for b in fixed:
+        builder.check("bin %d detected with RANGE_START 0" % b, lambda r, b=b: [x for x in expected(0) if x[0] == b])
+    for frame, value in enumerate(values):
+        builder.check("frame %d judged with %d" % (frame, value),
+                      lambda r, f=frame, v=value: frame_records(r, f) == expected(v))
+    builder.check("bin 506 kept before a frame with 507",
+                  lambda r: [b for b, _ in frame_records(r, 0)][-1] == model.LAST_TESTED_BIN)
+    builder.check("suppressed bins count no peak drops", lambda r: r.value_at(PEAK_DROPS, drops_read)
+                  == sum(dropped for v in values for b, _, dropped in full if b >= v))
+    last = len(values) + 1
+    builder.check("records from bin 5 after the core reset", lambda r: frame_records(r, last) == expected(0))
+    return builder
+
+
 def case_plain(name, seed, frames, description):
     builder = CaseBuilder(name, seed, description)
     rng = builder.rng
@@ -610,6 +677,7 @@ CASES = {
     "saturation": case_saturation,
     "core_reset": case_core_reset,
     "chirp_tag": case_chirp_tag,
+    "range_start": case_range_start,
     "cfg_reset": lambda: case_plain("cfg_reset", 1000, 3, [
         "Core traffic for the register port reset run."]),
     "register_port": lambda: case_plain("register_port", 1100, 2, [

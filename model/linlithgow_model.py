@@ -31,6 +31,7 @@ RECIPROCAL_ROOT2 = 23170
 # ----------------------------------------------------------------------------
 READOUT_START   = 1
 FIRST_READ_EDGE = 3
+RANGE_EDGE      = 11
 PEAK_COUNT_EDGE = 19
 FIFO_WRITE_EDGE = 24
 READOUT_END     = 513
@@ -61,10 +62,12 @@ PEAK_DROPS          = 4
 FIFO_DROPS          = 5
 FRAME_DROPS         = 6
 STATUS              = 7
-REGISTER_COUNT      = 8
+RANGE_START         = 8
+REGISTER_COUNT      = 9
 
-REGISTER_MASKS  = [0x1, 0xFF, 0x7FFFF, 0x3FFFFF]
-REGISTER_RESETS = [0, 0x30, 0, 0]
+REGISTER_MASKS  = {CONTROL: 0x1, CFAR_SCALE: 0xFF, MAGNITUDE_THRESHOLD: 0x7FFFF, NOISE_FLOOR: 0x3FFFFF,
+                   RANGE_START: 0x1FF}
+REGISTER_RESETS = {CONTROL: 0, CFAR_SCALE: 0x30, MAGNITUDE_THRESHOLD: 0, NOISE_FLOOR: 0, RANGE_START: 0}
 
 
 def to_signed(value, bits):
@@ -300,6 +303,7 @@ class Result:
         self.records = []
         self.history = [[] for _ in range(REGISTER_COUNT)]
         self.readout_starts = []
+        self.range_samples = []
         self.chirp_edges = []
         self.counter_events = {PEAK_DROPS: [], FIFO_DROPS: [], FRAME_DROPS: []}
         self.reset_windows = []
@@ -353,7 +357,7 @@ class Model:
 
     # Reset state
     def clear(self):
-        self.registers = list(REGISTER_RESETS)
+        self.registers = dict(REGISTER_RESETS)
         self.counters = {PEAK_DROPS: 0, FIFO_DROPS: 0, FRAME_DROPS: 0}
         self.chirp_count = 0
         self.in_frame = False
@@ -365,14 +369,14 @@ class Model:
         self.busy_until = -1
 
     def apply_register_write(self, addr, data, cleared):
-        if addr < len(REGISTER_MASKS):
+        if addr in REGISTER_MASKS:
             self.registers[addr] = data & REGISTER_MASKS[addr]
         elif addr in self.counters:
             self.counters[addr] = 0
             cleared.add(addr)
 
     def register_value(self, addr, edge):
-        if addr < len(REGISTER_MASKS):
+        if addr in REGISTER_MASKS:
             return self.registers[addr]
         if addr in self.counters:
             return self.counters[addr]
@@ -424,7 +428,18 @@ class Model:
         self.busy_until = done_edge + READOUT_END
         settings = (self.registers[CFAR_SCALE], self.registers[MAGNITUDE_THRESHOLD],
                     self.registers[NOISE_FLOOR])
-        for b, records, dropped in process_frame(beats, settings, tag, self.interpolators):
+        bins = process_frame(beats, settings, tag, self.interpolators)
+        self.events[done_edge + RANGE_EDGE].append(("range", frame, done_edge, bins))
+
+    # Bins below the frame's range start give no peak, so they count no drop and give no record
+    def apply_range_start(self, edge, frame, done_edge, bins):
+        self.result.range_samples.append(edge)
+        first = self.registers[RANGE_START]
+        for b, records, dropped in bins:
+            if b < first:
+                if records or dropped:
+                    self.result.coverage["range_suppressed"] += 1
+                continue
             if dropped:
                 self.count(done_edge + PEAK_COUNT_EDGE + b, PEAK_DROPS, dropped)
             if records:
@@ -492,10 +507,12 @@ class Model:
             if edge in reset_edges:
                 self.clear()
             else:
-                # Settings are sampled from the registers as they were before this edge
+                # Settings and range start are sampled from the registers as they were before this edge
                 for event in self.events.get(edge, []):
                     if event[0] == "start":
                         self.start_readout(edge, *event[1:])
+                    elif event[0] == "range":
+                        self.apply_range_start(edge, *event[1:])
 
                 cleared = set()
                 for addr, data in writes.get(edge, []):
@@ -574,6 +591,8 @@ def check_access_margins(stimulus, result):
     for cycle, addr, _ in stimulus.writes:
         if addr in (CFAR_SCALE, MAGNITUDE_THRESHOLD, NOISE_FLOOR) and near(result.readout_starts, cycle):
             problems.append("W %d to %d is near readout start %s" % (cycle, addr, near(result.readout_starts, cycle)))
+        if addr == RANGE_START and near(result.range_samples, cycle):
+            problems.append("W %d to RANGE_START is near sampling edge %s" % (cycle, near(result.range_samples, cycle)))
         if addr == CONTROL and near(result.chirp_edges, cycle):
             problems.append("W %d to CONTROL is near chirp start %s" % (cycle, near(result.chirp_edges, cycle)))
         if addr in result.counter_events and near(result.counter_events[addr], cycle):

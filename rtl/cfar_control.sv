@@ -13,6 +13,7 @@ module cfar_control (
     input  logic [18:0] frame_magnitude_threshold,
     input  logic [21:0] frame_noise_floor,
     input  logic [10:0] frame_tag,
+    input  logic [8:0]  range_start,
     output logic        sum_load,
     output logic        compare_load,
     output logic [7:0]  scale,
@@ -24,6 +25,9 @@ module cfar_control (
 );
 
     localparam int GUARD_AND_REFERENCE = 5;
+
+    logic [8:0] sum_bin;
+    logic [8:0] range_start_copy;
 
     // ------------------------------------------------------------------------
     // Stage valids
@@ -38,7 +42,9 @@ module cfar_control (
             result_valid <= 1'b0;
         end else begin
             compare_load <= sum_load;
-            result_valid <= compare_load;
+            // Bins below the range start give no result. The test sits ahead
+            // of the register, so a frame's last bin meets its own copy.
+            result_valid <= compare_load && sum_bin >= range_start_copy;
         end
     end
 
@@ -66,6 +72,7 @@ module cfar_control (
         magnitude_threshold <= frame_magnitude_threshold;
         noise_floor         <= frame_noise_floor;
         active_tag          <= frame_tag;
+        range_start_copy    <= range_start;
     end
 
     // ------------------------------------------------------------------------
@@ -74,7 +81,6 @@ module cfar_control (
 
     logic sum_clk;
     logic compare_clk;
-    logic [8:0] sum_bin;
 
     clock_gate u_sum_gate (
         .clk        (clk),

@@ -67,6 +67,7 @@ module linlithgow_bf #(
     logic [7:0]  cfar_scale;
     logic [18:0] magnitude_threshold;
     logic [21:0] noise_floor;
+    logic [8:0]  range_start;
     logic        frame_drop;
     logic [2:0]  peak_drops;
     logic [2:0]  fifo_drops;
@@ -111,7 +112,8 @@ module linlithgow_bf #(
         .enable             (enable),
         .cfar_scale         (cfar_scale),
         .magnitude_threshold(magnitude_threshold),
-        .noise_floor        (noise_floor)
+        .noise_floor        (noise_floor),
+        .range_start        (range_start)
     );
 
     // ------------------------------------------------------------------------
@@ -303,6 +305,7 @@ module linlithgow_bf #(
         .frame_magnitude_threshold(held_magnitude_threshold),
         .frame_noise_floor        (held_noise_floor),
         .frame_tag                (held_tag),
+        .range_start              (range_start),
         .sum_load                 (sum_load),
         .compare_load             (compare_load),
         .scale                    (active_scale),

@@ -22,7 +22,8 @@ module register_file (
     output logic        enable,
     output logic [7:0]  cfar_scale,
     output logic [18:0] magnitude_threshold,
-    output logic [21:0] noise_floor
+    output logic [21:0] noise_floor,
+    output logic [8:0]  range_start
 );
 
     localparam logic [3:0] ADDRESS_CONTROL             = 4'd0;
@@ -33,12 +34,15 @@ module register_file (
     localparam logic [3:0] ADDRESS_FIFO_DROPS          = 4'd5;
     localparam logic [3:0] ADDRESS_FRAME_DROPS         = 4'd6;
     localparam logic [3:0] ADDRESS_STATUS              = 4'd7;
+    localparam logic [3:0] ADDRESS_RANGE_START         = 4'd8;
 
     localparam logic [7:0] CFAR_SCALE_RESET            = 8'h30;
 
     logic              write_strobe;
     logic              config_load;
     logic              config_clk;
+    logic              range_start_load;
+    logic              range_start_clk;
     logic [2:0][2:0]   drop_events;
     logic [2:0][15:0]  drop_counts;
 
@@ -71,6 +75,27 @@ module register_file (
                 ADDRESS_NOISE_FLOOR:         noise_floor         <= access_write_data[21:0];
                 default:                     ;
             endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Range start
+    // ------------------------------------------------------------------------
+
+    assign range_start_load = write_strobe & (access_address == ADDRESS_RANGE_START);
+
+    clock_gate u_range_start_gate (
+        .clk        (clk),
+        .enable     (range_start_load),
+        .test_enable(scan_en),
+        .gated_clk  (range_start_clk)
+    );
+
+    always_ff @(posedge range_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            range_start <= '0;
+        end else begin
+            range_start <= access_write_data[8:0];
         end
     end
 
@@ -122,6 +147,7 @@ module register_file (
                 read_data[5:0] = fifo_level;
                 read_data[8]   = reader_busy;
             end
+            ADDRESS_RANGE_START:         read_data[8:0]   = range_start;
             default:                     ;
         endcase
     end

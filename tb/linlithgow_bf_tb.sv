@@ -3,6 +3,10 @@
 // linlithgow_bf_tb.sv  Self-checking top-level testbench
 // ============================================================================
 
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases/"
+`endif
+
 module linlithgow_bf_tb;
 
   // ==========================================================================
@@ -69,6 +73,7 @@ module linlithgow_bf_tb;
   localparam logic [3:0] FIFO_DROPS          = 4'd5;
   localparam logic [3:0] FRAME_DROPS         = 4'd6;
   localparam logic [3:0] STATUS              = 4'd7;
+  localparam logic [3:0] RANGE_START         = 4'd8;
 
   localparam real CFG_PERIOD_NS  = 40.0;
   localparam real CFG_PHASE_NS   = 13.7;
@@ -174,6 +179,7 @@ module linlithgow_bf_tb;
       CFAR_SCALE:          return 32'h0000_00ff;
       MAGNITUDE_THRESHOLD: return 32'h0007_ffff;
       NOISE_FLOOR:         return 32'h003f_ffff;
+      RANGE_START:         return 32'h0000_01ff;
       default:             return 32'h0000_0000;
     endcase
   endfunction
@@ -418,7 +424,7 @@ module linlithgow_bf_tb;
   // Port monitors
   // ==========================================================================
 
-  typedef enum {EXPECT_NONE, EXPECT_CASE, EXPECT_LIST} expect_mode_t;
+  typedef enum {EXPECT_NONE, EXPECT_CASE, EXPECT_LIST, EXPECT_COLLECT} expect_mode_t;
 
   expect_mode_t expect_mode   = EXPECT_NONE;
   bit           checks_on     = 1'b0;
@@ -432,6 +438,7 @@ module linlithgow_bf_tb;
   logic [47:0] directed_record[$];
   int          directed_latency[$];
   int          directed_index = 0;
+  logic [47:0] collected_record[$];
   int          transfer_mismatches = 0;
 
   // Every transfer of the run, for the figures
@@ -489,6 +496,7 @@ module linlithgow_bf_tb;
                                  latency, directed_latency[directed_index], describe(record)));
         directed_index++;
       end
+      EXPECT_COLLECT: collected_record.push_back(record);
       default: report_error($sformatf("record where none may leave: %s", describe(record)));
     endcase
   endfunction
@@ -742,8 +750,20 @@ module linlithgow_bf_tb;
   endtask
 
   task automatic load_case(string name);
-    read_case_file({"tests/cases/", name, "/stimulus.txt"}, 1'b0);
-    read_case_file({"tests/cases/", name, "/expected.txt"}, 1'b1);
+    steps.delete();
+    setup_writes.delete();
+    accesses.delete();
+    core_resets.delete();
+    expected_cycle.delete();
+    expected_record.delete();
+    expected_frame_cycle.delete();
+    expected_frame_tag.delete();
+    counters_given      = 1'b0;
+    level_given         = 1'b0;
+    transfer_mismatches = 0;
+    driven_cycle        = -1;
+    read_case_file({`CASE_ROOT, name, "/stimulus.txt"}, 1'b0);
+    read_case_file({`CASE_ROOT, name, "/expected.txt"}, 1'b1);
 
     stream_cycles = 0;
     foreach (steps[i]) stream_cycles += steps[i].count;
@@ -1050,7 +1070,8 @@ module linlithgow_bf_tb;
 
     // STATUS and unused addresses ignore writes
     for (int address = 0; address < 4; address++) write_register(4'(address), known[address]);
-    for (int address = 7; address < 16; address++) write_register(4'(address), 32'hffff_ffff);
+    for (int address = 7; address < 16; address++)
+      if (address != RANGE_START) write_register(4'(address), 32'hffff_ffff);
     for (int address = 0; address < 16; address++)
       check_register(4'(address), address < 4 ? known[address] : 32'h0, "after writes to STATUS and unused addresses");
 
@@ -1743,6 +1764,7 @@ module linlithgow_bf_tb;
 
     // STATUS and unused addresses
     for (int address = 7; address < 16; address++) begin
+      if (address == RANGE_START) continue;
       patterns = '{32'hffff_ffff, 32'h0000_0000, next_random()};
       foreach (patterns[p]) write_register(4'(address), patterns[p]);
       check_all_registers(expected, $sformatf("after writes to address %0d", address));
@@ -1876,6 +1898,426 @@ module linlithgow_bf_tb;
   endtask
 
   // ==========================================================================
+  // Directed tests: range start
+  // ==========================================================================
+
+  localparam int RANGE_AMPLITUDE = 12000;
+  localparam int RANGE_EDGE      = 11;
+
+  // The pair first_bin - 1 and first_bin where they are tested, then a comb
+  // of bins at least six away from every other target. A pair shares only
+  // guard cells, so each of its bins is detected as if alone.
+  function automatic void range_targets(int first_bin, output int target_bins[$]);
+    bit clear;
+    target_bins.delete();
+    if (first_bin - 1 >= 5 && first_bin - 1 <= 506) target_bins.push_back(first_bin - 1);
+    if (first_bin >= 5 && first_bin <= 506) target_bins.push_back(first_bin);
+    for (int bin = 5; bin <= 506; bin += 9) begin
+      clear = 1'b1;
+      foreach (target_bins[i]) if (bin > target_bins[i] - 6 && bin < target_bins[i] + 6) clear = 1'b0;
+      if (clear) target_bins.push_back(bin);
+    end
+    target_bins.sort();
+    if (target_bins[target_bins.size() - 1] <= 500) target_bins.push_back(506);
+  endfunction
+
+  function automatic int bins_from(int target_bins[$], int first_bin);
+    int count;
+    count = 0;
+    foreach (target_bins[i]) if (target_bins[i] >= first_bin) count++;
+    return count;
+  endfunction
+
+  // Four equal peaks in every target bin, as send_frame gives
+  function automatic void place_range_targets(int target_bins[$]);
+    clear_samples();
+    foreach (target_bins[i]) begin
+      pixel0_sample[target_bins[i]] = RANGE_AMPLITUDE;
+      pixel4_sample[target_bins[i]] = RANGE_AMPLITUDE;
+    end
+  endfunction
+
+  // Bins from first_bin up give a record and three peak drops, the others nothing
+  task automatic send_range_frame(int target_bins[$], int first_bin, bit ready, output int frame_end);
+    int tag;
+    place_range_targets(target_bins);
+    tag = chirp_count;
+    send_samples(ready, frame_end);
+    foreach (target_bins[i])
+      if (target_bins[i] >= first_bin) expect_record(peak_record(target_bins[i], 0, 2 * RANGE_AMPLITUDE, tag), ready);
+  endtask
+
+  function automatic void range_records(int target_bins[$], int first_bin, int tag, output logic [47:0] records[$]);
+    records.delete();
+    foreach (target_bins[i])
+      if (target_bins[i] >= first_bin) records.push_back(peak_record(target_bins[i], 0, 2 * RANGE_AMPLITUDE, tag));
+  endfunction
+
+  // One frame judged with first_bin, its records and its peak drops checked
+  task automatic range_frame(int first_bin, string context_text);
+    int target_bins[$];
+    int frame_end;
+    range_targets(first_bin, target_bins);
+    send_range_frame(target_bins, first_bin, 1'b1, frame_end);
+    wait_readout(frame_end);
+    check_all_records_seen(context_text);
+    check_register(PEAK_DROPS, 3 * bins_from(target_bins, first_bin), context_text);
+    write_register(PEAK_DROPS, 32'h0);
+  endtask
+
+  task automatic range_test_start();
+    next_core_cycle();
+    pulse_core_reset(3);
+    first_access_after_reset(RANGE_START, 32'h0, "first access after a clk_core reset");
+    write_register(CONTROL, 32'h1);
+  endtask
+
+  // The reference model's case, after a reset so that its tags and counters start at 0
+  task automatic test_range_case();
+    extend_watchdog(100000.0);
+    range_test_start();
+    run_case("range_start", 1'b0, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Word 8 and its neighbours
+  // --------------------------------------------------------------------------
+
+  task automatic test_range_register();
+    logic [31:0] patterns[6] = '{32'hffff_ffff, 32'ha5a5_a5a5, 32'h5a5a_5a5a, 32'hffff_fe00, 32'h0000_0155,
+                                 32'h0000_00aa};
+    logic [31:0] known[4]    = '{32'h1, 32'h3c, 32'h2_2222, 32'h11_1111};
+    logic [31:0] expected[16];
+    int          first_bins[$];
+    int          target_bins[$];
+    int          frame_end;
+    int          frames_before;
+
+    extend_watchdog(600000.0);
+    range_test_start();
+
+    // Read back, bits above 8 read 0
+    foreach (patterns[p]) begin
+      write_register(RANGE_START, patterns[p]);
+      check_register(RANGE_START, patterns[p] & 32'h1ff, "RANGE_START read back");
+    end
+
+    // Words 9 to 15 read 0, ignore writes and leave word 8 alone
+    for (int address = 0; address < 4; address++) write_register(4'(address), known[address]);
+    foreach (expected[address]) expected[address] = address < 4 ? known[address] : 32'h0;
+    foreach (patterns[p]) begin
+      expected[RANGE_START] = ~patterns[p] & 32'h1ff;
+      write_register(RANGE_START, ~patterns[p]);
+      for (int address = 9; address < 16; address++) write_register(4'(address), patterns[p]);
+      check_all_registers(expected, $sformatf("after writes of 0x%08h to words 9 to 15", patterns[p]));
+    end
+
+    // Records from the first tested bin to the last, and none from 507 up
+    write_register(CFAR_SCALE, 32'h30);
+    write_register(MAGNITUDE_THRESHOLD, 32'h0);
+    write_register(NOISE_FLOOR, 32'h0);
+    write_register(PEAK_DROPS, 32'h0);
+    write_register(FIFO_DROPS, 32'h0);
+    write_register(FRAME_DROPS, 32'h0);
+    expect_mode   = EXPECT_LIST;
+    check_latency = 1'b1;
+    first_bins = '{0, 5, 6, 255, 506, 507, 511, 170, 341, 256};
+    foreach (first_bins[i]) begin
+      write_register(RANGE_START, first_bins[i]);
+      range_frame(first_bins[i], $sformatf("frame with RANGE_START %0d", first_bins[i]));
+    end
+    write_register(RANGE_START, 32'h0);
+    range_frame(0, "frame with RANGE_START 0 again");
+
+    // Frames back to back with 0, 507 and 0. Bin 506 of each frame completes
+    // at the edge that samples the next frame's value, and must keep its own.
+    range_targets(0, target_bins);
+    frames_before = frame_ends.size();
+    fork
+      begin
+        send_range_frame(target_bins, 0, 1'b1, frame_end);
+        send_range_frame(target_bins, 507, 1'b1, frame_end);
+        send_range_frame(target_bins, 0, 1'b1, frame_end);
+      end
+      begin
+        wait (frame_ends.size() > frames_before);
+        while (core_edge < frame_ends[frames_before] + 100) @(posedge clk_core);
+        write_register(RANGE_START, 32'd507);
+        wait (frame_ends.size() > frames_before + 1);
+        while (core_edge < frame_ends[frames_before + 1] + 100) @(posedge clk_core);
+        write_register(RANGE_START, 32'h0);
+      end
+    join
+    wait_readout(frame_end);
+    check_all_records_seen("back-to-back frames with RANGE_START 0, 507 and 0");
+    check_register(PEAK_DROPS, 6 * target_bins.size(), "back-to-back frames with RANGE_START 0, 507 and 0");
+    write_register(PEAK_DROPS, 32'h0);
+    check_latency = 1'b0;
+    expect_mode   = EXPECT_NONE;
+    check_register(FIFO_DROPS, 32'h0, "FIFO_DROPS after the range frames");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes near the sampling edge
+  // --------------------------------------------------------------------------
+
+  real core_rise_ns        = 0.0;
+  real core_rise_period_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    core_rise_period_ns = $realtime - core_rise_ns;
+    core_rise_ns        = $realtime;
+  end
+
+  // Edge A+1 of a write raised gap clk_cfg edges from now. The caller stands
+  // DRIVE_NS after a clk_cfg edge with the bridge idle, so C0 is the clk_cfg
+  // edge after the raise.
+  function automatic int predicted_write_edge(int gap);
+    real c0_ns;
+    int  first_edge;
+    c0_ns      = $realtime - DRIVE_NS + CFG_PERIOD_NS * (gap + 1);
+    first_edge = core_edge + int'($floor((c0_ns - core_rise_ns) / core_rise_period_ns)) + 1;
+    return first_edge + PERFORMED_AFTER_FIRST;
+  endfunction
+
+  // The frame starts so that its T falls offset edges before the write's
+  // predicted edge A+1. Returns the offset that the write actually had.
+  task automatic aimed_range_write(int offset, logic [31:0] new_value, int target_bins[$], output int frame_end,
+                                   output int landed);
+    int          gap;
+    int          planned_end;
+    int          first_edge;
+    real         lead_ns;
+    logic [31:0] unused;
+
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    gap = 2;
+    while (predicted_write_edge(gap) - offset - FRAME_BEATS < core_edge + 4) gap++;
+    planned_end = predicted_write_edge(gap) - offset;
+
+    fork
+      begin
+        next_core_cycle();
+        while (core_edge + 1 < planned_end - (FRAME_BEATS - 1)) begin
+          drive_idle(1'b1);
+          next_core_cycle();
+        end
+        place_range_targets(target_bins);
+        send_samples(1'b1, frame_end);
+      end
+      timed_access(1'b1, RANGE_START, new_value, gap, unused, first_edge, lead_ns);
+    join
+    landed = first_edge + PERFORMED_AFTER_FIRST - frame_end;
+    if (frame_end != planned_end)
+      report_error($sformatf("aimed frame ended at edge %0d, planned %0d", frame_end, planned_end));
+  endtask
+
+  function automatic string edge_name(int offset);
+    return offset < 0 ? $sformatf("T-%0d", -offset) : $sformatf("T+%0d", offset);
+  endfunction
+
+  function automatic bit same_records(logic [47:0] have[$], logic [47:0] want[$]);
+    if (have.size() != want.size()) return 1'b0;
+    foreach (have[i]) if (have[i] !== want[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Each write is aimed at an edge from T-300 to T+100. One performed at
+  // T+8 or earlier must judge the frame, one at T+14 or later only the next,
+  // and between them the frame takes one of the two values whole.
+  task automatic test_range_race();
+    int          offsets[$];
+    int          values[3] = '{0, 250, 401};
+    int          target_bins[$] = '{10, 100, 200, 300, 400, 500};
+    int          seen[int];
+    int          old_value;
+    int          new_value;
+    int          frame_end;
+    int          landed;
+    int          tag;
+    logic [47:0] old_records[$];
+    logic [47:0] new_records[$];
+    bit          old_allowed;
+    bit          new_allowed;
+    string       landed_text;
+    string       free_text;
+
+    extend_watchdog(600000.0);
+    range_test_start();
+    offsets = '{-300, 100, 2};
+    for (int offset = 4; offset <= 18; offset++) offsets.push_back(offset);
+    offsets.push_back(40);
+
+    old_value = 0;
+    foreach (offsets[i]) begin
+      new_value = values[(i + 1) % 3];
+      tag = chirp_count;
+      collected_record.delete();
+      expect_mode = EXPECT_COLLECT;
+      aimed_range_write(offsets[i], new_value, target_bins, frame_end, landed);
+      wait_readout(frame_end);
+      expect_mode = EXPECT_NONE;
+      seen[landed] = 1;
+
+      range_records(target_bins, old_value, tag, old_records);
+      range_records(target_bins, new_value, tag, new_records);
+      old_allowed = landed >= RANGE_EDGE - 2;
+      new_allowed = landed <= RANGE_EDGE + 2;
+      if (!(old_allowed && same_records(collected_record, old_records)) &&
+          !(new_allowed && same_records(collected_record, new_records)))
+        report_error($sformatf("RANGE_START write of %0d performed at %s: %0d records, expected the %0d of %s%0d",
+                               new_value, edge_name(landed), collected_record.size(),
+                               new_allowed ? new_records.size() : old_records.size(),
+                               old_allowed && new_allowed ? "either value, not only " : "",
+                               new_allowed ? new_value : old_value));
+      if (old_allowed && new_allowed)
+        free_text = {free_text, $sformatf(" %s %s", edge_name(landed),
+                                          same_records(collected_record, new_records) ? "new" : "old")};
+      old_value = new_value;
+    end
+    $display("RANGE_START writes near the sampling edge judged with the value:%s", free_text);
+
+    landed_text = "";
+    foreach (seen[offset]) landed_text = {landed_text, " ", edge_name(offset)};
+    $display("RANGE_START writes performed at%s", landed_text);
+    for (int offset = RANGE_EDGE - 3; offset <= RANGE_EDGE + 3; offset++)
+      if (!seen.exists(offset)) report_error($sformatf("no RANGE_START write landed at %s", edge_name(offset)));
+    write_register(RANGE_START, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic test_range_core_reset();
+    int          target_bins[$];
+    int          frame_end;
+    int          records_before;
+    int          acks_before;
+    logic [31:0] value;
+    bit          done;
+
+    extend_watchdog(800000.0);
+    range_test_start();
+    write_register(RANGE_START, 32'd300);
+    expect_mode   = EXPECT_LIST;
+    check_latency = 1'b1;
+    range_frame(300, "frame with RANGE_START 300");
+
+    // Core reset while records from bin 300 up leave
+    range_targets(300, target_bins);
+    records_before = directed_record.size();
+    send_range_frame(target_bins, 300, 1'b1, frame_end);
+    while (core_edge < frame_end + 26 + 400) begin
+      drive_idle(1'b1);
+      next_core_cycle();
+    end
+    if (directed_index <= records_before) report_error("no record left before the clk_core reset");
+    pulse_core_reset(4);
+    first_access_after_reset(RANGE_START, 32'h0, "RANGE_START in the first access after a clk_core reset");
+    directed_index = directed_record.size();
+    idle_cycles(60, 1'b1);
+    check_register(CONTROL, 32'h0, "CONTROL after a clk_core reset in traffic");
+    write_register(CONTROL, 32'h1);
+    range_frame(0, "frame after a clk_core reset");
+
+    // A write raised in the first cycle after a core reset is served
+    next_core_cycle();
+    pulse_core_reset(2);
+    cfg_access(1'b1, RANGE_START, 32'h1a5, 1'b0, value, done);
+    if (!done) report_error("no acknowledge for a RANGE_START write raised in the first cycle after a clk_core reset");
+    check_register(RANGE_START, 32'h1a5, "RANGE_START write raised in the first cycle after a clk_core reset");
+
+    // A core reset across a write leaves 0 or the new value
+    for (int offset = 0; offset < 420; offset += 41) begin
+      write_register(RANGE_START, 32'h0aa);
+      acks_before = acks;
+      fork
+        cfg_access(1'b1, RANGE_START, 32'h155, 1'b1, value, done);
+        begin
+          wait (cfg_req);
+          #(offset);
+          pulse_core_reset(1 + offset % 4);
+        end
+      join
+      if (!done || acks != acks_before + 1)
+        report_error($sformatf("RANGE_START write cut by a clk_core reset at %0d ns gave %0d acknowledges", offset,
+                               acks - acks_before));
+      read_register(RANGE_START, value);
+      if (value !== 32'h0 && value !== 32'h155)
+        report_error($sformatf("clk_core reset at %0d ns in a write left RANGE_START at 0x%08h, neither 0 nor 0x155",
+                               offset, value));
+    end
+
+    // The frame follows the value read back
+    write_register(CONTROL, 32'h1);
+    range_frame(int'(value), "frame after a write cut by a clk_core reset");
+    write_register(RANGE_START, 32'h0);
+    check_latency = 1'b0;
+    expect_mode   = EXPECT_NONE;
+  endtask
+
+  task automatic test_range_cfg_reset();
+    int          target_bins[$];
+    int          frame_end;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit          done;
+    bit          acknowledged;
+
+    extend_watchdog(800000.0);
+    range_test_start();
+    write_register(RANGE_START, 32'd300);
+
+    // Reset alone, then in traffic
+    pulse_cfg_reset();
+    first_access_after_reset(RANGE_START, 32'd300, "RANGE_START in the first access after a clk_cfg reset");
+    expect_mode   = EXPECT_LIST;
+    check_latency = 1'b1;
+    range_targets(300, target_bins);
+    send_range_frame(target_bins, 300, 1'b1, frame_end);
+    fork
+      wait_readout(frame_end);
+      begin
+        while (core_edge < frame_end + RANGE_EDGE + 100) @(posedge clk_core);
+        pulse_cfg_reset();
+        first_access_after_reset(RANGE_START, 32'd300, "RANGE_START after a clk_cfg reset in traffic");
+      end
+    join
+    check_all_records_seen("frame with a clk_cfg reset in its readout");
+    check_register(PEAK_DROPS, 3 * bins_from(target_bins, 300), "frame with a clk_cfg reset in its readout");
+    write_register(PEAK_DROPS, 32'h0);
+
+    // Writes cut by a clk_cfg reset leave the old or the new value, the new one once acknowledged
+    for (int offset = 0; offset < 420; offset += 23) begin
+      old_value = next_random() & 32'h1ff;
+      new_value = ~old_value & 32'h1ff;
+      write_register(RANGE_START, old_value);
+      access_cut_by_cfg_reset(1'b1, RANGE_START, new_value, offset, value, done);
+      acknowledged = done;
+      cfg_access(1'b0, RANGE_START, '0, 1'b0, value, done);
+      if (!done) report_error($sformatf("no acknowledge for the first access after a clk_cfg reset at %0d ns", offset));
+      else if (acknowledged && value !== new_value)
+        report_error($sformatf("RANGE_START write acknowledged before a clk_cfg reset at %0d ns left 0x%08h, not 0x%08h",
+                               offset, value, new_value));
+      else if (value !== old_value && value !== new_value)
+        report_error($sformatf("clk_cfg reset at %0d ns in a write left RANGE_START at 0x%08h, not 0x%08h or 0x%08h",
+                               offset, value, old_value, new_value));
+    end
+
+    // A write raised in the first cycle after a clk_cfg reset
+    pulse_cfg_reset();
+    cfg_access(1'b1, RANGE_START, 32'd6, 1'b0, value, done);
+    if (!done) report_error("no acknowledge for a RANGE_START write raised in the first cycle after a clk_cfg reset");
+    range_frame(6, "frame after a write raised in the first cycle after a clk_cfg reset");
+    write_register(RANGE_START, 32'h0);
+    check_latency = 1'b0;
+    expect_mode   = EXPECT_NONE;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1901,6 +2343,11 @@ module linlithgow_bf_tb;
       "counter_clear": test_counter_clear();
       "register_writes": test_register_writes();
       "counter_saturation": test_counter_saturation();
+      "range_start": test_range_case();
+      "range_register": test_range_register();
+      "range_race": test_range_race();
+      "range_core_reset": test_range_core_reset();
+      "range_cfg_reset": test_range_cfg_reset();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
