@@ -74,21 +74,6 @@ define equivalence
 endef
 
 # ----------------------------------------------------------------------------
-# Metal change
-# ----------------------------------------------------------------------------
-
-# Cells that a group of spares holds, the only ones the change may map to
-SPARE_FUNCTIONS = $(shell sed -n '/^set spare_cells {/,/^}/p' flow/settings.tcl | awk 'NF == 2 { print $$1 }')
-
-# $(call synthesize_change,OUT_DIR,SOURCE)
-synthesize_change = gatesyn --top range_start_change --lib $(SLOW_CELL_LIB) \
-	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --same-polarity \
-	$$(grep -o 'cell *( *"*sg13g2_[a-z0-9_]*' $(SLOW_CELL_LIB) | sed 's/.*(\s*"*//' | sort -u \
-		| grep -vxF $(SPARE_FUNCTIONS:%=-e %) | sed 's/^/--dont-use /') \
-	--stat $(1)/change_cells.txt -o $(1)/change.v $(2) > $(1)/change.log 2>&1 \
-	|| { grep -E 'ERROR|Error' $(1)/change.log | head -20; exit 1; }
-
-# ----------------------------------------------------------------------------
 # Equivalence between releases
 # ----------------------------------------------------------------------------
 
