@@ -29,18 +29,6 @@ FINAL_DEF      := $(FLOW_DIR)/final.def
 FINAL_NETLIST  := $(FLOW_DIR)/final.v
 FINAL_GDS      := $(FLOW_DIR)/final.gds
 
-# Release 1.2: the patched sources, their synthesis and the metal layouts
-METAL_DIR       := $(BUILD)/metal
-METAL_SOURCE    := $(METAL_DIR)/source
-METAL_PATCH     := eco/range_start.patch
-METAL_DESIGN    := $(METAL_SOURCE)/design.json
-METAL_SYNTH_DIR := $(METAL_DIR)/synth
-METAL_NETLIST   := $(METAL_SYNTH_DIR)/$(TOP).v
-CHANGE_DIR      := $(METAL_DIR)/change
-CHANGE_LIST     := $(CHANGE_DIR)/change.tcl
-START_SUMS      := eco/release_1_1.sha256
-METAL_REVISIONS := base eco
-
 # The layout scripts take their inputs and results folder from these
 LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
@@ -81,8 +69,8 @@ sim:
 
 floorplan: $(FLOORPLAN_DB)
 
-# The stepping's, the metal change's and the hand-off views' scripts don't touch the base layout
-BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/metal.tcl,$(wildcard flow/*.tcl))
+# The stepping's and the hand-off views' scripts don't touch the base layout
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
@@ -192,23 +180,14 @@ equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 formal:
 	formal/run.sh
 
-# The metal levels are not placed in CI, so their patched synthesis netlist
-# stands in
-early: $(PLACED_DEF) $(METAL_NETLIST)
+early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
-	signoff run signoff/$(TOP)_metal.toml --early $(METAL_NETLIST) --out $(BUILD)/signoff/$(TOP)_metal.early -j $(THREADS)
-	signoff run signoff/$(TOP)_eco_metal.toml --early $(METAL_NETLIST) --out $(BUILD)/signoff/$(TOP)_eco_metal.early \
-		-j $(THREADS)
 
 # Lock, design, bench, coverage and mutants on the RTL
-# and the same of the patched sources of release 1.2
-function: $(METAL_DESIGN)
+function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design --out $(BUILD)/signoff/function_eco -j $(THREADS)
-	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_metal \
-		-j $(THREADS)
-	signoff run signoff/$(TOP)_eco_metal.toml --only lock,design --out $(BUILD)/signoff/function_eco_metal -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 
@@ -235,178 +214,6 @@ eco-gds: $(ECO_GDS)
 
 $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
-
-# ----------------------------------------------------------------------------
-# Release 1.2: range start on the spare cells, metal only
-# ----------------------------------------------------------------------------
-
-# The patch goes onto a copy of the released sources, whose bench reads its
-# cases from the copy
-METAL_SOURCE_FILES := $(RTL) $(shell find tb model tests -type f) design.json
-
-$(METAL_DESIGN): $(METAL_PATCH) $(METAL_SOURCE_FILES) scripts/patched_design.py
-	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
-	cp -r rtl tb model tests design.json $(METAL_SOURCE)/
-	patch -d $(METAL_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(METAL_PATCH)
-	python3 scripts/patched_design.py $@ --root $(METAL_SOURCE)
-
-METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))' 2>/dev/null)
-
-.PHONY: metal metal-source metal-synth metal-start-check metal-gds
-
-metal-source: $(METAL_DESIGN)
-
-metal-synth: $(METAL_NETLIST)
-
-$(METAL_NETLIST): $(METAL_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	mkdir -p $(METAL_SYNTH_DIR)
-	$(call synthesize,$(METAL_SYNTH_DIR),$(INTERPOLATORS),$(FUNC_SDC),$(METAL_RTL))
-
-# The change on its own, mapped onto the spare cells' functions
-$(CHANGE_LIST): eco/range_start_change.sv flow/settings.tcl scripts/change_list.py tools/tools.mk
-	mkdir -p $(CHANGE_DIR)
-	$(call synthesize_change,$(CHANGE_DIR),$<)
-	python3 scripts/change_list.py $(CHANGE_DIR)/change.v --out $@
-
-# A metal change holds only on release 1.1's base layers, so each start
-# layout must be the released one. A copy with one added line must fail.
-$(METAL_DIR)/start.ok: $(FINAL_DEF) $(ECO_DEF) $(START_SUMS)
-	mkdir -p $(METAL_DIR)
-	sha256sum --check $(START_SUMS)
-	cp $(FINAL_DEF) $(METAL_DIR)/start_changed.def
-	sed -i '0,/^COMPONENTS/s//#\n&/' $(METAL_DIR)/start_changed.def
-	sed -n '1s|$(FINAL_DEF)|$(METAL_DIR)/start_changed.def|p' $(START_SUMS) > $(METAL_DIR)/start_changed.sha256
-	if sha256sum --check --status $(METAL_DIR)/start_changed.sha256; then \
-		echo "metal-start-check: a changed start DEF was not caught" >&2; exit 1; \
-	else echo "metal-start-check: a changed start DEF is caught"; fi
-	rm $(METAL_DIR)/start_changed.def
-	touch $@
-
-metal-start-check: $(METAL_DIR)/start.ok
-
-START_DIR_base := $(FLOW_DIR)
-START_DIR_eco  := $(ECO_DIR)
-METAL_SDC_base :=
-METAL_SDC_eco  := constraints/eco.sdc
-
-metal: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.odb) metal-gds
-
-$(METAL_DIR)/%/final.odb $(METAL_DIR)/%/final.def $(METAL_DIR)/%/final.v $(METAL_DIR)/%/spares_used.tsv &: \
-		$(METAL_DIR)/start.ok $(CHANGE_LIST) flow/metal.tcl flow/settings.tcl flow/timing.tcl \
-		$(FUNC_SDC) $(SHIFT_SDC) constraints/eco.sdc
-	mkdir -p $(METAL_DIR)/$*
-	$(LAYOUT_ENV) METAL_START_DIR=$(START_DIR_$*) METAL_DIR=$(METAL_DIR)/$* CHANGE_LIST=$(CHANGE_LIST) \
-		METAL_EXTRA_SDC=$(METAL_SDC_$*) $(call layout,flow/metal.tcl,$(METAL_DIR)/$*/metal.log)
-
-metal-gds: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.gds)
-
-.PRECIOUS: $(METAL_DIR)/%/final.odb $(METAL_DIR)/%/final.def $(METAL_DIR)/%/final.v $(METAL_DIR)/%/spares_used.tsv
-
-$(METAL_DIR)/%/final.gds: $(METAL_DIR)/%/final.def scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $< $(GDS_VIEWS) --out $@
-
-# The specification's table of the change's cells, which is committed
-.PHONY: change-table
-
-change-table: $(METAL_REVISIONS:%=$(METAL_DIR)/%/spares_used.tsv) $(CHANGE_LIST) scripts/change_table.py
-	python3 scripts/change_table.py --change $(CHANGE_DIR)/change.v \
-		--used $(METAL_DIR)/base/spares_used.tsv --names base --used $(METAL_DIR)/eco/spares_used.tsv --names stepping \
-		--def $(METAL_DIR)/base/final.def --out doc/range_start_cells.rst
-
-# Checks of each metal layout against the release 1.1 layout it started from
-START_DEF_base := $(FINAL_DEF)
-START_DEF_eco  := $(ECO_DEF)
-
-# The metal levels' frozen Metal1 exceptions, which are committed: the nets
-# that gained or lost a Via1 cut on an existing Metal1 pin
-.PHONY: frozen-except
-LEVEL_base := $(TOP)_metal
-LEVEL_eco  := $(TOP)_eco_metal
-TITLE_base := Nets whose Via1 cuts the metal change of the base revision moved
-TITLE_eco  := Nets whose Via1 cuts the metal change of the stepping moved
-
-frozen-except: $(METAL_REVISIONS:%=$(METAL_DIR)/%/final.def) scripts/frozen_except.py
-	$(foreach revision,$(METAL_REVISIONS),python3 scripts/frozen_except.py --start $(START_DEF_$(revision)) \
-		--final $(METAL_DIR)/$(revision)/final.def --keep 'spare_*' --title '$(TITLE_$(revision))' \
-		--out signoff/$(LEVEL_$(revision)).except.toml &&) true
-
-METAL_FLOORPLAN_CHECKS := $(METAL_REVISIONS:%=metal-floorplan-check-%)
-METAL_BUDGET_CHECKS    := $(METAL_REVISIONS:%=metal-budget-%)
-METAL_SCAN_CHECKS      := $(METAL_REVISIONS:%=metal-scan-shift-%)
-METAL_LAYER_CHECKS     := $(METAL_REVISIONS:%=metal-layer-check-%)
-START_GDS_base         := $(FINAL_GDS)
-START_GDS_eco          := $(ECO_GDS)
-
-.PHONY: metal-checks $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS) $(METAL_LAYER_CHECKS)
-
-metal-checks: $(METAL_FLOORPLAN_CHECKS) $(METAL_BUDGET_CHECKS) $(METAL_SCAN_CHECKS) $(METAL_LAYER_CHECKS)
-
-# Sign-off's [frozen] layers judges Metal1 net by net, with the change's nets
-# excepted, so the merged masks that must stay are compared here as well
-$(METAL_LAYER_CHECKS): metal-layer-check-%: $(METAL_DIR)/%/final.gds
-	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --changeable
-	$(KLAYOUT_PYTHON) checks/layer_compare.py --start $(START_GDS_$*) --changed $< --self-test
-
-$(METAL_FLOORPLAN_CHECKS): metal-floorplan-check-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
-	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< \
-		--reference $(START_DEF_$*) --used $(METAL_DIR)/$*/spares_used.tsv
-	python3 checks/floorplan_check.py --floorplan $(FLOW_DIR)/floorplan.def --placed $< \
-		--reference $(START_DEF_$*) --used $(METAL_DIR)/$*/spares_used.tsv --self-test
-
-$(METAL_BUDGET_CHECKS): metal-budget-%: $(METAL_DIR)/%/final.def $(METAL_DIR)/%/spares_used.tsv
-	python3 checks/eco_budget.py --metal --base $(START_DEF_$*) --eco $< --used $(METAL_DIR)/$*/spares_used.tsv
-	python3 checks/eco_budget.py --metal --base $(START_DEF_$*) --eco $< --used $(METAL_DIR)/$*/spares_used.tsv \
-		--self-test
-
-$(METAL_SCAN_CHECKS): metal-scan-shift-%: $(METAL_DIR)/%/final.v
-	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/metal_$*/scan_shift \
-		--simulate '$(call simulate_netlist,scan_shift_tb)'
-	python3 checks/scan_shift.py --netlist $< --work $(CHECKS_DIR)/metal_$*/scan_shift \
-		--simulate '$(call simulate_netlist,scan_shift_tb)' --self-test
-
-# Proofs of release 1.2: every word but 8 and the datapath as in release 1.1,
-# both RTLs from reset behind a filter of word 8 requests, and the routed
-# metal netlists against the patched RTL
-.PHONY: equiv-release-1-1 equiv-metal equiv-eco-metal
-
-equiv-release-1-1: $(METAL_DESIGN) formal/word_8_filter.sv
-	$(call release_equivalence,$(EQUIV_DIR)/release_1_1,$(INTERPOLATORS),$(FUNC_SDC),$(RTL),$(METAL_RTL),formal/word_8_filter.sv,\
-		clk_core clk_cfg,rst_core_n=0 rst_cfg_n=0,scan_out)
-
-# The whole block's proof above ends undecided, so the claim is also proved
-# in parts by formal/release.sh, with a copy whose decode aliases word 9 to
-# word 8 that must fail. The units outside those parts must be the same text
-# in both releases, and the top may differ only in the range start's wiring.
-.PHONY: formal-release equiv-release-units
-
-formal-release: $(METAL_DESIGN) equiv-release-units
-	formal/release.sh
-	formal/release.sh --mutate
-
-equiv-release-units: $(METAL_DESIGN)
-	for file in $(filter-out rtl/register_file.sv rtl/cfar_control.sv rtl/$(TOP).sv,$(RTL)); do \
-		cmp $$file $(METAL_SOURCE)/$$file || exit 1; done
-	sed 's/,$$//' rtl/$(TOP).sv | grep -v range_start > $(METAL_DIR)/top_1_1.sv
-	sed 's/,$$//' $(METAL_SOURCE)/rtl/$(TOP).sv | grep -v range_start > $(METAL_DIR)/top_1_2.sv
-	diff $(METAL_DIR)/top_1_1.sv $(METAL_DIR)/top_1_2.sv || \
-		{ echo "equiv-release-units: the top changed beyond the range start" >&2; exit 1; }
-	echo "equiv-release-units: every other unit is the same text in both releases"
-
-# The routed metal netlists against the patched RTL end undecided: the copy
-# flops hang on five spare clock gates where the RTL has the settings gate,
-# and the checker finds no partner for them. The chain through the patched
-# synthesis netlist covers them: that netlist against the patched RTL here,
-# and the routed netlists against it in sign-off's equiv check.
-.PHONY: equiv-metal-synth
-
-equiv-metal-synth: $(METAL_NETLIST)
-	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal_synth,$(INTERPOLATORS),$(METAL_RTL))
-
-equiv-metal: $(METAL_DIR)/base/final.v $(METAL_NETLIST)
-	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/metal,$(INTERPOLATORS),$(METAL_RTL))
-
-equiv-eco-metal: $(METAL_DIR)/eco/final.v $(METAL_NETLIST)
-	$(call equivalence,$<,$(METAL_SYNTH_DIR)/stages,$(EQUIV_DIR)/eco_metal,$(INTERPOLATORS),$(METAL_RTL))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -439,33 +246,22 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) CHECK_REFERENCE=$(FINAL_DEF) \
 	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
 
-# The metal revisions' checks likewise, with the floorplan, budget and scan
-# checks that judge the change against release 1.1
-METAL_LAYOUT_CHECKS := check-reset-state check-idle-power check-clock-tree check-utilization
-METAL_CHECK_FILES_base = CHECK_NETLIST=$(METAL_DIR)/base/final.v CHECK_DEF=$(METAL_DIR)/base/final.def \
-	CHECK_SPEF=$(BUILD)/signoff/$(TOP)_metal/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/metal_base
-METAL_CHECK_FILES_eco = CHECK_NETLIST=$(METAL_DIR)/eco/final.v CHECK_DEF=$(METAL_DIR)/eco/final.def \
-	CHECK_SPEF=$(BUILD)/signoff/$(TOP)_eco_metal/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/metal_eco
-
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base equiv-metal-synth formal-release
-LEVELS := $(TOP) $(TOP)_eco $(TOP)_metal $(TOP)_eco_metal
+	equiv-synth equiv-final equiv-eco equiv-eco-base
+LEVELS := $(TOP) $(TOP)_eco
 
-.PHONY: signoff signoff-base signoff-eco signoff-metal-base signoff-metal-eco check-eco-budget $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
 
 # The checks run whatever the sign-off verdicts, and any failure fails the
 # target. The verdicts wait in files, so that make -n, which runs every line
 # that calls make, does not start a sign-off run. With make -j2 or -j4 the
 # levels are judged side by side.
-signoff: signoff-base signoff-eco signoff-metal-base signoff-metal-eco
+signoff: signoff-base signoff-eco
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
-	$(MAKE) -k $(METAL_LAYOUT_CHECKS) $(METAL_CHECK_FILES_base) || status=1; \
-	$(MAKE) -k $(METAL_LAYOUT_CHECKS) $(METAL_CHECK_FILES_eco) || status=1; \
-	$(MAKE) -k metal-checks || status=1; \
 	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
 	for level in $(LEVELS); do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
 	exit $$status
@@ -479,16 +275,6 @@ signoff-eco: $(FINAL_DEF) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 	mkdir -p $(CHECKS_DIR)
 	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(CHECKS_DIR)/$(TOP)_eco.status
-
-signoff-metal-base: $(FINAL_DEF) $(METAL_DIR)/base/final.def $(METAL_DIR)/base/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
-	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP)_metal.toml --out $(BUILD)/signoff/$(TOP)_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-		echo $$? > $(CHECKS_DIR)/$(TOP)_metal.status
-
-signoff-metal-eco: $(ECO_DEF) $(METAL_DIR)/eco/final.def $(METAL_DIR)/eco/final.gds $(METAL_NETLIST) $(METAL_DESIGN)
-	mkdir -p $(CHECKS_DIR)
-	signoff run signoff/$(TOP)_eco_metal.toml --out $(BUILD)/signoff/$(TOP)_eco_metal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-		echo $$? > $(CHECKS_DIR)/$(TOP)_eco_metal.status
 
 check-eco-budget: $(FINAL_DEF) $(ECO_DEF)
 	python3 checks/eco_budget.py --base $(FINAL_DEF) --eco $(ECO_DEF) --liberty $(SLOW_CELL_LIB)
@@ -530,7 +316,7 @@ check-utilization: $(CHECK_DEF)
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR      := $(BUILD)/views
-VIEW_REVISIONS := base eco metal_base metal_eco
+VIEW_REVISIONS := base eco
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
@@ -546,15 +332,6 @@ EXTRA_SDC_eco    := constraints/eco.sdc
 SIGNOFF_RUN_base := $(BUILD)/signoff/$(TOP)
 SIGNOFF_RUN_eco  := $(BUILD)/signoff/$(TOP)_eco
 
-# The metal revisions of release 1.2 carry their change and its script
-METAL_FILES ?= flow/metal.tcl eco/range_start.patch eco/range_start_change.sv
-LAYOUT_DIR_metal_base  := $(METAL_DIR)/base
-LAYOUT_DIR_metal_eco   := $(METAL_DIR)/eco
-EXTRA_SDC_metal_base   :=
-EXTRA_SDC_metal_eco    := constraints/eco.sdc
-SIGNOFF_RUN_metal_base := $(BUILD)/signoff/$(TOP)_metal
-SIGNOFF_RUN_metal_eco  := $(BUILD)/signoff/$(TOP)_eco_metal
-
 # $(call view_files,FOLDER) and $(call view_reports,FOLDER)
 view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/reports/timing_$(mode)_$(corner).rpt))
 view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
@@ -563,17 +340,13 @@ view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIE
 VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' \
 	RESULTS_DIR=$(LAYOUT_DIR_$*) VIEW_DIR=$(VIEWS_DIR)/$* VIEW_WORK_DIR=$(VIEWS_DIR)/work/$* FLOW_THREADS=$(THREADS)
 
-.PHONY: views views-base views-eco views-metal_base views-metal_eco views-power check-views
+.PHONY: views views-base views-eco views-power check-views
 
 views: $(VIEW_REVISIONS:%=views-%)
 
 views-base: $(call view_files,$(VIEWS_DIR)/base)
 
 views-eco: $(call view_files,$(VIEWS_DIR)/eco) $(ECO_FILES:%=$(VIEWS_DIR)/eco/scripts/%)
-
-views-metal_base: $(call view_files,$(VIEWS_DIR)/metal_base) $(METAL_FILES:%=$(VIEWS_DIR)/metal_base/scripts/%)
-
-views-metal_eco: $(call view_files,$(VIEWS_DIR)/metal_eco) $(METAL_FILES:%=$(VIEWS_DIR)/metal_eco/scripts/%)
 
 # Each revision takes its layout files from its own folder
 .SECONDEXPANSION:
@@ -587,14 +360,6 @@ $(VIEWS_DIR)/%/$(TOP).v: $$(LAYOUT_DIR_$$*)/final.v
 	cp $< $@
 
 $(VIEWS_DIR)/eco/scripts/%: %
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/metal_base/scripts/%: %
-	mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/metal_eco/scripts/%: %
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -686,5 +451,4 @@ feed-points-check:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_DIR) $(VIEWS_DIR) $(BUILD)/counts $(EQUIV_DIR) \
 		$(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_eco.early $(BUILD)/signoff/function \
-		$(BUILD)/signoff/function_eco $(METAL_DIR) $(BUILD)/signoff/$(TOP)_metal.early \
-		$(BUILD)/signoff/$(TOP)_eco_metal.early $(BUILD)/signoff/function_metal $(BUILD)/signoff/function_eco_metal
+		$(BUILD)/signoff/function_eco
