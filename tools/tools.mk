@@ -77,31 +77,26 @@ endef
 # Equivalence between releases
 # ----------------------------------------------------------------------------
 
-# The reference is written from one RTL inside the wrapper, and the other RTL
-# is synthesized inside the same wrapper with its register names kept. Both
-# start with the resets asserted for one tick of each clock. With two clocks
-# the checker counts reset ticks only under settle_on: two_clocks, and then
-# takes one. Registers without reset take whatever value serves after the
-# reset, because the range start copy is first loaded with the frame
-# settings, and only an invariant of the reader shows that nothing reads it
-# before.
+# The reference is written from the earlier RTL, and the later RTL is
+# synthesized with its register names kept. Both start with the resets
+# asserted for one tick of each clock. With two clocks the checker counts
+# reset ticks only under settle_on: two_clocks, and then takes one. Registers
+# without reset, such as the frame settings and the CFAR windows, take
+# whatever value serves after the reset.
 RELEASE_PROOF_WALL ?= 1800
 
-# The release 1.2 side is read with RELEASE_1_2 defined. A part of the block
-# is proved with its own clocks, resets and no scan ports.
-# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL,WRAPPER,CLOCKS,RESETS,REMOVED_PORTS)
+# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL)
 define release_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
-	gatesyn ref --top $(basename $(notdir $(6))) $(if $(2),-G INTERPOLATORS=$(2)) \
+	gatesyn ref --top linlithgow_bf $(if $(2),-G INTERPOLATORS=$(2)) \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
-		$(foreach port,$(9),--remove-port $(port)) --findings $(1)/in/ref.findings \
-		-o $(1)/in/ref.v $(4) $(6) > $(1)/ref.log 2>&1
-	SYNTH_TOP=$(basename $(notdir $(6))) SYNTH_DEFINES=RELEASE_1_2 $(call synthesize,$(1)/synth,$(2),$(3),$(5) $(6))
-	python3 tools/equivalence_job.py --netlist $(1)/synth/$(basename $(notdir $(6))).v \
-		--stages $(1)/synth/stages --work $(1) --top $(basename $(notdir $(6))) \
-		$(foreach clock,$(7),--clock $(clock)) $(foreach reset,$(8),--reset $(reset)) \
-		$(if $(9),$(foreach port,$(9),--removed-port $(port)),--removed-port '') \
-		--reset-cycles 1 $(if $(word 2,$(7)),--settle-on two_clocks) --unset-registers chosen_after_reset \
+		--remove-port scan_out --findings $(1)/in/ref.findings \
+		-o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1
+	$(call synthesize,$(1)/synth,$(2),$(3),$(5))
+	python3 tools/equivalence_job.py --netlist $(1)/synth/linlithgow_bf.v \
+		--stages $(1)/synth/stages --work $(1) \
+		--reset rst_core_n=0 --reset rst_cfg_n=0 \
+		--reset-cycles 1 --settle-on two_clocks --unset-registers chosen_after_reset \
 		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) --threads $(THREADS) --wall $(RELEASE_PROOF_WALL)
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
