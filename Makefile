@@ -176,6 +176,34 @@ equiv-eco: $(EQUIV_ECO_NETLIST)
 equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 	$(call equivalence,$<,,$(EQUIV_DIR)/eco_base,,$(word 2,$^))
 
+# Release 2.0's RTL against the start's, the commit that rolled the range
+# start into the RTL, from both resets. The self-test proves a copy whose
+# CFAR scale resets to 0x31 and must not pass.
+START_COMMIT  := 36a1ebe
+START_SOURCE  := $(BUILD)/start_source
+BROKEN_SOURCE := $(BUILD)/broken_source
+
+.PHONY: equiv-release-start equiv-release-start-self-test
+
+$(START_SOURCE)/design.json:
+	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
+	git archive $(START_COMMIT) rtl design.json | tar -x -C $(START_SOURCE)
+
+equiv-release-start: $(START_SOURCE)/design.json $(RTL)
+	$(call release_equivalence,$(EQUIV_DIR)/release_start,$(INTERPOLATORS),$(FUNC_SDC),$(RTL:%=$(START_SOURCE)/%),$(RTL))
+
+equiv-release-start-self-test: $(START_SOURCE)/design.json $(RTL)
+	rm -rf $(BROKEN_SOURCE) && mkdir -p $(BROKEN_SOURCE) && cp -r rtl $(BROKEN_SOURCE)/
+	sed -i "s/CFAR_SCALE_RESET            = 8'h30/CFAR_SCALE_RESET            = 8'h31/" $(BROKEN_SOURCE)/rtl/register_file.sv
+	! cmp -s rtl/register_file.sv $(BROKEN_SOURCE)/rtl/register_file.sv
+	if $(MAKE) --no-print-directory equiv-release-start-broken; then \
+		echo "equiv-release-start: the broken copy was not caught" >&2; exit 1; \
+	else echo "equiv-release-start: the broken copy is caught"; fi
+
+.PHONY: equiv-release-start-broken
+equiv-release-start-broken:
+	$(call release_equivalence,$(EQUIV_DIR)/release_start_broken,$(INTERPOLATORS),$(FUNC_SDC),$(RTL:%=$(START_SOURCE)/%),$(RTL:%=$(BROKEN_SOURCE)/%))
+
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
 	formal/run.sh
