@@ -169,9 +169,11 @@ set held_ports            {scan_en test_mode}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 holds on clock nets too
+# The kit's fanout limit of 8 holds on clock nets too. Leaf clusters of up
+# to 150 um fill to 8 sinks: at 60 um the leaves held 4.2 sinks on average,
+# and 1,732 leaf buffers took 7.8 mW of the workload's power (run power_1).
 set cts_cluster_size      8
-set cts_cluster_diameter  60.0
+set cts_cluster_diameter  150.0
 set cts_max_skew          0.35
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
