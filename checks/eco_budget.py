@@ -9,8 +9,7 @@ import re
 import sys
 
 from common import verdict
-from floorplan_check import FILLER, SETTINGS, print_used, read_def, read_lef, read_settings, read_used, \
-    rewired_spares
+from floorplan_check import FILLER, SETTINGS, read_lef, read_settings
 
 TOUCHED_LIMIT = 0.03
 HOLD_AREA_LIMIT = 0.10
@@ -172,107 +171,6 @@ def self_test(base, eco, kept, masters, prefix):
     return missed
 
 
-# ----------------------------------------------------------------------------
-# Metal change
-# ----------------------------------------------------------------------------
-
-def metal_budget(base, eco, masters, prefix, listed):
-    """Failures of a metal change against the layout it started from."""
-    failures = []
-    before, after = base["components"], eco["components"]
-    if not before or not after:
-        raise RuntimeError("%s holds no cell" % (eco if before else base)["path"])
-
-    def place(component):
-        return component["x"], component["y"], component["orient"]
-
-    common = set(before) & set(after)
-    changes = {
-        "added": sorted(set(after) - set(before)),
-        "removed": sorted(set(before) - set(after)),
-        "resized": sorted(name for name in common if before[name]["master"] != after[name]["master"]),
-        "moved": sorted(name for name in common if place(before[name]) != place(after[name])),
-    }
-    fill = sum(bool(FILLER.match(component["master"])) for component in before.values())
-    print("cells %d in the base, %d of them fill and decap" % (len(before), fill))
-    print("  ".join("%s %d" % (rule, len(names)) for rule, names in changes.items()))
-    failures += [("added", "%s %s at %s" % (name, after[name]["master"], place(after[name])))
-                 for name in changes["added"]]
-    failures += [("removed", "%s %s at %s" % (name, before[name]["master"], place(before[name])))
-                 for name in changes["removed"]]
-    failures += [("resized", "%s was %s, is %s" % (name, before[name]["master"], after[name]["master"]))
-                 for name in changes["resized"]]
-    failures += [("moved", "%s was at %s, is at %s" % (name, place(before[name]), place(after[name])))
-                 for name in changes["moved"]]
-
-    used = rewired_spares(eco, base, masters, prefix)
-    print_used(after[name]["master"] for name in used)
-    if listed is not None:
-        unlisted = sorted(set(used) - set(listed))
-        unused = sorted(set(listed) - set(used))
-        print("listed %d, used but not listed %d, listed but wired as in the base %d"
-              % (len(listed), len(unlisted), len(unused)))
-        failures += [("used_list", "%s is used but not listed" % name) for name in unlisted]
-        failures += [("used_list", "%s is listed but wired as in the base" % name) for name in unused]
-    return failures
-
-
-def metal_self_test(base, eco, masters, prefix, listed):
-    """Damage copies of the metal layout and its list, and expect each rule to catch its fault."""
-    components = eco["components"]
-    used = set(rewired_spares(eco, base, masters, prefix))
-    logic = next(name for name, component in sorted(components.items())
-                 if component["master"] == "sg13g2_inv_1" and not name.startswith(prefix))
-    fill = next(name for name, component in sorted(components.items()) if FILLER.match(component["master"]))
-    spare = next(name for name in sorted(components) if name.startswith(prefix) and name not in used)
-    pin = masters[components[spare]["master"]]["inputs"][0]
-    other_net = next(net for net in eco["nets"] if not net.startswith(prefix))
-
-    def changed(name=None, **values):
-        damaged = dict(eco, components=dict(components), net_of=dict(eco["net_of"]))
-        if values:
-            damaged["components"][name] = dict(components[name], **values)
-        return damaged
-
-    added = changed()
-    added["components"]["self_test_buffer"] = dict(components[logic], master="sg13g2_buf_1")
-    removed = changed()
-    del removed["components"][fill]
-    rewired = changed()
-    rewired["net_of"][(spare, pin)] = other_net
-    cases = [
-        ("moved", "logic cell moved 0.48 um", changed(logic, x=components[logic]["x"] + 0.48), listed),
-        ("resized", "inverter made stronger", changed(logic, master="sg13g2_inv_2"), listed),
-        ("added", "buffer added", added, listed),
-        ("removed", "fill cell removed", removed, listed),
-    ]
-    if listed is not None:
-        shorter = dict(listed)
-        del shorter[min(shorter)]
-        cases += [
-            ("used_list", "used spare missing from list", eco, shorter),
-            ("used_list", "unlisted spare rewired", rewired, listed),
-        ]
-
-    missed = 0
-    for rule, label, damaged, damaged_list in cases:
-        caught = any(failure[0] == rule for failure in metal_budget(base, damaged, masters, prefix, damaged_list))
-        print("self-test %-10s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
-        missed += not caught
-    return missed
-
-
-def metal_main(arguments, settings, masters):
-    prefix = settings["spare_prefix"]
-    listed = read_used(arguments.used) if arguments.used else None
-    base = read_def(arguments.base, masters["SITES"])
-    eco = read_def(arguments.eco, masters["SITES"])
-    if arguments.self_test:
-        missed = metal_self_test(base, eco, masters, prefix, listed)
-        return verdict("METAL BUDGET", missed == 0, self_test=True)
-    return report("METAL BUDGET", metal_budget(base, eco, masters, prefix, listed))
-
-
 def report(title, failures):
     for rule, text in failures[:20]:
         print("%-10s %s" % (rule, text))
@@ -281,22 +179,15 @@ def report(title, failures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="final DEF of the base revision, or with --metal the final"
-                                                       " DEF that the metal change started from")
-    parser.add_argument("--eco", required=True, help="final DEF of the stepping, or with --metal the metal layout")
-    parser.add_argument("--liberty", action="append", help="Liberty that marks sequential cells")
-    parser.add_argument("--metal", action="store_true", help="hold a metal change to unchanged cells, fill included")
-    parser.add_argument("--used", help="with --metal, the spares that the change lists as used")
+    parser.add_argument("--base", required=True, help="final DEF of the base revision")
+    parser.add_argument("--eco", required=True, help="final DEF of the stepping")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty that marks sequential cells")
     parser.add_argument("--self-test", action="store_true", help="damage copies and expect every budget to fail")
     arguments = parser.parse_args()
-    if arguments.metal == bool(arguments.liberty) or (arguments.used and not arguments.metal):
-        parser.error("give --liberty for the timing ECO, or --metal with an optional --used")
 
     try:
         settings = read_settings(SETTINGS)
         masters, _ = read_lef(settings["lef_files"].split())
-        if arguments.metal:
-            return metal_main(arguments, settings, masters)
         base, clock_pins = read_layout(arguments.base)
         eco, _ = read_layout(arguments.eco)
         sequential = sequential_cells(arguments.liberty)
@@ -314,7 +205,7 @@ def main():
             return verdict("ECO BUDGET", missed == 0, self_test=True)
         failures = budgets(base, eco, kept, masters, prefix)
     except (OSError, RuntimeError, KeyError, StopIteration, ValueError, AttributeError) as error:
-        print("%s FAIL: %s" % ("METAL BUDGET" if arguments.metal else "ECO BUDGET", error))
+        print("ECO BUDGET FAIL: %s" % error)
         return 1
     return report("ECO BUDGET", failures)
 

@@ -22,8 +22,6 @@ BANK_NAME = re.compile(r"gen_bank\\?\[(\d+)\\?\]\.u_bank_pair\.u_sram_([ab])\b")
 ORIENTATIONS = {"R0": "N", "MX": "FS"}
 FILLER = re.compile(r"sg13g2_(fill|decap)")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
-# Spare NORs and XNORs that a metal change uses as inverters, other input tied low
-INVERTING = re.compile(r"sg13g2_x?nor2_")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
 CLOCK_PORTS = ("clk_core", "clk_cfg")
 SPARE_NAME = re.compile(r"(\d+)_(\w+)_(\d+)")
@@ -39,7 +37,7 @@ def read_settings(path):
              "macro_halo", "bank_spacing", "trunk_spacing", "channel_height", "tier_spacing",
              "west_column", "top_signal_layer", "signal_layers", "scan_core_chains", "tie_cells",
              "antenna_cell", "spare_prefix", "spare_cells", "spare_tie_cell", "spare_tie_fanout",
-             "spare_reach"]
+             "spare_clock_gate", "spare_clock_port", "spare_reach"]
     script = "source {%s}\n" % path
     for name in names:
         script += "puts \"%s=[string map {\\n { }} [set %s]]\"\n" % (name, name)
@@ -381,60 +379,44 @@ def next_link(design, net, scan_flops, chain, chain_nets):
                 return instance
         for instance, pin in terminals:
             master = design["components"].get(instance, {}).get("master", "")
-            if pin == "A" and (BUFFER.match(master) or (INVERTING.match(master) and tied_low(design, instance))):
+            if pin == "A" and BUFFER.match(master):
                 queue.append(net_of.get((instance, "X")) or net_of.get((instance, "Y")))
     return None
 
 
-def tied_low(design, instance):
-    """A NOR or XNOR whose other input sits on a tie low, so that it inverts its A input."""
-    net = design["net_of"].get((instance, "B"))
-    return net is not None and any(design["components"].get(driver, {}).get("master", "") == "sg13g2_tielo"
-                                   for driver, _ in design["nets"].get(net, []))
-
-
-def check_chains(design, settings, failures, used=frozenset()):
+def check_chains(design, settings, failures):
     net_of = design["net_of"]
     prefix = settings["spare_prefix"]
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("sg13g2_sdf") and (not name.startswith(prefix) or name in used)}
+                  if component["master"].startswith("sg13g2_sdf") and not name.startswith(prefix)}
     seen = set()
     chain_nets = set()
     lengths = []
-    spare_counts = []
     for chain in range(CHAIN_COUNT):
         net = net_of.get(("PIN", "scan_in[%d]" % chain))
         length = 0
-        spare_count = 0
         link = next_link(design, net, scan_flops, chain, chain_nets)
         while link not in (None, "OUT") and link not in seen:
             seen.add(link)
             length += 1
-            spare_count += link.startswith(prefix)
             link = next_link(design, net_of.get((link, "Q")), scan_flops, chain, chain_nets)
         lengths.append(length)
-        spare_counts.append(spare_count)
         if link != "OUT":
             failures.append(("chains", "chain %d breaks after %d flops" % (chain, length)))
     print("chain lengths %s, scan flops %d" % (" ".join(str(value) for value in lengths), len(scan_flops)))
-    if used:
-        print("used spare flops by chain %s" % " ".join(str(value) for value in spare_counts))
     if len(seen) != len(scan_flops):
         missing = sorted(scan_flops - seen)
         failures.append(("chains", "%d of %d scan flops are on a chain, %s is not"
                          % (len(seen), len(scan_flops), missing[0])))
 
-    # A metal change stitches each new flop into the nearest chain, so the
-    # balance is judged without the used spare flops
-    core = [length - spare_count for length, spare_count in zip(lengths, spare_counts)]
-    core = core[:int(settings["scan_core_chains"])]
+    core = lengths[:int(settings["scan_core_chains"])]
     if core and max(core) - min(core) > max(1, 0.02 * max(core)):
         failures.append(("chains", "core chains range from %d to %d flops" % (min(core), max(core))))
 
     spares = sorted({instance for net in chain_nets for instance, _ in design["nets"][net]
-                     if instance.startswith(prefix) and instance not in used})
+                     if instance.startswith(prefix)})
     if spares:
-        failures.append(("spare_scan", "%d unused spare cells on a chain, such as %s" % (len(spares), spares[0])))
+        failures.append(("spare_scan", "%d spare cells on a chain, such as %s" % (len(spares), spares[0])))
 
 
 # ----------------------------------------------------------------------------
@@ -445,8 +427,14 @@ def spare_plan(settings, masters):
     """Masters and counts of one group, and its number of ties."""
     words = settings["spare_cells"].split()
     plan = Counter({master: int(count) for master, count in zip(words[::2], words[1::2])})
-    inputs = sum(count * len(masters[master]["inputs"]) for master, count in plan.items())
+    inputs = sum(count * len(tied_pins(settings, masters, master)) for master, count in plan.items())
     return plan, math.ceil(inputs / int(settings["spare_tie_fanout"]))
+
+
+def tied_pins(settings, masters, master):
+    """Inputs of a spare master that its group's ties hold, every one but the clock gate's clock."""
+    gate_master, gate_clock = settings["spare_clock_gate"].split()
+    return [pin for pin in masters[master]["inputs"] if master != gate_master or pin != gate_clock]
 
 
 def spare_groups(design, settings, masters, failures):
@@ -597,13 +585,45 @@ def clock_nets(design, masters, failures):
     return nets
 
 
-def check_spare_pins(design, settings, masters, groups, failures, used=frozenset()):
+def tree_nets(design, masters, port):
+    """Nets of one clock port's own tree, through buffers and inverters but not through clock gates."""
+    queue = [design["net_of"].get(("PIN", port))]
+    nets = set()
+    while queue:
+        net = queue.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        for instance, pin in design["nets"][net]:
+            master = design["components"].get(instance, {}).get("master", "")
+            if pin == "A" and BUFFER.match(master):
+                queue.extend(design["net_of"].get((instance, output)) for output in masters[master]["outputs"])
+    return nets
+
+
+def net_driver(design, masters, net):
+    """Master of the cell that drives a net, or None for a port or no driver."""
+    for instance, pin in design["nets"].get(net, []):
+        master = design["components"].get(instance, {}).get("master")
+        if master and pin in masters[master]["outputs"]:
+            return master
+    return None
+
+
+def check_spare_pins(design, settings, masters, groups, failures):
     tie_pin = settings["spare_tie_cell"].split()[1]
     fanout = int(settings["spare_tie_fanout"])
+    gate_master, gate_clock = settings["spare_clock_gate"].split()
+    clock_port = settings["spare_clock_port"]
     net_of = design["net_of"]
     clocks = clock_nets(design, masters, failures)
-    untied, crowded, driving, clocked = [], [], [], []
+    tree = tree_nets(design, masters, clock_port)
+    root = net_of.get(("PIN", clock_port))
+    # Before the tree is built the port's own net is the whole tree
+    built = len(tree) > 1
+    untied, crowded, driving, clocked, off_tree = [], [], [], [], []
     inputs = 0
+    gates = 0
     for index, group in sorted(groups.items()):
         members = set(group["cells"])
         tie_nets = {net_of[(tie, tie_pin)]: tie for tie in group["ties"] if (tie, tie_pin) in net_of}
@@ -613,19 +633,27 @@ def check_spare_pins(design, settings, masters, groups, failures, used=frozenset
             if outside or len(loads) > fanout:
                 crowded.append("%s (%d loads, %d outside group %d)" % (net, len(loads), len(outside), index))
         for name in group["cells"] + group["ties"]:
-            if name in used:
-                continue
-            master = masters[design["components"][name]["master"]]
-            for pin in master["inputs"] + master["outputs"]:
+            master_name = design["components"][name]["master"]
+            master = masters[master_name]
+            if master_name == gate_master:
+                gates += 1
+                net = net_of.get((name, gate_clock))
+                driver = net_driver(design, masters, net)
+                on_tree = net in tree and (driver is not None and BUFFER.match(driver) if built else net == root)
+                if not on_tree:
+                    off_tree.append("%s/%s on %s, driven by %s" % (name, gate_clock, net, driver or "no cell"))
+            tied = tied_pins(settings, masters, master_name) if name in members else master["inputs"]
+            for pin in tied + master["outputs"]:
                 if net_of.get((name, pin)) in clocks:
                     clocked.append("%s/%s" % (name, pin))
             if name in members:
-                inputs += len(master["inputs"])
-                untied += ["%s/%s" % (name, pin) for pin in master["inputs"]
-                           if net_of.get((name, pin)) not in tie_nets]
+                inputs += len(tied)
+                untied += ["%s/%s" % (name, pin) for pin in tied if net_of.get((name, pin)) not in tie_nets]
                 driving += ["%s/%s" % (name, pin) for pin in master["outputs"] if (name, pin) in net_of]
-    print("%s inputs %d, %d not on a tie net of their group, outputs on a net %d, pins on %d clock nets %d"
-          % ("unused spare" if used else "spare", inputs, len(untied), len(driving), len(clocks), len(clocked)))
+    print("spare inputs tied %d, %d not on a tie net of their group, outputs on a net %d, pins on %d clock nets %d"
+          % (inputs, len(untied), len(driving), len(clocks), len(clocked)))
+    print("spare clock gates %d, %d of them off the %s tree (%s)"
+          % (gates, len(off_tree), clock_port, "built, %d nets" % len(tree) if built else "not built"))
     if untied:
         failures.append(("spare_tied", "%d spare inputs are not on a tie net of their group, such as %s"
                          % (len(untied), untied[0])))
@@ -636,6 +664,11 @@ def check_spare_pins(design, settings, masters, groups, failures, used=frozenset
         failures.append(("spare_open", "%d spare outputs are on a net, such as %s" % (len(driving), driving[0])))
     if clocked:
         failures.append(("spare_clock", "%d spare pins are on a clock net, such as %s" % (len(clocked), clocked[0])))
+    if gates < len(groups):
+        failures.append(("spare_gate", "%d spare clock gates in %d groups" % (gates, len(groups))))
+    if off_tree:
+        failures.append(("spare_gate", "%d spare clock gates are off the %s tree, such as %s"
+                         % (len(off_tree), clock_port, off_tree[0])))
 
 
 def check_spare_kept(design, reference, settings, failures):
@@ -656,123 +689,23 @@ def check_spare_kept(design, reference, settings, failures):
 
 
 # ----------------------------------------------------------------------------
-# Spare cells of a metal change
-# ----------------------------------------------------------------------------
-
-USED_HEADER = ["instance", "master", "group", "function", "connections"]
-
-
-def bare(name):
-    """Net name without DEF's escapes, as a list written from the database may give it."""
-    return name.replace("\\", "")
-
-
-def read_used(path):
-    """Spares that a metal change uses, with the wiring it gives each pin."""
-    with open(path) as source:
-        lines = source.read().splitlines()
-    if not lines or lines[0].split("\t") != USED_HEADER:
-        raise ValueError("%s: the first line is not the header %s" % (path, " ".join(USED_HEADER)))
-    used = {}
-    for number, line in enumerate(lines[1:], 2):
-        if not line.strip():
-            continue
-        fields = line.split("\t")
-        pairs = [pair.partition("=") for pair in fields[-1].split()]
-        if len(fields) != len(USED_HEADER) or not fields[2].isdigit() or not pairs \
-                or any(not pin or not equals or not net for pin, equals, net in pairs) \
-                or len({pin for pin, _, _ in pairs}) != len(pairs) or fields[0] in used:
-            raise ValueError("%s:%d: unparsed line %r" % (path, number, line[:100]))
-        used[fields[0]] = {"master": fields[1], "group": int(fields[2]), "function": fields[3],
-                           "connections": {pin: bare(net) for pin, _, net in pairs}}
-    if not used:
-        raise ValueError("%s lists no spare" % path)
-    return used
-
-
-def pin_nets(design, masters, name):
-    """Net on every signal pin of a cell, with '-' for an open pin."""
-    master = masters[design["components"][name]["master"]]
-    return {pin: bare(design["net_of"].get((name, pin), "-")) for pin in master["inputs"] + master["outputs"]}
-
-
-def opened_tie(design, masters, name):
-    """A spare tie whose every load a metal change took, left open like the other spare outputs."""
-    return "_tie_" in name and set(pin_nets(design, masters, name).values()) == {"-"}
-
-
-def rewired_spares(design, reference, masters, prefix):
-    """Spare cells and ties of the reference whose pins are wired otherwise in the layout."""
-    return sorted(name for name in reference["components"]
-                  if name.startswith(prefix) and name in design["components"]
-                  and pin_nets(design, masters, name) != pin_nets(reference, masters, name)
-                  and not opened_tie(design, masters, name))
-
-
-def print_used(cell_masters):
-    counts = Counter(cell_masters)
-    print("spares used %d" % sum(counts.values()))
-    for master, count in sorted(counts.items()):
-        print("  %-18s %3d" % (master, count))
-
-
-def check_spare_list(design, reference, settings, masters, listed, failures):
-    prefix = settings["spare_prefix"]
-    spares = {name: index for index, group in spare_groups(reference, settings, masters, []).items()
-              for name in group["cells"]}
-    print_used(entry["master"] for entry in listed.values())
-    wrong = []
-    for name, entry in sorted(listed.items()):
-        if name not in spares:
-            wrong.append("%s is no spare cell of %s" % (name, reference["path"]))
-            continue
-        master = reference["components"][name]["master"]
-        if entry["master"] != master or entry["group"] != spares[name]:
-            wrong.append("%s is listed as %s of group %d, is %s of group %d"
-                         % (name, entry["master"], entry["group"], master, spares[name]))
-            continue
-        if name not in design["components"]:
-            continue
-        wiring = pin_nets(design, masters, name)
-        if wiring == pin_nets(reference, masters, name):
-            wrong.append("%s is wired as in the reference" % name)
-        pins = sorted(set(wiring) | set(entry["connections"]))
-        differ = ["%s listed %s, is %s" % (pin, entry["connections"].get(pin, "nothing"), wiring.get(pin, "no pin"))
-                  for pin in pins if wiring.get(pin) != entry["connections"].get(pin)]
-        if differ:
-            wrong.append("%s: %s" % (name, ", ".join(differ)))
-    if wrong:
-        failures.append(("spare_list", "%d listed spares are wrong, such as %s" % (len(wrong), wrong[0])))
-
-    rewired = rewired_spares(design, reference, masters, prefix)
-    unlisted = [name for name in rewired if name not in listed]
-    print("spares and ties rewired against the reference %d, not listed %d" % (len(rewired), len(unlisted)))
-    if unlisted:
-        failures.append(("spare_unlisted", "%d spares are rewired but not listed, such as %s"
-                         % (len(unlisted), unlisted[0])))
-
-
-# ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_checks(floorplan, placed, settings, masters, layers, reference=None, listed=None):
+def run_checks(floorplan, placed, settings, masters, layers, reference=None):
     failures = []
-    used = frozenset(listed or ())
     check_utilization(floorplan, settings, masters, failures)
     check_banks(placed, settings, masters, failures)
     check_keepouts(placed, settings, masters, failures)
     check_pins(placed, settings, layers, failures)
     check_layers(placed, settings, layers, failures)
-    check_chains(placed, settings, failures, used)
+    check_chains(placed, settings, failures)
     groups = spare_groups(placed, settings, masters, failures)
     check_spare_count(placed, settings, masters, groups, failures)
     check_spare_reach(placed, settings, masters, groups, failures)
-    check_spare_pins(placed, settings, masters, groups, failures, used)
+    check_spare_pins(placed, settings, masters, groups, failures)
     if reference is not None:
         check_spare_kept(placed, reference, settings, failures)
-    if listed is not None:
-        check_spare_list(placed, reference, settings, masters, listed, failures)
     return failures
 
 
@@ -828,55 +761,7 @@ def reach_case(design, settings, masters, groups):
     return groups[needed]["cells"] + groups[needed]["ties"]
 
 
-def metal_cases(placed, masters, prefix, listed, gate, gate_pin, other_net, on_net):
-    """Damage to a metal layout or its list of used spares."""
-    scale = int(placed["units"])
-    net_of = placed["net_of"]
-    wired = next(name for name in sorted(listed)
-                 if any(net_of.get((name, pin)) not in (None, other_net)
-                        for pin in masters[placed["components"][name]["master"]]["inputs"]))
-    wired_pin = next(pin for pin in masters[placed["components"][wired]["master"]]["inputs"]
-                     if net_of.get((wired, pin)) not in (None, other_net))
-    logic = next(name for name, component in sorted(placed["components"].items())
-                 if name not in listed and component["master"] == "sg13g2_nand2_1" and not name.startswith(prefix))
-
-    # A used flop whose chain link is joined around it
-    flops = {name for name, component in placed["components"].items() if component["master"].startswith("sg13g2_sdf")}
-    links = {name: next_link(placed, net_of.get((name, "Q")), flops, -1, set()) for name in set(listed) & flops}
-    flop, after = next((name, link) for name, link in sorted(links.items()) if link in flops)
-
-    def bypass(text):
-        text = on_net(after, "SCD", net_of[(flop, "SCD")])(text)
-        return alter(text, terminal(flop, "SCD"), "")
-
-    def dropped(entries):
-        del entries[wired]
-        return entries
-
-    def renamed(entries):
-        other = "sg13g2_nor2_1" if entries[wired]["master"] != "sg13g2_nor2_1" else "sg13g2_inv_1"
-        entries[wired] = dict(entries[wired], master=other)
-        return entries
-
-    def foreign(entries):
-        entries[logic] = {"master": "sg13g2_nand2_1", "group": 0, "function": "self-test",
-                          "connections": pin_nets(placed, masters, logic)}
-        return entries
-
-    return [
-        ("spare_list", "listed spare wired otherwise", "placed",
-         in_section("NETS", on_net(wired, wired_pin, other_net))),
-        ("spare_list", "listed master changed", "list", renamed),
-        ("spare_list", "logic cell listed", "list", foreign),
-        ("spare_unlisted", "used spare missing from list", "list", dropped),
-        ("spare_unlisted", "unlisted spare rewired", "placed",
-         in_section("NETS", on_net(gate, gate_pin, other_net))),
-        ("chains", "used spare flop off its chain", "placed", in_section("NETS", bypass)),
-        ("spare_kept", "used spare moved 10 um", "placed", move_components([wired], 10 * scale, 0)),
-    ]
-
-
-def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None, listed=None):
+def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None):
     """Alter copies of the DEFs and expect each rule to catch its fault."""
     with open(placed_path) as source:
         placed_text = source.read()
@@ -891,17 +776,20 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     inside_y = int(bank.group(3)) + 50 * scale
     first_row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", floorplan_text, re.M)
 
-    # Spare cells to damage: a flop and a gate of the first group that a metal
-    # change left unused
+    # Spare cells to damage: a flop, the clock gate and a logic gate of the
+    # first group
     groups = spare_groups(placed, settings, masters, [])
-    unused = [index for index, group in sorted(groups.items()) if not set(group["cells"]) & set(listed or ())]
-    if not unused:
-        raise RuntimeError("self-test: %s holds no unused spare group" % placed_path)
-    cells = sorted(groups[unused[0]]["cells"])
+    if not groups:
+        raise RuntimeError("self-test: %s holds no spare group" % placed_path)
+    first_group = groups[min(groups)]
+    cells = sorted(first_group["cells"])
+    clock_gate_master, clock_gate_pin = settings["spare_clock_gate"].split()
     flop = next(name for name in cells
                 if {"CLK", "SCD"} <= set(masters[placed["components"][name]["master"]]["inputs"]))
-    gate = next(name for name in cells if name != flop)
+    clock_gate = next(name for name in cells if placed["components"][name]["master"] == clock_gate_master)
+    gate = next(name for name in cells if name not in (flop, clock_gate))
     gate_master = masters[placed["components"][gate]["master"]]
+    tie_net = placed["net_of"][(first_group["ties"][0], settings["spare_tie_cell"].split()[1])]
     clock_net = placed["net_of"][("PIN", CLOCK_PORTS[0])]
     other_net = next(net for net in placed["nets"] if not net.startswith(prefix) and net != clock_net)
     spare_lines = r"^\s*-\s+%s\S+\s+[^;]*;\n" % re.escape(prefix)
@@ -939,6 +827,10 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
          in_section("NETS", lambda text: connect(text, gate, gate_master["outputs"][0], other_net))),
         ("spare_clock", "spare flop clock on %s" % CLOCK_PORTS[0], "placed",
          in_section("NETS", on_net(flop, "CLK", clock_net))),
+        ("spare_gate", "spare gate clock tied low", "placed",
+         in_section("NETS", on_net(clock_gate, clock_gate_pin, tie_net))),
+        ("spare_clock", "spare gate enable on the clock", "placed",
+         in_section("NETS", on_net(clock_gate, "GATE", placed["net_of"][(clock_gate, clock_gate_pin)]))),
         ("spare_scan", "spare flop on a chain", "placed",
          in_section("NETS", lambda text: alter(alter(text, terminal(flop, "SCD"), ""),
                                                r"\(\s*(?!%s)\S+\s+SCD\s*\)" % re.escape(prefix),
@@ -948,16 +840,16 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     ]
     if reference is not None:
         cases.append(("spare_kept", "spare flop moved 10 um", "placed", move_components([flop], 10 * scale, 0)))
-    if listed is not None:
-        cases += metal_cases(placed, masters, prefix, listed, gate, gate_master["inputs"][0], other_net, on_net)
+    if len(tree_nets(placed, masters, settings["spare_clock_port"])) > 1:
+        cases.append(("spare_gate", "spare gate clock on the root net", "placed",
+                      in_section("NETS", on_net(clock_gate, clock_gate_pin, clock_net))))
 
     missed = 0
     for rule, label, which, damage in cases:
         bad_placed = parse_def(damage(placed_text), masters["SITES"], placed_path) if which == "placed" else placed
         bad_floorplan = parse_def(damage(floorplan_text), masters["SITES"], floorplan_path) \
             if which == "floorplan" else floorplan
-        bad_listed = damage({name: dict(entry) for name, entry in listed.items()}) if which == "list" else listed
-        failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference, bad_listed)
+        failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference)
         caught = any(failure[0] == rule for failure in failures)
         print("self-test %-14s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
         missed += not caught
@@ -969,8 +861,6 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement, chains stitched")
     parser.add_argument("--reference", help="earlier DEF of the same layout, whose spare cells must stand unchanged")
-    parser.add_argument("--used", help="spares that a metal change uses, as it lists them; --reference is then the"
-                                       " final DEF that the change started from")
     parser.add_argument("--settings", default=SETTINGS, help="the flow's settings")
     parser.add_argument("--self-test", action="store_true",
                         help="alter copies of the DEFs and expect every rule to fail on them")
@@ -979,17 +869,14 @@ def main():
     try:
         settings = read_settings(arguments.settings)
         masters, layers = read_lef(settings["lef_files"].split())
-        if arguments.used and not arguments.reference:
-            raise ValueError("--used needs the starting layout as --reference")
-        listed = read_used(arguments.used) if arguments.used else None
         reference = read_def(arguments.reference, masters["SITES"]) if arguments.reference else None
         if arguments.self_test:
-            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers, reference, listed)
+            missed = self_test(arguments.floorplan, arguments.placed, settings, masters, layers, reference)
             print("FLOORPLAN SELF-TEST %s" % ("PASS" if missed == 0 else "FAIL"))
             return 1 if missed else 0
         floorplan = read_def(arguments.floorplan, masters["SITES"])
         placed = read_def(arguments.placed, masters["SITES"])
-        failures = run_checks(floorplan, placed, settings, masters, layers, reference, listed)
+        failures = run_checks(floorplan, placed, settings, masters, layers, reference)
     except (OSError, subprocess.SubprocessError, RuntimeError, KeyError, ValueError, AttributeError,
             StopIteration) as error:
         print("FLOORPLAN CHECK FAIL: cannot run: %s" % error)

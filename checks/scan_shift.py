@@ -36,10 +36,6 @@ def next_link(netlist, net, flops, chain_nets):
             if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master):
                 output = pins.get("X") or pins.get("Y")
                 queue.append((output, inversions + master.startswith("sg13g2_inv")))
-            # A spare NOR or XNOR with its other input tied low inverts, as a metal change uses it
-            elif pin == "A" and re.match(r"sg13g2_x?nor2_", master) \
-                    and netlist.driver.get(pins.get("B"), ("", ""))[1] == "L_LO":
-                queue.append((pins.get("Y"), inversions + 1))
         for port, target in netlist.aliases.items():
             if netlist.net_of(target) == net and port.startswith("scan_out"):
                 return port, inversions
@@ -52,21 +48,14 @@ def tied(netlist, net):
     return net is None or net.startswith("1'b") or netlist.driver.get(net, ("", ""))[1] in ("L_LO", "L_HI")
 
 
-def stitched(netlist, name):
-    """A spare flop that a metal change stitched: scan enable and scan input off the tie nets."""
-    pins = netlist.instances[name][1]
-    return not tied(netlist, pins.get("SCE")) and not tied(netlist, pins.get("SCD"))
-
-
 def scan_flops(netlist, prefix):
-    """Scan flops that belong on a chain, unused spare flops aside."""
-    return {name for name in netlist.masters(r"sg13g2_sdf") if not name.startswith(prefix) or stitched(netlist, name)}
+    """Scan flops that belong on a chain, spare flops aside."""
+    return {name for name in netlist.masters(r"sg13g2_sdf") if not name.startswith(prefix)}
 
 
 def trace_chains(netlist, prefix):
     flops = scan_flops(netlist, prefix)
     spare_flops = {name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix)}
-    unused = spare_flops - flops
     lengths = []
     on_chain = set()
     problems = []
@@ -88,18 +77,17 @@ def trace_chains(netlist, prefix):
 
         cells = {instance for net in chain_nets for instance, _ in netlist.loads.get(net, [])}
         cells |= {netlist.driver[net][0] for net in chain_nets if net in netlist.driver}
-        spares = sorted(cells & unused)
+        spares = sorted(cells & spare_flops)
         if spares:
-            problems.append("chain %d reaches %d unused spare flops, such as %s" % (chain, len(spares), spares[0]))
+            problems.append("chain %d reaches %d spare flops, such as %s" % (chain, len(spares), spares[0]))
     if len(on_chain) != len(flops):
         problems.append("%d of %d scan flops are on no chain" % (len(flops) - len(on_chain), len(flops)))
 
-    # A spare flop with a clock but a tied scan pin is a new register off the chains
-    clocked = sorted(name for name in unused if not tied(netlist, netlist.instances[name][1].get("CLK")))
+    # A clocked spare flop is a register off the chains
+    clocked = sorted(name for name in spare_flops if not tied(netlist, netlist.instances[name][1].get("CLK")))
     if clocked:
-        problems.append("%d spare flops have a clock but a tied scan enable or input, such as %s"
-                        % (len(clocked), clocked[0]))
-    return lengths, problems, (len(on_chain & spare_flops), len(unused))
+        problems.append("%d spare flops have a clock, such as %s" % (len(clocked), clocked[0]))
+    return lengths, problems, len(spare_flops)
 
 
 def simulate(command, netlist_path, lengths, work, log_name):
@@ -111,70 +99,23 @@ def simulate(command, netlist_path, lengths, work, log_name):
     return status == 0 and last_line(text) == "SCAN SHIFT PASS", text, log_path
 
 
-def spare_cases(netlist, prefix, lengths):
-    """Trace copies with a spare flop put on, stitched into and clocked beside chain 0."""
-    flops = scan_flops(netlist, prefix)
-    spares = sorted(name for name in netlist.masters(r"sg13g2_sdf") if name.startswith(prefix) and name not in flops)
-    first, _ = next_link(netlist, netlist.net_of("scan_in[0]"), flops, set())
-    first_pins = netlist.instances[first][1]
+def spare_cases(netlist, prefix):
+    """Trace copies with a spare flop put on chain 0 and one clocked beside it."""
+    spares = sorted(netlist.masters(r"sg13g2_sdf") & {name for name in netlist.instances if name.startswith(prefix)})
+    if len(spares) < 2:
+        raise ValueError("the netlist holds %d spare flops, the self-test needs two" % len(spares))
+    first, _ = next_link(netlist, netlist.net_of("scan_in[0]"), scan_flops(netlist, prefix), set())
     results = []
 
-    # An unused spare flop's scan input joins the net of scan_in[0]
     damaged = copy.deepcopy(netlist)
     damaged.connect(spares[0], "SCD", netlist.net_of("scan_in[0]"))
     caught = any(spares[0] in problem for problem in trace_chains(damaged, prefix)[1])
-    results.append(("unused spare flop on chain 0", "caught" if caught else "MISSED"))
-
-    # The same flop stitched in front of the first flop of chain 0 must lengthen it by one
-    damaged = copy.deepcopy(netlist)
-    for pin in ("SCD", "SCE", "CLK"):
-        damaged.connect(spares[0], pin, first_pins[pin])
-    damaged.connect(spares[0], "Q", "self_test_link")
-    damaged.connect(first, "SCD", "self_test_link")
-    traced, problems, _ = trace_chains(damaged, prefix)
-    results.append(("stitched spare flop", "traced" if not problems and traced[0] == lengths[0] + 1 else "MISSED"))
+    results.append(("spare flop on chain 0", "caught" if caught else "MISSED"))
 
     damaged = copy.deepcopy(netlist)
-    damaged.connect(spares[1], "CLK", first_pins["CLK"])
+    damaged.connect(spares[1], "CLK", netlist.instances[first][1]["CLK"])
     caught = any(spares[1] in problem for problem in trace_chains(damaged, prefix)[1])
     results.append(("clocked spare flop off the chains", "caught" if caught else "MISSED"))
-
-    # A spare NOR and a spare XNOR, each with its other input on a spare tie
-    # low, stitched in front of the first flop of chain 0, invert twice: the
-    # trace follows them and the chain keeps its length. With the XNOR's other
-    # input on a logic net instead, the pair is no inverter and the trace must
-    # stop there. A NOR alone leaves the chain inverted.
-    def free_gate(pattern, taken):
-        for name in sorted(netlist.masters(pattern)):
-            pins = netlist.instances[name][1]
-            if name.startswith(prefix) and name not in taken and tied(netlist, pins.get("B")) \
-                    and netlist.driver.get(pins.get("B"), ("", ""))[1] == "L_LO" and not pins.get("Y"):
-                return name
-        raise ValueError("no free spare %s for the self-test" % pattern)
-    nor = free_gate(r"sg13g2_nor2_", set())
-    xnor = free_gate(r"sg13g2_xnor2_", {nor})
-
-    def through_gates(gates, other_input=None):
-        damaged = copy.deepcopy(netlist)
-        net = first_pins["SCD"]
-        for index, gate in enumerate(gates):
-            damaged.connect(gate, "A", net)
-            net = "self_test_inverted_%d" % index
-            damaged.connect(gate, "Y", net)
-        if other_input:
-            damaged.connect(gates[-1], "B", other_input)
-        damaged.connect(first, "SCD", net)
-        return trace_chains(damaged, prefix)
-
-    traced, problems, _ = through_gates([nor, xnor])
-    results.append(("link through a spare NOR and XNOR on tie low",
-                    "traced" if not problems and traced[0] == lengths[0] else "MISSED"))
-    traced, problems, _ = through_gates([nor, xnor], other_input=first_pins["SCE"])
-    results.append(("link through a spare XNOR whose other input is the scan enable",
-                    "caught" if any("chain 0 ends" in problem for problem in problems) else "MISSED"))
-    traced, problems, _ = through_gates([nor])
-    results.append(("link through a spare NOR alone",
-                    "caught" if "chain 0 inverts" in problems else "MISSED"))
 
     for label, outcome in results:
         print("self-test: %s %s" % (label, outcome))
@@ -183,7 +124,7 @@ def spare_cases(netlist, prefix, lengths):
 
 def main():
     parser = check_arguments(__doc__, "cut the scan enable of one flop in a copy and expect the shift to fail,"
-                                      " and expect the trace to judge spare flops put on, into and beside a chain")
+                                      " and expect the trace to catch spare flops put on or clocked beside a chain")
     arguments = parser.parse_args()
 
     try:
@@ -191,7 +132,7 @@ def main():
         netlist = Netlist(arguments.netlist)
         lengths, problems, spares = trace_chains(netlist, prefix)
         print("chain lengths %s" % " ".join(str(length) for length in lengths))
-        print("spare flops on chains %d, left tied %d" % spares)
+        print("spare flops %d" % spares)
         for problem in problems:
             print("FAIL %s" % problem)
         netlist_path = os.path.abspath(arguments.netlist)
@@ -205,7 +146,7 @@ def main():
             netlist_path = broken_copy(tie_pin(netlist.text, link, "SCE", 0), arguments.work, "broken_chain.v")
             print("self-test: SCE of %s tied low" % link)
 
-            spares_judged = spare_cases(netlist, prefix, lengths)
+            spares_judged = spare_cases(netlist, prefix)
 
         log_name = "self_test.log" if arguments.self_test else "scan_shift.log"
         passed, text, log_path = simulate(arguments.simulate, netlist_path, lengths, arguments.work, log_name)

@@ -129,8 +129,12 @@ set spare_cells {
     sg13g2_a21oi_1   1
     sg13g2_buf_2     1
 }
-# Every spare input, clock pins included, is tied low
+# Every spare input is tied low but the clock gate's clock, which is a sink of
+# the clk_core tree. Spare flops keep a tied clock until a fix moves them to
+# their group's gated clock.
 set spare_tie_cell        {sg13g2_tielo L_LO}
+set spare_clock_gate      {sg13g2_slgcp_1 CLK}
+set spare_clock_port      clk_core
 set spare_tie_fanout      8
 set spare_group_rows      3
 # Manhattan distance from any logic cell to the centre of a group; groups are

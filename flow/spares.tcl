@@ -4,7 +4,9 @@
 # The groups go on a checkerboard lattice over the standard-cell rows after the
 # first global placement, fixed in place, so that the timing-driven placement
 # and every later legalization work around them. Each group's inputs are tied
-# low by tie cells of its own, and its outputs stay open.
+# low by tie cells of its own, and its outputs stay open. The clock gate's
+# clock input is the exception: it joins the clock net before the tree is
+# built, so that a later fix can clock new flops from a balanced gate.
 
 # ----------------------------------------------------------------------------
 # Standard-cell regions, by query
@@ -153,6 +155,16 @@ proc spare_input_pins {master} {
     return $pins
 }
 
+# Inputs that a tie cell holds, every one but the clock gate's clock
+proc spare_tied_pins {master} {
+    lassign $::spare_clock_gate gate_cell gate_clock_pin
+    set pins [spare_input_pins $master]
+    if {[$master getName] eq $gate_cell} {
+        set pins [lsearch -all -inline -not -exact $pins $gate_clock_pin]
+    }
+    return $pins
+}
+
 # Cells of a group, spares and ties, dealt into the rows so that the rows come
 # out of even length; returns {row_cells width} with cells as {name master}
 proc spare_group_plan {group} {
@@ -165,7 +177,7 @@ proc spare_group_plan {group} {
         set cell [regsub {^sg13g2_} [$master getName] ""]
         dict incr counts $cell
         lappend cells [list "$::spare_prefix${group}_${cell}_[expr {[dict get $counts $cell] - 1}]" $master]
-        incr inputs [llength [spare_input_pins $master]]
+        incr inputs [llength [spare_tied_pins $master]]
     }
     set ties [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
     for {set tie 0} {$tie < $ties} {incr tie} {
@@ -190,6 +202,8 @@ proc spare_group_plan {group} {
 proc spare_build_group {block group x y rows plan} {
     lassign $plan row_cells width
     lassign $::spare_tie_cell tie_cell tie_pin
+    lassign $::spare_clock_gate gate_cell gate_clock_pin
+    set clock_net [[$block findBTerm $::spare_clock_port] getNet]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set inputs {}
     set ties {}
@@ -217,7 +231,10 @@ proc spare_build_group {block group x y rows plan} {
                 continue
             }
             lappend spares $inst
-            foreach pin [spare_input_pins $master] {
+            if {[$master getName] eq $gate_cell} {
+                [$inst findITerm $gate_clock_pin] connect $clock_net
+            }
+            foreach pin [spare_tied_pins $master] {
                 lappend inputs [list [$inst findITerm $pin] [expr {$cell_x}] $row_y]
             }
         }
@@ -335,6 +352,7 @@ proc spare_place_groups {} {
 
     set group 0
     set built {}
+    set group_boxes {}
     set centres {}
     set lattice_row 0
     while {1} {
@@ -353,6 +371,7 @@ proc spare_place_groups {} {
             }
             lappend built {*}[spare_build_group $block $group $x $y $rows [spare_group_plan $group]]
             lappend keepouts [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+            lappend group_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
             lappend centres [list [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
             puts [format "spares: group %2d at %8.2f %8.2f um, lattice point %8.2f %8.2f um" $group \
                       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
@@ -404,6 +423,12 @@ proc spare_place_groups {} {
             set candidates [spare_candidates {*}[lreplace $candidate_args 1 1 $keepouts] \
                                 $fx $fy $cover $step 1]
         }
+        # A cell in the gap between two banks can lie beyond the cover of every
+        # row that the pin clearance leaves, so its group then stands in the gap
+        if {[llength $candidates] == 0} {
+            set candidates [spare_candidates {*}[lreplace $candidate_args 1 1 [concat $::spare_blocked $group_boxes]] \
+                                $fx $fy $cover $step 1]
+        }
         foreach candidate $candidates {
             lassign $candidate distance x y
             set gx [expr {$x + $width / 2}]
@@ -427,6 +452,7 @@ proc spare_place_groups {} {
         lassign $best x y
         lappend built {*}[spare_build_group $block $group $x $y $rows [spare_group_plan $group]]
         lappend keepouts [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        lappend group_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
         set gx [expr {$x + $width / 2}]
         set gy [expr {$y + $height / 2}]
         lappend centres [list $gx $gy]
