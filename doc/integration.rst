@@ -283,12 +283,13 @@ which carry the supplies. It changes Via1 to Via4 and Metal2 to Metal5, the laye
 which are the ones the chip's metal fix masks must hold. A spare input is freed by cutting its tie net on Metal2 or
 above, and a spare output, which is left open, is reached through a new Via1 on its pin.
 
-Every input of a spare is tied low, the clock pins included. A spare flop therefore has no clock and is no clock
-sink, since the clock tree was built from the clock ports, and it is on no scan chain, since its scan enable and
-scan input are tied low and the chains were stitched before the spares were placed. A fix that uses a spare flop
-connects its clock pin to a leaf net of the clock tree near the group, its reset pin to the block reset or high, and
-its scan enable to ``scan_en``. A flop added so is not on a chain and is not tested by scan. The spare clock gate is
-used the same way, with its test enable joined to ``scan_en``.
+Every input of a spare is tied low, the spare flops' clock pins included. A spare flop therefore has no clock and is
+no clock sink, and it is on no scan chain, since its scan enable and scan input are tied low and the chains were
+stitched before the spares were placed. Each group's clock gate is a sink of the built ``clk_core`` tree, balanced
+with the registers, with its enable and test enable tied low and its gated clock open. A fix that uses a spare flop
+connects its clock pin to the gated clock of its group's gate, the gate's enable to the fix's load condition and its
+test enable to ``scan_en``, the flop's reset pin to the block reset or high, and its scan enable to ``scan_en``. A
+flop added so is not on a chain and is not tested by scan.
 
 -------------------------------
 10 Metal revisions, releases 1.2 and 1.2.1

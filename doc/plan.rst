@@ -390,10 +390,13 @@ Group                                    18        279.4
 Every flop of the design is the scan flop with reset (the plain flops of the netlist are swapped for it), and a
 register without reset has its reset tied high, so the spare flop serves both. The 34 inputs of a group's 13 spares
 are tied low by the group's five tie cells, at most eight to a tie, which is the library's fanout limit. The clock
-pins of the spare flops and clock gate are tied low as well. A spare flop is then no clock sink, because the clock
-tree is built from the clock ports and never reaches it, and no scan cell, because its scan enable and scan input are
-tied and the spares are placed after the chains are stitched. A fix that uses one connects its clock and reset
-pins in metal. The register fix takes the flops of eight groups and the gates of about four.
+pins of the spare flops are tied low as well. A spare flop is then no clock sink and no scan cell, because its scan
+enable and scan input are tied and the spares are placed after the chains are stitched. The group's clock gate is a
+sink of the built ``clk_core`` tree, with its enable and test enable tied low and its gated clock open, so that the
+tree builder balances it with the registers (release 2.0). A fix then clocks its new flops from that gate, whose
+output has no other load, and never adds a ninth sink to a full leaf net. A fix that uses a spare flop connects its
+clock to the gate's output, its reset and, where it is to be on a chain, its scan pins in metal. A register fix of
+nine bits takes the flops of five groups and their gates.
 
 The distance from a logic cell to the nearest group sets the new wire of a fix, whose nets run from the logic to a
 spare and back. Transition binds first. The stepping's limit of 0.9 ns less 10% is 0.81 ns, which
