@@ -404,6 +404,20 @@ proc spare_place_groups {} {
             set candidates [spare_candidates {*}[lreplace $candidate_args 1 1 $keepouts] \
                                 $fx $fy $cover $step 1]
         }
+        # A cell in a narrow channel between banks may have no legal place
+        # within the cover. It then takes the nearest place within the full
+        # reach, and the floorplan check judges the distance after routing.
+        set beyond_cover 0
+        if {[llength $candidates] == 0} {
+            set beyond_cover 1
+            set candidates [spare_candidates {*}[lreplace $candidate_args 1 1 $keepouts] \
+                                $fx $fy $reach $step 1 1]
+            if {[llength $candidates]} {
+                puts [format "spares: no place within %.1f um of the logic cell at %.2f %.2f um, the nearest is %.1f um off" \
+                          [expr {double($cover) / $dbu}] [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] \
+                          [expr {double([lindex $candidates 0 0]) / $dbu}]]
+            }
+        }
         foreach candidate $candidates {
             lassign $candidate distance x y
             set gx [expr {$x + $width / 2}]
@@ -422,7 +436,7 @@ proc spare_place_groups {} {
         }
         if {$best eq ""} {
             error [format "spares: no legal place for a group within %.1f um of the logic cell at %.2f %.2f um" \
-                       [expr {double($cover) / $dbu}] [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]]
+                       [expr {double($reach) / $dbu}] [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]]
         }
         lassign $best x y
         lappend built {*}[spare_build_group $block $group $x $y $rows [spare_group_plan $group]]
@@ -436,6 +450,9 @@ proc spare_place_groups {} {
             lappend updated [expr {min($distance, abs($cx - $gx) + abs($cy - $gy))}]
         }
         set nearest $updated
+        if {$beyond_cover} {
+            lset nearest $farthest_index 0
+        }
         puts [format "spares: group %2d at %8.2f %8.2f um, for %d logic cells beyond %.1f um" $group \
                   [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $best_count [expr {double($cover) / $dbu}]]
         incr group
