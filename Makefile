@@ -680,6 +680,29 @@ feed-points-check:
 	python3 scripts/feed_points.py --def $(FEED_DEF) --out $(FEED_POINTS) --check
 
 # ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Standard-cell power by unit and class at the typical corner, from a routed
+# revision and its sign-off run (BREAKDOWN_LAYOUT=build/eco and
+# BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_DIR) for the stepping). The power script
+# runs in OpenROAD, as sign-off's power check does, because the layout tool
+# gave sg13g2_sdfrbpq_1 28% less internal power for the same pin activity and
+# slews.
+BREAKDOWN_LAYOUT  ?= $(FLOW_DIR)
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_DIR)
+BREAKDOWN_DIR     ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_LAYOUT)/final.v --def $(BREAKDOWN_LAYOUT)/final.def \
+		--spef $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef --report $(BREAKDOWN_SIGNOFF)/report.json \
+		--work $(BREAKDOWN_DIR)/work --out $(BREAKDOWN_DIR) \
+		--simulate '$(call simulate_netlist,linlithgow_bf_tb)' --window '$(ACTIVITY_WINDOW)' \
+		--power 'openroad -exit -no_splash -threads $(THREADS) -log {log} scripts/power_breakdown.tcl'
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 
