@@ -37,41 +37,3 @@ linlithgow_bf_eco,setup_slack_ns,0.740459
 linlithgow_bf_eco,synth_cells,35925
 linlithgow_bf_eco,timed_endpoints,30857
 linlithgow_bf_eco,wire_length_um,2.94711e+06
-linlithgow_bf_eco_metal,bench_frame_cycles,512
-linlithgow_bf_eco_metal,bench_idle_end_ns,65543.7
-linlithgow_bf_eco_metal,bench_idle_start_ns,48634.1
-linlithgow_bf_eco_metal,bench_latency_cycles,22
-linlithgow_bf_eco_metal,bench_load_end_ns,43767
-linlithgow_bf_eco_metal,bench_load_start_ns,5572.28
-linlithgow_bf_eco_metal,cell_area_um2,860922
-linlithgow_bf_eco_metal,core_area_um2,3.78926e+06
-linlithgow_bf_eco_metal,die_area_um2,3.87513e+06
-linlithgow_bf_eco_metal,excepted_endpoints,222
-linlithgow_bf_eco_metal,exceptions,15
-linlithgow_bf_eco_metal,hold_slack_ns,0.069283
-linlithgow_bf_eco_metal,max_delays_ns,8
-linlithgow_bf_eco_metal,period_ns,8.333
-linlithgow_bf_eco_metal,power_mw,130.14
-linlithgow_bf_eco_metal,setup_slack_ns,0.742713
-linlithgow_bf_eco_metal,synth_cells,36100
-linlithgow_bf_eco_metal,timed_endpoints,30958
-linlithgow_bf_eco_metal,wire_length_um,2.9998e+06
-linlithgow_bf_metal,bench_frame_cycles,512
-linlithgow_bf_metal,bench_idle_end_ns,65543.7
-linlithgow_bf_metal,bench_idle_start_ns,48634.1
-linlithgow_bf_metal,bench_latency_cycles,22
-linlithgow_bf_metal,bench_load_end_ns,43767
-linlithgow_bf_metal,bench_load_start_ns,5572.28
-linlithgow_bf_metal,cell_area_um2,860191
-linlithgow_bf_metal,core_area_um2,3.78926e+06
-linlithgow_bf_metal,die_area_um2,3.87513e+06
-linlithgow_bf_metal,excepted_endpoints,222
-linlithgow_bf_metal,exceptions,15
-linlithgow_bf_metal,hold_slack_ns,0.049128
-linlithgow_bf_metal,max_delays_ns,8
-linlithgow_bf_metal,period_ns,8.333
-linlithgow_bf_metal,power_mw,130.092
-linlithgow_bf_metal,setup_slack_ns,0.74224
-linlithgow_bf_metal,synth_cells,36100
-linlithgow_bf_metal,timed_endpoints,30958
-linlithgow_bf_metal,wire_length_um,3.00002e+06
