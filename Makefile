@@ -46,7 +46,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts route final gds report picture spare-map formal equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture spare-map formal formal-units equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
 
 all: place
 
@@ -191,6 +191,11 @@ equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
 	formal/run.sh
+
+# Units changed for power against release 2.0's start, and a faulty copy of each
+formal-units:
+	formal/unit_equivalence.sh
+	formal/unit_equivalence.sh --mutate
 
 # The metal levels are not placed in CI, so their patched synthesis netlist
 # stands in

@@ -45,6 +45,8 @@ module register_file (
     logic              range_start_clk;
     logic [2:0][2:0]   drop_events;
     logic [2:0][15:0]  drop_counts;
+    logic              counter_load;
+    logic              counter_clk;
 
     assign write_strobe = access_valid & access_write;
 
@@ -107,6 +109,16 @@ module register_file (
     assign drop_events[1] = fifo_drops;
     assign drop_events[2] = {2'b00, frame_drop};
 
+    // Counter clock gate
+    assign counter_load = write_strobe | (|peak_drops) | (|fifo_drops) | frame_drop;
+
+    clock_gate u_counter_gate (
+        .clk        (clk),
+        .enable     (counter_load),
+        .test_enable(scan_en),
+        .gated_clk  (counter_clk)
+    );
+
     // Saturating count, cleared by any write
     // An event in the cycle of the clearing write is lost.
     for (genvar i = 0; i < 3; i++) begin : gen_counter
@@ -116,7 +128,7 @@ module register_file (
         assign counter_clear = write_strobe & (access_address == ADDRESS_PEAK_DROPS + 4'(i));
         assign counter_sum   = {1'b0, drop_counts[i]} + 17'(drop_events[i]);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge counter_clk or negedge rst_n) begin
             if (!rst_n) begin
                 drop_counts[i] <= '0;
             end else if (counter_clear) begin

@@ -112,18 +112,44 @@ module spectra_writer (
         end
     end
 
-    // Chirp tag
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------------
+    // Chirp tag and frame set
+    // ------------------------------------------------------------------------
+
+    // These registers change only at a chirp start or at the end of a frame,
+    // so they share a gate that opens for those beats alone.
+    logic tag_load;
+    logic tag_clk;
+
+    assign tag_load = (beat_valid & beat_chirp_start) | frame_last;
+
+    clock_gate u_tag_gate (
+        .clk        (clk),
+        .enable     (tag_load),
+        .test_enable(scan_en),
+        .gated_clk  (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
             chirp_count <= 11'd0;
-        end else if (beat_valid & beat_chirp_start) begin
-            chirp_count <= chirp_count + 11'd1;
+            frame_set <= 1'b0;
+        end else begin
+            if (beat_valid & beat_chirp_start) begin
+                chirp_count <= chirp_count + 11'd1;
+            end
+            if (frame_last) begin
+                frame_set <= write_set;
+            end
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tag_clk) begin
         if (frame_start) begin
             current_tag <= chirp_count;
+        end
+        if (frame_last) begin
+            frame_tag <= current_tag;
         end
     end
 
@@ -144,19 +170,9 @@ module spectra_writer (
         if (!rst_n) begin
             frame_done <= 1'b0;
             frame_drop <= 1'b0;
-            frame_set <= 1'b0;
         end else begin
             frame_done <= frame_last;
             frame_drop <= drop;
-            if (frame_last) begin
-                frame_set <= write_set;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (frame_last) begin
-            frame_tag <= current_tag;
         end
     end
 
