@@ -34,7 +34,7 @@ LAYOUT_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=
 	RESULTS_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim function floorplan place cts route final gds report picture spare-map formal equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
+.PHONY: all synth sim function floorplan place cts route final gds report picture spare-map formal formal-units equiv equiv-synth equiv-final equiv-eco equiv-eco-base floorplan-check early counts ci clean
 
 all: place
 
@@ -207,6 +207,12 @@ equiv-release-start-broken:
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
 	formal/run.sh
+
+# Units changed for power against release 2.0's start, and a faulty copy of each
+.PHONY: formal-units
+formal-units:
+	formal/unit_equivalence.sh
+	formal/unit_equivalence.sh --mutate
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
