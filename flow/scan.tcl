@@ -282,9 +282,11 @@ proc scan_enable_tree {} {
     set buffer_master [[ord::get_db] findMaster $::scan_enable_buffer]
     set root [[$block findBTerm $::scan_enable_port] getNet]
 
-    # Start below the port buffer, if there is one
+    # Start below the port buffer, if there is one. Placement's repair may
+    # leave an inverter there instead, whose loads sit behind a second one.
     set loads [scan_inputs $root]
-    if {[llength $loads] == 1 && [scan_single_input [[lindex $loads 0] getInst]] ne ""} {
+    if {[llength $loads] == 1 && [scan_single_input [[lindex $loads 0] getInst]] ne ""
+            && ![string match *_inv_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set root [scan_output_net [[lindex $loads 0] getInst]]
     }
 
