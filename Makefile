@@ -208,6 +208,13 @@ equiv-release-start-broken:
 formal:
 	formal/run.sh
 
+# The running-sum CFAR beam against the start's shift-register beam, and a
+# copy with a wrong tap that must fail
+.PHONY: formal-cfar
+formal-cfar: $(START_SOURCE)/design.json
+	CFAR_REFERENCE=$(START_SOURCE)/rtl/cfar_beam.sv formal/cfar_running_sum/run.sh
+	CFAR_REFERENCE=$(START_SOURCE)/rtl/cfar_beam.sv formal/cfar_running_sum/run.sh --mutate
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)

@@ -319,6 +319,7 @@ module linlithgow_bf #(
     for (genvar k = 0; k < 8; k++) begin : gen_cfar
         cfar_beam u_cfar_beam (
             .clk                (clk_core),
+            .rst_n              (core_reset_n),
             .scan_en            (scan_en),
             .in_valid           (magnitude_valid),
             .in_magnitude       (magnitudes[19*k +: 19]),
