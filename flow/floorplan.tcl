@@ -61,6 +61,9 @@ if {[llength $banks] != 16} {
 set core_area   [expr {($cell_area + $bank_area) / $core_utilization}]
 set core_width  [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

@@ -44,6 +44,10 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 set core_utilization  0.53
 set core_aspect       1.4
+# The core keeps release 2.0's start outline, which 53% gave for the range
+# start RTL, because the module's footprint and thermal budget are fixed. The
+# power changes add about 2,000 cells, which take the floorplan to about 54%.
+set core_size         {2305.92 1648.08}
 # Margins keep the core on the site, row and track grids
 set core_margin_x     10.08
 set core_margin_y     11.34
