@@ -111,7 +111,9 @@ set scan_enable_fanout    8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density         0.60
+# Denser placement shortens the data nets, whose switching and repair
+# buffers took 16.5 and 6.7 mW of the workload's power (run power_3)
+set place_density         0.65
 set place_seed            1
 
 # ----------------------------------------------------------------------------
