@@ -187,6 +187,60 @@ from that review, and the table gives them in the same form.
      - The table of the change's cells in the specification, and sign-off's ``electrical`` fanout check of both
        metal levels.
 
+1.2 Release 2.0
+~~~~~~~~~~~~~~~
+
+The power recovery of release 2.0 (specification section 16) was reviewed against the requirements, the plan's
+section on the release and the start's layouts, with cases worked through for the base, the stepping and later metal
+fixes. P1 to P5 come from that review, and the table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Sizing and clock changes judged only at the base's limits use up the stepping's ECO budget. Downsized
+       drivers whose nets end between 0.9 and 1.2 ns pass the base and must be mended by the ECO, and a clock change
+       that clocks the banks 31 ps later than their address registers turns the base's hold at 40 ps into misses at
+       60 ps on up to 704 bank inputs.
+     - serious
+     - Every lever is judged at 0.9 ns and 60 ps as well. Each candidate layout gets the stepping's ECO, with its
+       touched instances and hold-cell area recorded beside its power. Power recovery by sizing was tried at a
+       transition limit of 0.72 ns and gave nothing, so no sizing lever was kept.
+     - The ECO budget check on each candidate of runs power_1 and power_3 and on the release, and the stepping's
+       sign-off (run signoff_12).
+   * - P2
+     - Full leaf nets leave a later metal fix nowhere to clock its flops. With the leaves filled to 8 sinks, a fix
+       that joins one gives a fanout of 9, which metal alone cannot mend.
+     - serious
+     - Each spare group's clock gate is a sink of the built tree, with its enables tied low and its output open.
+     - The floorplan check's rule, with a self-test case of a gate off the tree that must fail, and the clock check,
+       which counts the gates the clock reaches and includes them in insertion and skew.
+   * - P3
+     - A clock change that leaves the bank clock pins slow passes sign-off's register clock slew bar but not the
+       bank hold figures, which take 0.2 ns.
+     - moderate
+     - The bank clock pins' slew is held at 0.2 ns at the slow corner.
+     - The clock check on both revisions, which fails above 0.2 ns and has a self-test case of a bank clock behind a
+       loaded small buffer.
+   * - P4
+     - The running sum needs four adders a beam, not three, so it removes 24 of the 56 adders.
+     - minor
+     - Counted as four adders a beam.
+     - The CFAR beam's RTL and run power_2.
+   * - P5
+     - The idle bar falls with full load, and zero-delay activity leaves out the glitches that a removed register
+       adds or a shallower adder tree removes.
+     - minor
+     - The idle window is broken down as well, and the records name the levers that change logic depth.
+     - The idle power check, ``make power-breakdown`` in runs signoff_11 and signoff_12, and runs power_2 and
+       power_3.
+
 -------------------------
 2 Checked without a fault
 -------------------------

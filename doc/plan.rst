@@ -68,7 +68,8 @@ Mode       ``clk_core``  ``clk_cfg``          Case analysis                     
 
 Each clock domain has an active-low reset. A reset is asserted asynchronously and released through a
 two-stage ``reset_synchronizer`` in its domain. In ``test_mode`` the synchronizer is bypassed, so the tester drives
-the reset directly. Only control state is reset. Datapath registers are qualified by valid flags and have no reset.
+the reset directly. Only control state is reset. Datapath registers are qualified by valid flags and have no reset, except the CFAR
+windows and running sums, which the core reset clears so that each sum agrees with its window.
 What each reset clears, and how the register port behaves across resets, is specified in the Linlithgow-BF Port and
 Register Interface, section 6.
 
@@ -211,7 +212,10 @@ Beam k leaves in bits 40k+39 to 40k, with I in the low 20 bits and Q in the high
 
 The magnitude is m = max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), a 19-bit unsigned value. Bins 5 to 506 are
 tested, and the other bins give no detection. For beam k and bin b the reference sum S is the 22-bit sum of the
-magnitudes of bins b-5 to b-2 and b+2 to b+5. The cell is a detection when both of the following hold:
+magnitudes of bins b-5 to b-2 and b+2 to b+5. Each beam keeps the window's cells in a ring of ten entries, one of
+which takes each bin, and keeps S as a running sum that adds the two cells entering the reference set and
+subtracts the two leaving it, so four adders serve a beam. The core reset clears the ring and the sum together. The
+cell is a detection when both of the following hold:
 
 - 128 m > CFAR_SCALE x max(S, NOISE_FLOOR), with the 8-bit scale in 4.4 format,
 - m >= MAGNITUDE_THRESHOLD.
@@ -266,7 +270,9 @@ first stage of a synchronizer. ``scan_en`` is driven by a separate buffer tree. 
 
 Clock gates (``sg13g2_slgcp_1`` behind ``clock_gate``, test enable on ``scan_en``) serve each pipeline stage group
 of a unit, each bank's capture register, each interpolator, the FIFO write groups and the configuration registers.
-Valid flags, state machines, counters and synchronizers stay ungated. At least 90% of the flops sit behind gates.
+Each CFAR window entry has a gate of its own, which opens for the bin that it takes. The drop counters open
+their gate only on a register write or a drop, and the writer's chirp count and tags on a chirp's first beat or a
+frame's last. Valid flags, state machines, the other counters and synchronizers stay ungated. At least 90% of the flops sit behind gates.
 No spectra arrive during scan flyback and eye-safety off time, and the idle standard-cell power is then that of the
 ungated trunk, the gates, the ungated flops and leakage. It is estimated at about 7% of full load, and is to be
 measured from the load and idle windows of the workload run.
@@ -733,25 +739,24 @@ Hold and delay cells, area share  --                2.77%
 Nets rerouted                     --                123
 ================================  ================  ================
 
-------------------------------------
-15 Release 1.2: range start register
-------------------------------------
+-------------------------
+15 Range start register
+-------------------------
 
 15.1 Function
 ~~~~~~~~~~~~~
 
-Release 1.2 adds RANGE_START at word 8 to both revisions of release 1.1 by a change of metal and vias only, so that
-the point-cloud packer is spared the near-range detections of the receive window and the housing. Its behaviour at
-the ports is given in the Linlithgow-BF Port and Register Interface, section 4.4. Every cell of release 1.1, fill
-included, keeps its master, place and orientation. Record format, latency (22 cycles) and ``frame_cycles`` (512)
-do not change.
+RANGE_START at word 8 spares the point-cloud packer the near-range detections of the receive window and the
+housing. Its behaviour at the ports is given in the Linlithgow-BF Port and Register Interface, section 4.4. Record
+format, latency (22 cycles) and ``frame_cycles`` (512) do not change. Releases 1.2 and 1.2.1 added the register to
+both revisions of release 1.1 by a change of metal and vias only, on the spare cells, and their specification at
+commit d50e2b4 describes that change, its stage and its two metal levels. Release 2.0 holds it in the RTL and lays
+both revisions out again.
 
 15.2 RTL
 ~~~~~~~~
 
-The RTL change is small and is kept apart from the frozen RTL, as a patch that ``make`` applies to a copy of the
-sources together with the model, testbench and case changes. The levels of release 1.1 keep rebuilding from the
-unpatched sources.
+The register takes two units of the RTL.
 
 - ``register_file`` holds the 9-bit register behind a clock gate of its own, enabled by a write to word 8, reset by
   the core reset, and read back through the read multiplexer.
@@ -761,124 +766,5 @@ unpatched sources.
   the next frame's copy, is judged with its own frame's value (review item M1). The copy has no reset, which is
   harmless because result valid is reset and the copy is loaded before the first comparison of every frame.
 
-The patched RTL is synthesized as release 1.1 is, and that netlist is the metal levels' synthesis netlist.
-
-15.3 Mapping onto the spare cells
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change is described once more as logic between release 1.1's nets (the change description), with the register
-and copy flops and their clock gates written as spare cells, and synthesis maps the rest onto the ten functions
-that a spare group holds. Its inputs are the outputs of the bridge's access registers, the CFAR's sum bin
-registers, the enable of the CFAR's settings gate and the data pins of the read data and result valid registers,
-whose old nets become inputs of the change.
-
-- Each used group's own clock gate clocks only its two flops (review item M2). Its clock joins a ``clk_core`` tree
-  net with fewer than 8 sinks near the group, and its test enable joins ``scan_en``. The five register gates take
-  the word 8 write enable through a group buffer, and the five copy gates take the settings enable.
-- A group holds one AND-OR gate, and the read multiplexer's last gates are weak (``nand4_1``), so the read-back of
-  four bits uses the functions of one group in four forms: a21oi with an inverter, nand2 with xnor2 (word 8 reads 0
-  from release 1.1's multiplexer), inverter and nor2 into o21ai, and a22oi with a nand2 as inverter.
-- The register flops take the core reset, and the copy flops a high reset from a release 1.1 tie-high net.
-- Every net keeps a fanout of 8 at most, and the AND at result valid takes two cells (review item M5).
-
-The layout stage assigns each cell to a free spare of its function. Cells go first to the spare nearest their
-place in a relaxation from the tap pins, and are then moved to free spares or swapped with cells of their
-function while the summed net length falls, each net weighed by its length over its driver's reach and each
-micron past that reach counted ten times. A driver's reach is the wire that brings its slowest output edge to the
-slew target below at the slow corner, with 8 fF of pins and the 0.165 fF/um that sign-off extracts, less 15% for
-routes longer than the pins' span. The reaches, in um, are listed below.
-
-=====================  ======  ========================================================
-Driver                 Reach   Cells
-=====================  ======  ========================================================
-``buf_2``              1090    group buffer
-``sdfrbpq_1``, inv_1   515     register and copy flops, inverters
-``nand2_1``            332
-``nor2_1``, ``xnor2``  220
-a21oi, a22oi           210
-``o21ai_1``            174
-``nand4_1``            135     release 1.1's read multiplexer, whose nets already carry
-                               their own wire
-=====================  ======  ========================================================
-
-The pins are then joined in an order that keeps the group buffers for the nets that need them.
-
-1. Each spare gate's clock joins a net of the ``clk_core`` tree, at any level below the root, with fewer than 8
-   sinks, no other spare gate, and a pin within 500 um. The new flops are aimed 0.15 ns above the earliest of
-   release 1.1's ``clk_core`` sinks, inside their window. Arrivals come from release 1.1's own extraction: a gate
-   adds 0.19 ns, its wire slows the net's driver by an amount set by the driver's strength, and each pair of free
-   inverting spares of the gate's group (inverters, and NORs and XNORs with their other input left on the group's
-   tie) between the gate and its flops adds 0.20 ns. Of the nets within reach, the gate takes the one that brings
-   its flops nearest the aim with the pairs that its group can make, and one whose flops would come within
-   0.05 ns of release 1.1's latest sink only where no other serves. The copy flops take their high reset from a
-   release 1.1 tie-high net.
-2. The scan links are cut (section 15.4).
-3. A group buffer near the driver takes the new loads of any touched net whose slew, estimated from the
-   placement, passes 0.9 ns; the estimate reads the routed slew 1.3 to 1.6 times too high, and the buffers left
-   are given out after routing (step 6).
-4. The scan enable and core reset pins join nets of their trees with room within 250 um. Those trees are full
-   nearly everywhere, so elsewhere a group buffer takes over one load of a tree net and drives it with the new
-   pins; of every such load and free buffer, the one whose wires weigh least against the reach of the tree net's
-   driver and of the buffer is taken.
-5. The change's nets whose pins span more than 200 um are routed with twice the spacing on every layer, which
-   keeps the neighbouring tracks free and the coupling low, and the touched nets are routed from Metal2 up and
-   extracted.
-6. The new flops' arrival is measured on that extraction, and a gate whose flops still come more than half a
-   pair before the aim takes one more pair. Then every touched net over 0.68 ns in the flow's extraction (which
-   reads 0.89 to 0.93 of sign-off's slew) gives its new loads to the free group buffer nearest its driver within
-   250 um, or, where its driver is weaker than an inverter, to two free inverting spares beside the driver, and is
-   routed again.
-7. Hold is mended (section 15.4).
-
-A spare tie net that has lost every load, before routing or in hold mending, is removed and its tie output left
-open, like the other spare outputs.
-
-Release 1.2.1 lays the same change out again with steps 1, 5 and 6 and the branch choice of step 4, which release
-1.2 made from the placement's estimate alone.
-
-15.4 Scan
-~~~~~~~~~
-
-Each used group's two flops are passed into a ``clk_core`` chain link in metal, by cutting one link from a chain
-flop's output to the next one's scan input (review item M3). Of the links within 250 um of the group, the nearest
-whose next flop is clocked no later than the new flops' predicted arrival (release 1.1's extraction) is cut, and
-where none is, the one with the most margin.
-After routing, a scan or data input that the change joined and that keeps less than the flow's 0.14 ns of hold is
-given a free group buffer, or else two free inverting spares, within 250 um in front, and the nets are routed
-again.
-
-15.5 Cells of the change
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Both metal revisions use the same spares. The first table lists every cell of the change with its function, the
-spare it uses, its group and the nets its pins join in the base's metal revision, and the second the spares of each
-type that remain.
-
-.. include:: range_start_cells.rst
-
-15.6 Layers and levels
-~~~~~~~~~~~~~~~~~~~~~~
-
-The change may alter Via1 to Via4 and Metal2 to Metal5. Metal1, TopVia1 and TopMetal1 are held, and the router
-routes the touched nets from Metal2 up. Two levels sign the change off with the limits of the revision they start
-from.
-
-============================  =================================  ==========================
-Level                         Start                              Limits
-============================  =================================  ==========================
-``linlithgow_bf_metal``       routed base of release 1.1         those of ``linlithgow_bf``
-``linlithgow_bf_eco_metal``   routed stepping of release 1.1     those of ``linlithgow_bf_eco``
-============================  =================================  ==========================
-
-Each level's [frozen] table keeps the ports, pins, pin order, outline, base layers and clock tree of its start
-DEF, and the layers Metal1, TopVia1 and TopMetal1. The spare cells that the change connects join the clock tree
-and are excepted by the pattern ``spare_*``, which also covers the spare tie nets that the change empties. A net
-that the change connects or routes again gains or loses Via1 cuts, whose Metal1 enclosures land on release 1.1's
-Metal1 pins; sign-off's layer comparison prints each such net. Those nets are listed by name in an exception file
-that each level's configuration includes, which ``make frozen-except`` writes from the start and changed DEFs and
-which is committed. Every other net's Metal1 stays judged, and sign-off fails a listed name that matches no change.
-The project's layer check compares the merged masks of each metal GDS with release 1.1's as well: Metal1, TopVia1
-and TopMetal1 must be unchanged (``make metal-checks``).
-
-Before the change, ``make`` compares each rebuilt start DEF with the committed checksum of release 1.1's, because a
-metal fix holds only on the released base layers.
+Synthesis keeps the register behind its own gate and the copy in the CFAR control's settings group, and both are on
+the scan chains, which stay balanced (chains 0 to 7 of 923 or 924 flops in release 2.0).
