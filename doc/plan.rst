@@ -431,9 +431,11 @@ groups. Each lattice point takes the nearest legal place within half that distan
 halo, in the 20 um of rows beside a bank's pin edge or in a gap between banks, with the same 20 um beyond the gap's
 ends, because the congestion map of release 1.0 (run signoff_5) shows the write and read rotator wiring there. The
 bank array leaves logic in the channels and columns that no lattice point reaches. For each such cluster, a further
-group goes where it reaches the most of the cluster's cells.
+group goes where it reaches the most of the cluster's cells. A cell in a gap between banks that no free row within
+the reach serves takes a group in the gap itself, which happened once in release 2.0 (between banks B1 and B2).
 
-The routed base of release 1.1 has 53 groups (38 on the lattice), 689 spare cells and 265 ties, in 14,809 um^2.
+The routed base of release 2.0 has 51 groups (38 on the lattice), 663 spare cells and 255 ties, in 14,250 um^2,
+1.6% of the standard-cell area, where release 1.1 had 53 groups, 689 spare cells and 265 ties, in 14,809 um^2.
 This is 1.7% of the standard-cell area after routing (860,191 um^2, the spares included), within the usual 1 to
 2%. The count follows from the reach, and the group's size from the register fix. The core is kept, because the rows
 have room and a larger core would push the die towards its area goal, so utilization after routing rises from
@@ -469,7 +471,10 @@ more, which leaves the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 
 the south takes the rest. The area open to standard cells is then about 2.5 mm^2 for 0.73 mm^2 of cells. The
 floorplan also counts the buffers of the synthesized netlist and snaps the rows to the site grid, so the routed
 runs have a slightly larger core (section 13). Hold cells, clock buffers and repair buffers are added after
-placement, so the 53% holds at the floorplan.
+placement, so the 53% holds at the floorplan. Release 2.0 keeps the core of its start (2,305.92 x 1,648.08 um, die
+2,326.08 x 1,670.76 um), which 53% gave for the RTL with the range start, because the module's footprint is fixed.
+The CFAR rings' cells then take the floorplan's utilization to 53.9%, within the 2 points that the floorplan check
+allows.
 
 11.2 Channels
 ~~~~~~~~~~~~~
@@ -768,3 +773,93 @@ The register takes two units of the RTL.
 
 Synthesis keeps the register behind its own gate and the copy in the CFAR control's settings group, and both are on
 the scan chains, which stay balanced (chains 0 to 7 of 923 or 924 flops in release 2.0).
+
+----------
+16 Power
+----------
+
+16.1 Aim
+~~~~~~~~
+
+Sign-off's workload power (``power_mw``, typical corner, ``test=workload``) is the release's power figure. The banks
+take 63.3 mW in every release, because eight banks are written and eight read on every clock at full load, which the
+256-bit input and output flow sets. Release 2.0 aims at a ``power_mw`` of at most 123.0 mW on the base, which asks
+the standard cells for at most 59.7 mW, 10% below release 1.2.1's 66.6 mW. The aim is the project's own and is not
+a sign-off limit. Idle standard-cell power stays at most 15% of full load, setup slack at the slow corner keeps at
+least 0.2 ns for the stepping's ECO and later metal fixes, and every other target keeps its limit.
+
+16.2 Start
+~~~~~~~~~~
+
+The start of release 2.0 is commit e4acbd7, with the range start in the RTL and release 1.1's flow (run
+signoff_11). ``make power-breakdown`` splits its standard-cell power by unit and by class, from the workload's load
+window on the routed netlist at the typical corner with sign-off's parasitics. The clock tree class holds the clock
+cells and the switching of every clock net, gated ones included. The flop clock class is each flop's power with its
+clock running less that with its clock stopped, its outputs held still both times, about 32.7 fJ a clock for a
+flop that loads every cycle. The table gives the classes of the start's base, in mW.
+
+=====================  ===========  ===========
+Class                  Start        Release 2.0
+=====================  ===========  ===========
+Clock tree and nets    12.48        {BD_CK}
+Clock gates            0.26         {BD_CG}
+Flop clock pins        19.93        {BD_FC}
+Flops, other           12.81        {BD_FO}
+Combinational cells    4.98         {BD_LO}
+Data net switching     16.03        {BD_DN}
+Leakage                0.01         {BD_LK}
+Total                  66.50        {BD_TO}
+Sign-off's figure      67.06        {SC_B}
+=====================  ===========  ===========
+
+The breakdown reads about 0.9% below sign-off, all of it in the banks' capture registers, whose input slews
+differ between sign-off's bank model and the kit's. Its units, in mW, are given in the next table.
+
+=====================  ===========  ===========
+Unit                   Start        Release 2.0
+=====================  ===========  ===========
+CFAR beams (8)         15.97        {BU_CF}
+Spatial FFT            13.69        {BU_FF}
+Clock buffers          12.41        {BU_CB}
+Bank pairs (8)         6.34         {BU_BK}
+Repair buffers         5.91         {BU_RB}
+Read rotator           3.83         {BU_RR}
+Spectra writer         2.56         {BU_SW}
+Magnitude              2.38         {BU_MG}
+Hold buffers           0.71         {BU_HB}
+Register file          0.25         {BU_RF}
+Other                  2.45         {BU_OT}
+=====================  ===========  ===========
+
+16.3 Levers
+~~~~~~~~~~~
+
+Each lever was taken where the start's breakdown shows the power, and measured on a routed layout with the same
+workload. The table gives the change of ``power_mw`` that each made where it was measured, in the runs named.
+
+==========================================  ==============================================  ==========  ========
+Lever                                       Reason in the start's breakdown                 Change      Run
+==========================================  ==============================================  ==========  ========
+CFAR window as a ring of ten gated entries  CFAR flop clock pins 8.30 mW, 190 window flops  -7.1 mW    power_2
+with a running reference sum                clocked a bin per beam
+Drop counters and writer tags behind event  register file 0.24 mW and writer 0.16 mW of     -0.4 mW    power_2
+gates                                       clocks every cycle
+Clock leaves of up to 150 um, filled to 8   1,732 leaf buffers, 4.2 sinks each, 7.8 mW      -1.1 mW    power_1
+Spare clock gates on the tree (P2)          none (a rule for later fixes)                   +1.2 mW    power_1
+Start outline kept                          none (the die area goal)                        +0.5 mW    power_3
+Placement density 0.65                      data nets 16.5 mW, repair buffers 6.7 mW        -1.2 mW    power_3
+Power recovery by sizing                    combinational cells 5.0 mW                      none       power_1
+Clock nets at twice the spacing             clock wire 200,000 um                           -0.1 mW    power_1
+==========================================  ==============================================  ==========  ========
+
+The last two were not kept. The CFAR ring's ten-input selects and its running sum's adders change the beams' logic
+depth, so the glitches that the zero-delay activity leaves out differ there between the start and release 2.0. The
+event gates change no logic depth.
+
+16.4 Release 2.0
+~~~~~~~~~~~~~~~~
+
+Run signoff_12 gave ``power_mw`` {P_B} mW on the base and {P_E} mW on the stepping, against 130.31 and 130.35 mW at
+the start, so the aim of 123.0 mW is met. The standard cells take {SC_B} mW on the base. Idle standard-cell power is
+{ID_BD} mW, {ID_BDP} of full load in the breakdown, of which the clock buffers take {ID_CB} mW and the banks'
+address registers, whose clocks run while idle, {ID_BK} mW.

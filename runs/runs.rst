@@ -42,6 +42,10 @@ signoff_8    34a43db  sign-off    0.74   0.00  0.05   --        0    3.789      
 signoff_9    866f135  release     0.79   0.00  0.07   --        0    3.789      56.4%
 metal_4      d0c544f  sign-off    0.74   0.00  0.07   --        0    3.789      56.4%
 signoff_10   d50e2b4  release     0.74   0.00  0.07   --        0    3.789      56.4%
+signoff_11   e4acbd7  sign-off    0.54   0.00  0.11   --        0    3.800      56.2%
+power_1      aa2a218  sign-off    0.73   0.00  0.04   --        --   3.800      --
+power_2      149edf2  sign-off    0.76   0.00  0.11   --        --   3.870      56.2%
+power_3      bf4a5f6  sign-off    0.69   0.00  0.11   --        --   3.800      57.2%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -69,3 +73,7 @@ SIGNOFF PASS); its row gives the stepping's metal level. Run signoff_10 judged r
 a clean checkout and added the release bars of all four; its row gives the stepping's metal level.
 
 A dash marks a figure that the run did not produce.
+
+Run signoff_11 judged release 2.0's start, both levels, from a clean checkout; its row gives the base. Runs power_1
+to power_3 judged the power levers by routed layouts and sign-off's ``--only power,slack`` (and ``electrical`` in
+power_3); each row gives the layout that the run kept, the base at the base's limits.
