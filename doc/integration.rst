@@ -199,7 +199,10 @@ VDD     0.159% (1.91 mV)    5.3%         0.182% (2.18 mV)    0.156% (1.87 mV)  0
 VSS     0.120% (1.44 mV)    4.0%         0.164% (1.97 mV)    0.116% (1.39 mV)  0.115% (1.37 mV)
 ======  ==================  ===========  ==================  ================  ================
 
-The chip grid therefore has 2.84% of the supply on VDD and 2.88% on VSS, from its supply down to the crossings.
+Release 2.0 (run signoff_12), at its workload power of 122 mW, drops 0.172% (2.07 mV) on VDD and 0.144% (1.73 mV) on
+VSS in both revisions, 5.7% and 4.8% of the 3%, with the feed points written again from its layout. The chip grid
+therefore has 2.83% of the supply on VDD and 2.86% on VSS, from its supply down to the crossings, in release 2.0,
+and in release 1.1 it had 2.84% and 2.88%.
 The stepping's drop is 0.159% on VDD and 0.123% on VSS. Most of the block's drop lies below the TopMetal1 stripes, in
 the standard cell rows. In run ir_1 the feed at the crossings instead of along the whole stripes added 0.09 mV on VDD
 and 0.02 mV on VSS, so the figure depends little on where the chip's straps fall.
@@ -303,7 +306,7 @@ change. Its outline, pins, pin order, supplies, port budgets and clocks are thos
 floorplan and routing around the block stay as they are, and its hand-off views (section 8) replace release 1.x's
 views whole.
 
-Release 2.0 draws less power: sign-off's workload power at the typical corner is {P_B} mW in the base and {P_E} mW
+Release 2.0 draws less power: sign-off's workload power at the typical corner is 122.08 mW in the base and 122.11 mW
 in the stepping, against 130.0 mW in release 1.1, of which the banks take 63.3 mW in every release. The power report
 among the views gives each revision's figure. Its spare groups (section 9) are placed anew by the same rules, 51 of
 them, all unused, each with its clock gate on the built clock tree. The chains hold the range start flops (section

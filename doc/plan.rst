@@ -641,30 +641,32 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
 
-Both revisions of release 1.1 are signed off: run signoff_6, a ``make signoff`` from a clean checkout of commit
-3d2895d, ended in SIGNOFF PASS at both levels, and run signoff_7, the same target on release commit 7db79bb followed
-by the release bars of both levels, passed with the same figures and every check of the project. The figures below
-come from run signoff_6, from the sign-off command unless the project's own check is named, and with extracted
-parasitics. Those of the automotive stepping are given in section 14.3, and run signoff_6 compares both revisions
-with release 1.0 (run signoff_5).
+Both revisions of release 2.0 are signed off: run signoff_12, a ``make signoff`` from a clean checkout of release
+commit be69366, ended in SIGNOFF PASS at both levels with every check of the project, and the release bars of both
+levels followed on the same build. The figures below come from that run, from the sign-off command unless the
+project's own check is named, and with extracted parasitics. Those of the automotive stepping are given in section
+14.3, and the records of runs signoff_6 (release 1.1) and signoff_11 (release 2.0's start) give the earlier
+figures.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
 ===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.741 ns, TNS 0                     signoff_6
-Hold slack, worst mode and corner                0.051 ns, fast corner               signoff_6
-Worst transition, slow corner                    1.102 ns, no pin over 1.2 ns        signoff_6
-``clk_core`` insertion, slow corner (own check)  2.303 ns                            signoff_6
-``clk_core`` skew, every sink (own check)        0.369 ns                            signoff_6
-Port register spread about the mean (own check)  0.262 ns                            signoff_6
-Idle standard-cell power (own check)             8.1% of full load                   signoff_6
-Static IR drop, VDD and VSS, chip feed points    0.159% and 0.120%                   signoff_6
-Spare cells (own check)                          53 groups, 1.72% of cell area       signoff_6
-Latency and ``frame_cycles``                     22 cycles and 512                   signoff_6
-Router violations                                0                                   signoff_6
-DRC, LVS, antenna                                pass                                signoff_6
-Core and die area                                3.789 and 3.875 mm^2                signoff_6
-Utilization at the floorplan and after routing   53.1% and 56.4%                     signoff_6
+Setup slack, ``func``, slow corner               0.691 ns, TNS 0                     signoff_12
+Hold slack, worst mode and corner                0.114 ns, fast corner               signoff_12
+Worst transition, slow corner                    1.024 ns, no pin over 1.2 ns        signoff_12
+``clk_core`` insertion, slow corner (own check)  2.323 ns                            signoff_12
+``clk_core`` skew, every sink (own check)        0.314 ns, 51 spare gates included   signoff_12
+Bank clock slew, slow corner (own check)         0.101 ns                            signoff_12
+Port register spread about the mean (own check)  0.262 ns                            signoff_12
+Workload power, typical corner                   122.08 mW, 58.83 in standard cells  signoff_12
+Idle standard-cell power (own check)             10.3% of full load                  signoff_12
+Static IR drop, VDD and VSS, chip feed points    0.172% and 0.144%                   signoff_12
+Spare cells (own check)                          51 groups, 1.58% of cell area       signoff_12
+Latency and ``frame_cycles``                     22 cycles and 512                   signoff_12
+Router violations                                0                                   signoff_12
+DRC, LVS, antenna                                pass                                signoff_12
+Core and die area                                3.800 and 3.886 mm^2                signoff_12
+Utilization at the floorplan and after routing   53.9% and 57.2%                     signoff_12
 ===============================================  ==================================  ====================
 
 DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
@@ -728,20 +730,21 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions of release 1.1, each under its own limits, from run signoff_6. The figures of
-release 1.0, with its base taken under the stepping's limits, are given in run eco_3.
+The table compares the two revisions of release 2.0, each under its own limits, from run signoff_12. Those of
+release 1.1 are given in run signoff_6, and those of release 1.0, with its base taken under the stepping's limits,
+in run eco_3.
 
 ================================  ================  ================
 Figure                            Base              Stepping
 ================================  ================  ================
-Setup slack, ``func``, slow       +0.741 ns         +0.740 ns
-Hold slack, fast                  +0.051 ns, 40 ps  +0.071 ns, 60 ps
-Worst transition, slow            1.102 ns          0.784 ns
-Cells added, resized, removed     --                53, 3, 0
-Instances touched                 --                56 (0.12%)
-Spare cells and ties changed      --                0 of 954
-Hold and delay cells, area share  --                2.77%
-Nets rerouted                     --                123
+Setup slack, ``func``, slow       +0.691 ns         +0.691 ns
+Hold slack, fast                  +0.114 ns, 40 ps  +0.094 ns, 60 ps
+Worst transition, slow            1.024 ns          0.796 ns
+Workload power, typical           122.08 mW         122.11 mW
+Cells added, resized, removed     --                49, 5, 0
+Instances touched                 --                54 (0.11%)
+Spare cells and ties changed      --                0 of 918
+Hold and delay cells, area share  --                2.07%
 ================================  ================  ================
 
 -------------------------
@@ -801,15 +804,15 @@ flop that loads every cycle. The table gives the classes of the start's base, in
 =====================  ===========  ===========
 Class                  Start        Release 2.0
 =====================  ===========  ===========
-Clock tree and nets    12.48        {BD_CK}
-Clock gates            0.26         {BD_CG}
-Flop clock pins        19.93        {BD_FC}
-Flops, other           12.81        {BD_FO}
-Combinational cells    4.98         {BD_LO}
-Data net switching     16.03        {BD_DN}
-Leakage                0.01         {BD_LK}
-Total                  66.50        {BD_TO}
-Sign-off's figure      67.06        {SC_B}
+Clock tree and nets    12.48        9.68
+Clock gates            0.26         0.58
+Flop clock pins        19.93        14.30
+Flops, other           12.81        12.18
+Combinational cells    4.98         5.11
+Data net switching     16.03        16.40
+Leakage                0.01         0.01
+Total                  66.50        58.27
+Sign-off's figure      67.06        58.83
 =====================  ===========  ===========
 
 The breakdown reads about 0.9% below sign-off, all of it in the banks' capture registers, whose input slews
@@ -818,17 +821,17 @@ differ between sign-off's bank model and the kit's. Its units, in mW, are given 
 =====================  ===========  ===========
 Unit                   Start        Release 2.0
 =====================  ===========  ===========
-CFAR beams (8)         15.97        {BU_CF}
-Spatial FFT            13.69        {BU_FF}
-Clock buffers          12.41        {BU_CB}
-Bank pairs (8)         6.34         {BU_BK}
-Repair buffers         5.91         {BU_RB}
-Read rotator           3.83         {BU_RR}
-Spectra writer         2.56         {BU_SW}
-Magnitude              2.38         {BU_MG}
-Hold buffers           0.71         {BU_HB}
-Register file          0.25         {BU_RF}
-Other                  2.45         {BU_OT}
+CFAR beams (8)         15.97        10.08
+Spatial FFT            13.69        13.77
+Clock buffers          12.41        9.61
+Bank pairs (8)         6.34         6.26
+Repair buffers         5.91         6.45
+Read rotator           3.83         4.09
+Spectra writer         2.56         2.42
+Magnitude              2.38         2.35
+Hold buffers           0.71         0.70
+Register file          0.25         0.01
+Other                  2.45         2.55
 =====================  ===========  ===========
 
 16.3 Levers
@@ -840,16 +843,16 @@ workload. The table gives the change of ``power_mw`` that each made where it was
 ==========================================  ==============================================  ==========  ========
 Lever                                       Reason in the start's breakdown                 Change      Run
 ==========================================  ==============================================  ==========  ========
-CFAR window as a ring of ten gated entries  CFAR flop clock pins 8.30 mW, 190 window flops  -7.1 mW    power_2
+CFAR window as a ring of ten gated entries  CFAR flop clock pins 8.30 mW, 190 window flops  -7.1 mW     power_2
 with a running reference sum                clocked a bin per beam
-Drop counters and writer tags behind event  register file 0.24 mW and writer 0.16 mW of     -0.4 mW    power_2
+Drop counters and writer tags behind event  register file 0.24 mW and writer 0.16 mW of     -0.4 mW     power_2
 gates                                       clocks every cycle
-Clock leaves of up to 150 um, filled to 8   1,732 leaf buffers, 4.2 sinks each, 7.8 mW      -1.1 mW    power_1
-Spare clock gates on the tree (P2)          none (a rule for later fixes)                   +1.2 mW    power_1
-Start outline kept                          none (the die area goal)                        +0.5 mW    power_3
-Placement density 0.65                      data nets 16.5 mW, repair buffers 6.7 mW        -1.2 mW    power_3
-Power recovery by sizing                    combinational cells 5.0 mW                      none       power_1
-Clock nets at twice the spacing             clock wire 200,000 um                           -0.1 mW    power_1
+Clock leaves of up to 150 um, filled to 8   1,732 leaf buffers, 4.2 sinks each, 7.8 mW      -1.1 mW     power_1
+Spare clock gates on the tree (P2)          none (a rule for later fixes)                   +1.2 mW     power_1
+Start outline kept                          none (the die area goal)                        +0.5 mW     power_3
+Placement density 0.65                      data nets 16.5 mW, repair buffers 6.7 mW        -1.2 mW     power_3
+Power recovery by sizing                    combinational cells 5.0 mW                      none        power_1
+Clock nets at twice the spacing             clock wire 200,000 um                           -0.1 mW     power_1
 ==========================================  ==============================================  ==========  ========
 
 The last two were not kept. The CFAR ring's ten-input selects and its running sum's adders change the beams' logic
@@ -859,7 +862,8 @@ event gates change no logic depth.
 16.4 Release 2.0
 ~~~~~~~~~~~~~~~~
 
-Run signoff_12 gave ``power_mw`` {P_B} mW on the base and {P_E} mW on the stepping, against 130.31 and 130.35 mW at
-the start, so the aim of 123.0 mW is met. The standard cells take {SC_B} mW on the base. Idle standard-cell power is
-{ID_BD} mW, {ID_BDP} of full load in the breakdown, of which the clock buffers take {ID_CB} mW and the banks'
-address registers, whose clocks run while idle, {ID_BK} mW.
+Run signoff_12 gave ``power_mw`` 122.08 mW on the base and 122.11 mW on the stepping, against 130.31 and 130.35 mW at
+the start, so the aim of 123.0 mW is met. The standard cells take 58.83 mW on the base. Idle standard-cell power is
+6.35 mW, 10.9% of full load in the breakdown, of which the clock buffers take 3.25 mW and the banks'
+address registers, whose clocks run while idle, 1.03 mW. The project's idle check, at the slow corner, gives 10.3% on
+both revisions, within the 15% limit.

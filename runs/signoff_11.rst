@@ -36,24 +36,25 @@ Power is sign-off's workload power at the typical corner. Clock figures are the 
 sign-off's slow extraction of the base, and the standard-cell breakdown is ``make power-breakdown`` on the same
 layout and parasitics.
 
-==============================================  =============  =============
-Figure                                          Base           Stepping
-==============================================  =============  =============
-``power_mw``                                    130.31 mW      130.35 mW
-Standard cells / banks                          67.06 / 63.25  67.10 / 63.25
-Idle standard cells against load (breakdown)    8.5%           8.5%
-Setup slack, ``func``, slow                     +0.535 ns      +0.535 ns
-Hold slack, worst mode and corner               +0.107 ns      +0.080 ns
-Worst transition, slow                          1.200 ns       0.811 ns
-``clk_core`` insertion / skew                   2.189 / 0.353  same tree
-Bank clock slew, slow                           0.103 ns       same tree
-Synthesized cells / logic cells                 36,100 / 34,629
-Placed cells, cell area                         47,927, 858,725 um^2  47,983, 859,412 um^2
-Utilization, final                              56.2%          56.2%
-Die                                             2,326.08 x 1,670.76 um (3,886,321 um^2)
-Wire length                                     2,991,853 um   2,990,573 um
-ECO instances touched / hold-cell area                         68 (0.14%) / 2.04%
-==============================================  =============  =============
+==============================================  ==================  ==================
+Figure                                          Base                Stepping
+==============================================  ==================  ==================
+``power_mw``                                    130.31 mW           130.35 mW
+Standard cells / banks                          67.06 / 63.25 mW    67.10 / 63.25 mW
+Idle standard cells against load (breakdown)    8.5%                8.5%
+Setup slack, ``func``, slow                     +0.535 ns           +0.535 ns
+Hold slack, worst mode and corner               +0.107 ns           +0.080 ns
+Worst transition, slow                          1.200 ns            0.811 ns
+``clk_core`` insertion / skew                   2.189 / 0.353 ns    same tree
+Bank clock slew, slow                           0.103 ns            same tree
+Synthesized cells / logic cells                 36,100 / 34,629     same netlist
+Placed cells                                    47,927              47,983
+Cell area                                       858,725 um^2        859,412 um^2
+Utilization, final                              56.2%               56.2%
+Die                                             3,886,321 um^2      same outline
+Wire length                                     2,991,853 um        2,990,573 um
+ECO instances touched / hold-cell area          --                  68 (0.14%) / 2.04%
+==============================================  ==================  ==================
 
 The breakdown's load total is 66.50 mW against sign-off's 67.06 mW (-0.84%). The difference lies in the banks'
 registers alone (0.56 mW): sign-off's copy of the bank model times the clock-to-DOUT arc as combinational, and the
