@@ -42,7 +42,7 @@ Figure                                          Base                Stepping
 ``power_mw``                                    130.31 mW           130.35 mW
 Standard cells / banks                          67.06 / 63.25 mW    67.10 / 63.25 mW
 Idle standard cells against load (breakdown)    8.5%                8.5%
-Setup slack, ``func``, slow                     +0.535 ns           +0.535 ns
+Setup slack, ``func``, slow                     +0.536 ns           +0.535 ns
 Hold slack, worst mode and corner               +0.107 ns           +0.080 ns
 Worst transition, slow                          1.200 ns            0.811 ns
 ``clk_core`` insertion / skew                   2.189 / 0.353 ns    same tree

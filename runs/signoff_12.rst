@@ -14,7 +14,12 @@ be69366 beside the lock in 51 minutes and recorded the figures of both levels in
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-{RELEASE_BARS}
+``signoff run --release`` then ran on both configurations of the same build, each with its own ``--out``:
+
+::
+
+    SIGNOFF PASS linlithgow_bf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS linlithgow_bf_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Every project check in ``make signoff`` passed with its self-test on both layouts: scan shift through the nine
 chains (923 or 924 flops in chains 0 to 7, 57 in chain 8), reset state, idle power (10.3% on both), clock tree

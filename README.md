@@ -6,71 +6,66 @@ buffer of sixteen 512x32 SRAMs, forms eight beams with a spatial FFT, finds targ
 range, refines beam peaks by parabolic interpolation and sends 48-bit detection records on a valid/ready stream. A
 register port on its own 25 MHz clock holds the CFAR settings and the drop counters.
 
-<img src="runs/signoff_6.png" alt="Routed layout of the base revision, run signoff_6" width="420">
+<img src="runs/signoff_12.png" alt="Routed layout of the base revision, run signoff_12" width="420">
 
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. It has two revisions. The base
 revision ships to the industrial customer. The automotive stepping is the base after a timing-only ECO, which
 repairs transition to 0.9 ns and meets hold with 60 ps of uncertainty, with the clock tree, the banks and every flop
-unchanged. Both carry 53 groups of spare cells, so that a late logic fix can be made in metal only. Release 1.2
-adds a range start register (word 8) to both revisions by a change of metal and vias only, which gives two more
-levels, `linlithgow_bf_metal` and `linlithgow_bf_eco_metal`; release 1.2.1 lays that change out again on 118 of the
-689 spare cells and signs both metal levels off.
+unchanged. Both carry groups of spare cells, each with a clock gate on the built clock tree, so that a late logic
+fix can be made in metal only. Release 2.0 holds the range start register (word 8) in the RTL, which releases 1.2
+and 1.2.1 had added in metal only, and recovers workload power at the same clock, outline and limits.
 The specification, the interface description (ports, registers, frame rules and resets), the integration notes and
 the design review are in doc/.
 
 ## Status
 
-**Release 1.2.1**, commit d50e2b4, lays release 1.2's range start change (RANGE_START, word 8) out again on both
-revisions, with the new flops timed on release 1.1's extraction, the change's long nets routed with free tracks
-beside them, and its nets judged once more after routing. Run signoff_10, `make -j2 signoff THREADS=8
-SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
+**Release 2.0**, commit be69366, lays both revisions out again with the range start in the RTL and workload power
+lowered from 130.3 to 122.08 mW on the base. Run signoff_12, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
 
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS linlithgow_bf_metal: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS linlithgow_bf_eco_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
-All four levels are signed off, and `signoff run --release` passed on all four configurations of that
-build (30, 31, 31 and 31 passed). The metal levels' [frozen] item `layer/Metal1` keeps
-Metal1 judged for every net and excepts by name the nets whose Via1 cuts the change moved, from a list that `make
-frozen-except` writes (the specification, section 15.6); the project's layer check finds the merged Metal1,
-TopVia1 and TopMetal1 unchanged. Every project check of `make signoff` passed on all four layouts. One figure that
-release 1.2.1 aimed at stays short: two of the change's nets slew past 0.80 ns (known limits below). Run
-signoff_10's record compares every figure with release 1.2 (run signoff_9).
+`signoff run --release` then passed on both configurations of that build (30 and 31 passed). Every project check of `make
+signoff` passed on both layouts. Three items stay open in signoff/pending: one surviving mutant of the CFAR beam
+for which the locked bench has no test, and two proofs against the start's RTL that end undecided (known limits below).
 
-The RTL of release 1.1 was frozen at commit 1c78ba2, with one change at commit 7768c47 for a failing test (the
-specification, section 12.2). Release 1.2 changes no file of rtl/: its RTL, model, bench and case changes are the
-patch eco/range_start.patch, which make applies to a copy.
+The power levers, each taken where the start's breakdown showed the power, are the CFAR windows as rings of gated
+entries with running reference sums, event gates on the drop counters and the writer's chirp and tag registers,
+leaf clusters of the clock tree filled to the fanout limit, and a denser placement (runs power_1 to power_3, and the
+specification, section 16). Each spare group's clock gate is now a sink of the built clock tree, which costs about
+1.2 mW of clock power.
 
 ## Targets and results
 
-The figures of release 1.1's levels come from run signoff_10, where they equal those of runs signoff_6,
-signoff_7 and signoff_9; those of the metal levels (release 1.2.1) come from run signoff_10 too. The table of runs and the record of each run are
-in runs/.
+The figures of release 2.0 come from run signoff_12, those of its start (commit e4acbd7, the range start rolled in
+and nothing else changed) from run signoff_11, whose ECO rows give its stepping. Power figures are sign-off's workload power at the typical corner;
+the standard cells' breakdown by class and unit is in runs signoff_11 and signoff_12. The table of runs and the
+record of each run are in runs/.
 
-| Target | Limit | Base | Stepping | Base, metal (1.2.1) | Stepping, metal (1.2.1) |
-|---|---|---|---|---|---|
-| Throughput, `frame_cycles` | 512 | 512 | 512 | 512 | 512 |
-| Bank read to record latency | 24 cycles | 22 cycles | 22 cycles | 22 cycles | 22 cycles |
-| Logic cells (planned about 32,000) | 64,000 | 34,509 | same netlist | 34,629 (patched synthesis) | same |
-| Setup slack, slow corner | 0 ns | +0.741 ns | +0.740 ns | +0.742 ns | +0.743 ns |
-| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.051 ns | +0.071 ns | +0.049 ns | +0.069 ns |
-| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.102 ns | 0.784 ns | 1.102 ns | 0.898 ns |
-| Instances touched by the ECO | 3% of 47,118 | | 56 (0.12%) | 0 cells changed (own budget check) | 0 cells changed |
-| Hold and delay cells, area share | under 10% | | 2.77% | | 2.77% |
-| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares, 1.72% | same | 118 used, 571 left | 118 used, 571 left |
-| clk_core insertion / skew | 3.0 / 0.6 ns | 2.303 / 0.369 ns | 2.303 / 0.369 ns | 2.301 / 0.308 ns | 2.300 / 0.305 ns |
-| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.261 ns | 0.256 ns | 0.256 ns |
-| Idle power against full load | 15% | 8.1% | 8.1% | 8.3% | 8.3% |
-| Static IR drop, VDD, chip feed points | 3% | 0.159% | 0.159% | 0.159% | 0.159% |
-| Utilization, floorplan / final | 53% +/- 2 | 53.1% / 56.4% | 53.1% / 56.4% | unchanged | unchanged |
-| Die area | 3,920,000 um^2 | 3,875,128 um^2 | same outline | same outline | same outline |
-| Workload power, typical corner | | 130.0 mW | 130.0 mW | 130.1 mW | 130.1 mW |
-| Change nets' transition | 0.80 ns (release 1.2.1 aim) | | | 0.855 ns, 2 nets over | 0.897 ns, 1 net over |
-| Masks changed against release 1.1 | Via1-Via4, Metal2-Metal5 | | | those only (own layer check) | those only |
-| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | same RTL | 30 of 30, 20 of 20 (patched RTL) | same |
-| Line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| DRC, LVS, routing, antenna, grid | clean | pass | pass | pass | pass |
+| Target | Limit | Start, base | Release 2.0, base | Release 2.0, stepping |
+|---|---|---|---|---|
+| Throughput, `frame_cycles` | 512 | 512 | 512 | 512 |
+| Bank read to record latency | 24 cycles | 22 cycles | 22 cycles | 22 cycles |
+| Logic cells (planned about 32,000) | 64,000 | 34,629 | 36,597 | same netlist |
+| Workload power, typical corner | 123.0 mW (project's aim) | 130.31 mW | 122.08 mW | 122.11 mW |
+| Standard cells / banks | 59.7 mW (aim) / fixed | 67.06 / 63.25 mW | 58.83 / 63.25 mW | 58.86 / 63.25 mW |
+| Setup slack, slow corner | 0 ns (0.2 ns kept in hand) | +0.536 ns | +0.691 ns | +0.691 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.107 ns | +0.114 ns | +0.094 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.200 ns | 1.024 ns | 0.796 ns |
+| Instances touched by the ECO | 3% | 68 (0.14%) | | 54 (0.11%) |
+| Hold and delay cells, area share | under 10% | 2.04% | | 2.07% |
+| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares | 51 groups, 663 spares, 1.58% | same |
+| clk_core insertion / skew, every sink | 3.0 / 0.6 ns | 2.189 / 0.353 ns | 2.323 / 0.314 ns | 2.339 / 0.331 ns |
+| Bank clock slew, slow corner | 0.2 ns | 0.103 ns | 0.101 ns | 0.101 ns |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.181 ns | 0.262 ns | 0.278 ns |
+| Idle power against full load | 15% | 8.5% (breakdown) | 10.3% | 10.3% |
+| Static IR drop, VDD, chip feed points | 3% | 0.195% | 0.172% | 0.172% |
+| Utilization, floorplan / final | 53% +/- 2 | 53.0% / 56.2% | 53.9% / 57.2% | 53.9% / 57.2% |
+| Die area | 3,920,000 um^2 | 3,886,321 um^2 | same outline | same outline |
+| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | same RTL |
+| Line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| DRC, LVS, routing, antenna, grid | clean | pass | pass | pass |
 
 Coverage leaves out the default branch of the configuration write decode, which the configuration clock gate makes
 unreachable, with that reason in the sign-off settings.
@@ -79,22 +74,23 @@ unreachable, with that reason in the sign-off settings.
 
 The routed netlist of each revision is proved equal to the RTL by full proofs alone. A proof passes only when the
 checker exits with 0, so an undecided point or a time-out fails it. `make signoff` runs every proof in the table,
-and the results below are those of run signoff_7. The sign-off command's rtl check, which rests some registers on
+and the results below are those of run signoff_12. The sign-off command's rtl check, which rests some registers on
 random cycles (see the known limits), is not part of this chain.
 
 | Proof | Run by | Compare points |
 |---|---|---|
-| RTL = synthesized netlist | `make equiv-synth` | 82 outputs, 297 register words, 2,496 SRAM pins |
-| synthesized = routed base | sign-off equiv check, level `linlithgow_bf` | 82 outputs, 7,212 registers with clocks and resets, 2,496 SRAM inputs |
+| RTL = synthesized netlist | `make equiv-synth` | outputs, registers and SRAM pins |
+| synthesized = routed base | sign-off equiv check, level `linlithgow_bf` | 82 outputs, 7,446 registers with clocks and resets, 2,496 SRAM inputs |
 | RTL = routed base | `make equiv-final` | as for `equiv-synth` |
-| routed base = routed stepping | `make equiv-eco-base` | 82 outputs, 36,357 register pins, 3,716 SRAM and antenna diode pins |
+| routed base = routed stepping | `make equiv-eco-base` | outputs, register pins, SRAM and antenna diode pins |
 | RTL = routed stepping | `make equiv-eco` | as for `equiv-synth` |
 | synthesized = routed stepping | sign-off equiv check, level `linlithgow_bf_eco` | as for the base |
 
 The base is covered directly by `equiv-final`, and again through the synthesized netlist. The stepping is covered
 directly by `equiv-eco`, through the base by `equiv-eco-base`, and through the synthesized netlist by sign-off. Each
-of the four project targets was seen to fail on a copy of its netlist with one NAND gate of a CFAR beam changed to
-a NOR gate. The CFAR detect and reference-level registers that the rtl check leaves to random cycles are compare
+of the four project targets was seen to fail (NOT-EQUIVALENT) on a copy of its release 2.0 netlist with one NAND gate
+of the register port bridge (`u_config_bridge._169_`) changed to a NOR gate; with a NAND of a CFAR beam or of the
+detection FIFO changed instead, the search was still at work after 10 minutes and was stopped. The CFAR detect and reference-level registers that the rtl check leaves to random cycles are compare
 points of these proofs.
 
 The proofs hold `scan_en` at 0 and leave out the scan outputs, and compare the SRAMs at their pins only. With two
@@ -104,19 +100,17 @@ power-up is shown to be one of the RTL from some power-up, at the outputs, regis
 reach no output and are free registers of the routed netlists. Fill cells are
 dropped and antenna diodes are not judged.
 
-For release 1.2, `make equiv-metal-synth` proves the patched synthesis netlist equal to the patched RTL, and
-sign-off's equiv check of each metal level proves its routed netlist equal to that netlist (runs signoff_9 and
-signoff_10). The
-direct proofs of the routed metal netlists and the whole-block proof against release 1.1 end undecided and are
-listed in signoff/pending; `make formal-release` proves in three parts, with the open solvers, that release 1.2
-adds only word 8 (known limits below).
+Release 2.0's RTL against the start's RTL, from both resets, is `make equiv-release-start`. It ends undecided, since
+the CFAR windows are rings with running sums in place of shift registers, and is listed in signoff/pending. `make
+formal-units` proves each unit with gated registers equal to the start's from reset, and `make formal-cfar`, the
+CFAR beam's proof, ends undecided as well (known limits below). The locked bench covers the function.
 
 ## Known limits of the checks
 
-- The sign-off command's RTL check rests 231 of its 24,214 compare points (232 for the stepping), in the CFAR beams'
-  detect and reference-level registers and the spatial FFT's second stage, on 20,000 random cycles rather than on a
-  proof (run signoff_6). Synthesis already keeps every register under its own name, and these registers are fed by
-  fused adder trees. The chain of proofs in the section above covers them without a random step.
+- The sign-off command's RTL check rests 50 of its 24,916 compare points (both revisions), the CFAR beams' detect
+  registers among them, on 20,000 random cycles rather than on a proof (run signoff_12; release 1.1 had 231 of
+  24,214). Synthesis already keeps every register under its own name, and these registers are fed by fused adder
+  trees. The chain of proofs in the section above covers them without a random step.
 - The RTL and netlist comparisons hold `scan_en` at 0 and leave out the scan outputs. The scan shift check covers the
   chains.
 - DRC and LVS treat the SRAM as a black box, and DRC did not check density. IR drop is static, and the chip's
@@ -140,39 +134,30 @@ adds only word 8 (known limits below).
 - Global routing leaves overflow in the gaps between the banks, and the detailed router takes some nets across a gap
   the long way round. The flow repairs slew once more on the routed nets, which caught two such nets in run
   signoff_6's layout, but it does not remove the overflow.
-- The base's hold slack at the bank data inputs, +0.051 ns at the fast corner, is the thinnest margin of release 1.1.
+- The stepping's hold slack, +0.094 ns at the fast corner with 60 ps, is the thinnest timing margin of release 2.0.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
-- Release 1.2.1, change nets: the aim of at most 0.80 ns on every net of the change is missed by the word 8
-  select `range_start_033` (0.855 ns base, 0.897 ns stepping, against the stepping's limit of 0.9 ns) and by
-  release 1.1's read multiplexer NAND `u_config_bridge._073_` in the base (0.812 ns). The first is one spare inverter
-  that drives seven read-back gates in four groups up to 480 um apart, the second a weak gate 345 um from the
-  nearest spare NOR; the groups by the register port are used up, the nearest free buffer lies 935 um off, and the
-  trials of run metal_4 (a routed slew pass with buffers and inverting pairs, spaced routing, clones, repeaters,
-  respacing and a change synthesized with fewer readers a net) left these two nets the worst. A later fix by the
-  register port has no free buffer within about 800 um.
-- Release 1.2.1, frozen list: the metal levels' exception lists are generated from the layouts and committed, so a
-  layout that the stage draws otherwise needs `make frozen-except` again; sign-off fails a stale list (an unlisted
-  change, or a listed name that matches none).
-- Release 1.2 and 1.2.1, proofs: the direct proofs of the routed metal netlists against the patched RTL (`make
-  equiv-metal`, `make equiv-eco-metal`, run again on release 1.2.1's layouts, and the base's also from both resets)
-  and the proof of the whole block against release 1.1 behind the word 8 filter (`make equiv-release-1-1`, which
-  compares the RTLs and was not run again) end undecided and are listed misses in signoff/pending. The routed netlists are covered by the
-  chain `make equiv-metal-synth` and sign-off's equiv check, and the claim between the releases by the proof in
-  parts of `make formal-release`, which assumes that a frame's first bin reaches the CFAR control first after a
-  core reset (shown by the reader's own proofs, not in that run).
-- Release 1.2, bench: two release 1.1 tests (`register_port` and `register_writes`) wrote word 8 as an unused address
-  and had to leave it out, since word 8 is a register in release 1.2. Every other release 1.1 test runs unchanged on
-  the patched RTL.
-- The spare lattice is sparse where the change lands: only groups 4 and 10 lie within 300 um of the register port
-  bridge. The read-back therefore loads the read multiplexer's weak last gates with up to 300 um of new wire, and the
-  register, copy and reset nets run up to 1,620 um behind group buffers. Three spare groups (0, 6 and 37) have no logic
-  cell within the planned 250 um reach, as the floorplan check measures it, so no fix can use them.
-- The metal stage predicts the new flops' clock from release 1.1's extraction and the flow's own, which reads about
-  0.07 ns below sign-off's; the clock check on sign-off's extraction judges the result. The spare gates' wires on
-  clock tree nets above the leaves delay release 1.1's earliest sinks by about 0.05 ns, which is part of the lower
-  skew. The spaced routing of the change's long nets moves neighbours too: 614 and 573 nets were rerouted, against
-  285 and 284 in release 1.2.
+- Release 2.0, power: the figures come from a zero-delay workload run, so glitch power is not counted. The CFAR
+  beams' ten-input selects and running-sum adders change logic depth, and their glitches are not in the figures.
+  The breakdown reads 0.84 to 0.94% below sign-off's standard-cell figure, all of it in the banks' capture
+  registers, whose input slews differ between sign-off's bank model and the kit's.
+- Release 2.0, proofs: `make equiv-release-start` (whole block against the start's RTL, 1,559 s, exit 2) and `make
+  formal-cfar` (the CFAR beam's induction, 20 and 10 minutes with two solvers) end undecided, and both are listed in
+  signoff/pending. The routed netlists are still proved equal to release 2.0's RTL by the chain above.
+- Release 2.0, idle check: the project's idle power check computes power in the layout tool, which gives the scan
+  flop about 28% less internal power than OpenROAD and sign-off for the same activity, so its idle share at the slow
+  corner (10.3%) differs from the breakdown's at the typical corner (10.9%). Both are within 15%.
+- Release 2.0, mutants: control mutant 102 (`in_valid` stuck at 1 in a CFAR window entry's enable) survives the
+  locked bench. It would need a cycle without a valid bin after an odd count of bins, which whole frames of 512
+  bins never give, and it is listed in signoff/pending.
+- Release 2.0, function after scan: the CFAR windows and running sums are cleared by the core reset only, so after
+  scan a core reset must come before functional frames, or the sums disagree with their windows.
+- Release 2.0, spare groups: the same placement rules give 51 groups with the new netlist, against 53 in release
+  1.x, since fewer logic cells lie beyond the lattice's reach. Each gate on the clock tree costs clock power, about
+  1.2 mW for all of them (run power_1). One group stands in the gap between banks B1 and B2, where no row within the
+  reach was free.
+- Release 2.0, outline: the floorplan keeps the start's core, so its utilization is 53.9% instead of the 53% that
+  sized it, and the CFAR rings' 2,000 cells are inside that.
 
 ## Releases
 
@@ -185,9 +170,14 @@ checkout of its commit.
 | 1.1 | 7db79bb | signoff_7 (figures recorded in signoff_6) | base and automotive stepping, with 53 groups of spare cells for metal-only fixes, and the stepping's ECO run again on the new base |
 | 1.2 | 866f135 | signoff_9 (checks of 427c33c) | release 1.1's two revisions unchanged, and their metal revisions with RANGE_START at word 8; the metal levels are not signed off (open tool item) |
 | 1.2.1 | d50e2b4 | signoff_10 | release 1.2's change laid out again, with its clock inside release 1.1's window; all four levels signed off |
+| 2.0 | be69366 | signoff_12 | the range start in the RTL, both revisions laid out again with workload power recovered; the metal levels leave main |
 
 A release is rebuilt and judged from a clean checkout of its commit in a folder of its own, beside the lock, with
-`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. Release 1.0 is rebuilt so from commit e918295, whose
+`make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. The lock of release 2.0 holds the bench and cases of release 1.2's
+patch, so a release before 2.0 rebuilt beside it fails the lock check on those files: `signoff lock` in a checkout
+of d50e2b4 reports tb/linlithgow_bf_tb.sv, tests/cases/README.rst and the two range start case files as changed or
+missing, and nothing else. The limits of the two release 1.1 levels are unchanged, and the metal levels' limits
+are no longer in the lock, so the lock check does not compare them. Release 1.0 is rebuilt so from commit e918295, whose
 `runs/signoff.csv` holds that release's figures, so its record check compares with them. The layout is repeatable
 only at the same thread count, hence `THREADS=8`. The hand-off views of a release are built by `make views` in the
 same checkout and described in the integration notes, section 8. Commits after a release's commit change only
@@ -199,35 +189,33 @@ The test command is
 
     make ci
 
-It runs the sign-off command's lock and design checks of all four configurations and its bench, coverage and
-mutant checks on the RTL of release 1.1 and on the patched RTL of release 1.2, synthesis, the floorplan and
-placement, the floorplan check and its self-test, the equivalence of the placed netlist with the RTL, and the
-sign-off command's early checks of the release 1.1 configurations on the placed DEF and of the metal configurations
-on the patched synthesis netlist. `.ci/run` installs what it needs and calls it.
+It runs the sign-off command's lock and design checks of both configurations and its bench, coverage and mutant
+checks on the RTL, synthesis, the floorplan and placement, the floorplan check and its self-test, the equivalence
+of the placed netlist with the RTL, and the sign-off command's early checks of both configurations on the placed
+DEF. `.ci/run` installs what it needs and calls it.
 
     make -j2 signoff THREADS=8 SIGNOFF_JOBS=7
 
-rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, applies the
-release 1.2 patch and metal change to both, and judges the four levels two at a time (four side by side ran out of
-memory in 47 GB). It then runs the project's own checks on every layout (scan shift through all nine chains,
-four-state outputs after reset, idle against full-load power, clock insertion and skew, utilization, and the
-floorplan and spare-cell rules of CI), each with a self-test that must fail its check, then the ECO budget check,
-the metal checks (used spares against the change's list, no cell changed, scan shift with the new flops, the masks
-kept), the check of the feed points against the layout, the proofs, and the hand-off views with their read-back
-check. The layout's results depend on its thread count, so the runs are made with `THREADS=8`.
-`SIGNOFF_FLAGS=--record` also writes each level's main figures into runs/signoff.csv, to be committed when a change
-moves them.
+rebuilds the base layout from a clean checkout to GDS, runs the automotive stepping's ECO on it, and judges both
+levels side by side. It then runs the project's own checks on both layouts (scan shift through all nine chains,
+four-state outputs after reset, idle against full-load power, clock insertion and skew with the spare gates and the
+bank clock slew, utilization, and the floorplan and spare-cell rules of CI), each with a self-test that must fail
+its check, then the ECO budget check, the check of the feed points against the layout, the proofs of the routed
+netlists and of the gated units, and the hand-off views with their read-back check. The layout's results depend
+on its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each level's main
+figures into runs/signoff.csv, to be committed when a change moves them.
 
     make eco
     make views
+    make power-breakdown
 
-build the stepping alone and the hand-off views of all four revisions, whose use is described in the integration
-notes, sections 8 and 10. `make metal` builds both metal revisions, `make change-table` writes the specification's
-table of the change's cells, and `make formal-release` runs the proof of release 1.2 against 1.1 in parts. `make
+build the stepping alone, the hand-off views of both revisions, whose use is described in the integration notes,
+sections 8 and 10, and the breakdown of the base's standard-cell power by unit and class (with
+`BREAKDOWN_LAYOUT=build/eco BREAKDOWN_SIGNOFF=build/signoff/linlithgow_bf_eco` that of the stepping). `make
 feed-points` writes the chip grid's feed points again from the layout. `make picture PICTURE_STAGE=final` draws the
-routed layout and `make spare-map` the spare groups over it (with `SPARE_MAP_USED=` a used-spare list, the change's
-cells and nets too), whose use the integration notes give in section 9. `make formal` runs the corner-turn proofs,
-which are outside CI.
+routed layout and `make spare-map` the spare groups over it. `make formal` runs the corner-turn proofs, `make
+formal-cfar` the CFAR beam's proof and `make equiv-release-start` the whole block against the start's RTL, all
+outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in the tools notes in tools/. Everything that names those tools lives in tools/.
@@ -240,12 +228,12 @@ equivalence tools named in the tools notes in tools/. Everything that names thos
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated testbench cases |
-| formal/ | proofs of the corner-turn buffer, and of release 1.2 against 1.1 |
-| eco/ | release 1.2: the RTL, model, bench and case patch, the change description and release 1.1's DEF checksums |
+| formal/ | proofs of the corner-turn buffer, and of the units changed for power against release 2.0's start |
 | constraints/ | one SDC per mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, final, ECO and metal change stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, final and ECO stages |
 | checks/ | the project's own sign-off checks |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | runs table, run records and layout pictures |
+| scripts/ | GDS merge, feed points, power breakdown, cell counts and pictures |
 | tools/ | tool commands, synthesis script, versions |
