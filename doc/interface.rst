@@ -147,7 +147,7 @@ level is the size of Q plus 1 when O is valid, from 0 to 33.
 
 The registers live in the ``clk_core`` domain and are reached through the register port (section 5). Each word is 32
 bits wide. Unused bits read 0 and ignore writes. Writes to STATUS and to addresses 9 to 15 are ignored, and those
-addresses read 0. Word 8 holds RANGE_START in release 1.2 (section 4.4). In releases 1.0 and 1.1 it is unused like
+addresses read 0. Word 8 holds RANGE_START from release 1.2 on (section 4.4). In releases 1.0 and 1.1 it is unused like
 words 9 to 15.
 
 ====  ===================  ======  =====  ====  =================================================
@@ -189,7 +189,7 @@ start, and the whole frame is judged with those values. A later write applies fr
 4.4 Range start
 ~~~~~~~~~~~~~~~
 
-Release 1.2 of both revisions adds RANGE_START at word 8, so that detections from the receive window and the housing
+Release 1.2 of both revisions adds RANGE_START at word 8, and release 2.0 keeps it, so that detections from the receive window and the housing
 can be dropped before they take interpolator slots or FIFO room. A frame's CFAR results at range bins below its
 RANGE_START give no peak. They take no interpolator slot, count no PEAK_DROPS and give no record. Results at bins
 from RANGE_START up are judged as before. Because records come only from bins 5 to 506, values 0 to 5 change nothing
@@ -202,8 +202,8 @@ either value. With frames back to back, a frame's last tested bin (506) is judge
 though the next frame samples at the edge that completes that bin.
 
 The core reset clears RANGE_START like the other configuration registers. The register port reset does not touch
-it. Software tells release 1.2 from earlier releases by writing a nonzero value to word 8 and reading it back:
-release 1.2 returns the value's bits 8:0, and releases 1.0 and 1.1 return 0. Record format, latency and throughput
+it. Software tells releases 1.2 and later from earlier releases by writing a nonzero value to word 8 and reading it
+back: they return the value's bits 8:0, and releases 1.0 and 1.1 return 0. Record format, latency and throughput
 are the same in all releases.
 
 -------------------------
