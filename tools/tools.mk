@@ -41,6 +41,15 @@ CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 simulate_netlist = poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top $(1) \
 	$(CELL_MODELS) $(SRAM_MODELS)
 
+# Netlist run with delays from SDF at the typical corner, for workload power.
+# The power script fills in {sdf} and {scope}. The SDF holds one corner in
+# the min and max fields and leaves the typ field empty, which the simulator
+# then reads as no delay, so the max field is taken. Timing checks are off,
+# because a first synchronizer stage would turn unknown at every violation.
+# $(call simulate_netlist_timed,TOP)
+simulate_netlist_timed = poppy sim -DFUNCTIONAL -notimingchecks --threads $(THREADS) --top $(1) \
+	-sdf max:{scope}={sdf} $(CELL_MODELS) $(SRAM_MODELS)
+
 # Activity in SAIF between two times in ps. The run stops at the end of the
 # window and then exits with 1, so the power check judges the file instead.
 ACTIVITY_WINDOW = --activity {file} --activity-scope {scope} --activity-from {start_ps} -timeout {end_ps}
