@@ -333,9 +333,13 @@ check-reset-state: $(CHECK_NETLIST)
 	python3 checks/reset_state.py --netlist $< --work $(CHECKS_DIR)/reset_state \
 		--simulate '$(call simulate_netlist,reset_state_tb)' --self-test
 
+# Power is computed in OpenROAD, as in sign-off, because the layout tool gave
+# sg13g2_sdfrbpq_1 28% less internal power for the same pin activity and slews
+INSTANCE_POWER = openroad -exit -no_splash -threads $(THREADS) -log {log} {script}
+
 POWER_ARGUMENTS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' \
 	--simulate '$(call simulate_netlist,linlithgow_bf_tb)' --window '$(ACTIVITY_WINDOW)' \
-	--layout '$(call layout,checks/idle_power.tcl,{log})'
+	--power '$(INSTANCE_POWER)'
 
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power
@@ -491,22 +495,49 @@ feed-points-check:
 
 # Standard-cell power by unit and class at the typical corner, from a routed
 # revision and its sign-off run (BREAKDOWN_LAYOUT=build/eco and
-# BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_DIR) for the stepping). The power script
-# runs in OpenROAD, as sign-off's power check does, because the layout tool
-# gave sg13g2_sdfrbpq_1 28% less internal power for the same pin activity and
-# slews.
+# BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_DIR) for the stepping)
 BREAKDOWN_LAYOUT  ?= $(FLOW_DIR)
 BREAKDOWN_SIGNOFF ?= $(SIGNOFF_DIR)
 BREAKDOWN_DIR     ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
+BREAKDOWN_SPEF    := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
-.PHONY: power-breakdown
+BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_LAYOUT)/final.v \
+	--def $(BREAKDOWN_LAYOUT)/final.def --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
+	--window '$(ACTIVITY_WINDOW)' --power '$(INSTANCE_POWER)'
+
+.PHONY: power-breakdown power-breakdown-timed
 
 power-breakdown:
-	python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_LAYOUT)/final.v --def $(BREAKDOWN_LAYOUT)/final.def \
-		--spef $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef --report $(BREAKDOWN_SIGNOFF)/report.json \
-		--work $(BREAKDOWN_DIR)/work --out $(BREAKDOWN_DIR) \
-		--simulate '$(call simulate_netlist,linlithgow_bf_tb)' --window '$(ACTIVITY_WINDOW)' \
-		--power 'openroad -exit -no_splash -threads $(THREADS) -log {log} scripts/power_breakdown.tcl'
+	$(BREAKDOWN) --work $(BREAKDOWN_DIR)/work --out $(BREAKDOWN_DIR) \
+		--simulate '$(call simulate_netlist,linlithgow_bf_tb)'
+
+# The same with the delays of the routed layout, written at the typical
+# corner from sign-off's extraction
+TIMED_DIR := $(BREAKDOWN_DIR)_timed
+
+$(TIMED_DIR)/typ.sdf: $(BREAKDOWN_LAYOUT)/final.def $(BREAKDOWN_SPEF) scripts/write_sdf.tcl checks/read_corner.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	SDF_CORNER=typ_1p20V_25C SDF_DEF=$< SDF_SPEF=$(BREAKDOWN_SPEF) SDF_FILE=$@ SDC_FILE=$(FUNC_SDC) \
+		$(call layout,scripts/write_sdf.tcl,$(TIMED_DIR)/sdf.log)
+
+power-breakdown-timed: $(TIMED_DIR)/typ.sdf
+	$(BREAKDOWN) --work $(TIMED_DIR)/work --out $(TIMED_DIR) --sdf $< \
+		--simulate '$(call simulate_netlist_timed,linlithgow_bf_tb)'
+
+# ----------------------------------------------------------------------------
+# GDS against an earlier build
+# ----------------------------------------------------------------------------
+
+# Both revisions' GDS against those of another build folder, such as a clean
+# checkout of an earlier release, record by record with the dates left out
+GDS_REFERENCE ?=
+
+.PHONY: gds-compare
+
+gds-compare: $(FINAL_GDS) $(ECO_GDS)
+	test -n "$(GDS_REFERENCE)" || { echo "gds-compare: GDS_REFERENCE must name a build folder" >&2; exit 1; }
+	python3 scripts/compare_gds.py $(FINAL_GDS) $(GDS_REFERENCE)/flow/final.gds --self-test
+	python3 scripts/compare_gds.py $(ECO_GDS) $(GDS_REFERENCE)/eco/final.gds
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -6,93 +6,37 @@
 
 import os
 import re
-import shlex
 import subprocess
 import sys
 
 from common import broken_copy, check_arguments, last_line, run_bench, verdict
 from netlist import Netlist, tie_pin
+from workload_power import BENCH, WINDOWS, instance_power, pin_rates, window_activity
 
 PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BENCH = os.path.join(PROJECT_ROOT, "tb", "linlithgow_bf_tb.sv")
-SCOPE = ("linlithgow_bf_tb", "dut")
 IDLE_LIMIT_PERCENT = 15.0
-WINDOWS = (("load", "load_start_ns", "load_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
+ANNOTATION_PERCENT = 1.0
 
 
-# ----------------------------------------------------------------------------
-# Activity
-# ----------------------------------------------------------------------------
-
-def window_activity(arguments, netlist_path, name, start_ns, end_ns):
-    """Simulate up to the window's end and return the SAIF file of the window."""
-    saif = os.path.abspath(os.path.join(arguments.work, "%s_nets.saif" % name))
-    start_ps = int(round(start_ns * 1000))
-    end_ps = int(round(end_ns * 1000))
-    options = arguments.window.format(file=saif, scope=".".join(SCOPE), start_ps=start_ps, end_ps=end_ps)
-    if os.path.exists(saif):
-        os.remove(saif)
-    run_bench(arguments.simulate + " " + options, [netlist_path, BENCH], ["+test=workload"],
-              arguments.work, "%s_window.log" % name, folder=PROJECT_ROOT)
-    with open(saif) as source:
-        duration = re.search(r"\(DURATION\s+(\d+)\)", source.read())
-    if not duration or int(duration.group(1)) != end_ps - start_ps:
-        raise ValueError("%s activity covers %s ps, the window %d ps"
-                         % (name, duration.group(1) if duration else "no", end_ps - start_ps))
-    return saif
-
-
-def escape(name):
-    return re.sub(r"([^\w])", r"\\\1", name)
-
-
-def pin_activity(net_saif, netlist, pin_saif):
-    """Give every cell pin the activity of its net, since the simulator records nets only."""
-    with open(net_saif) as source:
-        text = source.read()
-    header = text[:text.index("(INSTANCE")]
-    entries = {}
-    for match in re.finditer(r"^\((\S+)\s+((?:\(\w+\s+\d+\)\s*)+)\)\s*$", text, re.M):
-        entries[re.sub(r"\\(.)", r"\1", match.group(1))] = (match.group(1), match.group(2).strip())
-    if not entries:
-        raise ValueError("no net activity in %s" % net_saif)
-
-    with open(pin_saif, "w") as target:
-        target.write(header)
-        for scope in SCOPE:
-            target.write("(INSTANCE %s\n" % scope)
-        target.write("(NET\n")
-        for written, activity in entries.values():
-            target.write("(%s %s)\n" % (written, activity))
-        target.write(")\n")
-        for instance, (_, pins) in netlist.instances.items():
-            lines = ["(%s %s)" % (escape(pin), entries[net][1]) for pin, net in pins.items() if net in entries]
-            if lines:
-                target.write("(INSTANCE %s\n(NET\n%s\n)\n)\n" % (escape(instance), "\n".join(lines)))
-        target.write(")\n" * (len(SCOPE) + 1))
-
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-def window_power(arguments, saif, name):
-    """Standard-cell and macro power in W from the layout tool's report."""
-    log = os.path.abspath(os.path.join(arguments.work, "%s_power.log" % name))
-    environment = dict(os.environ, CHECK_DEF=os.path.abspath(arguments.def_file), CHECK_SAIF=saif,
-                       CHECK_SPEF=os.path.abspath(arguments.spef) if arguments.spef else "")
-    result = subprocess.run(shlex.split(arguments.layout.format(log=log)), cwd=PROJECT_ROOT, env=environment,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
-    rows = {}
-    for line in result.stdout.splitlines():
-        words = line.split()
-        if len(words) >= 5 and words[0] in ("Macro", "Total"):
-            rows[words[0]] = float(words[4])
-        if line.startswith("Annotated"):
-            print("%s window: %s" % (name, line.strip()))
-    if result.returncode != 0 or len(rows) != 2:
-        raise ValueError("no power report for the %s window (log %s)" % (name, log))
-    return rows["Total"] - rows["Macro"], rows["Macro"]
+def window_power(arguments, netlist, netlist_path, name, start_ns, end_ns):
+    """Standard-cell and macro power in W of one window at the slow corner."""
+    net_saif = window_activity(arguments.simulate, arguments.window, [netlist_path, BENCH], arguments.work, name,
+                               start_ns, end_ns)
+    rates = os.path.join(arguments.work, "%s_pins.tsv" % name)
+    pin_count = pin_rates(net_saif, netlist, rates)
+    rows, unannotated = instance_power(arguments.power, arguments.work, name, arguments.def_file, arguments.spef,
+                                       rates, "slow_1p08V_125C", clock_split=False)
+    # Pins left without activity would take a propagated guess
+    if unannotated > ANNOTATION_PERCENT / 100.0 * (pin_count + unannotated):
+        raise ValueError("%d pins have no activity in the %s window" % (unannotated, name))
+    cells = macros = 0.0
+    for row in rows:
+        power = float(row["internal_w"]) + float(row["switching_w"]) + float(row["leakage_w"])
+        if row["role"] == "macro":
+            macros += power
+        else:
+            cells += power
+    return cells, macros
 
 
 def main():
@@ -101,7 +45,8 @@ def main():
     parser.add_argument("--spef", help="parasitics at the slow corner; estimated from placement if left out")
     parser.add_argument("--window", required=True,
                         help="simulator options for an activity window, with {file} {scope} {start_ps} {end_ps}")
-    parser.add_argument("--layout", required=True, help="command that runs idle_power.tcl, with {log}")
+    parser.add_argument("--power", required=True,
+                        help="command that runs the instance power script, with {script} and {log}")
     arguments = parser.parse_args()
 
     try:
@@ -126,10 +71,7 @@ def main():
         power = {}
         for name, start, end in WINDOWS:
             print("%s window %.3f to %.3f ns" % (name, figures[start], figures[end]))
-            net_saif = window_activity(arguments, netlist_path, name, figures[start], figures[end])
-            pin_saif = os.path.join(os.path.dirname(net_saif), "%s_pins.saif" % name)
-            pin_activity(net_saif, netlist, pin_saif)
-            power[name] = window_power(arguments, pin_saif, name)
+            power[name] = window_power(arguments, netlist, netlist_path, name, figures[start], figures[end])
     except (OSError, ValueError, KeyError, IndexError, subprocess.SubprocessError) as error:
         print("IDLE POWER FAIL: cannot run: %s" % error)
         return 1

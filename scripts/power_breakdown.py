@@ -10,7 +10,6 @@ import csv
 import json
 import os
 import re
-import shlex
 import subprocess
 import sys
 import time
@@ -20,8 +19,8 @@ PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(PROJECT_ROOT, "checks"))
 
 from common import last_line, run_bench  # noqa: E402
-from idle_power import BENCH, WINDOWS, window_activity  # noqa: E402
 from netlist import Netlist  # noqa: E402
+from workload_power import BENCH, SCOPE, WINDOWS, instance_power, pin_rates, window_activity  # noqa: E402
 
 CLASSES = (
     ("clock_tree",  "clock tree"),
@@ -46,6 +45,8 @@ LAYOUT_ROWS = (
 
 AGREEMENT_PERCENT = 2.0
 ANNOTATION_PERCENT = 1.0
+CLOCK_PORTS = ("clk_core", "clk_cfg")
+TIMED_RUN_SECONDS = 3 * 3600
 
 
 # ----------------------------------------------------------------------------
@@ -63,56 +64,46 @@ def signoff_figures(path):
     return figures
 
 
-def pin_rates(net_saif, netlist, path):
-    """Write transitions a second and the share of time high for every cell pin, from its net."""
-    with open(net_saif) as source:
+def timed_sources(netlist_path, work, delay_ns):
+    """Rename the routed block and wrap it with its data inputs delayed, for a run with annotated delays.
+
+    The bench changes inputs at the clock edge of the port, which a register behind the clock tree would take
+    in the same cycle. Every data input therefore arrives the given time after the edge, which must lie beyond
+    the tree's insertion delay and within the port budgets."""
+    with open(netlist_path) as source:
         text = source.read()
-    duration = re.search(r"\(DURATION\s+(\d+)\)", text)
-    if not duration:
-        raise ValueError("no duration in %s" % net_saif)
-    seconds = int(duration.group(1)) * 1e-12
+    header = re.search(r"^module linlithgow_bf \((.*?)\);", text, re.S | re.M)
+    if not header:
+        raise ValueError("no module linlithgow_bf in %s" % netlist_path)
+    ports = [name.strip() for name in header.group(1).split(",")]
+    body = text[header.end():]
+    declarations = {name: (direction, width or "") for direction, width, name
+                    in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", body, re.M)}
+    missing = [port for port in ports if port not in declarations]
+    if missing:
+        raise ValueError("ports without a declaration: %s" % ", ".join(missing))
 
-    nets = {}
-    for match in re.finditer(r"^\((\S+)\s+\(T0 (\d+)\)\s*\(T1 (\d+)\)\s*\(TX \d+\)\s*\(TC (\d+)\)\)\s*$", text, re.M):
-        name, low, high, toggles = match.groups()
-        known = int(low) + int(high)
-        nets[re.sub(r"\\(.)", r"\1", name)] = (int(toggles) / seconds, int(high) / known if known else 0.0)
-    if not nets:
-        raise ValueError("no net activity in %s" % net_saif)
+    routed = os.path.join(work, "routed.v")
+    with open(routed, "w") as target:
+        target.write(text[:header.start()] + "module linlithgow_bf_routed (" + text[header.start(1):])
 
-    count = 0
-    with open(path, "w") as target:
-        for instance, (_, pins) in netlist.instances.items():
-            for pin, net in pins.items():
-                net = netlist.net_of(net)
-                if net in nets:
-                    target.write("%s\t%s\t%.6g\t%.6g\n" % (instance, pin, *nets[net]))
-                    count += 1
-    return count
-
-
-def instance_power(arguments, name, rates):
-    """Run the power script on one window's activity and read its table."""
-    table = os.path.abspath(os.path.join(arguments.work, "%s_instances.tsv" % name))
-    log = os.path.abspath(os.path.join(arguments.work, "%s_power.log" % name))
-    if os.path.exists(table):
-        os.remove(table)
-    environment = dict(os.environ, BREAKDOWN_DEF=os.path.abspath(arguments.def_file),
-                       BREAKDOWN_SPEF=os.path.abspath(arguments.spef), BREAKDOWN_ACTIVITY=rates,
-                       BREAKDOWN_TABLE=table)
-    result = subprocess.run(shlex.split(arguments.power.format(log=log)), cwd=PROJECT_ROOT, env=environment,
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
-    summary = re.search(r"^breakdown: (\d+) instances, (\d+) flop clock pins, (\d+) pins without activity$",
-                        result.stdout, re.M)
-    if result.returncode != 0 or not summary or "breakdown: table written" not in result.stdout:
-        raise ValueError("the power script failed on the %s window (log %s)" % (name, log))
-    print("%s window: %s" % (name, summary.group(0)[len("breakdown: "):]))
-
-    with open(table) as source:
-        rows = list(csv.DictReader(source, delimiter="\t"))
-    if len(rows) != int(summary.group(1)):
-        raise ValueError("%s holds %d of %s instances" % (table, len(rows), summary.group(1)))
-    return rows, int(summary.group(3))
+    lines = ["`timescale 1ns/1ps", "module linlithgow_bf (%s);" % ", ".join(ports)]
+    connections = []
+    for port in ports:
+        direction, width = declarations[port]
+        lines.append("    %s %s%s;" % (direction, width + " " if width else "", port))
+        if direction == "input" and port not in CLOCK_PORTS:
+            lines.append("    wire %s%s_delayed;" % (width + " " if width else "", port))
+            lines.append("    assign #(%.3f) %s_delayed = %s;" % (delay_ns, port, port))
+            connections.append(".%s(%s_delayed)" % (port, port))
+        else:
+            connections.append(".%s(%s)" % (port, port))
+    lines.append("    linlithgow_bf_routed u_routed (%s);" % ", ".join(connections))
+    lines.append("endmodule")
+    wrapper = os.path.join(work, "delayed_inputs.v")
+    with open(wrapper, "w") as target:
+        target.write("\n".join(lines) + "\n")
+    return [routed, wrapper], SCOPE + ".u_routed"
 
 
 # ----------------------------------------------------------------------------
@@ -223,7 +214,11 @@ def main():
                         help="simulator command, to which the netlist, bench and plusargs are added")
     parser.add_argument("--window", required=True,
                         help="simulator options for an activity window, with {file} {scope} {start_ps} {end_ps}")
-    parser.add_argument("--power", required=True, help="command that runs power_breakdown.tcl, with {log}")
+    parser.add_argument("--power", required=True,
+                        help="command that runs the instance power script, with {script} and {log}")
+    parser.add_argument("--sdf", help="delays at the typical corner; the simulator command then takes {sdf} and "
+                        "{scope}, and the data inputs are delayed")
+    parser.add_argument("--input-delay", type=float, default=3.0, help="data input delay in ns in a timed run")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -236,19 +231,38 @@ def main():
         os.makedirs(arguments.out, exist_ok=True)
         netlist = Netlist(arguments.netlist)
 
-        status, text, log_path = run_bench(arguments.simulate, [arguments.netlist, BENCH], ["+test=workload"],
-                                           arguments.work, "workload.log", folder=PROJECT_ROOT)
-        if status != 0 or last_line(text) != "BENCH PASS":
+        sources = [arguments.netlist]
+        scope = SCOPE
+        simulate = arguments.simulate
+        seconds = 900
+        if arguments.sdf:
+            if not os.path.isfile(arguments.sdf):
+                raise ValueError("%s is missing" % arguments.sdf)
+            sources, scope = timed_sources(arguments.netlist, arguments.work, arguments.input_delay)
+            simulate = simulate.format(sdf=os.path.abspath(arguments.sdf), scope=scope)
+            seconds = TIMED_RUN_SECONDS
+        sources.append(BENCH)
+
+        status, text, log_path = run_bench(simulate, sources, ["+test=workload"], arguments.work, "workload.log",
+                                           seconds=seconds, folder=PROJECT_ROOT)
+        # The simulator's own notes on annotation and timing checks come in brackets
+        notes = [line for line in text.splitlines() if line.startswith("[")]
+        if status != 0 or last_line("\n".join(line for line in text.splitlines() if not line.startswith("["))) \
+                != "BENCH PASS":
             raise ValueError("the workload run on the netlist did not pass (log %s)" % log_path)
+        if arguments.sdf and not any(line.startswith("[sdf]") for line in notes):
+            raise ValueError("the timed run reports no annotation (log %s)" % log_path)
         windows = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([\d.]+)$", text, re.M)}
 
         tables = {}
         for name, start, end in WINDOWS:
             print("%s window %.3f to %.3f ns" % (name, windows[start], windows[end]))
-            net_saif = window_activity(arguments, arguments.netlist, name, windows[start], windows[end])
+            net_saif = window_activity(simulate, arguments.window, sources, arguments.work, name, windows[start],
+                                       windows[end], scope=scope, seconds=seconds)
             rates = os.path.abspath(os.path.join(arguments.work, "%s_pins.tsv" % name))
             pin_count = pin_rates(net_saif, netlist, rates)
-            rows, unannotated = instance_power(arguments, name, rates)
+            rows, unannotated = instance_power(arguments.power, arguments.work, name, arguments.def_file,
+                                               arguments.spef, rates, "typ_1p20V_25C")
             # Pins left without activity would take a propagated guess
             if unannotated > ANNOTATION_PERCENT / 100.0 * (pin_count + unannotated):
                 raise ValueError("%d pins have no activity in the %s window" % (unannotated, name))
@@ -263,7 +277,13 @@ def main():
 
     signoff = figures["power_mw"] - figures["macro_power_mw"]
     difference = 100.0 * (load * 1e3 - signoff) / signoff
+    if arguments.sdf:
+        activity = "netlist run with typical-corner delays, data inputs %.3f ns after the clock edge" \
+            % arguments.input_delay
+    else:
+        activity = "zero-delay netlist run"
     lines = [
+        "activity           %s" % activity,
         "load window        %10.3f ns   sign-off workload %10.3f ns" % (load_ns, figures["workload_ns"]),
         "load standard cells %9.3f mW   sign-off %9.3f mW   difference %+.2f%%" % (load * 1e3, signoff, difference),
         "load macros        %10.3f mW   sign-off %9.3f mW" % (tables["load"][1] * 1e3, figures["macro_power_mw"]),
@@ -274,6 +294,7 @@ def main():
     if abs(difference) > AGREEMENT_PERCENT:
         lines.append("note: the load total differs from sign-off's by more than %.0f%%; the sign-off column holds "
                      "its figure for each unit, from which the cause can be traced" % AGREEMENT_PERCENT)
+    lines.extend("simulator %s" % note for note in notes)
     lines.append("run time %.0f s" % (time.time() - started))
     print("\n".join(lines))
     with open(os.path.join(arguments.out, "summary.txt"), "w") as target:

@@ -1,17 +1,12 @@
 # ============================================================================
-# power_breakdown.tcl  Power of every instance at the typical corner
+# instance_power.tcl  Power of every instance from simulated activity
 # ============================================================================
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] read_corner.tcl]
 
 # ----------------------------------------------------------------------------
-# Layout and typical corner
+# Layout and corner
 # ----------------------------------------------------------------------------
-foreach lef $lef_files {
-    read_lef $lef
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib
-read_def $::env(BREAKDOWN_DEF)
+read_corner $::env(POWER_CORNER) $::env(POWER_DEF)
 
 # Port drivers and loads only. A defined clock would give every pin of its
 # network the clock's activity, and the clock pins could not be stopped.
@@ -22,12 +17,20 @@ foreach line [split [read $constraints] \n] {
     }
 }
 close $constraints
-read_spef $::env(BREAKDOWN_SPEF)
+
+# Extracted parasitics when a SPEF is given, else estimates from placement
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    source $rc_file
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+}
 
 # Activity goes on pin by pin, because read_saif here finds no instance
 # whose flat name holds a dot or a bracket
 set rates {}
-set source [open $::env(BREAKDOWN_ACTIVITY)]
+set source [open $::env(POWER_ACTIVITY)]
 while {[gets $source line] >= 0} {
     lassign [split $line \t] instance pin density duty
     dict set rates $instance/$pin [list $density $duty]
@@ -89,7 +92,7 @@ foreach inst [sta::network_leaf_instances] {
     }
     lappend roles $inst $role
 }
-puts "breakdown: [expr {[llength $roles] / 2}] instances, [llength $flop_clock_pins] flop clock pins, $unannotated pins without activity"
+puts "power: [expr {[llength $roles] / 2}] instances, [llength $flop_clock_pins] flop clock pins, $unannotated pins without activity"
 
 # ----------------------------------------------------------------------------
 # Power with the activity as simulated
@@ -109,46 +112,50 @@ foreach {inst role} $roles {
 # keeps its duty, so that state-dependent power is judged as before. Duties
 # are read before any activity is set, because each read after a change
 # propagates the activity of the whole design again.
-set flop_outputs {}
-foreach {inst role} $roles {
-    if {$role ne "flop"} {
-        continue
-    }
-    foreach pin [get_pins -quiet -of_objects $inst] {
-        if {[get_property $pin direction] eq "output" && [$pin net] ne "NULL"} {
-            lappend flop_outputs $pin
+# The checks need totals only and leave the split out (POWER_CLOCK_SPLIT 0).
+set clock_split [expr {![info exists ::env(POWER_CLOCK_SPLIT)] || $::env(POWER_CLOCK_SPLIT)}]
+if {$clock_split} {
+    set flop_outputs {}
+    foreach {inst role} $roles {
+        if {$role ne "flop"} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $inst] {
+            if {[get_property $pin direction] eq "output" && [$pin net] ne "NULL"} {
+                lappend flop_outputs $pin
+            }
         }
     }
-}
-set duties {}
-foreach pin [concat $flop_outputs $flop_clock_pins] {
-    lappend duties $pin [lindex [get_property $pin activity] 1]
-}
+    set duties {}
+    foreach pin [concat $flop_outputs $flop_clock_pins] {
+        lappend duties $pin [lindex [get_property $pin activity] 1]
+    }
 
-foreach pin $flop_outputs {
-    sta::set_power_pin_activity $pin 0 [dict get $duties $pin]
-}
-set running {}
-foreach {inst role} $roles {
-    if {$role eq "flop"} {
-        dict set running $inst [lindex [sta::instance_power $inst $scene] 0]
+    foreach pin $flop_outputs {
+        sta::set_power_pin_activity $pin 0 [dict get $duties $pin]
+    }
+    set running {}
+    foreach {inst role} $roles {
+        if {$role eq "flop"} {
+            dict set running $inst [lindex [sta::instance_power $inst $scene] 0]
+        }
+    }
+
+    foreach pin $flop_clock_pins {
+        sta::set_power_pin_activity $pin 0 [dict get $duties $pin]
     }
 }
 
-foreach pin $flop_clock_pins {
-    sta::set_power_pin_activity $pin 0 [dict get $duties $pin]
-}
-
-set table [open $::env(BREAKDOWN_TABLE) w]
+set table [open $::env(POWER_TABLE) w]
 puts $table "instance\tcell\trole\tinternal_w\tswitching_w\tleakage_w\tclock_pin_w"
 foreach {inst role} $roles {
     lassign [dict get $powers $inst] internal switching leakage
     set clock_pin 0.0
-    if {$role eq "flop"} {
+    if {$clock_split && $role eq "flop"} {
         set clock_pin [expr {[dict get $running $inst] - [lindex [sta::instance_power $inst $scene] 0]}]
     }
     puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] $role \
         $internal $switching $leakage $clock_pin] \t]
 }
 close $table
-puts "breakdown: table written"
+puts "power: table written"
