@@ -47,6 +47,13 @@ if {[info exists ::env(SYNTH_DEFINES)]} {
         lappend read_options -define $define
     }
 }
+
+# A composed proof leaves the units that it proves apart as black boxes
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend read_options -blackbox $module
+    }
+}
 read_rtl -top $top {*}$read_options $rtl_files
 
 # Every register of the source keeps its own cell, so that the sign-off RTL

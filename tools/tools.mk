@@ -82,17 +82,19 @@ endef
 # asserted for one tick of each clock. With two clocks the checker counts
 # reset ticks only under settle_on: two_clocks, and then takes one. Registers
 # without reset, such as the frame settings and the CFAR windows, take
-# whatever value serves after the reset.
-RELEASE_PROOF_WALL ?= 1800
+# whatever value serves after the reset. Modules given as black boxes are
+# left empty in both designs and paired by instance path, so their inputs
+# are compare points and their outputs are free inputs shared by both.
+RELEASE_PROOF_WALL ?= 1200
 
-# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL)
+# $(call release_equivalence,WORK_DIR,INTERPOLATORS,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL,BLACK_BOXES)
 define release_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
 	gatesyn ref --top linlithgow_bf $(if $(2),-G INTERPOLATORS=$(2)) \
-		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) \
+		--lib $(SLOW_CELL_LIB) --lib $(SLOW_SRAM_LIB) $(foreach box,$(6),--blackbox $(box)) \
 		--remove-port scan_out --findings $(1)/in/ref.findings \
 		-o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1
-	$(call synthesize,$(1)/synth,$(2),$(3),$(5))
+	SYNTH_BLACKBOXES='$(6)' $(call synthesize,$(1)/synth,$(2),$(3),$(5))
 	python3 tools/equivalence_job.py --netlist $(1)/synth/linlithgow_bf.v \
 		--stages $(1)/synth/stages --work $(1) \
 		--reset rst_core_n=0 --reset rst_cfg_n=0 \
@@ -101,3 +103,8 @@ define release_equivalence
 	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		tail -5 run.log; exit $$status
 endef
+
+# A self-test passes only on a difference found, never on a refused job,
+# a spent budget or an undecided point
+# $(call release_difference_found,WORK_DIR)
+release_difference_found = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/run.log
