@@ -112,10 +112,10 @@ module register_file_equivalence_check;
     // Checks
     // ------------------------------------------------------------------------
 
+    // Compared in reset as well, because the block proof takes the outputs
+    // as equal in every cycle
     always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (changed == released);
-        end
+        assert (changed == released);
     end
 
 endmodule

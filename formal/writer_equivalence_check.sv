@@ -109,9 +109,10 @@ module writer_equivalence_check;
     // Registers without reset start from unrelated values in the two copies,
     // so the request fields are compared with write_valid and the tag with
     // frame_done, the cycles in which the banks and the reader take them.
-    // The internal terms below make the proof inductive. They hold through
-    // a reset as well, so they are checked from the first edge on, and a
-    // long reset cannot hide a state that no run reaches.
+    // The internal terms below make the proof inductive. They and the
+    // outputs hold through a reset as well, so they are checked from the
+    // first edge on, and a long reset cannot hide a state that no run
+    // reaches.
     logic running = 1'b0;
     logic tag_loaded = 1'b0;
 
@@ -139,20 +140,18 @@ module writer_equivalence_check;
                 assert (u_changed.frame_tag == u_released.frame_tag);
             end
         end
-        if (rst_n) begin
-            assert (changed.write_valid == released.write_valid);
-            assert (changed.write_set == released.write_set);
-            assert (changed.frame_done == released.frame_done);
-            assert (changed.frame_set == released.frame_set);
-            assert (changed.frame_drop == released.frame_drop);
-            if (released.write_valid) begin
-                assert (changed.write_pixel == released.write_pixel);
-                assert (changed.write_address == released.write_address);
-                assert (changed.write_data == released.write_data);
-            end
-            if (released.frame_done) begin
-                assert (changed.frame_tag == released.frame_tag);
-            end
+        assert (changed.write_valid == released.write_valid);
+        assert (changed.write_set == released.write_set);
+        assert (changed.frame_done == released.frame_done);
+        assert (changed.frame_set == released.frame_set);
+        assert (changed.frame_drop == released.frame_drop);
+        if (released.write_valid) begin
+            assert (changed.write_pixel == released.write_pixel);
+            assert (changed.write_address == released.write_address);
+            assert (changed.write_data == released.write_data);
+        end
+        if (released.frame_done) begin
+            assert (changed.frame_tag == released.frame_tag);
         end
     end
 
