@@ -177,11 +177,26 @@ equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 	$(call equivalence,$<,,$(EQUIV_DIR)/eco_base,,$(word 2,$^))
 
 # Release 2.0's RTL against the start's, the commit that rolled the range
-# start into the RTL, from both resets. The self-test proves a copy whose
-# CFAR scale resets to 0x31 and must not pass.
-START_COMMIT  := 36a1ebe
-START_SOURCE  := $(BUILD)/start_source
-BROKEN_SOURCE := $(BUILD)/broken_source
+# start into the RTL, from both resets. The units changed for power are
+# black boxes in both designs and stand on their own proofs (formal-cfar
+# and formal-units), so the checker proves the rest of the block with the
+# boxes' inputs compared and their outputs shared.
+START_COMMIT   := 36a1ebe
+START_SOURCE   := $(BUILD)/start_source
+COMPOSED_START := $(BUILD)/start_composed
+BROKEN_SOURCE  := $(BUILD)/broken_source
+RELEASE_BOXES  := cfar_beam spectra_writer_box register_file
+
+# The writer is a shell around its box in both designs, and the release
+# shell passes on its request and tag fields only in the cycles where the
+# writer's proof compares them. The shells take the writer's port list from
+# its RTL.
+COMPOSITION   := $(BUILD)/release_composition
+WRITER_BOX    := $(COMPOSITION)/writer_box.sv
+BLOCK_RTL     := $(filter-out rtl/spectra_writer.sv,$(RTL))
+START_PROOF   := $(BLOCK_RTL:%=$(COMPOSED_START)/%) $(WRITER_BOX) $(COMPOSITION)/writer_start_shell.sv
+RELEASE_PROOF := $(BLOCK_RTL) $(WRITER_BOX) $(COMPOSITION)/writer_release_shell.sv
+BROKEN_PROOF  := $(BLOCK_RTL:%=$(BROKEN_SOURCE)/%) $(WRITER_BOX) $(COMPOSITION)/writer_release_shell.sv
 
 .PHONY: equiv-release-start equiv-release-start-self-test
 
@@ -189,20 +204,44 @@ $(START_SOURCE)/design.json:
 	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
 	git archive $(START_COMMIT) rtl design.json | tar -x -C $(START_SOURCE)
 
-equiv-release-start: $(START_SOURCE)/design.json $(RTL)
-	$(call release_equivalence,$(EQUIV_DIR)/release_start,$(INTERPOLATORS),$(FUNC_SDC),$(RTL:%=$(START_SOURCE)/%),$(RTL))
+# The release beam has a reset pin that the start's lacks. The start's beam
+# gets the pin unused and its top joins it to the core reset, so that the
+# pin is a compare point and the release must drive it from the same reset
+# that the beam's own proof starts from.
+$(COMPOSED_START)/design.json: $(START_SOURCE)/design.json
+	rm -rf $(COMPOSED_START) && cp -r $(START_SOURCE) $(COMPOSED_START)
+	sed -i 's/^\( *\)input  logic        clk,$$/&\n\1input  logic        rst_n,/' $(COMPOSED_START)/rtl/cfar_beam.sv
+	sed -i '/cfar_beam u_cfar_beam (/,/\.clk/s/^\( *\)\.clk .*$$/&\n\1.rst_n              (core_reset_n),/' \
+		$(COMPOSED_START)/rtl/linlithgow_bf.sv
+	grep -q 'input  logic        rst_n,' $(COMPOSED_START)/rtl/cfar_beam.sv
+	grep -q '\.rst_n              (core_reset_n),' $(COMPOSED_START)/rtl/linlithgow_bf.sv
+	! cmp -s $(START_SOURCE)/rtl/linlithgow_bf.sv $(COMPOSED_START)/rtl/linlithgow_bf.sv
 
-equiv-release-start-self-test: $(START_SOURCE)/design.json $(RTL)
+$(COMPOSITION)/writer_ports.svh: rtl/spectra_writer.sv $(wildcard formal/release_composition/*.sv)
+	rm -rf $(COMPOSITION) && mkdir -p $(COMPOSITION)
+	cp formal/release_composition/*.sv $(COMPOSITION)/
+	sed -n '/^module spectra_writer (/,/^);/p' $< | sed '1d;$$d' > $@
+	grep -q 'output logic *frame_drop$$' $@
+
+equiv-release-start: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh $(BLOCK_RTL)
+	$(call release_equivalence,$(EQUIV_DIR)/release_start,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(RELEASE_PROOF),$(RELEASE_BOXES))
+
+# In the broken copy the register port's clk_core half takes the write data
+# straight from cfg_wdata, not from the command held in clk_cfg. The bridge
+# is outside the black boxes, and the fault shows at the register file's
+# pins. Only a difference found passes the self-test.
+equiv-release-start-self-test: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh $(BLOCK_RTL)
 	rm -rf $(BROKEN_SOURCE) && mkdir -p $(BROKEN_SOURCE) && cp -r rtl $(BROKEN_SOURCE)/
-	sed -i "s/CFAR_SCALE_RESET            = 8'h30/CFAR_SCALE_RESET            = 8'h31/" $(BROKEN_SOURCE)/rtl/register_file.sv
-	! cmp -s rtl/register_file.sv $(BROKEN_SOURCE)/rtl/register_file.sv
-	if $(MAKE) --no-print-directory equiv-release-start-broken; then \
-		echo "equiv-release-start: the broken copy was not caught" >&2; exit 1; \
-	else echo "equiv-release-start: the broken copy is caught"; fi
+	sed -i 's/access_write_data <= command_write_data;/access_write_data <= cfg_wdata;/' $(BROKEN_SOURCE)/rtl/config_bridge.sv
+	! cmp -s rtl/config_bridge.sv $(BROKEN_SOURCE)/rtl/config_bridge.sv
+	-$(MAKE) --no-print-directory equiv-release-start-broken
+	if $(call release_difference_found,$(EQUIV_DIR)/release_start_broken); then \
+		echo "equiv-release-start: the broken copy is caught"; \
+	else echo "equiv-release-start: the broken copy was not caught" >&2; exit 1; fi
 
 .PHONY: equiv-release-start-broken
 equiv-release-start-broken:
-	$(call release_equivalence,$(EQUIV_DIR)/release_start_broken,$(INTERPOLATORS),$(FUNC_SDC),$(RTL:%=$(START_SOURCE)/%),$(RTL:%=$(BROKEN_SOURCE)/%))
+	$(call release_equivalence,$(EQUIV_DIR)/release_start_broken,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(BROKEN_PROOF),$(RELEASE_BOXES))
 
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
