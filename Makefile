@@ -185,18 +185,20 @@ START_COMMIT   := 36a1ebe
 START_SOURCE   := $(BUILD)/start_source
 COMPOSED_START := $(BUILD)/start_composed
 BROKEN_SOURCE  := $(BUILD)/broken_source
-RELEASE_BOXES  := cfar_beam spectra_writer_box register_file
+RELEASE_BOXES  := cfar_beam_box spectra_writer_box register_file
 
-# The writer is a shell around its box in both designs, and the release
-# shell passes on its request and tag fields only in the cycles where the
-# writer's proof compares them. The shells take the writer's port list from
-# its RTL.
-COMPOSITION   := $(BUILD)/release_composition
-WRITER_BOX    := $(COMPOSITION)/writer_box.sv
-BLOCK_RTL     := $(filter-out rtl/spectra_writer.sv,$(RTL))
-START_PROOF   := $(BLOCK_RTL:%=$(COMPOSED_START)/%) $(WRITER_BOX) $(COMPOSITION)/writer_start_shell.sv
-RELEASE_PROOF := $(BLOCK_RTL) $(WRITER_BOX) $(COMPOSITION)/writer_release_shell.sv
-BROKEN_PROOF  := $(BLOCK_RTL:%=$(BROKEN_SOURCE)/%) $(WRITER_BOX) $(COMPOSITION)/writer_release_shell.sv
+# The beams and the writer are shells around their boxes in both designs.
+# The release shells pass on an output only in the cycles where the unit's
+# proof compares it, and a free value otherwise, so the block must not read
+# it then. The shells take the units' port lists from the release RTL.
+COMPOSITION    := $(BUILD)/release_composition
+UNIT_BOXES     := $(COMPOSITION)/beam_box.sv $(COMPOSITION)/writer_box.sv
+START_SHELLS   := $(COMPOSITION)/beam_start_shell.sv $(COMPOSITION)/writer_start_shell.sv
+RELEASE_SHELLS := $(COMPOSITION)/beam_release_shell.sv $(COMPOSITION)/writer_release_shell.sv
+BLOCK_RTL      := $(filter-out rtl/cfar_beam.sv rtl/spectra_writer.sv,$(RTL))
+START_PROOF    := $(BLOCK_RTL:%=$(COMPOSED_START)/%) $(UNIT_BOXES) $(START_SHELLS)
+RELEASE_PROOF  := $(BLOCK_RTL) $(UNIT_BOXES) $(RELEASE_SHELLS)
+BROKEN_PROOF   := $(BLOCK_RTL:%=$(BROKEN_SOURCE)/%) $(UNIT_BOXES) $(RELEASE_SHELLS)
 
 .PHONY: equiv-release-start equiv-release-start-self-test
 
@@ -204,24 +206,25 @@ $(START_SOURCE)/design.json:
 	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
 	git archive $(START_COMMIT) rtl design.json | tar -x -C $(START_SOURCE)
 
-# The release beam has a reset pin that the start's lacks. The start's beam
-# gets the pin unused and its top joins it to the core reset, so that the
-# pin is a compare point and the release must drive it from the same reset
-# that the beam's own proof starts from.
+# The release beam has a reset pin that the start's lacks. The start's top
+# joins the pin of its beam shell to the core reset, so that the pin is a
+# compare point and the release must drive it from the same reset that the
+# beam's own proof starts from.
 $(COMPOSED_START)/design.json: $(START_SOURCE)/design.json
 	rm -rf $(COMPOSED_START) && cp -r $(START_SOURCE) $(COMPOSED_START)
-	sed -i 's/^\( *\)input  logic        clk,$$/&\n\1input  logic        rst_n,/' $(COMPOSED_START)/rtl/cfar_beam.sv
 	sed -i '/cfar_beam u_cfar_beam (/,/\.clk/s/^\( *\)\.clk .*$$/&\n\1.rst_n              (core_reset_n),/' \
 		$(COMPOSED_START)/rtl/linlithgow_bf.sv
-	grep -q 'input  logic        rst_n,' $(COMPOSED_START)/rtl/cfar_beam.sv
 	grep -q '\.rst_n              (core_reset_n),' $(COMPOSED_START)/rtl/linlithgow_bf.sv
-	! cmp -s $(START_SOURCE)/rtl/linlithgow_bf.sv $(COMPOSED_START)/rtl/linlithgow_bf.sv
 
-$(COMPOSITION)/writer_ports.svh: rtl/spectra_writer.sv $(wildcard formal/release_composition/*.sv)
+# $(call port_list,MODULE,RTL,INCLUDE)
+port_list = sed -n '/^module $(1) (/,/^);/p' $(2) | sed '1d;$$d' > $(3) && test -s $(3)
+
+$(COMPOSITION)/beam_ports.svh $(COMPOSITION)/writer_ports.svh &: rtl/cfar_beam.sv rtl/spectra_writer.sv \
+		$(wildcard formal/release_composition/*.sv)
 	rm -rf $(COMPOSITION) && mkdir -p $(COMPOSITION)
 	cp formal/release_composition/*.sv $(COMPOSITION)/
-	sed -n '/^module spectra_writer (/,/^);/p' $< | sed '1d;$$d' > $@
-	grep -q 'output logic *frame_drop$$' $@
+	$(call port_list,cfar_beam,rtl/cfar_beam.sv,$(COMPOSITION)/beam_ports.svh)
+	$(call port_list,spectra_writer,rtl/spectra_writer.sv,$(COMPOSITION)/writer_ports.svh)
 
 equiv-release-start: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh $(BLOCK_RTL)
 	$(call release_equivalence,$(EQUIV_DIR)/release_start,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(RELEASE_PROOF),$(RELEASE_BOXES))

@@ -6,14 +6,10 @@ module spectra_writer (
 `include "writer_ports.svh"
 );
 
-    logic [2:0]   checked_write_pixel;
-    logic [8:0]   checked_write_address;
-    logic [255:0] checked_write_data;
-    logic [10:0]  checked_frame_tag;
-    logic [2:0]   unchecked_write_pixel;
-    logic [8:0]   unchecked_write_address;
-    logic [255:0] unchecked_write_data;
-    logic [10:0]  unchecked_frame_tag;
+    logic [2:0]   checked_write_pixel,   unchecked_write_pixel;
+    logic [8:0]   checked_write_address, unchecked_write_address;
+    logic [255:0] checked_write_data,    unchecked_write_data;
+    logic [10:0]  checked_frame_tag,     unchecked_frame_tag;
 
     spectra_writer_box u_unit (
         .*,
