@@ -237,9 +237,11 @@ fixes. P1 to P5 come from that review, and the table gives them in the same form
      - The idle bar falls with full load, and zero-delay activity leaves out the glitches that a removed register
        adds or a shallower adder tree removes.
      - minor
-     - The idle window is broken down as well, and the records name the levers that change logic depth.
-     - The idle power check, ``make power-breakdown`` in runs signoff_11 and signoff_12, and runs power_2 and
-       power_3.
+     - The idle window is broken down as well, and the records name the levers that change logic depth. From
+       release 2.0.1 on, the workload is also simulated with typical-corner delays, which adds 15.5 mW to release
+       2.0 and 14.1 mW to the start, so the aim of 123.0 mW is missed with delays (specification section 16.5).
+     - The idle power check, ``make power-breakdown`` in runs signoff_11 and signoff_12, runs power_2 and
+       power_3, and ``make power-breakdown-timed`` in run power_4.
 
 -------------------------
 2 Checked without a fault

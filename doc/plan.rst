@@ -865,5 +865,33 @@ event gates change no logic depth.
 Run signoff_12 gave ``power_mw`` 122.08 mW on the base and 122.11 mW on the stepping, against 130.31 and 130.35 mW at
 the start, so the aim of 123.0 mW is met. The standard cells take 58.83 mW on the base. Idle standard-cell power is
 6.35 mW, 10.9% of full load in the breakdown, of which the clock buffers take 3.25 mW and the banks'
-address registers, whose clocks run while idle, 1.03 mW. The project's idle check, at the slow corner, gives 10.3% on
-both revisions, within the 15% limit.
+address registers, whose clocks run while idle, 1.03 mW. The project's idle check, at the slow corner, gave 10.3% on
+both revisions with the layout tool's power engine, which reads the scan flop's internal power 28% low. From
+release 2.0.1 on it computes power as sign-off does and gives 10.7% on the base (run power_4), within the 15% limit.
+
+16.5 Power with delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures above, like sign-off's, come from zero-delay activity, in which a net switches at most once a clock.
+Run power_4 simulated the workload on the routed base netlists with the delays of the typical corner and computed
+power from that activity. The table gives the standard-cell power of the load window, in mW, with the banks' 63.2 mW
+on top in every case.
+
+=========================  ==========  ==========
+Activity                   Start       Release 2.0
+=========================  ==========  ==========
+Zero delay                 66.50       58.27
+Typical-corner delays      80.57       73.80
+Added by glitches          14.07       15.53
+=========================  ==========  ==========
+
+With delays the workload power is about 137.6 mW in release 2.0 and 144.4 mW at the start, sign-off's figures plus
+the glitch power, so the aim of 123.0 mW is missed by about 14 mW and release 2.0 saves 6.8 mW instead of 8.2 mW.
+The figure is an estimate on the typical corner's models, which counts each glitch as a full transition. The
+magnitude stage (+4.5 mW), the spatial FFT (+4.0 mW), the CFAR beams (+3.7 mW) and the read rotator (+1.5 mW) carry
+nine tenths of it. Each computes a chain of carry-propagate adders, comparators or selects within one clock. The
+levers are a register behind the magnitude stage's absolute values, carry-save sums in the FFT's twiddle and
+butterfly adders, the CFAR's three selected cells registered a bin ahead with the running sum in carry-save form,
+and a rotation decoded into a register a clock ahead in the read rotator. The CFAR's running sum glitches for
+2.4 mW more than the start's adder tree, which takes back part of the ring's saving. None of the levers is in
+release 2.0.1.
