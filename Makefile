@@ -214,8 +214,8 @@ formal-units:
 	formal/unit_equivalence.sh
 	formal/unit_equivalence.sh --mutate
 
-# The running-sum CFAR beam against the start's shift-register beam, and a
-# copy with a wrong tap that must fail
+# The running-sum CFAR beam against the start's shift-register beam, and
+# copies with a wrong tap and a wrong decision that must fail
 .PHONY: formal-cfar
 formal-cfar: $(START_SOURCE)/design.json
 	CFAR_REFERENCE=$(START_SOURCE)/rtl/cfar_beam.sv formal/cfar_running_sum/run.sh
