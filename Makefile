@@ -221,6 +221,13 @@ formal-cfar: $(START_SOURCE)/design.json
 	CFAR_REFERENCE=$(START_SOURCE)/rtl/cfar_beam.sv formal/cfar_running_sum/run.sh
 	CFAR_REFERENCE=$(START_SOURCE)/rtl/cfar_beam.sv formal/cfar_running_sum/run.sh --mutate
 
+# The CFAR control's two rules and the beams' even write position between
+# frames, on the whole block from reset, and a faulty copy for each
+.PHONY: formal-cfar-environment
+formal-cfar-environment:
+	formal/cfar_environment/run.sh
+	formal/cfar_environment/run.sh --mutate
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
