@@ -339,7 +339,8 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar equiv-release-start equiv-release-start-self-test
+	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment equiv-release-start \
+	equiv-release-start-self-test
 LEVELS := $(TOP) $(TOP)_eco
 
 .PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
