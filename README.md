@@ -50,6 +50,7 @@ record of each run are in runs/.
 | Logic cells (planned about 32,000) | 64,000 | 34,629 | 36,597 | same netlist |
 | Workload power, typical corner | 123.0 mW (project's aim) | 130.31 mW | 122.08 mW | 122.11 mW |
 | Standard cells / banks | 59.7 mW (aim) / fixed | 67.06 / 63.25 mW | 58.83 / 63.25 mW | 58.86 / 63.25 mW |
+| Workload power with delays (estimate) | 123.0 mW (aim), missed | about 144.4 mW | about 137.6 mW | not simulated |
 | Setup slack, slow corner | 0 ns (0.2 ns kept in hand) | +0.536 ns | +0.691 ns | +0.691 ns |
 | Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.107 ns | +0.114 ns | +0.094 ns |
 | Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.200 ns | 1.024 ns | 0.796 ns |
@@ -59,7 +60,7 @@ record of each run are in runs/.
 | clk_core insertion / skew, every sink | 3.0 / 0.6 ns | 2.189 / 0.353 ns | 2.323 / 0.314 ns | 2.339 / 0.331 ns |
 | Bank clock slew, slow corner | 0.2 ns | 0.103 ns | 0.101 ns | 0.101 ns |
 | Port register spread about the mean | 0.3 ns (own bound) | 0.181 ns | 0.262 ns | 0.278 ns |
-| Idle power against full load | 15% | 8.5% (breakdown) | 10.3% | 10.3% |
+| Idle power against full load | 15% | 8.5% (breakdown) | 10.7% | 10.7% |
 | Static IR drop, VDD, chip feed points | 3% | 0.195% | 0.172% | 0.172% |
 | Utilization, floorplan / final | 53% +/- 2 | 53.0% / 56.2% | 53.9% / 57.2% | 53.9% / 57.2% |
 | Die area | 3,920,000 um^2 | 3,886,321 um^2 | same outline | same outline |
@@ -100,10 +101,18 @@ power-up is shown to be one of the RTL from some power-up, at the outputs, regis
 reach no output and are free registers of the routed netlists. Fill cells are
 dropped and antenna diodes are not judged.
 
-Release 2.0's RTL against the start's RTL, from both resets, is `make equiv-release-start`. It ends undecided, since
-the CFAR windows are rings with running sums in place of shift registers, and is listed in signoff/pending. `make
-formal-units` proves each unit with gated registers equal to the start's from reset, and `make formal-cfar`, the
-CFAR beam's proof, ends undecided as well (known limits below). The locked bench covers the function.
+Release 2.0's RTL is proved equal to the start's RTL (commit 36a1ebe) from both resets by composition, in the
+proofs of the next table, all run by `make signoff` (run proofs_1). Each was seen to fail on a broken copy.
+
+| Proof | Run by | Engine, result | Broken copy that fails it |
+|---|---|---|---|
+| Block with the beams, writer and register file as black boxes, their inputs compared and outputs shared | `make equiv-release-start` | equivalence checker, EQUIVALENT in 131 s | register port taking write data from `cfg_wdata` |
+| CFAR beam against the start's beam at detect and cut_magnitude, from a core reset | `make formal-cfar` | k-induction in three parts, 7 s | running sum with a wrong tap; decision with `>=` |
+| The beam's environment on the whole block (sum load after ten bins, compare load one edge later) and an even write position between frames | `make formal-cfar-environment` | k-induction, 3 s | early sum load; compare load a clock late; readout one bin short |
+| Writer and register file against the start's, from reset | `make formal-units` | k-induction and PDR, 15 s | stopped chirp count; a drop counter's gate without frame drops |
+
+The whole block without black boxes stayed undecided after 1,559 s, because the CFAR windows are rings with
+running sums where the start has shift registers, and was not run again.
 
 ## Known limits of the checks
 
@@ -137,19 +146,23 @@ CFAR beam's proof, ends undecided as well (known limits below). The locked bench
 - The stepping's hold slack, +0.094 ns at the fast corner with 60 ps, is the thinnest timing margin of release 2.0.
 - The slack and transition targets of the stepping are judged by sign-off at its own level. The project's ECO
   budget check measures only the kept cells, the cells touched and the hold-cell area, which sign-off does not.
-- Release 2.0, power: the figures come from a zero-delay workload run, so glitch power is not counted. The CFAR
-  beams' ten-input selects and running-sum adders change logic depth, and their glitches are not in the figures.
-  The breakdown reads 0.84 to 0.94% below sign-off's standard-cell figure, all of it in the banks' capture
-  registers, whose input slews differ between sign-off's bank model and the kit's.
-- Release 2.0, proofs: `make equiv-release-start` (whole block against the start's RTL, 1,559 s, exit 2) and `make
-  formal-cfar` (the CFAR beam's induction, 20 and 10 minutes with two solvers) end undecided, and both are listed in
-  signoff/pending. The routed netlists are still proved equal to release 2.0's RTL by the chain above.
-- Release 2.0, idle check: the project's idle power check computes power in the layout tool, which gives the scan
-  flop about 28% less internal power than OpenROAD and sign-off for the same activity, so its idle share at the slow
-  corner (10.3%) differs from the breakdown's at the typical corner (10.9%). Both are within 15%.
+- Release 2.0, power: sign-off's figures and the aim come from a zero-delay workload run. With the typical corner's
+  delays the workload draws about 137.6 mW on the base, so the aim of 123.0 mW is missed by about 14 mW (run
+  power_4, an estimate on typical models that counts each glitch as a full transition). The magnitude stage, the
+  spatial FFT, the CFAR beams and the read rotator carry nine tenths of the glitch power, and the levers that would
+  remove it are named in the specification, section 16.5. The start glitches about as much (144.4 mW with delays),
+  so release 2.0 saves 6.8 mW with delays. The stepping was not simulated with delays. The breakdown reads 0.84 to
+  0.95% below sign-off's standard-cell figure, all of it in the banks' capture registers, whose input slews differ
+  between sign-off's bank model and the kit's.
+- Release 2.0, proofs: the CFAR beam's proof covers the beam from the first compare load after a core reset, reads
+  its clock gates as enables and holds `scan_en` low. The proof against the start's RTL is a composition that rests
+  on the unit proofs for the eight beams, the writer and the register file (run proofs_1), holds `scan_en` at 0 and
+  does not look for glitches or crossings. The block-level proof of the beam's environment models `clk_core` alone,
+  with the register port's one output that reaches it free.
 - Release 2.0, mutants: control mutant 102 (`in_valid` stuck at 1 in a CFAR window entry's enable) survives the
-  locked bench. It would need a cycle without a valid bin after an odd count of bins, which whole frames of 512
-  bins never give, and it is listed in signoff/pending.
+  locked bench and sign-off counts it, so it stays in signoff/pending. `make formal-cfar-environment` proves it
+  equivalent in functional mode: with no valid bin the write position is always even, so the faulty enable equals
+  the true one in every cycle.
 - Release 2.0, function after scan: the CFAR windows and running sums are cleared by the core reset only, so after
   scan a core reset must come before functional frames, or the sums disagree with their windows.
 - Release 2.0, spare groups: the same placement rules give 51 groups with the new netlist, against 53 in release
@@ -201,21 +214,24 @@ levels side by side. It then runs the project's own checks on both layouts (scan
 four-state outputs after reset, idle against full-load power, clock insertion and skew with the spare gates and the
 bank clock slew, utilization, and the floorplan and spare-cell rules of CI), each with a self-test that must fail
 its check, then the ECO budget check, the check of the feed points against the layout, the proofs of the routed
-netlists and of the gated units, and the hand-off views with their read-back check. The layout's results depend
+netlists, the proofs of release 2.0 against its start with their broken copies, and the hand-off views with their
+read-back check. The layout's results depend
 on its thread count, so the runs are made with `THREADS=8`. `SIGNOFF_FLAGS=--record` also writes each level's main
 figures into runs/signoff.csv, to be committed when a change moves them.
 
     make eco
     make views
     make power-breakdown
+    make power-breakdown-timed
 
 build the stepping alone, the hand-off views of both revisions, whose use is described in the integration notes,
 sections 8 and 10, and the breakdown of the base's standard-cell power by unit and class (with
-`BREAKDOWN_LAYOUT=build/eco BREAKDOWN_SIGNOFF=build/signoff/linlithgow_bf_eco` that of the stepping). `make
+`BREAKDOWN_LAYOUT=build/eco BREAKDOWN_SIGNOFF=build/signoff/linlithgow_bf_eco` that of the stepping), from
+zero-delay activity and from a run with the typical corner's delays. Both need a sign-off run of the layout.
+`make gds-compare GDS_REFERENCE=DIR` compares both revisions' GDS with those in another build folder, record by
+record without the merge dates. `make
 feed-points` writes the chip grid's feed points again from the layout. `make picture PICTURE_STAGE=final` draws the
-routed layout and `make spare-map` the spare groups over it. `make formal` runs the corner-turn proofs, `make
-formal-cfar` the CFAR beam's proof and `make equiv-release-start` the whole block against the start's RTL, all
-outside CI.
+routed layout and `make spare-map` the spare groups over it. `make formal` runs the corner-turn proofs outside CI.
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and
 equivalence tools named in the tools notes in tools/. Everything that names those tools lives in tools/.
@@ -228,7 +244,7 @@ equivalence tools named in the tools notes in tools/. Everything that names thos
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated testbench cases |
-| formal/ | proofs of the corner-turn buffer, and of the units changed for power against release 2.0's start |
+| formal/ | proofs of the corner-turn buffer, of the units changed for power against release 2.0's start, of the CFAR beam's environment, and the shells of the release proof |
 | constraints/ | one SDC per mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, final and ECO stages |
 | checks/ | the project's own sign-off checks |
