@@ -97,3 +97,55 @@ Left out: scan mode (``scan_en`` at 0), the glitches and crossings that the chec
 (off with two clocks), contents of registers without reset other than the ones the checker picks after the first
 reset, the unit proofs' one-clock model with inputs and resets changing at clock edges, and parameter values other
 than one interpolator. The release side is the synthesized netlist of release 2.0's RTL.
+
+3 The beam's environment and mutant 102
+=======================================
+
+``make formal-cfar-environment`` proves three properties on the whole block (writer, reader, read rotator, spatial
+FFT, magnitude stage, CFAR control and all eight beams) from a core reset, with ``rst_core_n`` free to be asserted
+again in any later cycle, also in mid-frame. The register file's ``enable``, the one register output that reaches
+them, is free in every cycle, so the register port, ``clk_cfg`` and ``rst_cfg_n`` drive nothing in the model, and
+the script checks that. The datapath falls out of the model because nothing in it reaches the properties.
+
+========  ==========================================================  ==============  ======  ======
+Property  Holds in every cycle                                        Engine, depth   Time    Result
+========  ==========================================================  ==============  ======  ======
+P1        a sum is loaded only once ten valid bins have entered the   smtbmc yices,   1 s     PASS
+          CFAR since the core reset                                   k = 1
+P2        compare load is low in the first cycle after a core reset,  smtbmc yices,   1 s     PASS
+          then the sum load of the cycle before                       k = 1
+P3        with no valid bin into the CFAR, every beam's write         smtbmc yices,   1 s     PASS
+          position is on an even entry and every odd select is low    k = 1
+========  ==========================================================  ==============  ======  ======
+
+P1 and P2 are the two rules that the beam's proof assumes (section 1), so that proof stands in the block. P1 and P3
+close with invariants that are proved with them: no frame completes during a readout, the writer's beat count is
+never ahead of the reader's bin count, the ten stages from the read request to the CFAR hold consecutive bins
+where neighbours are valid, a run of valid bins starts at 0 and ends at 511, and every beam's position equals beam
+0's with a parity of valid and bin bit 0. Without the invariants P3 stayed undecided at depth 3. abc pdr proved P2
+in 1 s and gave no answer on P1 or P3 in 10 minutes, nor on all three in 20.
+
+Each property fails on a copy with one fault, run as a bounded check from reset (ABC's bmc3), about 9 minutes for
+the three.
+
+=============  ==========================================  ========  ===============
+Copy           Fault                                       Property  Fails at step
+=============  ==========================================  ========  ===============
+sum_early      a sum is loaded from bin 9                  P1        534
+compare_late   compare load registered twice               P2        536
+reader_early   the readout ends after bin 510              P3        1036
+=============  ==========================================  ========  ===============
+
+The reader's fault shows only after a whole frame has been written and read. From free inputs its check slowed to
+4 s a step by step 780, so its run drives frames back to back. At step 1036 the first frame's last valid bin has
+left and the position stands on entry 1 with no valid bin.
+
+Mutant 102 sets ``in_valid`` to 1 in the enable of entry 9 of beam 1. By P3, entry 9's select is low in every cycle
+without a valid bin, so the faulty enable equals the true one in every functional cycle after a core reset, and in
+scan shift ``scan_en`` opens the gate either way. No bench case can catch it, and no trace of the RTL breaks the
+property. The mutant stays in signoff/pending, with this proof as its reason, while sign-off counts it as a
+survivor.
+
+Not covered by these properties: scan mode (``scan_en`` and ``test_mode`` low, so state after a scan load is not
+covered), resets between clock edges and their recovery and removal timing, power-up before the first reset, the
+clock gate latches (read as enables), and ``clk_cfg``, whose side is free.
