@@ -232,7 +232,8 @@ fixes. P1 to P5 come from that review, and the table gives them in the same form
      - The running sum needs four adders a beam, not three, so it removes 24 of the 56 adders.
      - minor
      - Counted as four adders a beam.
-     - The CFAR beam's RTL and run power_2.
+     - The CFAR beam's RTL, run power_2, and the beam's proof against the start's beam (``make formal-cfar``, run
+       proofs_1).
    * - P5
      - The idle bar falls with full load, and zero-delay activity leaves out the glitches that a removed register
        adds or a shallower adder tree removes.

@@ -224,6 +224,13 @@ The settings of a frame are the register values sampled at its readout start, an
 CFAR takes them when the frame's bin 0 reaches the cell-under-test position, so the tail of the previous frame is
 still judged with its own settings.
 
+The ring with its running sum is proved equal to the shift-register window of release 1.2 at each beam's detect and
+cut magnitude, from the first compare after a core reset. The proof takes two rules of the CFAR control: a sum is
+loaded only once ten valid bins have entered since the core reset, and the compare follows the sum load by one
+clock. Both rules are proved on the whole block from any core reset, also one in mid-frame, together with an even
+write position in every cycle without a valid bin, since a frame of 512 bins leaves the ring two entries on. The
+proofs, their engines and their broken copies are recorded in run proofs_1.
+
 6.3 Peaks and interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
