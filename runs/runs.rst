@@ -46,6 +46,8 @@ signoff_11   e4acbd7  sign-off    0.54   0.00  0.11   --        0    3.800      
 power_1      aa2a218  sign-off    0.73   0.00  0.04   --        --   3.800      --
 power_2      149edf2  sign-off    0.76   0.00  0.11   --        --   3.870      56.2%
 power_3      bf4a5f6  sign-off    0.69   0.00  0.11   --        --   3.800      57.2%
+signoff_12   be69366  release     0.69   0.00  0.11   --        0    3.800      57.2%
+power_4      cd231b2  sign-off    --     --    --     --        --   3.800      --
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -77,3 +79,8 @@ A dash marks a figure that the run did not produce.
 Run signoff_11 judged release 2.0's start, both levels, from a clean checkout; its row gives the base. Runs power_1
 to power_3 judged the power levers by routed layouts and sign-off's ``--only power,slack`` (and ``electrical`` in
 power_3); each row gives the layout that the run kept, the base at the base's limits.
+
+Run signoff_12 judged release 2.0, both levels, from a clean checkout and added the release bars; its row gives
+the base. Run power_4 simulated the workload with delays on the layouts of release 2.0 and its start, rebuilt
+byte-identical, after sign-off's ``--only parasitics,power``; it gives power figures alone. Run proofs_1 holds the
+proofs of release 2.0.1 and no layout, so it has no row.
