@@ -48,6 +48,7 @@ power_2      149edf2  sign-off    0.76   0.00  0.11   --        --   3.870      
 power_3      bf4a5f6  sign-off    0.69   0.00  0.11   --        --   3.800      57.2%
 signoff_12   be69366  release     0.69   0.00  0.11   --        0    3.800      57.2%
 power_4      cd231b2  sign-off    --     --    --     --        --   3.800      --
+signoff_13   bf90207  release     0.69   0.00  0.11   --        0    3.800      57.2%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -83,4 +84,5 @@ power_3); each row gives the layout that the run kept, the base at the base's li
 Run signoff_12 judged release 2.0, both levels, from a clean checkout and added the release bars; its row gives
 the base. Run power_4 simulated the workload with delays on the layouts of release 2.0 and its start, rebuilt
 byte-identical, after sign-off's ``--only parasitics,power``; it gives power figures alone. Run proofs_1 holds the
-proofs of release 2.0.1 and no layout, so it has no row.
+proofs of release 2.0.1 and no layout, so it has no row. Run signoff_13 judged release 2.0.1, both levels, from a
+clean checkout and added the release bars; its layout is release 2.0's, and its row gives the base.

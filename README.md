@@ -19,16 +19,22 @@ the design review are in doc/.
 
 ## Status
 
-**Release 2.0**, commit be69366, lays both revisions out again with the range start in the RTL and workload power
-lowered from 130.3 to 122.08 mW on the base. Run signoff_12, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
+**Release 2.0.1**, commit bf90207, proves release 2.0's CFAR rewrite and the whole block against its start, and
+measures workload power with delays. Its GDS of both revisions is identical to release 2.0's (commit be69366) apart
+from the merge dates. Run signoff_13, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean
+checkout of that commit beside the lock, gave:
 
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-`signoff run --release` then passed on both configurations of that build (30 and 31 passed). Every project check of `make
-signoff` passed on both layouts. Three items stay open in signoff/pending: one surviving mutant of the CFAR beam
-for which the locked bench has no test, and two proofs against the start's RTL that end undecided (known limits below).
+`signoff run --release` then passed on both configurations of that build (30 and 31 passed). Every project check of
+`make signoff` passed on both layouts, the release proofs among them. Closed in this release: the CFAR beam's proof
+against the start's beam (`make formal-cfar`), the whole block against the start's RTL by composition (`make
+equiv-release-start`), the beam's environment on the block (`make formal-cfar-environment`), which also shows
+control mutant 102 equivalent in functional mode, the workload power with delays (run power_4), and the idle check
+computed as sign-off computes power. Open: mutant 102 stays in signoff/pending while sign-off counts it as a
+survivor, and with delays the workload draws about 137.6 mW, so the power aim of 123.0 mW, met with sign-off's
+zero-delay activity (122.08 mW), is missed by about 14 mW (known limits below).
 
 The power levers, each taken where the start's breakdown showed the power, are the CFAR windows as rings of gated
 entries with running reference sums, event gates on the drop counters and the writer's chirp and tag registers,
@@ -38,7 +44,8 @@ specification, section 16). Each spare group's clock gate is now a sink of the b
 
 ## Targets and results
 
-The figures of release 2.0 come from run signoff_12, those of its start (commit e4acbd7, the range start rolled in
+The figures of release 2.0 come from run signoff_12 and hold for release 2.0.1, whose layout is the same, but for
+the idle power, which comes from run signoff_13; those of its start (commit e4acbd7, the range start rolled in
 and nothing else changed) from run signoff_11, whose ECO rows give its stepping. Power figures are sign-off's workload power at the typical corner;
 the standard cells' breakdown by class and unit is in runs signoff_11 and signoff_12. The table of runs and the
 record of each run are in runs/.
@@ -184,6 +191,7 @@ checkout of its commit.
 | 1.2 | 866f135 | signoff_9 (checks of 427c33c) | release 1.1's two revisions unchanged, and their metal revisions with RANGE_START at word 8; the metal levels are not signed off (open tool item) |
 | 1.2.1 | d50e2b4 | signoff_10 | release 1.2's change laid out again, with its clock inside release 1.1's window; all four levels signed off |
 | 2.0 | be69366 | signoff_12 | the range start in the RTL, both revisions laid out again with workload power recovered; the metal levels leave main |
+| 2.0.1 | bf90207 | signoff_13 | release 2.0's layouts unchanged (identical GDS), with the CFAR rewrite and the block proved against the start, the power with delays measured and the idle check computed as in sign-off |
 
 A release is rebuilt and judged from a clean checkout of its commit in a folder of its own, beside the lock, with
 `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7`. The lock of release 2.0 holds the bench and cases of release 1.2's
