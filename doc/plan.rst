@@ -650,10 +650,11 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 
 Both revisions of release 2.0 are signed off: run signoff_12, a ``make signoff`` from a clean checkout of release
 commit be69366, ended in SIGNOFF PASS at both levels with every check of the project, and the release bars of both
-levels followed on the same build. The figures below come from that run, from the sign-off command unless the
-project's own check is named, and with extracted parasitics. Those of the automotive stepping are given in section
-14.3, and the records of runs signoff_6 (release 1.1) and signoff_11 (release 2.0's start) give the earlier
-figures.
+levels followed on the same build. Release 2.0.1 (commit bf90207, run signoff_13) has the same layouts, with
+identical GDS, and was signed off again in the same way. The figures below come from the runs named, from the
+sign-off command unless the project's own check is named, and with extracted parasitics. Those of the automotive
+stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1) and signoff_11 (release 2.0's
+start) give the earlier figures.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
@@ -666,7 +667,8 @@ Worst transition, slow corner                    1.024 ns, no pin over 1.2 ns   
 Bank clock slew, slow corner (own check)         0.101 ns                            signoff_12
 Port register spread about the mean (own check)  0.262 ns                            signoff_12
 Workload power, typical corner                   122.08 mW, 58.83 in standard cells  signoff_12
-Idle standard-cell power (own check)             10.3% of full load                  signoff_12
+Workload power with delays (estimate)            about 137.6 mW, 73.80 in std cells  power_4
+Idle standard-cell power (own check)             10.7% of full load                  signoff_13
 Static IR drop, VDD and VSS, chip feed points    0.172% and 0.144%                   signoff_12
 Spare cells (own check)                          51 groups, 1.58% of cell area       signoff_12
 Latency and ``frame_cycles``                     22 cycles and 512                   signoff_12
