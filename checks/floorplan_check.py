@@ -33,7 +33,8 @@ SPARE_NAME = re.compile(r"(\d+)_(\w+)_(\d+)")
 
 def read_settings(path):
     """Evaluate the flow's settings in Tcl and return the variables."""
-    names = ["lef_files", "bank_master", "bank_rows", "core_utilization", "core_aspect",
+    names = ["lef_files", "bank_master", "bank_rows", "core_utilization", "core_utilization_ceiling",
+             "core_aspect",
              "macro_halo", "bank_spacing", "trunk_spacing", "channel_height", "tier_spacing",
              "west_column", "top_signal_layer", "signal_layers", "scan_core_chains", "tie_cells",
              "antenna_cell", "spare_prefix", "spare_cells", "spare_tie_cell", "spare_tie_fanout",
@@ -219,13 +220,14 @@ def check_utilization(design, settings, masters, failures):
         area += master["width"] * master["height"]
     utilization = area / ((x1 - x0) * (y1 - y0))
     target = float(settings["core_utilization"])
+    ceiling = float(settings["core_utilization_ceiling"])
     aspect = (x1 - x0) / (y1 - y0)
     aspect_target = float(settings["core_aspect"])
-    print("utilization %.4f (target %.2f), core %.2f x %.2f um, aspect %.4f (target %.2f)"
-          % (utilization, target, x1 - x0, y1 - y0, aspect, aspect_target))
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        failures.append(("utilization", "%.4f is outside %.2f +/- %.2f"
-                         % (utilization, target, UTILIZATION_TOLERANCE)))
+    print("utilization %.4f (target %.2f, ceiling %.4f), core %.2f x %.2f um, aspect %.4f (target %.2f)"
+          % (utilization, target, ceiling, x1 - x0, y1 - y0, aspect, aspect_target))
+    if utilization > ceiling or utilization < target - UTILIZATION_TOLERANCE:
+        failures.append(("utilization", "%.4f is outside %.2f - %.2f to %.4f"
+                         % (utilization, target, UTILIZATION_TOLERANCE, ceiling)))
     if abs(aspect - aspect_target) > ASPECT_TOLERANCE:
         failures.append(("aspect", "%.4f is outside %.2f +/- %.2f"
                          % (aspect, aspect_target, ASPECT_TOLERANCE)))
@@ -761,6 +763,18 @@ def reach_case(design, settings, masters, groups):
     return groups[needed]["cells"] + groups[needed]["ties"]
 
 
+def drop_rows(text, floorplan, settings, masters, scale):
+    """Drop the lowest rows until the floorplan's utilization just passes its ceiling."""
+    x0, y0, x1, y1 = core_box(floorplan)
+    area = sum(masters[component["master"]]["width"] * masters[component["master"]]["height"]
+               for component in floorplan["components"].values())
+    height = area / (float(settings["core_utilization_ceiling"]) + 0.0002) / (x1 - x0)
+    rows = sorted({row[2] for row in floorplan["rows"]})
+    cut = next(y for y in rows if y1 - y <= height)
+    pattern = re.compile(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)[^;]*;\n", re.M)
+    return pattern.sub(lambda match: "" if int(match.group(1)) < round(cut * scale) else match.group(0), text)
+
+
 def self_test(floorplan_path, placed_path, settings, masters, layers, reference=None):
     """Alter copies of the DEFs and expect each rule to catch its fault."""
     with open(placed_path) as source:
@@ -815,6 +829,8 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
         ("utilization", "core rows moved", "floorplan",
          pattern(r"^(ROW\s+\S+\s+\S+\s+)(-?\d+)(\s+)(-?\d+)",
                  r"\g<1>%d\g<3>%d" % (int(first_row.group(1)), int(first_row.group(2)) - 400 * scale))),
+        ("utilization", "core just above the ceiling", "floorplan",
+         lambda text: drop_rows(text, floorplan, settings, masters, scale)),
         ("spare_count", "spare gate deleted", "placed",
          in_section("COMPONENTS", pattern(r"^\s*-\s+%s\s[^;]*;\n" % re.escape(gate), ""))),
         ("spare_count", "every spare group deleted", "placed",

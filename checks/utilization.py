@@ -33,15 +33,18 @@ def utilization(path, masters):
     return (cells + macros) / core, cells, macros, core
 
 
-def report(floorplan_path, final_path, target, masters):
+def report(floorplan_path, final_path, target, ceiling, masters):
     failures = []
     for stage, path in (("floorplan", floorplan_path), ("final", final_path)):
         share, cells, macros, core = utilization(path, masters)
         print("%-9s  utilization %5.1f%%  cells %8.0f um2  macros %8.0f um2  core %9.0f um2"
               % (stage, 100 * share, cells, macros, core))
-        if stage == "floorplan" and abs(share - target) > UTILIZATION_TOLERANCE:
-            failures.append("floorplan utilization %.1f%% is outside %.0f%% +/- %.0f points"
-                            % (100 * share, 100 * target, 100 * UTILIZATION_TOLERANCE))
+        if stage == "floorplan":
+            print("floorplan  %+.2f points against the target of %.0f%%, ceiling %.2f%%"
+                  % (100 * (share - target), 100 * target, 100 * ceiling))
+            if share > ceiling or share < target - UTILIZATION_TOLERANCE:
+                failures.append("floorplan utilization %.2f%% is outside %.0f%% - %.0f points to %.2f%%"
+                                % (100 * share, 100 * target, 100 * UTILIZATION_TOLERANCE, 100 * ceiling))
     return failures
 
 
@@ -57,6 +60,7 @@ def main():
         settings = read_settings(SETTINGS)
         masters, _ = read_lef(settings["lef_files"].split())
         target = float(settings["core_utilization"])
+        ceiling = float(settings["core_utilization_ceiling"])
         floorplan_path = arguments.floorplan
         if arguments.self_test:
             with open(arguments.floorplan) as source:
@@ -67,7 +71,7 @@ def main():
             with open(floorplan_path, "w") as target_file:
                 target_file.write(text)
             print("self-test: %d banks dropped from the floorplan" % count)
-        failures = report(floorplan_path, arguments.final, target, masters)
+        failures = report(floorplan_path, arguments.final, target, ceiling, masters)
         if arguments.self_test:
             shutil.rmtree(scratch)
     except (OSError, KeyError, ValueError, AttributeError, RuntimeError) as error:

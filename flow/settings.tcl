@@ -44,6 +44,9 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 set core_utilization  0.53
 set core_aspect       1.4
+# Release 2.1 may add cells only while the floorplan stays at or below
+# release 2.0.1's utilization, so that it moves toward 53% and not away
+set core_utilization_ceiling 0.5394
 # The core keeps release 2.0's start outline, which 53% gave for the range
 # start RTL, because the module's footprint and thermal budget are fixed. The
 # power changes add about 2,000 cells, which take the floorplan to about 54%.
