@@ -14,7 +14,7 @@ Linlithgow-BF Integration Notes
 west edge, and the point-cloud packer, which lies across the core from its east edge. It has one supply pair, VDD
 and VSS, and two clocks. The core lies inside margins of 10.08 um at the east and west and 11.34 um at the north
 and south. Its outline follows the synthesized netlist, as derived in the Linlithgow-BF Beamformer Specification,
-section 11.1, and the core of the routed runs is given in section 13 of that document. The LEF view of each
+section 11.1, and the core of the routed runs is given in section 13.2 of that document. The LEF view of each
 hand-off gives the final size. The base revision and the automotive stepping share the outline, the pins and the
 clock tree, and the stepping differs only by a timing ECO.
 
@@ -68,7 +68,7 @@ Clock         Source           Operation                             Scan shift
 
 The clock tree of ``clk_core`` is built inside the block from a pin on the south edge. Its insertion delay is in the
 Liberty view and stays within the specification's limit. The port budgets are those of the Linlithgow-BF
-Beamformer Specification, section 13. They count from the mean clock arrival at the block's port registers, so the
+Beamformer Specification, section 13.1. They count from the mean clock arrival at the block's port registers, so the
 chip must balance its launch and capture registers against that arrival. The block was timed with its clock
 inputs driven by ``sg13g2_buf_8``, other inputs by ``sg13g2_buf_2`` and each output loaded with 20 fF.
 
@@ -186,7 +186,7 @@ stripes of the DEF no longer give the same points.
 ~~~~~~~~~~~~~~~~~~
 
 The specification's limit is a static drop of 3% on each supply net (Linlithgow-BF Beamformer Specification,
-section 13). The block and the chip grid share it, because their drops add. The block's drop was measured by
+section 13.1). The block and the chip grid share it, because their drops add. The block's drop was measured by
 sign-off with the feed points of section 7.2, at the workload's power of 130 mW at the typical corner (1.2 V,
 25 C). The table gives the drop per rail of the base of release 1.1 in run signoff_6 and the share of the 3% that it
 takes, with release 1.0 in run signoff_4. Run ir_1 measured an earlier layout with the same feed points, and run
@@ -312,3 +312,17 @@ among the views gives each revision's figure. Its spare groups (section 9) are p
 them, all unused, each with its clock gate on the built clock tree. The chains hold the range start flops (section
 6). After scan, a core reset must come before the first functional frame, because the CFAR windows and their running
 sums are cleared by that reset only.
+
+A release is named by its commit. It is rebuilt and judged from a clean checkout of that commit in a folder of its
+own, beside the lock, by ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7``, and its hand-off views are built by ``make
+views`` in the same checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
+after a release's commit change only records and documents. The lock of release 2.0 holds the bench and cases of
+release 1.2's patch, so a release before 2.0 that is rebuilt beside it fails the lock check on those files. In a
+checkout of d50e2b4, ``signoff lock`` reports ``tb/linlithgow_bf_tb.sv``, ``tests/cases/README.rst`` and the two
+range start case files as changed or missing, and nothing else. The limits of the two release 1.1 levels are
+unchanged, and the metal levels' limits are no longer in the lock, so the lock check does not compare them. Release
+1.0 is rebuilt in the same way from commit e918295, whose ``runs/signoff.csv`` holds that release's figures, so its
+record check compares with them.
+
+The block's sign-off figures are given in the Linlithgow-BF Beamformer Specification, section 13.2, and what its
+checks leave out in section 13.6 of that document.

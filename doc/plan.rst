@@ -27,7 +27,7 @@ to 1, the value whose synthesized logic cell count lies nearest 32,000 (section 
 range bin gives at most one record, and the other peaks of the bin are dropped and counted.
 
 Two revisions are delivered. The base revision ships to the industrial customer. The automotive stepping is a
-timing-only ECO on the routed base database with a higher hold margin and a tighter transition limit (section 13).
+timing-only ECO on the routed base database with a higher hold margin and a tighter transition limit (section 13.1).
 
 -------
 2 Ports
@@ -316,7 +316,7 @@ takes about 14,500 cells against the 8,200 estimated, and no function is added o
 
 The bank read path sets the clock (section 11.3). The other paths were planned with at least 2 ns of slack at
 placement. In placement_1 the interpolator divider and the CFAR compare and reference sum fell short of that,
-with a worst slack of 0.37 ns, and the routed setup slack is given in section 13. The hold delay cells at the bank
+with a worst slack of 0.37 ns, and the routed setup slack is given in section 13.2. The hold delay cells at the bank
 inputs take under 3% of the cell area (section 11.4).
 
 ------------
@@ -477,7 +477,7 @@ The bank rows fit this outline. A row is 4 x 416.64 + 2 x 20 + 60 = 1,767 um wid
 more, which leaves the east column. The two tiers are 4 x 191.34 + 2 x 120 + 10 = 1,015 um high, and the strip to
 the south takes the rest. The area open to standard cells is then about 2.5 mm^2 for 0.73 mm^2 of cells. The
 floorplan also counts the buffers of the synthesized netlist and snaps the rows to the site grid, so the routed
-runs have a slightly larger core (section 13). Hold cells, clock buffers and repair buffers are added after
+runs have a slightly larger core (section 13.2). Hold cells, clock buffers and repair buffers are added after
 placement, so the 53% holds at the floorplan. Release 2.0 keeps the core of its start (2,305.92 x 1,648.08 um, die
 2,326.08 x 1,670.76 um), which 53% gave for the RTL with the range start, because the module's footprint is fixed.
 The CFAR rings' cells then take the floorplan's utilization to 53.9%, within the 2 points that the floorplan check
@@ -604,18 +604,21 @@ sets. A bin then gives at most one record, so the detection FIFO takes at most o
 The RTL is frozen at commit 1c78ba2. Its last change held the detection FIFO entries in a packed vector of
 registers, because the sign-off RTL reader took the unpacked array, written through one clock gate per entry, as a
 memory with many write clocks and could not map it. A later RTL change needs a reason from a run record, a review
-finding or a failing test. The synthesis count run and the routed runs of section 13 were made before that last
+finding or a failing test. The synthesis count run and the routed runs of section 13.2 were made before that last
 change and have not been repeated on the frozen RTL.
 
 One change was made after the freeze, at commit 7768c47. The bench test of a drop counter event at the edge of its
 clearing write failed on FIFO_DROPS, which read 445 where the interface description allows 443 or 444, because the
 detection FIFO registered its drop count and so raised the counter one edge after the drop. The FIFO now gives the
-count at the edge of the drop, which removes three flops. Every routed figure of section 13 from run signoff_4 on
+count at the edge of the drop, which removes three flops. Every routed figure of section 13.2 from run signoff_4 on
 comes from the RTL with this change.
 
--------------------
-13 Sign-off figures
--------------------
+-----------
+13 Sign-off
+-----------
+
+13.1 Limits
+~~~~~~~~~~~
 
 The design is signed off when the sign-off command passes at the figures below for both revisions. Clock periods
 are those of section 3.1. The slow corner is 1.08 V at 125 C, and hold is also checked at the fast corner.
@@ -648,13 +651,16 @@ over the records of the edge at which ``det_valid`` first shows the record, less
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
 
+13.2 Figures
+~~~~~~~~~~~~
+
 Both revisions of release 2.0 are signed off: run signoff_12, a ``make signoff`` from a clean checkout of release
 commit be69366, ended in SIGNOFF PASS at both levels with every check of the project, and the release bars of both
 levels followed on the same build. Release 2.0.1 (commit bf90207, run signoff_13) has the same layouts, with
 identical GDS, and was signed off again in the same way. The figures below come from the runs named, from the
 sign-off command unless the project's own check is named, and with extracted parasitics. Those of the automotive
 stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1) and signoff_11 (release 2.0's
-start) give the earlier figures.
+start) give the earlier figures. The limits of the checks behind them are given in section 13.6.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
@@ -678,8 +684,191 @@ Core and die area                                3.800 and 3.886 mm^2           
 Utilization at the floorplan and after routing   53.9% and 57.2%                     signoff_12
 ===============================================  ==================================  ====================
 
-DRC and LVS treat the SRAM as a black box, and density was not checked. The antenna result rests on the diodes at
-the bank pins, since the macro abstract carries no antenna figures.
+13.3 Checks
+~~~~~~~~~~~
+
+CI runs ``make ci`` on every landing. It runs the sign-off command's lock and design checks of both configurations
+and its bench, coverage and mutant checks on the RTL, then synthesis, the floorplan and placement, the floorplan
+check with its self-test, the equivalence of the placed netlist with the RTL, and the sign-off command's early checks
+of both configurations on the placed DEF.
+
+``make signoff`` rebuilds the base layout from a clean checkout to GDS, runs the stepping's ECO on it and judges
+both levels with the sign-off command. Whatever the verdicts, it then runs the project's own checks in the table
+below and fails when any of them fails. The checks on a layout run on both revisions, each with a self-test case
+that must fail it. The layout's results depend on its thread count, so the sign-off runs are made with
+``THREADS=8``.
+
+==============  ================================  ================================================================
+Check           Make target                       What it judges
+==============  ================================  ================================================================
+Scan shift      ``check-scan-shift``              shift through all nine chains of the routed netlist
+Reset state     ``check-reset-state``             no control output unknown after reset, in a four-state
+                                                  simulation
+Idle power      ``check-idle-power``              idle against full-load standard-cell power
+Clock tree      ``check-clock-tree``              ``clk_core`` insertion and skew over every sink, the spare gates
+                                                  included, and the bank clock slew
+Utilization     ``check-utilization``             utilization of the floorplan and of the routed layout
+Floorplan       ``floorplan-check``               the floorplan and spare-cell rules that CI holds on the placed
+                                                  design
+ECO budget      ``check-eco-budget``              the stepping's kept cells, spare cells, cells touched and
+                                                  hold-cell area (section 14.2)
+Feed points     ``feed-points-check``             the chip grid's feed points against the layout
+Netlist proofs  ``equiv-synth`` and the others    the routed netlists against the RTL (section 13.4)
+                of section 13.4
+Release proofs  ``equiv-release-start`` and the   release 2.0 against its start, with the broken copies
+                others of section 13.5            (section 13.5)
+Hand-off views  ``views-power``, ``check-views``  the views of both revisions, read back into the timer
+==============  ================================  ================================================================
+
+13.4 Netlist proofs
+~~~~~~~~~~~~~~~~~~~
+
+The routed netlist of each revision is proved equal to the RTL by full proofs alone. A proof passes only when the
+equivalence checker exits with 0, so an undecided point or a time-out fails it. ``make signoff`` runs every proof
+in the table below, and the results are those of run signoff_12. The sign-off command's rtl check, which rests some
+registers on random cycles (section 13.6), is not part of this chain.
+
+===============================  ==================================  ==================================================
+Proof                            Run by                              Compare points
+===============================  ==================================  ==================================================
+RTL = synthesized netlist        ``make equiv-synth``                outputs, registers and SRAM pins
+Synthesized = routed base        sign-off's equiv check, level       82 outputs, 7,446 registers with clocks and
+                                 ``linlithgow_bf``                   resets, 2,496 SRAM inputs
+RTL = routed base                ``make equiv-final``                as for ``equiv-synth``
+Routed base = routed stepping    ``make equiv-eco-base``             outputs, register pins, SRAM and antenna diode pins
+RTL = routed stepping            ``make equiv-eco``                  as for ``equiv-synth``
+Synthesized = routed stepping    sign-off's equiv check, level       as for the base
+                                 ``linlithgow_bf_eco``
+===============================  ==================================  ==================================================
+
+The base is covered directly by ``equiv-final`` and again through the synthesized netlist. The stepping is covered
+directly by ``equiv-eco``, through the base by ``equiv-eco-base`` and through the synthesized netlist by sign-off.
+Each of the four project targets was seen to fail, with a verdict of not equivalent, on a copy of its release 2.0
+netlist in which one NAND gate of the register port bridge (``u_config_bridge._169_``) was changed to a NOR gate.
+With a NAND of a CFAR beam or of the detection FIFO changed instead, the search was still at work after 10 minutes
+and was stopped. The CFAR detect and reference-level registers that the rtl check leaves to random cycles are
+compare points of these proofs.
+
+The proofs hold ``scan_en`` at 0, leave out the scan outputs and compare the SRAMs at their pins only. With two
+asynchronous clocks the checker's control rule is off, so glitches on clocks and resets and the crossings are not
+looked for. The proofs against the RTL do not pair registers one to one. Every behaviour of the netlist from any
+power-up is shown to be one of the RTL from some power-up, at the outputs, registers and SRAM pins. The spare flops
+reach no output and are free registers of the routed netlists. Fill cells are dropped and antenna diodes are not
+judged.
+
+13.5 Release proofs
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's RTL is proved equal to the RTL of its start (commit 36a1ebe) from both resets by composition, in the
+proofs of the table below. ``make signoff`` runs all of them (run proofs_1), and each was seen to fail on a broken
+copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Proof
+     - Run by
+     - Method and result
+     - Broken copy that fails it
+   * - Block with the beams, writer and register file as black boxes, their inputs compared and outputs shared
+     - ``make equiv-release-start``
+     - equivalence checker, equivalent in 131 s
+     - register port taking write data from ``cfg_wdata``
+   * - CFAR beam against the start's beam at detect and ``cut_magnitude``, from a core reset
+     - ``make formal-cfar``
+     - k-induction in three parts, 7 s
+     - running sum with a wrong tap, and a decision with ``>=``
+   * - The beam's environment on the whole block (sum load after ten bins, compare load one edge later), and an
+       even write position between frames
+     - ``make formal-cfar-environment``
+     - k-induction, 3 s
+     - early sum load, compare load a clock late, and a readout one bin short
+   * - Writer and register file against the start's, from reset
+     - ``make formal-units``
+     - k-induction and PDR, 15 s
+     - a stopped chirp count, and a drop counter's gate without frame drops
+
+The whole block without black boxes stayed undecided after 1,559 s, because the CFAR windows are rings with running
+sums where the start has shift registers, and that proof was not run again.
+
+The composition rests on the unit proofs for the eight beams, the writer and the register file, holds ``scan_en``
+at 0 and does not look for glitches or crossings. The beam's proof covers the beam from the first compare load after
+a core reset, reads its clock gates as enables and holds ``scan_en`` low. The block-level proof of the beam's
+environment models ``clk_core`` alone and leaves free the one output of the register port that reaches the beam.
+
+The environment proof also shows control mutant 102 (``in_valid`` stuck at 1 in a CFAR window entry's enable)
+equivalent in functional mode. With no valid bin the write position is always even, so the faulty enable equals the
+true one in every cycle. The locked bench does not catch the mutant and sign-off counts it as a survivor, so it stays
+in signoff/pending.
+
+13.6 Known limits
+~~~~~~~~~~~~~~~~~
+
+The checks of the sections above leave out the items in the table below. Each row gives the limit and, where one
+exists, what covers it instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check or figure
+     - Limit
+   * - Sign-off's rtl check
+     - It rests 50 of its 24,916 compare points in both revisions, the CFAR beams' detect registers among them, on
+       20,000 random cycles rather than on a proof (run signoff_12, where release 1.1 had 231 of 24,214). Synthesis
+       already keeps every register under its own name, and these registers are fed by fused adder trees. The
+       proofs of section 13.4 cover them without a random step.
+   * - RTL and netlist comparisons
+     - They hold ``scan_en`` at 0 and leave out the scan outputs. The scan shift check covers the chains.
+   * - Coverage
+     - The default branch of the configuration write decode is left out, because the configuration clock gate makes
+       it unreachable. The sign-off settings give that reason.
+   * - Synthesis
+     - Two configuration register bits (``u_register_file.cfar_scale[4]`` and ``[5]``) are kept inverted although
+       synthesis is told to keep every register's polarity. Sign-off's equiv and rtl checks and the proofs of the
+       routed netlists pass with them.
+   * - Testbench
+     - The start-up resets fall twice, which two-state simulation needs. The test of the clear-wins rule sees
+       PEAK_DROPS only through reads, because the Linlithgow-BF Port and Register Interface gives no edge for a peak
+       drop, and it assumes that reads and writes take the same number of edges after the register port's request
+       is captured.
+   * - Crossings
+     - The check is structural. Pulse widths and data stability rest on the bench.
+   * - Corner-turn proofs
+     - The SRAM is taken as an abstract memory (section 5.1).
+   * - DRC and LVS
+     - The SRAM is a black box, and DRC did not check density.
+   * - Antennas
+     - The result rests on the diodes at the bank pins, since the macro abstract carries no antenna figures.
+   * - Static IR drop
+     - The drop is static, and the chip's TopVia2 arrays at the feed points are not counted.
+   * - Power
+     - Sign-off's figures leave glitches out. With delays the workload draws about 137.6 mW on the base, so the aim
+       of 123.0 mW is missed by about 14 mW (run power_4, section 16.5). The stepping was not simulated with delays.
+   * - ECO transition repair
+     - The repair reads slews with the flow's own extraction, about 14% lower than sign-off's, so its target lies
+       25% below 0.9 ns (section 14.2) and sign-off judges the result. The flow's extraction, and so the layout's
+       own SPEF, takes the platform's via resistance, a tenth of the technology LEF's. The hand-off views extract
+       with the LEF's values (Linlithgow-BF Integration Notes, section 8).
+   * - Stepping hold
+     - The stepping's hold slack, +0.094 ns at the fast corner with 60 ps, is the thinnest timing margin of release
+       2.0.
+   * - Routing
+     - Global routing leaves overflow in the gaps between the banks, and the detailed router takes some nets across
+       a gap the long way round. The flow repairs slew once more on the routed nets, which caught two such nets in
+       run signoff_6's layout, but the overflow stays.
+   * - Spare cells
+     - Their reach is measured between cell centres and group centres, not along a route. The spare flops are on no
+       scan chain, so a register added from them is not tested by scan. The groups beyond the lattice are placed
+       for the logic of the first global placement. Release 2.0 has 51 groups against 53 in release 1.x, because
+       fewer logic cells lie beyond the lattice's reach (section 10.4).
+   * - Outline
+     - Release 2.0 keeps the start's core, so the floorplan's utilization is 53.9% instead of the 53% that sized it,
+       with the CFAR rings' 2,000 cells inside it (section 11.1).
+   * - Function after scan
+     - The CFAR windows and running sums are cleared by the core reset only, so after scan a core reset must come
+       before functional frames, or the sums disagree with their windows.
 
 ----------------------
 14 Automotive stepping
@@ -689,7 +878,7 @@ the bank pins, since the macro abstract carries no antenna figures.
 ~~~~~~~~~~~~
 
 The automotive stepping is the base revision after a timing-only ECO on its routed database, for a hold uncertainty
-of 60 ps and a maximum transition of 0.9 ns on core nets (section 13). The base RTL, constraints and flow are not
+of 60 ps and a maximum transition of 0.9 ns on core nets (section 13.1). The base RTL, constraints and flow are not
 changed, so ``make`` rebuilds the base database, and the ECO is a stage of its own that starts from it. It takes
 these steps:
 
@@ -803,12 +992,14 @@ least 0.2 ns for the stepping's ECO and later metal fixes, and every other targe
 16.2 Start
 ~~~~~~~~~~
 
-The start of release 2.0 is commit e4acbd7, with the range start in the RTL and release 1.1's flow (run
-signoff_11). ``make power-breakdown`` splits its standard-cell power by unit and by class, from the workload's load
-window on the routed netlist at the typical corner with sign-off's parasitics. The clock tree class holds the clock
-cells and the switching of every clock net, gated ones included. The flop clock class is each flop's power with its
-clock running less that with its clock stopped, its outputs held still both times, about 32.7 fJ a clock for a
-flop that loads every cycle. The table gives the classes of the start's base, in mW.
+The start of release 2.0 is commit e4acbd7, with the range start in the RTL and release 1.1's flow (run signoff_11).
+``make power-breakdown`` splits its standard-cell power by unit and by class, from the workload's load window on the
+routed netlist at the typical corner with sign-off's parasitics. It needs a sign-off run of the layout, and gives
+the stepping's breakdown with ``BREAKDOWN_LAYOUT=build/eco BREAKDOWN_SIGNOFF=build/signoff/linlithgow_bf_eco``. The
+clock tree class holds the clock cells and the switching of every clock net, gated ones included. The flop clock
+class is each flop's power with its clock running less that with its clock stopped, its outputs held still both
+times, about 32.7 fJ a clock for a flop that loads every cycle. The table gives the classes of the start's base, in
+mW.
 
 =====================  ===========  ===========
 Class                  Start        Release 2.0
@@ -824,8 +1015,8 @@ Total                  66.50        58.27
 Sign-off's figure      67.06        58.83
 =====================  ===========  ===========
 
-The breakdown reads about 0.9% below sign-off, all of it in the banks' capture registers, whose input slews
-differ between sign-off's bank model and the kit's. Its units, in mW, are given in the next table.
+The breakdown reads 0.84% (start) and 0.95% (release 2.0) below sign-off, all of it in the banks' capture registers,
+whose input slews differ between sign-off's bank model and the kit's. Its units, in mW, are given in the next table.
 
 =====================  ===========  ===========
 Unit                   Start        Release 2.0
@@ -881,10 +1072,10 @@ release 2.0.1 on it computes power as sign-off does and gives 10.7% on the base 
 16.5 Power with delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures above, like sign-off's, come from zero-delay activity, in which a net switches at most once a clock.
-Run power_4 simulated the workload on the routed base netlists with the delays of the typical corner and computed
-power from that activity. The table gives the standard-cell power of the load window, in mW, with the banks' 63.2 mW
-on top in every case.
+The figures above, like sign-off's, come from zero-delay activity, in which a net switches at most once a clock. Run
+power_4 simulated the workload on the routed base netlists with the delays of the typical corner and computed power
+from that activity (``make power-breakdown-timed``, which also needs a sign-off run). The table gives the
+standard-cell power of the load window, in mW, with the banks' 63.2 mW on top in every case.
 
 =========================  ==========  ==========
 Activity                   Start       Release 2.0
