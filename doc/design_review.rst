@@ -244,6 +244,71 @@ fixes. P1 to P5 come from that review, and the table gives them in the same form
      - The idle power check, ``make power-breakdown`` in runs signoff_11 and signoff_12, runs power_2 and
        power_3, and ``make power-breakdown-timed`` in run power_4.
 
+1.3 Release 2.1
+~~~~~~~~~~~~~~~
+
+The glitch power recovery of release 2.1 was reviewed against the requirements, the plan's section on the release
+and the layouts and power figures of release 2.0.1, with cases worked through at full load, across resets and scan,
+and against the power, latency, utilization and stepping budgets. G1 to G5 come from that review, and the table
+gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The magnitude lever takes the absolute values into the spatial FFT's output register. ``spatial_fft`` then
+       gives abs(Re X) where release 2.0.1 gives Re X and ``magnitude`` takes unsigned inputs, so neither unit can be
+       compared with its release 2.0.1 copy. Selects moved into the CFAR control give the beams new inputs and no
+       write position of their own. The composition of unit proofs then fails where the whole-block proof is
+       undecided.
+     - serious
+     - Where a lever moves logic or a register across a unit boundary, the units are grouped until the group's
+       outer boundary is unchanged, and the group is proved against the same group of release 2.0.1 at its
+       outputs from reset.
+     - The release proof of release 2.1 against release 2.0.1, by composition with the proof of each group (the
+       CFAR control with its beams, the frame reader with the read rotator), each with a broken copy that must
+       fail it.
+   * - G2
+     - Scan shift leaves the CFAR control's one-hot select register, decoded a bin ahead, at all ones. The core
+       reset clears the write position, the windows and the running sums but not that register, so bin 0 of the
+       first frame is written into every selected entry and later subtracted as cells that were never added. The
+       running sums stay offset until the next reset, and a core reset in mid-frame leaves a stale decode in the
+       same way.
+     - serious
+     - Every select or rotation register decoded a bin ahead is cleared by the core reset to the decode of the
+       position that the reset gives, and equals that decode in every cycle after a core reset.
+     - A block proof of the decode invariant, with a broken copy without the reset that must fail it. The scan
+       shift check, which ends with a core reset and one frame checked against the model.
+   * - G3
+     - A lever adds 250 flops that load every cycle and saves 2 mW of glitch power. Charged against the glitch
+       power alone it passes, but sign-off's zero-delay figure rises to 122.08 + 250 x 0.00372 = 123.01 mW, above
+       the 123.0 mW aim, before the clock tree's share. Computing both candidate sums of the magnitude every clock
+       adds zero-delay logic power that no rule charges.
+     - serious
+     - The flops, clock tree and logic that each lever adds are charged against the 0.92 mW left below 123.0 mW at
+       zero delay as well as against the glitch power that it saves, and the run record gives both.
+     - Sign-off's ``power_mw`` and the timed breakdown, for each lever and in total.
+   * - G4
+     - At a bin b with b mod 8 = 7 a read rotator lane changes from bank 7's capture register to bank 0's, about
+       1.3 mm away, so the lane settles twice however the rotation is decoded. A run of the rotator alone, with
+       every input switching at the clock edge, credits a saving that the routed block does not show.
+     - minor
+     - The read rotator's lever is judged only on the timed breakdown of the routed block.
+     - The timed breakdown of the routed base.
+   * - G5
+     - The plan allowed 53% +/- 2 at the floorplan while the die goal holds the outline, so a layout at 54.8%
+       would pass although the target is 53%.
+     - minor
+     - The floorplan's utilization stays at or below release 2.0.1's 53.9%, and the outline may grow within the
+       die goal (3,920,000 um^2) to bring it nearer 53%. The run record gives the figure against 53%.
+     - The floorplan check, and the utilization row of the run record.
+
 -------------------------
 2 Checked without a fault
 -------------------------
@@ -262,3 +327,7 @@ read multiplexer directly), release 1.1's write decode (a word 8 write touches n
 range 0 to 5 and above 506 against the tested bins 5 to 506, the resets (register to 0, and a copy flop without
 reset is harmless because result valid is reset), no new crossing and no new pipeline stage (latency stays 22), the
 spare flop's drive for the data nets, 18 of 106 flops, and the layers that a fix changes.
+
+The review of release 2.1 recomputed the glitch figures (122.08 + 73.80 - 58.27 = 137.6 mW, of which the aim of
+130.0 mW removes 49%), the clock pin cost of a flop that loads every cycle (3.72 uW at 120 MHz) and the latency of
+22 cycles, and found them sound.
