@@ -270,59 +270,6 @@ formal-cfar-environment:
 	formal/cfar_environment/run.sh
 	formal/cfar_environment/run.sh --mutate
 
-# The spatial FFT and the magnitude stage against release 2.0.1, every
-# register paired with its namesake. Each unit's netlist is proved against
-# the released RTL and against its own RTL, which together prove the two
-# RTL versions equal. The FFT's output register is a free input of the
-# magnitude stage, so every 20-bit beam value is covered.
-DATAPATH_RELEASE := bf90207
-DATAPATH_SOURCE  := $(BUILD)/datapath_release
-DATAPATH_BROKEN  := $(BUILD)/datapath_broken
-DATAPATH_SDC     := formal/datapath/unit.sdc
-DATAPATH_UNITS   := spatial_fft magnitude
-
-DATAPATH_RTL_spatial_fft := rtl/clock_gate.sv rtl/carry_save_adder.sv rtl/four_operand_sum.sv rtl/spatial_fft.sv
-DATAPATH_RTL_magnitude   := rtl/clock_gate.sv rtl/carry_save_adder.sv rtl/magnitude.sv
-
-# Faults of the broken copies: the FFT rounds with 2^13 less, and the
-# magnitude stage gives -2^19 in the real part an increment
-DATAPATH_FAULT_spatial_fft := s/33'h3800;/33'h1800;/
-DATAPATH_FAULT_magnitude   := s/assign increment_real = beam_real\[19\] & |beam_real\[18:0\];/assign increment_real = beam_real[19];/
-
-.PHONY: formal-datapath $(DATAPATH_UNITS:%=formal-datapath-%) $(DATAPATH_UNITS:%=formal-datapath-broken-%) \
-	formal-datapath-self-test
-
-formal-datapath: $(DATAPATH_UNITS:%=formal-datapath-%) formal-datapath-self-test
-
-$(DATAPATH_SOURCE)/design.json:
-	rm -rf $(DATAPATH_SOURCE) && mkdir -p $(DATAPATH_SOURCE)
-	git archive $(DATAPATH_RELEASE) rtl design.json | tar -x -C $(DATAPATH_SOURCE)
-
-$(DATAPATH_UNITS:%=formal-datapath-%): formal-datapath-%: $(DATAPATH_SOURCE)/design.json
-	$(call unit_equivalence,$(EQUIV_DIR)/$*_release,$*,$(DATAPATH_SDC),\
-		$(DATAPATH_SOURCE)/rtl/clock_gate.sv $(DATAPATH_SOURCE)/rtl/$*.sv,$(DATAPATH_RTL_$*))
-	$(call unit_equivalence,$(EQUIV_DIR)/$*_rtl,$*,$(DATAPATH_SDC),$(DATAPATH_RTL_$*),$(DATAPATH_RTL_$*))
-
-$(DATAPATH_UNITS:%=formal-datapath-broken-%): formal-datapath-broken-%: $(DATAPATH_SOURCE)/design.json
-	$(call unit_equivalence,$(EQUIV_DIR)/$*_broken,$*,$(DATAPATH_SDC),\
-		$(DATAPATH_SOURCE)/rtl/clock_gate.sv $(DATAPATH_SOURCE)/rtl/$*.sv,\
-		$(patsubst rtl/$*.sv,$(DATAPATH_BROKEN)/$*.sv,$(DATAPATH_RTL_$*)))
-
-formal-datapath-self-test:
-	rm -rf $(DATAPATH_BROKEN) && mkdir -p $(DATAPATH_BROKEN)
-	for unit in $(DATAPATH_UNITS); do \
-		case $$unit in \
-			spatial_fft) fault="$(DATAPATH_FAULT_spatial_fft)" ;; \
-			magnitude)   fault="$(DATAPATH_FAULT_magnitude)" ;; \
-		esac; \
-		sed "$$fault" rtl/$$unit.sv > $(DATAPATH_BROKEN)/$$unit.sv; \
-		! cmp -s rtl/$$unit.sv $(DATAPATH_BROKEN)/$$unit.sv || { echo "$$unit: the fault did not apply" >&2; exit 1; }; \
-		$(MAKE) --no-print-directory formal-datapath-broken-$$unit; \
-		if $(call release_difference_found,$(EQUIV_DIR)/$${unit}_broken); then \
-			echo "formal-datapath: the broken $$unit is caught"; \
-		else echo "formal-datapath: the broken $$unit was not caught" >&2; exit 1; fi; \
-	done
-
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
@@ -392,7 +339,7 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment formal-datapath equiv-release-start \
+	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment equiv-release-start \
 	equiv-release-start-self-test
 LEVELS := $(TOP) $(TOP)_eco
 

@@ -10,8 +10,6 @@
     "rtl/bank_pair.sv",
     "rtl/frame_reader.sv",
     "rtl/read_rotator.sv",
-    "rtl/carry_save_adder.sv",
-    "rtl/four_operand_sum.sv",
     "rtl/spatial_fft.sv",
     "rtl/magnitude.sv",
     "rtl/cfar_beam.sv",

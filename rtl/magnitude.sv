@@ -41,85 +41,28 @@ module magnitude (
     // Approximation per beam
     // ------------------------------------------------------------------------
 
-    // Each beam gives L + 3S/8 as (8L + 3S) / 8 for both choices of the
-    // larger part, each with one carry-propagate adder, and the comparison
-    // of the parts only selects. The sum keeps the low places, because their
-    // carries reach the result.
-    logic [18:0] beam_magnitude [8];
+    // Absolute values fit 19 bits because the beams never reach -2^19
+    logic signed [19:0] beam_real     [8];
+    logic signed [19:0] beam_imag     [8];
+    logic [18:0]        absolute_real [8];
+    logic [18:0]        absolute_imag [8];
+    logic [18:0]        larger        [8];
+    logic [18:0]        smaller       [8];
 
-    for (genvar k = 0; k < 8; k++) begin : gen_beam
-
-        // Absolute values as part + increment
-        //
-        // The increment waits for the sums below. A part of -2^19 takes no
-        // increment and gives 0, as a 19-bit negation does.
-        logic [19:0] beam_real;
-        logic [19:0] beam_imag;
-        logic        increment_real;
-        logic        increment_imag;
-        logic [18:0] part_real;
-        logic [18:0] part_imag;
-
-        assign beam_real      = in_beams[40*k +: 20];
-        assign beam_imag      = in_beams[40*k+20 +: 20];
-        assign increment_real = beam_real[19] & |beam_real[18:0];
-        assign increment_imag = beam_imag[19] & |beam_imag[18:0];
-        assign part_real      = beam_real[18:0] ^ {19{increment_real}};
-        assign part_imag      = beam_imag[18:0] ^ {19{increment_imag}};
-
-        // Larger part
-        //
-        // The carry out is set where |Q| - |I| >= increment_imag. Equal
-        // parts give equal candidates, so > and >= may both decide.
-        logic [19:0] compare_sum;
-        logic        imag_larger;
-
-        assign compare_sum = {1'b0, part_imag} + {1'b0, ~part_real} + 20'(!increment_real);
-        assign imag_larger = compare_sum[19];
-
-        // Candidates 8|I| + 3|Q| and 8|Q| + 3|I|
-        //
-        // 8L is {part, increment x3} + increment, 4S is {part, increment x2}
-        // + increment, and -S is {111, ~part} + !increment. The two
-        // increments of S add to one and the increment of L takes the free
-        // place of the carries.
-        logic [21:0] larger_term  [2];
-        logic [21:0] smaller_term [2];
-        logic [21:0] minus_term   [2];
-        logic [21:0] row_sum      [2];
-        logic [21:0] row_carry    [2];
-        logic [21:0] candidate    [2];
-        logic        larger_increment [2];
-
-        assign larger_term[0]      = {part_real, {3{increment_real}}};
-        assign smaller_term[0]     = {1'b0, part_imag, {2{increment_imag}}};
-        assign minus_term[0]       = {3'b111, ~part_imag};
-        assign larger_increment[0] = increment_real;
-
-        assign larger_term[1]      = {part_imag, {3{increment_imag}}};
-        assign smaller_term[1]     = {1'b0, part_real, {2{increment_real}}};
-        assign minus_term[1]       = {3'b111, ~part_real};
-        assign larger_increment[1] = increment_imag;
-
-        for (genvar c = 0; c < 2; c++) begin : gen_candidate
-            carry_save_adder #(.WIDTH(22)) u_row (
-                .a       (larger_term[c]),
-                .b       (smaller_term[c]),
-                .c       (minus_term[c]),
-                .carry_in(larger_increment[c]),
-                .sum     (row_sum[c]),
-                .carry   (row_carry[c])
-            );
-
-            assign candidate[c] = row_sum[c] + row_carry[c] + 22'd1;
+    always_comb begin
+        for (int k = 0; k < 8; k++) begin
+            beam_real[k]     = in_beams[40*k +: 20];
+            beam_imag[k]     = in_beams[40*k+20 +: 20];
+            absolute_real[k] = beam_real[k][19] ? 19'(-beam_real[k]) : beam_real[k][18:0];
+            absolute_imag[k] = beam_imag[k][19] ? 19'(-beam_imag[k]) : beam_imag[k][18:0];
+            larger[k]        = absolute_real[k] > absolute_imag[k] ? absolute_real[k] : absolute_imag[k];
+            smaller[k]       = absolute_real[k] > absolute_imag[k] ? absolute_imag[k] : absolute_real[k];
         end
-
-        assign beam_magnitude[k] = imag_larger ? candidate[1][21:3] : candidate[0][21:3];
     end
 
     always_ff @(posedge stage_clk) begin
         for (int k = 0; k < 8; k++) begin
-            out_magnitudes[19*k +: 19] <= beam_magnitude[k];
+            out_magnitudes[19*k +: 19] <= larger[k] + 19'((22'(smaller[k]) * 22'd3) >> 3);
         end
         out_bin   <= in_bin;
         out_first <= in_first;

@@ -34,7 +34,6 @@ def main():
     parser.add_argument("--top", default="linlithgow_bf")
     parser.add_argument("--clock", action="append", help="clock ports, by default both of the block's")
     parser.add_argument("--removed-port", action="append", help="ports taken off, by default the scan outputs")
-    parser.add_argument("--strict", action="store_true", help="registers paired one to one by name")
     parser.add_argument("--reset", action="append", default=[], metavar="PORT=LEVEL")
     parser.add_argument("--reset-cycles", type=int)
     parser.add_argument("--settle-on")
@@ -66,12 +65,9 @@ def main():
 
     # A proof between releases starts both designs from the reset, where a
     # proof against the design's own netlist lets the reference power up
-    # in whatever state serves. A unit proof between releases pairs every
-    # register with its namesake and compares them from the first cycle.
+    # in whatever state serves
     start = ["mode: replace"]
-    if arguments.strict:
-        start = ["mode: strict"]
-    elif arguments.reset:
+    if arguments.reset:
         levels = ", ".join(arguments.reset).replace("=", ": ")
         start = ["mode: reset", f"reset: {{{levels}}}"]
         if arguments.reset_cycles:

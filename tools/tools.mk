@@ -117,26 +117,3 @@ endef
 # a spent budget or an undecided point
 # $(call release_difference_found,WORK_DIR)
 release_difference_found = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(1)/run.log
-
-# ----------------------------------------------------------------------------
-# Unit equivalence between releases
-# ----------------------------------------------------------------------------
-
-# A unit of the earlier release against the same unit of the later one,
-# register by register. The reference is written from the earlier RTL and
-# the later RTL is synthesized with the unit as top and its register names
-# kept, so every register must hold its namesake's value in every cycle.
-UNIT_PROOF_WALL ?= 1200
-
-# $(call unit_equivalence,WORK_DIR,TOP,SDC,REFERENCE_RTL,IMPLEMENTATION_RTL)
-define unit_equivalence
-	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
-	gatesyn ref --top $(2) --lib $(SLOW_CELL_LIB) --findings $(1)/in/ref.findings \
-		-o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1
-	SYNTH_TOP=$(2) $(call synthesize,$(1)/synth,,$(3),$(5))
-	python3 tools/equivalence_job.py --netlist $(1)/synth/$(2).v --stages $(1)/synth/stages \
-		--work $(1) --top $(2) --clock clk --removed-port '' --strict \
-		--lib $(SLOW_CELL_LIB) --threads $(THREADS) --wall $(UNIT_PROOF_WALL)
-	cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-		tail -1 run.log; exit $$status
-endef
