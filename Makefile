@@ -544,15 +544,17 @@ feed-points-check:
 # ----------------------------------------------------------------------------
 
 # Standard-cell power by unit and class at the typical corner, from a routed
-# revision and its sign-off run (BREAKDOWN_LAYOUT=build/eco and
-# BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_DIR) for the stepping)
-BREAKDOWN_LAYOUT  ?= $(FLOW_DIR)
-BREAKDOWN_SIGNOFF ?= $(SIGNOFF_DIR)
-BREAKDOWN_DIR     ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
-BREAKDOWN_SPEF    := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+# revision and its sign-off run (BREAKDOWN_REVISION=eco for the stepping)
+BREAKDOWN_REVISION ?= base
+BREAKDOWN_LAYOUT   ?= $(LAYOUT_DIR_$(BREAKDOWN_REVISION))
+BREAKDOWN_SIGNOFF  ?= $(SIGNOFF_RUN_$(BREAKDOWN_REVISION))
+BREAKDOWN_NETLIST  ?= $(BREAKDOWN_LAYOUT)/final.v
+BREAKDOWN_DEF      ?= $(BREAKDOWN_LAYOUT)/final.def
+BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
+BREAKDOWN_SPEF     := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
-BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_LAYOUT)/final.v \
-	--def $(BREAKDOWN_LAYOUT)/final.def --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
+BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) \
+	--def $(BREAKDOWN_DEF) --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
 	--window '$(ACTIVITY_WINDOW)' --power '$(INSTANCE_POWER)'
 
 .PHONY: power-breakdown power-breakdown-timed
@@ -565,7 +567,7 @@ power-breakdown:
 # corner from sign-off's extraction
 TIMED_DIR := $(BREAKDOWN_DIR)_timed
 
-$(TIMED_DIR)/typ.sdf: $(BREAKDOWN_LAYOUT)/final.def $(BREAKDOWN_SPEF) scripts/write_sdf.tcl checks/read_corner.tcl $(FUNC_SDC)
+$(TIMED_DIR)/typ.sdf: $(BREAKDOWN_DEF) $(BREAKDOWN_SPEF) scripts/write_sdf.tcl checks/read_corner.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
 	SDF_CORNER=typ_1p20V_25C SDF_DEF=$< SDF_SPEF=$(BREAKDOWN_SPEF) SDF_FILE=$@ SDC_FILE=$(FUNC_SDC) \
 		$(call layout,scripts/write_sdf.tcl,$(TIMED_DIR)/sdf.log)
