@@ -319,6 +319,7 @@ CHECK_DEF       ?= $(FINAL_DEF)
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 # Slow-corner parasitics from the sign-off run; set it empty to estimate them
 CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+CHECK_SIGNOFF   ?= $(SIGNOFF_DIR)
 
 # --record writes the run's main figures into runs/signoff.csv, which is then
 # committed; sign-off's record check compares later runs with it
@@ -328,13 +329,14 @@ SIGNOFF_FLAGS ?=
 # its thread count
 SIGNOFF_JOBS ?= $(THREADS)
 
-SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization \
-	floorplan-check
+SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-delay-power check-clock-tree \
+	check-utilization floorplan-check
 
 # The stepping's checks read its own layout and parasitics, in a folder of their own
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) CHECK_REFERENCE=$(FINAL_DEF) \
-	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
+	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+	CHECKS_DIR=$(CHECKS_DIR)/eco
 
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
@@ -394,6 +396,20 @@ POWER_ARGUMENTS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef '$(CHECK_
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power_self_test --self-test
+
+# Sign-off's workload power plus the glitch power of the same layout, from
+# its breakdowns with and without delays. The inner make takes the layout as
+# made (-o), since this target's prerequisites made it. The self-test goes
+# first, so that it runs while the figure misses the aim.
+DELAY_POWER_DIR = $(CHECKS_DIR)/delay_power
+DELAY_POWER     = python3 checks/delay_power.py --report $(CHECK_SIGNOFF)/report.json --zero $(DELAY_POWER_DIR) \
+	--timed $(DELAY_POWER_DIR)_timed --work $(DELAY_POWER_DIR)_self_test
+
+check-delay-power: $(CHECK_NETLIST) $(CHECK_DEF)
+	$(MAKE) --no-print-directory -o $(CHECK_DEF) power-breakdown power-breakdown-timed BREAKDOWN_NETLIST=$(CHECK_NETLIST) \
+		BREAKDOWN_DEF=$(CHECK_DEF) BREAKDOWN_SIGNOFF=$(CHECK_SIGNOFF) BREAKDOWN_DIR=$(DELAY_POWER_DIR)
+	$(DELAY_POWER) --self-test
+	$(DELAY_POWER)
 
 check-clock-tree: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
