@@ -26,8 +26,9 @@ synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
 SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# TOP may list several modules, each of which is a root
 # $(call simulate,TOP,SOURCES,PLUSARGS,SEED)
-simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) --top $(1) --seed $(4) \
+simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) $(addprefix --top ,$(1)) --seed $(4) \
 	$(2) $(SRAM_MODELS) $(3)
 
 CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
