@@ -593,6 +593,53 @@ power-breakdown-timed: $(TIMED_DIR)/typ.sdf
 		--simulate '$(call simulate_netlist_timed,linlithgow_bf_tb)'
 
 # ----------------------------------------------------------------------------
+# Glitch power of one unit
+# ----------------------------------------------------------------------------
+
+# A unit of the top (UNIT=u_magnitude) or a named group is cut out as a module
+# of its own, synthesized and placed alone with a clock tree, and replayed
+# with its boundary as recorded in the RTL workload run
+UNIT            ?= u_magnitude
+UNIT_GROUP_cfar := u_cfar_control gen_cfar
+UNIT_DIR        := $(BUILD)/unit_glitch/$(UNIT)
+UNIT_SDC        := constraints/unit.sdc
+
+# Inputs change together after the unit's own clock tree, which reaches its
+# registers 0.4 to 0.7 ns after the edge at the typical corner
+UNIT_INPUT_DELAY_NS ?= 1.0
+
+.PHONY: unit-glitch
+
+$(UNIT_DIR)/unit_boundary.sv: rtl/$(TOP).sv design.json scripts/unit_boundary.py
+	python3 scripts/unit_boundary.py --top $< --design design.json --instances $(or $(UNIT_GROUP_$(UNIT)),$(UNIT)) \
+		--scope $(basename $(notdir $(BENCH))).dut --out $(@D)
+
+$(UNIT_DIR)/recording.log: $(UNIT_DIR)/unit_boundary.sv $(RTL) $(BENCH)
+	$(call simulate,$(basename $(notdir $(BENCH))) unit_recorder,$(RTL) sim/sg13g2_slgcp_1.v $(BENCH) \
+		$(UNIT_DIR)/unit_recorder.sv,+test=workload,1) > $@.part 2>&1
+	tail -1 $@.part | grep -qx 'BENCH PASS' && mv $@.part $@
+
+$(UNIT_DIR)/synth/unit_boundary.v: $(UNIT_DIR)/unit_boundary.sv $(UNIT_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=unit_boundary $(call synthesize,$(@D),,$(UNIT_SDC),$(filter-out rtl/$(TOP).sv,$(RTL)) $<)
+
+$(UNIT_DIR)/unit.def $(UNIT_DIR)/unit.v &: $(UNIT_DIR)/synth/unit_boundary.v flow/unit_place.tcl flow/settings.tcl \
+		flow/scan.tcl
+	SYNTH_NETLIST=$< SDC_FILE=$(UNIT_SDC) UNIT_DIR=$(UNIT_DIR) FLOW_THREADS=$(THREADS) \
+		$(call layout,flow/unit_place.tcl,$(UNIT_DIR)/place.log)
+
+$(UNIT_DIR)/typ.sdf: $(UNIT_DIR)/unit.def scripts/write_sdf.tcl checks/read_corner.tcl
+	SDF_CORNER=typ_1p20V_25C SDF_DEF=$< SDF_SPEF= SDF_FILE=$@ SDC_FILE=$(UNIT_SDC) \
+		$(call layout,scripts/write_sdf.tcl,$(UNIT_DIR)/sdf.log)
+
+unit-glitch: $(UNIT_DIR)/typ.sdf $(UNIT_DIR)/unit.v $(UNIT_DIR)/recording.log
+	SDC_FILE=$(UNIT_SDC) python3 scripts/unit_glitch.py --netlist $(UNIT_DIR)/unit.v --def $(UNIT_DIR)/unit.def \
+		--sdf $< --replay $(UNIT_DIR)/unit_replay.sv --recording-log $(UNIT_DIR)/recording.log \
+		--input-delay $(UNIT_INPUT_DELAY_NS) --work $(UNIT_DIR)/work \
+		--window '$(ACTIVITY_WINDOW)' --power '$(INSTANCE_POWER)' \
+		--simulate '$(call simulate_netlist,unit_replay)' --simulate-timed '$(call simulate_netlist_timed,unit_replay)'
+
+# ----------------------------------------------------------------------------
 # GDS against an earlier build
 # ----------------------------------------------------------------------------
 

@@ -7,10 +7,18 @@ read_corner $::env(SDF_CORNER) $::env(SDF_DEF)
 # The constraints give the ports' drivers and loads, and propagated clocks
 set clock_tree_built 1
 read_sdc $sdc_file
-read_spef $::env(SDF_SPEF)
+
+# Extracted parasitics when a SPEF is given, else estimates from placement
+if {$::env(SDF_SPEF) ne ""} {
+    read_spef $::env(SDF_SPEF)
+} else {
+    source $rc_file
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+}
 
 report_clock_min_period
-report_clock_latency -clock {clk_core clk_cfg}
+report_clock_latency -clock [all_clocks]
 report_checks -path_delay min_max -format summary
 write_sdf -divider . -digits 4 $::env(SDF_FILE)
 puts "sdf: written"
