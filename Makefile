@@ -69,8 +69,9 @@ sim:
 
 floorplan: $(FLOORPLAN_DB)
 
-# The stepping's and the hand-off views' scripts don't touch the base layout
-BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+# The stepping's, the hand-off views' and the unit placement's scripts don't
+# touch the base layout
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/unit_place.tcl,$(wildcard flow/*.tcl))
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
