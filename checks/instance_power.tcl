@@ -18,14 +18,7 @@ foreach line [split [read $constraints] \n] {
 }
 close $constraints
 
-# Extracted parasitics when a SPEF is given, else estimates from placement
-if {$::env(POWER_SPEF) ne ""} {
-    read_spef $::env(POWER_SPEF)
-} else {
-    source $rc_file
-    set_routing_layers -signal $signal_layers
-    estimate_parasitics -placement
-}
+read_parasitics $::env(POWER_SPEF)
 
 # Activity goes on pin by pin, because read_saif here finds no instance
 # whose flat name holds a dot or a bracket

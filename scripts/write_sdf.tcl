@@ -8,14 +8,7 @@ read_corner $::env(SDF_CORNER) $::env(SDF_DEF)
 set clock_tree_built 1
 read_sdc $sdc_file
 
-# Extracted parasitics when a SPEF is given, else estimates from placement
-if {$::env(SDF_SPEF) ne ""} {
-    read_spef $::env(SDF_SPEF)
-} else {
-    source $rc_file
-    set_routing_layers -signal $signal_layers
-    estimate_parasitics -placement
-}
+read_parasitics $::env(SDF_SPEF)
 
 report_clock_min_period
 report_clock_latency -clock [all_clocks]
