@@ -19,6 +19,10 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/s
 # $(call synthesize_units,OUT_DIR,INTERPOLATORS,SDC,RTL)
 synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
 
+# A module other than the block as the top, without parameters
+# $(call synthesize_module,OUT_DIR,TOP,SDC,RTL)
+synthesize_module = SYNTH_TOP=$(2) $(call synthesize,$(1),,$(3),$(4))
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
