@@ -622,7 +622,7 @@ $(UNIT_DIR)/recording.log: $(UNIT_DIR)/unit_boundary.sv $(RTL) $(BENCH)
 
 $(UNIT_DIR)/synth/unit_boundary.v: $(UNIT_DIR)/unit_boundary.sv $(UNIT_SDC) tools/synth.tcl
 	mkdir -p $(@D)
-	SYNTH_TOP=unit_boundary $(call synthesize,$(@D),,$(UNIT_SDC),$(filter-out rtl/$(TOP).sv,$(RTL)) $<)
+	$(call synthesize_module,$(@D),unit_boundary,$(UNIT_SDC),$(filter-out rtl/$(TOP).sv,$(RTL)) $<)
 
 $(UNIT_DIR)/unit.def $(UNIT_DIR)/unit.v &: $(UNIT_DIR)/synth/unit_boundary.v flow/unit_place.tcl flow/settings.tcl \
 		flow/scan.tcl
