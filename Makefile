@@ -69,8 +69,9 @@ sim:
 
 floorplan: $(FLOORPLAN_DB)
 
-# The stepping's and the hand-off views' scripts don't touch the base layout
-BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+# The stepping's, the hand-off views' and the unit placement's scripts don't
+# touch the base layout
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/unit_place.tcl,$(wildcard flow/*.tcl))
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
@@ -319,6 +320,7 @@ CHECK_DEF       ?= $(FINAL_DEF)
 CHECK_FLOORPLAN ?= $(FLOW_DIR)/floorplan.def
 # Slow-corner parasitics from the sign-off run; set it empty to estimate them
 CHECK_SPEF      ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+CHECK_SIGNOFF   ?= $(SIGNOFF_DIR)
 
 # --record writes the run's main figures into runs/signoff.csv, which is then
 # committed; sign-off's record check compares later runs with it
@@ -328,13 +330,14 @@ SIGNOFF_FLAGS ?=
 # its thread count
 SIGNOFF_JOBS ?= $(THREADS)
 
-SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-clock-tree check-utilization \
-	floorplan-check
+SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-delay-power check-clock-tree \
+	check-utilization floorplan-check
 
 # The stepping's checks read its own layout and parasitics, in a folder of their own
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACED=$(ECO_DEF) CHECK_REFERENCE=$(FINAL_DEF) \
-	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=$(CHECKS_DIR)/eco
+	CHECK_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+	CHECKS_DIR=$(CHECKS_DIR)/eco
 
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
@@ -394,6 +397,20 @@ POWER_ARGUMENTS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef '$(CHECK_
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power
 	python3 checks/idle_power.py $(POWER_ARGUMENTS) --work $(CHECKS_DIR)/idle_power_self_test --self-test
+
+# Sign-off's workload power plus the glitch power of the same layout, from
+# its breakdowns with and without delays. The inner make takes the layout as
+# made (-o), since this target's prerequisites made it. The self-test goes
+# first, so that it runs while the figure misses the aim.
+DELAY_POWER_DIR = $(CHECKS_DIR)/delay_power
+DELAY_POWER     = python3 checks/delay_power.py --report $(CHECK_SIGNOFF)/report.json --zero $(DELAY_POWER_DIR) \
+	--timed $(DELAY_POWER_DIR)_timed --work $(DELAY_POWER_DIR)_self_test
+
+check-delay-power: $(CHECK_NETLIST) $(CHECK_DEF)
+	$(MAKE) --no-print-directory -o $(CHECK_DEF) power-breakdown power-breakdown-timed BREAKDOWN_NETLIST=$(CHECK_NETLIST) \
+		BREAKDOWN_DEF=$(CHECK_DEF) BREAKDOWN_SIGNOFF=$(CHECK_SIGNOFF) BREAKDOWN_DIR=$(DELAY_POWER_DIR)
+	$(DELAY_POWER) --self-test
+	$(DELAY_POWER)
 
 check-clock-tree: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
@@ -544,15 +561,17 @@ feed-points-check:
 # ----------------------------------------------------------------------------
 
 # Standard-cell power by unit and class at the typical corner, from a routed
-# revision and its sign-off run (BREAKDOWN_LAYOUT=build/eco and
-# BREAKDOWN_SIGNOFF=$(ECO_SIGNOFF_DIR) for the stepping)
-BREAKDOWN_LAYOUT  ?= $(FLOW_DIR)
-BREAKDOWN_SIGNOFF ?= $(SIGNOFF_DIR)
-BREAKDOWN_DIR     ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
-BREAKDOWN_SPEF    := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+# revision and its sign-off run (BREAKDOWN_REVISION=eco for the stepping)
+BREAKDOWN_REVISION ?= base
+BREAKDOWN_LAYOUT   ?= $(LAYOUT_DIR_$(BREAKDOWN_REVISION))
+BREAKDOWN_SIGNOFF  ?= $(SIGNOFF_RUN_$(BREAKDOWN_REVISION))
+BREAKDOWN_NETLIST  ?= $(BREAKDOWN_LAYOUT)/final.v
+BREAKDOWN_DEF      ?= $(BREAKDOWN_LAYOUT)/final.def
+BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
+BREAKDOWN_SPEF     := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 
-BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_LAYOUT)/final.v \
-	--def $(BREAKDOWN_LAYOUT)/final.def --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
+BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) \
+	--def $(BREAKDOWN_DEF) --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
 	--window '$(ACTIVITY_WINDOW)' --power '$(INSTANCE_POWER)'
 
 .PHONY: power-breakdown power-breakdown-timed
@@ -565,7 +584,7 @@ power-breakdown:
 # corner from sign-off's extraction
 TIMED_DIR := $(BREAKDOWN_DIR)_timed
 
-$(TIMED_DIR)/typ.sdf: $(BREAKDOWN_LAYOUT)/final.def $(BREAKDOWN_SPEF) scripts/write_sdf.tcl checks/read_corner.tcl $(FUNC_SDC)
+$(TIMED_DIR)/typ.sdf: $(BREAKDOWN_DEF) $(BREAKDOWN_SPEF) scripts/write_sdf.tcl checks/read_corner.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
 	SDF_CORNER=typ_1p20V_25C SDF_DEF=$< SDF_SPEF=$(BREAKDOWN_SPEF) SDF_FILE=$@ SDC_FILE=$(FUNC_SDC) \
 		$(call layout,scripts/write_sdf.tcl,$(TIMED_DIR)/sdf.log)
@@ -573,6 +592,53 @@ $(TIMED_DIR)/typ.sdf: $(BREAKDOWN_LAYOUT)/final.def $(BREAKDOWN_SPEF) scripts/wr
 power-breakdown-timed: $(TIMED_DIR)/typ.sdf
 	$(BREAKDOWN) --work $(TIMED_DIR)/work --out $(TIMED_DIR) --sdf $< \
 		--simulate '$(call simulate_netlist_timed,linlithgow_bf_tb)'
+
+# ----------------------------------------------------------------------------
+# Glitch power of one unit
+# ----------------------------------------------------------------------------
+
+# A unit of the top (UNIT=u_magnitude) or a named group is cut out as a module
+# of its own, synthesized and placed alone with a clock tree, and replayed
+# with its boundary as recorded in the RTL workload run
+UNIT            ?= u_magnitude
+UNIT_GROUP_cfar := u_cfar_control gen_cfar
+UNIT_DIR        := $(BUILD)/unit_glitch/$(UNIT)
+UNIT_SDC        := constraints/unit.sdc
+
+# Inputs change together after the unit's own clock tree, which reaches its
+# registers 0.4 to 0.7 ns after the edge at the typical corner
+UNIT_INPUT_DELAY_NS ?= 1.0
+
+.PHONY: unit-glitch
+
+$(UNIT_DIR)/unit_boundary.sv: rtl/$(TOP).sv design.json scripts/unit_boundary.py
+	python3 scripts/unit_boundary.py --top $< --design design.json --instances $(or $(UNIT_GROUP_$(UNIT)),$(UNIT)) \
+		--scope $(basename $(notdir $(BENCH))).dut --out $(@D)
+
+$(UNIT_DIR)/recording.log: $(UNIT_DIR)/unit_boundary.sv $(RTL) $(BENCH)
+	$(call simulate,$(basename $(notdir $(BENCH))) unit_recorder,$(RTL) sim/sg13g2_slgcp_1.v $(BENCH) \
+		$(UNIT_DIR)/unit_recorder.sv,+test=workload,1) > $@.part 2>&1
+	tail -1 $@.part | grep -qx 'BENCH PASS' && mv $@.part $@
+
+$(UNIT_DIR)/synth/unit_boundary.v: $(UNIT_DIR)/unit_boundary.sv $(UNIT_SDC) tools/synth.tcl
+	mkdir -p $(@D)
+	$(call synthesize_module,$(@D),unit_boundary,$(UNIT_SDC),$(filter-out rtl/$(TOP).sv,$(RTL)) $<)
+
+$(UNIT_DIR)/unit.def $(UNIT_DIR)/unit.v &: $(UNIT_DIR)/synth/unit_boundary.v flow/unit_place.tcl flow/settings.tcl \
+		flow/scan.tcl
+	SYNTH_NETLIST=$< SDC_FILE=$(UNIT_SDC) UNIT_DIR=$(UNIT_DIR) FLOW_THREADS=$(THREADS) \
+		$(call layout,flow/unit_place.tcl,$(UNIT_DIR)/place.log)
+
+$(UNIT_DIR)/typ.sdf: $(UNIT_DIR)/unit.def scripts/write_sdf.tcl checks/read_corner.tcl
+	SDF_CORNER=typ_1p20V_25C SDF_DEF=$< SDF_SPEF= SDF_FILE=$@ SDC_FILE=$(UNIT_SDC) \
+		$(call layout,scripts/write_sdf.tcl,$(UNIT_DIR)/sdf.log)
+
+unit-glitch: $(UNIT_DIR)/typ.sdf $(UNIT_DIR)/unit.v $(UNIT_DIR)/recording.log
+	SDC_FILE=$(UNIT_SDC) python3 scripts/unit_glitch.py --netlist $(UNIT_DIR)/unit.v --def $(UNIT_DIR)/unit.def \
+		--sdf $< --replay $(UNIT_DIR)/unit_replay.sv --recording-log $(UNIT_DIR)/recording.log \
+		--input-delay $(UNIT_INPUT_DELAY_NS) --work $(UNIT_DIR)/work \
+		--window '$(ACTIVITY_WINDOW)' --power '$(INSTANCE_POWER)' \
+		--simulate '$(call simulate_netlist,unit_replay)' --simulate-timed '$(call simulate_netlist_timed,unit_replay)'
 
 # ----------------------------------------------------------------------------
 # GDS against an earlier build

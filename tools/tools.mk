@@ -19,6 +19,10 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/s
 # $(call synthesize_units,OUT_DIR,INTERPOLATORS,SDC,RTL)
 synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
 
+# A module other than the block as the top, without parameters
+# $(call synthesize_module,OUT_DIR,TOP,SDC,RTL)
+synthesize_module = SYNTH_TOP=$(2) $(call synthesize,$(1),,$(3),$(4))
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -26,8 +30,9 @@ synthesize_units = KEEP_UNIT_BORDERS=1 $(call synthesize,$(1),$(2),$(3),$(4))
 SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# TOP may list several modules, each of which is a root
 # $(call simulate,TOP,SOURCES,PLUSARGS,SEED)
-simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) --top $(1) --seed $(4) \
+simulate = poppy sim -DFUNCTIONAL --threads $(THREADS) $(addprefix --top ,$(1)) --seed $(4) \
 	$(2) $(SRAM_MODELS) $(3)
 
 CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
