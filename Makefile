@@ -620,7 +620,8 @@ $(UNIT_DIR)/recording.log: $(UNIT_DIR)/unit_boundary.sv $(RTL) $(BENCH)
 		$(UNIT_DIR)/unit_recorder.sv,+test=workload,1) > $@.part 2>&1
 	tail -1 $@.part | grep -qx 'BENCH PASS' && mv $@.part $@
 
-$(UNIT_DIR)/synth/unit_boundary.v: $(UNIT_DIR)/unit_boundary.sv $(UNIT_SDC) tools/synth.tcl
+$(UNIT_DIR)/synth/unit_boundary.v: $(UNIT_DIR)/unit_boundary.sv $(UNIT_SDC) tools/synth.tcl \
+		$(filter-out rtl/$(TOP).sv,$(RTL))
 	mkdir -p $(@D)
 	$(call synthesize_module,$(@D),unit_boundary,$(UNIT_SDC),$(filter-out rtl/$(TOP).sv,$(RTL)) $<)
 
