@@ -23,6 +23,7 @@ module frame_reader (
     output logic        capture_set,
     output logic [8:0]  capture_bin,
     output logic        capture_first,
+    output logic [7:0]  capture_rotation,
 
     output logic [10:0] held_tag,
     output logic [7:0]  held_scale,
@@ -104,10 +105,27 @@ module frame_reader (
         pending_set <= request_set;
         pending_bin <= request_bin;
         capture_set <= pending_set;
-        capture_bin <= pending_bin;
     end
 
     assign capture_first = (capture_bin == 9'd0);
+
+    // Rotation decoded a clock ahead
+    // capture_rotation must equal the decode of capture_bin in every cycle,
+    // also in reset and after scan, so both take the core reset to bin 0.
+    // capture_bin is read only with capture_valid, which the reset clears.
+    logic [7:0] pending_rotation;
+
+    assign pending_rotation = 8'b1 << pending_bin[2:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_bin <= 9'd0;
+            capture_rotation <= 8'b1;
+        end else begin
+            capture_bin <= pending_bin;
+            capture_rotation <= pending_rotation;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Frame settings

@@ -168,6 +168,7 @@ module linlithgow_bf #(
     logic         capture_set;
     logic [8:0]   capture_bin;
     logic         capture_first;
+    logic [7:0]   capture_rotation;
     logic [255:0] capture_a;
     logic [255:0] capture_b;
     logic [10:0]  held_tag;
@@ -193,6 +194,7 @@ module linlithgow_bf #(
         .capture_set             (capture_set),
         .capture_bin             (capture_bin),
         .capture_first           (capture_first),
+        .capture_rotation        (capture_rotation),
         .held_tag                (held_tag),
         .held_scale              (held_scale),
         .held_magnitude_threshold(held_magnitude_threshold),
@@ -236,19 +238,20 @@ module linlithgow_bf #(
     logic [151:0] magnitudes;
 
     read_rotator u_read_rotator (
-        .clk          (clk_core),
-        .rst_n        (core_reset_n),
-        .scan_en      (scan_en),
-        .capture_valid(capture_valid),
-        .capture_set  (capture_set),
-        .capture_bin  (capture_bin),
-        .capture_first(capture_first),
-        .capture_a    (capture_a),
-        .capture_b    (capture_b),
-        .beat_valid   (beat_valid),
-        .beat_bin     (beat_bin),
-        .beat_first   (beat_first),
-        .beat_pixels  (beat_pixels)
+        .clk             (clk_core),
+        .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
+        .capture_valid   (capture_valid),
+        .capture_set     (capture_set),
+        .capture_bin     (capture_bin),
+        .capture_first   (capture_first),
+        .capture_rotation(capture_rotation),
+        .capture_a       (capture_a),
+        .capture_b       (capture_b),
+        .beat_valid      (beat_valid),
+        .beat_bin        (beat_bin),
+        .beat_first      (beat_first),
+        .beat_pixels     (beat_pixels)
     );
 
     spatial_fft u_spatial_fft (

@@ -11,6 +11,7 @@ module read_rotator (
     input  logic         capture_set,
     input  logic [8:0]   capture_bin,
     input  logic         capture_first,
+    input  logic [7:0]   capture_rotation,
     input  logic [255:0] capture_a,
     input  logic [255:0] capture_b,
 
@@ -26,13 +27,17 @@ module read_rotator (
     assign selected = capture_set ? capture_b : capture_a;
 
     // Pixel p of bin b comes from bank (p + b) mod 8
+    // The one-hot rotation comes straight from a register, so the selects
+    // are settled before the capture words arrive.
     logic [255:0] rotated;
 
     for (genvar p = 0; p < 8; p++) begin : gen_pixel
-        logic [2:0] bank;
-
-        assign bank = 3'(p) + capture_bin[2:0];
-        assign rotated[32*p +: 32] = selected[32*bank +: 32];
+        always_comb begin
+            rotated[32*p +: 32] = '0;
+            for (int r = 0; r < 8; r++) begin
+                rotated[32*p +: 32] |= {32{capture_rotation[r]}} & selected[32*((p + r) % 8) +: 32];
+            end
+        end
     end
 
     // Output register
