@@ -58,6 +58,7 @@ module end_to_end_check (
     logic         capture_set;
     logic [8:0]   capture_bin;
     logic         capture_first;
+    logic [7:0]   capture_rotation;
 
     frame_reader u_frame_reader (
         .cfar_scale              ('0),

@@ -64,6 +64,7 @@ module hand_off_check (
         .capture_set             (),
         .capture_bin             (),
         .capture_first           (),
+        .capture_rotation        (),
         .*
     );
 

@@ -40,6 +40,7 @@ module read_side_check (
     logic         capture_set;
     logic [8:0]   capture_bin;
     logic         capture_first;
+    logic [7:0]   capture_rotation;
 
     frame_reader u_frame_reader (
         .cfar_scale              ('0),

@@ -85,7 +85,7 @@ tasks="write_side read_side hand_off end_to_end"
 case $mutant in
     none) ;;
     rotation)
-        sed 's/3'"'"'(p) + capture_bin\[2:0\]/3'"'"'(p) - capture_bin[2:0]/' "$rotator" > read_rotator_mutant.sv
+        sed 's/selected\[32\*((p + r) % 8) +: 32\]/selected[32*((p + 8 - r) % 8) +: 32]/' "$rotator" > read_rotator_mutant.sv
         cmp -s "$rotator" read_rotator_mutant.sv && { echo "mutation did not apply" >&2; exit 1; }
         rotator=$work/read_rotator_mutant.sv
         tasks=read_side ;;
