@@ -270,6 +270,20 @@ formal-cfar-environment:
 	formal/cfar_environment/run.sh
 	formal/cfar_environment/run.sh --mutate
 
+# The read rotation register equal to the decode of its bin in every cycle
+# on the whole block from reset, and a copy without its reset that must fail
+.PHONY: formal-rotation
+formal-rotation:
+	formal/read_rotation/run.sh decode
+	formal/read_rotation/run.sh decode --mutate
+
+# Frame reader and read rotator against the pair of release 2.0.1, and a
+# copy with the rotation off by one that must fail
+.PHONY: formal-reader-release
+formal-reader-release:
+	formal/read_rotation/run.sh release
+	formal/read_rotation/run.sh release --mutate
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
@@ -339,7 +353,7 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
-	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment equiv-release-start \
+	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment formal-rotation formal-reader-release equiv-release-start \
 	equiv-release-start-self-test
 LEVELS := $(TOP) $(TOP)_eco
 
