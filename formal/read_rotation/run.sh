@@ -4,21 +4,23 @@
 # ============================================================================
 set -euo pipefail
 
-# Part decode proves on the whole block, from a core reset that may recur
-# in any later cycle, that the reader's one-hot rotation register equals
+# Both parts run the frame reader and read rotator of release 2.0.1 beside
+# the changed pair, from a core reset in the first cycle. Every input of
+# the pair and the reset itself are free in every later cycle, frame_done
+# during a readout included, which covers every environment that the block
+# can give the pair, core resets in mid-frame among them. scan_en is low and
+# the clock gates are read as enables. The RTL's own overlapping_frame
+# assertion is dropped here and left to the corner-turn checks.
+#
+# Part decode proves that the reader's one-hot rotation register equals
 # the decode of capture_bin[2:0] in every cycle, reset cycles included.
-# Part release proves the frame reader with the read rotator equal at the
-# pair's outputs to the same pair of release 2.0.1, from reset and with
-# core resets at any later clock. Both take scan_en low and read the clock
-# gates as enables. In part release every input of the pair is free in
-# every cycle, frame_done during a readout included, so the RTL's own
-# overlapping_frame assertion is dropped there and left to the corner-turn
-# checks. Registers without reset start from unrelated values in the two
-# pairs, and the check module says which outputs are compared when.
+# Part release proves the changed pair equal to the released one at the
+# pair's outputs. Registers without reset start from unrelated values in
+# the two pairs, and the check module says which outputs are compared when.
 #
 #   part     engine        depth  time
-#   decode   smtbmc yices  1       1 s
-#   release  smtbmc yices  6      11 s
+#   decode   smtbmc yices  1      1 s
+#   release  smtbmc yices  6      6 s
 #
 # --mutate runs each part on a broken copy as a bounded check from reset,
 # and each must fail.
@@ -52,7 +54,6 @@ esac
 
 rm -rf "${work:?}/$part.$run" && mkdir -p "$work/$part.$run" && cd "$work/$part.$run"
 
-here=$root/formal/read_rotation
 reader=$root/rtl/frame_reader.sv
 
 # ----------------------------------------------------------------------------
@@ -78,24 +79,15 @@ esac
 # Sources
 # ----------------------------------------------------------------------------
 
-gates="$root/rtl/clock_gate.sv $root/sim/sg13g2_slgcp_1.v"
+for unit in frame_reader read_rotator; do
+    git -C "$root" show "$released:rtl/$unit.sv" | sed "s/^module $unit /module ${unit}_released /" > ${unit}_released.sv
+    grep -q "^module ${unit}_released " ${unit}_released.sv || { echo "no released copy of $unit" >&2; exit 1; }
+done
 
-if [ $part = decode ]; then
-    top=rotation_decode_check
-    rtl=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-    sources="$here/$top.sv $root/sim/sg13g2_slgcp_1.v $root/formal/abstract_sram.v"
-    for file in $rtl; do
-        [ "$(basename "$file")" = frame_reader.sv ] && sources="$sources $reader" || sources="$sources $root/$file"
-    done
-else
-    top=reader_release_check
-    for unit in frame_reader read_rotator; do
-        git -C "$root" show "$released:rtl/$unit.sv" | sed "s/^module $unit /module ${unit}_released /" > ${unit}_released.sv
-        grep -q "^module ${unit}_released " ${unit}_released.sv || { echo "no released copy of $unit" >&2; exit 1; }
-    done
-    sources="$here/$top.sv $PWD/frame_reader_released.sv $PWD/read_rotator_released.sv $reader
-        $root/rtl/read_rotator.sv $gates"
-fi
+check=$root/formal/read_rotation/read_rotation_check.sv
+sources="$check $PWD/frame_reader_released.sv $PWD/read_rotator_released.sv $reader $root/rtl/read_rotator.sv
+    $root/rtl/clock_gate.sv $root/sim/sg13g2_slgcp_1.v"
+define=$(echo "CHECK_$part" | tr a-z A-Z)
 
 # ----------------------------------------------------------------------------
 # Check
@@ -121,9 +113,9 @@ timeout $limit
 smtbmc yices
 
 [script]
-read_slang --top $top $(echo $sources)
-chformal -remove t:\$check a:src=*$top.sv* %d
-prep -flatten -top $top
+read_slang --top read_rotation_check -D $define $(echo $sources)
+chformal -remove t:\$check a:src=*read_rotation_check.sv* %d
+prep -flatten -top read_rotation_check
 memory_map
 formalff -declockgate
 opt_clean

@@ -1,8 +1,8 @@
 // ============================================================================
-// reader_release_check.sv  Reader and read rotator against release 2.0.1
+// read_rotation_check.sv  Reader and read rotator from reset
 // ============================================================================
 
-module reader_release_check (
+module read_rotation_check (
     input logic clk
 );
 
@@ -52,106 +52,91 @@ module reader_release_check (
         logic [255:0] beat_pixels;
     } pair_outputs_t;
 
+    typedef struct packed {
+        logic       valid;
+        logic       set;
+        logic [8:0] bin;
+        logic       first;
+    } capture_t;
+
     pair_outputs_t released;
     pair_outputs_t changed;
-
-    logic       released_capture_valid;
-    logic       released_capture_set;
-    logic [8:0] released_capture_bin;
-    logic       released_capture_first;
+    capture_t      released_capture;
+    capture_t      capture;
+    logic [7:0]    capture_rotation;
 
     frame_reader_released u_released_reader (
-        .clk                     (clk),
-        .rst_n                   (rst_n),
-        .scan_en                 (scan_en),
-        .frame_done              (frame_done),
-        .frame_set               (frame_set),
-        .frame_tag               (frame_tag),
-        .cfar_scale              (cfar_scale),
-        .magnitude_threshold     (magnitude_threshold),
-        .noise_floor             (noise_floor),
         .read_valid              (released.read_valid),
         .read_set                (released.read_set),
         .read_bin                (released.read_bin),
         .busy                    (released.busy),
-        .capture_valid           (released_capture_valid),
-        .capture_set             (released_capture_set),
-        .capture_bin             (released_capture_bin),
-        .capture_first           (released_capture_first),
+        .capture_valid           (released_capture.valid),
+        .capture_set             (released_capture.set),
+        .capture_bin             (released_capture.bin),
+        .capture_first           (released_capture.first),
         .held_tag                (released.held_tag),
         .held_scale              (released.held_scale),
         .held_magnitude_threshold(released.held_magnitude_threshold),
-        .held_noise_floor        (released.held_noise_floor)
+        .held_noise_floor        (released.held_noise_floor),
+        .*
     );
 
     read_rotator_released u_released_rotator (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .capture_valid(released_capture_valid),
-        .capture_set  (released_capture_set),
-        .capture_bin  (released_capture_bin),
-        .capture_first(released_capture_first),
-        .capture_a    (capture_a),
-        .capture_b    (capture_b),
+        .capture_valid(released_capture.valid),
+        .capture_set  (released_capture.set),
+        .capture_bin  (released_capture.bin),
+        .capture_first(released_capture.first),
         .beat_valid   (released.beat_valid),
         .beat_bin     (released.beat_bin),
         .beat_first   (released.beat_first),
-        .beat_pixels  (released.beat_pixels)
+        .beat_pixels  (released.beat_pixels),
+        .*
     );
 
-    logic       capture_valid;
-    logic       capture_set;
-    logic [8:0] capture_bin;
-    logic       capture_first;
-    logic [7:0] capture_rotation;
-
     frame_reader u_changed_reader (
-        .clk                     (clk),
-        .rst_n                   (rst_n),
-        .scan_en                 (scan_en),
-        .frame_done              (frame_done),
-        .frame_set               (frame_set),
-        .frame_tag               (frame_tag),
-        .cfar_scale              (cfar_scale),
-        .magnitude_threshold     (magnitude_threshold),
-        .noise_floor             (noise_floor),
         .read_valid              (changed.read_valid),
         .read_set                (changed.read_set),
         .read_bin                (changed.read_bin),
         .busy                    (changed.busy),
-        .capture_valid           (capture_valid),
-        .capture_set             (capture_set),
-        .capture_bin             (capture_bin),
-        .capture_first           (capture_first),
-        .capture_rotation        (capture_rotation),
+        .capture_valid           (capture.valid),
+        .capture_set             (capture.set),
+        .capture_bin             (capture.bin),
+        .capture_first           (capture.first),
         .held_tag                (changed.held_tag),
         .held_scale              (changed.held_scale),
         .held_magnitude_threshold(changed.held_magnitude_threshold),
-        .held_noise_floor        (changed.held_noise_floor)
+        .held_noise_floor        (changed.held_noise_floor),
+        .*
     );
 
     read_rotator u_changed_rotator (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (scan_en),
-        .capture_valid   (capture_valid),
-        .capture_set     (capture_set),
-        .capture_bin     (capture_bin),
-        .capture_first   (capture_first),
-        .capture_rotation(capture_rotation),
-        .capture_a       (capture_a),
-        .capture_b       (capture_b),
-        .beat_valid      (changed.beat_valid),
-        .beat_bin        (changed.beat_bin),
-        .beat_first      (changed.beat_first),
-        .beat_pixels     (changed.beat_pixels)
+        .capture_valid(capture.valid),
+        .capture_set  (capture.set),
+        .capture_bin  (capture.bin),
+        .capture_first(capture.first),
+        .beat_valid   (changed.beat_valid),
+        .beat_bin     (changed.beat_bin),
+        .beat_first   (changed.beat_first),
+        .beat_pixels  (changed.beat_pixels),
+        .*
     );
 
     // ------------------------------------------------------------------------
-    // Checks
+    // Rotation against its bin
     // ------------------------------------------------------------------------
 
+`ifdef CHECK_DECODE
+    // Checked in reset cycles too, because scan may leave any value
+    always @(*) begin
+        rotation_is_decode: assert (capture_rotation == 8'b1 << capture.bin[2:0]);
+    end
+`endif
+
+    // ------------------------------------------------------------------------
+    // Outputs against release 2.0.1
+    // ------------------------------------------------------------------------
+
+`ifdef CHECK_RELEASE
     // Registers without reset start from unrelated values in the two pairs.
     // The beat fields are compared from the first load of the output
     // register on, and the frame settings from the first frame_done on,
@@ -160,7 +145,7 @@ module reader_release_check (
     reg settings_loaded = 1'b0;
 
     always @(posedge clk) begin
-        beat_loaded <= beat_loaded | released_capture_valid;
+        beat_loaded <= beat_loaded | released_capture.valid;
         settings_loaded <= settings_loaded | frame_done;
     end
 
@@ -182,5 +167,6 @@ module reader_release_check (
             held_floor_equal: assert (changed.held_noise_floor == released.held_noise_floor);
         end
     end
+`endif
 
 endmodule
