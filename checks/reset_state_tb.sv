@@ -15,6 +15,7 @@ module reset_state_tb;
   // ==========================================================================
 
 `include "dut_ports.svh"
+`include "register_access.svh"
 
   initial begin
     rst_core_n = 1'b0;
@@ -50,7 +51,6 @@ module reset_state_tb;
   int unknown_ack   = 0;
   int unknown_data  = 0;
   int samples       = 0;
-  int acknowledges  = 0;
 
   initial begin
     #1.0;
@@ -81,23 +81,6 @@ module reset_state_tb;
   // ==========================================================================
   // Register accesses after reset
   // ==========================================================================
-
-  task automatic access(logic write, logic [3:0] address, logic [31:0] data);
-    @(negedge clk_cfg);
-    cfg_req   = 1'b1;
-    cfg_write = write;
-    cfg_addr  = address;
-    cfg_wdata = data;
-    for (int cycle = 0; cycle < 40; cycle++) begin
-      @(posedge clk_cfg);
-      if (cfg_ack === 1'b1) begin
-        acknowledges++;
-        break;
-      end
-    end
-    @(negedge clk_cfg);
-    cfg_req = 1'b0;
-  endtask
 
   initial begin
     #(RESET_NS + 200.0);

@@ -13,7 +13,6 @@ module scan_shift_tb;
   localparam real DRIVE_NS       = 1.0;
   localparam real RESET_NS       = 400.0;
   localparam real SETTLE_NS      = 300.0;
-  localparam int  ACK_TIMEOUT    = 40;
   localparam int  DRAIN_CYCLES   = 40;
 
   // ==========================================================================
@@ -298,24 +297,7 @@ module scan_shift_tb;
     join_none
   endtask
 
-  int acknowledges = 0;
-
-  task automatic write_register(logic [3:0] address, logic [31:0] data);
-    @(negedge clk_cfg);
-    cfg_req   = 1'b1;
-    cfg_write = 1'b1;
-    cfg_addr  = address;
-    cfg_wdata = data;
-    for (int cycle = 0; cycle < ACK_TIMEOUT; cycle++) begin
-      @(posedge clk_cfg);
-      if (cfg_ack === 1'b1) begin
-        acknowledges++;
-        break;
-      end
-    end
-    @(negedge clk_cfg);
-    cfg_req = 1'b0;
-  endtask
+`include "register_access.svh"
 
   // ==========================================================================
   // Frame after the core reset
@@ -373,7 +355,7 @@ module scan_shift_tb;
     watching = 1'b1;
     @(negedge clk_cfg) rst_cfg_n = 1'b1;
     #(SETTLE_NS);
-    foreach (setup_address[i]) write_register(setup_address[i], setup_data[i]);
+    foreach (setup_address[i]) access(1'b1, setup_address[i], setup_data[i]);
 
     // Beats up to the frame's last, then idle cycles with the case's det_ready
     @(posedge clk_core);
