@@ -615,7 +615,8 @@ power-breakdown-timed: $(TIMED_DIR)/typ.sdf
 # of its own, synthesized and placed alone with a clock tree, and replayed
 # with its boundary as recorded in the RTL workload run
 UNIT            ?= u_magnitude
-UNIT_GROUP_cfar := u_cfar_control gen_cfar
+UNIT_GROUP_cfar     := u_cfar_control gen_cfar
+UNIT_GROUP_datapath := u_spatial_fft u_magnitude
 UNIT_DIR        := $(BUILD)/unit_glitch/$(UNIT)
 UNIT_SDC        := constraints/unit.sdc
 

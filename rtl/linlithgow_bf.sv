@@ -231,7 +231,7 @@ module linlithgow_bf #(
     logic         fft_valid;
     logic [8:0]   fft_bin;
     logic         fft_first;
-    logic [319:0] fft_beams;
+    logic [303:0] fft_parts;
     logic         magnitude_valid;
     logic [8:0]   magnitude_bin;
     logic         magnitude_first;
@@ -265,7 +265,7 @@ module linlithgow_bf #(
         .out_valid(fft_valid),
         .out_bin  (fft_bin),
         .out_first(fft_first),
-        .out_beams(fft_beams)
+        .out_parts(fft_parts)
     );
 
     magnitude u_magnitude (
@@ -275,7 +275,7 @@ module linlithgow_bf #(
         .in_valid      (fft_valid),
         .in_bin        (fft_bin),
         .in_first      (fft_first),
-        .in_beams      (fft_beams),
+        .in_parts      (fft_parts),
         .out_valid     (magnitude_valid),
         .out_bin       (magnitude_bin),
         .out_first     (magnitude_first),

@@ -9,7 +9,7 @@ module magnitude (
     input  logic         in_valid,
     input  logic [8:0]   in_bin,
     input  logic         in_first,
-    input  logic [319:0] in_beams,
+    input  logic [303:0] in_parts,
     output logic         out_valid,
     output logic [8:0]   out_bin,
     output logic         out_first,
@@ -41,20 +41,16 @@ module magnitude (
     // Approximation per beam
     // ------------------------------------------------------------------------
 
-    // Absolute values fit 19 bits because the beams never reach -2^19
-    logic signed [19:0] beam_real     [8];
-    logic signed [19:0] beam_imag     [8];
-    logic [18:0]        absolute_real [8];
-    logic [18:0]        absolute_imag [8];
-    logic [18:0]        larger        [8];
-    logic [18:0]        smaller       [8];
+    // The spatial FFT delivers the absolute value of each part
+    logic [18:0] absolute_real [8];
+    logic [18:0] absolute_imag [8];
+    logic [18:0] larger        [8];
+    logic [18:0] smaller       [8];
 
     always_comb begin
         for (int k = 0; k < 8; k++) begin
-            beam_real[k]     = in_beams[40*k +: 20];
-            beam_imag[k]     = in_beams[40*k+20 +: 20];
-            absolute_real[k] = beam_real[k][19] ? 19'(-beam_real[k]) : beam_real[k][18:0];
-            absolute_imag[k] = beam_imag[k][19] ? 19'(-beam_imag[k]) : beam_imag[k][18:0];
+            absolute_real[k] = in_parts[38*k +: 19];
+            absolute_imag[k] = in_parts[38*k+19 +: 19];
             larger[k]        = absolute_real[k] > absolute_imag[k] ? absolute_real[k] : absolute_imag[k];
             smaller[k]       = absolute_real[k] > absolute_imag[k] ? absolute_imag[k] : absolute_real[k];
         end
