@@ -182,6 +182,7 @@ equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 # and formal-units), so the checker proves the rest of the block with the
 # boxes' inputs compared and their outputs shared.
 START_COMMIT   := 36a1ebe
+PREVIOUS_COMMIT := bf90207
 START_SOURCE   := $(BUILD)/start_source
 COMPOSED_START := $(BUILD)/start_composed
 BROKEN_SOURCE  := $(BUILD)/broken_source
@@ -202,9 +203,11 @@ BROKEN_PROOF   := $(BLOCK_RTL:%=$(BROKEN_SOURCE)/%) $(UNIT_BOXES) $(RELEASE_SHEL
 
 .PHONY: equiv-release-start equiv-release-start-self-test
 
+# $(call checkout,COMMIT,DIR)
+checkout = rm -rf $(2) && mkdir -p $(2) && git archive $(1) rtl design.json | tar -x -C $(2)
+
 $(START_SOURCE)/design.json:
-	rm -rf $(START_SOURCE) && mkdir -p $(START_SOURCE)
-	git archive $(START_COMMIT) rtl design.json | tar -x -C $(START_SOURCE)
+	$(call checkout,$(START_COMMIT),$(START_SOURCE))
 
 # The release beam has a reset pin that the start's lacks. The start's top
 # joins the pin of its beam shell to the core reset, so that the pin is a
@@ -245,6 +248,54 @@ equiv-release-start-self-test: $(COMPOSED_START)/design.json $(COMPOSITION)/writ
 .PHONY: equiv-release-start-broken
 equiv-release-start-broken:
 	$(call release_equivalence,$(EQUIV_DIR)/release_start_broken,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(BROKEN_PROOF),$(RELEASE_BOXES))
+
+# Release 2.1's RTL against release 2.0.1's, from both resets. Inside the
+# CFAR control with its beams and inside the frame reader with the read
+# rotator the registers no longer pair one to one, so each group becomes one
+# black box in copies of both tops and stands on its own group proof. The
+# rest of the block, spatial FFT and magnitude included, is proved here with
+# the boxes' inputs compared and their outputs shared. PREVIOUS_GROUPS= gives
+# the whole block without boxes.
+PREVIOUS_SOURCE    := $(BUILD)/previous_source
+PREVIOUS_GROUPS    ?= cfar_group=cfar_control,cfar_beam reader_group=frame_reader,read_rotator
+PREVIOUS_BOXES     := $(foreach group,$(PREVIOUS_GROUPS),$(firstword $(subst =, ,$(group)))_box)
+PREVIOUS_PROOF_DIR ?= $(EQUIV_DIR)/release_previous
+PREVIOUS_BOXED     := $(PREVIOUS_PROOF_DIR).boxed
+RELEASE_DESIGN     ?= .
+BROKEN_RELEASE     := $(BUILD)/broken_release
+
+# Both tops must give the same boxes, since the groups keep their outer boundary
+# $(call box_groups,DESIGN_DIR,OUT_DIR)
+box_groups = python3 formal/release_composition/group_boxes.py --design $(1) --out $(2) \
+	$(PREVIOUS_GROUPS:%=--group %)
+
+.PHONY: equiv-release-previous equiv-release-previous-self-test
+
+$(PREVIOUS_SOURCE)/design.json:
+	$(call checkout,$(PREVIOUS_COMMIT),$(PREVIOUS_SOURCE))
+
+equiv-release-previous: $(PREVIOUS_SOURCE)/design.json
+	rm -rf $(PREVIOUS_BOXED)
+	$(call box_groups,$(PREVIOUS_SOURCE),$(PREVIOUS_BOXED)/previous)
+	$(call box_groups,$(RELEASE_DESIGN),$(PREVIOUS_BOXED)/release)
+	diff $(PREVIOUS_BOXED)/previous/group_boxes.sv $(PREVIOUS_BOXED)/release/group_boxes.sv
+	$(call release_equivalence,$(PREVIOUS_PROOF_DIR),$(INTERPOLATORS),$(FUNC_SDC),$$(cat $(PREVIOUS_BOXED)/previous/sources.txt),$$(cat $(PREVIOUS_BOXED)/release/sources.txt),$(PREVIOUS_BOXES))
+
+# The broken copy rounds the FFT's products by 1/sqrt(2) with one less than
+# half an LSB, which moves a stage 2 register by one for some inputs. The
+# fault sits outside both boxes. Only a difference found passes.
+FFT_FAULT := s/34'sd16384/34'sd16383/
+
+equiv-release-previous-self-test: $(PREVIOUS_SOURCE)/design.json
+	rm -rf $(BROKEN_RELEASE) && mkdir -p $(BROKEN_RELEASE)
+	cp -r $(RELEASE_DESIGN)/rtl $(RELEASE_DESIGN)/design.json $(BROKEN_RELEASE)/
+	sed -i "$(FFT_FAULT)" $(BROKEN_RELEASE)/rtl/spatial_fft.sv
+	! cmp -s $(RELEASE_DESIGN)/rtl/spatial_fft.sv $(BROKEN_RELEASE)/rtl/spatial_fft.sv
+	-$(MAKE) --no-print-directory equiv-release-previous RELEASE_DESIGN=$(BROKEN_RELEASE) \
+		PREVIOUS_PROOF_DIR=$(EQUIV_DIR)/release_previous_broken
+	if $(call release_difference_found,$(EQUIV_DIR)/release_previous_broken); then \
+		echo "equiv-release-previous: the broken copy is caught"; \
+	else echo "equiv-release-previous: the broken copy was not caught" >&2; exit 1; fi
 
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
@@ -340,7 +391,7 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
 	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment equiv-release-start \
-	equiv-release-start-self-test
+	equiv-release-start-self-test equiv-release-previous equiv-release-previous-self-test
 LEVELS := $(TOP) $(TOP)_eco
 
 .PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
