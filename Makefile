@@ -258,16 +258,21 @@ equiv-release-start-broken:
 # the whole block without boxes.
 PREVIOUS_SOURCE    := $(BUILD)/previous_source
 PREVIOUS_GROUPS    ?= cfar_group=cfar_control,cfar_beam reader_group=frame_reader,read_rotator
+PREVIOUS_QUALIFIED ?= detect=result_valid cut_magnitudes=result_valid result_bin=result_valid \
+	result_tag=result_valid beat_bin=beat_valid beat_first=beat_valid beat_pixels=beat_valid
 PREVIOUS_BOXES     := $(foreach group,$(PREVIOUS_GROUPS),$(firstword $(subst =, ,$(group)))_box)
 PREVIOUS_PROOF_DIR ?= $(EQUIV_DIR)/release_previous
 PREVIOUS_BOXED     := $(PREVIOUS_PROOF_DIR).boxed
 RELEASE_DESIGN     ?= .
 BROKEN_RELEASE     := $(BUILD)/broken_release
 
-# Both tops must give the same boxes, since the groups keep their outer boundary
-# $(call box_groups,DESIGN_DIR,OUT_DIR)
-box_groups = python3 formal/release_composition/group_boxes.py --design $(1) --out $(2) \
-	$(PREVIOUS_GROUPS:%=--group %)
+# A box output that a group proof compares only under a condition is passed
+# on by the release side only then, and a free value otherwise, so the block
+# must not read it in other cycles. Both tops must give the same boxes,
+# since the groups keep their outer boundary.
+# $(call box_groups,DESIGN_DIR,OUT_DIR,SIDE)
+box_groups = python3 formal/release_composition/group_boxes.py --design $(1) --out $(2) $(3) \
+	$(PREVIOUS_GROUPS:%=--group %) $(if $(PREVIOUS_GROUPS),$(PREVIOUS_QUALIFIED:%=--qualify %))
 
 .PHONY: equiv-release-previous equiv-release-previous-self-test
 
@@ -277,7 +282,7 @@ $(PREVIOUS_SOURCE)/design.json:
 equiv-release-previous: $(PREVIOUS_SOURCE)/design.json
 	rm -rf $(PREVIOUS_BOXED)
 	$(call box_groups,$(PREVIOUS_SOURCE),$(PREVIOUS_BOXED)/previous)
-	$(call box_groups,$(RELEASE_DESIGN),$(PREVIOUS_BOXED)/release)
+	$(call box_groups,$(RELEASE_DESIGN),$(PREVIOUS_BOXED)/release,--release)
 	diff $(PREVIOUS_BOXED)/previous/group_boxes.sv $(PREVIOUS_BOXED)/release/group_boxes.sv
 	$(call release_equivalence,$(PREVIOUS_PROOF_DIR),$(INTERPOLATORS),$(FUNC_SDC),$$(cat $(PREVIOUS_BOXED)/previous/sources.txt),$$(cat $(PREVIOUS_BOXED)/release/sources.txt),$(PREVIOUS_BOXES))
 

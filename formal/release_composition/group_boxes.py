@@ -14,12 +14,8 @@ DECLARATION = re.compile(r"^[ \t]*logic\b[^;\n]*;[ \t]*\n", re.M)
 KEYWORDS = {"input", "output", "inout", "logic", "wire", "signed", "unsigned"}
 
 
-class BoxError(SystemExit):
-    pass
-
-
 def fail(message):
-    raise BoxError(f"group_boxes: {message}")
+    raise SystemExit(f"group_boxes: {message}")
 
 
 def blank_comments(text):
@@ -51,6 +47,11 @@ def width(range_text, name):
     if low != 0:
         fail(f"range of {name} does not end at 0: {range_text}")
     return high + 1
+
+
+def packed(range_text, name):
+    bits = width(range_text, name)
+    return f"[{bits - 1}:0]" if bits > 1 else ""
 
 
 # ----------------------------------------------------------------------------
@@ -157,7 +158,7 @@ def signal_widths(text):
     return widths
 
 
-def box_group(text, source, group, modules, sources):
+def box_group(text, source, group, modules, sources, qualifiers, release):
     widths = signal_widths(source)
     spans = []
     driven = set()
@@ -201,18 +202,40 @@ def box_group(text, source, group, modules, sources):
         fail(f"group {group} has no inputs or no outputs on its boundary")
     internal = sorted((driven | read) - boundary)
 
+    # An output that the group proof compares only under a condition gets a
+    # free twin, which the release side passes on in all other cycles
+    qualified = {name: condition for name, condition in qualifiers.items() if name in outputs}
+    for name, condition in qualified.items():
+        if condition not in widths or width(widths[condition], condition) != 1:
+            fail(f"condition {condition} of {name} is not a one-bit signal of the top")
+
     ports = [("input", name) for name in inputs] + [("output", name) for name in outputs]
+    ports += [("output", f"unchecked_{name}") for name in sorted(qualified)]
     indent = re.match(r"[ \t]*", source[spans[0][0]:]).group(0)
     instance = [f"{indent}{group}_box u_{group} ("]
     column = max(len(name) for _, name in ports)
-    instance += [f"{indent}    .{name:<{column}} ({name})," for _, name in ports]
+    for _, name in ports:
+        net = name
+        if name in qualified and release:
+            net = f"checked_{name}"
+        elif name.startswith("unchecked_") and not release:
+            net = ""
+        instance.append(f"{indent}    .{name:<{column}} ({net}),")
     instance[-1] = instance[-1].rstrip(",")
     instance.append(f"{indent});")
 
+    # The selects go last, after every signal that they name is declared
+    selects = []
+    if qualified and release:
+        for name in sorted(qualified):
+            selects.append(f"    logic {packed(widths[name], name):<9} checked_{name};")
+            selects.append(f"    logic {packed(widths[name], name):<9} unchecked_{name};")
+        for name in sorted(qualified):
+            selects.append(f"    assign {name} = {qualified[name]} ? checked_{name} : unchecked_{name};")
+
     declarations = []
     for direction, name in ports:
-        bits = width(widths[name], name)
-        range_text = f"[{bits - 1}:0]" if bits > 1 else ""
+        range_text = packed(widths[name.removeprefix("unchecked_")], name)
         declarations.append(f"    {direction:<6} logic {range_text:<9} {name}")
     box = f"module {group}_box (\n" + ",\n".join(declarations) + "\n);\nendmodule\n"
 
@@ -226,17 +249,26 @@ def box_group(text, source, group, modules, sources):
         last = span_end
     pieces.append(text[last:])
     boxed = "".join(pieces)
+    if selects:
+        end = boxed.rindex("endmodule")
+        boxed = boxed[:end] + "\n".join(selects) + "\n\n" + boxed[end:]
     for name in internal:
         boxed = re.sub(rf"^[ \t]*logic\s*(\[[^\]]*\])?\s*{name}\s*;[ \t]*\n", "", boxed, flags=re.M)
-    return re.sub(r"\n{3,}", "\n\n", boxed), box, inputs, outputs, internal
+    return re.sub(r"\n{3,}", "\n\n", boxed), box, inputs, outputs, internal, qualified
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="folder with design.json and the RTL it lists")
     parser.add_argument("--group", action="append", default=[], metavar="NAME=MODULE,MODULE")
+    parser.add_argument("--qualify", action="append", default=[], metavar="OUTPUT=CONDITION")
+    parser.add_argument("--release", action="store_true", help="pass on qualified outputs only under their condition")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    qualifiers = dict(item.partition("=")[::2] for item in arguments.qualify)
+    if not all(qualifiers.values()):
+        fail(f"qualifier not understood: {arguments.qualify}")
 
     design = Path(arguments.design)
     manifest = json.loads((design / "design.json").read_text())
@@ -256,12 +288,20 @@ def main():
         modules = [module for module in module_list.split(",") if module]
         if not group or not modules:
             fail(f"group not understood: {item}")
-        text, box, inputs, outputs, internal = box_group(text, blank_comments(text), group, modules, sources)
+        text, box, inputs, outputs, internal, qualified = box_group(text, blank_comments(text), group, modules,
+                                                                    sources, qualifiers, arguments.release)
         boxes.append(box)
+        for name in qualified:
+            del qualifiers[name]
         boxed_modules.update(modules)
         print(f"{group}_box: {len(inputs)} inputs, {len(outputs)} outputs, internal {', '.join(internal) or 'none'}")
         print(f"  in  {' '.join(inputs)}")
         print(f"  out {' '.join(outputs)}")
+        for name in sorted(qualified):
+            print(f"  {name} compared only with {qualified[name]}")
+
+    if qualifiers:
+        fail(f"qualified outputs {sorted(qualifiers)} are outputs of no box")
 
     # Sources of the boxed modules drop out, and the boxes come in
     kept = []
