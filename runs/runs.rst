@@ -49,6 +49,7 @@ power_3      bf4a5f6  sign-off    0.69   0.00  0.11   --        --   3.800      
 signoff_12   be69366  release     0.69   0.00  0.11   --        0    3.800      57.2%
 power_4      cd231b2  sign-off    --     --    --     --        --   3.800      --
 signoff_13   bf90207  release     0.69   0.00  0.11   --        0    3.800      57.2%
+proofs_2     a94a5d1  RTL proof   --     --    --     --        --   --         --
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -86,3 +87,5 @@ the base. Run power_4 simulated the workload with delays on the layouts of relea
 byte-identical, after sign-off's ``--only parasitics,power``; it gives power figures alone. Run proofs_1 holds the
 proofs of release 2.0.1 and no layout, so it has no row. Run signoff_13 judged release 2.0.1, both levels, from a
 clean checkout and added the release bars; its layout is release 2.0's, and its row gives the base.
+Run proofs_2 holds the proof of release 2.1's RTL against release 2.0.1's, tried on release 2.0.1 and on
+throwaway copies before release 2.1's RTL was written. It made no layout, so its row has no figures.
