@@ -47,10 +47,10 @@ set core_aspect       1.4
 # Release 2.1 may add cells only while the floorplan stays at or below
 # release 2.0.1's utilization, so that it moves toward 53% and not away
 set core_utilization_ceiling 0.5394
-# The core keeps release 2.0's start outline, which 53% gave for the range
-# start RTL, because the module's footprint and thermal budget are fixed. The
-# power changes add about 2,000 cells, which take the floorplan to about 54%.
-set core_size         {2305.92 1648.08}
+# Release 2.0's power changes took the floorplan to 53.9% in the start's
+# outline. Release 2.1's added cells are paid for by one more row and 22 more
+# sites a row, which keep the die within its goal of 3,920,000 um2.
+set core_size         {2316.48 1651.86}
 # Margins keep the core on the site, row and track grids
 set core_margin_x     10.08
 set core_margin_y     11.34
