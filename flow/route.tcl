@@ -116,18 +116,25 @@ check_antennas
 # Global routing leaves overflow in the gaps between the banks, and the
 # detailed router takes some nets that cross a gap the long way round, past
 # what repair saw on the global routes. Such nets are buffered on their
-# extracted wires and routed again.
-extract_parasitics -ext_model_file $extraction_rules
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin
-detailed_placement
-filler_placement $fill_cells
-check_placement
-global_route -end_incremental
-detailed_route -output_drc $results_dir/route_repair_drc.rpt -or_seed $route_seed \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer
-check_antennas
+# extracted wires and routed again. The timer sees the extraction only once
+# it is read back, and without it repair would judge the placement's
+# estimate. The incremental route can take another net round a gap in turn,
+# so a second pass looks again.
+foreach pass {1 2} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $results_dir/route_repair.spef
+    read_spef  $results_dir/route_repair.spef
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin
+    detailed_placement
+    filler_placement $fill_cells
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results_dir/route_repair_${pass}_drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer
+    check_antennas
+}
 
 # ----------------------------------------------------------------------------
 # Results
