@@ -149,6 +149,8 @@ set spare_group_rows      3
 # Manhattan distance from any logic cell to the centre of a group; groups are
 # placed for the reach less the margin, which legalization may take
 set spare_reach           250.0
+# Free rows are sampled this far apart along and across the rows
+set spare_row_sample      40.0
 set spare_margin          15.0
 # Rows beside a bank's pin edge stay clear
 set spare_pin_clearance   20.0

@@ -322,9 +322,10 @@ proc spare_logic_cells {block rows keepouts row_height} {
 # every other row shifted by half, so that the diamonds of that Manhattan
 # radius around the points tile the core. Each point takes the nearest legal place within
 # half the reach, or none. The bank array leaves logic in channels and
-# columns that no point reaches, so each logic cell still farther than the
-# reach less spare_margin from every group then gets a group of its own: the
-# legal place near the farthest such cell that reaches the most of the rest.
+# columns that no point reaches, so each logic cell, or sampled point of the
+# free rows, still farther than the reach less spare_margin from every group
+# then gets a group of its own: the legal place near the farthest such cell
+# that reaches the most of the rest.
 proc spare_place_groups {} {
     set block [ord::get_db_block]
     set ::spare_sequential {}
@@ -385,6 +386,25 @@ proc spare_place_groups {} {
     # Distance of each logic cell to its nearest group
     set ::spare_off_rows 0
     set cells [spare_logic_cells $block $rows $::spare_blocked $row_height]
+
+    # The clock tree and repair later put cells where no logic stood at this
+    # point, so a sample of the free rows must be covered as well
+    set sample [expr {round($::spare_row_sample * $dbu)}]
+    set row_step [expr {max(1, $sample / $row_height)}]
+    set index 0
+    foreach row_y $row_ys {
+        if {[incr index] % $row_step} {
+            continue
+        }
+        foreach segment [dict get $rows $row_y] {
+            lassign $segment x0 x1
+            for {set x [expr {$x0 + $sample / 2}]} {$x < $x1} {incr x $sample} {
+                if {[spare_fits $rows $::spare_blocked $x $row_y $site_width $row_height $row_height]} {
+                    lappend cells [list $x [expr {$row_y + $row_height / 2}]]
+                }
+            }
+        }
+    }
     set nearest {}
     foreach cell $cells {
         lassign $cell cx cy
