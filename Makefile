@@ -334,6 +334,13 @@ formal-rotation:
 	formal/read_rotation/run.sh decode
 	formal/read_rotation/run.sh decode --mutate
 
+# Spatial FFT and magnitude against the pair of release 2.0.1, and copies
+# with a wrong absolute value and a wrong butterfly that must fail
+.PHONY: formal-datapath-release
+formal-datapath-release:
+	formal/datapath_release/run.sh
+	formal/datapath_release/run.sh --mutate
+
 # Frame reader and read rotator against the pair of release 2.0.1, and a
 # copy with the rotation off by one that must fail
 .PHONY: formal-reader-release
@@ -413,7 +420,7 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
 	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment formal-rotation \
-	formal-reader-release equiv-release-start equiv-release-start-self-test equiv-release-previous \
+	formal-reader-release formal-datapath-release equiv-release-start equiv-release-start-self-test equiv-release-previous \
 	equiv-release-previous-self-test
 LEVELS := $(TOP) $(TOP)_eco
 
