@@ -250,17 +250,24 @@ equiv-release-start-self-test: $(COMPOSED_START)/design.json $(COMPOSITION)/writ
 equiv-release-start-broken:
 	$(call release_equivalence,$(EQUIV_DIR)/release_start_broken,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(BROKEN_PROOF),$(RELEASE_BOXES))
 
-# Release 2.1's RTL against release 2.0.1's, from both resets. Inside the
-# CFAR control with its beams and inside the frame reader with the read
-# rotator the registers no longer pair one to one, so each group becomes one
-# black box in copies of both tops and stands on its own group proof. The
-# rest of the block, spatial FFT and magnitude included, is proved here with
-# the boxes' inputs compared and their outputs shared. PREVIOUS_GROUPS= gives
-# the whole block without boxes.
+# Release 2.1's RTL against release 2.0.1's, from both resets. The spatial
+# FFT with the magnitude stage, and the frame reader with the read rotator,
+# keep their outer boundary but no longer pair register for register, so
+# each pair becomes one black box in copies of both tops and stands on its
+# own group proof (formal-datapath-release, formal-reader-release). The rest
+# of the block, the CFAR included, is proved here with the boxes' inputs
+# compared and their outputs shared. PREVIOUS_GROUPS= gives the whole block
+# without boxes.
+#
+# No box output is qualified. With the magnitude stage's bin, first flag and
+# magnitudes passed on only with magnitude_valid, the checker found no
+# relation between the CFAR registers within its budget. The group proofs
+# compare the beat and magnitude fields in every cycle from their first load
+# on instead. The beat fields run only into the datapath box, and its proof
+# gives the released pair other values while beat_valid is low.
 PREVIOUS_SOURCE    := $(BUILD)/previous_source
-PREVIOUS_GROUPS    ?= cfar_group=cfar_control,cfar_beam reader_group=frame_reader,read_rotator
-PREVIOUS_QUALIFIED ?= detect=result_valid cut_magnitudes=result_valid result_bin=result_valid \
-	result_tag=result_valid beat_bin=beat_valid beat_first=beat_valid beat_pixels=beat_valid
+PREVIOUS_GROUPS    ?= datapath_group=spatial_fft,magnitude reader_group=frame_reader,read_rotator
+PREVIOUS_QUALIFIED ?=
 PREVIOUS_BOXES     := $(foreach group,$(PREVIOUS_GROUPS),$(firstword $(subst =, ,$(group)))_box)
 PREVIOUS_PROOF_DIR ?= $(EQUIV_DIR)/release_previous
 PREVIOUS_BOXED     := $(PREVIOUS_PROOF_DIR).boxed
@@ -287,16 +294,19 @@ equiv-release-previous: $(PREVIOUS_SOURCE)/design.json
 	diff $(PREVIOUS_BOXED)/previous/group_boxes.sv $(PREVIOUS_BOXED)/release/group_boxes.sv
 	$(call release_equivalence,$(PREVIOUS_PROOF_DIR),$(INTERPOLATORS),$(FUNC_SDC),$$(cat $(PREVIOUS_BOXED)/previous/sources.txt),$$(cat $(PREVIOUS_BOXED)/release/sources.txt),$(PREVIOUS_BOXES))
 
-# The broken copy rounds the FFT's products by 1/sqrt(2) with one less than
-# half an LSB, which moves a stage 2 register by one for some inputs. The
-# fault sits outside both boxes. Only a difference found passes.
-FFT_FAULT := s/34'sd16384/34'sd16383/
+# The broken copy's register file writes CFAR_SCALE from bits 8:1 of the
+# write data, which shows at the reader box's inputs after one register
+# write. The fault sits outside both boxes. A CFAR decision fault (>= for >)
+# shows only with a peak at a magnitude equal to its threshold, and the
+# checker ran out of budget before it found one. Only a difference found
+# passes.
+REGISTER_FAULT := s/cfar_scale          <= access_write_data\[7:0\];/cfar_scale          <= access_write_data[8:1];/
 
 equiv-release-previous-self-test: $(PREVIOUS_SOURCE)/design.json
 	rm -rf $(BROKEN_RELEASE) && mkdir -p $(BROKEN_RELEASE)
 	cp -r $(RELEASE_DESIGN)/rtl $(RELEASE_DESIGN)/design.json $(BROKEN_RELEASE)/
-	sed -i "$(FFT_FAULT)" $(BROKEN_RELEASE)/rtl/spatial_fft.sv
-	! cmp -s $(RELEASE_DESIGN)/rtl/spatial_fft.sv $(BROKEN_RELEASE)/rtl/spatial_fft.sv
+	sed -i "$(REGISTER_FAULT)" $(BROKEN_RELEASE)/rtl/register_file.sv
+	! cmp -s $(RELEASE_DESIGN)/rtl/register_file.sv $(BROKEN_RELEASE)/rtl/register_file.sv
 	-$(MAKE) --no-print-directory equiv-release-previous RELEASE_DESIGN=$(BROKEN_RELEASE) \
 		PREVIOUS_PROOF_DIR=$(EQUIV_DIR)/release_previous_broken
 	if $(call release_difference_found,$(EQUIV_DIR)/release_previous_broken); then \
