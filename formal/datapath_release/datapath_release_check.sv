@@ -263,10 +263,19 @@ module datapath_release_check (
     // Outputs against release 2.0.1
     // ------------------------------------------------------------------------
 
+    // The output registers have no reset, so bin, first flag and magnitudes
+    // are compared from their first load on, in every cycle after that,
+    // resets included. Every cycle with out_valid high comes after it.
 `ifndef CHECK_STAGE1
+    reg loaded = 1'b0;
+
+    always @(posedge clk) begin
+        loaded <= loaded | released_fft_valid;
+    end
+
     always @(*) begin
         valid_equal: assert (changed.valid == released.valid);
-        if (released.valid) begin
+        if (loaded) begin
             bin_equal: assert (changed.bin == released.bin);
             first_equal: assert (changed.first == released.first);
             magnitudes_equal: assert (changed.magnitudes == released.magnitudes);

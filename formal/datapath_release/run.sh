@@ -9,7 +9,8 @@ set -euo pipefail
 # cycle, and the released pair sees the beat's bin, first flag and pixels
 # only while beat valid is high, with free values otherwise. scan_en is low
 # and the clock gates are read as enables. out_valid is compared in every
-# cycle, and bin, first flag and magnitudes while it is high.
+# cycle, and bin, first flag and magnitudes in every cycle from the first
+# load of the output register on, which the release proof needs.
 #
 #   part    proves                                         engine        depth  time
 #   stage1  stage 1 registers and stage valids equal in    smtbmc yices  1      1 s
