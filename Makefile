@@ -177,14 +177,16 @@ equiv-eco: $(EQUIV_ECO_NETLIST)
 equiv-eco-base: $(EQUIV_ECO_NETLIST) $(EQUIV_FINAL_NETLIST)
 	$(call equivalence,$<,,$(EQUIV_DIR)/eco_base,,$(word 2,$^))
 
-# Release 2.0's RTL against the start's, the commit that rolled the range
-# start into the RTL, from both resets. The units changed for power are
+# Release 2.0's RTL, as release 2.0.1 holds it, against the start's, the
+# commit that rolled the range start into the RTL, from both resets. Release
+# 2.1 reaches the start through its own proof against release 2.0.1 below. The units changed for power are
 # black boxes in both designs and stand on their own proofs (formal-cfar
 # and formal-units), so the checker proves the rest of the block with the
 # boxes' inputs compared and their outputs shared.
 START_COMMIT   := 36a1ebe
 PREVIOUS_COMMIT := bf90207
 START_SOURCE   := $(BUILD)/start_source
+PREVIOUS_SOURCE := $(BUILD)/previous_source
 COMPOSED_START := $(BUILD)/start_composed
 BROKEN_SOURCE  := $(BUILD)/broken_source
 RELEASE_BOXES  := cfar_beam_box spectra_writer_box register_file
@@ -199,7 +201,7 @@ START_SHELLS   := $(COMPOSITION)/beam_start_shell.sv $(COMPOSITION)/writer_start
 RELEASE_SHELLS := $(COMPOSITION)/beam_release_shell.sv $(COMPOSITION)/writer_release_shell.sv
 BLOCK_RTL      := $(filter-out rtl/cfar_beam.sv rtl/spectra_writer.sv,$(RTL))
 START_PROOF    := $(BLOCK_RTL:%=$(COMPOSED_START)/%) $(UNIT_BOXES) $(START_SHELLS)
-RELEASE_PROOF  := $(BLOCK_RTL) $(UNIT_BOXES) $(RELEASE_SHELLS)
+RELEASE_PROOF  := $(BLOCK_RTL:%=$(PREVIOUS_SOURCE)/%) $(UNIT_BOXES) $(RELEASE_SHELLS)
 BROKEN_PROOF   := $(BLOCK_RTL:%=$(BROKEN_SOURCE)/%) $(UNIT_BOXES) $(RELEASE_SHELLS)
 
 .PHONY: equiv-release-start equiv-release-start-self-test
@@ -223,24 +225,24 @@ $(COMPOSED_START)/design.json: $(START_SOURCE)/design.json
 # $(call port_list,MODULE,RTL,INCLUDE)
 port_list = sed -n '/^module $(1) (/,/^);/p' $(2) | sed '1d;$$d' > $(3) && test -s $(3)
 
-$(COMPOSITION)/beam_ports.svh $(COMPOSITION)/writer_ports.svh &: rtl/cfar_beam.sv rtl/spectra_writer.sv \
+$(COMPOSITION)/beam_ports.svh $(COMPOSITION)/writer_ports.svh &: $(PREVIOUS_SOURCE)/design.json \
 		$(wildcard formal/release_composition/*.sv)
 	rm -rf $(COMPOSITION) && mkdir -p $(COMPOSITION)
 	cp formal/release_composition/*.sv $(COMPOSITION)/
-	$(call port_list,cfar_beam,rtl/cfar_beam.sv,$(COMPOSITION)/beam_ports.svh)
-	$(call port_list,spectra_writer,rtl/spectra_writer.sv,$(COMPOSITION)/writer_ports.svh)
+	$(call port_list,cfar_beam,$(PREVIOUS_SOURCE)/rtl/cfar_beam.sv,$(COMPOSITION)/beam_ports.svh)
+	$(call port_list,spectra_writer,$(PREVIOUS_SOURCE)/rtl/spectra_writer.sv,$(COMPOSITION)/writer_ports.svh)
 
-equiv-release-start: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh $(BLOCK_RTL)
+equiv-release-start: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh
 	$(call release_equivalence,$(EQUIV_DIR)/release_start,$(INTERPOLATORS),$(FUNC_SDC),$(START_PROOF),$(RELEASE_PROOF),$(RELEASE_BOXES))
 
 # In the broken copy the register port's clk_core half takes the write data
 # straight from cfg_wdata, not from the command held in clk_cfg. The bridge
 # is outside the black boxes, and the fault shows at the register file's
 # pins. Only a difference found passes the self-test.
-equiv-release-start-self-test: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh $(BLOCK_RTL)
-	rm -rf $(BROKEN_SOURCE) && mkdir -p $(BROKEN_SOURCE) && cp -r rtl $(BROKEN_SOURCE)/
+equiv-release-start-self-test: $(COMPOSED_START)/design.json $(COMPOSITION)/writer_ports.svh
+	rm -rf $(BROKEN_SOURCE) && mkdir -p $(BROKEN_SOURCE) && cp -r $(PREVIOUS_SOURCE)/rtl $(BROKEN_SOURCE)/
 	sed -i 's/access_write_data <= command_write_data;/access_write_data <= cfg_wdata;/' $(BROKEN_SOURCE)/rtl/config_bridge.sv
-	! cmp -s rtl/config_bridge.sv $(BROKEN_SOURCE)/rtl/config_bridge.sv
+	! cmp -s $(PREVIOUS_SOURCE)/rtl/config_bridge.sv $(BROKEN_SOURCE)/rtl/config_bridge.sv
 	-$(MAKE) --no-print-directory equiv-release-start-broken
 	if $(call release_difference_found,$(EQUIV_DIR)/release_start_broken); then \
 		echo "equiv-release-start: the broken copy is caught"; \
@@ -265,7 +267,6 @@ equiv-release-start-broken:
 # compare the beat and magnitude fields in every cycle from their first load
 # on instead. The beat fields run only into the datapath box, and its proof
 # gives the released pair other values while beat_valid is low.
-PREVIOUS_SOURCE    := $(BUILD)/previous_source
 PREVIOUS_GROUPS    ?= datapath_group=spatial_fft,magnitude reader_group=frame_reader,read_rotator
 PREVIOUS_QUALIFIED ?=
 PREVIOUS_BOXES     := $(foreach group,$(PREVIOUS_GROUPS),$(firstword $(subst =, ,$(group)))_box)
