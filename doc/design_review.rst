@@ -271,9 +271,10 @@ gives them in the same form.
      - Where a lever moves logic or a register across a unit boundary, the units are grouped until the group's
        outer boundary is unchanged, and the group is proved against the same group of release 2.0.1 at its
        outputs from reset.
-     - The release proof of release 2.1 against release 2.0.1, by composition with the proof of each group (the
-       CFAR control with its beams, the frame reader with the read rotator), each with a broken copy that must
-       fail it.
+     - ``make equiv-release-previous``, with the spatial FFT and magnitude stage as one box and the frame reader
+       with the read rotator as another, each proved against release 2.0.1's pair by ``make
+       formal-datapath-release`` and ``make formal-reader-release``, each with a broken copy that fails it (run
+       proofs_2). The CFAR group's lever was dropped (run power_6), so the CFAR is compared register by register.
    * - G2
      - Scan shift leaves the CFAR control's one-hot select register, decoded a bin ahead, at all ones. The core
        reset clears the write position, the windows and the running sums but not that register, so bin 0 of the
@@ -283,8 +284,9 @@ gives them in the same form.
      - serious
      - Every select or rotation register decoded a bin ahead is cleared by the core reset to the decode of the
        position that the reset gives, and equals that decode in every cycle after a core reset.
-     - A block proof of the decode invariant, with a broken copy without the reset that must fail it. The scan
-       shift check, which ends with a core reset and one frame checked against the model.
+     - ``make formal-rotation`` on the read rotation register, whose copy without the reset fails (run proofs_2).
+       ``check-scan-shift``, which ends with the resets and the workload's first frame against the model, and
+       whose self-test catches that copy. The CFAR's shared select register was dropped (run power_6).
    * - G3
      - A lever adds 250 flops that load every cycle and saves 2 mW of glitch power. Charged against the glitch
        power alone it passes, but sign-off's zero-delay figure rises to 122.08 + 250 x 0.00372 = 123.01 mW, above
@@ -293,21 +295,23 @@ gives them in the same form.
      - serious
      - The flops, clock tree and logic that each lever adds are charged against the 0.92 mW left below 123.0 mW at
        zero delay as well as against the glitch power that it saves, and the run record gives both.
-     - Sign-off's ``power_mw`` and the timed breakdown, for each lever and in total.
+     - Run power_6, lever by lever and in total, and ``check-delay-power`` on both revisions in ``make
+       signoff``.
    * - G4
      - At a bin b with b mod 8 = 7 a read rotator lane changes from bank 7's capture register to bank 0's, about
        1.3 mm away, so the lane settles twice however the rotation is decoded. A run of the rotator alone, with
        every input switching at the clock edge, credits a saving that the routed block does not show.
      - minor
      - The read rotator's lever is judged only on the timed breakdown of the routed block.
-     - The timed breakdown of the routed base.
+     - Run power_6, in which the read rotation was judged on the routed base alone (1.52 to 0.81 mW).
    * - G5
      - The plan allowed 53% +/- 2 at the floorplan while the die goal holds the outline, so a layout at 54.8%
        would pass although the target is 53%.
      - minor
      - The floorplan's utilization stays at or below release 2.0.1's 53.9%, and the outline may grow within the
        die goal (3,920,000 um^2) to bring it nearer 53%. The run record gives the figure against 53%.
-     - The floorplan check, and the utilization row of the run record.
+     - ``floorplan-check`` and ``check-utilization``, which fail above 53.94%, and the utilization row of run
+       power_6 (53.8% in a core grown by one row and 22 sites a row).
 
 -------------------------
 2 Checked without a fault

@@ -117,10 +117,10 @@ Unit            Module                                Cycles  Output  Function
 ==============  ====================================  ======  ======  ========================================================
 Frame writer    ``spectra_writer``                    input   W       input register, frame tracking, chirp tag, write address
 Write rotator   ``write_rotator``                     input   W       lane j of pixel p onto bank (j + p) mod 8
-Frame reader    ``frame_reader``                      0       E0      read sequencing, set select, bin, tag and settings
+Frame reader    ``frame_reader``                      0       E0      read sequencing, set select, bin, rotation, settings
 Bank pair (8)   ``bank_pair``                         1       E1      two ``sram_512x32``, input and capture registers
-Read rotator    ``read_rotator``                      1       E2      set select and rotation into pixel order
-Spatial FFT     ``spatial_fft``                       4       E6      8-point radix-2, 20-bit signed outputs
+Read rotator    ``read_rotator``                      1       E2      set select and one-hot rotation into pixel order
+Spatial FFT     ``spatial_fft``                       4       E6      8-point radix-2, absolute values of 19 bits
 Magnitude       ``magnitude``                         1       E7      max + 3/8 min, 19 bits
 CFAR (8 beams)  ``cfar_beam``, ``cfar_control``       5 + 2   E14     11-cell window, sum at E13, compare at E14
 Peak select     ``peak_select``                       1       E15     local maxima across beams, interpolator slots
@@ -144,6 +144,12 @@ Bin b of pixel p is stored in bank (p + b) mod 8 at address 64p + floor(b/8). A 
 takes pixel p from bank m = (p + b) mod 8, so bank m reads address 64((m - b) mod 8) + floor(b/8) and the read
 rotator returns the word to lane p. Each bank is touched once per beat and once per read, so the buffer sustains
 one beat and one bin per clock with single-port macros.
+
+The frame reader decodes b mod 8 into a one-hot rotation register a clock ahead, loaded on the same edge as the
+capture bin, and the read rotator selects each lane with it, so the selects are settled at the edge. The core reset
+clears the capture bin to 0 and the rotation register to the decode of bin 0, which ``make formal-rotation``
+proves equal to the decode of the capture bin in every cycle after a core reset, also one in mid-frame. The
+capture bin is read only with its valid, which the same reset clears, so its reset is not seen at the ports.
 
 The mapping is proved at full size by k-induction, from any state that meets the proofs' invariants, and
 ``make formal`` runs the four proofs below. The end-to-end proof compares the writer, both rotators, the sixteen
@@ -205,12 +211,17 @@ as follows.
    stage 3   X0 = e0 + e1    X4 = e0 - e1    X2 = f0 + f1    X6 = f0 - f1
    odd       stages 2 and 3 applied to b[0..3] give X1, X5, X3 and X7 in the same places
 
-Beam k leaves in bits 40k+39 to 40k, with I in the low 20 bits and Q in the high 20 bits.
+The beams never reach -2^19, so their absolute values fit 19 bits. Register stage 1 holds a[n], b[0], b[2] and
+the sums inside R, stage 2 the products and the second butterflies of both halves, stage 3 the eight beams, and
+stage 4 the absolute value of each part, which the magnitude stage needs first. Each register stage thus ends
+one adder or product after the one before. Beam k leaves in bits 38k+37 to 38k, with \|I\| in
+the low 19 bits and \|Q\| in the high 19 bits.
 
 6.2 Magnitude and CFAR
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The magnitude is m = max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), a 19-bit unsigned value. Bins 5 to 506 are
+The magnitude is m = max(\|I\|, \|Q\|) + ((3 min(\|I\|, \|Q\|)) >> 3), a 19-bit unsigned value, from the
+absolute values that the spatial FFT registers. Bins 5 to 506 are
 tested, and the other bins give no detection. For beam k and bin b the reference sum S is the 22-bit sum of the
 magnitudes of bins b-5 to b-2 and b+2 to b+5. Each beam keeps the window's cells in a ring of ten entries, one of
 which takes each bin, and keeps S as a running sum that adds the two cells entering the reference set and
@@ -480,8 +491,10 @@ floorplan also counts the buffers of the synthesized netlist and snaps the rows 
 runs have a slightly larger core (section 13.2). Hold cells, clock buffers and repair buffers are added after
 placement, so the 53% holds at the floorplan. Release 2.0 keeps the core of its start (2,305.92 x 1,648.08 um, die
 2,326.08 x 1,670.76 um), which 53% gave for the RTL with the range start, because the module's footprint is fixed.
-The CFAR rings' cells then take the floorplan's utilization to 53.9%, within the 2 points that the floorplan check
-allows.
+The CFAR rings' cells then take the floorplan's utilization to 53.9%. Release 2.1's stage moves and rotation
+register add 8,670 um^2 of cells, so its core grows by one row and 22 sites a row to 2,316.48 x 1,651.86 um (die
+2,336.64 x 1,674.54 um, 3,912,797 um^2, within the goal of 3,920,000 um^2). The floorplan's utilization is then
+53.8%, 0.80 points above 53%, and the floorplan check holds it at or below release 2.0.1's 53.94%.
 
 11.2 Channels
 ~~~~~~~~~~~~~
@@ -701,13 +714,18 @@ that must fail it. The layout's results depend on its thread count, so the sign-
 ==============  ================================  ================================================================
 Check           Make target                       What it judges
 ==============  ================================  ================================================================
-Scan shift      ``check-scan-shift``              shift through all nine chains of the routed netlist
+Scan shift      ``check-scan-shift``              shift through all nine chains of the routed netlist, then
+                                                  every reset flop restored by the resets and the workload's
+                                                  first frame after a core reset against the model
 Reset state     ``check-reset-state``             no control output unknown after reset, in a four-state
                                                   simulation
 Idle power      ``check-idle-power``              idle against full-load standard-cell power
 Clock tree      ``check-clock-tree``              ``clk_core`` insertion and skew over every sink, the spare gates
                                                   included, and the bank clock slew
-Utilization     ``check-utilization``             utilization of the floorplan and of the routed layout
+Utilization     ``check-utilization``             utilization of the floorplan, at most release 2.0.1's 53.94%,
+                                                  and of the routed layout
+Power with      ``check-delay-power``             sign-off's workload power plus the glitch power of the timed
+delays                                            breakdown, against the aim of 130.0 mW (section 16.6)
 Floorplan       ``floorplan-check``               the floorplan and spare-cell rules that CI holds on the placed
                                                   design
 ECO budget      ``check-eco-budget``              the stepping's kept cells, spare cells, cells touched and
@@ -715,8 +733,9 @@ ECO budget      ``check-eco-budget``              the stepping's kept cells, spa
 Feed points     ``feed-points-check``             the chip grid's feed points against the layout
 Netlist proofs  ``equiv-synth`` and the others    the routed netlists against the RTL (section 13.4)
                 of section 13.4
-Release proofs  ``equiv-release-start`` and the   release 2.0 against its start, with the broken copies
-                others of section 13.5            (section 13.5)
+Release proofs  ``equiv-release-start``,          release 2.0 against its start and release 2.1 against
+                ``equiv-release-previous`` and    release 2.0.1, with the group proofs and the broken copies
+                the others of section 13.5        (section 13.5)
 Hand-off views  ``views-power``, ``check-views``  the views of both revisions, read back into the timer
 ==============  ================================  ================================================================
 
@@ -1095,3 +1114,36 @@ butterfly adders, the CFAR's three selected cells registered a bin ahead with th
 and a rotation decoded into a register a clock ahead in the read rotator. The CFAR's running sum glitches for
 2.4 mW more than the start's adder tree, which takes back part of the ring's saving. None of the levers is in
 release 2.0.1.
+
+16.6 Release 2.1
+~~~~~~~~~~~~~~~~
+
+Release 2.1 aims at a workload power with delays of at most 130.0 mW on each revision, which is sign-off's
+``power_mw`` plus the glitch power of the timed breakdown on the same routed layout. ``make check-delay-power``
+computes it on both revisions in ``make signoff`` and fails above the aim, and the zero-delay ``power_mw`` keeps the
+aim of 123.0 mW. Run power_6 tried the levers and kept two of them. The FFT's registers moved so that each stage
+ends one adder or product after the one before, and the absolute values moved from the magnitude stage into the
+FFT's output register (section 6.1). The read rotation is decoded into a register a clock ahead (section 5.1).
+Carry-save rows in the FFT, the magnitude and the CFAR's running sum, a CFAR select register shared by the beams,
+and synthesis weighted for power were measured and dropped, because synthesis builds each chain of sums as one
+adder tree however the RTL writes it. The table gives the base's standard-cell power of the load window in mW,
+from runs power_5 and power_6.
+
+=====================  ==========  ======  ==========  ======
+Unit                   2.0.1       2.0.1   2.1         2.1
+                       zero-delay  delays  zero-delay  delays
+=====================  ==========  ======  ==========  ======
+Spatial FFT            13.77       17.72   13.91       19.06
+Magnitude              2.35        6.83    2.00        3.04
+CFAR beams (8)         10.08       13.80   10.06       14.32
+Read rotator           4.09        5.60    4.47        5.29
+Clock buffers          9.61        9.61    10.16       10.16
+Repair buffers         6.45        7.43    6.39        7.34
+Other units            11.92       12.81   11.71       12.59
+Standard cells         58.27       73.80   58.70       71.80
+=====================  ==========  ======  ==========  ======
+
+Glitch power falls from 15.53 to 13.10 mW, and the workload power with delays from 137.6 to about 135.6 mW, so the
+aim of 130.0 mW is missed by about 5.6 mW (pending row ``delay-power-base``). The FFT's stages now hold one adder
+each, and the CFAR's running sum would need registers a bin ahead that cost more clock power than the 0.49 mW left
+below 123.0 mW at zero delay. Section 13.2 gives the figures of the sign-off run.

@@ -51,6 +51,7 @@ power_4      cd231b2  sign-off    --     --    --     --        --   3.800      
 signoff_13   bf90207  release     0.69   0.00  0.11   --        0    3.800      57.2%
 power_5      f2338d0  sign-off    --     --    --     --        --   3.800      --
 proofs_2     a94a5d1  RTL proof   --     --    --     --        --   --         --
+power_6      05d3535  GDS         0.76   --    --     --        --   3.827      57.1%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -93,3 +94,5 @@ Run power_5 measured the workload power with delays of release 2.0.1 on both rev
 on run signoff_13's layouts and parasitics, and tried the unit glitch loop on three units; it gives power figures
 alone. Run proofs_2 holds the proof of release 2.1's RTL against release 2.0.1's, tried on release 2.0.1 and on
 throwaway copies before release 2.1's RTL was written. It made no layout, so its row has no figures.
+Run power_6 tried release 2.1's power levers on layouts of their own and kept two. Its row gives the final
+layout, with setup from the flow's last timing, since sign-off ran only its parasitics and power checks there.
