@@ -50,7 +50,7 @@ signoff_12   be69366  release     0.69   0.00  0.11   --        0    3.800      
 power_4      cd231b2  sign-off    --     --    --     --        --   3.800      --
 signoff_13   bf90207  release     0.69   0.00  0.11   --        0    3.800      57.2%
 power_5      f2338d0  sign-off    --     --    --     --        --   3.800      --
-proofs_2     a94a5d1  RTL proof   --     --    --     --        --   --         --
+proofs_2     416c478  RTL proof   --     --    --     --        --   --         --
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -91,5 +91,5 @@ clean checkout and added the release bars; its layout is release 2.0's, and its 
 
 Run power_5 measured the workload power with delays of release 2.0.1 on both revisions with the project's check,
 on run signoff_13's layouts and parasitics, and tried the unit glitch loop on three units; it gives power figures
-alone. Run proofs_2 holds the proof of release 2.1's RTL against release 2.0.1's, tried on release 2.0.1 and on
-throwaway copies before release 2.1's RTL was written. It made no layout, so its row has no figures.
+alone. Run proofs_2 holds the proofs of release 2.1's RTL against release 2.0.1's, the group proofs of the two changed
+unit pairs and the composed release proof, run on release 2.1's RTL. It made no layout, so its row has no figures.
