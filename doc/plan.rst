@@ -667,34 +667,35 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 13.2 Figures
 ~~~~~~~~~~~~
 
-Both revisions of release 2.0 are signed off: run signoff_12, a ``make signoff`` from a clean checkout of release
-commit be69366, ended in SIGNOFF PASS at both levels with every check of the project, and the release bars of both
-levels followed on the same build. Release 2.0.1 (commit bf90207, run signoff_13) has the same layouts, with
-identical GDS, and was signed off again in the same way. The figures below come from the runs named, from the
-sign-off command unless the project's own check is named, and with extracted parasitics. Those of the automotive
-stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1) and signoff_11 (release 2.0's
-start) give the earlier figures. The limits of the checks behind them are given in section 13.6.
+Both revisions of release 2.1 are signed off: run signoff_14, a ``make signoff`` from a clean checkout of release
+commit ecf434f, ended in SIGNOFF PASS at both levels, and the release bars of both levels followed on the same
+build. Every check of the project passed but the workload power with delays, which misses its aim of 130.0 mW
+(section 16.6). Release 2.0 (run signoff_12) and release 2.0.1 (run signoff_13, same layouts) were signed off in the
+same way. The figures below come from the runs named, from the sign-off command unless the project's own check is
+named, and with extracted parasitics. Those of the automotive stepping are given in section 14.3, and the records of
+runs signoff_6 (release 1.1), signoff_11 (release 2.0's start) and signoff_12 give the earlier figures. The limits
+of the checks behind them are given in section 13.6.
 
 ===============================================  ==================================  ====================
 Figure                                           Measured                            Run
 ===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.691 ns, TNS 0                     signoff_12
-Hold slack, worst mode and corner                0.114 ns, fast corner               signoff_12
-Worst transition, slow corner                    1.024 ns, no pin over 1.2 ns        signoff_12
-``clk_core`` insertion, slow corner (own check)  2.323 ns                            signoff_12
-``clk_core`` skew, every sink (own check)        0.314 ns, 51 spare gates included   signoff_12
-Bank clock slew, slow corner (own check)         0.101 ns                            signoff_12
-Port register spread about the mean (own check)  0.262 ns                            signoff_12
-Workload power, typical corner                   122.08 mW, 58.83 in standard cells  signoff_12
-Workload power with delays (estimate)            about 137.6 mW, 73.80 in std cells  power_4
-Idle standard-cell power (own check)             10.7% of full load                  signoff_13
-Static IR drop, VDD and VSS, chip feed points    0.172% and 0.144%                   signoff_12
-Spare cells (own check)                          51 groups, 1.58% of cell area       signoff_12
-Latency and ``frame_cycles``                     22 cycles and 512                   signoff_12
-Router violations                                0                                   signoff_12
-DRC, LVS, antenna                                pass                                signoff_12
-Core and die area                                3.800 and 3.886 mm^2                signoff_12
-Utilization at the floorplan and after routing   53.9% and 57.2%                     signoff_12
+Setup slack, ``func``, slow corner               0.880 ns, TNS 0                     signoff_14
+Hold slack, worst mode and corner                0.106 ns                            signoff_14
+Worst transition, slow corner                    1.048 ns, no pin over 1.2 ns        signoff_14
+``clk_core`` insertion, slow corner (own check)  2.563 ns                            signoff_14
+``clk_core`` skew, every sink (own check)        0.322 ns, 54 spare gates included   signoff_14
+Bank clock slew, slow corner (own check)         0.094 ns                            signoff_14
+Port register spread about the mean (own check)  0.198 ns                            signoff_14
+Workload power, typical corner                   122.02 mW, 58.77 in standard cells  signoff_14
+Power with delays (own check, estimate)          134.87 mW, 71.06 in standard cells  signoff_14
+Idle standard-cell power (own check)             10.9% of full load                  signoff_14
+Static IR drop, VDD and VSS, chip feed points    0.154% and 0.117%                   signoff_14
+Spare cells (own check)                          54 groups, 1.66% of cell area       signoff_14
+Latency and ``frame_cycles``                     22 cycles and 512                   signoff_14
+Router violations                                0                                   signoff_14
+DRC, LVS, antenna                                pass                                signoff_14
+Core and die area                                3.827 and 3.913 mm^2                signoff_14
+Utilization at the floorplan and after routing   53.8% and 57.0%                     signoff_14
 ===============================================  ==================================  ====================
 
 13.3 Checks
@@ -820,6 +821,45 @@ The environment proof also shows control mutant 102 (``in_valid`` stuck at 1 in 
 equivalent in functional mode. With no valid bin the write position is always even, so the faulty enable equals the
 true one in every cycle. The locked bench does not catch the mutant and sign-off counts it as a survivor, so it stays
 in signoff/pending.
+
+Release 2.1's RTL is proved equal to release 2.0.1's (commit bf90207) from both resets by composition, in the
+proofs of the following table, which ``make signoff`` also runs (run proofs_2). The spatial FFT with the magnitude
+stage, and the frame reader with the read rotator, keep their outer boundary but no register that pairs one to one
+with release 2.0.1, so each pair is one black box in the block's proof and stands on its own group proof. The CFAR
+is release 2.0.1's and is compared register by register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Proof
+     - Run by
+     - Method and result
+     - Broken copy that fails it
+   * - Block with the two pairs as black boxes, their inputs compared and outputs shared
+     - ``make equiv-release-previous``
+     - equivalence checker, equivalent in 12 s
+     - register port writing CFAR_SCALE from the wrong data bits
+   * - Spatial FFT with magnitude against release 2.0.1's pair, valid in every cycle and the rest from the first
+       load of the output register, from a core reset
+     - ``make formal-datapath-release``
+     - k-induction over stage invariants, 10 s
+     - an absolute value one short, and a wrong butterfly
+   * - Frame reader with read rotator against release 2.0.1's pair, from a core reset
+     - ``make formal-reader-release``
+     - k-induction, 6 s
+     - a rotation decoded from bin + 1
+   * - Rotation register equal to the decode of the capture bin in every cycle after a core reset
+     - ``make formal-rotation``
+     - k-induction, 1 s
+     - a rotation register without the reset
+
+The composition compares the boxes' outputs in every cycle, while the group proofs compare the magnitudes and the
+beat from their first load on and the reader's held settings from the first ``frame_done`` on. Before those points
+the valid flags are low and the RTL does not read the values, but no proof shows that. Scan mode, crossings, resets
+between clock edges and other interpolator counts are outside these proofs, as in release 2.0's. The whole block
+without boxes was undecided after 985 s. ``equiv-release-start`` keeps proving release 2.0's RTL, taken from
+release 2.0.1's commit, against the start, so release 2.1 reaches the start through both proofs.
 
 13.6 Known limits
 ~~~~~~~~~~~~~~~~~
@@ -947,21 +987,22 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions of release 2.0, each under its own limits, from run signoff_12. Those of
-release 1.1 are given in run signoff_6, and those of release 1.0, with its base taken under the stepping's limits,
-in run eco_3.
+The table compares the two revisions of release 2.1, each under its own limits, from run signoff_14. Those of
+release 2.0 are given in run signoff_12, those of release 1.1 in run signoff_6, and those of release 1.0, with its
+base taken under the stepping's limits, in run eco_3.
 
 ================================  ================  ================
 Figure                            Base              Stepping
 ================================  ================  ================
-Setup slack, ``func``, slow       +0.691 ns         +0.691 ns
-Hold slack, fast                  +0.114 ns, 40 ps  +0.094 ns, 60 ps
-Worst transition, slow            1.024 ns          0.796 ns
-Workload power, typical           122.08 mW         122.11 mW
-Cells added, resized, removed     --                49, 5, 0
-Instances touched                 --                54 (0.11%)
-Spare cells and ties changed      --                0 of 918
-Hold and delay cells, area share  --                2.07%
+Setup slack, ``func``, slow       +0.880 ns         +0.880 ns
+Hold slack                        +0.106 ns, 40 ps  +0.086 ns, 60 ps
+Worst transition, slow            1.048 ns          0.781 ns
+Workload power, typical           122.02 mW         122.08 mW
+Workload power with delays        134.87 mW         134.83 mW
+Cells added, resized, removed     --                53, 7, 0
+Instances touched                 --                60 (0.12%)
+Spare cells and ties changed      --                0 of 972
+Hold and delay cells, area share  --                1.98%
 ================================  ================  ================
 
 -------------------------
@@ -1143,7 +1184,11 @@ Other units            11.92       12.81   11.71       12.59
 Standard cells         58.27       73.80   58.70       71.80
 =====================  ==========  ======  ==========  ======
 
-Glitch power falls from 15.53 to 13.10 mW, and the workload power with delays from 137.6 to about 135.6 mW, so the
-aim of 130.0 mW is missed by about 5.6 mW (pending row ``delay-power-base``). The FFT's stages now hold one adder
-each, and the CFAR's running sum would need registers a bin ahead that cost more clock power than the 0.49 mW left
-below 123.0 mW at zero delay. Section 13.2 gives the figures of the sign-off run.
+Glitch power falls from 15.53 to 13.10 mW in run power_6, and the workload power with delays from 137.6 to about
+135.6 mW. On the release's layouts (run signoff_14, after the routing and spare-cell fixes of that run) the figure is
+134.87 mW on the base and 134.83 mW on the stepping, so the aim of 130.0 mW is missed by 4.9 mW and stays open in
+signoff/pending. The FFT's stages now hold one adder each. The CFAR's running sum reads three ten-input selects,
+and registering the selected cells a bin ahead would take 456 flops, about 1.7 mW of clock power, more than the
+0.98 mW left below 123.0 mW at zero delay. A register for their sum alone (176 flops, about 0.85 mW) would fit that
+budget, but it moves logic inside the CFAR group and needs a group proof of its own, and it was not tried in this
+release. Section 13.2 gives the other figures of the sign-off run.

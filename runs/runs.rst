@@ -52,6 +52,7 @@ signoff_13   bf90207  release     0.69   0.00  0.11   --        0    3.800      
 power_5      f2338d0  sign-off    --     --    --     --        --   3.800      --
 proofs_2     416c478  RTL proof   --     --    --     --        --   --         --
 power_6      05d3535  GDS         0.76   --    --     --        --   3.827      57.1%
+signoff_14   ecf434f  release     0.88   0.00  0.11   --        0    3.827      57.0%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -96,3 +97,5 @@ alone. Run proofs_2 holds the proofs of release 2.1's RTL against release 2.0.1'
 unit pairs and the composed release proof, run on release 2.1's RTL. It made no layout, so its row has no figures.
 Run power_6 tried release 2.1's power levers on layouts of their own and kept two. Its row gives the final
 layout, with setup from the flow's last timing, since sign-off ran only its parasitics and power checks there.
+Run signoff_14 judged release 2.1, both levels, from a clean checkout and added the release bars; its row gives the
+base.

@@ -6,7 +6,7 @@ buffer of sixteen 512x32 SRAMs, forms eight beams with a spatial FFT, finds targ
 range, refines beam peaks by parabolic interpolation and sends 48-bit detection records on a valid/ready stream. A
 register port on its own 25 MHz clock holds the CFAR settings and the drop counters.
 
-<img src="runs/signoff_12.png" alt="Routed layout of the base revision, run signoff_12" width="420">
+<img src="runs/signoff_14.png" alt="Routed layout of the base revision, run signoff_14" width="420">
 
 The block is one flat level, `linlithgow_bf`, with the modes `func` and `shift`. The base revision ships to the
 industrial customer. The automotive stepping is the base after a timing-only ECO, which repairs transition to 0.9 ns
@@ -15,49 +15,45 @@ Linlithgow-BF Beamformer Specification, the Port and Register Interface, the Int
 
 ## Status
 
-**Release 2.0.1**, commit bf90207, proves release 2.0's CFAR rewrite and the whole block against its start, and
-measures workload power with delays. Its GDS of both revisions is identical to release 2.0's (commit be69366) apart
-from the merge dates. Run signoff_13, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean
-checkout of that commit beside the lock, gave:
+**Release 2.1**, commit ecf434f, takes glitch power out of both revisions with release 2.0.1's function kept cycle
+for cycle at every port (proved by composition, specification section 13.5). Run signoff_14, `make -j2 signoff
+THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
 
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS linlithgow_bf_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-`signoff run --release` then passed on both configurations of that build (30 and 31 passed), and every project check
-of `make signoff` passed on both layouts. Open: control mutant 102 stays in signoff/pending, since sign-off counts it
-as a survivor, and with delays the workload draws about 137.6 mW (run power_4), so the power aim of 123.0 mW, met
-with sign-off's zero-delay activity (122.08 mW), is missed by about 14 mW. The specification gives the proofs and
-known limits in sections 13.4 to 13.6 and the power levers in section 16.
+`signoff run --release` then passed on both configurations of that build. Every project check of `make signoff`
+passed but one: the workload power with delays is 134.87 mW (base) and 134.83 mW (stepping) against the aim of
+130.0 mW, and stays open in signoff/pending with its cause (specification section 16.6). Control mutant 102 stays
+listed there too. The specification gives the proofs and known limits in sections 13.4 to 13.6.
 
 ## Targets and results
 
-The figures of release 2.0 come from run signoff_12 and hold for release 2.0.1, whose layout is the same, but for the
-idle power, which comes from run signoff_13. Those of its start (commit e4acbd7, the range start rolled in and
-nothing else changed) come from run signoff_11, whose ECO rows give its stepping. runs/ holds the table of runs and
-the record of each run.
+The figures of release 2.1 come from run signoff_14, those of release 2.0.1 from runs signoff_12, signoff_13 and
+power_5. runs/ holds the table of runs and the record of each run.
 
-| Target | Limit | Start, base | Release 2.0, base | Release 2.0, stepping |
+| Target | Limit | Release 2.0.1, base | Release 2.1, base | Release 2.1, stepping |
 |---|---|---|---|---|
 | Throughput, `frame_cycles` | 512 | 512 | 512 | 512 |
 | Bank read to record latency | 24 cycles | 22 cycles | 22 cycles | 22 cycles |
-| Logic cells (planned about 32,000) | 64,000 | 34,629 | 36,597 | same netlist |
-| Workload power, typical corner | 123.0 mW (project's aim) | 130.31 mW | 122.08 mW | 122.11 mW |
-| Standard cells / banks | 59.7 mW (aim) / fixed | 67.06 / 63.25 mW | 58.83 / 63.25 mW | 58.86 / 63.25 mW |
-| Workload power with delays (estimate) | 123.0 mW (aim), missed | about 144.4 mW | about 137.6 mW | not simulated |
-| Setup slack, slow corner | 0 ns (0.2 ns kept in hand) | +0.536 ns | +0.691 ns | +0.691 ns |
-| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.107 ns | +0.114 ns | +0.094 ns |
-| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.200 ns | 1.024 ns | 0.796 ns |
-| Instances touched by the ECO | 3% | 68 (0.14%) | | 54 (0.11%) |
-| Hold and delay cells, area share | under 10% | 2.04% | | 2.07% |
-| Spare cells | 1 to 2% of area (plan) | 53 groups, 689 spares | 51 groups, 663 spares, 1.58% | same |
-| clk_core insertion / skew, every sink | 3.0 / 0.6 ns | 2.189 / 0.353 ns | 2.323 / 0.314 ns | 2.339 / 0.331 ns |
-| Bank clock slew, slow corner | 0.2 ns | 0.103 ns | 0.101 ns | 0.101 ns |
-| Port register spread about the mean | 0.3 ns (own bound) | 0.181 ns | 0.262 ns | 0.278 ns |
-| Idle power against full load | 15% | 8.5% (breakdown) | 10.7% | 10.7% |
-| Static IR drop, VDD, chip feed points | 3% | 0.195% | 0.172% | 0.172% |
-| Utilization, floorplan / final | 53% +/- 2 | 53.0% / 56.2% | 53.9% / 57.2% | 53.9% / 57.2% |
-| Die area | 3,920,000 um^2 | 3,886,321 um^2 | same outline | same outline |
-| Mutants caught | 85% all, 70% control | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | same RTL |
+| Logic cells (planned about 32,000) | 64,000 | 36,597 | 37,284 | same netlist |
+| Workload power, typical corner | 123.0 mW (aim) | 122.08 mW | 122.02 mW | 122.08 mW |
+| Standard cells / banks | 59.7 mW (aim) / fixed | 58.83 / 63.25 mW | 58.77 / 63.25 mW | 58.83 / 63.25 mW |
+| Workload power with delays (estimate) | 130.0 mW (aim), missed | 137.61 mW | 134.87 mW | 134.83 mW |
+| Setup slack, slow corner | 0 ns (0.2 ns kept in hand) | +0.691 ns | +0.880 ns | +0.880 ns |
+| Hold slack, every corner and mode | 0 ns at 40 ps (base), 60 ps (stepping) | +0.114 ns | +0.106 ns | +0.086 ns |
+| Max transition | 1.2 ns (base), 0.9 ns (stepping) | 1.024 ns | 1.048 ns | 0.781 ns |
+| Instances touched by the ECO | 3% | | | 60 (0.12%) |
+| Hold and delay cells, area share | under 10% | | | 1.98% |
+| Spare cells | 1 to 2% of area (plan) | 51 groups, 1.58% | 54 groups, 702 spares, 1.66% | same |
+| clk_core insertion / skew, every sink | 3.0 / 0.6 ns | 2.323 / 0.314 ns | 2.563 / 0.322 ns | 2.567 / 0.326 ns |
+| Bank clock slew, slow corner | 0.2 ns | 0.101 ns | 0.094 ns | 0.094 ns |
+| Port register spread about the mean | 0.3 ns (own bound) | 0.262 ns | 0.198 ns | 0.197 ns |
+| Idle power against full load | 15% | 10.7% | 10.9% | 10.9% |
+| Static IR drop, VDD | 3% | 0.172% | 0.154% | 0.161% |
+| Utilization, floorplan / final | 53%, at most 53.94% | 53.9% / 57.2% | 53.8% / 57.0% | same |
+| Die area | 3,920,000 um^2 | 3,886,321 um^2 | 3,912,797 um^2 | same outline |
+| Mutants caught | 85% all, 70% control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | same RTL |
 | Line and branch coverage | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
 | DRC, LVS, routing, antenna, grid | clean | pass | pass | pass |
 
@@ -75,6 +71,7 @@ Notes, section 10, also for releases before 2.0).
 | 1.2.1 | d50e2b4 | signoff_10 | release 1.2's change laid out again, with its clock inside release 1.1's window; all four levels signed off |
 | 2.0 | be69366 | signoff_12 | the range start in the RTL, both revisions laid out again with workload power recovered; the metal levels leave main |
 | 2.0.1 | bf90207 | signoff_13 | release 2.0's layouts unchanged (identical GDS), with the CFAR rewrite and the block proved against the start, the power with delays measured and the idle check computed as in sign-off |
+| 2.1 | ecf434f | signoff_14 | glitch power cut by FFT stage moves and a decoded read rotation, both revisions laid out again in a grown outline; the aim of 130.0 mW with delays is missed |
 
 ## Building and testing
 
