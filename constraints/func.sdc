@@ -6,7 +6,17 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
+# The grade gives the clk_core period: 8.333 ns for the 120 MHz part, which
+# is also the default, and 7.407 ns for the 135 MHz grade. Every bound below
+# one clk_core period follows from it, rounded down to the whole nanosecond.
+if {[info exists ::env(CLK_CORE_PERIOD)] && $::env(CLK_CORE_PERIOD) ne ""} {
+    set core_period $::env(CLK_CORE_PERIOD)
+} else {
+    set core_period 8.333
+}
+set core_bound [expr {floor($core_period)}]
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period 40.0  [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_cfg}]
@@ -109,7 +119,7 @@ set_output_delay {*}$cfg_edge -min 0.0 [get_ports scan_out[8]]
 # Both resets assert asynchronously and are released through synchronizers,
 # so only a bound to the first stages remains. rst_cfg_n also reaches the
 # clk_core half of the register bridge.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_max_delay $core_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # ----------------------------------------------------------------------------
@@ -120,9 +130,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # synchronizers, and its command and read data as buses that are held stable
 # until the level has crossed. A bound below one clk_core period keeps the
 # bus ahead of the level.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # Acknowledge level and read data on the way back
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -85,11 +85,17 @@ set_output_delay {*}$cfg_edge -min 0.0  $cfg_outputs
 # ----------------------------------------------------------------------------
 
 # No chain crosses between the domains, and the register bridge does not move
-# while shifting. Its crossings keep the functional bound, so that the two
-# trees' latencies are not padded out as hold.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# while shifting. Its crossings keep the functional bound of the grade, below
+# one clk_core period, so that the two trees' latencies are not padded out as
+# hold.
+if {[info exists ::env(CLK_CORE_PERIOD)] && $::env(CLK_CORE_PERIOD) ne ""} {
+    set core_bound [expr {floor($::env(CLK_CORE_PERIOD))}]
+} else {
+    set core_bound 8.0
+}
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # Acknowledge level and read data on the way back
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

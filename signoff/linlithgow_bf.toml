@@ -18,7 +18,9 @@ gds   = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD = "8.333" }

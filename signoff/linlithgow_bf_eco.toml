@@ -21,10 +21,12 @@ gds   = "$layout/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc", "constraints/eco.sdc"]
+vars = { CLK_CORE_PERIOD = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc", "constraints/eco.sdc"]
+vars = { CLK_CORE_PERIOD = "8.333" }
 
 # ----------------------------------------------------------------------------
 # What the timing ECO keeps
