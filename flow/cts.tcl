@@ -9,6 +9,7 @@ set_thread_count $thread_count
 # ----------------------------------------------------------------------------
 read_db $results_dir/place.odb
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] path_groups.tcl]
 
 # ----------------------------------------------------------------------------
 # Constant nets
@@ -176,9 +177,19 @@ puts "held trees: $held_cells cells below $held_ports"
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-# The tree is balanced without regard to the data paths. Timed, it clocked the
-# banks 0.5 ns ahead of their input registers, which the skew limit counts.
-clock_tree_synthesis -buf_list $cts_buffers \
+# At 135 MHz the bank read leaves only 0.04 ns for the wire to the capture
+# registers, so the banks are clocked ahead of the rest by the planned offset.
+# The tree builds each bank clock pin's latency as skew and then removes it.
+# Otherwise the tree is balanced without regard to the data paths. Timed, it
+# clocked the banks 0.5 ns ahead of their input registers, which the skew
+# limit counts.
+set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_latency -$bank_clock_offset $bank_clock_pins
+}
+set_mode func
+clock_tree_synthesis -latency_as_skew -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -max_skew $cts_max_skew \
@@ -192,6 +203,7 @@ read_sdc -mode shift $shift_sdc_file
 hold_bank_margin
 
 estimate_parasitics -placement
+
 report_clock_latency -clocks clk_core -scenes func_slow
 report_clock_skew -clocks clk_core -scenes func_slow
 report_scene_slack
@@ -204,6 +216,7 @@ repair_and_legalize
 estimate_parasitics -placement
 report_scene_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_path_groups
 
 # ----------------------------------------------------------------------------
 # Results

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
+set ::env(CLK_CORE_PERIOD) $eco_clock_period
 
 set base_dir [flow_setting ECO_BASE_DIR $results_dir]
 set eco_dir  [flow_setting ECO_DIR      $project_root/build/eco]

@@ -13,6 +13,7 @@ file mkdir $report_dir
 read_db $results_dir/route.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] path_groups.tcl]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -34,6 +35,8 @@ foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -group_path_count $report_path_count \
         -sort_by_slack -fields {slew cap fanout} -digits 3 >> $timing_report
 }
+
+report_path_groups 1.0 $report_dir/final_path_groups.rpt
 
 set clock_report $report_dir/final_clock.rpt
 report_clock_latency -clocks clk_core -scenes func_slow

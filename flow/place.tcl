@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] path_groups.tcl]
 set_thread_count $thread_count
 
 # ----------------------------------------------------------------------------
@@ -14,6 +15,9 @@ foreach lib $slow_lib_files {
     read_liberty $lib
 }
 read_sdc $sdc_file
+# The clock tree will clock the banks ahead of the other sinks, which their
+# latency stands for until then
+set_clock_latency -$bank_clock_offset [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 source $rc_file
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
@@ -108,6 +112,10 @@ check_placement
 
 # Buffers made by the scan script join their supplies only here
 global_connect
+
+# Ideal clocks, with the banks' planned latency
+estimate_parasitics -placement
+report_path_groups
 
 # ----------------------------------------------------------------------------
 # Results

@@ -164,6 +164,14 @@ set report_path_count     10
 # ----------------------------------------------------------------------------
 # Corners and modes
 # ----------------------------------------------------------------------------
+# The base layout is optimized for the 135 MHz grade, so that it also meets
+# 120 MHz, and the stepping's ECO for 120 MHz. The constraints take the
+# period from CLK_CORE_PERIOD, which a check or view may set for its grade.
+set layout_clock_period   7.407
+set eco_clock_period      8.333
+if {![info exists ::env(CLK_CORE_PERIOD)] || $::env(CLK_CORE_PERIOD) eq ""} {
+    set ::env(CLK_CORE_PERIOD) $layout_clock_period
+}
 set fast_lib_files [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib]
@@ -191,6 +199,10 @@ set cts_cluster_size      8
 set cts_cluster_diameter  150.0
 set cts_max_skew          0.35
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Bank clock pins run this far ahead of the other sinks, so that the bank
+# read at 135 MHz gains about 0.25 ns. The tree gives 0.32 to 0.45 ns for
+# it, and more than 0.33 took the skew over every sink past its limit.
+set bank_clock_offset     [flow_setting BANK_CLOCK_OFFSET 0.33]
 
 # ----------------------------------------------------------------------------
 # Timing repair
