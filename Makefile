@@ -13,6 +13,12 @@ SHIFT_SDC     := constraints/shift.sdc
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# The base layout is also graded at 135 MHz. That grade's level takes the
+# design description with clk_core at its period, so that every bench run and
+# the workload's power are at that clock.
+GRADE_PERIOD := 7.407
+GRADE_DESIGN  = $(BUILD)/design_135.json
+
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
@@ -359,14 +365,16 @@ formal-reader-release:
 	formal/read_rotation/run.sh release
 	formal/read_rotation/run.sh release --mutate
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
+	signoff run signoff/$(TOP)_135.toml --early $< --out $(BUILD)/signoff/$(TOP)_135.early -j $(THREADS)
 
 # Lock, design, bench, coverage and mutants on the RTL
-function:
+function: $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design --out $(BUILD)/signoff/function_eco -j $(THREADS)
+	signoff run signoff/$(TOP)_135.toml --only lock,design,bench --out $(BUILD)/signoff/function_135 -j $(THREADS)
 
 ci: function place floorplan-check equiv early
 
@@ -418,8 +426,17 @@ SIGNOFF_FLAGS ?=
 # its thread count
 SIGNOFF_JOBS ?= $(THREADS)
 
+# clk_core period of the grade that a check judges, given to the testbench
+CHECK_PERIOD ?= 8.333
+
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-delay-power check-clock-tree \
 	check-utilization floorplan-check
+
+# The checks of the 135 MHz grade, on the base layout and its own sign-off run
+GRADE_SIGNOFF_DIR  := $(BUILD)/signoff/$(TOP)_135
+GRADE_CHECKS       := check-idle-power check-grade-power check-grade-delay-power check-clock-tree
+GRADE_CHECK_FILES  := CHECK_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
+	CHECK_PERIOD=$(GRADE_PERIOD) CHECKS_DIR=$(CHECKS_DIR)/grade_135
 
 # The stepping's checks read its own layout and parasitics, in a folder of their own
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
@@ -429,22 +446,24 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
-REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power \
+REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power formal \
 	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment formal-rotation \
 	formal-reader-release formal-datapath-release equiv-release-start equiv-release-start-self-test equiv-release-previous \
 	equiv-release-previous-self-test
-LEVELS := $(TOP) $(TOP)_eco
+LEVELS := $(TOP) $(TOP)_eco $(TOP)_135
 
-.PHONY: signoff signoff-base signoff-eco check-eco-budget $(SIGNOFF_CHECKS)
+.PHONY: signoff signoff-base signoff-eco signoff-135 check-eco-budget $(SIGNOFF_CHECKS) check-grade-power \
+	check-grade-delay-power
 
 # The checks run whatever the sign-off verdicts, and any failure fails the
 # target. The verdicts wait in files, so that make -n, which runs every line
 # that calls make, does not start a sign-off run. With make -j2 or -j4 the
 # levels are judged side by side.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-135
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
+	$(MAKE) -k -j1 $(GRADE_CHECKS) $(GRADE_CHECK_FILES) || status=1; \
 	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
 	for level in $(LEVELS); do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
 	exit $$status
@@ -458,6 +477,17 @@ signoff-eco: $(FINAL_DEF) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
 	mkdir -p $(CHECKS_DIR)
 	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(CHECKS_DIR)/$(TOP)_eco.status
+
+$(GRADE_DESIGN): design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		[clock.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for clock in design["clocks"] if clock["port"] == "clk_core"]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(GRADE_PERIOD) $@
+
+signoff-135: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(GRADE_DESIGN)
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(TOP)_135.toml --out $(GRADE_SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(TOP)_135.status
 
 check-eco-budget: $(FINAL_DEF) $(ECO_DEF)
 	python3 checks/eco_budget.py --base $(FINAL_DEF) --eco $(ECO_DEF) --liberty $(SLOW_CELL_LIB)
@@ -480,7 +510,7 @@ check-reset-state: $(CHECK_NETLIST)
 INSTANCE_POWER = openroad -exit -no_splash -threads $(THREADS) -log {log} {script}
 
 POWER_ARGUMENTS = --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --spef '$(CHECK_SPEF)' \
-	--simulate '$(call simulate_netlist,linlithgow_bf_tb)' --window '$(ACTIVITY_WINDOW)' \
+	--simulate '$(call simulate_netlist,linlithgow_bf_tb) +period_ns=$(CHECK_PERIOD)' --window '$(ACTIVITY_WINDOW)' \
 	--power '$(INSTANCE_POWER)'
 
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
@@ -495,11 +525,28 @@ DELAY_POWER_DIR = $(CHECKS_DIR)/delay_power
 DELAY_POWER     = python3 checks/delay_power.py --report $(CHECK_SIGNOFF)/report.json --zero $(DELAY_POWER_DIR) \
 	--timed $(DELAY_POWER_DIR)_timed --work $(DELAY_POWER_DIR)_self_test
 
+DELAY_POWER_BREAKDOWNS = $(MAKE) --no-print-directory -o $(CHECK_DEF) power-breakdown power-breakdown-timed \
+	BREAKDOWN_NETLIST=$(CHECK_NETLIST) BREAKDOWN_DEF=$(CHECK_DEF) BREAKDOWN_SIGNOFF=$(CHECK_SIGNOFF) \
+	BREAKDOWN_DIR=$(DELAY_POWER_DIR) BREAKDOWN_PERIOD=$(CHECK_PERIOD)
+
 check-delay-power: $(CHECK_NETLIST) $(CHECK_DEF)
-	$(MAKE) --no-print-directory -o $(CHECK_DEF) power-breakdown power-breakdown-timed BREAKDOWN_NETLIST=$(CHECK_NETLIST) \
-		BREAKDOWN_DEF=$(CHECK_DEF) BREAKDOWN_SIGNOFF=$(CHECK_SIGNOFF) BREAKDOWN_DIR=$(DELAY_POWER_DIR)
+	$(DELAY_POWER_BREAKDOWNS)
 	$(DELAY_POWER) --self-test
 	$(DELAY_POWER)
+
+# The grade's average at one frame per 576 cycles, at zero delay and with
+# delays, from sign-off's run and the breakdowns at the grade's clock
+GRADE_POWER = python3 checks/grade_power.py --report $(CHECK_SIGNOFF)/report.json --zero $(DELAY_POWER_DIR) \
+	--timed $(DELAY_POWER_DIR)_timed --work $(DELAY_POWER_DIR)_grade_self_test
+
+check-grade-power: $(CHECK_NETLIST) $(CHECK_DEF)
+	$(DELAY_POWER_BREAKDOWNS)
+	$(GRADE_POWER) --self-test
+	$(GRADE_POWER)
+
+# Runs after check-grade-power, whose breakdowns it reads
+check-grade-delay-power:
+	$(GRADE_POWER) --with-delays
 
 check-clock-tree: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
@@ -517,7 +564,8 @@ check-utilization: $(CHECK_DEF)
 # ----------------------------------------------------------------------------
 
 VIEWS_DIR      := $(BUILD)/views
-VIEW_REVISIONS := base eco
+# base_135 holds the base layout's views at the 135 MHz grade
+VIEW_REVISIONS := base eco base_135
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
@@ -526,28 +574,36 @@ ECO_LAYOUT_DIR ?= $(ECO_DIR)
 ECO_FILES      ?= flow/eco.tcl
 
 # Layout, added constraints and sign-off run of each revision
-LAYOUT_DIR_base  := $(FLOW_DIR)
-LAYOUT_DIR_eco   := $(ECO_LAYOUT_DIR)
-EXTRA_SDC_base   :=
-EXTRA_SDC_eco    := constraints/eco.sdc
-SIGNOFF_RUN_base := $(BUILD)/signoff/$(TOP)
-SIGNOFF_RUN_eco  := $(BUILD)/signoff/$(TOP)_eco
+LAYOUT_DIR_base      := $(FLOW_DIR)
+LAYOUT_DIR_eco       := $(ECO_LAYOUT_DIR)
+LAYOUT_DIR_base_135  := $(FLOW_DIR)
+EXTRA_SDC_base       :=
+EXTRA_SDC_eco        := constraints/eco.sdc
+EXTRA_SDC_base_135   :=
+SIGNOFF_RUN_base     := $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN_eco      := $(BUILD)/signoff/$(TOP)_eco
+SIGNOFF_RUN_base_135 := $(GRADE_SIGNOFF_DIR)
+VIEW_PERIOD_base     := 8.333
+VIEW_PERIOD_eco      := 8.333
+VIEW_PERIOD_base_135 := $(GRADE_PERIOD)
 
 # $(call view_files,FOLDER) and $(call view_reports,FOLDER)
 view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/reports/timing_$(mode)_$(corner).rpt))
 view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIEW_CORNERS:%=_%.spef) \
 	$(VIEW_CORNERS:%=_%.lib)) $(call view_reports,$(1))
 
-VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' \
+VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' CLK_CORE_PERIOD=$(VIEW_PERIOD_$*) \
 	RESULTS_DIR=$(LAYOUT_DIR_$*) VIEW_DIR=$(VIEWS_DIR)/$* VIEW_WORK_DIR=$(VIEWS_DIR)/work/$* FLOW_THREADS=$(THREADS)
 
-.PHONY: views views-base views-eco views-power check-views
+.PHONY: views views-base views-eco views-base_135 views-power check-views
 
 views: $(VIEW_REVISIONS:%=views-%)
 
 views-base: $(call view_files,$(VIEWS_DIR)/base)
 
 views-eco: $(call view_files,$(VIEWS_DIR)/eco) $(ECO_FILES:%=$(VIEWS_DIR)/eco/scripts/%)
+
+views-base_135: $(call view_files,$(VIEWS_DIR)/base_135)
 
 # Each revision takes its layout files from its own folder
 .SECONDEXPANSION:
@@ -658,6 +714,7 @@ BREAKDOWN_NETLIST  ?= $(BREAKDOWN_LAYOUT)/final.v
 BREAKDOWN_DEF      ?= $(BREAKDOWN_LAYOUT)/final.def
 BREAKDOWN_DIR      ?= $(BUILD)/power_breakdown/$(notdir $(BREAKDOWN_LAYOUT))
 BREAKDOWN_SPEF     := $(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+BREAKDOWN_PERIOD   ?= 8.333
 
 BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) \
 	--def $(BREAKDOWN_DEF) --spef $(BREAKDOWN_SPEF) --report $(BREAKDOWN_SIGNOFF)/report.json \
@@ -667,7 +724,7 @@ BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(BREAKDOWN_NETLIST) \
 
 power-breakdown:
 	$(BREAKDOWN) --work $(BREAKDOWN_DIR)/work --out $(BREAKDOWN_DIR) \
-		--simulate '$(call simulate_netlist,linlithgow_bf_tb)'
+		--simulate '$(call simulate_netlist,linlithgow_bf_tb) +period_ns=$(BREAKDOWN_PERIOD)'
 
 # The same with the delays of the routed layout, written at the typical
 # corner from sign-off's extraction
@@ -680,7 +737,7 @@ $(TIMED_DIR)/typ.sdf: $(BREAKDOWN_DEF) $(BREAKDOWN_SPEF) scripts/write_sdf.tcl c
 
 power-breakdown-timed: $(TIMED_DIR)/typ.sdf
 	$(BREAKDOWN) --work $(TIMED_DIR)/work --out $(TIMED_DIR) --sdf $< \
-		--simulate '$(call simulate_netlist_timed,linlithgow_bf_tb)'
+		--simulate '$(call simulate_netlist_timed,linlithgow_bf_tb) +period_ns=$(BREAKDOWN_PERIOD)'
 
 # ----------------------------------------------------------------------------
 # Glitch power of one unit

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl  Clock insertion, skew, spare gates and bank clock slew
+# clock_tree.tcl  Clock insertion, skew, bank offsets and clock slew
 # ============================================================================
 source [file join [file dirname [info script]] load_layout.tcl]
 
@@ -253,6 +253,96 @@ set slews [dict get $result slews]
 set slowest [dict get $result slowest]
 puts [format "bank clock slew     %6.3f ns  limit %.1f ns  at %s  (%d bank clock pins)" \
     [dict get $slews $slowest] $bank_slew_limit $slowest [dict size $slews]]
+
+# ----------------------------------------------------------------------------
+# Bank clock offsets
+# ----------------------------------------------------------------------------
+
+# Each bank against the earliest of the registers that capture its read data
+set offsets {}
+foreach bank_pin [lsort [dict keys $slews]] {
+    set bank [get_cells -of_objects [get_pins $bank_pin]]
+    set captures {}
+    foreach output [get_pins -of_objects $bank -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $cell is_sequential]} {
+                foreach clock_pin [get_pins -of_objects $cell] {
+                    if {[get_property $clock_pin is_register_clock]} {
+                        lappend captures [dict get $registers [get_full_name $clock_pin]]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $captures] == 0} {
+        puts "bank offset         $bank_pin drives no capture register"
+        continue
+    }
+    set bank_arrival [dict get $registers $bank_pin]
+    set capture_arrival [tcl::mathfunc::min {*}$captures]
+    lappend offsets [expr {$capture_arrival - $bank_arrival}]
+    puts [format "bank offset         %6.3f ns  bank %.3f, capture %.3f  %s" \
+        [expr {$capture_arrival - $bank_arrival}] $bank_arrival $capture_arrival $bank_pin]
+}
+if {[llength $offsets] > 0} {
+    puts [format "bank offsets        %6.3f to %.3f ns  planned %.2f ns  (%d banks)" \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $bank_clock_offset [llength $offsets]]
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals by tree level
+# ----------------------------------------------------------------------------
+
+proc spread {values} {
+    set mean [expr {[tcl::mathfunc::sum {*}$values] / [llength $values]}]
+    format "%6.3f  %6.3f  %6.3f  %6d" [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] \
+        [llength $values]
+}
+proc tcl::mathfunc::sum {args} {
+    set total 0.0
+    foreach value $args {
+        set total [expr {$total + $value}]
+    }
+    return $total
+}
+
+# The trunk ends at the clock gates and at the inputs of the buffers that
+# drive sinks; below them are the gates' outputs and the sinks
+set gate_inputs {}
+set gate_outputs {}
+lassign $spare_clock_gate gate_cell gate_clock_pin
+foreach cell [get_cells -quiet -filter "ref_name == $gate_cell"] {
+    set clock_in [get_pins -of_objects $cell -filter "name == CLK"]
+    set clock_out [get_pins -of_objects $cell -filter "name == GCLK"]
+    set arrival [get_property $clock_in arrival_max_rise]
+    if {$arrival eq "-INF" || "clk_core" ni [lmap clock [get_property $clock_in clocks] {get_name $clock}]} {
+        continue
+    }
+    lappend gate_inputs $arrival
+    if {[get_property $clock_out arrival_max_rise] ne "-INF"} {
+        lappend gate_outputs [get_property $clock_out arrival_max_rise]
+    }
+}
+set leaf_inputs {}
+set leaf_cells {}
+foreach pin [dict keys $arrivals] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] in $cts_buffers} {
+            dict set leaf_cells [get_full_name $cell] 1
+        }
+    }
+}
+foreach cell [dict keys $leaf_cells] {
+    lappend leaf_inputs [get_property [get_pins $cell/A] arrival_max_rise]
+}
+puts "tree level            min    mean     max   count"
+puts "trunk, gate inputs  [spread $gate_inputs]"
+puts "trunk, leaf inputs  [spread $leaf_inputs]"
+puts "gate outputs        [spread $gate_outputs]"
+puts "sinks               [spread [dict values $arrivals]]"
 
 # ----------------------------------------------------------------------------
 # Port registers about the mean arrival

@@ -288,6 +288,7 @@ def main():
         "load standard cells %9.3f mW   sign-off %9.3f mW   difference %+.2f%%" % (load * 1e3, signoff, difference),
         "load macros        %10.3f mW   sign-off %9.3f mW" % (tables["load"][1] * 1e3, figures["macro_power_mw"]),
         "idle standard cells %9.3f mW   %.1f%% of load" % (idle * 1e3, 100.0 * idle / load),
+        "idle macros        %10.3f mW" % (tables["idle"][1] * 1e3),
     ]
     if abs(load_ns - figures["workload_ns"]) > 0.001:
         lines.append("note: the load window is not sign-off's workload window, so the totals differ by that too")

@@ -2,7 +2,8 @@
 # linlithgow_bf_135.toml  Base layout at the 135 MHz grade
 # ============================================================================
 include = ["signoff/linlithgow_bf_135.limits.toml", "signoff/common.toml", "signoff/feed_points.toml"]
-design  = "design.json"
+# The design description with clk_core at the grade's period, made by make
+design  = "build/design_135.json"
 
 # ----------------------------------------------------------------------------
 # Build results
@@ -25,3 +26,4 @@ vars = { CLK_CORE_PERIOD = "7.407" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CLK_CORE_PERIOD = "7.407" }
+
