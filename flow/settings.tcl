@@ -151,7 +151,7 @@ set spare_group_rows      3
 set spare_reach           250.0
 # Free rows are sampled this far apart along and across the rows
 set spare_row_sample      40.0
-set spare_margin          15.0
+set spare_margin          20.0
 # Rows beside a bank's pin edge stay clear
 set spare_pin_clearance   20.0
 set spare_search_step     4.8
