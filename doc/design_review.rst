@@ -313,6 +313,61 @@ gives them in the same form.
      - ``floorplan-check`` and ``check-utilization``, which fail above 53.94%, and the utilization row of run
        power_6 (53.8% in a core grown by one row and 22 sites a row).
 
+1.4 Release 3.0
+~~~~~~~~~~~~~~~
+
+The 135 MHz grade of release 3.0 was reviewed against the requirements, the plan's section on the grade and the
+layout and figures of release 2.1, with the bank read, the clock tree, the constraints in both modes and the
+module's thermal budget worked through at 7.407 ns. S1 to S5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grade's power was only to be reported, while the module's thermal budget is fixed. Release 2.1 at
+       135 MHz with frames back to back draws 122.02 x 1.125 = 137.3 mW at zero delay and about 151.7 mW with
+       delays, 14.3 mW over the 123.0 mW aim.
+     - serious
+     - The grade keeps the 120 MHz part's average frame rate, one frame per 576 clk_core cycles with bursts
+       allowed. Its average power, (512 x full load + 64 x idle) / 576 from windows measured at 7.407 ns, is held
+       to 123.0 mW at zero delay and to 130.0 mW with delays.
+     - ``check-grade-power`` and ``check-grade-delay-power`` in ``make signoff``, and the integration notes. Not
+       yet run on the grade's layout (run grade_1), where sign-off's full-load power at 7.407 ns is 138.85 mW.
+   * - S2
+     - Delaying the capture registers adds skew one for one where the banks are the latest sinks, on the stepping
+       as well. A 0.25 ns gain needs 0.263 ns of offset under the 5% early derate, 0.276 ns late, which takes the
+       skew to 0.598 ns on the base and 0.602 ns on the stepping.
+     - moderate
+     - The bank clock pins are clocked earlier, and the capture registers are left where the tree puts them. The
+       offset is planned with late arrivals and bounded by the skew over every sink.
+     - ``check-clock-tree``, which gives each bank's offset beside the planned one (0.318 to 0.447 ns against
+       0.33 ns, skew 0.485 ns on the base, run grade_1).
+   * - S3
+     - The sharper bank clock was credited with 0.04 ns. Release 2.1's bank clock edge is already 0.094 ns, and the
+       SRAM's delay falls by at most 0.031 ns with the derate at a 0.008 ns edge.
+     - minor
+     - At most about 0.03 ns is credited, and the rest comes from the offsets.
+     - Run grade_1, in which the offsets alone gave the bank read +0.239 ns with a 0.093 ns bank clock edge.
+   * - S4
+     - With the grade's limit of 7.0 ns on the longest ``set_max_delay``, 8.0 ns bounds in ``shift`` fail sign-off's
+       constraint check.
+     - minor
+     - The crossing and reset bounds follow the period in both modes, 7.0 ns at 135 MHz.
+     - Sign-off's sdc and exceptions checks at level ``linlithgow_bf_135`` (run grade_1, max_delays_ns = 7).
+   * - S5
+     - The bank read cannot be judged at placement with ideal clocks, where it shows its 0.04 ns budget less the
+       wire whatever offset is planned.
+     - minor
+     - The planned offset enters the placement's constraints as a latency on the bank clock pins, which the clock
+       tree builds as skew and removes.
+     - The placement and clock tree reports of setup slack by unit pair (run grade_1).
+
 -------------------------
 2 Checked without a fault
 -------------------------

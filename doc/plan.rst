@@ -91,6 +91,15 @@ drive (section 8.2). The bank clock pins are ungated and are balanced with the r
 skew limit like any flop. ``clk_cfg`` drives only the bridge's ``clk_cfg`` half and gets a small separate tree
 beside the south pins. The budget of the tree is derived in section 11.6.
 
+The base layout also serves a 135 MHz grade (``clk_core`` at 7.407 ns, for a pixel ADC of up to 135 MS/s), timed at
+level ``linlithgow_bf_135`` on the same GDS and netlist. For that grade the bank clock pins are clocked ahead of the
+other sinks by a planned 0.33 ns. The placement sees the lead as a latency on the bank clock pins, and the clock
+tree builds it as skew and then removes the latency. The capture registers stay where the tree puts them, so the
+read rotator keeps its time and the bank inputs gain the lead as hold margin. The skew limit of 0.6 ns counts the
+lead, and the clock check gives each bank's measured lead beside the planned one. The constraints take the period
+from ``CLK_CORE_PERIOD``, and the crossing and reset bounds follow it rounded down to the whole nanosecond (8.0 ns
+at 120 MHz, 7.0 ns at 135 MHz, in both modes).
+
 --------------------
 4 Pipeline and units
 --------------------
@@ -329,6 +338,12 @@ The bank read path sets the clock (section 11.3). The other paths were planned w
 placement. In placement_1 the interpolator divider and the CFAR compare and reference sum fell short of that,
 with a worst slack of 0.37 ns, and the routed setup slack is given in section 13.2. The hold delay cells at the bank
 inputs take under 3% of the cell area (section 11.4).
+
+At 135 MHz the SRAM's clock-to-output with the 5% derate (6.77 ns), 0.25 ns of uncertainty and the capture
+register's 0.35 ns setup leave 0.04 ns of the 7.407 ns period for the read data wire and the bank's clock lead.
+Release 2.1's layout missed by 0.027 ns there and by 0.046 ns on the CFAR's running sum. The layout is therefore
+optimized at 7.407 ns, which repair meets by sizing, and the bank clock lead of section 3.4 gives the bank read
+about 0.27 ns (run grade_1). The same layout then has at least 0.9 ns more setup slack on every path at 120 MHz.
 
 ------------
 10 Floorplan
@@ -1192,3 +1207,17 @@ and registering the selected cells a bin ahead would take 456 flops, about 1.7 m
 0.98 mW left below 123.0 mW at zero delay. A register for their sum alone (176 flops, about 0.85 mW) would fit that
 budget, but it moves logic inside the CFAR group and needs a group proof of its own, and it was not tried in this
 release. Section 13.2 gives the other figures of the sign-off run.
+
+16.7 The 135 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The module's thermal budget is fixed, and frames back to back at 135 MHz would draw about 137 mW at zero delay. The
+grade therefore keeps the 120 MHz part's average frame rate: at most one frame every 576 clk_core cycles (4.267 us)
+on average, with frames back to back allowed in bursts, so that a frame's readout ends 0.47 us sooner and the block
+is idle for the rest. The grade's average power is (512 x full load + 64 x idle) / 576, from the workload's load and
+idle windows simulated at 7.407 ns at the typical corner, with the banks included. ``check-grade-power`` holds it to
+123.0 mW at zero delay, with sign-off's ``power_mw`` of level ``linlithgow_bf_135`` as full load, and
+``check-grade-delay-power`` adds the glitch power of both windows and holds it to 130.0 mW. Idle stays at most 15%
+of full load and static IR drop at most 3% at 135 MHz. On the grade's layout of run grade_1 sign-off's full-load
+power at 7.407 ns is 138.85 mW, against 137.3 mW for release 2.1 scaled to the clock, so the average will be near
+or above 123.0 mW; the grade's power checks have not run on that layout yet.

@@ -53,6 +53,7 @@ power_5      f2338d0  sign-off    --     --    --     --        --   3.800      
 proofs_2     416c478  RTL proof   --     --    --     --        --   --         --
 power_6      05d3535  GDS         0.76   --    --     --        --   3.827      57.1%
 signoff_14   ecf434f  release     0.88   0.00  0.11   --        0    3.827      57.0%
+grade_1      2e33459  GDS         0.16   0.00  0.10   0         0    3.827      --
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -99,3 +100,5 @@ Run power_6 tried release 2.1's power levers on layouts of their own and kept tw
 layout, with setup from the flow's last timing, since sign-off ran only its parasitics and power checks there.
 Run signoff_14 judged release 2.1, both levels, from a clean checkout and added the release bars; its row gives the
 base.
+Run grade_1 timed release 2.1 at the 135 MHz grade and laid the base out again for it; its row gives the layout
+that it kept, timed at 7.407 ns by sign-off's timing groups.

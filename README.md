@@ -16,7 +16,7 @@ Linlithgow-BF Beamformer Specification, the Port and Register Interface, the Int
 ## Status
 
 **Release 2.1**, commit ecf434f, takes glitch power out of both revisions with release 2.0.1's function kept cycle
-for cycle at every port (proved by composition, specification section 13.5). Run signoff_14, `make -j2 signoff
+for cycle at every port. Run signoff_14, `make -j2 signoff
 THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave:
 
     SIGNOFF PASS linlithgow_bf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -25,7 +25,11 @@ THREADS=8 SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on a clean checkout of that com
 `signoff run --release` then passed on both configurations of that build. Every project check of `make signoff`
 passed but one: the workload power with delays is 134.87 mW (base) and 134.83 mW (stepping) against the aim of
 130.0 mW, and stays open in signoff/pending with its cause (specification section 16.6). Control mutant 102 stays
-listed there too. The specification gives the proofs and known limits in sections 13.4 to 13.6.
+listed there too.
+
+**Release 3.0**, a 135 MHz grade of the base (level `linlithgow_bf_135`), is **not signed off**. The base laid out
+at 7.407 ns with the banks clocked 0.33 ns early meets setup by 0.165 ns (run grade_1), but the grade's average power
+is 124.27 mW against 123.0 mW and the layout draws 123.43 mW at 120 MHz. It has had no full sign-off run.
 
 ## Targets and results
 
