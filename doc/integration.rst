@@ -72,6 +72,14 @@ Beamformer Specification, section 13.1. They count from the mean clock arrival a
 chip must balance its launch and capture registers against that arrival. The block was timed with its clock
 inputs driven by ``sg13g2_buf_8``, other inputs by ``sg13g2_buf_2`` and each output loaded with 20 fF.
 
+The base revision is also graded for ``clk_core`` at 135 MHz (7.407 ns), for a pixel ADC of up to 135 MS/s, from
+the same GDS and netlist. The port budgets in ns and the register port's 20 ns of ``clk_cfg`` stay, and the
+crossing and reset bounds are 7.0 ns in place of 8.0 ns. The module's thermal budget is that of the 120 MHz part, so
+a 135 MHz part must keep its average frame rate: at most one frame every 576 ``clk_core`` cycles (4.267 us) on
+average, with frames back to back allowed in bursts. A frame then takes 512 cycles and the block is idle for the
+other 64, and its average power is (512 x full load + 64 x idle) / 576. The stepping is graded at 120 MHz only. The
+135 MHz grade is not signed off (Linlithgow-BF Beamformer Specification, section 16.7).
+
 ---------------------
 4 Resets and start-up
 ---------------------
@@ -214,7 +222,9 @@ and 0.02 mV on VSS, so the figure depends little on where the chip's straps fall
 Each revision is handed over in a folder of its own, built by ``make views`` from that revision's routed database.
 The base revision ships to the industrial customer and the automotive stepping is the base after the timing ECO.
 Both share the outline, the pins and the clock tree, so the chip's floorplan and routing are the same for either.
-Each folder contains the files below.
+Each folder contains the files below. A third folder, ``base_135``, holds the base's views at the 135 MHz grade:
+the same GDS, LEF, netlist and SPEF, with the constraints, Liberty views and reports written at 7.407 ns, and the
+power report of that grade's sign-off run at full load.
 
 =======================================  ====  ========  ===================================================
 File                                     Base  Stepping  Use in the chip

@@ -88,5 +88,27 @@ levels' full checks have no figures yet. The base at 120 MHz was timed on the la
 
 The layout above was made with spare groups placed for 235 um of reach. CI's placement at four threads then left a
 repair buffer 255.2 um from every group, which fails the floorplan check's limit of 250 um, so the groups are now
-placed for 230 um (59 groups, worst 230.0 um in the same placement). That changes the layout, and the figures above
-have not been measured again on it.
+placed for 230 um (59 groups, worst 230.0 um in the same placement). That changes the layout, and the committed
+flow's layout was measured again on sign-off's timing and power groups and the clock check:
+
+======================================  ==================  ==================
+Figure                                  Groups for 235 um   Groups for 230 um
+======================================  ==================  ==================
+Setup at 7.407 ns                       +0.165 ns           +0.140 ns
+Bank read at 7.407 ns                   +0.239 ns           +0.139 ns
+Hold, base                              +0.099 ns           +0.058 ns
+Setup at 8.333 ns                       --                  +1.066 ns
+Stepping setup and hold at 8.333 ns     +1.091 / +0.088 ns  +1.067 / +0.026 ns
+Stepping ECO                            37 cells            41 cells
+Bank offsets (planned 0.33 ns)          0.318 to 0.447 ns   0.206 to 0.458 ns
+Skew over every sink                    0.485 ns            0.573 ns
+Insertion                               2.331 ns            2.299 ns
+Port spread                             0.132 ns            0.252 ns
+power_mw at 7.407 ns                    138.85 mW           138.97 mW
+power_mw at 8.333 ns                    123.43 mW           123.53 mW
+======================================  ==================  ==================
+
+The tree builder's spread moves the bank offsets by 0.25 ns between two layouts that differ only in the spare
+groups, and the skew comes within 0.03 ns of its limit, so the planned lead alone does not hold the skew with margin.
+The grade's average power was measured on the first layout only (124.27 mW at zero delay, 136.80 mW with 14.11 mW
+of glitch power at full load, against 123.0 and 130.0 mW).

@@ -28,8 +28,8 @@ passed but one: the workload power with delays is 134.87 mW (base) and 134.83 mW
 listed there too.
 
 **Release 3.0**, a 135 MHz grade of the base (level `linlithgow_bf_135`), is **not signed off**. The base laid out
-at 7.407 ns with the banks clocked 0.33 ns early meets setup by 0.165 ns (run grade_1), but the grade's average power
-is 124.27 mW against 123.0 mW and the layout draws 123.43 mW at 120 MHz. It has had no full sign-off run.
+at 7.407 ns with the banks clocked 0.33 ns early meets setup by 0.140 ns with 0.573 ns of skew (run grade_1), but the
+grade's average power is about 124.3 mW against 123.0 mW and it draws 123.53 mW at 120 MHz. No full sign-off run.
 
 ## Targets and results
 
