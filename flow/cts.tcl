@@ -177,29 +177,187 @@ puts "held trees: $held_cells cells below $held_ports"
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-# At 135 MHz the bank read leaves only 0.04 ns for the wire to the capture
-# registers, so the banks are clocked ahead of the rest by the planned offset.
-# The tree builds each bank clock pin's latency as skew and then removes it.
-# Otherwise the tree is balanced without regard to the data paths. Timed, it
-# clocked the banks 0.5 ns ahead of their input registers, which the skew
-# limit counts.
-set bank_clock_pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_latency -$bank_clock_offset $bank_clock_pins
-}
-set_mode func
-clock_tree_synthesis -latency_as_skew -buf_list $cts_buffers \
+# The tree is balanced without regard to the data paths.
+clock_tree_synthesis {*}[clock_tree_options] -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew \
-    -no_timing
+    -sink_clustering_max_diameter $cts_cluster_diameter
 detailed_placement
 
 # Port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1
 read_sdc -mode func  $sdc_file
 read_sdc -mode shift $shift_sdc_file
+
+# ----------------------------------------------------------------------------
+# Bank clock lead
+# ----------------------------------------------------------------------------
+# At 135 MHz the bank read leaves only 0.04 ns for the wire to the capture
+# registers, so each bank is clocked ahead of its capture registers by the
+# planned offset. The balanced tree gives each pair of banks a leaf buffer of
+# its own, which is made stronger, and which takes its clock one level
+# further up the tree, round by round, until the pair's offset is met on the
+# placement's estimates. The tree builder's own skew on purpose, asked for
+# the same lead, sized up the whole tree for 1.1 mW more at 120 MHz, clock
+# buffers ahead of the capture registers cost 0.9 mW, and banks taking the
+# clock ahead of their leaf buffer saw up to 0.27 ns of slew (run grade_2).
+
+# Bank, clock pin and capture clock pins of every bank
+proc bank_clock_sinks {} {
+    set sinks {}
+    foreach bank [get_cells -hierarchical *u_macro] {
+        set name [get_full_name $bank]
+        set parts [split $name .]
+        set side [string index [lindex $parts end-1] end]
+        set prefix [join [lrange $parts 0 end-2] .]
+        set captures [get_pins -of_objects [get_cells $prefix.capture_${side}*] -filter "name == CLK"]
+        lappend sinks [list $name [get_pins $name/A_CLK] $captures]
+    }
+    return $sinks
+}
+
+proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# Earliest capture clock arrival less the bank's
+proc bank_offset {sink} {
+    lassign $sink name clock_pin captures
+    set earliest [tcl::mathfunc::min {*}[lmap pin $captures {pin_arrival $pin}]]
+    return [expr {$earliest - [pin_arrival $clock_pin]}]
+}
+
+proc report_bank_offsets {} {
+    set offsets [lmap sink [bank_clock_sinks] {bank_offset $sink}]
+    puts [format "bank clock offsets %.3f to %.3f ns, planned %.3f ns" \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $::bank_clock_offset]
+}
+
+# Leaf buffer that drives a bank's clock pin
+proc bank_leaf_buffer {sink} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $sink 1]] -filter "direction == output"]
+    return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# Latest clock arrival at any register but the banks
+proc latest_register_clock {} {
+    set latest 0.0
+    foreach pin $::register_clock_pins {
+        set latest [expr {max($latest, [pin_arrival $pin])}]
+    }
+    return $latest
+}
+
+# Smallest offset and bank clock arrival of a pair of banks
+proc pair_timing {sinks} {
+    set offset [tcl::mathfunc::min {*}[lmap sink $sinks {bank_offset $sink}]]
+    set arrival [tcl::mathfunc::min {*}[lmap sink $sinks {pin_arrival [lindex $sink 1]}]]
+    return [list $offset $arrival]
+}
+
+proc lead_bank_clocks {} {
+    set block [ord::get_db_block]
+    foreach size $::bank_leaf_buffers {
+        if {[get_lib_cells */$size] eq ""} {
+            error "bank clock lead: no cell $size"
+        }
+    }
+    # Every sink but the banks: register clock pins and the spare groups'
+    # clock gates, which the tree clocks too
+    set ::register_clock_pins {}
+    foreach pin [get_fanout -from [get_ports clk_core] -endpoints_only -flat] {
+        if {[get_property $pin is_register_clock] && [get_property $pin name] ne "A_CLK"} {
+            lappend ::register_clock_pins $pin
+        }
+    }
+    lassign $::spare_clock_gate gate_cell gate_clock_pin
+    foreach inst [$block getInsts] {
+        if {[string match "$::spare_prefix*" [$inst getName]] && [[$inst getMaster] getName] eq $gate_cell} {
+            lappend ::register_clock_pins [get_pins "[$inst getName]/$gate_clock_pin"]
+        }
+    }
+    set leaves [dict create]
+    foreach sink [bank_clock_sinks] {
+        dict lappend leaves [bank_leaf_buffer $sink] $sink
+    }
+    dict for {leaf sinks} $leaves {
+        replace_cell [get_cells $leaf] [lindex $::bank_leaf_buffers end]
+    }
+    estimate_parasitics -placement
+    report_bank_offsets
+    # No bank may come earlier than the skew budget allows
+    set earliest [expr {[latest_register_clock] - $::bank_skew_budget}]
+    set moved 0
+    set held 0
+    for {set round 1} {$round <= $::bank_lead_rounds} {incr round} {
+        set moves {}
+        dict for {leaf sinks} $leaves {
+            if {[lindex [pair_timing $sinks] 0] >= $::bank_clock_offset} {
+                continue
+            }
+            # The leaf buffer takes the clock one level further up the tree
+            set input [[$block findInst $leaf] findITerm A]
+            set net [$input getNet]
+            set upper [[$net getFirstOutput] getInst]
+            if {![string match sg13g2_buf_* [[$upper getMaster] getName]]} {
+                continue
+            }
+            # and stands by that level's buffer, so that the long wire to the
+            # banks hangs on the strong leaf buffer, not on the upper net
+            set inst [$block findInst $leaf]
+            set place [$inst getLocation]
+            $input disconnect
+            $input connect [[$upper findITerm A] getNet]
+            $inst setLocation {*}[$upper getLocation]
+            lappend moves [list $leaf $input $net $place]
+        }
+        if {[llength $moves] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        foreach move $moves {
+            lassign $move leaf input net place
+            if {[lindex [pair_timing [dict get $leaves $leaf]] 1] < $earliest} {
+                $input disconnect
+                $input connect $net
+                [$block findInst $leaf] setLocation {*}$place
+                dict unset leaves $leaf
+                incr held
+            } else {
+                incr moved
+            }
+        }
+        estimate_parasitics -placement
+    }
+    # Pairs past the offset get weaker leaf buffers while they keep it
+    foreach size [lreverse [lrange $::bank_leaf_buffers 0 end-1]] {
+        set trials {}
+        dict for {leaf sinks} $leaves {
+            lassign [pair_timing $sinks] offset arrival
+            if {$offset > $::bank_clock_offset + $::bank_offset_tolerance || $arrival < $earliest} {
+                set cell [get_cells $leaf]
+                lappend trials [list $leaf [get_property $cell ref_name]]
+                replace_cell $cell $size
+            }
+        }
+        estimate_parasitics -placement
+        set kept 0
+        foreach trial $trials {
+            lassign $trial leaf previous
+            if {[lindex [pair_timing [dict get $leaves $leaf]] 0] < $::bank_clock_offset} {
+                replace_cell [get_cells $leaf] $previous
+            } else {
+                incr kept
+            }
+        }
+        estimate_parasitics -placement
+        puts "bank clock lead: $kept of [llength $trials] leaf buffers now $size"
+    }
+    report_bank_offsets
+    puts [format "bank clock lead: %d moves up the tree, %d held back by the skew budget (earliest %.3f ns)" \
+        $moved $held $earliest]
+}
+lead_bank_clocks
+detailed_placement
 hold_bank_margin
 
 estimate_parasitics -placement

@@ -10,6 +10,16 @@ proc flow_setting {name default} {
     return $default
 }
 
+# Options that only the layout tool in use takes come from its hook file,
+# which the make include names; without one, OpenROAD's own options serve
+proc clock_tree_options {} {
+    return {}
+}
+set layout_hooks [flow_setting LAYOUT_HOOKS ""]
+if {$layout_hooks ne ""} {
+    source $layout_hooks
+}
+
 # ----------------------------------------------------------------------------
 # Design and results
 # ----------------------------------------------------------------------------
@@ -199,10 +209,22 @@ set cts_cluster_size      8
 set cts_cluster_diameter  150.0
 set cts_max_skew          0.35
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Bank clock pins run this far ahead of the other sinks, so that the bank
-# read at 135 MHz gains about 0.25 ns. The tree gives 0.32 to 0.45 ns for
-# it, and more than 0.33 took the skew over every sink past its limit.
-set bank_clock_offset     [flow_setting BANK_CLOCK_OFFSET 0.33]
+# Bank clock pins run this far ahead of their capture registers, so that
+# the bank read at 135 MHz gains about 0.2 ns. The placement sees it as a
+# latency on the bank clock pins; after the tree, each pair's leaf buffer is
+# sized up and moved up the tree until the offset is met on the placement's
+# estimates (run grade_2).
+set bank_clock_offset     [flow_setting BANK_CLOCK_OFFSET 0.25]
+# Leaf buffer sizes of the bank pairs, weakest first
+set bank_leaf_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set bank_lead_rounds      2
+# Offsets beyond the planned one by more than this are trimmed
+set bank_offset_tolerance 0.08
+# Banks come at most this far ahead of the latest register on the
+# placement's estimates, which leaves 0.1 ns of the skew limit for routing
+# and extraction; the gated branches' latest registers vary by about 0.1 ns
+# from one tree to the next, and so does the skew (run grade_2)
+set bank_skew_budget      [flow_setting BANK_SKEW_BUDGET 0.5]
 
 # ----------------------------------------------------------------------------
 # Timing repair

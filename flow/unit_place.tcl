@@ -55,11 +55,9 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -buf_list $cts_buffers \
+clock_tree_synthesis {*}[clock_tree_options] -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew \
-    -no_timing
+    -sink_clustering_max_diameter $cts_cluster_diameter
 detailed_placement
 
 set ::clock_tree_built 1
