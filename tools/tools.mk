@@ -64,7 +64,7 @@ ACTIVITY_WINDOW = --activity {file} --activity-scope {scope} --activity-from {st
 # ----------------------------------------------------------------------------
 
 # $(call layout,SCRIPT,LOG)
-layout = LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+layout = env LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # ----------------------------------------------------------------------------
 # Equivalence
