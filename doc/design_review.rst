@@ -337,23 +337,26 @@ module's thermal budget worked through at 7.407 ns. S1 to S5 come from that revi
      - The grade keeps the 120 MHz part's average frame rate, one frame per 576 clk_core cycles with bursts
        allowed. Its average power, (512 x full load + 64 x idle) / 576 from windows measured at 7.407 ns, is held
        to 123.0 mW at zero delay and to 130.0 mW with delays.
-     - ``check-grade-power`` and ``check-grade-delay-power`` in ``make signoff``, and the integration notes. Not
-       yet run on the grade's layout (run grade_1), where sign-off's full-load power at 7.407 ns is 138.85 mW.
+     - ``check-grade-power`` and ``check-grade-delay-power`` in ``make signoff``, and the integration notes (run
+       grade_2; both aims missed and listed in signoff/pending).
    * - S2
      - Delaying the capture registers adds skew one for one where the banks are the latest sinks, on the stepping
        as well. A 0.25 ns gain needs 0.263 ns of offset under the 5% early derate, 0.276 ns late, which takes the
        skew to 0.598 ns on the base and 0.602 ns on the stepping.
      - moderate
      - The bank clock pins are clocked earlier, and the capture registers are left where the tree puts them. The
-       offset is planned with late arrivals and bounded by the skew over every sink.
-     - ``check-clock-tree``, which gives each bank's offset beside the planned one (0.318 to 0.447 ns against
-       0.33 ns, skew 0.485 ns on the base, run grade_1).
+       offset is planned with late arrivals and bounded by the skew over every sink: each pair of banks takes its
+       clock further up the balanced tree until the offset is met, and no pair comes more than 0.5 ns ahead of
+       the latest other sink on the placement's estimates.
+     - ``check-clock-tree``, which gives each bank's offset beside the planned one (0.268 to 0.472 ns against
+       0.25 ns, skew 0.584 ns on the base, run grade_2).
    * - S3
      - The sharper bank clock was credited with 0.04 ns. Release 2.1's bank clock edge is already 0.094 ns, and the
        SRAM's delay falls by at most 0.031 ns with the derate at a 0.008 ns edge.
      - minor
      - At most about 0.03 ns is credited, and the rest comes from the offsets.
-     - Run grade_1, in which the offsets alone gave the bank read +0.239 ns with a 0.093 ns bank clock edge.
+     - Run grade_1, in which the offsets alone gave the bank read +0.239 ns with a 0.093 ns bank clock edge, and
+       run grade_2 (+0.198 ns, bank clock edges 0.045 to 0.176 ns).
    * - S4
      - With the grade's limit of 7.0 ns on the longest ``set_max_delay``, 8.0 ns bounds in ``shift`` fail sign-off's
        constraint check.
@@ -364,9 +367,9 @@ module's thermal budget worked through at 7.407 ns. S1 to S5 come from that revi
      - The bank read cannot be judged at placement with ideal clocks, where it shows its 0.04 ns budget less the
        wire whatever offset is planned.
      - minor
-     - The planned offset enters the placement's constraints as a latency on the bank clock pins, which the clock
-       tree builds as skew and removes.
-     - The placement and clock tree reports of setup slack by unit pair (run grade_1).
+     - The planned offset enters the placement's constraints as a latency on the bank clock pins, which the built
+       tree replaces: the clock stage removes it and makes the lead in the tree.
+     - The placement and clock tree reports of setup slack by unit pair (runs grade_1 and grade_2).
 
 -------------------------
 2 Checked without a fault

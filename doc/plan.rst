@@ -92,13 +92,17 @@ skew limit like any flop. ``clk_cfg`` drives only the bridge's ``clk_cfg`` half 
 beside the south pins. The budget of the tree is derived in section 11.6.
 
 The base layout also serves a 135 MHz grade (``clk_core`` at 7.407 ns, for a pixel ADC of up to 135 MS/s), timed at
-level ``linlithgow_bf_135`` on the same GDS and netlist. For that grade the bank clock pins are clocked ahead of the
-other sinks by a planned 0.33 ns. The placement sees the lead as a latency on the bank clock pins, and the clock
-tree builds it as skew and then removes the latency. The capture registers stay where the tree puts them, so the
-read rotator keeps its time and the bank inputs gain the lead as hold margin. The skew limit of 0.6 ns counts the
-lead, and the clock check gives each bank's measured lead beside the planned one. The constraints take the period
-from ``CLK_CORE_PERIOD``, and the crossing and reset bounds follow it rounded down to the whole nanosecond (8.0 ns
-at 120 MHz, 7.0 ns at 135 MHz, in both modes).
+level ``linlithgow_bf_135`` on the same GDS and netlist. For that grade each bank is clocked ahead of its capture
+registers by at least a planned 0.25 ns. The placement sees the lead as a latency on the bank clock pins. The tree
+is then built balanced, and each pair of banks gets a leaf buffer of its own, which is sized up to sg13g2_buf_16
+and takes its clock one level further up the tree, standing beside that level's buffer, until the pair's offset
+is met on the placement's estimates (at most two levels). A pair that ends more than 0.08 ns past the planned
+offset gets a weaker leaf buffer while it keeps the offset, and no pair comes more than 0.5 ns ahead of the latest
+other sink, so that 0.1 ns of the skew limit is left for routing and extraction. The capture registers stay where
+the tree puts them, so the read rotator keeps its time and the bank inputs gain the lead as hold margin. The skew
+limit of 0.6 ns counts the lead, and the clock check gives each bank's measured lead beside the planned one. The
+constraints take the period from ``CLK_CORE_PERIOD``, and the crossing and reset bounds follow it rounded down to
+the whole nanosecond (8.0 ns at 120 MHz, 7.0 ns at 135 MHz, in both modes).
 
 --------------------
 4 Pipeline and units
