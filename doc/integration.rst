@@ -324,8 +324,9 @@ them, all unused, each with its clock gate on the built clock tree. The chains h
 sums are cleared by that reset only.
 
 A release is named by its commit. It is rebuilt and judged from a clean checkout of that commit in a folder of its
-own, beside the lock, by ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=7``, and its hand-off views are built by ``make
-views`` in the same checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
+own, beside the lock, by ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=5`` (from release 3.0, which judges three
+levels; ``-j2`` with ``SIGNOFF_JOBS=7`` before), and its hand-off views are built by ``make views`` in the same
+checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
 after a release's commit change only records and documents. The lock of release 2.0 holds the bench and cases of
 release 1.2's patch, so a release before 2.0 that is rebuilt beside it fails the lock check on those files. In a
 checkout of d50e2b4, ``signoff lock`` reports ``tb/linlithgow_bf_tb.sv``, ``tests/cases/README.rst`` and the two

@@ -347,7 +347,8 @@ At 135 MHz the SRAM's clock-to-output with the 5% derate (6.77 ns), 0.25 ns of u
 register's 0.35 ns setup leave 0.04 ns of the 7.407 ns period for the read data wire and the bank's clock lead.
 Release 2.1's layout missed by 0.027 ns there and by 0.046 ns on the CFAR's running sum. The layout is therefore
 optimized at 7.407 ns, which repair meets by sizing, and the bank clock lead of section 3.4 gives the bank read
-about 0.27 ns (run grade_1). The same layout then has at least 0.9 ns more setup slack on every path at 120 MHz.
++0.198 ns with offsets of 0.268 to 0.472 ns (run grade_2). The interpolators' stage 2 to stage 3 path then sets
+the grade's setup slack (+0.121 ns). The same layout has at least 0.9 ns more setup slack on every path at 120 MHz.
 
 ------------
 10 Floorplan
@@ -686,36 +687,40 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 13.2 Figures
 ~~~~~~~~~~~~
 
-Both revisions of release 2.1 are signed off: run signoff_14, a ``make signoff`` from a clean checkout of release
-commit ecf434f, ended in SIGNOFF PASS at both levels, and the release bars of both levels followed on the same
-build. Every check of the project passed but the workload power with delays, which misses its aim of 130.0 mW
-(section 16.6). Release 2.0 (run signoff_12) and release 2.0.1 (run signoff_13, same layouts) were signed off in the
-same way. The figures below come from the runs named, from the sign-off command unless the project's own check is
-named, and with extracted parasitics. Those of the automotive stepping are given in section 14.3, and the records of
-runs signoff_6 (release 1.1), signoff_11 (release 2.0's start) and signoff_12 give the earlier figures. The limits
-of the checks behind them are given in section 13.6.
+Both revisions of release 3.0 are signed off at 120 MHz, and its base at 135 MHz too: run signoff_15, a ``make
+signoff`` from a clean checkout of release commit eb949a5, ended in SIGNOFF PASS at all three levels, and the release
+bars of all three followed on the same build. Every check of the project passed but the power checks listed in
+signoff/pending: the workload power with delays (section 16.6) and the grade's average power, at zero delay and with
+delays (section 16.7). Releases 2.1 (run signoff_14), 2.0 (run signoff_12) and 2.0.1 (run signoff_13) were signed
+off in the same way. The figures below come from run signoff_15, from the sign-off command unless the project's own
+check is named, and with extracted parasitics; the base at 120 MHz and at 135 MHz is one layout. Those of the
+automotive stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1), signoff_11 (release
+2.0's start), signoff_12 and signoff_14 give the earlier figures. The limits of the checks behind them are given in
+section 13.6.
 
-===============================================  ==================================  ====================
-Figure                                           Measured                            Run
-===============================================  ==================================  ====================
-Setup slack, ``func``, slow corner               0.880 ns, TNS 0                     signoff_14
-Hold slack, worst mode and corner                0.106 ns                            signoff_14
-Worst transition, slow corner                    1.048 ns, no pin over 1.2 ns        signoff_14
-``clk_core`` insertion, slow corner (own check)  2.563 ns                            signoff_14
-``clk_core`` skew, every sink (own check)        0.322 ns, 54 spare gates included   signoff_14
-Bank clock slew, slow corner (own check)         0.094 ns                            signoff_14
-Port register spread about the mean (own check)  0.198 ns                            signoff_14
-Workload power, typical corner                   122.02 mW, 58.77 in standard cells  signoff_14
-Power with delays (own check, estimate)          134.87 mW, 71.06 in standard cells  signoff_14
-Idle standard-cell power (own check)             10.9% of full load                  signoff_14
-Static IR drop, VDD and VSS, chip feed points    0.154% and 0.117%                   signoff_14
-Spare cells (own check)                          54 groups, 1.66% of cell area       signoff_14
-Latency and ``frame_cycles``                     22 cycles and 512                   signoff_14
-Router violations                                0                                   signoff_14
-DRC, LVS, antenna                                pass                                signoff_14
-Core and die area                                3.827 and 3.913 mm^2                signoff_14
-Utilization at the floorplan and after routing   53.8% and 57.0%                     signoff_14
-===============================================  ==================================  ====================
+===============================================  ===================================  ===========================
+Figure                                           120 MHz                              135 MHz
+===============================================  ===================================  ===========================
+Setup slack, ``func``, slow corner               1.047 ns, TNS 0                      0.121 ns, TNS 0
+Bank read setup slack, slow corner               --                                   0.198 ns
+Hold slack, worst mode and corner                0.101 ns                             0.101 ns
+Worst transition, slow corner                    1.042 ns, no pin over 1.2 ns         same layout
+``clk_core`` insertion, slow corner (own check)  2.386 ns                             2.386 ns
+``clk_core`` skew, every sink (own check)        0.584 ns, 58 spare gates included    0.584 ns
+Bank offsets (own check, planned 0.25 ns)        0.268 to 0.472 ns                    0.268 to 0.472 ns
+Bank clock slew, slow corner (own check)         0.176 ns                             0.176 ns
+Port register spread about the mean (own check)  0.189 ns                             0.189 ns
+Workload power, typical corner                   122.79 mW                            138.14 mW at full load
+Power with delays (own check, estimate)          135.10 mW                            --
+Grade's average power (own check)                --                                   123.65 mW, 135.96 with delays
+Idle standard-cell power (own check)             11.6% of full load                   11.5% of full load
+Static IR drop, VDD and VSS, chip feed points    0.179% and 0.113%                    0.201% and 0.127%
+Spare cells (own check)                          58 groups, 1.77% of cell area        same layout
+Latency and ``frame_cycles``                     22 cycles and 512                    22 cycles and 512
+Router violations, DRC, LVS, antenna             0, pass                              same layout
+Core and die area                                3.827 and 3.913 mm^2                 same layout
+Utilization at the floorplan and after routing   53.8% and 57.3%                      same layout
+===============================================  ===================================  ===========================
 
 13.3 Checks
 ~~~~~~~~~~~
@@ -726,7 +731,7 @@ check with its self-test, the equivalence of the placed netlist with the RTL, an
 of both configurations on the placed DEF.
 
 ``make signoff`` rebuilds the base layout from a clean checkout to GDS, runs the stepping's ECO on it and judges
-both levels with the sign-off command. Whatever the verdicts, it then runs the project's own checks in the table
+three levels with the sign-off command: both revisions at 120 MHz and the base at 135 MHz. Whatever the verdicts, it then runs the project's own checks in the table
 below and fails when any of them fails. The checks on a layout run on both revisions, each with a self-test case
 that must fail it. The layout's results depend on its thread count, so the sign-off runs are made with
 ``THREADS=8``.
@@ -1006,22 +1011,22 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions of release 2.1, each under its own limits, from run signoff_14. Those of
-release 2.0 are given in run signoff_12, those of release 1.1 in run signoff_6, and those of release 1.0, with its
-base taken under the stepping's limits, in run eco_3.
+The table compares the two revisions of release 3.0 at 120 MHz, each under its own limits, from run signoff_15.
+Those of release 2.1 are given in run signoff_14, those of release 2.0 in run signoff_12, those of release 1.1 in
+run signoff_6, and those of release 1.0, with its base taken under the stepping's limits, in run eco_3.
 
 ================================  ================  ================
 Figure                            Base              Stepping
 ================================  ================  ================
-Setup slack, ``func``, slow       +0.880 ns         +0.880 ns
-Hold slack                        +0.106 ns, 40 ps  +0.086 ns, 60 ps
-Worst transition, slow            1.048 ns          0.781 ns
-Workload power, typical           122.02 mW         122.08 mW
-Workload power with delays        134.87 mW         134.83 mW
-Cells added, resized, removed     --                53, 7, 0
-Instances touched                 --                60 (0.12%)
-Spare cells and ties changed      --                0 of 972
-Hold and delay cells, area share  --                1.98%
+Setup slack, ``func``, slow       +1.047 ns         +1.047 ns
+Hold slack                        +0.101 ns, 40 ps  +0.081 ns, 60 ps
+Worst transition, slow            1.042 ns          0.809 ns
+Workload power, typical           122.79 mW         122.82 mW
+Workload power with delays        135.10 mW         135.10 mW
+Cells added, resized, removed     --                40, 3, 0
+Instances touched                 --                43 (0.08%)
+Spare cells and ties changed      --                0 of 1,044
+Hold and delay cells, area share  --                1.80%
 ================================  ================  ================
 
 -------------------------
@@ -1206,7 +1211,8 @@ Standard cells         58.27       73.80   58.70       71.80
 Glitch power falls from 15.53 to 13.10 mW in run power_6, and the workload power with delays from 137.6 to about
 135.6 mW. On the release's layouts (run signoff_14, after the routing and spare-cell fixes of that run) the figure is
 134.87 mW on the base and 134.83 mW on the stepping, so the aim of 130.0 mW is missed by 4.9 mW and stays open in
-signoff/pending. The FFT's stages now hold one adder each. The CFAR's running sum reads three ten-input selects,
+signoff/pending; release 3.0's layouts, laid out again for the 135 MHz grade, give 135.10 mW on both (run
+signoff_15). The FFT's stages now hold one adder each. The CFAR's running sum reads three ten-input selects,
 and registering the selected cells a bin ahead would take 456 flops, about 1.7 mW of clock power, more than the
 0.98 mW left below 123.0 mW at zero delay. A register for their sum alone (176 flops, about 0.85 mW) would fit that
 budget, but it moves logic inside the CFAR group and needs a group proof of its own, and it was not tried in this
@@ -1222,6 +1228,9 @@ is idle for the rest. The grade's average power is (512 x full load + 64 x idle)
 idle windows simulated at 7.407 ns at the typical corner, with the banks included. ``check-grade-power`` holds it to
 123.0 mW at zero delay, with sign-off's ``power_mw`` of level ``linlithgow_bf_135`` as full load, and
 ``check-grade-delay-power`` adds the glitch power of both windows and holds it to 130.0 mW. Idle stays at most 15%
-of full load and static IR drop at most 3% at 135 MHz. On the grade's layout of run grade_1 sign-off's full-load
-power at 7.407 ns is 138.85 mW, against 137.3 mW for release 2.1 scaled to the clock, so the average will be near
-or above 123.0 mW; the grade's power checks have not run on that layout yet.
+of full load and static IR drop at most 3% at 135 MHz. Since full load scales with the clock, the average is the
+base's power at 120 MHz plus the idle share: on release 3.0's base, 138.14 mW x 512 / 576 = 122.79 mW plus
+7.80 mW x 64 / 576 = 0.87 mW, 123.65 mW against the aim of 123.0 mW, and 135.96 mW with 13.85 mW of glitch power
+(run grade_2). Both aims are missed and listed in signoff/pending; the zero-delay aim asks about 122.1 mW of the
+base at 120 MHz. The bank clock lead, when the tree builder made it as skew, cost 1.1 mW of clock power, and is
+therefore built after a balanced tree (section 3.4).

@@ -54,6 +54,8 @@ proofs_2     416c478  RTL proof   --     --    --     --        --   --         
 power_6      05d3535  GDS         0.76   --    --     --        --   3.827      57.1%
 signoff_14   ecf434f  release     0.88   0.00  0.11   --        0    3.827      57.0%
 grade_1      2e33459  GDS         0.16   0.00  0.10   0         0    3.827      --
+grade_2      091d687  GDS         0.12   0.00  0.10   0         0    3.827      57.3%
+signoff_15   eb949a5  release     1.05   0.00  0.10   --        0    3.827      57.3%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -102,3 +104,8 @@ Run signoff_14 judged release 2.1, both levels, from a clean checkout and added 
 base.
 Run grade_1 timed release 2.1 at the 135 MHz grade and laid the base out again for it; its row gives the layout
 that it kept, timed at 7.407 ns by sign-off's timing groups.
+Run grade_2 found the cause of the 120 MHz power rise in the tree builder's bank clock lead, built the lead after a
+balanced tree instead, and kept the layout of trial loc; its row gives that layout, timed at 7.407 ns by sign-off's
+timing groups.
+Run signoff_15 judged release 3.0 at all three levels from a clean checkout and added the release bars; its row
+gives the base at 120 MHz (setup at 135 MHz +0.12 ns).
