@@ -14,13 +14,19 @@ set_thread_count $::env(THREADS)
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# The wide-bank derivative names its own bank macro
+set bank_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+if {[info exists ::env(BANK_MACRO)] && $::env(BANK_MACRO) ne ""} {
+    set bank_macro $::env(BANK_MACRO)
+}
+
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef       $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef       $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef       $kit/sg13g2_sram/lef/$bank_macro.lef
 
 # The SRAM comes last, since the first Liberty sets the units
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${bank_macro}_slow_1p08V_125C.lib
 
 # Barred as in the kit's own flow, which also keeps clock gates to the
 # wrapper instances

@@ -4,16 +4,19 @@
 
 THREADS ?= 4
 
+# The including Makefile may name another bank macro first
+BANK_MASTER   ?= RM_IHPSG13_1P_512x32_c2_bm_bist
+
 KIT_LIBS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SLOW_SRAM_LIB := $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_SRAM_LIB := $(KIT_LIBS)/sg13g2_sram/lib/$(BANK_MASTER)_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 # $(call synthesize,OUT_DIR,INTERPOLATORS,SDC,RTL)
-synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) '$(2)' $(3) $(4) \
+synthesize = THREADS=$(THREADS) BANK_MACRO=$(BANK_MASTER) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) '$(2)' $(3) $(4) \
 	> $(1)/synth.log 2>&1 || { grep -E 'ERROR|Warning' $(1)/synth.log | head -20; exit 1; }
 
 # $(call synthesize_units,OUT_DIR,INTERPOLATORS,SDC,RTL)
@@ -27,7 +30,7 @@ synthesize_module = SYNTH_TOP=$(2) $(call synthesize,$(1),,$(3),$(4))
 # Simulation
 # ----------------------------------------------------------------------------
 
-SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+SRAM_MODELS := $(KIT_LIBS)/sg13g2_sram/verilog/$(BANK_MASTER).v \
 	$(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # TOP may list several modules, each of which is a root
