@@ -2,12 +2,35 @@
 # Makefile  Synthesis, layout and checks of the beamformer block
 # ============================================================================
 
+# The wide-bank derivative is built by the same rules from its own design
+# description, in a build folder of its own: make VARIANT=wide, or the
+# wide-* targets below
+VARIANT ?= base
+ifeq ($(VARIANT),wide)
+DESIGN      := design_wide.json
+BANK_MASTER := RM_IHPSG13_1P_256x64_c2_bm_bist
+BUILD       := build/wide
+LEVEL       := linlithgow_bf_wide
+VARIANT_SETTINGS := flow/wide/settings.tcl
+else
+DESIGN      := design.json
+BANK_MASTER := RM_IHPSG13_1P_512x32_c2_bm_bist
+BUILD       := build
+LEVEL       := linlithgow_bf
+VARIANT_SETTINGS :=
+endif
+
+# The layout scripts and every check that reads the layout's settings take
+# the derivative's own over the base's
+export FLOW_VARIANT_SETTINGS := $(VARIANT_SETTINGS)
+
 include tools/tools.mk
 
 TOP           := linlithgow_bf
+RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+TOP_RTL       := $(lastword $(RTL))
 # The build follows the top's default unless a value is given
-INTERPOLATORS ?= $(shell sed -n 's/.*parameter int INTERPOLATORS *= *\([0-9]*\).*/\1/p' rtl/linlithgow_bf.sv)
-RTL           := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INTERPOLATORS ?= $(shell sed -n 's/.*parameter int INTERPOLATORS *= *\([0-9]*\).*/\1/p' $(TOP_RTL))
 FUNC_SDC      := constraints/func.sdc
 SHIFT_SDC     := constraints/shift.sdc
 
@@ -19,7 +42,6 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GRADE_PERIOD := 7.407
 GRADE_DESIGN  = $(BUILD)/design_135.json
 
-BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 
@@ -77,7 +99,8 @@ floorplan: $(FLOORPLAN_DB)
 
 # The stepping's, the hand-off views' and the unit placement's scripts don't
 # touch the base layout
-BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/unit_place.tcl,$(wildcard flow/*.tcl))
+BASE_FLOW_SCRIPTS := $(filter-out flow/eco.tcl flow/views.tcl flow/unit_place.tcl,$(wildcard flow/*.tcl)) \
+	$(VARIANT_SETTINGS)
 
 $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FUNC_SDC) $(BASE_FLOW_SCRIPTS)
 	mkdir -p $(FLOW_DIR)
@@ -108,7 +131,6 @@ gds: $(FINAL_GDS)
 # The DEF is read with the LEF that the layout used, and each master then
 # takes its drawn layout from the kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-BANK_MASTER  := RM_IHPSG13_1P_512x32_c2_bm_bist
 GDS_VIEWS := \
 	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -324,6 +346,14 @@ equiv-release-previous-self-test: $(PREVIOUS_SOURCE)/design.json
 formal:
 	formal/run.sh
 
+# The derivative's corner-turn against the same memory, and its broken copies
+.PHONY: formal-wide
+formal-wide:
+	FORMAL_WORK=$(abspath $(BUILD))/formal formal/wide/run.sh
+	for mutant in $(WIDE_FORMAL_MUTANTS); do \
+		FORMAL_WORK=$(abspath $(BUILD))/formal_$$mutant formal/wide/run.sh --mutate $$mutant || exit 1; \
+	done
+
 # Units changed for power against release 2.0's start, and a faulty copy of each
 .PHONY: formal-units
 formal-units:
@@ -365,6 +395,19 @@ formal-reader-release:
 	formal/read_rotation/run.sh release
 	formal/read_rotation/run.sh release --mutate
 
+ifeq ($(VARIANT),wide)
+
+early: $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $< --out $(BUILD)/signoff/$(LEVEL).early -j $(THREADS)
+
+# Lock, design, bench and mutants on the derivative's RTL
+function:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+ci: function place floorplan-check equiv early
+
+else
+
 early: $(PLACED_DEF) $(GRADE_DESIGN)
 	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early -j $(THREADS)
 	signoff run signoff/$(TOP)_eco.toml --early $< --out $(BUILD)/signoff/$(TOP)_eco.early -j $(THREADS)
@@ -376,7 +419,15 @@ function: $(GRADE_DESIGN)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design --out $(BUILD)/signoff/function_eco -j $(THREADS)
 	signoff run signoff/$(TOP)_135.toml --only lock,design,bench --out $(BUILD)/signoff/function_135 -j $(THREADS)
 
+# The derivative's CI runs after the base's
 ci: function place floorplan-check equiv early
+	$(MAKE) --no-print-directory VARIANT=wide ci
+
+# Any target of the derivative, such as make wide-final
+wide-%:
+	$(MAKE) --no-print-directory VARIANT=wide $*
+
+endif
 
 # ----------------------------------------------------------------------------
 # Automotive stepping
@@ -406,7 +457,7 @@ $(ECO_GDS): $(ECO_DEF) scripts/merge_gds.py
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR := $(BUILD)/signoff/$(LEVEL)
 CHECKS_DIR  := $(BUILD)/checks
 
 # Inputs of the checks. Give other files here, never as FINAL_DEF and the like,
@@ -427,7 +478,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
 # clk_core period of the grade that a check judges, given to the testbench
+ifeq ($(VARIANT),wide)
+CHECK_PERIOD ?= $(GRADE_PERIOD)
+else
 CHECK_PERIOD ?= 8.333
+endif
 
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-delay-power check-clock-tree \
 	check-utilization floorplan-check
@@ -459,14 +514,53 @@ LEVELS := $(TOP) $(TOP)_eco $(TOP)_135
 # target. The verdicts wait in files, so that make -n, which runs every line
 # that calls make, does not start a sign-off run. With make -j2 or -j4 the
 # levels are judged side by side.
-signoff: signoff-base signoff-eco signoff-135
+ifeq ($(VARIANT),wide)
+
+# The derivative is one level with its own layout, checks and proofs
+WIDE_CHECKS := $(SIGNOFF_CHECKS) check-bank-power feed-points-check check-views views-power equiv-synth equiv-final \
+	formal-wide
+
+.PHONY: signoff-level signoff-checks check-bank-power
+
+signoff: signoff-level
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-level: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(LEVEL).toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(CHECKS_DIR)/$(LEVEL).status
+
+signoff-checks:
+	status=0; \
+	$(MAKE) -k $(WIDE_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
+	test "$$(cat $(CHECKS_DIR)/$(LEVEL).status)" = 0 || status=1; \
+	exit $$status
+
+check-bank-power: $(CHECK_NETLIST)
+	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $<
+	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $< --self-test --work $(CHECKS_DIR)/bank_power
+
+else
+
+# The derivative's level runs beside the base's, and its checks follow theirs
+WIDE_MAKE = $(MAKE) --no-print-directory VARIANT=wide
+
+.PHONY: signoff-wide
+
+signoff: signoff-base signoff-eco signoff-135 signoff-wide
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_FILES) || status=1; \
 	$(MAKE) -k -j1 $(GRADE_CHECKS) $(GRADE_CHECK_FILES) || status=1; \
 	$(MAKE) -k $(REVISION_CHECKS) || status=1; \
+	$(WIDE_MAKE) -k signoff-checks || status=1; \
 	for level in $(LEVELS); do test "$$(cat $(CHECKS_DIR)/$$level.status)" = 0 || status=1; done; \
 	exit $$status
+
+signoff-wide:
+	$(WIDE_MAKE) signoff-level
+
+endif
 
 signoff-base: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 	mkdir -p $(CHECKS_DIR)
@@ -565,7 +659,11 @@ check-utilization: $(CHECK_DEF)
 
 VIEWS_DIR      := $(BUILD)/views
 # base_135 holds the base layout's views at the 135 MHz grade
+ifeq ($(VARIANT),wide)
+VIEW_REVISIONS := wide
+else
 VIEW_REVISIONS := base eco base_135
+endif
 VIEW_MODES     := func shift
 VIEW_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
 
@@ -586,6 +684,10 @@ SIGNOFF_RUN_base_135 := $(GRADE_SIGNOFF_DIR)
 VIEW_PERIOD_base     := 8.333
 VIEW_PERIOD_eco      := 8.333
 VIEW_PERIOD_base_135 := $(GRADE_PERIOD)
+LAYOUT_DIR_wide      := $(FLOW_DIR)
+EXTRA_SDC_wide       :=
+SIGNOFF_RUN_wide     := $(SIGNOFF_DIR)
+VIEW_PERIOD_wide     := $(GRADE_PERIOD)
 
 # $(call view_files,FOLDER) and $(call view_reports,FOLDER)
 view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/reports/timing_$(mode)_$(corner).rpt))
@@ -595,7 +697,7 @@ view_files   = $(addprefix $(1)/$(TOP),.gds .v .lef $(VIEW_MODES:%=_%.sdc) $(VIE
 VIEW_ENV = SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) EXTRA_SDC_FILES='$(EXTRA_SDC_$*)' CLK_CORE_PERIOD=$(VIEW_PERIOD_$*) \
 	RESULTS_DIR=$(LAYOUT_DIR_$*) VIEW_DIR=$(VIEWS_DIR)/$* VIEW_WORK_DIR=$(VIEWS_DIR)/work/$* FLOW_THREADS=$(THREADS)
 
-.PHONY: views views-base views-eco views-base_135 views-power check-views
+.PHONY: views views-base views-eco views-base_135 views-wide views-power check-views
 
 views: $(VIEW_REVISIONS:%=views-%)
 
@@ -604,6 +706,8 @@ views-base: $(call view_files,$(VIEWS_DIR)/base)
 views-eco: $(call view_files,$(VIEWS_DIR)/eco) $(ECO_FILES:%=$(VIEWS_DIR)/eco/scripts/%)
 
 views-base_135: $(call view_files,$(VIEWS_DIR)/base_135)
+
+views-wide: $(call view_files,$(VIEWS_DIR)/wide)
 
 # Each revision takes its layout files from its own folder
 .SECONDEXPANSION:
@@ -662,7 +766,7 @@ check-views: views
 		python3 checks/views.py --views $(VIEWS_DIR)/$$revision --work $(CHECKS_DIR)/views/$$revision \
 			--layout '$(call layout,checks/views.tcl,{log})' || exit 1; \
 	done
-	python3 checks/views.py --views $(VIEWS_DIR)/base --work $(CHECKS_DIR)/views/self_test \
+	python3 checks/views.py --views $(VIEWS_DIR)/$(firstword $(VIEW_REVISIONS)) --work $(CHECKS_DIR)/views/self_test \
 		--layout '$(call layout,checks/views.tcl,{log})' --self-test
 
 # ----------------------------------------------------------------------------
@@ -691,7 +795,11 @@ runs/synthesis_counts.rst: $(COUNT_TABLES) scripts/count_table.py
 # Sign-off reads the committed points. The DEF is named but is no
 # prerequisite, so that neither target rebuilds the layout.
 FEED_DEF    ?= $(FINAL_DEF)
+ifeq ($(VARIANT),wide)
+FEED_POINTS := signoff/feed_points_wide.toml
+else
 FEED_POINTS := signoff/feed_points.toml
+endif
 
 .PHONY: feed-points feed-points-check
 

@@ -356,7 +356,12 @@ proc lead_bank_clocks {} {
     puts [format "bank clock lead: %d moves up the tree, %d held back by the skew budget (earliest %.3f ns)" \
         $moved $held $earliest]
 }
-lead_bank_clocks
+# A derivative without a planned offset keeps the balanced tree
+if {$bank_clock_offset > 0.0} {
+    lead_bank_clocks
+} else {
+    report_bank_offsets
+}
 detailed_placement
 hold_bank_margin
 

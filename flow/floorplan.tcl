@@ -99,13 +99,13 @@ set bank_height [expr {double([$bank_master_object getHeight]) / $dbu}]
 # Columns from west to east, rows from north to south, all on the site grid
 set column_x {}
 set x [expr {$core_x0 + $west_column}]
-foreach spacing [list $bank_spacing $trunk_spacing $bank_spacing 0] {
+foreach spacing $bank_column_gaps {
     lappend column_x [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
     set x [expr {$x + $bank_width + $spacing}]
 }
 set row_y {}
 set y [expr {$core_y1 - $bank_height}]
-foreach spacing [list $channel_height $tier_spacing $channel_height 0] {
+foreach spacing $bank_row_gaps {
     set y [expr {$core_y0 + floor(($y - $core_y0) / $row_height) * $row_height}]
     lappend row_y $y
     set y [expr {$y - $spacing - $bank_height}]
@@ -126,7 +126,7 @@ foreach inst $banks {
     set row 0
     foreach entry $bank_rows {
         lassign $entry row_set first_bank orientation
-        if {$row_set eq $set && $bank >= $first_bank && $bank < $first_bank + 4} {
+        if {$row_set eq $set && $bank >= $first_bank && $bank < $first_bank + [llength $column_x]} {
             break
         }
         incr row

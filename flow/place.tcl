@@ -23,6 +23,90 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------------
+# Fence
+# ----------------------------------------------------------------------------
+# The read rotator takes the capture bits of every channel and settled in
+# the middle channel with the FFT behind it. Global placement therefore holds
+# the write and bank logic in the west column and the channels, which keeps
+# every other cell out of them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set fence_region NULL
+if {[llength $place_fence_units] > 0} {
+    set core [$block getCoreArea]
+    set banks_west [$core xMax]
+    set banks_east [$core xMin]
+    set banks_south [$core yMax]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $bank_master} {
+            set box [$inst getBBox]
+            set banks_west [expr {min($banks_west, [$box xMin])}]
+            set banks_east [expr {max($banks_east, [$box xMax])}]
+            set banks_south [expr {min($banks_south, [$box yMin])}]
+            dict set rows [$box yMin] [list [$inst getOrient] [$box yMax]]
+        }
+    }
+    set fence_region [odb::dbRegion_create $block fence]
+    odb::dbBox_create $fence_region [$core xMin] $banks_south $banks_west [$core yMax]
+    # Each channel lies between a row facing south and the row below it
+    set upper {}
+    foreach y [lsort -integer -decreasing [dict keys $rows]] {
+        lassign [dict get $rows $y] orient top
+        if {$orient eq "MX" && $upper ne ""} {
+            odb::dbBox_create $fence_region $banks_west $top $banks_east $upper
+        }
+        set upper [expr {$orient eq "R0" ? $y : ""}]
+    }
+    set fence_group [odb::dbGroup_create $fence_region fence]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        foreach pattern $place_fence_units {
+            if {[string match $pattern [$inst getName]]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    # Logic that synthesis took out of those units, such as the write
+    # rotator, joins them where it drives fenced cells alone
+    for {set round 0} {$round < $place_fence_rounds} {incr round} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set loads 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                        if {![dict exists $members [$load getInst]]} {
+                            incr outside
+                        }
+                    }
+                }
+            }
+            if {$loads > 0 && $outside == 0} {
+                lappend joined $inst
+            }
+        }
+        foreach inst $joined {
+            dict set members $inst 1
+        }
+    }
+    dict for {inst flag} $members {
+        $fence_group addInst $inst
+    }
+    set fenced [dict size $members]
+    puts "place: $fenced cells fenced in the west column and [expr {[llength [$fence_region getBoundaries]] - 1}] channels"
+}
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 global_placement -density $place_density -random_seed $place_seed
@@ -42,14 +126,18 @@ buffer_ports
 global_placement -timing_driven -skip_initial_place -density $place_density \
     -random_seed $place_seed
 
+# Repair may now place buffers anywhere
+if {$fence_region ne "NULL"} {
+    odb::dbGroup_destroy $fence_group
+    odb::dbRegion_destroy $fence_region
+}
+
 # ----------------------------------------------------------------------------
 # Capture registers
 # ----------------------------------------------------------------------------
 # Every load of a bank output is put just outside the halo at its pin and then
 # legalized, because the read leaves under a nanosecond for that wire. Loads
 # behind a buffer from the timing-driven placement follow it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set anchored 0
 foreach bank [$block getInsts] {

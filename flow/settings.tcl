@@ -77,6 +77,9 @@ set bank_spacing      20.0
 set trunk_spacing     60.0
 set channel_height    120.0
 set tier_spacing      10.0
+# Gaps east of each bank column and south of each bank row
+set bank_column_gaps  [list $bank_spacing $trunk_spacing $bank_spacing 0]
+set bank_row_gaps     [list $channel_height $tier_spacing $channel_height 0]
 set macro_halo        5.0
 set min_row_width     14.0
 
@@ -128,6 +131,10 @@ set scan_enable_fanout    8
 # buffers took 16.5 and 6.7 mW of the workload's power (run power_3)
 set place_density         0.65
 set place_seed            1
+# Units held to the west column and the bank channels during global
+# placement, by instance name
+set place_fence_units     {}
+set place_fence_rounds    3
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -272,3 +279,12 @@ set eco_slew_margin         25
 set eco_hold_margin         0.0
 set eco_hold_buffer_percent 3
 set eco_repair_rounds       4
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative's own settings file changes what differs from the above
+set variant_settings [flow_setting FLOW_VARIANT_SETTINGS ""]
+if {$variant_settings ne ""} {
+    source $variant_settings
+}

@@ -1,0 +1,56 @@
+# ============================================================================
+# settings.tcl  Wide-bank derivative settings over the base's
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set bank_master   RM_IHPSG13_1P_256x64_c2_bm_bist
+
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/$bank_master.lef]
+set slow_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib]
+set fast_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core follows the synthesized cell area at 53% and 1.4:1
+set core_size         {}
+set core_utilization_ceiling 0.535
+
+# Eight rows of two banks, north to south, pins of each row pair facing
+# their channel
+set bank_rows {
+    {a 0 R0}
+    {b 0 MX}
+    {a 2 R0}
+    {b 2 MX}
+    {a 4 R0}
+    {b 4 MX}
+    {a 6 R0}
+    {b 6 MX}
+}
+set bank_column_gaps  [list $bank_spacing 0]
+set bank_row_gaps     [list $channel_height $tier_spacing $channel_height $tier_spacing \
+                           $channel_height $tier_spacing $channel_height 0]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The 256x64 read leaves time for a balanced tree
+set bank_clock_offset 0.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Only the write and bank logic stands in the channels, so that the read
+# rotator and the FFT leave the middle channel, which they overflowed (run
+# wide_1)
+set place_fence_units {u_spectra_writer* u_write_rotator* gen_bank*}
