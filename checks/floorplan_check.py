@@ -18,8 +18,12 @@ SETTINGS = os.path.join(PROJECT_ROOT, "flow", "settings.tcl")
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.02
 CHAIN_COUNT = 9
+BANK_COUNT = 16
 BANK_NAME = re.compile(r"gen_bank\\?\[(\d+)\\?\]\.u_bank_pair\.u_sram_([ab])\b")
 ORIENTATIONS = {"R0": "N", "MX": "FS"}
+CAPTURE_NAME = re.compile(r"gen_bank\\?\[(\d+)\\?\]\.u_bank_pair\.capture_([ab])\\?\[(\d+)\\?\](?:\$\S*)?")
+CAPTURE_BITS = 32
+CAPTURE_REACH = 50.0
 FILLER = re.compile(r"sg13g2_(fill|decap)")
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
@@ -31,19 +35,32 @@ SPARE_NAME = re.compile(r"(\d+)_(\w+)_(\d+)")
 # Settings and LEF
 # ----------------------------------------------------------------------------
 
+class SettingsError(RuntimeError, subprocess.SubprocessError):
+    """Settings that do not evaluate. The checks that read them catch one base or the other."""
+
+
 def read_settings(path):
     """Evaluate the flow's settings in Tcl and return the variables."""
     names = ["lef_files", "bank_master", "bank_rows", "core_utilization", "core_utilization_ceiling",
              "core_aspect",
-             "macro_halo", "bank_spacing", "trunk_spacing", "channel_height", "tier_spacing",
-             "west_column", "top_signal_layer", "signal_layers", "scan_core_chains", "tie_cells",
+             "macro_halo", "bank_column_gaps", "bank_row_gaps", "west_column",
+             "top_signal_layer", "signal_layers", "scan_core_chains", "tie_cells",
              "antenna_cell", "spare_prefix", "spare_cells", "spare_tie_cell", "spare_tie_fanout",
              "spare_clock_gate", "spare_clock_port", "spare_reach"]
-    script = "source {%s}\n" % path
+    # tclsh goes on after an error in a script read from its input, so every
+    # command stands in one catch that exits with the message
+    script = "if {[catch {\nsource {%s}\n" % path
     for name in names:
         script += "puts \"%s=[string map {\\n { }} [set %s]]\"\n" % (name, name)
+    script += "} message]} {\nputs stderr $message\nexit 1\n}\n"
+    # A derivative's settings file may be named from the caller's folder
+    environment = dict(os.environ)
+    if environment.get("FLOW_VARIANT_SETTINGS"):
+        environment["FLOW_VARIANT_SETTINGS"] = os.path.abspath(environment["FLOW_VARIANT_SETTINGS"])
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
-                            timeout=60, check=True)
+                            timeout=60, env=environment)
+    if result.returncode != 0:
+        raise SettingsError("settings: %s" % result.stderr.strip())
     values = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("=")
@@ -69,6 +86,7 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
             pins = []
+            pin_boxes = {}
             directions = {"INPUT": [], "OUTPUT": []}
             for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
@@ -77,14 +95,19 @@ def read_lef(paths):
                     directions[direction.group(1)].append(pin.group(1))
                 if "USE SIGNAL" not in pin.group(2):
                     continue
-                for rect in re.finditer(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
-                                        pin.group(2)):
-                    pins.append(tuple(float(value) for value in rect.groups()))
+                rects = [tuple(float(value) for value in rect.groups())
+                         for rect in re.finditer(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
+                                                 pin.group(2))]
+                pins += rects
+                if rects:
+                    pin_boxes[pin.group(1)] = (min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+                                               max(rect[2] for rect in rects), max(rect[3] for rect in rects))
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "pin_boxes": pin_boxes,
                 "inputs": directions["INPUT"],
                 "outputs": directions["OUTPUT"],
             }
@@ -200,6 +223,30 @@ def component_box(component, master):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def placed_box(component, master, box):
+    """Where a box of the master, such as a pin, lies once the instance is placed."""
+    width, height = master["width"], master["height"]
+    transform = {
+        "N": lambda x, y: (x, y),
+        "S": lambda x, y: (width - x, height - y),
+        "W": lambda x, y: (height - y, x),
+        "E": lambda x, y: (y, width - x),
+        "FN": lambda x, y: (width - x, y),
+        "FS": lambda x, y: (x, height - y),
+        "FW": lambda x, y: (y, x),
+        "FE": lambda x, y: (height - y, width - x),
+    }[component["orient"]]
+    corners = [transform(box[0], box[1]), transform(box[2], box[3])]
+    return (component["x"] + min(corner[0] for corner in corners),
+            component["y"] + min(corner[1] for corner in corners),
+            component["x"] + max(corner[0] for corner in corners),
+            component["y"] + max(corner[1] for corner in corners))
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
 def overlap(first, second):
     return (min(first[2], second[2]) - max(first[0], second[0]) > 1e-3 and
             min(first[3], second[3]) - max(first[1], second[1]) > 1e-3)
@@ -246,10 +293,12 @@ def pin_side(master, orient):
     return edge
 
 
-def check_banks(design, settings, masters, failures):
-    bank_master = settings["bank_master"]
-    master = masters[bank_master]
-    rows = [entry.split() for entry in re.findall(r"\{([^{}]*)\}", settings["bank_rows"])]
+def bank_label(key):
+    return "%s%d" % (key[0].upper(), key[1])
+
+
+def find_banks(design, bank_master, failures):
+    """Banks by set letter and index, found by name."""
     banks = {}
     for name, component in design["components"].items():
         if component["master"] != bank_master:
@@ -259,53 +308,161 @@ def check_banks(design, settings, masters, failures):
             failures.append(("banks", "%s is not named as a bank" % name))
             continue
         banks[(match.group(2), int(match.group(1)))] = component
-    if len(banks) != 16:
-        failures.append(("banks", "%d banks found, 16 expected" % len(banks)))
+    return banks
+
+
+def check_banks(design, settings, masters, failures):
+    bank_master = settings["bank_master"]
+    master = masters[bank_master]
+    rows = [entry.split() for entry in re.findall(r"\{([^{}]*)\}", settings["bank_rows"])]
+    column_gaps = [float(value) for value in settings["bank_column_gaps"].split()]
+    row_gaps = [float(value) for value in settings["bank_row_gaps"].split()]
+    columns = len(column_gaps)
+    banks = find_banks(design, bank_master, failures)
+    others = sorted({component["master"] for component in design["components"].values()
+                     if masters[component["master"]]["class"] == "BLOCK" and component["master"] != bank_master})
+    if others:
+        failures.append(("banks", "macros of %s stand beside the banks of %s" % (" ".join(others), bank_master)))
+    if len(banks) != BANK_COUNT:
+        failures.append(("banks", "%d banks found, %d expected" % (len(banks), BANK_COUNT)))
+        return
+    unplaced = sorted(bank_label(key) for key, component in banks.items() if component["x"] is None)
+    if unplaced:
+        failures.append(("banks", "%s not placed" % " ".join(unplaced)))
         return
 
+    # Banks that the row plan leaves out
+    planned = {(entry[0], int(entry[1]) + column) for entry in rows for column in range(columns)}
+    if len(rows) != len(row_gaps) or len(rows) * columns != BANK_COUNT or planned != set(banks):
+        failures.append(("rows", "%d bank rows with %d row gaps and %d columns do not hold the %d banks"
+                         % (len(rows), len(row_gaps), columns, BANK_COUNT)))
+        return
+
+    # Banks turned by 90 degrees lose the grid, whatever the plan says
+    for key, component in sorted(banks.items()):
+        if component["orient"] not in ORIENTATIONS.values():
+            failures.append(("rotation", "%s is placed %s, only N and FS are allowed"
+                             % (bank_label(key), component["orient"])))
+
     row_boxes = []
+    facing = []
     for row, (row_set, first, orientation) in enumerate(rows):
         first = int(first)
-        members = [banks[(row_set, first + column)] for column in range(4)]
+        if orientation not in ORIENTATIONS:
+            failures.append(("rotation", "row %d is planned in %s, only R0 and MX are allowed"
+                             % (row + 1, orientation)))
+        members = [banks[(row_set, first + column)] for column in range(columns)]
         boxes = [component_box(member, master) for member in members]
         for column, member in enumerate(members):
-            label = "%s%d" % (row_set.upper(), first + column)
-            if member["orient"] != ORIENTATIONS[orientation]:
-                failures.append(("orientation", "%s is %s, planned %s"
-                                 % (label, member["orient"], ORIENTATIONS[orientation])))
+            label = bank_label((row_set, first + column))
+            planned_orient = ORIENTATIONS.get(orientation, orientation)
+            if member["orient"] != planned_orient:
+                failures.append(("orientation", "%s is %s, planned %s" % (label, member["orient"], planned_orient)))
             if abs(member["y"] - members[0]["y"]) > 1e-3:
                 failures.append(("rows", "%s is off row %d" % (label, row + 1)))
-        for column in range(3):
+            if abs(member["x"] - banks[(rows[0][0], int(rows[0][1]) + column)]["x"]) > 1e-3:
+                failures.append(("rows", "%s is off column %d" % (label, column + 1)))
+        for column in range(columns - 1):
             gap = boxes[column + 1][0] - boxes[column][2]
-            planned = float(settings["trunk_spacing" if column == 1 else "bank_spacing"])
+            planned = column_gaps[column]
             if gap < 0 or abs(gap - planned) > 1.0:
                 failures.append(("rows", "row %d gap after column %d is %.2f um, planned %.1f"
                                  % (row + 1, column + 1, gap, planned)))
         row_boxes.append((boxes[0][0], min(box[1] for box in boxes),
                           boxes[-1][2], max(box[3] for box in boxes)))
+        facing.append({"R0": "south", "MX": "north"}.get(orientation))
+        if row == 0:
+            first_gaps = [boxes[column + 1][0] - boxes[column][2] for column in range(columns - 1)]
+    print("banks %d of %s in %d rows of %d, column gaps %s um"
+          % (len(banks), bank_master, len(rows), columns, " ".join("%.2f" % gap for gap in first_gaps)))
 
     x0, y0, x1, y1 = core_box(design)
     row_height = design["rows"][0][4] - design["rows"][0][2]
     if y1 - row_boxes[0][3] > row_height:
-        failures.append(("rows", "tier 1 is %.2f um below the north edge" % (y1 - row_boxes[0][3])))
+        failures.append(("rows", "bank row 1 is %.2f um below the north edge" % (y1 - row_boxes[0][3])))
     west = row_boxes[0][0] - x0
     if abs(west - float(settings["west_column"])) > 1.0:
         failures.append(("rows", "west column is %.2f um" % west))
-    for upper, lower, planned, name in ((0, 1, "channel_height", "channel 1"),
-                                        (1, 2, "tier_spacing", "tier gap"),
-                                        (2, 3, "channel_height", "channel 2")):
-        gap = row_boxes[upper][1] - row_boxes[lower][3]
-        if gap < 0 or abs(gap - float(settings[planned])) > row_height:
-            failures.append(("rows", "%s is %.2f um, planned %s" % (name, gap, settings[planned])))
+
+    # A channel lies between a row facing south and the row below facing
+    # north, and rows back to back stand a tier gap apart
+    channels = [row for row in range(len(rows) - 1) if facing[row] == "south" and facing[row + 1] == "north"]
+    tiers = [row for row in range(len(rows) - 1) if row not in channels]
+    for row in range(len(rows) - 1):
+        if row in channels:
+            name = "channel %d" % (channels.index(row) + 1)
+        else:
+            name = "tier gap %d" % (tiers.index(row) + 1) if len(tiers) > 1 else "tier gap"
+        gap = row_boxes[row][1] - row_boxes[row + 1][3]
+        if gap < 0 or abs(gap - row_gaps[row]) > row_height:
+            failures.append(("rows", "%s is %.2f um, planned %.1f" % (name, gap, row_gaps[row])))
         print("%s %.2f um" % (name, gap))
 
-    # Pins face the channel inside each tier
-    for row, facing in enumerate(("south", "north", "south", "north")):
-        row_set, first, _ = rows[row]
-        side = pin_side(master, banks[(row_set, int(first))]["orient"])
-        if side != facing:
-            failures.append(("orientation", "row %d pins face %s, the channel lies %s"
-                             % (row + 1, side, facing)))
+    # Pins face the channel of their row pair
+    for row, (row_set, first, _) in enumerate(rows):
+        if row not in channels and row - 1 not in channels:
+            failures.append(("orientation", "row %d faces %s, where no channel lies" % (row + 1, facing[row])))
+        for column in range(columns):
+            key = (row_set, int(first) + column)
+            side = pin_side(master, banks[key]["orient"])
+            if side != facing[row]:
+                failures.append(("orientation", "%s pins face %s, the channel of row %d lies %s"
+                                 % (bank_label(key), side, row + 1, facing[row])))
+
+
+def check_captures(design, settings, masters, failures):
+    """Each capture flop against the farther of the DOUT pins that it selects between."""
+    bank_master = settings["bank_master"]
+    master = masters[bank_master]
+    measured = capture_distances(design, master, find_banks(design, bank_master, []), masters, failures)
+    if not measured:
+        failures.append(("captures", "no capture flop measured"))
+        return
+    worst, worst_flop = max(measured)[:2]
+    beyond = [name for distance, name, _, _ in measured if distance > CAPTURE_REACH]
+    print("capture flops %d, DOUT pins per flop %d, worst %.1f um at %s (limit %.1f um), %d beyond"
+          % (len(measured), len(measured[0][3]), worst, worst_flop, CAPTURE_REACH, len(beyond)))
+    if beyond:
+        failures.append(("captures", "%d capture flops stand beyond %.1f um of a DOUT pin they take, worst %.1f um at %s"
+                         % (len(beyond), CAPTURE_REACH, worst, worst_flop)))
+
+
+def capture_distances(design, master, banks, masters, failures):
+    """Distance, name, centre and pin centres of every placed capture flop."""
+    dout = sorted(int(match.group(1)) for match in
+                  (re.fullmatch(r"A_DOUT\[(\d+)\]", pin) for pin in master["pin_boxes"]) if match)
+    if not dout or len(dout) % CAPTURE_BITS or dout != list(range(len(dout))):
+        failures.append(("captures", "%d A_DOUT pins in the bank's LEF, not a multiple of %d"
+                         % (len(dout), CAPTURE_BITS)))
+        return []
+    pins_each = len(dout) // CAPTURE_BITS
+
+    flops = {}
+    for name, component in design["components"].items():
+        match = CAPTURE_NAME.fullmatch(name)
+        if match and "CLK" in masters[component["master"]]["inputs"]:
+            flops.setdefault((match.group(2), int(match.group(1))), {})[int(match.group(3))] = name
+    for key in sorted(set(flops) - set(banks)):
+        failures.append(("captures", "capture flops of %s, which has no bank" % bank_label(key)))
+
+    measured = []
+    for key, bank in sorted(banks.items()):
+        found = flops.get(key, {})
+        if sorted(found) != list(range(CAPTURE_BITS)):
+            failures.append(("captures", "%s has capture flops %d, bits %s, %d expected"
+                             % (bank_label(key), len(found), ",".join(str(bit) for bit in sorted(found)) or "none",
+                                CAPTURE_BITS)))
+        for bit, name in sorted(found.items()):
+            component = design["components"][name]
+            if component["x"] is None or bank["x"] is None:
+                failures.append(("captures", "%s or its bank is not placed" % name))
+                continue
+            x, y = centre(component_box(component, masters[component["master"]]))
+            pins = [centre(placed_box(bank, master, master["pin_boxes"]["A_DOUT[%d]" % (pins_each * bit + index)]))
+                    for index in range(pins_each)]
+            distance = max(abs(x - pin_x) + abs(y - pin_y) for pin_x, pin_y in pins)
+            measured.append((distance, name, (x, y), pins))
+    return measured
 
 
 def check_keepouts(design, settings, masters, failures):
@@ -332,6 +489,8 @@ def check_keepouts(design, settings, masters, failures):
 def check_pins(design, settings, layers, failures):
     die = design["die"]
     top = layers.index(settings["top_signal_layer"])
+    if not any(pin["use"] not in ("POWER", "GROUND") for pin in design["pins"].values()):
+        failures.append(("pins", "no signal pin in %s" % design["path"]))
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             if pin["layer"] == "TopMetal2":
@@ -696,8 +855,15 @@ def check_spare_kept(design, reference, settings, failures):
 
 def run_checks(floorplan, placed, settings, masters, layers, reference=None):
     failures = []
+    unknown = sorted({component["master"] for design in (floorplan, placed)
+                      for component in design["components"].values()} - set(masters))
+    if unknown:
+        failures.append(("lef", "%d masters have no LEF view in the settings' files, such as %s"
+                         % (len(unknown), unknown[0])))
+        return failures
     check_utilization(floorplan, settings, masters, failures)
     check_banks(placed, settings, masters, failures)
+    check_captures(placed, settings, masters, failures)
     check_keepouts(placed, settings, masters, failures)
     check_pins(placed, settings, layers, failures)
     check_layers(placed, settings, layers, failures)
@@ -785,7 +951,7 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     floorplan = parse_def(floorplan_text, masters["SITES"], floorplan_path)
     scale = int(placed["units"])
     prefix = settings["spare_prefix"]
-    bank = re.search(r"^\s*-\s+(\S*u_sram_a\S*)\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", placed_text, re.M)
+    bank = re.search(r"^\s*-\s+(\S*u_sram_a\.u_macro)\s+\S+\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", placed_text, re.M)
     inside_x = int(bank.group(2)) + 50 * scale
     inside_y = int(bank.group(3)) + 50 * scale
     first_row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", floorplan_text, re.M)
@@ -808,6 +974,29 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     other_net = next(net for net in placed["nets"] if not net.startswith(prefix) and net != clock_net)
     spare_lines = r"^\s*-\s+%s\S+\s+[^;]*;\n" % re.escape(prefix)
 
+    # Banks of the last row and the last column, and the capture flop
+    # nearest its pins
+    bank_master = settings["bank_master"]
+    bank_names = {}
+    for name, component in placed["components"].items():
+        match = BANK_NAME.search(name)
+        if component["master"] == bank_master and match:
+            bank_names[(match.group(2), int(match.group(1)))] = name
+    rows = [entry.split() for entry in re.findall(r"\{([^{}]*)\}", settings["bank_rows"])]
+    columns = len(settings["bank_column_gaps"].split())
+    last_row = [bank_names[(rows[-1][0], int(rows[-1][1]) + column)] for column in range(columns)]
+    last_column = [bank_names[(row_set, int(first) + columns - 1)] for row_set, first, _ in rows]
+    measured = capture_distances(placed, masters[bank_master],
+                                 {key: placed["components"][name] for key, name in bank_names.items()}, masters, [])
+    if not measured:
+        raise RuntimeError("self-test: %s holds no capture flop" % placed_path)
+    _, capture, (_, capture_y), capture_pins = min(measured)
+    capture_step = (60 if capture_y >= capture_pins[0][1] else -60) * scale
+    x0, _, x1, _ = core_box(floorplan)
+    extra_row = "ROW ROW_WIDE %s %d %d N DO 1 BY 1 STEP %d 0 ;\n" \
+        % (floorplan["rows"][0][0], round((x1 + 0.05 * (x1 - x0)) * scale), round(floorplan["rows"][0][2] * scale),
+           scale)
+
     def on_net(instance, pin, net):
         return lambda text: connect(alter(text, terminal(instance, pin), ""), instance, pin, net)
 
@@ -817,6 +1006,13 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
     cases = [
         ("orientation", "bank A0 turned", "placed",
          pattern(r"(u_sram_a\.u_macro \S+ \+ (?:FIXED|PLACED|COVER) \(\s*-?\d+\s+-?\d+\s*\)) N", r"\1 FS")),
+        ("rotation", "bank A0 turned to R90", "placed",
+         pattern(r"(u_sram_a\.u_macro \S+ \+ (?:FIXED|PLACED|COVER) \(\s*-?\d+\s+-?\d+\s*\)) N", r"\1 W")),
+        ("banks", "bank B7 deleted", "placed",
+         in_section("COMPONENTS", pattern(r"^\s*-\s+%s\s[^;]*;\n" % re.escape(bank_names[("b", 7)]), ""))),
+        ("rows", "last bank row 20 um south", "placed", move_components(last_row, 0, -20 * scale)),
+        ("rows", "last bank column 20 um east", "placed", move_components(last_column, 20 * scale, 0)),
+        ("captures", "capture flop 60 um from its pins", "placed", move_components([capture], 0, capture_step)),
         ("keepouts", "cell inside a bank", "placed",
          pattern(r"^(\s*-\s+(?!\S*u_macro)\S+\s+sg13g2_\S+\s+\+\s+PLACED\s+)\(\s*-?\d+\s+-?\d+\s*\)",
                  r"\g<1>( %d %d )" % (inside_x, inside_y))),
@@ -831,6 +1027,7 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
                  r"\g<1>%d\g<3>%d" % (int(first_row.group(1)), int(first_row.group(2)) - 400 * scale))),
         ("utilization", "core just above the ceiling", "floorplan",
          lambda text: drop_rows(text, floorplan, settings, masters, scale)),
+        ("aspect", "core 5% wider", "floorplan", pattern(r"^(ROW\s[^;]*;\n)", lambda match: match.group(1) + extra_row)),
         ("spare_count", "spare gate deleted", "placed",
          in_section("COMPONENTS", pattern(r"^\s*-\s+%s\s[^;]*;\n" % re.escape(gate), ""))),
         ("spare_count", "every spare group deleted", "placed",
@@ -860,13 +1057,15 @@ def self_test(floorplan_path, placed_path, settings, masters, layers, reference=
         cases.append(("spare_gate", "spare gate clock on the root net", "placed",
                       in_section("NETS", on_net(clock_gate, clock_gate_pin, clock_net))))
 
+    # A rule that already fails on the undamaged layout must fail anew
+    clean = run_checks(floorplan, placed, settings, masters, layers, reference)
     missed = 0
     for rule, label, which, damage in cases:
         bad_placed = parse_def(damage(placed_text), masters["SITES"], placed_path) if which == "placed" else placed
         bad_floorplan = parse_def(damage(floorplan_text), masters["SITES"], floorplan_path) \
             if which == "floorplan" else floorplan
         failures = run_checks(bad_floorplan, bad_placed, settings, masters, layers, reference)
-        caught = any(failure[0] == rule for failure in failures)
+        caught = any(failure[0] == rule and failure not in clean for failure in failures)
         print("self-test %-14s %-30s %s" % (rule, label, "caught" if caught else "MISSED"))
         missed += not caught
     return missed
