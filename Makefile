@@ -485,11 +485,11 @@ CHECK_PERIOD ?= 8.333
 endif
 
 SIGNOFF_CHECKS := check-scan-shift check-reset-state check-idle-power check-delay-power check-clock-tree \
-	check-utilization floorplan-check
+	check-utilization floorplan-check check-bank-power
 
 # The checks of the 135 MHz grade, on the base layout and its own sign-off run
 GRADE_SIGNOFF_DIR  := $(BUILD)/signoff/$(TOP)_135
-GRADE_CHECKS       := check-idle-power check-grade-power check-grade-delay-power check-clock-tree
+GRADE_CHECKS       := check-idle-power check-grade-power check-grade-delay-power check-clock-tree check-bank-power
 GRADE_CHECK_FILES  := CHECK_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CHECK_SIGNOFF=$(GRADE_SIGNOFF_DIR) \
 	CHECK_PERIOD=$(GRADE_PERIOD) CHECKS_DIR=$(CHECKS_DIR)/grade_135
 
@@ -517,10 +517,9 @@ LEVELS := $(TOP) $(TOP)_eco $(TOP)_135
 ifeq ($(VARIANT),wide)
 
 # The derivative is one level with its own layout, checks and proofs
-WIDE_CHECKS := $(SIGNOFF_CHECKS) check-bank-power feed-points-check check-views views-power equiv-synth equiv-final \
-	formal-wide
+WIDE_CHECKS := $(SIGNOFF_CHECKS) feed-points-check check-views views-power equiv-synth equiv-final formal-wide
 
-.PHONY: signoff-level signoff-checks check-bank-power
+.PHONY: signoff-level signoff-checks
 
 signoff: signoff-level
 	$(MAKE) --no-print-directory signoff-checks
@@ -535,10 +534,6 @@ signoff-checks:
 	$(MAKE) -k $(WIDE_CHECKS) CHECK_PLACED=$(FINAL_DEF) CHECK_REFERENCE=$(PLACED_DEF) || status=1; \
 	test "$$(cat $(CHECKS_DIR)/$(LEVEL).status)" = 0 || status=1; \
 	exit $$status
-
-check-bank-power: $(CHECK_NETLIST)
-	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $<
-	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $< --self-test --work $(CHECKS_DIR)/bank_power
 
 else
 
@@ -648,6 +643,14 @@ check-clock-tree: $(CHECK_DEF)
 		$(call layout,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log)
 	CHECK_DEF=$< CHECK_SPEF='$(CHECK_SPEF)' CHECK_SELF_TEST=1 \
 		$(call layout,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree_self_test.log)
+
+# Sign-off's bank power beside the workload's counted accesses times the
+# macro's Liberty energies. The self-test goes first, so that it runs while
+# the figures disagree.
+.PHONY: check-bank-power
+check-bank-power: $(CHECK_NETLIST)
+	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $< --self-test --work $(CHECKS_DIR)/bank_power
+	python3 checks/bank_power.py --signoff $(CHECK_SIGNOFF) --netlist $<
 
 check-utilization: $(CHECK_DEF)
 	python3 checks/utilization.py --floorplan $(CHECK_FLOORPLAN) --final $<

@@ -23,20 +23,21 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------------------
-# Fence
+# Fences
 # ----------------------------------------------------------------------------
-# The read rotator takes the capture bits of every channel and settled in
-# the middle channel with the FFT behind it. Global placement therefore holds
-# the write and bank logic in the west column and the channels, which keeps
-# every other cell out of them.
+# Global placement holds each fence's units in its area, and keeps every
+# other cell out of it. A channel fence takes the west column and the
+# channels, an east fence a strip of the east column beside the banks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set fence_region NULL
-if {[llength $place_fence_units] > 0} {
+set fence_groups {}
+if {[llength $place_fences] > 0} {
     set core [$block getCoreArea]
+    set halo [expr {round($macro_halo * $dbu)}]
     set banks_west [$core xMax]
     set banks_east [$core xMin]
     set banks_south [$core yMax]
+    set banks_north [$core yMin]
     set rows {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $bank_master} {
@@ -44,24 +45,35 @@ if {[llength $place_fence_units] > 0} {
             set banks_west [expr {min($banks_west, [$box xMin])}]
             set banks_east [expr {max($banks_east, [$box xMax])}]
             set banks_south [expr {min($banks_south, [$box yMin])}]
+            set banks_north [expr {max($banks_north, [$box yMax])}]
             dict set rows [$box yMin] [list [$inst getOrient] [$box yMax]]
         }
     }
-    set fence_region [odb::dbRegion_create $block fence]
-    odb::dbBox_create $fence_region [$core xMin] $banks_south $banks_west [$core yMax]
-    # Each channel lies between a row facing south and the row below it
-    set upper {}
-    foreach y [lsort -integer -decreasing [dict keys $rows]] {
-        lassign [dict get $rows $y] orient top
-        if {$orient eq "MX" && $upper ne ""} {
-            odb::dbBox_create $fence_region $banks_west $top $banks_east $upper
+}
+foreach fence $place_fences {
+    lassign $fence name area units
+    set region [odb::dbRegion_create $block $name]
+    if {$area eq "channels"} {
+        odb::dbBox_create $region [$core xMin] $banks_south $banks_west [$core yMax]
+        # Each channel lies between a row facing south and the row below it
+        set upper {}
+        foreach y [lsort -integer -decreasing [dict keys $rows]] {
+            lassign [dict get $rows $y] orient top
+            if {$orient eq "MX" && $upper ne ""} {
+                odb::dbBox_create $region $banks_west $top $banks_east $upper
+            }
+            set upper [expr {$orient eq "R0" ? $y : ""}]
         }
-        set upper [expr {$orient eq "R0" ? $y : ""}]
+    } else {
+        set west [expr {$banks_east + $halo}]
+        odb::dbBox_create $region $west $banks_south \
+            [expr {$west + round($place_east_width * $dbu)}] $banks_north
     }
-    set fence_group [odb::dbGroup_create $fence_region fence]
+    set group [odb::dbGroup_create $region $name]
+    lappend fence_groups $group $region
     set members [dict create]
     foreach inst [$block getInsts] {
-        foreach pattern $place_fence_units {
+        foreach pattern $units {
             if {[string match $pattern [$inst getName]]} {
                 dict set members $inst 1
                 break
@@ -73,7 +85,8 @@ if {[llength $place_fence_units] > 0} {
     for {set round 0} {$round < $place_fence_rounds} {incr round} {
         set joined {}
         foreach inst [$block getInsts] {
-            if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            if {[dict exists $members $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]
+                || [$inst getGroup] ne "NULL"} {
                 continue
             }
             set loads 0
@@ -100,10 +113,9 @@ if {[llength $place_fence_units] > 0} {
         }
     }
     dict for {inst flag} $members {
-        $fence_group addInst $inst
+        $group addInst $inst
     }
-    set fenced [dict size $members]
-    puts "place: $fenced cells fenced in the west column and [expr {[llength [$fence_region getBoundaries]] - 1}] channels"
+    puts "place: [dict size $members] cells fenced in $name, [llength [$region getBoundaries]] boxes"
 }
 
 # ----------------------------------------------------------------------------
@@ -127,9 +139,9 @@ global_placement -timing_driven -skip_initial_place -density $place_density \
     -random_seed $place_seed
 
 # Repair may now place buffers anywhere
-if {$fence_region ne "NULL"} {
-    odb::dbGroup_destroy $fence_group
-    odb::dbRegion_destroy $fence_region
+foreach {group region} $fence_groups {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------
@@ -137,7 +149,9 @@ if {$fence_region ne "NULL"} {
 # ----------------------------------------------------------------------------
 # Every load of a bank output is put just outside the halo at its pin and then
 # legalized, because the read leaves under a nanosecond for that wire. Loads
-# behind a buffer from the timing-driven placement follow it.
+# behind a buffer from the timing-driven placement follow it, and so do those
+# behind up to capture_select_levels of other logic, such as the selects of
+# the wide banks' capture registers.
 set halo [expr {round($macro_halo * $dbu)}]
 set anchored 0
 foreach bank [$block getInsts] {
@@ -151,9 +165,12 @@ foreach bank [$block getInsts] {
             continue
         }
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set nets [list $net]
+        set nets [list $net 0]
         while {[llength $nets] > 0} {
-            set nets [lassign $nets net]
+            set nets [lassign $nets net level]
+            if {$net eq "NULL"} {
+                continue
+            }
             foreach load [$net getITerms] {
                 set inst [$load getInst]
                 if {$inst eq $bank || [$inst isFixed] || ![$load isInputSignal]} {
@@ -168,7 +185,9 @@ foreach bank [$block getInsts] {
                 $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
                 incr anchored
                 if {[string match sg13g2_buf_* [$master getName]]} {
-                    lappend nets [scan_output_net $inst]
+                    lappend nets [scan_output_net $inst] $level
+                } elseif {![$master isSequential] && $level < $capture_select_levels} {
+                    lappend nets [scan_output_net $inst] [expr {$level + 1}]
                 }
             }
         }

@@ -131,10 +131,13 @@ set scan_enable_fanout    8
 # buffers took 16.5 and 6.7 mW of the workload's power (run power_3)
 set place_density         0.65
 set place_seed            1
-# Units held to the west column and the bank channels during global
-# placement, by instance name
-set place_fence_units     {}
+# Fences of global placement: name, area (channels, or east for a strip of
+# the east column beside the banks) and units by instance name
+set place_fences          {}
 set place_fence_rounds    3
+set place_east_width      150.0
+# Logic levels between a bank output and its capture register
+set capture_select_levels 0
 
 # ----------------------------------------------------------------------------
 # Spare cells

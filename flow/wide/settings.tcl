@@ -42,15 +42,30 @@ set bank_row_gaps     [list $channel_height $tier_spacing $channel_height $tier_
                            $channel_height $tier_spacing $channel_height 0]
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Only the write, read request and bank logic stands in the channels, where
+# the read rotator and the FFT had overflowed the middle channel. The read
+# rotator stands in the east column beside the channels' ends (run wide_1).
+set place_fences {
+    {channels channels {u_spectra_writer* u_write_rotator* u_frame_reader* gen_bank*}}
+    {reader   east     {u_read_rotator*}}
+}
+# Each capture register stands behind a select of two DOUT bits, which
+# synthesis builds of two cells
+set capture_select_levels 2
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The 256x64 read leaves time for a balanced tree
 set bank_clock_offset 0.0
 
 # ----------------------------------------------------------------------------
-# Placement
+# Timing repair
 # ----------------------------------------------------------------------------
-# Only the write and bank logic stands in the channels, so that the read
-# rotator and the FFT leave the middle channel, which they overflowed (run
-# wide_1)
-set place_fence_units {u_spectra_writer* u_write_rotator* gen_bank*}
+# Sign-off read the write path from the west column to the far channels
+# 0.64 ns slower than the layout's own extraction, and slews on the long
+# channel nets up to 1.87 ns where the layout saw them repaired (run wide_1)
+set setup_margin          0.3
+set slew_margin           30
