@@ -347,11 +347,14 @@ formal:
 	formal/run.sh
 
 # The derivative's corner-turn against the same memory, and its broken copies
+WIDE_FORMAL_WORK    := $(abspath build/wide)/formal
+WIDE_FORMAL_MUTANTS := write_rotation read_rotation parity read_enable read_set capture_enable
+
 .PHONY: formal-wide
 formal-wide:
-	FORMAL_WORK=$(abspath $(BUILD))/formal formal/wide/run.sh
+	FORMAL_WORK=$(WIDE_FORMAL_WORK) formal/wide/run.sh
 	for mutant in $(WIDE_FORMAL_MUTANTS); do \
-		FORMAL_WORK=$(abspath $(BUILD))/formal_$$mutant formal/wide/run.sh --mutate $$mutant || exit 1; \
+		FORMAL_WORK=$(WIDE_FORMAL_WORK)_$$mutant formal/wide/run.sh --mutate $$mutant || exit 1; \
 	done
 
 # Units changed for power against release 2.0's start, and a faulty copy of each
