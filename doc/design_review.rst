@@ -371,6 +371,81 @@ module's thermal budget worked through at 7.407 ns. S1 to S5 come from that revi
        tree replaces: the clock stage removes it and makes the lead in the tree.
      - The placement and clock tree reports of setup slack by unit pair (runs grade_1 and grade_2).
 
+1.5 Release 4.0
+~~~~~~~~~~~~~~~
+
+The wide-bank derivative of release 4.0 (specification section 17) was reviewed against the requirements, the plan's
+section on the derivative, the kit's views of both macros and the base's corner-turn RTL. Cases were worked through
+in ordinary operation, at drops, resets and scan, and against the timing, power, hold, outline and channel budgets.
+W1 to W6 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A toggle on A_DIN costs 0.1667 pJ on the 256x64 against 0.0823 pJ on the 512x32. With the base's data
+       register loading on every beat and shared by both sets, 1,024 pins toggle at 0.5 a clock, 11.5 mW at 135 MHz
+       against 2.8 mW in the base, which puts the full load at 127 to 129 mW, over the 123.0 mW budget.
+     - serious
+     - A bank index's data register loads only on its own writes, and AND gates hold the other set's A_DIN at zero,
+       so 512 pins toggle at 0.25 a clock (2.9 mW). Address registers load only for an access. Sign-off's bank
+       power is checked against the counted accesses priced with the macro's Liberty energies.
+     - ``check-bank-power`` in ``make signoff``, and sign-off's ``power_mw`` goal at level ``linlithgow_bf_wide``.
+       The check counts the reads, writes and pin toggles that the rules give, and finds sign-off's bank figure low
+       on every layout. Priced on counted accesses the derivative's full load misses 123.0 mW, while ``power_mw``
+       meets it (run wide_1, specification section 17.3).
+   * - W2
+     - With bin 2k in the low half of a word and bin 2k+1 in the high half, A_DOUT[i] and A_DOUT[i+32] lie at
+       x = 10.62 + 11.24i and 425.16 + 11.24i um. No capture register can then be within 50 um of both its pins,
+       and each bank adds 32 wires of 207 to 415 um to its channel.
+     - moderate
+     - The bits of a pair are interleaved, bit i of bin 2k on word bit 2i and of bin 2k+1 on word bit 2i+1, 11.24 um
+       apart, by wiring in the write rotator. Each capture register and its select are placed at the two pins.
+     - The capture register rule of ``make floorplan-check``, which holds every capture register within 50 um of
+       the farther of its two DOUT pins and has a self-test case of a register moved 60 um away. Run wide_1
+       (specification section 17.6).
+   * - W3
+     - The base top passes 32 write bits to each bank pair and only the pixel to the write rotator, so the
+       derivative needs another top file defining ``linlithgow_bf``. The shared sign-off settings name only the
+       512x32 macro, and the feed points are taken from the base's layout, so editing either changes release
+       3.0's levels.
+     - moderate
+     - The derivative has its own top file, source list (``design_wide.json``), build folder (``build/wide``),
+       macro entry (``signoff/wide_macro.toml``) and feed points (``signoff/feed_points_wide.toml``). Release
+       3.0's levels read none of them, and their layout scripts gained only settings that leave them unchanged.
+     - ``make gds-compare`` against a build of release 3.0 (commit eb949a5): the base's and the stepping's GDS of
+       release 4.0 are identical to release 3.0's apart from dates (run signoff_16).
+   * - W4
+     - Bin 2k+1 is read with bin 2k at edge T+2+b and loaded into the output register at T+25+b, 23 cycles after
+       its bank read, where 22 were planned.
+     - minor
+     - Even bins take 22 cycles from their bank read and odd bins 23, within 24. Every bin is captured at the
+       base's edge, so the ports are unchanged.
+     - The locked bench at level ``linlithgow_bf_wide`` at 7.407 ns, whose records must leave at release 3.0's
+       edges, and the specification's latency section (section 17.2).
+   * - W5
+     - Turned to R90, the banks' Metal4 straps run east to west beside the Metal5 stripes, which no longer cross
+       them, and the Metal2 pins stand on a side edge against Metal2's direction.
+     - minor
+     - The banks stay in R0 and MX.
+     - The orientation rule of ``make floorplan-check``, which fails a bank row planned in any other orientation
+       and a placed bank that differs from its plan, with a self-test case of a turned bank.
+   * - W6
+     - A_DIN hold at a clock slew of 0.2 ns is 1.09 ns at the slow corner and 0.43 ns at the fast one (base 0.94
+       and 0.37 ns), so about 2,400 delay cells (38,000 um^2, 4.8% of the cell area) stand at the bank inputs
+       against the base's 1,360.
+     - minor
+     - The figures are stated in the specification, and the cells are added after placement, outside the
+       floorplan's 53%.
+     - The hold-cell area of the derivative's sign-off run, in its run record and in the specification's figures
+       of the derivative (section 17.6).
+
 -------------------------
 2 Checked without a fault
 -------------------------
@@ -393,3 +468,9 @@ spare flop's drive for the data nets, 18 of 106 flops, and the layers that a fix
 The review of release 2.1 recomputed the glitch figures (122.08 + 73.80 - 58.27 = 137.6 mW, of which the aim of
 130.0 mW removes 49%), the clock pin cost of a flop that loads every cycle (3.72 uW at 120 MHz) and the latency of
 22 cycles, and found them sound.
+
+The review of release 4.0 recomputed the address mapping (one to one, four distinct banks a beat, eight a pair
+read) and the hand-off with frames back to back, where bin 511 is captured at the edge of the next frame's first
+write into its set and A_DOUT holds. It also recomputed the bank read slack (1.25 ns), the access energies (78.33
+and 56.54 pJ a bin), the outline (2,439 um of width needed in 2,460) and the channel wire counts (about 220 wires
+against 570 tracks), and found them sound.

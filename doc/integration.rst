@@ -18,6 +18,9 @@ section 11.1, and the core of the routed runs is given in section 13.2 of that d
 hand-off gives the final size. The base revision and the automotive stepping share the outline, the pins and the
 clock tree, and the stepping differs only by a timing ECO.
 
+The wide-bank derivative of release 4.0 is a separate block with the same ports and function, on sixteen 256x64
+macros, and section 11 gives its own outline, clock and views.
+
 ------
 2 Pins
 ------
@@ -224,7 +227,7 @@ The base revision ships to the industrial customer and the automotive stepping i
 Both share the outline, the pins and the clock tree, so the chip's floorplan and routing are the same for either.
 Each folder contains the files below. A third folder, ``base_135``, holds the base's views at the 135 MHz grade:
 the same GDS, LEF, netlist and SPEF, with the constraints, Liberty views and reports written at 7.407 ns, and the
-power report of that grade's sign-off run at full load.
+power report of that grade's sign-off run at full load. The derivative's views are given in section 11.3.
 
 =======================================  ====  ========  ===================================================
 File                                     Base  Stepping  Use in the chip
@@ -324,9 +327,9 @@ them, all unused, each with its clock gate on the built clock tree. The chains h
 sums are cleared by that reset only.
 
 A release is named by its commit. It is rebuilt and judged from a clean checkout of that commit in a folder of its
-own, beside the lock, by ``make -j3 signoff THREADS=8 SIGNOFF_JOBS=5`` (from release 3.0, which judges three
-levels; ``-j2`` with ``SIGNOFF_JOBS=7`` before), and its hand-off views are built by ``make views`` in the same
-checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
+own, beside the lock, by ``make -j4 signoff THREADS=8 SIGNOFF_JOBS=4`` (from release 4.0, which judges four
+levels; ``-j3`` with ``SIGNOFF_JOBS=5`` for release 3.0, ``-j2`` with ``SIGNOFF_JOBS=7`` before), and its hand-off
+views are built by ``make views`` and ``make wide-views`` in the same checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
 after a release's commit change only records and documents. The lock of release 2.0 holds the bench and cases of
 release 1.2's patch, so a release before 2.0 that is rebuilt beside it fails the lock check on those files. In a
 checkout of d50e2b4, ``signoff lock`` reports ``tb/linlithgow_bf_tb.sv``, ``tests/cases/README.rst`` and the two
@@ -337,3 +340,71 @@ record check compares with them.
 
 The block's sign-off figures are given in the Linlithgow-BF Beamformer Specification, section 13.2, and what its
 checks leave out in section 13.6 of that document.
+
+------------------------
+11 Wide-bank derivative
+------------------------
+
+11.1 Block and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The wide-bank derivative of release 4.0 has the ports, pin order, registers and function of ``linlithgow_bf``, with
+sixteen ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros in its corner-turn buffer (Linlithgow-BF Beamformer
+Specification, section 17). It is signed off as level ``linlithgow_bf_wide`` and built from the same checkout by
+``make VARIANT=wide`` or ``make wide-TARGET``, in ``build/wide``. Both blocks carry the module name
+``linlithgow_bf``, so a chip takes one or the other.
+
+Its ``clk_core`` runs at 135 MHz (7.407 ns) from the pixel ADC clock, with frames back to back at one beat per
+clock, so a frame takes 512 cycles (3.79 us). ``clk_cfg``, scan shift, the port budgets in ns and the register
+port's 20 ns of ``clk_cfg`` are those of section 3, and the crossing and reset bounds are 7.0 ns. The clock tree is
+balanced over every sink, the bank clock pins included, with no bank clock lead. Resets, start-up, the register
+port and scan follow sections 4 to 6. The scan chains are stitched by location in the derivative's own layout, and
+its netlist gives their order and length. Its spare-cell groups are placed by the rules of section 9 in its own
+layout. The derivative has no automotive stepping.
+
+11.2 Outline and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is 2,472.00 x 1,765.26 um inside the margins of section 1, and the die 2,492.16 x 1,787.94 um, as derived
+in the Linlithgow-BF Beamformer Specification, section 17.4. The LEF view gives the final size. The banks stand in
+eight rows of two across the north of the core, and the east column and the south strip hold the datapath. The pins
+keep the sides and the order of section 2. The spectra pins lie on the west edge beside the bank rows, the
+detection pins on the east edge south of the banks, and the clocks, resets, register port and test pins on the
+south edge under the east column. The block grid has the layers of section 7.1, and sign-off assumes the chip grid
+of section 7.2 with feed points taken from the derivative's own layout (``signoff/feed_points_wide.toml``).
+
+11.3 Hand-off views
+~~~~~~~~~~~~~~~~~~~
+
+``make wide-views`` (or ``make VARIANT=wide views``) builds the views into ``build/wide/views/wide`` from the
+derivative's routed layout, with the constraints and Liberty views written at 7.407 ns, and ``make wide-views-power``
+copies the power report of the level's sign-off run. The files carry the names of the base's views, because the
+module name is the same, so the two sets must be kept apart. The folder contains the files below.
+
+=======================================  =====================================================================
+File                                     Use in the chip
+=======================================  =====================================================================
+``linlithgow_bf.gds``                    merged into the chip's GDS, SRAM layouts included
+``linlithgow_bf.lef``                    placement and routing, the block as one macro
+``linlithgow_bf_slow_1p08V_125C.lib``    setup timing of the chip around the block
+``linlithgow_bf_fast_1p32V_m40C.lib``    hold timing of the chip around the block
+``linlithgow_bf.v``                      flat timing, equivalence and LVS of the chip
+``linlithgow_bf_CORNER.spef``            flat timing with the netlist, one file per corner
+``linlithgow_bf_func.sdc``, ``_shift``   the block's own modes in flat timing, ``clk_core`` at 7.407 ns
+``reports/timing_MODE_CORNER.rpt``       worst setup and hold path of each group, transitions
+``reports/power.rpt``                    workload power at full load from the level's sign-off run
+=======================================  =====================================================================
+
+The views are written and checked as section 8 describes for the base.
+
+11.4 Power
+~~~~~~~~~~
+
+The level's goal judges sign-off's workload power at full load (``power_mw``, in the power report) against the
+module's thermal budget of 123.0 mW, and on the released layout that figure meets it. The SRAM macros' share of
+the report is low, because sign-off weighs the banks' access states as independent pin duties instead of the
+accesses that the block makes. Priced on the workload's counted bank reads, writes and data pin toggles with the
+macro's Liberty energies, the full load of the same layout is about 141 mW, over the budget (Linlithgow-BF
+Beamformer Specification, section 17.3). On that pricing the derivative does not fit the thermal budget with frames
+back to back at 135 MHz, so the chip's supply and thermal plan should allow for the counted figure. Both figures of
+the final layout are given in section 17.6 of the specification.

@@ -302,3 +302,18 @@ Core reset at or after step 3 of an access                           the access 
 Register port reset during an access                                 a write is performed whole or not at all, and which is free (section 6.2), a read changes nothing
 Both resets together                                                 both domains start clean, and the order of their release is free
 ===================================================================  =========================================================================================================
+
+----------------------
+8 Wide-bank derivative
+----------------------
+
+The wide-bank derivative of release 4.0 (Linlithgow-BF Beamformer Specification, section 17) has the ports of
+section 1 in the same order, the parameter ``INTERPOLATORS`` and the registers of section 4, and every rule of this
+document applies to it unchanged. It is timed for ``clk_core`` at 135 MHz (7.407 ns) with frames back to back, and
+its port budgets are those of the base (Linlithgow-BF Beamformer Specification, section 13.1). Records, their order
+and the edges at which they leave are those of section 3, so a frame's readout takes 512 cycles and the first record
+of bin b is loaded into the output register at edge T+25+b.
+
+Inside the block a bank word holds two bins. An odd bin b is read from its bank with bin b-1 at edge T+2+b, so its
+record reaches the output register 23 cycles after that read, where an even bin takes 22 from its read at edge
+T+3+b. The ports do not show the difference.

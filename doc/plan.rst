@@ -29,6 +29,10 @@ range bin gives at most one record, and the other peaks of the bin are dropped a
 Two revisions are delivered. The base revision ships to the industrial customer. The automotive stepping is a
 timing-only ECO on the routed base database with a higher hold margin and a tighter transition limit (section 13.1).
 
+Release 4.0 adds a derivative of the block whose corner-turn buffer holds sixteen
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros. It has the same ports and function and is timed at 135 MHz with frames
+back to back, as the separate level ``linlithgow_bf_wide`` (section 17).
+
 -------
 2 Ports
 -------
@@ -725,16 +729,20 @@ Utilization at the floorplan and after routing   53.8% and 57.3%                
 13.3 Checks
 ~~~~~~~~~~~
 
-CI runs ``make ci`` on every landing. It runs the sign-off command's lock and design checks of both configurations
-and its bench, coverage and mutant checks on the RTL, then synthesis, the floorplan and placement, the floorplan
-check with its self-test, the equivalence of the placed netlist with the RTL, and the sign-off command's early checks
-of both configurations on the placed DEF.
+CI runs ``make ci`` on every landing. For the base it runs the sign-off command's lock and design checks of the
+three base levels, its bench, coverage and mutant checks on the RTL and its bench at 7.407 ns, then synthesis, the
+floorplan and placement, the floorplan check with its self-test, the equivalence of the placed netlist with the RTL,
+and the sign-off command's early checks of the three levels on the placed DEF. The same steps then run for the
+wide-bank derivative (section 17.5). These are the lock, design, bench and mutant checks of level
+``linlithgow_bf_wide`` on its RTL, its synthesis and placement, the floorplan check, the proof of its placed netlist
+and its early check.
 
-``make signoff`` rebuilds the base layout from a clean checkout to GDS, runs the stepping's ECO on it and judges
-three levels with the sign-off command: both revisions at 120 MHz and the base at 135 MHz. Whatever the verdicts, it then runs the project's own checks in the table
-below and fails when any of them fails. The checks on a layout run on both revisions, each with a self-test case
-that must fail it. The layout's results depend on its thread count, so the sign-off runs are made with
-``THREADS=8``.
+``make signoff`` rebuilds the base and the derivative from a clean checkout to GDS, runs the stepping's ECO on the
+base and judges four levels with the sign-off command. These are both revisions at 120 MHz, the base at 135 MHz and
+the derivative at 135 MHz. Whatever the verdicts, it then runs the project's own checks in the table below and
+fails when any of them fails. The checks on a layout run on each layout and the bank power check on every level,
+each with a self-test case that must fail it. The layout's results depend on its thread count, so the sign-off runs
+are made with ``THREADS=8``.
 
 ==============  ================================  ================================================================
 Check           Make target                       What it judges
@@ -751,6 +759,10 @@ Utilization     ``check-utilization``             utilization of the floorplan, 
                                                   and of the routed layout
 Power with      ``check-delay-power``             sign-off's workload power plus the glitch power of the timed
 delays                                            breakdown, against the aim of 130.0 mW (section 16.6)
+Bank power      ``check-bank-power``              sign-off's bank power against the workload's counted reads,
+                                                  writes and A_DIN toggles priced with the macro's Liberty
+                                                  energies, within 2% on each bank and in total, and
+                                                  ``power_mw`` with the counted figure (section 17.3)
 Floorplan       ``floorplan-check``               the floorplan and spare-cell rules that CI holds on the placed
                                                   design
 ECO budget      ``check-eco-budget``              the stepping's kept cells, spare cells, cells touched and
@@ -761,7 +773,10 @@ Netlist proofs  ``equiv-synth`` and the others    the routed netlists against th
 Release proofs  ``equiv-release-start``,          release 2.0 against its start and release 2.1 against
                 ``equiv-release-previous`` and    release 2.0.1, with the group proofs and the broken copies
                 the others of section 13.5        (section 13.5)
-Hand-off views  ``views-power``, ``check-views``  the views of both revisions, read back into the timer
+Corner-turn,    ``formal-wide``                   the derivative's corner-turn buffer against a plain memory,
+derivative                                        with its broken copies (section 17.5)
+Hand-off views  ``views-power``, ``check-views``  the views of every revision and of the derivative, read back
+                                                  into the timer
 ==============  ================================  ================================================================
 
 13.4 Netlist proofs
@@ -929,6 +944,8 @@ exists, what covers it instead.
    * - Power
      - Sign-off's figures leave glitches out. With delays the workload draws about 137.6 mW on the base, so the aim
        of 123.0 mW is missed by about 14 mW (run power_4, section 16.5). The stepping was not simulated with delays.
+       Sign-off's bank power is also low, by 18.7% on release 3.0's base, because it weighs the bank clock's access
+       states as independent pin duties (section 17.3).
    * - ECO transition repair
      - The repair reads slews with the flow's own extraction, about 14% lower than sign-off's, so its target lies
        25% below 0.9 ns (section 14.2) and sign-off judges the result. The flow's extraction, and so the layout's
@@ -1234,3 +1251,295 @@ base's power at 120 MHz plus the idle share: on release 3.0's base, 138.14 mW x 
 (run grade_2). Both aims are missed and listed in signoff/pending; the zero-delay aim asks about 122.1 mW of the
 base at 120 MHz. The bank clock lead, when the tree builder made it as skew, cost 1.1 mW of clock power, and is
 therefore built after a balanced tree (section 3.4).
+
+-------------------------
+17 Wide-bank derivative
+-------------------------
+
+The wide-bank derivative is the block of release 3.0 with its corner-turn buffer built on sixteen
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros. A 64-bit word holds two range bins of one pixel, so a bank is read at
+most every second clock and written at most every second beat, and a bin written and read costs 28% less bank
+energy than on the 512x32. The macro's clock-to-output is about 1.2 ns shorter, so the bank read meets 135 MHz with a
+balanced clock tree. The derivative is timed with ``clk_core`` at 7.407 ns and frames back to back, and it is signed
+off as level ``linlithgow_bf_wide``.
+
+The top module keeps the name ``linlithgow_bf``, the ports and the parameter ``INTERPOLATORS``, and the function is
+release 3.0's, cycle for cycle at every port. Five files take the place of the base's: the top, the bank wrapper
+``sram_256x64``, the bank pair ``wide_bank_pair``, the write rotator ``wide_write_rotator`` and the frame reader
+``wide_frame_reader``. The frame writer, the read rotator and every unit after it, the register port and the other
+wrappers are the base's files. The design description ``design_wide.json`` lists the derivative's sources, and
+each level reads only its own list. Release 3.0's levels (``linlithgow_bf``, ``linlithgow_bf_eco`` and
+``linlithgow_bf_135``) therefore read no file of the derivative and are built from unchanged RTL. Their layout
+scripts gained only settings that leave them as they were: lists of bank column and row gaps, placement fences, a
+capture select depth of 0 and a bank clock lead made only where an offset is planned. The base's placed and routed
+DEF and its netlist stayed byte-identical to release 3.0's.
+
+17.1 Banks and mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two macros compare as follows, from the kit's LEF and Liberty views, with energies at the typical corner. In
+both, an enabled clock without an access and a deselected clock cost no energy.
+
+================================  ================================  ================================
+Figure                            512x32 (base)                     256x64 (derivative)
+================================  ================================  ================================
+Size                              416.64 x 191.34 um                784.48 x 118.78 um
+Signal pins, on one long edge     188                               346
+Clock to output, slow corner      6.38 to 6.52 ns                   5.15 to 5.29 ns
+Write energy                      42.3165 pJ a clock                63.4365 pJ a clock
+Read energy                       36.0099 pJ a clock                49.6340 pJ a clock
+A_DIN energy                      0.0823 pJ a toggle                0.1667 pJ a toggle
+Bin written and read              78.33 pJ                          56.54 pJ
+Sixteen banks                     1,275,518 um^2                    1,490,889 um^2
+================================  ================================  ================================
+
+Bins 2k and 2k+1 of one pixel form pair k and share a word. Their bits are interleaved, with bit i of bin 2k on word
+bit 2i and bit i of bin 2k+1 on word bit 2i+1. The macro's A_DOUT[j] lies at x = 10.62 + 11.24j um along its pin
+edge, so the two bits that one capture register selects between are 11.24 um apart, where a low and a high half
+would put them 414.54 um apart. The interleave is wiring in the write rotator.
+
+Pair k of pixel p is stored in bank (p + k) mod 8 of the set at address 32p + floor(k/8). A write beat of pixel p
+and bin group g holds pairs 4g to 4g+3, and pair 4g+m goes to bank (p + 4g + m) mod 8 for m = 0 to 3, all four at
+address 32p + floor(g/2). The write rotator marks the four banks with ``bank_write``. A read of pair k takes pixel p
+from bank (p + k) mod 8, so all eight banks of the set are read at once, bank j at address
+32((j - k) mod 8) + floor(k/8). Each bank is thus touched at most once a beat and once every two read cycles.
+
+17.2 Read timing and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper ``sram_256x64`` drives A_REN with enable AND NOT write, so A_REN is low on writes. The macro changes
+A_DOUT only on a read, or on a write with A_REN high, so A_DOUT holds from one read to the next. The frame reader
+issues the base's sequence of bins 0 to 511, and decodes its one-hot rotation from bits 3:1 of the bin, because both
+bins of pair k come from bank (p + k) mod 8. A bank pair reads a word only for an even bin
+(``read_valid & ~read_bin[0]``). The even bin is captured at the next edge, as in the base, and the odd bin one edge
+later from the held A_DOUT. Each capture register stands behind one select of two adjacent DOUT bits, which
+synthesis builds as an AND-OR-invert cell (``a22oi``) and an inverter. With T the edge that samples a frame's 512th
+beat, pair k runs through the edges below.
+
+========  ===========================================================  ==================================
+Edge      Derivative                                                   Base
+========  ===========================================================  ==================================
+T+2+2k    bank input registers load pair k's address                   bin 2k's address
+T+3+2k    SRAM read of pair k                                          read of bin 2k
+T+4+2k    bin 2k captured from the even word bits, and pair k+1's      bin 2k captured, read of bin 2k+1
+          address loaded
+T+5+2k    bin 2k+1 captured from the odd bits of the held A_DOUT,      bin 2k+1 captured
+          and SRAM read of pair k+1
+========  ===========================================================  ==================================
+
+Every bin b is therefore captured at edge T+4+b, as in the base, so each record leaves at the edge given in the
+Linlithgow-BF Port and Register Interface, section 3.3, and a frame takes 512 cycles. Counted from its own bank
+read, an even bin reaches the output register in 22 cycles and an odd bin in 23, within the limit of 24. The latency
+figure of section 13.1 counts from edge T+3+b and stays 22.
+
+With frames back to back the last pair of a set is read at edge T+513 and bin 511 is captured at T+515. The first
+write of the next frame into the same set comes at that edge. No write reaches a bank between its read and its odd
+capture, and the write at the hand-off edge could change A_DOUT only after the capture has sampled it, so the
+function would hold even with A_REN high on writes (the corner-turn proof's capture part proves such a copy). A_REN
+stays low on writes because a write with A_REN high costs the read's energy as well (72.56 against 63.44 pJ) and
+toggles A_DOUT and the capture selects, and the hand-off part of the proof holds A_DOUT still at every edge without
+a read. The assertion ``set_collision`` in ``wide_bank_pair`` checks in every simulation that the set being read is
+not written.
+
+No multicycle path is set, so the timer takes both captures one cycle after the read edge, which is a cycle
+pessimistic for the odd bin. At 7.407 ns the bank read leaves 7.407 - 5.29 x 1.05 - 0.25 - 0.35 = 1.25 ns for the
+select, the DOUT wire and the clock difference between a bank and its capture registers. The clock tree is
+balanced and has no bank clock lead, and the bank clock pins count in the skew limit like any flop.
+
+A_DIN hold at a clock slew of 0.2 ns is 1.09 ns at the slow corner and 0.43 ns at the fast one, against 0.94 and
+0.37 ns on the 512x32. About two delay cells stand at each of the 75 driven inputs of a bank (8 address, 64 data,
+A_MEN, A_WEN and A_REN). That is about 2,400 cells, 38,000 um^2 or 4.8% of the cell area, added after placement and
+outside the 53% of the floorplan.
+
+17.3 Power
+~~~~~~~~~~
+
+A toggle on the derivative's A_DIN costs twice the energy of one on the 512x32. If each bank index's data register
+loaded on every beat and drove both sets, as in the base, 1,024 pins would toggle at 0.5 a clock, 11.5 mW at
+135 MHz. The RTL therefore keeps the bank pins still wherever no access needs them:
+
+- The 64-bit write data register of a bank index loads only on that index's own writes. Its clock gate is enabled by
+  ``write_valid`` and the write rotator's ``bank_write[m]``.
+- A flag ``data_set``, loaded with the data, selects the set whose A_DIN sees it, and AND gates hold the other
+  set's A_DIN at zero.
+- The address registers load only for an access.
+
+The write set's 512 data pins then toggle at 0.25 a clock, 2.9 mW at 135 MHz. The estimate made before the RTL,
+from release 3.0's figures at 7.407 ns, is given in mW below.
+
+=========================================================  ========
+Item                                                       mW
+=========================================================  ========
+Release 3.0's base at full load, ``power_mw``              138.14
+Bank accesses scaled by the energy per bin (0.722)         -19.8
+No bank clock lead                                         -0.6
+Capture selects                                            +0.3
+Data pins beyond the scaled share                          +0.9
+Bank enables switching every clock                         +0.2
+Isolation gates                                            +0.2
+Estimate at full load, zero delay                          119
+=========================================================  ========
+
+Sign-off's bank figure, which the estimate scaled, proved low. ``make check-bank-power`` sets sign-off's power of
+each bank beside the workload's counted reads, writes and A_DIN toggles of that bank, priced with the macro's
+Liberty energies. Sign-off weighs the bank clock's Liberty ``when`` conditions (read, write, read and write
+together, enabled idle) as products of independent pin duties. It thus prices states that the wrapper never gives,
+such as A_WEN with A_REN, in place of the counted accesses. The table gives both figures in mW at the typical
+corner, with ``power_mw`` and the same figure with the counted bank power in place of sign-off's.
+
+=====================================  =======  ==============  ==============  ===========  ===================
+Layout                                 Clock    Banks,          Banks,          power_mw     power_mw, banks
+                                                sign-off        counted                      counted
+=====================================  =======  ==============  ==============  ===========  ===================
+Release 3.0's base, run signoff_15     120 MHz  63.25           77.82           122.79       137.37
+Release 3.0's base, run signoff_15     135 MHz  71.15           87.55           138.14       154.53
+Derivative, first routed, run wide_1   135 MHz  31.31           64.24           111.00       143.93
+Derivative, kept, run wide_1           135 MHz  31.32           64.25           108.14       141.07
+=====================================  =======  ==============  ==============  ===========  ===================
+
+On the derivative the check counts 4.000 reads and 4.000 writes a clock over the sixteen banks and 128.8 A_DIN
+toggles a clock, where frames back to back should give 4, 4 and 128 (512 pins at 0.25 a clock). The rules above thus
+work as intended. The standard cells of the kept layout draw 76.82 mW against release 3.0's 66.99 mW at 135 MHz.
+Most of the rise lies in repair buffers (+4.53 mW), the clock tree (+1.56 mW), hold cells (+1.14 mW), slew buffers
+(+0.76 mW) and the bank pairs' own registers and selects (+1.51 mW), on the long nets from the west column and along
+the channels. The estimate of 119 mW is missed by about 22 mW, about 12 mW of it in the banks, whose scaled figure
+started from sign-off's low one, and about 10 mW in the standard cells.
+
+Priced on counted bank accesses, the full load of the kept layout is 141.07 mW, so the derivative
+misses the module's thermal budget of 123.0 mW with frames back to back at 135 MHz. Sign-off's ``power_mw`` meets
+the budget, and that figure is what the goal of level ``linlithgow_bf_wide`` judges. The bank power check fails
+wherever the two bank figures differ by more than 2%, as they do on every layout above. With delays the aim is
+130.0 mW. Idle stays at most 15% of full load and static IR drop at most 3%. Section 17.6 gives the figures of the
+final layout.
+
+17.4 Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan computes the outline from the synthesized netlist as for the base (section 11.1), at 53% and 1.4:1,
+with every flop counted as a scan flop and the core snapped to the site and row grids. The table derives it for
+run wide_1.
+
+==================================================  ==================================================
+Item                                                Value
+==================================================  ==================================================
+Standard-cell area at the floorplan                 822,747 um^2
+Banks, 16 x 784.48 x 118.78 um                      1,490,889 um^2
+Core area at 53%                                    (822,747 + 1,490,889) / 0.53 = 4,365,351 um^2
+Core on the grids                                   2,472.00 x 1,765.26 um, 53.02%, 1.400:1
+Die, with margins of 10.08 and 11.34 um             2,492.16 x 1,787.94 um = 4,455,833 um^2
+Die area goal                                       4,470,000 um^2
+==================================================  ==================================================
+
+The banks stand in eight rows of two, listed below. The macro's pins lie on its south edge in R0, so each R0 row
+faces the MX row below it across a channel, and bank A_m sits directly above B_m. The write data of a bank index
+then runs straight across the channel to both sets, and each channel takes the 128 write data bits of its two bank
+indices.
+
+====================  ===========  =================  =========
+Rows, north to south  Orientation  Banks              Pins face
+====================  ===========  =================  =========
+1 and 2               R0 and MX    A0 A1 over B0 B1   channel 1
+3 and 4               R0 and MX    A2 A3 over B2 B3   channel 2
+5 and 6               R0 and MX    A4 A5 over B4 B5   channel 3
+7 and 8               R0 and MX    A6 A7 over B6 B7   channel 4
+====================  ===========  =================  =========
+
+Each bank row and each gap is placed on the row grid from the north edge down, so the gaps come out a little
+wider than planned. The regions across and down the core are as follows.
+
+=========================================  ==========================================================
+Region                                     Size
+=========================================  ==========================================================
+West column                                199.68 um (200 um planned, on the site grid)
+Bank columns and the gap between them      2 x 784.48 + 20 = 1,588.96 um
+East column                                683.36 um
+Above row 1                                2.18 um
+Bank rows                                  8 x 118.78 = 950.24 um
+Channels                                   4 x 123.14 = 492.56 um (120 um planned)
+Gaps between back-to-back rows             3 x 13.52 = 40.56 um (10 um planned)
+South strip                                279.72 um
+=========================================  ==========================================================
+
+No signal crosses a bank from north to south. The west column holds the frame writer and the write rotator and
+feeds the four channels. Placement fences hold the writer, the write rotator, the frame reader and the bank pairs
+in the west column and the channels, and the read rotator in a strip of the east column 150 um wide beside the
+channel ends. The FFT, magnitude, CFAR and the other units settle in the rest of the east column and in the south
+strip, and the interpolators, FIFO and output register end at the east edge. Without the fences the read rotator
+and the FFT filled the middle channel, and global routing overflowed there with 1,325 nets across 869 tracks (run
+wide_1). Each capture register and its select are placed at the DOUT pins they take (``capture_select_levels``
+2), and the floorplan check holds every capture register within 50 um of the farther of its two pins.
+
+Spectra pins lie on the west edge beside the bank rows, ordered by bit as in the base, detection pins on the east
+edge south of the banks, and clocks, resets, register port and test pins on the south edge under the east column.
+The banks stay in R0 and MX. Turned by 90 degrees their Metal4 supply straps would run east to west beside the
+Metal5 stripes, which would then no longer cross them, and their Metal2 pins would stand on a side edge against
+Metal2's direction. The floorplan check fails any other orientation.
+
+The layout's repairs keep a setup margin of 0.3 ns and a slew margin of 30%, because sign-off's extraction read the
+write path from the west column to the far channels 0.64 ns slower than the layout's own, and the slew of long
+channel nets up to 1.87 ns where the layout saw it met (run wide_1).
+
+17.5 Level, checks and CI
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built by ``make VARIANT=wide TARGET`` or ``make wide-TARGET`` from ``design_wide.json`` in
+``build/wide``, with ``flow/wide/settings.tcl`` read over the base's layout settings. Its level is configured in
+``signoff/linlithgow_bf_wide.toml``, which includes the locked ``signoff/linlithgow_bf_wide.limits.toml``, the
+shared ``signoff/common.toml``, the macro entry ``signoff/wide_macro.toml`` and the feed points of its own layout in
+``signoff/feed_points_wide.toml``. The constraints are the base's SDC files by mode with ``CLK_CORE_PERIOD`` at
+7.407 ns. The limits are those of ``linlithgow_bf_135`` (section 16.7), with the goals below. The derivative has no
+automotive stepping.
+
+=======================  ==========================================
+Goal                     Limit
+=======================  ==========================================
+``bench_frame_cycles``   512
+``die_area_um2``         4,470,000 um^2
+``power_mw``             123.0 mW at full load, 7.407 ns
+=======================  ==========================================
+
+``make ci`` runs the derivative's steps after the base's, as section 13.3 gives them. ``make signoff`` judges level
+``linlithgow_bf_wide`` beside the base's three and then runs the derivative's own checks on its routed layout. These
+are scan shift, reset state, idle power, power with delays, clock tree, utilization, the floorplan check, bank
+power, feed points, the hand-off views and their power report, the proofs of its synthesized and routed netlists
+against its RTL (``equiv-synth``, ``equiv-final``) and the corner-turn proof. The checks that simulate or time the
+block run at 7.407 ns. The utilization check holds the floorplan at or below 53.5%, and the floorplan check holds
+the bank rows, orientations, gaps and capture registers to the settings above.
+
+The corner-turn proof, ``make formal-wide``, runs at full size by k-induction. It compares the frame writer, the
+wide write rotator, the sixteen macros, the wide frame reader and the read rotator with the plain 8 x 512 memory of
+the base's proof (section 5.1), at the capture registers in every cycle that captures a bin and at the read
+rotator's output a cycle later. Its write side, read side and hand-off parts check the pair mapping at the pins of
+all sixteen macros and the held A_DOUT. A further part shows that the abstract macro covers the kit's functional
+model. Broken copies of the write rotation, the read address, the parity select and the wrapper's A_REN must each
+fail it, and so must two more that sign-off's mutant check leaves alive because they change no bin, a bank read
+whatever set is read and a capture register clocked on writes.
+
+17.6 Figures
+~~~~~~~~~~~~
+
+The table gives the derivative's figures at 7.407 ns with the run or commit that made each. Timing of run wide_1
+comes from sign-off's extraction with its slack and electrical checks alone, on the layout of commit 46a7d57. The
+figures of the whole sign-off of level ``linlithgow_bf_wide`` come from run signoff_16.
+
+================================================  ==================================  ====================
+Figure                                            Derivative                          Source
+================================================  ==================================  ====================
+Synthesized cells and flops                       42,464 and 7,754                    commit 9edaba7
+Latency and ``frame_cycles`` (locked bench)       22 cycles and 512                   commit 9edaba7
+Utilization at the floorplan and after routing    53.0% and 57.5%                     run wide_1
+Capture register to farther DOUT pin (own check)  44.0 um worst, limit 50 um          run wide_1
+Setup slack, ``func``, slow corner                +0.033 ns                           run wide_1
+Hold slack, worst mode and corner                 +0.100 ns                           run wide_1
+Worst transition, slow corner                     1.140 ns, limit 1.2 ns              run wide_1
+``clk_core`` insertion, slow corner (own check)   3.017 ns, limit 3.0 ns, missed      signoff_16
+``clk_core`` skew, every sink (own check)         0.627 ns, limit 0.6 ns, missed      signoff_16
+Hold and delay cells, area share                  3,239 cells, 42,814 um^2, 4.19%     signoff_16
+Workload power at full load, typical corner       108.14 mW, banks 31.32 mW           signoff_16
+Full load with counted bank power (own check)     141.07 mW, banks 64.25 mW           signoff_16
+Power with delays (own check, estimate)           121.44 mW (154.37 counted)          signoff_16
+Idle standard-cell power (own check)              11.9% of full load, limit 15%       signoff_16
+Static IR drop, VDD and VSS                       0.171% of VDD, limit 3%             signoff_16
+Router violations, DRC, LVS, antenna              clean                               signoff_16
+Time of ``make ci``, base and derivative          25.2 min, beside a sign-off run    commit 95de1e0
+================================================  ==================================  ====================

@@ -57,6 +57,7 @@ grade_1      2e33459  GDS         0.16   0.00  0.10   0         0    3.827      
 grade_2      091d687  GDS         0.12   0.00  0.10   0         0    3.827      57.3%
 signoff_15   eb949a5  release     1.05   0.00  0.10   --        0    3.827      57.3%
 wide_1       46a7d57  sign-off    0.03   0.00  0.10   0         0    4.364      57.5%
+signoff_16   95de1e0  release     1.05   0.00  0.10   --        0    3.827      57.3%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -114,3 +115,5 @@ Run wide_1 laid out the wide-bank derivative at 7.407 ns: its first placement, t
 channel, the routed trials and the clock tree trials. Its row gives the kept layout, judged by a whole sign-off run
 of level ``linlithgow_bf_wide`` that failed only its record check, which has no row of the level before a run with
 ``--record``.
+Run signoff_16 judged release 4.0 at all four levels from a clean checkout and added the release bars; its row
+gives the base at 120 MHz, and the derivative's figures equal those of run wide_1's row.

@@ -56,3 +56,22 @@ linlithgow_bf_eco,setup_slack_ns,1.04721
 linlithgow_bf_eco,synth_cells,39410
 linlithgow_bf_eco,timed_endpoints,33897
 linlithgow_bf_eco,wire_length_um,3.31558e+06
+linlithgow_bf_wide,bench_frame_cycles,512
+linlithgow_bf_wide,bench_idle_end_ns,58342.7
+linlithgow_bf_wide,bench_idle_start_ns,43311.9
+linlithgow_bf_wide,bench_latency_cycles,22
+linlithgow_bf_wide,bench_load_end_ns,38985.6
+linlithgow_bf_wide,bench_load_start_ns,5034.74
+linlithgow_bf_wide,cell_area_um2,1.02784e+06
+linlithgow_bf_wide,core_area_um2,4.36372e+06
+linlithgow_bf_wide,die_area_um2,4.45583e+06
+linlithgow_bf_wide,excepted_endpoints,222
+linlithgow_bf_wide,exceptions,15
+linlithgow_bf_wide,hold_slack_ns,0.099833
+linlithgow_bf_wide,max_delays_ns,7
+linlithgow_bf_wide,period_ns,7.407
+linlithgow_bf_wide,power_mw,108.14
+linlithgow_bf_wide,setup_slack_ns,0.033454
+linlithgow_bf_wide,synth_cells,42448
+linlithgow_bf_wide,timed_endpoints,35969
+linlithgow_bf_wide,wire_length_um,4.69392e+06
