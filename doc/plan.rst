@@ -1541,5 +1541,5 @@ Power with delays (own check, estimate)           121.44 mW (154.37 counted)    
 Idle standard-cell power (own check)              11.9% of full load, limit 15%       signoff_16
 Static IR drop, VDD and VSS                       0.171% of VDD, limit 3%             signoff_16
 Router violations, DRC, LVS, antenna              clean                               signoff_16
-Time of ``make ci``, base and derivative          25.2 min, beside a sign-off run    commit 95de1e0
+Time of ``make ci``, base and derivative          22.3 min                           commit 008185d
 ================================================  ==================================  ====================
