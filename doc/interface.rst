@@ -75,7 +75,8 @@ beat in turn. A beat with ``spec_chirp_start`` high is a chirp-start beat.
 6. Inside a frame, a chirp-start beat ends the frame with one frame drop and is then judged by rules 1 to 3,
    except that rule 2 counts no second drop.
 
-ENABLE is looked at only for chirp-start beats, so clearing it inside a frame lets that frame complete. A frame
+ENABLE is looked at only for chirp-start beats, and a beat sampled at or after the edge A+1 of a CONTROL write
+(section 5.1) sees the written value. Clearing ENABLE inside a frame therefore lets that frame complete. A frame
 that ends with a drop gives no records. In the rules that follow, T is the ``clk_core`` edge that samples a
 completed frame's beat 511.
 
@@ -177,7 +178,9 @@ Bits  Field  Meaning
 ~~~~~~~~~~~~~~~~~
 
 PEAK_DROPS, FIFO_DROPS and FRAME_DROPS are 16-bit counters that saturate at 65535. A counter rises by the number of
-its events at an edge, which for PEAK_DROPS and FIFO_DROPS can be more than one. A write of any value clears it. A
+its events at an edge, which for PEAK_DROPS and FIFO_DROPS can be more than one. FIFO_DROPS counts at the edge of the
+drop (section 3.4), FRAME_DROPS at the second edge after the one that samples the beat causing the drop, and
+PEAK_DROPS the drops of bin b at edge T+19+b. A write of any value clears it. A
 read returns the count before the edge at which the access is performed.
 
 4.3 Frame settings
@@ -216,8 +219,9 @@ are the same in all releases.
 The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds all four unchanged until
 it samples ``cfg_ack`` high. ``cfg_ack`` is high for one ``clk_cfg`` cycle per access. ``cfg_rdata`` holds the read
 data in that cycle for a read and is 0 in all other cycles. The block takes the request at the first ``clk_cfg``
-edge, C0, at which ``cfg_req`` is high and the bridge is idle. An access then runs as follows, with both clocks at
-their nominal periods and the ``clk_core`` domain out of reset.
+edge, C0, at which ``cfg_req`` is high and the bridge is idle. An access then runs as follows, with ``clk_core`` at
+120 MHz, or at 135 MHz for the 135 MHz grade and the derivative, and ``clk_cfg`` at 25 MHz, and the ``clk_core``
+domain out of reset.
 
 ====  ===============================  =========================================================================
 Step  Edge                             Event
@@ -250,7 +254,8 @@ afterwards until ENABLE is written to 1 and a frame begins by the rules of secti
 
 The core reset does not reset the register port bridge, but it stops the serving of register accesses at once,
 because the bridge takes no new command while ``rst_core_n`` is low. A request that arrives during the reset is
-served after it ends, with step 3 of section 5.1 at edge 5 of the count above at the earliest. An access whose
+served after it ends, with step 3 at edge 5 of the count above, or at the edge that section 5.1 gives if that is
+later, and the later steps as in section 5.1. An access whose
 command the core took just before ``rst_core_n`` fell is still acknowledged. Its write is lost with the registers,
 like every write performed before the reset, and a read may return reset values.
 
@@ -295,7 +300,7 @@ Settings write during a frame                                        the frame k
 Settings write at edge A+1 within 2 ``clk_core`` cycles of edge T+1  the order is free, and the frame is judged with either value
 RANGE_START write during a frame                                     the frame keeps the value sampled at edge T+11
 RANGE_START write at edge A+1 within 2 ``clk_core`` cycles of T+11   the order is free, and the frame is judged with either value
-CONTROL write during a frame                                         the frame goes on, and ENABLE acts from the next chirp-start beat
+CONTROL write during a frame                                         the frame goes on, and ENABLE acts from the chirp-start beats sampled at or after edge A+1
 Counter event at the edge of a clearing write                        the clear wins and the event is lost
 Core reset before step 3 of an access                                the request waits and is served after the reset
 Core reset at or after step 3 of an access                           the access is acknowledged, a write is lost, and a read may return reset values

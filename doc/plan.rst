@@ -682,8 +682,10 @@ Instances touched                 not applicable            at most 3%
 
 The workload run drives at least eight frames back to back. For each frame, S is the least value of the cycle at
 which a record leaves minus its range bin, taken over the frame's records. ``frame_cycles`` is the largest
-difference of S between consecutive frames, and the run fails if a frame is lost. The latency figure is the largest
-over the records of the edge at which ``det_valid`` first shows the record, less T+3+b.
+difference of S between consecutive frames, and the run fails if a frame is lost. The latency figure is the largest,
+over the records that wait behind no other record, of the edge at which ``det_valid`` first shows the record, less
+T+3+b. With INTERPOLATORS = 1 and ``det_ready`` high that is every record; a bin's further records, and those behind
+them, follow one per edge (Linlithgow-BF Port and Register Interface, section 3.4).
 
 The ECO keeps the clock tree, the macros and the flops fixed, adds or resizes cells on at most 3% of the
 instances, keeps slow-corner setup met, and is proved equivalent and signed off again.
@@ -928,9 +930,10 @@ exists, what covers it instead.
        routed netlists pass with them.
    * - Testbench
      - The start-up resets fall twice, which two-state simulation needs. The test of the clear-wins rule sees
-       PEAK_DROPS only through reads, because the Linlithgow-BF Port and Register Interface gives no edge for a peak
-       drop, and it assumes that reads and writes take the same number of edges after the register port's request
-       is captured.
+       PEAK_DROPS only through reads: it takes the edge of a bin's peak drops from the first read of each frame and
+       accepts any edge from T+4+b to T+23+b, so it does not hold the block to the edge T+19+b that the
+       Linlithgow-BF Port and Register Interface gives (section 4.2). It assumes that reads and writes take the same
+       number of edges after the register port's request is captured.
    * - Crossings
      - The check is structural. Pulse widths and data stability rest on the bench.
    * - Corner-turn proofs
