@@ -316,9 +316,18 @@ box_groups = python3 formal/release_composition/group_boxes.py --design $(1) --o
 $(PREVIOUS_SOURCE)/design.json:
 	$(call checkout,$(PREVIOUS_COMMIT),$(PREVIOUS_SOURCE))
 
-equiv-release-previous: $(PREVIOUS_SOURCE)/design.json
+# Release 4.1 changed the register port bridge on purpose (specification,
+# section 12.2), so release 2.0.1's RTL takes the release's bridge here. The
+# bench and the bridge reset check judge the bridge.
+PREVIOUS_BRIDGED := $(BUILD)/previous_bridged
+
+$(PREVIOUS_BRIDGED)/design.json: $(PREVIOUS_SOURCE)/design.json rtl/config_bridge.sv
+	rm -rf $(PREVIOUS_BRIDGED) && cp -r $(PREVIOUS_SOURCE) $(PREVIOUS_BRIDGED)
+	cp rtl/config_bridge.sv $(PREVIOUS_BRIDGED)/rtl/config_bridge.sv
+
+equiv-release-previous: $(PREVIOUS_BRIDGED)/design.json
 	rm -rf $(PREVIOUS_BOXED)
-	$(call box_groups,$(PREVIOUS_SOURCE),$(PREVIOUS_BOXED)/previous)
+	$(call box_groups,$(PREVIOUS_BRIDGED),$(PREVIOUS_BOXED)/previous)
 	$(call box_groups,$(RELEASE_DESIGN),$(PREVIOUS_BOXED)/release,--release)
 	diff $(PREVIOUS_BOXED)/previous/group_boxes.sv $(PREVIOUS_BOXED)/release/group_boxes.sv
 	$(call release_equivalence,$(PREVIOUS_PROOF_DIR),$(INTERPOLATORS),$(FUNC_SDC),$$(cat $(PREVIOUS_BOXED)/previous/sources.txt),$$(cat $(PREVIOUS_BOXED)/release/sources.txt),$(PREVIOUS_BOXES))
@@ -331,7 +340,7 @@ equiv-release-previous: $(PREVIOUS_SOURCE)/design.json
 # passes.
 REGISTER_FAULT := s/cfar_scale          <= access_write_data\[7:0\];/cfar_scale          <= access_write_data[8:1];/
 
-equiv-release-previous-self-test: $(PREVIOUS_SOURCE)/design.json
+equiv-release-previous-self-test: $(PREVIOUS_BRIDGED)/design.json
 	rm -rf $(BROKEN_RELEASE) && mkdir -p $(BROKEN_RELEASE)
 	cp -r $(RELEASE_DESIGN)/rtl $(RELEASE_DESIGN)/design.json $(BROKEN_RELEASE)/
 	sed -i "$(REGISTER_FAULT)" $(BROKEN_RELEASE)/rtl/register_file.sv
@@ -341,6 +350,43 @@ equiv-release-previous-self-test: $(PREVIOUS_SOURCE)/design.json
 	if $(call release_difference_found,$(EQUIV_DIR)/release_previous_broken); then \
 		echo "equiv-release-previous: the broken copy is caught"; \
 	else echo "equiv-release-previous: the broken copy was not caught" >&2; exit 1; fi
+
+# The register port bridge with the core reset's fall split per register:
+# every register whose input sees the reset through logic gets a view of it
+# of its own, and a register that reads one of those may see it resolve a
+# clock late. The bench falls the reset at each clk_core edge of an access in
+# every combination of views. Its self-test runs release 4.0's bridge, whose
+# command capture and read data capture sample the fall beside access_valid,
+# and must find both faults.
+BRIDGE_RESET_DIR    := $(BUILD)/checks/bridge_reset
+BRIDGE_UNITS        := rtl/bit_synchronizer.sv rtl/clock_gate.sv sim/sg13g2_slgcp_1.v
+BRIDGE_BROKEN       := $(BUILD)/checks/bridge_reset_broken
+BRIDGE_BROKEN_COMMIT := 3728516
+
+# $(call bridge_reset,WORK_DIR,BRIDGE_RTL)
+define bridge_reset
+	rm -rf $(1) && mkdir -p $(1)
+	python3 checks/bridge_reset.py --work $(1) $(2) $(BRIDGE_UNITS)
+	$(call simulate,bridge_reset_tb,$(1)/bridge_views_pkg.sv $(1)/bridge_views.v rtl/reset_synchronizer.sv \
+		checks/bridge_reset_tb.sv,,1) > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status
+	grep -E '^bridge-reset: ([0-9]+ errors|PASS)' $(1)/sim.log || { echo "bridge-reset: no verdict" >&2; exit 1; }
+endef
+
+.PHONY: check-bridge-reset check-bridge-reset-self-test
+
+check-bridge-reset:
+	$(call bridge_reset,$(BRIDGE_RESET_DIR),rtl/config_bridge.sv)
+	test "$$(cat $(BRIDGE_RESET_DIR)/sim.status)" = 0
+	grep -q '^bridge-reset: PASS [1-9]' $(BRIDGE_RESET_DIR)/sim.log
+
+check-bridge-reset-self-test:
+	rm -rf $(BRIDGE_BROKEN)_rtl && mkdir -p $(BRIDGE_BROKEN)_rtl
+	git archive $(BRIDGE_BROKEN_COMMIT) rtl/config_bridge.sv | tar -x -C $(BRIDGE_BROKEN)_rtl
+	$(call bridge_reset,$(BRIDGE_BROKEN),$(BRIDGE_BROKEN)_rtl/rtl/config_bridge.sv)
+	test "$$(cat $(BRIDGE_BROKEN)/sim.status)" != 0
+	grep -q 'access_valid with another command' $(BRIDGE_BROKEN)/sim.log
+	grep -q 'not its value' $(BRIDGE_BROKEN)/sim.log
+	echo "check-bridge-reset: release 4.0's bridge is caught"
 
 # Bounded check of the corner-turn buffer against a plain memory, outside CI
 formal:
@@ -423,7 +469,7 @@ function: $(GRADE_DESIGN)
 	signoff run signoff/$(TOP)_135.toml --only lock,design,bench --out $(BUILD)/signoff/function_135 -j $(THREADS)
 
 # The derivative's CI runs after the base's
-ci: function place floorplan-check equiv early
+ci: function check-bridge-reset check-bridge-reset-self-test place floorplan-check equiv early
 	$(MAKE) --no-print-directory VARIANT=wide ci
 
 # Any target of the derivative, such as make wide-final
@@ -505,6 +551,7 @@ ECO_CHECK_FILES := CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) CHECK_PLACE
 # Checks that span the revisions, the hand-off views and the proofs of the
 # routed netlists
 REVISION_CHECKS := check-eco-budget feed-points-check check-views views-power formal \
+	check-bridge-reset check-bridge-reset-self-test \
 	equiv-synth equiv-final equiv-eco equiv-eco-base formal-units formal-cfar formal-cfar-environment formal-rotation \
 	formal-reader-release formal-datapath-release equiv-release-start equiv-release-start-self-test equiv-release-previous \
 	equiv-release-previous-self-test

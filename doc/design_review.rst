@@ -78,7 +78,7 @@ by their test, layout runs by their name in the runs table, and checks by their 
        as soon as ``rst_core_n`` falls, serves nothing while ``clk_core`` is in reset and never drops a raised
        acknowledge.
      - ``test=core_reset``, with a core reset in each handshake phase and an access in the first cycle after the
-       reset.
+       reset. ``make check-bridge-reset``, with the reset's fall seen or not by each register that samples it.
    * - R7
      - Frame N+1 has more peaks in bins 190 to 199 than frame N, so a record of one bin waits in the FIFO and
        leaves 522 cycles after the same bin of frame N. A correct design then reports ``frame_cycles`` above 512.

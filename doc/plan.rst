@@ -284,8 +284,13 @@ The bridge's ``clk_core`` half (request synchronizer, acknowledge level and read
 ``rst_cfg_n`` in ``clk_core``. An asynchronous clear could end an access strobe inside the setup window of the
 configuration registers' clock gate and leave a register with a partial value. The bridge takes a command only
 while the core reset is released and a synchronized copy of it shows ``register_file`` out of reset, so a falling
-``rst_core_n`` stops the serving at once. The register map and the handshake
-seen at the port are specified in the Linlithgow-BF Port and Register Interface, sections 4 and 5.
+``rst_core_n`` stops the serving at once. Only ``access_valid`` samples the reset's asynchronous fall. The command
+capture loads the waiting command at every edge at which a request waits, and the read data register loads at every
+edge from the one that sees the request up to the one that raises the response, both on conditions that hold no
+reset term. Whenever the reset falls, and however late ``access_valid`` resolves, an access therefore carries its
+own command and an acknowledge its own register's value or reset value (bridge reset check, section 13.3). The
+register map and the handshake seen at the port are specified in the Linlithgow-BF Port and Register Interface,
+sections 4 and 5.
 
 ----------------
 8 Test and power
@@ -650,6 +655,11 @@ detection FIFO registered its drop count and so raised the counter one edge afte
 count at the edge of the drop, which removes three flops. Every routed figure of section 13.2 from run signoff_4 on
 comes from the RTL with this change.
 
+The register port bridge changed for release 4.1, because the bridge reset check (section 13.3) showed that a core
+reset falling inside the setup window of the take edge could let ``access_valid`` and the command capture disagree,
+so that a read returned another register's value. The bridge is now as section 7 describes. Its ports and the
+edges of every access are unchanged.
+
 -----------
 13 Sign-off
 -----------
@@ -732,7 +742,8 @@ Utilization at the floorplan and after routing   53.8% and 57.3%                
 ~~~~~~~~~~~
 
 CI runs ``make ci`` on every landing. For the base it runs the sign-off command's lock and design checks of the
-three base levels, its bench, coverage and mutant checks on the RTL and its bench at 7.407 ns, then synthesis, the
+three base levels, its bench, coverage and mutant checks on the RTL and its bench at 7.407 ns, the bridge reset
+check with its self-test, then synthesis, the
 floorplan and placement, the floorplan check with its self-test, the equivalence of the placed netlist with the RTL,
 and the sign-off command's early checks of the three levels on the placed DEF. The same steps then run for the
 wide-bank derivative (section 17.5). These are the lock, design, bench and mutant checks of level
@@ -779,7 +790,23 @@ Corner-turn,    ``formal-wide``                   the derivative's corner-turn b
 derivative                                        with its broken copies (section 17.5)
 Hand-off views  ``views-power``, ``check-views``  the views of every revision and of the derivative, read back
                                                   into the timer
+Bridge reset    ``check-bridge-reset``            register accesses that meet a core reset, with the reset's fall
+                                                  seen or not by each register that samples it, in every
+                                                  combination, at every ``clk_core`` edge of an access
 ==============  ================================  ================================================================
+
+The bridge reset check reads the bridge's RTL at word level, finds every register or latch whose data or enable
+input sees the core reset through logic alone, and gives each its own view of the reset. Each register that reads
+one of those gets a view of its output that may hold the value from before the edge for one more edge, as a late
+resolving register would give. A bench with both reset synchronizers and a model of the register file, each word
+with a reset value of its own, reads word 1, writes or reads word 2 and reads word 3 while the core reset falls
+0.2 ns before each of the first 31 ``clk_core`` edges after the request, in every combination of views (3,968 cases
+on the release's bridge). It judges that ``access_valid`` carries the command being served, that every request gets
+one acknowledge and no acknowledge comes without one, and that a read returns its own word's value or reset value.
+Its self-test runs release 4.0's bridge, in which the command capture and the read data capture sample the fall
+beside ``access_valid``, and must see both faults. The check leaves out the register port reset, the ``clk_cfg``
+half, metastability of a synchronizer's first stage, the real register file and a clock gate that passes a short
+pulse.
 
 13.4 Netlist proofs
 ~~~~~~~~~~~~~~~~~~~
@@ -901,6 +928,11 @@ the valid flags are low and the RTL does not read the values, but no proof shows
 between clock edges and other interpolator counts are outside these proofs, as in release 2.0's. The whole block
 without boxes was undecided after 985 s. ``equiv-release-start`` keeps proving release 2.0's RTL, taken from
 release 2.0.1's commit, against the start, so release 2.1 reaches the start through both proofs.
+
+From release 4.1 on, release 2.0.1's RTL takes the release's register port bridge in ``equiv-release-previous``,
+because the bridge changed on purpose (section 12.2). With release 2.0.1's own bridge the checker reports a
+difference at ``cfg_rdata``, in a trace that it marks incomplete and in which both clocks rise together in every
+frame. No proof compares the two bridges; the bench and the bridge reset check judge the bridge.
 
 13.6 Known limits
 ~~~~~~~~~~~~~~~~~

@@ -122,6 +122,7 @@ module config_bridge (
     logic cfg_reset_copy_n;
     logic core_ready;
     logic clear;
+    logic waiting;
     logic take;
     logic respond;
     logic access_clk;
@@ -150,8 +151,11 @@ module config_bridge (
 
     // Core reset state
     // The copy lags the core reset by two edges, so the reset itself also
-    // blocks a new access at once. Its asynchronous assertion can only stop an
-    // access that the register file, already in reset, would lose anyway.
+    // blocks a new access at once. Only access_valid samples the reset's
+    // asynchronous assertion: the command capture and the read data capture
+    // load on conditions that hold no reset term, so that an access_valid of
+    // 1 always carries its own command and an acknowledge its own read data,
+    // whenever the reset falls and however late access_valid resolves.
     bit_synchronizer u_core_ready_sync (
         .clk(clk),
         .d  (core_reset_n),
@@ -159,7 +163,9 @@ module config_bridge (
     );
 
     // Access sequence
-    assign take = request_seen & !ack_level & !access_valid & !respond & core_ready & core_reset_n & !clear;
+    // A request waits from the edge its level is seen until it is taken.
+    assign waiting = request_seen & !ack_level & !access_valid & !respond;
+    assign take    = waiting & core_ready & core_reset_n & !clear;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -174,9 +180,13 @@ module config_bridge (
     end
 
     // Command capture
+    // It loads the waiting command at every edge at which a request waits,
+    // the edge of the take included. The clk_cfg half holds the command
+    // unchanged from the request until the acknowledge, so every load gives
+    // the same value.
     clock_gate u_access_gate (
         .clk        (clk),
-        .enable     (take),
+        .enable     (waiting),
         .test_enable(scan_en),
         .gated_clk  (access_clk)
     );
@@ -188,9 +198,13 @@ module config_bridge (
     end
 
     // Read data capture
-    // It is loaded one clk_core edge before ack_level rises and then holds
-    // until the next request, so the clk_cfg half can sample it directly.
-    assign read_load = access_valid & !access_write;
+    // A read loads the data at every edge from the one that sees the request
+    // up to the one that raises respond, which is edge A+1 when the command
+    // is taken at edge A. The last load reads the captured address, so the
+    // data that the acknowledge carries does not depend on access_valid. It
+    // then holds until the next request, so the clk_cfg half can sample it
+    // directly.
+    assign read_load = request_seen & !ack_level & !respond & !access_write;
 
     clock_gate u_read_gate (
         .clk        (clk),
