@@ -160,12 +160,15 @@ module bridge_reset_tb;
 
     int          errors = 0;
     int          cases  = 0;
+    int          kinds [4] = '{0, 0, 0, 0};
     string       case_name = "start";
     logic        pending = 1'b0;
     logic [21:0] allowed;
 
-    task automatic report(input string message);
+    // Kinds: 0 command, 1 read data, 2 acknowledge, 3 other
+    task automatic report(input int kind, input string message);
         errors++;
+        kinds[kind]++;
         if (errors <= 20) begin
             $display("bridge-reset: FAIL %s: %s at %0t ps", case_name, message, $time);
         end
@@ -175,9 +178,9 @@ module bridge_reset_tb;
     always @(posedge clk_core) begin
         if (access_valid === 1'b1) begin
             if (!pending) begin
-                report("access_valid without a request");
+                report(0, "access_valid without a request");
             end else if ({access_write, access_address, access_write_data} !== {cfg_write, cfg_addr, cfg_wdata}) begin
-                report($sformatf("access_valid with another command (write %0b word %0d data %h)",
+                report(0, $sformatf("access_valid with another command (write %0b word %0d data %h)",
                                  access_write, access_address, access_write_data));
             end
         end
@@ -197,20 +200,20 @@ module bridge_reset_tb;
             @(posedge clk_cfg);
             #1;
             if (cfg_ack === 1'b1) break;
-            if (cfg_rdata !== '0) report("read data outside the acknowledge");
+            if (cfg_rdata !== '0) report(1, "read data outside the acknowledge");
             waited++;
             if (waited > ACK_WAIT) begin
-                report($sformatf("no acknowledge for word %0d", word));
+                report(2, $sformatf("no acknowledge for word %0d", word));
                 break;
             end
         end
         if (cfg_ack === 1'b1) begin
             if (write) begin
-                if (cfg_rdata !== '0) report($sformatf("write acknowledged with data %h", cfg_rdata));
+                if (cfg_rdata !== '0) report(1, $sformatf("write acknowledged with data %h", cfg_rdata));
             end else if (cfg_rdata[31:22] !== '0) begin
-                report($sformatf("read of word %0d returned %h", word, cfg_rdata));
+                report(1, $sformatf("read of word %0d returned %h", word, cfg_rdata));
             end else if (cfg_rdata[21:0] !== allowed && cfg_rdata[21:0] !== reset_value(word)) begin
-                report($sformatf("read of word %0d returned %h, not its value %h or reset value %h",
+                report(1, $sformatf("read of word %0d returned %h, not its value %h or reset value %h",
                                  word, cfg_rdata[21:0], allowed, reset_value(word)));
             end
         end
@@ -218,12 +221,12 @@ module bridge_reset_tb;
         pending = 1'b0;
         @(posedge clk_cfg);
         #1;
-        if (cfg_ack !== 1'b0) report("acknowledge longer than one cycle");
+        if (cfg_ack !== 1'b0) report(2, "acknowledge longer than one cycle");
     endtask
 
     // An acknowledge comes only for a request
     always @(posedge cfg_ack) begin
-        if (!pending) report("acknowledge without a request");
+        if (!pending) report(2, "acknowledge without a request");
     end
 
     task automatic both_resets();
@@ -300,7 +303,8 @@ module bridge_reset_tb;
         if (errors == 0) begin
             $display("bridge-reset: PASS %0d cases", cases);
         end else begin
-            $display("bridge-reset: %0d errors in %0d cases", errors, cases);
+            $display("bridge-reset: %0d errors in %0d cases: %0d on the command, %0d on read data, %0d on acknowledges",
+                     errors, cases, kinds[0], kinds[1], kinds[2]);
             $error("bridge-reset: failed");
         end
         $finish;
