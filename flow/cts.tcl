@@ -288,6 +288,7 @@ proc lead_bank_clocks {} {
     set earliest [expr {[latest_register_clock] - $::bank_skew_budget}]
     set moved 0
     set held 0
+    set full 0
     for {set round 1} {$round <= $::bank_lead_rounds} {incr round} {
         set moves {}
         dict for {leaf sinks} $leaves {
@@ -299,6 +300,12 @@ proc lead_bank_clocks {} {
             set net [$input getNet]
             set upper [[$net getFirstOutput] getInst]
             if {![string match sg13g2_buf_* [[$upper getMaster] getName]]} {
+                continue
+            }
+            # unless that net already drives as many loads as the fanout limit
+            set target [[$upper findITerm A] getNet]
+            if {[llength [$target getITerms]] - 1 >= $::clock_fanout_limit} {
+                incr full
                 continue
             }
             # and stands by that level's buffer, so that the long wire to the
@@ -353,8 +360,8 @@ proc lead_bank_clocks {} {
         puts "bank clock lead: $kept of [llength $trials] leaf buffers now $size"
     }
     report_bank_offsets
-    puts [format "bank clock lead: %d moves up the tree, %d held back by the skew budget (earliest %.3f ns)" \
-        $moved $held $earliest]
+    puts [format "bank clock lead: %d moves up the tree, %d held back by the skew budget (earliest %.3f ns),\
+        %d by the fanout limit" $moved $held $earliest $full]
 }
 # A derivative without a planned offset keeps the balanced tree
 if {$bank_clock_offset > 0.0} {

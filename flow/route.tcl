@@ -120,13 +120,99 @@ check_antennas
 # it is read back, and without it repair would judge the placement's
 # estimate. The incremental route can take another net round a gap in turn,
 # so a second pass looks again.
+#
+# scan_en and test_mode are constant in both modes, so the timer computes no
+# slew on their trees, which the placement built and the tree step holds,
+# while sign-off judges their slew. With the ports' case analysis lifted for
+# a moment, each tree buffer or inverter that drives a pin over the
+# constraints' limit less the routed slew margin takes the next size up, and the
+# case analysis is then set back as each mode had it.
+proc held_tree_drivers {} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+            lappend drivers [list [$driver getInst] $net]
+        }
+    }
+    return $drivers
+}
+
+proc held_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc size_held_trees {sdc_file} {
+    set text [read [set channel [open $sdc_file]]]
+    close $channel
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+        error "held trees: no set_max_transition in $sdc_file"
+    }
+    set limit [expr {$limit * (1.0 - $::route_slew_margin / 100.0)}]
+    set ports [get_ports $::held_ports]
+    set cases {}
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach port $ports {
+            set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+            if {$value in {0 1}} {
+                lappend cases [list $mode $port $value]
+            }
+        }
+        unset_case_analysis $ports
+    }
+    set_mode func
+    set sized 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set swaps 0
+        foreach item [held_tree_drivers] {
+            lassign $item inst net
+            if {[held_net_slew $net] <= $limit} {
+                continue
+            }
+            regexp {^(sg13g2_(?:buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> family size
+            set larger [[ord::get_db] findMaster "$family[expr {$size * 2}]"]
+            if {$larger eq "NULL"} {
+                continue
+            }
+            $inst setDoNotTouch 0
+            $inst swapMaster $larger
+            $inst setDoNotTouch 1
+            incr swaps
+        }
+        incr sized $swaps
+        if {$swaps == 0} {
+            break
+        }
+    }
+    set worst [tcl::mathfunc::max 0.0 {*}[lmap item [held_tree_drivers] {held_net_slew [lindex $item 1]}]]
+    foreach case $cases {
+        lassign $case mode port value
+        set_mode $mode
+        set_case_analysis $value $port
+    }
+    set_mode func
+    puts [format "held trees: %d drivers sized up, worst load slew %.3f ns against %.3f ns" $sized $worst $limit]
+}
+
 foreach pass {1 2} {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $results_dir/route_repair.spef
     read_spef  $results_dir/route_repair.spef
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $route_slew_margin
+    size_held_trees $sdc_file
     detailed_placement
     filler_placement $fill_cells
     check_placement

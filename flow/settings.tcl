@@ -216,6 +216,8 @@ set held_ports            {scan_en test_mode}
 # to 150 um fill to 8 sinks: at 60 um the leaves held 4.2 sinks on average,
 # and 1,732 leaf buffers took 7.8 mW of the workload's power (run power_1).
 set cts_cluster_size      8
+# No step after the tree may hang more loads than the limit on a clock net
+set clock_fanout_limit    8
 set cts_cluster_diameter  150.0
 set cts_max_skew          0.35
 set cts_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -231,10 +233,12 @@ set bank_lead_rounds      2
 # Offsets beyond the planned one by more than this are trimmed
 set bank_offset_tolerance 0.08
 # Banks come at most this far ahead of the latest register on the
-# placement's estimates, which leaves 0.1 ns of the skew limit for routing
+# placement's estimates, which leaves 0.15 ns of the skew limit for routing
 # and extraction; the gated branches' latest registers vary by about 0.1 ns
-# from one tree to the next, and so does the skew (run grade_2)
-set bank_skew_budget      [flow_setting BANK_SKEW_BUDGET 0.5]
+# from one tree to the next, and so does the skew (run grade_2), and with the
+# fanout limit on the lead the extraction moved the latest sink 0.085 ns
+# later and a bank 0.055 ns earlier than the estimates (run wide_2)
+set bank_skew_budget      [flow_setting BANK_SKEW_BUDGET 0.45]
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -243,6 +247,9 @@ set setup_margin          0.05
 # Slew is repaired to 20% below the limit, because sign-off's extraction reads
 # slews about 14% higher than the flow's (run eco_1)
 set slew_margin           20
+# The repair on the routed nets, held trees included, reads the layout's own
+# extraction against the same limit
+set route_slew_margin     20
 # Hold into the banks loses about 70 ps at the fast corner between the global
 # and the detailed route here, and sign-off's extraction clocks the banks
 # later again, which takes up to 70 ps more

@@ -69,3 +69,7 @@ set bank_clock_offset 0.0
 # channel nets up to 1.87 ns where the layout saw them repaired (run wide_1)
 set setup_margin          0.3
 set slew_margin           30
+# Fanout-two write data nets that span two bank rows (0.39 to 0.42 pF of
+# wire) read 1.58 times the routed layout's slew at sign-off, which a margin
+# of 37% or more covers (run wide_2)
+set route_slew_margin     40
