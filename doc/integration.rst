@@ -80,8 +80,9 @@ the same GDS and netlist. The port budgets in ns and the register port's 20 ns o
 crossing and reset bounds are 7.0 ns in place of 8.0 ns. The module's thermal budget is that of the 120 MHz part, so
 a 135 MHz part must keep its average frame rate: at most one frame every 576 ``clk_core`` cycles (4.267 us) on
 average, with frames back to back allowed in bursts. A frame then takes 512 cycles and the block is idle for the
-other 64, and its average power is (512 x full load + 64 x idle) / 576. The stepping is graded at 120 MHz only. The
-135 MHz grade is not signed off (Linlithgow-BF Beamformer Specification, section 16.7).
+other 64, and its average power is (512 x full load + 64 x idle) / 576. The stepping is graded at 120 MHz only. From
+release 4.1 the grade's zero-delay average meets the budget on sign-off's bank pricing; on counted bank accesses, and
+with delays, it does not (Linlithgow-BF Beamformer Specification, sections 16.7 and 17.3).
 
 ---------------------
 4 Resets and start-up
@@ -329,7 +330,11 @@ sums are cleared by that reset only.
 A release is named by its commit. It is rebuilt and judged from a clean checkout of that commit in a folder of its
 own, beside the lock, by ``make -j4 signoff THREADS=8 SIGNOFF_JOBS=4`` (from release 4.0, which judges four
 levels; ``-j3`` with ``SIGNOFF_JOBS=5`` for release 3.0, ``-j2`` with ``SIGNOFF_JOBS=7`` before), and its hand-off
-views are built by ``make views`` and ``make wide-views`` in the same checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. Commits
+views are built by ``make views`` and ``make wide-views`` in the same checkout. The layout is repeatable only at the same thread count, hence ``THREADS=8``. On a machine with 47 GB
+of memory the four levels side by side ran out of memory in runs signoff_16 and signoff_17, and the derivative's
+level was run again alone in the same checkout and build (``make VARIANT=wide signoff-level
+SIGNOFF_FLAGS=--record``, then ``make VARIANT=wide signoff-checks``); on such a machine judge the derivative's level
+after the other three. Commits
 after a release's commit change only records and documents. The lock of release 2.0 holds the bench and cases of
 release 1.2's patch, so a release before 2.0 that is rebuilt beside it fails the lock check on those files. In a
 checkout of d50e2b4, ``signoff lock`` reports ``tb/linlithgow_bf_tb.sv``, ``tests/cases/README.rst`` and the two

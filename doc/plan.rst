@@ -100,9 +100,11 @@ level ``linlithgow_bf_135`` on the same GDS and netlist. For that grade each ban
 registers by at least a planned 0.25 ns. The placement sees the lead as a latency on the bank clock pins. The tree
 is then built balanced, and each pair of banks gets a leaf buffer of its own, which is sized up to sg13g2_buf_16
 and takes its clock one level further up the tree, standing beside that level's buffer, until the pair's offset
-is met on the placement's estimates (at most two levels). A pair that ends more than 0.08 ns past the planned
-offset gets a weaker leaf buffer while it keeps the offset, and no pair comes more than 0.5 ns ahead of the latest
-other sink, so that 0.1 ns of the skew limit is left for routing and extraction. The capture registers stay where
+is met on the placement's estimates (at most two levels), onto a net that drives fewer than the library's fanout
+limit of eight loads. A pair that ends more than 0.08 ns past the planned offset gets a weaker leaf buffer while it
+keeps the offset, and no pair comes more than 0.45 ns ahead of the latest other sink, so that 0.15 ns of the skew
+limit is left for routing and extraction. Some pairs therefore keep less than the planned offset (0.120 to 0.434 ns
+in run signoff_17); the bank read at 135 MHz is timed with the lead each pair has. The capture registers stay where
 the tree puts them, so the read rotator keeps its time and the bank inputs gain the lead as hold margin. The skew
 limit of 0.6 ns counts the lead, and the clock check gives each bank's measured lead beside the planned one. The
 constraints take the period from ``CLK_CORE_PERIOD``, and the crossing and reset bounds follow it rounded down to
@@ -302,7 +304,10 @@ sections 4 and 5.
 Full scan uses ``sg13g2_sdfrbpq`` flops in nine chains. Chains 0 to 7 hold the ``clk_core`` domain in equal
 lengths, and chain 8 holds the ``clk_cfg`` domain, so no chain needs a lockup latch. The flops are swapped in
 after the floorplan, and the chains are stitched by location after the first global placement. No chain ends on the
-first stage of a synchronizer. ``scan_en`` is driven by a separate buffer tree. The RTL ties ``scan_out`` to 0 and leaves
+first stage of a synchronizer. ``scan_en`` is driven by a separate buffer tree. Both modes hold it constant, so the
+timer gives its tree no slew; after routing, the slew repair lifts the case analysis of ``scan_en`` and ``test_mode``
+for a moment and sizes up each tree buffer whose loads see more than the limit less the margin, then sets the case
+analysis back. The RTL ties ``scan_out`` to 0 and leaves
 ``scan_in`` unread. The SRAM BIST pins are tied inactive, so the banks are tested through the functional path.
 
 8.2 Clock gating and idle power
@@ -703,39 +708,40 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 13.2 Figures
 ~~~~~~~~~~~~
 
-Both revisions of release 3.0 are signed off at 120 MHz, and its base at 135 MHz too: run signoff_15, a ``make
-signoff`` from a clean checkout of release commit eb949a5, ended in SIGNOFF PASS at all three levels, and the release
-bars of all three followed on the same build. Every check of the project passed but the power checks listed in
-signoff/pending: the workload power with delays (section 16.6) and the grade's average power, at zero delay and with
-delays (section 16.7). Releases 2.1 (run signoff_14), 2.0 (run signoff_12) and 2.0.1 (run signoff_13) were signed
-off in the same way. The figures below come from run signoff_15, from the sign-off command unless the project's own
-check is named, and with extracted parasitics; the base at 120 MHz and at 135 MHz is one layout. Those of the
-automotive stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1), signoff_11 (release
-2.0's start), signoff_12 and signoff_14 give the earlier figures. The limits of the checks behind them are given in
-section 13.6.
+Both revisions of release 4.1 are signed off at 120 MHz, and its base at 135 MHz too: run signoff_17, a ``make
+signoff`` from a clean checkout of release commit a7548a7, ended in SIGNOFF PASS at all three levels (and at the
+derivative's, section 17.6), and the release bars of all four followed on the same build. Every check of the project
+passed but the power checks listed in signoff/pending: the workload power with delays (section 16.6), the grade's
+average power with delays (section 16.7) and the bank power check (section 17.3). Releases 4.0 (run signoff_16),
+3.0 (run signoff_15), 2.1 (run signoff_14), 2.0 (run signoff_12) and 2.0.1 (run signoff_13) were signed off in the
+same way. The figures below come from run signoff_17, from the sign-off command unless the project's own check is
+named, and with extracted parasitics; the base at 120 MHz and at 135 MHz is one layout. Those of the automotive
+stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1), signoff_11 (release 2.0's
+start), signoff_12, signoff_14 and signoff_15 give the earlier figures. The limits of the checks behind them are
+given in section 13.6.
 
 ===============================================  ===================================  ===========================
 Figure                                           120 MHz                              135 MHz
 ===============================================  ===================================  ===========================
-Setup slack, ``func``, slow corner               1.047 ns, TNS 0                      0.121 ns, TNS 0
-Bank read setup slack, slow corner               --                                   0.198 ns
-Hold slack, worst mode and corner                0.101 ns                             0.101 ns
-Worst transition, slow corner                    1.042 ns, no pin over 1.2 ns         same layout
-``clk_core`` insertion, slow corner (own check)  2.386 ns                             2.386 ns
-``clk_core`` skew, every sink (own check)        0.584 ns, 58 spare gates included    0.584 ns
-Bank offsets (own check, planned 0.25 ns)        0.268 to 0.472 ns                    0.268 to 0.472 ns
-Bank clock slew, slow corner (own check)         0.176 ns                             0.176 ns
-Port register spread about the mean (own check)  0.189 ns                             0.189 ns
-Workload power, typical corner                   122.79 mW                            138.14 mW at full load
-Power with delays (own check, estimate)          135.10 mW                            --
-Grade's average power (own check)                --                                   123.65 mW, 135.96 with delays
-Idle standard-cell power (own check)             11.6% of full load                   11.5% of full load
-Static IR drop, VDD and VSS, chip feed points    0.179% and 0.113%                    0.201% and 0.127%
-Spare cells (own check)                          58 groups, 1.77% of cell area        same layout
+Setup slack, ``func``, slow corner               1.071 ns, TNS 0                      0.145 ns, TNS 0
+Bank read setup slack, slow corner               --                                   0.156 ns
+Hold slack, worst mode and corner                0.114 ns                             0.114 ns
+Worst transition, slow corner                    1.079 ns, no pin over 1.2 ns         same layout
+``clk_core`` insertion, slow corner (own check)  2.026 ns                             2.026 ns
+``clk_core`` skew, every sink (own check)        0.573 ns, 58 spare gates included    0.573 ns
+Bank offsets (own check, planned 0.25 ns)        0.120 to 0.434 ns                    0.120 to 0.434 ns
+Bank clock slew, slow corner (own check)         0.161 ns                             0.161 ns
+Port register spread about the mean (own check)  0.131 ns                             0.131 ns
+Workload power, typical corner                   122.04 mW                            137.29 mW at full load
+Power with delays (own check, estimate)          134.36 mW                            --
+Grade's average power (own check)                --                                   122.83 mW, 135.15 with delays
+Idle standard-cell power (own check)             10.7% of full load                   10.7% of full load
+Static IR drop, VDD and VSS, chip feed points    0.183% and 0.119%                    0.206% and 0.134%
+Spare cells (own check)                          58 groups, 1.78% of cell area        same layout
 Latency and ``frame_cycles``                     22 cycles and 512                    22 cycles and 512
 Router violations, DRC, LVS, antenna             0, pass                              same layout
 Core and die area                                3.827 and 3.913 mm^2                 same layout
-Utilization at the floorplan and after routing   53.8% and 57.3%                      same layout
+Utilization at the floorplan and after routing   53.8% and 57.1%                      same layout
 ===============================================  ===================================  ===========================
 
 13.3 Checks
@@ -801,7 +807,7 @@ one of those gets a view of its output that may hold the value from before the e
 resolving register would give. A bench with both reset synchronizers and a model of the register file, each word
 with a reset value of its own, reads word 1, writes or reads word 2 and reads word 3 while the core reset falls
 0.2 ns before each of the first 31 ``clk_core`` edges after the request, in every combination of views (3,968 cases
-on the release's bridge). It judges that ``access_valid`` carries the command being served, that every request gets
+on the release's bridge, run bridge_1). It judges that ``access_valid`` carries the command being served, that every request gets
 one acknowledge and no acknowledge comes without one, and that a read returns its own word's value or reset value.
 Its self-test runs release 4.0's bridge, in which the command capture and the read data capture sample the fall
 beside ``access_valid``, and must see both faults. The check leaves out the register port reset, the ``clk_cfg``
@@ -1063,22 +1069,23 @@ at the stepping's level.
 14.3 Figures
 ~~~~~~~~~~~~
 
-The table compares the two revisions of release 3.0 at 120 MHz, each under its own limits, from run signoff_15.
-Those of release 2.1 are given in run signoff_14, those of release 2.0 in run signoff_12, those of release 1.1 in
-run signoff_6, and those of release 1.0, with its base taken under the stepping's limits, in run eco_3.
+The table compares the two revisions of release 4.1 at 120 MHz, each under its own limits, from run signoff_17.
+Those of release 3.0 are given in run signoff_15, those of release 2.1 in run signoff_14, those of release 2.0 in
+run signoff_12, those of release 1.1 in run signoff_6, and those of release 1.0, with its base taken under the
+stepping's limits, in run eco_3.
 
 ================================  ================  ================
 Figure                            Base              Stepping
 ================================  ================  ================
-Setup slack, ``func``, slow       +1.047 ns         +1.047 ns
-Hold slack                        +0.101 ns, 40 ps  +0.081 ns, 60 ps
-Worst transition, slow            1.042 ns          0.809 ns
-Workload power, typical           122.79 mW         122.82 mW
-Workload power with delays        135.10 mW         135.10 mW
-Cells added, resized, removed     --                40, 3, 0
-Instances touched                 --                43 (0.08%)
+Setup slack, ``func``, slow       +1.071 ns         +1.070 ns
+Hold slack                        +0.114 ns, 40 ps  +0.069 ns, 60 ps
+Worst transition, slow            1.079 ns          0.778 ns
+Workload power, typical           122.04 mW         122.06 mW
+Workload power with delays        134.36 mW         134.37 mW
+Cells added, resized, removed     --                34, 5, 0
+Instances touched                 --                39 (0.08%)
 Spare cells and ties changed      --                0 of 1,044
-Hold and delay cells, area share  --                1.80%
+Hold and delay cells, area share  --                1.58%
 ================================  ================  ================
 
 -------------------------
@@ -1283,9 +1290,12 @@ idle windows simulated at 7.407 ns at the typical corner, with the banks include
 of full load and static IR drop at most 3% at 135 MHz. Since full load scales with the clock, the average is the
 base's power at 120 MHz plus the idle share: on release 3.0's base, 138.14 mW x 512 / 576 = 122.79 mW plus
 7.80 mW x 64 / 576 = 0.87 mW, 123.65 mW against the aim of 123.0 mW, and 135.96 mW with 13.85 mW of glitch power
-(run grade_2). Both aims are missed and listed in signoff/pending; the zero-delay aim asks about 122.1 mW of the
-base at 120 MHz. The bank clock lead, when the tree builder made it as skew, cost 1.1 mW of clock power, and is
-therefore built after a balanced tree (section 3.4).
+(run grade_2). On release 4.1's base (run signoff_17) the average is 137.29 mW x 512 / 576 = 122.04 mW plus
+7.15 mW x 64 / 576 = 0.79 mW, 122.83 mW, which meets the aim of 123.0 mW by 0.17 mW, and 135.15 mW with 13.86 mW
+of glitch power, which misses 130.0 mW and is listed in signoff/pending with the 120 MHz part's power with delays.
+The zero-delay margin is thin: the layout's own spread between trials that differ only in the lead was about
+0.4 mW (run grade_2). The bank clock lead, when the tree builder made it as skew, cost 1.1 mW of clock power, and
+is therefore built after a balanced tree (section 3.4).
 
 -------------------------
 17 Wide-bank derivative
@@ -1430,6 +1440,9 @@ Release 3.0's base, run signoff_15     120 MHz  63.25           77.82           
 Release 3.0's base, run signoff_15     135 MHz  71.15           87.55           138.14       154.53
 Derivative, first routed, run wide_1   135 MHz  31.31           64.24           111.00       143.93
 Derivative, kept, run wide_1           135 MHz  31.32           64.25           108.14       141.07
+Release 4.1's base, run signoff_17     120 MHz  63.25           77.83           122.04       136.62
+Release 4.1's base, run signoff_17     135 MHz  71.16           87.55           137.29       153.69
+Release 4.1's derivative, signoff_17   135 MHz  31.32           64.25           106.60       139.53
 =====================================  =======  ==============  ==============  ===========  ===================
 
 On the derivative the check counts 4.000 reads and 4.000 writes a clock over the sixteen banks and 128.8 A_DIN
@@ -1440,8 +1453,8 @@ Most of the rise lies in repair buffers (+4.53 mW), the clock tree (+1.56 mW), h
 the channels. The estimate of 119 mW is missed by about 22 mW, about 12 mW of it in the banks, whose scaled figure
 started from sign-off's low one, and about 10 mW in the standard cells.
 
-Priced on counted bank accesses, the full load of the kept layout is 141.07 mW, so the derivative
-misses the module's thermal budget of 123.0 mW with frames back to back at 135 MHz. Sign-off's ``power_mw`` meets
+Priced on counted bank accesses, the full load of the kept layout is 141.07 mW, and that of release 4.1's layout
+139.53 mW, so the derivative misses the module's thermal budget of 123.0 mW with frames back to back at 135 MHz. Sign-off's ``power_mw`` meets
 the budget, and that figure is what the goal of level ``linlithgow_bf_wide`` judges. The bank power check fails
 wherever the two bank figures differ by more than 2%, as they do on every layout above. With delays the aim is
 130.0 mW. Idle stays at most 15% of full load and static IR drop at most 3%. Section 17.6 gives the figures of the
@@ -1512,7 +1525,9 @@ Metal2's direction. The floorplan check fails any other orientation.
 
 The layout's repairs keep a setup margin of 0.3 ns and a slew margin of 30%, because sign-off's extraction read the
 write path from the west column to the far channels 0.64 ns slower than the layout's own, and the slew of long
-channel nets up to 1.87 ns where the layout saw it met (run wide_1).
+channel nets up to 1.87 ns where the layout saw it met (run wide_1). The repair on the routed nets works to 40%
+below the limit, since write data nets that reach the same bit of two bank rows read 1.58 times the layout's slew
+at sign-off (run wide_2).
 
 17.5 Level, checks and CI
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1553,28 +1568,29 @@ whatever set is read and a capture register clocked on writes.
 17.6 Figures
 ~~~~~~~~~~~~
 
-The table gives the derivative's figures at 7.407 ns with the run or commit that made each. Timing of run wide_1
-comes from sign-off's extraction with its slack and electrical checks alone, on the layout of commit 46a7d57. The
-figures of the whole sign-off of level ``linlithgow_bf_wide`` come from run signoff_16.
+The table gives the derivative's figures at 7.407 ns with the run or commit that made each. They come from the
+whole sign-off of level ``linlithgow_bf_wide`` in run signoff_17, on the layout of release 4.1 (commit a7548a7),
+unless another source is named. Release 4.0's figures are in runs wide_1 and signoff_16.
 
 ================================================  ==================================  ====================
 Figure                                            Derivative                          Source
 ================================================  ==================================  ====================
-Synthesized cells and flops                       42,464 and 7,754                    commit 9edaba7
-Latency and ``frame_cycles`` (locked bench)       22 cycles and 512                   commit 9edaba7
-Utilization at the floorplan and after routing    53.0% and 57.5%                     run wide_1
-Capture register to farther DOUT pin (own check)  44.0 um worst, limit 50 um          run wide_1
-Setup slack, ``func``, slow corner                +0.033 ns                           run wide_1
-Hold slack, worst mode and corner                 +0.100 ns                           run wide_1
-Worst transition, slow corner                     1.140 ns, limit 1.2 ns              run wide_1
-``clk_core`` insertion, slow corner (own check)   3.017 ns, limit 3.0 ns, missed      signoff_16
-``clk_core`` skew, every sink (own check)         0.627 ns, limit 0.6 ns, missed      signoff_16
-Hold and delay cells, area share                  3,239 cells, 42,814 um^2, 4.19%     signoff_16
-Workload power at full load, typical corner       108.14 mW, banks 31.32 mW           signoff_16
-Full load with counted bank power (own check)     141.07 mW, banks 64.25 mW           signoff_16
-Power with delays (own check, estimate)           121.44 mW (154.37 counted)          signoff_16
-Idle standard-cell power (own check)              11.9% of full load, limit 15%       signoff_16
-Static IR drop, VDD and VSS                       0.171% of VDD, limit 3%             signoff_16
-Router violations, DRC, LVS, antenna              clean                               signoff_16
-Time of ``make ci``, base and derivative          22.3 min                           commit 008185d
+Synthesized cells and flops                       42,402 and 7,754                    signoff_17
+Latency and ``frame_cycles`` (locked bench)       22 cycles and 512                   signoff_17
+Utilization at the floorplan and after routing    53.0% and 57.5%                     signoff_17
+Capture register to farther DOUT pin (own check)  43.1 um worst, limit 50 um          signoff_17
+Setup slack, ``func``, slow corner                +0.100 ns                           signoff_17
+Bank read setup slack, slow corner                +0.118 ns, layout timer, derated    signoff_17
+Hold slack, worst mode and corner                 +0.063 ns                           signoff_17
+Worst transition, slow corner                     1.143 ns, limit 1.2 ns              signoff_17
+``clk_core`` insertion, slow corner (own check)   2.873 ns, limit 3.0 ns              signoff_17
+``clk_core`` skew, every sink (own check)         0.586 ns, limit 0.6 ns              signoff_17
+Hold cells, area share                            2,565 cells, 33,595 um^2, 3.35%     signoff_17
+Workload power at full load, typical corner       106.60 mW, banks 31.32 mW           signoff_17
+Full load with counted bank power (own check)     139.53 mW, banks 64.25 mW           signoff_17
+Power with delays (own check, estimate)           119.65 mW                           signoff_17
+Idle standard-cell power (own check)              11.1% of full load, limit 15%       signoff_17
+Static IR drop, VDD and VSS                       0.142% and 0.144%, limit 3%         signoff_17
+Router violations, DRC, LVS, antenna              clean                               signoff_17
+Time of ``make ci``, base and derivative          22.3 min                            commit 008185d
 ================================================  ==================================  ====================

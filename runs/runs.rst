@@ -58,6 +58,9 @@ grade_2      091d687  GDS         0.12   0.00  0.10   0         0    3.827      
 signoff_15   eb949a5  release     1.05   0.00  0.10   --        0    3.827      57.3%
 wide_1       46a7d57  sign-off    0.03   0.00  0.10   0         0    4.364      57.5%
 signoff_16   95de1e0  release     1.05   0.00  0.10   --        0    3.827      57.3%
+bridge_1     6e39a56  RTL check   --     --    --     --        --   --         --
+wide_2       a7548a7  sign-off    0.10   0.00  0.06   --        0    4.364      --
+signoff_17   a7548a7  release     1.07   0.00  0.11   --        0    3.827      57.1%
 ===========  =======  ==========  =====  ====  =====  ========  ===  =========  ===========
 
 Runs ir_1 and eco_0 to eco_3 were partial sign-off runs (``--only``) and list only what their checks gave. Run ir_1
@@ -117,3 +120,10 @@ of level ``linlithgow_bf_wide`` that failed only its record check, which has no 
 ``--record``.
 Run signoff_16 judged release 4.0 at all four levels from a clean checkout and added the release bars; its row
 gives the base at 120 MHz, and the derivative's figures equal those of run wide_1's row.
+Run bridge_1 ran the bridge reset check on release 4.0's and release 4.1's register port bridge and the RTL checks of
+the change; it made no layout, so its row has no figures.
+Run wide_2 laid both designs out again with the mended bridge and found three layout fixes; its row gives the
+derivative's kept trial, judged by sign-off's slack and electrical groups (the base's kept trial: setup +1.07 ns,
+hold +0.11 ns).
+Run signoff_17 judged release 4.1 at all four levels from a clean checkout and added the release bars; its row
+gives the base at 120 MHz (setup at 135 MHz +0.15 ns, derivative +0.10 ns).
