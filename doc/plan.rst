@@ -1592,5 +1592,5 @@ Power with delays (own check, estimate)           119.65 mW                     
 Idle standard-cell power (own check)              11.1% of full load, limit 15%       signoff_17
 Static IR drop, VDD and VSS                       0.142% and 0.144%, limit 3%         signoff_17
 Router violations, DRC, LVS, antenna              clean                               signoff_17
-Time of ``make ci``, base and derivative          22.3 min                            commit 008185d
+Time of ``make ci``, base and derivative          20.2 min, bridge reset check in     commit 31e8082
 ================================================  ==================================  ====================
