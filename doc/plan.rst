@@ -974,6 +974,12 @@ exists, what covers it instead.
        number of edges after the register port's request is captured.
    * - Crossings
      - The check is structural. Pulse widths and data stability rest on the bench.
+   * - Bridge reset check
+     - It splits the fall of the core reset alone. In test mode ``rst_cfg_n`` reaches ``take`` and the clear of
+       ``access_valid``, the response flop and the acknowledge level directly, and no check splits its fall; the
+       command capture holds no reset term, so a write so cut is still performed whole or not at all. The
+       ``clk_cfg`` half, metastability of a synchronizer's first stage, the real register file and a clock gate
+       that passes a short pulse are left out, and no proof compares release 4.0's bridge with release 4.1's.
    * - Corner-turn proofs
      - The SRAM is taken as an abstract memory (section 5.1).
    * - DRC and LVS
