@@ -355,7 +355,7 @@ checks leave out in section 13.6 of that document.
 
 The wide-bank derivative of release 4.0 has the ports, pin order, registers and function of ``linlithgow_bf``, with
 sixteen ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros in its corner-turn buffer (Linlithgow-BF Beamformer
-Specification, section 17). It is signed off as level ``linlithgow_bf_wide`` and built from the same checkout by
+Specification, section 17). Its sign-off level is ``linlithgow_bf_wide``; it is built from the same checkout by
 ``make VARIANT=wide`` or ``make wide-TARGET``, in ``build/wide``. Both blocks carry the module name
 ``linlithgow_bf``, so a chip takes one or the other.
 

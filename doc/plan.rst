@@ -672,8 +672,8 @@ edges of every access are unchanged.
 13.1 Limits
 ~~~~~~~~~~~
 
-The design is signed off when the sign-off command passes at the figures below for both revisions. Clock periods
-are those of section 3.1. The slow corner is 1.08 V at 125 C, and hold is also checked at the fast corner.
+The design is signed off when one ``make signoff`` from a clean checkout gives SIGNOFF PASS at every level, at the
+figures below, and the project's checks that it runs pass. Clock periods are those of section 3.1. The slow corner is 1.08 V at 125 C, and hold is also checked at the fast corner.
 
 ================================  ========================  ======================
 Figure                            Base                      Automotive ECO
@@ -708,17 +708,16 @@ instances, keeps slow-corner setup met, and is proved equivalent and signed off 
 13.2 Figures
 ~~~~~~~~~~~~
 
-Both revisions of release 4.1 are signed off at 120 MHz, and its base at 135 MHz too: run signoff_17, a ``make
-signoff`` from a clean checkout of release commit a7548a7, ended in SIGNOFF PASS at all three levels (and at the
-derivative's, section 17.6), and the release bars of all four followed on the same build. Every check of the project
-passed but the power checks listed in signoff/pending: the workload power with delays (section 16.6), the grade's
-average power with delays (section 16.7) and the bank power check (section 17.3). Releases 4.0 (run signoff_16),
-3.0 (run signoff_15), 2.1 (run signoff_14), 2.0 (run signoff_12) and 2.0.1 (run signoff_13) were signed off in the
-same way. The figures below come from run signoff_17, from the sign-off command unless the project's own check is
-named, and with extracted parasitics; the base at 120 MHz and at 135 MHz is one layout. Those of the automotive
-stepping are given in section 14.3, and the records of runs signoff_6 (release 1.1), signoff_11 (release 2.0's
-start), signoff_12, signoff_14 and signoff_15 give the earlier figures. The limits of the checks behind them are
-given in section 13.6.
+Run signoff_17, a ``make signoff`` from a clean checkout of release commit a7548a7, gave SIGNOFF PASS at every level
+(the derivative's in section 17.6), and the release bars of all four followed on the same build; release 4.1 is not
+signed off while the bank power and power-with-delays rows of signoff/pending fail (sections 16.6, 16.7 and 17.3).
+Releases 2.0 (run signoff_12) and 2.0.1 (run signoff_13) were signed off; releases 2.1 (run signoff_14), 3.0 (run
+signoff_15) and 4.0 (run signoff_16) gave SIGNOFF PASS at every level but were not signed off, 2.1 and 3.0 for power
+rows and 4.0 for its clock tree and bank power rows. The figures below come from run signoff_17, from the sign-off
+command unless the project's own check is named, and with extracted parasitics; the base at 120 MHz and at 135 MHz
+is one layout. Those of the automotive stepping are given in section 14.3, and the records of runs signoff_6
+(release 1.1), signoff_11 (release 2.0's start), signoff_12, signoff_14 and signoff_15 give the earlier figures. The
+limits of the checks behind them are given in section 13.6.
 
 ===============================================  ===================================  ===========================
 Figure                                           120 MHz                              135 MHz
@@ -1311,8 +1310,8 @@ The wide-bank derivative is the block of release 3.0 with its corner-turn buffer
 ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros. A 64-bit word holds two range bins of one pixel, so a bank is read at
 most every second clock and written at most every second beat, and a bin written and read costs 28% less bank
 energy than on the 512x32. The macro's clock-to-output is about 1.2 ns shorter, so the bank read meets 135 MHz with a
-balanced clock tree. The derivative is timed with ``clk_core`` at 7.407 ns and frames back to back, and it is signed
-off as level ``linlithgow_bf_wide``.
+balanced clock tree. The derivative is timed with ``clk_core`` at 7.407 ns and frames back to back, and its sign-off
+level is ``linlithgow_bf_wide``.
 
 The top module keeps the name ``linlithgow_bf``, the ports and the parameter ``INTERPOLATORS``, and the function is
 release 3.0's, cycle for cycle at every port. Five files take the place of the base's: the top, the bank wrapper

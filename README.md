@@ -21,8 +21,8 @@ longer make a read return another register's value, and lays out all four levels
 signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` on a clean checkout of that commit beside the lock, gave
 SIGNOFF PASS at the three base levels; the derivative's level was killed there when the machine ran out of memory
 and was run again alone in the same checkout and build, with SIGNOFF PASS. `signoff run --release` passed on all
-four. The new bridge reset check (specification, section 13.3) fails on release 4.0's bridge and passes on this
-one.
+four. Release 4.1 is not signed off: the project's bank power and power-with-delays checks fail (signoff/pending).
+The new bridge reset check (specification, section 13.3) fails on release 4.0's bridge and passes on this one.
 
 Every project check passed but the open rows of signoff/pending. Sign-off's power figure prices each bank by
 independent pin duties and is low on every level (a tool row; sign-off 1.6d was tried again and prices them as
@@ -69,10 +69,10 @@ lock with `make -j4 signoff THREADS=8 SIGNOFF_JOBS=4` (Integration Notes, sectio
 | 1.2.1 | d50e2b4 | signoff_10 | release 1.2's change laid out again; all four levels signed off |
 | 2.0 | be69366 | signoff_12 | the range start in the RTL, workload power recovered |
 | 2.0.1 | bf90207 | signoff_13 | release 2.0's layouts, CFAR rewrite proved against the start |
-| 2.1 | ecf434f | signoff_14 | glitch power cut by FFT stage moves and a decoded read rotation |
+| 2.1 | ecf434f | signoff_14 | glitch power cut by FFT stage moves and a decoded read rotation (not signed off: power with delays) |
 | 3.0 | eb949a5 | signoff_15 | base laid out for a 135 MHz grade (not signed off: average power) |
 | 4.0 | 95de1e0 | signoff_16 | wide-bank derivative (not signed off: clock targets, counted bank power) |
-| 4.1 | a7548a7 | signoff_17 | register port bridge mended against a split core reset; every level laid out again |
+| 4.1 | a7548a7 | signoff_17 | register port bridge mended against a split core reset; every level laid out again (not signed off: counted bank power, power with delays) |
 
 ## Building and testing
 
@@ -97,9 +97,10 @@ runs/signoff.csv. `make VARIANT=wide TARGET`, or `make wide-TARGET`, builds a ta
 | `make formal`, `make formal-wide` | the corner-turn proofs (specification, sections 5.1 and 17.5) |
 | `make check-bridge-reset` | the register port bridge against a core reset split per register (specification, section 13.3) |
 
-The project needs the installed `signoff` command, which is its sign-off, and only its SIGNOFF PASS signs the design
-off. The synthesis, layout, simulation and equivalence tools, with their versions, are named in tools/, and
-everything that names them lives there.
+The project needs the installed `signoff` command, which is its sign-off. The design is signed off only when one
+`make signoff` gives its SIGNOFF PASS at every level and the project's checks pass (specification, section 13.1).
+The synthesis, layout, simulation and equivalence tools, with their versions, are named in tools/, and everything
+that names them lives there.
 
 ## Layout of the repository
 
